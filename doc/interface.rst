@@ -1,0 +1,377 @@
+Interface of Aalborg-CDM
+========================
+
+Aalborg-CDM takes one complex 12-bit sample per clock from the converter, splits it into four subbands, demodulates each band's QPSK stream and sends the rejoined bytes out on an 8-bit AXI4-Stream port. This page gives what you see at the ports of both levels, the registers, the packets in both directions and the outcome wherever two requests meet on one resource. The top is ``cdm_top``. The partition ``cdm_demod`` is placed four times (``u_band0`` to ``u_band3``), and band k is ``u_bandk``.
+
+Every port is synchronous to the rising edge of ``clk``. There is one clock domain.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - 137 MHz clock of the converter
+   * - ``rst_n``
+     - in
+     - 1
+     - Reset, active low, asserted asynchronously, released through two synchroniser stages
+   * - ``smp_i``, ``smp_q``
+     - in
+     - 12 each
+     - Sample (two's complement) or configuration word
+   * - ``smp_valid``
+     - in
+     - 1
+     - The word is a sample
+   * - ``smp_cfg``
+     - in
+     - 1
+     - The word is a configuration word
+   * - ``m_axis_tdata``
+     - out
+     - 8
+     - Output byte
+   * - ``m_axis_tvalid``, ``m_axis_tlast``
+     - out
+     - 1 each
+     - AXI4-Stream valid, last byte of a packet
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - AXI4-Stream ready from the decoder
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - Test mode (reset taken from the pin), scan shift enable
+   * - ``bist_start``
+     - in
+     - 1
+     - Starts memory BIST when sampled high
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20 each
+     - Bits 3:0 are the top's chains, bits 4k+7:4k+4 are band k's
+   * - ``bist_done``, ``bist_fail``
+     - out
+     - 1 each
+     - BIST finished, any SRAM failed
+
+Partition ports
+---------------
+
+Every partition port except ``clk``, ``rst_n``, ``test_mode`` and ``scan_en`` is registered inside the partition next to its pin. An input sampled at edge n acts from edge n+1. The latencies below count from the edge that samples the input at the partition's pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Port
+     - Dir
+     - Width
+     - Function
+   * - West
+     - ``clk``, ``rst_n``
+     - in
+     - 1 each
+     - Clock, reset from the top's synchroniser
+   * - West
+     - ``sb_i``, ``sb_q``, ``sb_valid``
+     - in
+     - 14, 14, 1
+     - Subband sample, one per 4 clocks at most
+   * - West
+     - ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 8, 16
+     - Band register write
+   * - East
+     - ``rd_en``, ``rd_addr``
+     - in
+     - 1, 9
+     - Deskew FIFO read
+   * - East
+     - ``rd_data``, ``rd_mark``
+     - out
+     - 32, 1
+     - Word read and its marker flag, loaded at edge n+3 for a read sampled at edge n, held until the next read's data
+   * - East
+     - ``wr_addr``, ``mark_addr``, ``mark_seen``
+     - out
+     - 9, 9, 1
+     - Writer state of the deskew FIFO, all three updated in the same cycle
+   * - East
+     - ``tim_lock``, ``car_lock``, ``frm_lock``
+     - out
+     - 1 each
+     - Timing, carrier and frame lock
+   * - East
+     - ``fifo_ovf``
+     - out
+     - 1
+     - One-cycle pulse on a deskew FIFO overflow
+   * - East
+     - ``st_addr``, ``st_data``
+     - in, out
+     - 4, 16
+     - Status read, ``st_data`` loaded at edge n+1 with the register selected at edge n
+   * - South
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 4, 4
+     - Scan
+   * - South
+     - ``bist_start``, ``bist_done``, ``bist_fail``
+     - in, out, out
+     - 1, 1, 2
+     - BIST start, done, fail per SRAM (bit j is SRAM j)
+
+Resets
+------
+
+``rst_n`` resets every register of both levels except the SRAM contents. At the top it passes two synchroniser stages, so a sample or configuration word is accepted from the third rising edge of ``clk`` at which ``rst_n`` is high. While ``test_mode`` is 1 the reset is taken from the pin directly. At the partition, ``rst_n`` comes from the top's synchroniser, and the partition accepts a transfer from the first rising edge at which ``rst_n`` is high. During reset ``m_axis_tvalid``, ``bist_done``, ``bist_fail`` and every partition output are 0, and ``smp_valid``, ``smp_cfg``, ``rd_en``, ``cfg_we`` and ``bist_start`` are ignored.
+
+A band restart is the second reset. It is a write of 1 to bit 0 of band register ``COMMAND``. If ``cfg_we`` carrying that write is sampled at edge n, the restart is active for exactly 16 cycles, and ``sb_valid``, ``rd_en`` and ``bist_start`` are ignored at edges n+2 to n+17. They are accepted again from edge n+18. A restart clears the band's filters and loops, its lock bits, its frame sync, its FIFO pointers (``wr_addr`` 0, ``mark_seen`` 0) and its overflow arming. It keeps every band register. ``cfg_we`` is accepted in every cycle, during a restart too, so a register write that follows the restart command at once takes effect.
+
+Sample link
+-----------
+
+The top samples ``smp_i``, ``smp_q``, ``smp_valid`` and ``smp_cfg`` at every rising edge. A word with ``smp_valid`` high is a sample. A word with ``smp_cfg`` high and ``smp_valid`` low is a configuration word whose 24 bits are ``{smp_i, smp_q}``. A word with both high is taken as a sample. Samples drive the channelizer, and a gap between samples stalls it without losing its phase. Configuration words arrive only in the converter's frame gaps, but the parser counts only configuration words, so a packet may be split by samples.
+
+Channelizer
+~~~~~~~~~~~
+
+Band k is the input shifted down in frequency by k/4 of the sample rate, filtered by the 24-tap prototype and decimated by 4. Band 0 is centred at 0, band 1 at +1/4, band 2 at 1/2 and band 3 at -1/4 of the sample rate. All four bands get a new sample together, once per 4 input samples, on ``sb_valid``. The passband gain is 2, so a band whose symbols reach ``smp_*`` at 200 LSB per rail reaches ``sb_*`` at about 400 LSB.
+
+Configuration packets
+~~~~~~~~~~~~~~~~~~~~~
+
+A packet is a header word, 1 to 8 data words and a check word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits 23:20
+     - Bits 19:16
+     - Bits 15:8
+     - Bits 7:0
+   * - Header
+     - C (hex)
+     - Target
+     - First register address
+     - Count of data words, 1 to 8
+   * - Data
+     - any
+     - any
+     - Value, bits 15:8
+     - Value, bits 7:0
+   * - Check
+     - Sum of header and data words, modulo 2\ :sup:`24`
+     -
+     -
+     -
+
+Targets are 0 to 3 for band 0 to band 3, 4 for all four bands and 8 for the top. The data words are written to consecutive addresses from the first address, in order, once the check word has matched. A packet whose check word does not match, whose count is 0 or above 8, or whose target is not listed, is dropped as a whole and counted. A configuration word that arrives outside a packet and does not carry C in bits 23:20 is dropped and counted. The count of dropped packets and words saturates at 255 and is reported in every lock status packet.
+
+Writes from one packet reach the bands before any write of a later packet. A write to a band register reaches ``cfg_we`` of the target band, or of all four bands together for target 4.
+
+Registers
+---------
+
+Top registers (target 8) are write-only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Reset
+     - Function
+   * - 0x00
+     - ``COMMAND``
+     - 0
+     - Bit 0 starts BIST. Bit 1 requests a lock status packet. Bit 2 requests a telemetry packet of the band status register given in bits 11:8. The bits are pulses and read nothing back.
+   * - 0x01
+     - ``DATA_WORDS``
+     - 16
+     - Merged words (4 bytes each) per data packet, 1 to 255. A write of 0 is ignored.
+
+Band registers (targets 0 to 4) are write-only over ``cfg_we``. Their values are read back through the status port where listed there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Reset
+     - Function
+   * - 0x00 to 0x0A
+     - ``MF_COEF0`` to ``MF_COEF10``
+     - root-raised-cosine, rolloff 0.35
+     - Matched-filter coefficients, the symmetric half. Only (``MF_TAPS`` + 1)/2 exist. The format is given in the demodulator numerics.
+   * - 0x10 to 0x17
+     - loop settings
+     - see the demodulator numerics
+     - Loop gains, initial NCO frequency and lock thresholds
+   * - 0x1C
+     - ``FRAME_BYTES``
+     - 8192
+     - Band frame length in bytes, a multiple of 4 from 256 to 65532. A write of another value is ignored.
+   * - 0x1F
+     - ``COMMAND``
+     - 0
+     - Bit 0 restarts the band. The bit is a pulse.
+
+A write to an address that is not listed is ignored.
+
+Status registers
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``st_addr``
+     - Content
+   * - 0
+     - Bit 0 ``tim_lock``, bit 1 ``car_lock``, bit 2 ``frm_lock``
+   * - 1
+     - Timing loop integrator, top 16 bits
+   * - 2
+     - Carrier loop integrator, top 16 bits
+   * - 3
+     - NCO phase, top 16 bits
+   * - 4
+     - Marker words written since reset or restart, modulo 2\ :sup:`16`
+   * - 5
+     - ``wr_addr``
+   * - 6
+     - Overflows since reset or restart, saturating at 65535
+   * - 7
+     - Bit 15 ``bist_done``, bits 1:0 ``bist_fail``
+   * - 8
+     - ``FRAME_BYTES``
+   * - 9
+     - ``MF_TAPS``
+   * - 10 to 15
+     - 0
+
+Band data path
+--------------
+
+The band demodulates its QPSK symbols into dibits. A dibit is ``{b_i, b_q}``, where a bit is 1 when its rail is negative, so symbol ``(1 - 2 b_i) + j (1 - 2 b_q)`` carries it. Frame sync looks for the attached sync marker 1ACFFC1D (hex) in all four rotations of the constellation. It locks after two exact markers in the same rotation exactly one band frame apart. While locked it corrects the rotation, and a marker with at most 2 wrong bits of 32 at the expected place counts as found. Two missed markers in a row drop ``frm_lock`` and start a new search. The first dibit of a byte is its bits 7:6, and the first byte of a word is its bits 31:24, so every marker fills one word as 1ACFFC1D.
+
+Deskew FIFO
+~~~~~~~~~~~
+
+The FIFO holds 512 words in two SRAMs. ``wr_addr`` bit 8 selects the SRAM. While ``frm_lock`` is 1, every packed word is written at ``wr_addr``, and ``wr_addr`` then advances by one modulo 512. A word that starts on a marker is a marker word, and its address becomes ``mark_addr``.
+
+``mark_seen`` is set when a marker word is written. It is cleared when (``wr_addr`` - ``mark_addr``) modulo 512 reaches 510, before the writer can overwrite that marker word, and by a restart or a BIST start. The top can therefore tell that the latest written word is a marker when ``mark_seen`` is 1 and ``wr_addr`` equals ``mark_addr`` + 1.
+
+A read of address a returns the word at a and ``rd_mark``, which is 1 when the word at a was written as a marker word and has not been overwritten since. The FIFO keeps this flag for up to 8 marker words, which covers 512 words at the shortest frame.
+
+The FIFO is armed by every accepted read and remembers the address after the last read. A word written while the FIFO is armed and (``wr_addr`` - that address) modulo 512 is already 510 is still written, but raises ``fifo_ovf`` for one cycle and disarms the FIFO. A restart and a BIST start also disarm it.
+
+Deskew reader and merger
+------------------------
+
+The top holds each band's read address. It aligns the bands on their markers and then reads all four FIFOs in lockstep, each at its own address.
+
+Alignment
+~~~~~~~~~
+
+Band k is fresh once ``mark_seen`` is 1 and ``wr_addr`` equals ``mark_addr`` + 1, so that the top has seen that marker word written. It stays fresh until ``mark_seen`` falls or the contents are discarded. When all four bands are fresh and in frame lock, and no BIST or BIST result packet is pending, each band's read address is set to its ``mark_addr``, merging starts and a lock status packet reports it. A FIFO wraps freely while the top is not aligned, and neither ``fifo_ovf`` nor a wrap counts as an event then. Pairing the bands on their markers is unambiguous while the differential delay is less than half a band frame.
+
+Lockstep reads
+~~~~~~~~~~~~~~
+
+While aligned, a lockstep read is issued when all of these hold:
+
+* every band holds at least 2 words beyond its read address, that is (``wr_addr`` - read address) modulo 512 is at least 3,
+* the output buffer has room for 4 words after the words of every read in flight,
+* the last lockstep read was issued at least 4 cycles before.
+
+Reads follow the writers, at one word per band per 128 clocks on average, and may be as close as 4 cycles apart after a stall, so a backlog drains. Each read returns four ``rd_mark`` flags, which must be equal. The read addresses then advance by one.
+
+The merger turns the four band words of one read into four merged words. Merged word j holds byte j of band 0, band 1, band 2 and band 3, sent in that order. The first read after alignment is of the four marker words, so a merged stream starts with the bytes 1A 1A 1A 1A CF CF CF CF FC FC FC FC 1D 1D 1D 1D (hex).
+
+Events and realignment
+~~~~~~~~~~~~~~~~~~~~~~
+
+While aligned, each of these is an event: a band restart command, ``frm_lock`` falling in any band, ``fifo_ovf`` from any band after the first read since alignment has returned, unequal ``rd_mark`` flags, and a BIST start. On an event the top stops issuing reads at once and drops the reads in flight. It discards the contents of all four FIFOs by forgetting its read addresses and clearing every band's fresh state, and it waits for a new alignment. Merged words that reached the output buffer before the event are sent. The data packet that is open then ends after the last of them with the incomplete trailer, and the lock status packet that reports the event follows before any later data.
+
+A stall of the decoder of up to 120 us, plus the FIFO's reach of 476 us less the present skew, loses nothing. A longer stall overflows a FIFO, which is reported and realigned. After a stall the decoder must take more than one byte per 8 clocks on average to drain the buffer.
+
+Output stream
+-------------
+
+Bytes leave on ``m_axis_tdata`` when ``m_axis_tvalid`` and ``m_axis_tready`` are both 1, by the AXI4-Stream rules. ``m_axis_tvalid`` stays 1 from the first to the last byte of a packet. ``m_axis_tlast`` marks the last byte. The first byte gives the packet type.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Packet
+     - Bytes after the type byte
+   * - 0x01
+     - Data
+     - Payload of ``DATA_WORDS`` x 4 bytes of merged data, then a trailer byte: 0x00 when complete, 0x01 when the packet was ended early by an event or by BIST (then with fewer payload bytes, a multiple of 4)
+   * - 0x02
+     - Lock status
+     - 5 bytes: ``frm_lock`` of bands 3..0 in bits 3:0 and merging active in bit 4; ``tim_lock`` in bits 3:0 and ``car_lock`` in bits 7:4; causes (bit 0 restart, bit 1 frame lock lost, bit 2 FIFO overflow, bit 3 marker flags unequal, bit 4 aligned, bit 5 requested); bands involved in bits 3:0; count of dropped configuration packets and words
+   * - 0x03
+     - BIST result
+     - 2 bytes: fail of SRAMs 7..0; fail of SRAMs 9..8 in bits 1:0 and done in bit 7
+   * - 0x04
+     - Telemetry
+     - 9 bytes: the status address, then each band's status register, band 0 first, high byte first
+
+A data packet starts when the output buffer holds a whole packet, so its bytes follow without a gap while the decoder is ready. Other packets are placed only between data packets. At a packet boundary a pending BIST result goes first, then a lock status packet, then a telemetry packet, then data. Requests of the same type that meet before their packet is sent are merged into one packet whose cause bits are the union.
+
+SRAM numbering
+~~~~~~~~~~~~~~
+
+SRAM 2k+j is SRAM j of band k, where SRAM 0 holds FIFO addresses 0 to 255 and SRAM 1 holds 256 to 511. SRAMs 8 and 9 are the output buffer's, lower and upper addresses.
+
+Memory BIST
+-----------
+
+BIST starts when ``bist_start`` is sampled high or when bit 0 of the top's ``COMMAND`` is written, and no BIST is running. A start during a BIST is ignored. The top stops reading at once, ends the open data packet after the byte in progress with the incomplete trailer, empties the output buffer and sends ``bist_start`` to the four bands, which stop writing and clear their FIFO pointers. All ten SRAMs are then tested together by their own engines, through their BIST ports.
+
+Each engine runs one March C- pass with an all-zero or all-one background and every mask bit set. Port A writes and port B reads in ⇑(r0,w1) and ⇓(r1,w0). Port B writes and port A reads in ⇑(r1,w0) and ⇓(r0,w1). The first element ⇕(w0) writes through port A, and the last ⇕(r0) reads through port A. So each port writes in both directions, and a decoder fault on either port that also selects a lower or a higher address is found. A read-write element takes 2 cycles per address, and one idle cycle separates the elements, so no address is accessed on both ports in one cycle. No functional or BIST access is made in the cycle before or after a ``BIST_EN`` change. From the start to ``bist_done`` takes fewer than 4,000 cycles.
+
+``bist_done`` falls at the start and rises when all ten engines have finished. ``bist_fail`` is 1 when any SRAM failed. Both hold until the next start. The BIST result packet goes out first, then the bands realign and data resume.
+
+Shared resources
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - FIFO write and read at one address
+     - Cannot occur. The reader stays at least 2 words behind the writer, and the top stops reading on an overflow.
+   * - Output buffer write and read at one address
+     - Cannot occur. The buffer's full and empty counts include the reads in flight.
+   * - Configuration write and band restart
+     - The write takes effect, in the restart's cycles too. The restart keeps the registers.
+   * - Two configuration packets
+     - Their writes are made in packet order.
+   * - BIST start and traffic
+     - BIST wins at once as described above. No BIST background reaches the output.
+   * - BIST start and band restart
+     - Both take effect. The band restarts and also clears its FIFO pointers for BIST.
+   * - Status, BIST or telemetry packet and data
+     - Placed between data packets, in the order of the output stream section.
+   * - Two lock status causes
+     - One packet carries both.
+   * - ``rd_en`` during a band's restart or BIST
+     - Ignored. The top does not read then.
