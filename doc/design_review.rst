@@ -1,0 +1,106 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by readers who had only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. The table keeps each failing case, its severity, the change made and the test or run that covers it. Rows R1 to R13 come from the first review and S1 to S5 from the second. Test names are bench runs (``tb_cdm_top`` or ``tb_cdm_demod`` with ``+test=NAME``) or project scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Lockstep reads at a fixed rate overtake a writer after input gaps or a symbol rate 10 ppm off, and send 478 us old words. Back-pressure beyond 120 us overfills the output buffer.
+     - serious
+     - A read needs 2 words beyond every band's read address and room in the output buffer. Overflow is reported and the bands realign. The tolerated stall is stated.
+     - ``tb_cdm_top`` ``gaps_ppm`` and ``backpressure``
+   * - R2
+     - Pairing each band's latest marker merges frame n with frame n+1 at short frames and 300 us of skew. 480 us is 514 words, more than the FIFO holds.
+     - serious
+     - The band frame length is a register (8,192 bytes by default). Pairing holds below half a frame. The usable skew is 476 us (510 words).
+     - ``tests/long`` skew run at 476 us, and one past it that reports overflow
+   * - R3
+     - After a slip, frame sync relocks one word away, and every fourth byte is wrong while all lock bits read 1.
+     - serious
+     - Every read returns the word's marker flag, and the four flags must agree or the bands realign.
+     - ``tb_cdm_top`` ``slip``
+   * - R4
+     - BIST in mid-traffic turns writes into no-ops and sends the test background as data. Accesses next to a ``BIST_EN`` change break the datasheet.
+     - serious
+     - BIST takes over the datapath, with no access in the cycle before and after each ``BIST_EN`` change. Pointers are cleared, the bands realign and the result packet goes first.
+     - ``tb_cdm_top`` ``bist_traffic``, and the SRAM model's check of accesses around ``BIST_EN``
+   * - R5
+     - Registered ``rst_n``, ``test_mode`` and ``scan_en`` ports put scan flops on the reset path, so shifting a 0 resets the band.
+     - serious
+     - These partition ports are not registered. ``rst_n`` is timed as recovery and removal.
+     - Scan shift simulation through every chain of both levels on the netlist
+   * - R6
+     - A restart bit that ignores ``cfg_we`` cannot be cleared, or a write in the next cycle is lost.
+     - minor
+     - Restart is a pulse of 16 cycles, and writes are accepted during it.
+     - ``tb_cdm_top`` ``restart``, ``tb_cdm_demod`` ``restart``
+   * - R7
+     - Restarting one band stopped all reads, the earliest band overflowed and healthy bands were read at overwritten addresses.
+     - serious
+     - Any restart or lock loss discards all four FIFOs and realigns once all bands are locked, with a status packet.
+     - ``tb_cdm_top`` ``restart``
+   * - R8
+     - One interpolant per sample drops a dibit every 2.9 ms at 20 ppm fast.
+     - serious
+     - The interpolator gives two interpolants in one slot when needed, and later stages move one stage per clock behind a valid bit.
+     - ``tb_cdm_top`` ``gaps_ppm``, ``tb_cdm_demod`` ``ppm``
+   * - R9
+     - Carrier loop stages loaded once per sample give 28 to 56 clocks instead of 8.
+     - serious
+     - The loop advances one stage per clock behind a valid bit, and its latency is counted in clocks.
+     - Carrier loop latency assertion (at most 8 cycles)
+   * - R10
+     - Reading i+1 in the cycle that writes i misses a coupling fault between neighbours, and two passes take 5,120 cycles.
+     - serious
+     - One March C- pass with 2 cycles per address in read-write elements, about 2,580 cycles.
+     - ``tb_cdm_top`` ``bist_traffic`` (cycle count) and ``bist_faults`` (stuck bit, neighbour coupling)
+   * - R11
+     - Elements back to back access one address on both ports in one cycle at each direction change.
+     - minor
+     - One idle cycle between elements.
+     - The SRAM simulation model fails on a same-address access on both ports
+   * - R12
+     - The AXI output budget counted against zero clock latency gives -1.9 ns, and the sample link's hold fails alike.
+     - serious as reported
+     - No change to the budgets. Port budgets count from the mean clock arrival at the level's registers, and every port register's clock stays within 300 ps of it.
+     - Sign-off timing of the top in every mode (sdc and clocks checks)
+   * - R13
+     - A 40 um halo keeps the ``DOUT`` capture flops over 30 um from their pins, and two SRAMs with 40 um halos on every side do not fit 1,490 um.
+     - minor
+     - A 10 um halo on the pin edge, the SRAMs 22 um from the core's sides and 40 um apart.
+     - Floorplan check in CI, and the placed ``DOUT`` path slack at the slow corner
+   * - S1
+     - The converter launches ``smp_*`` at the pin edge, but sign-off launches them at the mean arrival. At the fast corner the ``link_rx`` flops sample while the bits change, which sign-off does not show.
+     - serious
+     - The flat timing check also launches ``smp_*`` from the pin without tree latency at both corners. The ``link_rx`` flops take an early tap of the trunk, and the inputs carry a delay that tracks the tree.
+     - Flat timing check with the pin-launched sample link (open until the clock tree is built)
+   * - S2
+     - With 2,048-word frames the FIFO wraps four times between markers, so an overflow-driven discard repeats forever, or an overwritten marker is paired.
+     - serious
+     - The FIFOs wrap freely while unaligned. ``mark_seen`` clears before the marker can be overwritten, and alignment waits for a fresh marker in every band.
+     - ``tests/long`` realignment run at the default frame length
+   * - S3
+     - A port A decoder fault that also selects a lower address passes a March C- in which port A writes only upwards.
+     - serious
+     - Port A writes in ⇑(r0,w1) and ⇓(r1,w0), port B in ⇑(r1,w0) and ⇓(r0,w1), so each port writes in both directions at the same cycle count.
+     - ``tb_cdm_top`` ``bist_faults`` with a decoder fault on each port
+   * - S4
+     - Merging on to the packet boundary after a restart or overflow sends old or overwritten words as good data.
+     - serious
+     - An event stops reads at once and drops those in flight. The open packet ends with the incomplete trailer before the status packet.
+     - ``tb_cdm_top`` ``restart`` and ``backpressure``
+   * - S5
+     - Catch-up reads after a stall are issued every clock and overrun the merger and the output buffer.
+     - serious
+     - Reads are at least 4 cycles apart, and the words of reads in flight count as occupied buffer space.
+     - ``tb_cdm_top`` ``backpressure``
+
+The reviews found the rate chain, the port widths against the edge lengths, the SRAM size and read delay, the deskew read at 6 of its 7 cycles, the output buffer's 120 us, the channel track count, the IR-drop split and the cell totals sound.

@@ -1,0 +1,156 @@
+Aalborg-CDM specification
+=========================
+
+Aalborg-CDM is the four-band channelizer and demodulator of the split-band ground receiver. The payload splits its downlink across four adjacent QPSK subbands. The design takes the converter's complex 12-bit samples at one per clock, splits them into the four subbands, demodulates each band, removes the differential delay between the bands and sends the rejoined bytes to the decoder on an 8-bit AXI4-Stream port. It is built on IHP SG13G2 with OpenROAD-flow-scripts, and closes at 137 MHz.
+
+The design has two levels. The top, ``cdm_top``, holds the sample link, the channelizer, the configuration parser, the deskew reader and merger, the output buffer, the packetizer and the BIST controller. The partition, ``cdm_demod``, is hardened once and placed four times (``u_band0`` to ``u_band3``). It demodulates one subband and holds that band's deskew FIFO. What you see at the ports and registers of both levels is given in the interface description (Interface of Aalborg-CDM). The numerics of the demodulator, the partition's control units and the top's units are given in Demodulator numerics, Partition units and Top units.
+
+Rates and sizes
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Clock ``clk``
+     - 137 MHz, 7.30 ns
+     - required
+   * - Input
+     - one complex 12-bit sample per clock
+     - required
+   * - Subband sample rate
+     - one sample per 4 clocks, 34.25 Msps
+     - four-path critically sampled channelizer
+   * - Symbol rate per band
+     - one symbol per 8 clocks, 17.125 Mbaud
+     - matched filter at 2 samples per symbol
+   * - Bytes per band
+     - one byte per 32 clocks
+     - QPSK, 2 bits per symbol
+   * - FIFO words per band
+     - one 32-bit word per 128 clocks
+     - 4 bytes per word
+   * - Merged output
+     - one byte per 8 clocks, 17.125 MB/s
+     - four bands
+   * - Deskew FIFO
+     - 512 words, 478 us of one band, 476 us (510 words) usable
+     - 2 words are kept between writer and reader, and 510 x 128 x 7.30 ns = 476.6 us
+   * - Output buffer
+     - 512 words, 2,048 bytes, 120 us at the output rate
+     - 2,048 x 8 x 7.30 ns = 119.6 us
+   * - Band frame
+     - 8,192 bytes by default, 1.91 ms
+     - pairing on markers holds while the skew is under half a frame, 956 us
+   * - SRAM
+     - RM_IHPSG13_2P_256x32_c2_bm_bist, 702.83 x 136.97 um, 96,267 um\ :sup:`2`
+     - IHP SG13G2 SRAM library, ten in all
+   * - Cells
+     - 17,000 per partition, 15,000 at the top
+     - estimate, corrected after trial synthesis
+
+The matched filter length ``MF_TAPS`` (odd, 13 to 21, default 17) is the sizing parameter. It is set once, after the first synthesis, to bring the partition nearest 17,000 cells. Throughput does not depend on it.
+
+Clocks, modes and resets
+------------------------
+
+There is one clock, ``clk``, and no asynchronous domain. The only asynchronous input is ``rst_n``. The SDC clock is ``clk`` at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Period
+     - Case analysis
+   * - ``func``
+     - 7.30 ns
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - ``scan_shift``
+     - 40.0 ns
+     - ``test_mode`` 1, ``scan_en`` 1
+   * - ``bist``
+     - 7.30 ns
+     - ``test_mode`` 0, ``scan_en`` 0, the SRAMs' BIST select 1
+
+Setup is met at the slow corner (1.08 V, 125 C) and hold at both the slow and the fast corner, with 5% on-chip variation, 0.22 ns setup uncertainty and 50 ps hold uncertainty.
+
+The top synchronises ``rst_n`` in ``rst_sync`` beside the SW corner. The released reset drives the top's registers and every partition's ``rst_n`` port, so a partition sees a reset that is synchronous to ``clk`` and is timed as a recovery and removal path from the top's reset register. The partition's ``rst_n``, ``test_mode`` and ``scan_en`` ports are not registered, because a scan flop there would reset the band during shift. While ``test_mode`` is 1 the reset bypasses the synchroniser, so that scan controls it at both levels.
+
+Pipelines and latencies
+-----------------------
+
+The carrier loop closes within 8 cycles, from a sample entering the derotator to the phase that derotates the next symbol: derotator input register, two multiplier stages, decision and phase error, loop filter, phase accumulator and table lookup, with one cycle spare. Symbols can arrive 4 clocks apart when the timing loop gives two in one sample slot. The second of them is then derotated with a phase that does not yet include the first one's update.
+
+A deskew read counts from the edge that launches ``rd_en`` and ``rd_addr`` at the top to the edge that loads the merged word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 1
+     - partition input register
+   * - 2
+     - SRAM address capture
+   * - 3
+     - ``DOUT`` capture flop
+   * - 4
+     - partition output register, after the SRAM select
+   * - 5
+     - top receive register
+   * - 6
+     - merger register
+
+The seventh cycle of the limit is spare, for a repeater flop if the farthest band needs one. All four bands keep the same latency.
+
+At the slow corner the SRAM's read data appear 5.2 to 5.5 ns after its clock. With 5% derate and 0.22 ns of uncertainty this leaves 7.30 - 0.22 - 1.05 x 5.5 = 1.3 ns for the wire and the capture flop's setup, so every ``DOUT`` bit goes straight to a flop within about 50 um of its pin. The SRAM's clock pin must not arrive later than those flops' clock.
+
+Port budgets
+------------
+
+At the top, the limits give the sample link an input delay of 2.9 ns and the AXI4-Stream port 3.6 ns in both directions, with a ``sg13g2_buf_2`` driver and 20 fF of load. Budgets at both levels count from the mean clock arrival at that level's registers, which is how the sign-off command takes them, and each port register's clock lies within 300 ps of that mean. The decoder and the converter are taken to be clocked at that mean arrival.
+
+The converter launches ``smp_*`` from its own edge of ``clk``, which is the pin edge and not the mean arrival inside. The project's flat timing check therefore also launches ``smp_*`` from the ``clk`` pin without tree latency, at both corners. To close both checks, the ``link_rx`` capture flops are clocked from an early tap of the trunk at the SW corner, and the sample inputs carry a delay that tracks the tree. With a capture latency L, the inputs need at least L plus the hold margin at the fast corner and at most 4.0 ns plus L at the slow corner (7.30 - 0.22 - 2.9 less the flop's setup).
+
+Every partition port except ``clk``, ``rst_n``, ``test_mode`` and ``scan_en`` is registered on the partition side within about 50 um of its pin, and the top registers the other end. The split of the cycle between the levels is given in the partition's sign-off configuration and in its SDC.
+
+Floorplan
+---------
+
+The partition is a rectangle of about 1,490 x 650 um of core at 52% starting utilization, counted as standard cells and SRAMs over core area after synthesis. The two SRAMs sit side by side along the north edge, unrotated, with their pins facing south into the logic. They stand 22 um from the west and east core edges and 40 um apart (22 + 702.83 + 40 + 702.83 + 22 = 1,490 um). A halo of 10 um on the pin edge lets the capture flops sit next to the pins. Below them, 650 - 137 - 10 = 503 um of height is left for logic. The datapath runs west to east in that band: matched filter and interpolator in the west third, loops and frame sync in the middle, packer and FIFO control under the SRAMs' address pins, and the ``DOUT`` capture rows along both pin edges. Read data are collected east to the output registers. The BIST engines sit at the middle of each pin edge, and the scan and BIST pins at the west end of the south edge.
+
+The top is a rectangle of about 2,040 x 2,870 um. The four partitions are stacked north to south with 50 um channels, ``u_band0`` at the south. A west column about 160 um wide holds ``link_rx`` and ``rst_sync`` at the SW corner, the channelizer at mid height, the configuration parser and the BIST controller. An east column about 340 um wide holds the deskew reader, the merger, the packetizer and the AXI stage at mid height. The two output-buffer SRAMs stand along the east edge, turned so that their pins face west, with the AXI pins in the gap between them. Every band's samples enter its west edge from the west column, and its read port faces the east column, so the channels carry only test and BIST wires. Test pins lie along the south edge.
+
+Signals use Metal1 to Metal5 at both levels. The partition's grid is Metal5 stripes, which also cross the SRAMs' Metal4 supply pins, and TopMetal1 stripes that carry its supply pins. The top's grid is Metal5, TopMetal1 and TopMetal2, with TopMetal2 joining each partition's TopMetal1 pins. The static IR drop limit of 3% per rail is shared out as 1.5% in each partition and 1.5% at the top, because the drops of the two levels add.
+
+Clock structure
+---------------
+
+The clock enters at the SW corner. A placed trunk runs north in the west column to mid height. From there a balanced tree of equal arms feeds the four partition ``clk`` pins at the middle of their west edges, a branch runs east through the channel between ``u_band1`` and ``u_band2`` to the east column, and a branch serves the west column. Each partition builds its own tree from its west pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget at the slow corner
+     - Value
+   * - Top pin to partition pin
+     - 2.2 ns at most
+   * - Inside a partition
+     - 2.4 ns at most
+   * - Margin below the insertion limit of 5.1 ns
+     - 0.5 ns
+   * - Skew inside a partition
+     - 0.3 ns
+   * - Skew between levels
+     - 0.3 ns, within the 0.7 ns limit
+
+The top's tree balances its own registers and SRAMs to the partition pin latency plus the partition's internal latency, taken from the partition's timing views.
+
+Memory BIST and scan
+--------------------
+
+Each of the ten SRAMs has its own March C- engine at the middle of its pin edge, so only a start, a done and a fail bit per SRAM cross between the levels. All ten start in the same cycle. One pass takes 256 + 4 x 512 + 256 = 2,560 cycles plus the idle cycles between elements and around the ``BIST_EN`` changes, well under the 4,000 required. The sequence is given in the interface description.
+
+Every flop except the synchroniser's first stage is a scan flop (``sg13g2_sdfrbp_1``), and clock gates are ``sg13g2_slgcp_1`` with the test enable from ``scan_en``. Each partition has four chains and the top has four, each within 10% of its level's mean length. The top brings every chain to its own pins: ``scan_in[3:0]`` and ``scan_out[3:0]`` are the top's chains and bits 4k+4 to 4k+7 are band k's. No chain crosses between the levels, and chains are stitched by placement.
