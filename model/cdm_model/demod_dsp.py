@@ -1,0 +1,561 @@
+"""Bit-exact model of the demodulator datapath of one band."""
+
+import math
+
+# Word formats
+SAMPLE_BITS = 14
+COEF_BITS = 10
+COEF_FRAC = 9
+MF_OUT_BITS = 12
+MU_BITS = 8
+TABLE_BITS = 9
+R_FRAC = 24
+TIM_INTEG_BITS = 28
+TIM_CTRL_LIMIT = 1 << 22
+CAR_INTEG_BITS = 26
+PHASE_BITS = 24
+LOCK_WINDOW = 256
+MAX_COEFS = 11
+LEGAL_TAPS = (13, 15, 17, 19, 21)
+ROLLOFF = 0.35
+
+
+def sat(value, bits):
+    """Saturate an integer to a signed word of the given width."""
+    high = (1 << (bits - 1)) - 1
+    return max(-high - 1, min(high, value))
+
+
+def wrap(value, bits):
+    """Wrap an integer to a signed word of the given width."""
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def rrc_pulse(t, beta=ROLLOFF):
+    """Root-raised-cosine pulse at time t in symbols, peak 1 - beta + 4 beta / pi."""
+    if abs(t) < 1e-12:
+        return 1.0 - beta + 4.0 * beta / math.pi
+    if abs(abs(t) - 1.0 / (4.0 * beta)) < 1e-9:
+        return beta / math.sqrt(2.0) * ((1 + 2 / math.pi) * math.sin(math.pi / (4 * beta))
+                                        + (1 - 2 / math.pi) * math.cos(math.pi / (4 * beta)))
+    numerator = math.sin(math.pi * t * (1 - beta)) + 4 * beta * t * math.cos(math.pi * t * (1 + beta))
+    return numerator / (math.pi * t * (1 - (4 * beta * t) ** 2))
+
+
+def reset_coefficients(mf_taps=17):
+    """Reset values h[0] (outer) .. h[(mf_taps-1)/2] (centre): unit-energy RRC 0.35 at 2 samples per symbol."""
+    if mf_taps not in LEGAL_TAPS:
+        raise ValueError("MF_TAPS must be odd, 13 to 21")
+    centre = (mf_taps - 1) // 2
+    taps = [rrc_pulse((n - centre) / 2.0) for n in range(mf_taps)]
+    energy = math.sqrt(sum(v * v for v in taps))
+    return [int(round(taps[n] / energy * (1 << COEF_FRAC))) for n in range(centre + 1)]
+
+
+def sine_table():
+    """Quarter-wave table T[0..64] = round(255 sin(2 pi k / 256))."""
+    return [int(round(255 * math.sin(2 * math.pi * k / 256))) for k in range(65)]
+
+
+SINE_TABLE = sine_table()
+
+
+def table_sin(phase8):
+    """Sine of an 8-bit phase from the quarter-wave table."""
+    quadrant = phase8 >> 6
+    index = phase8 & 63
+    magnitude = SINE_TABLE[index] if quadrant in (0, 2) else SINE_TABLE[64 - index]
+    return magnitude if quadrant < 2 else -magnitude
+
+
+def table_cos(phase8):
+    """Cosine of an 8-bit phase from the quarter-wave table."""
+    return table_sin((phase8 + 64) & 255)
+
+
+def default_config(mf_taps=17):
+    """Configuration at reset as a dict of fields."""
+    coefs = reset_coefficients(mf_taps) + [0] * (MAX_COEFS - (mf_taps + 1) // 2)
+    return {
+        "coef": coefs,
+        "tim_kp": 5, "tim_ki": 13,
+        "car_kp": 4, "car_ki": 9,
+        "car_freq_init": 0,
+        "tim_lock_on": 40, "tim_lock_off": 20,
+        "car_lock_on": 224, "car_lock_off": 160,
+    }
+
+
+# Register map of 0x00-0x17 (address: field, low bit, width, signed)
+REGISTER_FIELDS = {
+    0x10: [("tim_kp", 0, 4, False), ("tim_ki", 4, 4, False)],
+    0x11: [("car_kp", 0, 4, False), ("car_ki", 4, 4, False)],
+    0x12: [("car_freq_init", 0, 16, True)],
+    0x13: [("tim_lock_on", 0, 16, True)],
+    0x14: [("tim_lock_off", 0, 16, True)],
+    0x15: [("car_lock_on", 0, 9, False)],
+    0x16: [("car_lock_off", 0, 9, False)],
+}
+
+
+def write_register(config, address, data, mf_taps=17):
+    """Apply one 16-bit band register write to a configuration dict."""
+    if address <= 0x0A:
+        if address <= (mf_taps - 1) // 2:
+            config["coef"][address] = wrap(data, COEF_BITS)
+        return
+    for name, low, width, signed in REGISTER_FIELDS.get(address, []):
+        value = (data >> low) & ((1 << width) - 1)
+        config[name] = wrap(value, width) if signed else value
+
+
+def encode_registers(config, mf_taps=17):
+    """List of (address, data) writes that load a configuration dict."""
+    writes = [(k, config["coef"][k] & 0xFFFF) for k in range((mf_taps + 1) // 2)]
+    for address, fields in REGISTER_FIELDS.items():
+        data = 0
+        for name, low, width, _signed in fields:
+            data |= (config[name] & ((1 << width) - 1)) << low
+        writes.append((address, data))
+    return writes
+
+
+class MatchedFilter:
+    """mf_rrc: shared-multiplier symmetric FIR, one output pair per input sample."""
+
+    def __init__(self, mf_taps=17):
+        self.taps = mf_taps
+        self.centre = (mf_taps - 1) // 2
+        self.mults = (self.centre + 2) // 2
+        self.clear()
+
+    def clear(self):
+        """Reset or restart state."""
+        self.line = [[0] * self.taps, [0] * self.taps]
+        self.busy = 0
+        self.slot = 0
+        self.s1 = (0, 0, [0] * self.mults, [0] * self.mults)
+        self.s2 = (0, 0, [0] * self.mults, [0] * self.mults)
+        self.s3 = (0, 0, 0, 0)
+        self.acc = [0, 0]
+        self.last = 0
+        self.out_valid = 0
+        self.out = [0, 0]
+
+    def outputs(self):
+        """Registered outputs (valid, i, q)."""
+        return self.out_valid, self.out[0], self.out[1]
+
+    def tick(self, restart, in_valid, in_i, in_q, coef):
+        """Advance one clock."""
+        if restart:
+            out = self.out
+            self.clear()
+            self.out = out
+            return
+        load = in_valid
+
+        # stage 1: select pair, pre-add, select coefficient
+        s1_pre = [0] * self.mults
+        s1_coef = [0] * self.mults
+        if self.busy:
+            rail = self.slot & 1
+            line = self.line[rail]
+            for m in range(self.mults):
+                pair = 2 * m + (self.slot >> 1)
+                if pair < self.centre:
+                    s1_pre[m] = line[pair] + line[self.taps - 1 - pair]
+                    s1_coef[m] = coef[pair]
+                elif pair == self.centre:
+                    s1_pre[m] = line[pair]
+                    s1_coef[m] = coef[pair]
+        new_s1 = (self.busy, self.slot, s1_pre, s1_coef)
+
+        # stage 2: split products
+        valid, slot, pre, cf = self.s1
+        high = [pre[m] * (cf[m] >> 5) for m in range(self.mults)]
+        low = [pre[m] * (cf[m] & 31) for m in range(self.mults)]
+        new_s2 = (valid, slot, high, low)
+
+        # stage 3: sum over multipliers
+        valid, slot, high, low = self.s2
+        new_s3 = (valid, slot, sum(high), sum(low))
+
+        # stage 4: accumulate per rail
+        valid, slot, sum_high, sum_low = self.s3
+        acc = list(self.acc)
+        if valid:
+            term = (sum_high << 5) + sum_low
+            rail = slot & 1
+            acc[rail] = term if slot < 2 else acc[rail] + term
+        last = valid and slot == 3
+
+        # stage 5: round and saturate
+        if self.last:
+            self.out = [sat((self.acc[r] + 256) >> 9, MF_OUT_BITS) for r in range(2)]
+        self.out_valid = self.last
+
+        if load:
+            self.line = [[in_i] + self.line[0][:-1], [in_q] + self.line[1][:-1]]
+        if load:
+            self.busy, self.slot = 1, 0
+        elif self.busy:
+            self.busy, self.slot = int(self.slot != 3), (self.slot + 1) & 3
+        self.s1, self.s2, self.s3 = new_s1, new_s2, new_s3
+        self.acc = acc
+        self.last = int(last)
+
+
+def farrow_terms(window):
+    """Farrow terms C0..C3 (six times the cubic Lagrange coefficients) from s[-1], s0, s1, s2."""
+    s_m1, s_0, s_1, s_2 = window
+    c0 = 6 * s_0
+    c1 = -2 * s_m1 - 3 * s_0 + 6 * s_1 - s_2
+    c2 = 3 * s_m1 - 6 * s_0 + 3 * s_1
+    c3 = -s_m1 + 3 * s_0 - 3 * s_1 + s_2
+    return c0, c1, c2, c3
+
+
+def farrow_value(terms, mu):
+    """Interpolant at mu/256 after s0, scaled by 0.75, as the RTL computes it."""
+    square = (mu * mu) >> 8
+    cube = (square * mu) >> 8
+    c0, c1, c2, c3 = terms
+    total = (c0 << 8) + c1 * mu + c2 * square + c3 * cube + 1024
+    return sat(total >> 11, MF_OUT_BITS)
+
+
+class FarrowInterp:
+    """farrow_interp: cubic Farrow with I and Q sharing three multipliers."""
+
+    def __init__(self):
+        self.clear()
+
+    def clear(self):
+        """Reset or restart state."""
+        self.window = [[0] * 4, [0] * 4]
+        self.terms = [(0, 0, 0, 0), (0, 0, 0, 0)]
+        self.delay = [0, 0, 0]
+        self.p1 = (0, 0, 0, 0)
+        self.p2 = (0, 0, 0, 0, 0)
+        self.p3 = (0, 0, 0, 0, 0)
+        self.prod = (0, 0, 0, 0, 0, 0, 0)
+        self.out_i = 0
+        self.out_q = 0
+        self.out_valid = 0
+        self.out_on = 0
+
+    def outputs(self):
+        """Registered outputs (valid, on-time flag, i, q)."""
+        return self.out_valid, self.out_on, self.out_i, self.out_q
+
+    def tick(self, restart, mf_valid, mf_i, mf_q, strobe):
+        """Advance one clock; strobe = (first, mu_first, on_first, second, mu_second, on_second)."""
+        if restart:
+            keep = (self.out_i, self.out_q)
+            self.clear()
+            self.out_i, self.out_q = keep
+            return
+        first, mu_first, on_first, second, mu_second, on_second = strobe
+
+        # launch: square of mu
+        if self.delay[0] and first:
+            launch = (1, mu_first, on_first)
+        elif self.delay[2] and second:
+            launch = (1, mu_second, on_second)
+        else:
+            launch = (0, 0, 0)
+        new_p1 = (launch[0], launch[1], (launch[1] * launch[1]) >> 8, launch[2])
+
+        # cube of mu
+        valid, mu, square, on = self.p1
+        new_p2 = (valid, mu, square, (square * mu) >> 8, on)
+
+        # products, rail I then rail Q
+        if self.p2[0]:
+            rail, (valid, mu, square, cube, on) = 0, self.p2
+        else:
+            rail, (valid, mu, square, cube, on) = 1, self.p3
+        c0, c1, c2, c3 = self.terms[rail]
+        new_prod = (valid, rail, on, c0, c1 * mu, c2 * square, c3 * cube)
+
+        # sum, scale and saturate
+        valid, rail, on, c0, p1, p2, p3 = self.prod
+        out_valid = 0
+        if valid:
+            value = sat(((c0 << 8) + p1 + p2 + p3 + 1024) >> 11, MF_OUT_BITS)
+            if rail == 0:
+                self.out_i = value
+            else:
+                self.out_q = value
+                out_valid = 1
+        self.out_valid = out_valid
+        self.out_on = on if valid and rail == 1 else self.out_on
+
+        if self.delay[1]:
+            self.terms = [farrow_terms(self.window[r][::-1]) for r in range(2)]
+        if mf_valid:
+            self.window = [[mf_i] + self.window[0][:3], [mf_q] + self.window[1][:3]]
+        self.delay = [mf_valid, self.delay[0], self.delay[1]]
+        self.p3 = self.p2
+        self.p1, self.p2, self.prod = new_p1, new_p2, new_prod
+
+
+class TimingLoop:
+    """timing_loop: modulo-1 controller, decision-aided Gardner detector, PI filter."""
+
+    def __init__(self):
+        self.clear()
+
+    def clear(self):
+        """Reset or restart state."""
+        self.r = 1 << R_FRAC
+        self.next_on = 0
+        self.strobe = (0, 0, 0, 0, 0, 0)
+        self.mid = [0, 0]
+        self.prev_neg = [0, 0]
+        self.err_valid = 0
+        self.err = 0
+        self.integ = 0
+        self.ctrl = 0
+
+    def outputs(self):
+        """Registered strobe outputs and the integrator."""
+        return self.strobe, self.integ
+
+    def tick(self, restart, mf_valid, farrow, kp, ki):
+        """Advance one clock."""
+        if restart:
+            self.clear()
+            return
+        step = (1 << R_FRAC) + self.ctrl
+
+        # controller on each filtered sample
+        if mf_valid:
+            one = 1 << R_FRAC
+            r1 = self.r - one
+            r2 = r1 + step
+            r3 = r2 + step
+            first = int(r1 < one)
+            second = int(first and r2 < one)
+            mu_first = (r1 >> (R_FRAC - MU_BITS)) & 255
+            mu_second = (r2 >> (R_FRAC - MU_BITS)) & 255
+            self.strobe = (first, mu_first, self.next_on, second, mu_second, 1 - self.next_on)
+            self.r = r3 if second else (r2 if first else r1)
+            self.next_on ^= (first ^ second)
+
+        # loop filter
+        if self.err_valid:
+            integ = sat(self.integ + ((self.err << 12) >> ki), TIM_INTEG_BITS)
+            ctrl = (integ >> 8) + ((self.err << 12) >> kp)
+            self.integ = integ
+            self.ctrl = max(-TIM_CTRL_LIMIT, min(TIM_CTRL_LIMIT, ctrl))
+
+        # detector
+        valid, on, y_i, y_q = farrow
+        self.err_valid = int(valid and on)
+        if valid and on:
+            err = 0
+            for rail, value in enumerate((y_i, y_q)):
+                neg = int(value < 0)
+                if self.prev_neg[rail] != neg:
+                    err += -2 * self.mid[rail] if self.prev_neg[rail] else 2 * self.mid[rail]
+                self.prev_neg[rail] = neg
+            self.err = err
+        elif valid:
+            self.mid = [y_i, y_q]
+
+
+class CarrierLoop:
+    """derotator, carrier_loop and carrier_nco together, stage by stage."""
+
+    def __init__(self, freq_init=0):
+        self.clear(freq_init)
+
+    def clear(self, freq_init=0):
+        """Reset or restart state; restart loads the initial frequency."""
+        self.d1 = (0, 0, 0, 0, 0)
+        self.rot_valid = 0
+        self.rot = [0, 0]
+        self.ped_valid = 0
+        self.ped = 0
+        self.ctrl_valid = 0
+        self.ctrl = 0
+        self.integ = freq_init << 10
+        self.phase_valid = 0
+        self.phase = 0
+        self.cos = 255
+        self.sin = 0
+
+    def outputs(self):
+        """Registered outputs (sym_valid, rot_i, rot_q)."""
+        return self.rot_valid, self.rot[0], self.rot[1]
+
+    def tick(self, restart, in_valid, in_i, in_q, kp, ki, freq_init):
+        """Advance one clock."""
+        if restart:
+            rot = self.rot
+            self.clear(freq_init)
+            self.rot = rot
+            return
+
+        cos_now, sin_now = self.cos, self.sin
+
+        # table lookup
+        if self.phase_valid:
+            top = self.phase >> (PHASE_BITS - 8)
+            self.cos, self.sin = table_cos(top), table_sin(top)
+        self.phase_valid = self.ctrl_valid
+
+        # phase accumulator
+        if self.ctrl_valid:
+            self.phase = (self.phase + self.ctrl) & ((1 << PHASE_BITS) - 1)
+
+        # loop filter
+        if self.ped_valid:
+            integ = sat(self.integ + ((self.ped << 12) >> ki), CAR_INTEG_BITS)
+            self.ctrl = wrap((integ >> 4) + ((self.ped << 12) >> kp), PHASE_BITS)
+            self.integ = integ
+        self.ctrl_valid = self.ped_valid
+
+        # decision and phase error
+        if self.rot_valid:
+            d_i, d_q = self.rot
+            self.ped = (d_q if d_i >= 0 else -d_q) - (d_i if d_q >= 0 else -d_i)
+        self.ped_valid = self.rot_valid
+
+        # second multiplier stage
+        valid, p_ic, p_qs, p_qc, p_is = self.d1
+        if valid:
+            self.rot = [sat((p_ic + p_qs + 128) >> 8, MF_OUT_BITS),
+                        sat((p_qc - p_is + 128) >> 8, MF_OUT_BITS)]
+        self.rot_valid = valid
+
+        # first multiplier stage
+        if in_valid:
+            self.d1 = (1, in_i * cos_now, in_q * sin_now, in_q * cos_now, in_i * sin_now)
+        else:
+            self.d1 = (0,) + self.d1[1:]
+
+
+class LockDetect:
+    """lock_detect: timing and carrier lock over windows of 256 symbols."""
+
+    def __init__(self):
+        self.clear()
+
+    def clear(self):
+        """Reset or restart state."""
+        self.mid_mag = 0
+        self.metric_valid = 0
+        self.metric = 0
+        self.tim_sum = 0
+        self.tim_count = 0
+        self.tim_lock = 0
+        self.good_valid = 0
+        self.good = 0
+        self.car_good = 0
+        self.car_count = 0
+        self.car_lock = 0
+
+    def tick(self, restart, farrow, rotated, config):
+        """Advance one clock."""
+        if restart:
+            self.clear()
+            return
+
+        # timing window
+        if self.metric_valid:
+            total = self.tim_sum + self.metric
+            if self.tim_count == LOCK_WINDOW - 1:
+                mean = total >> 8
+                if mean >= config["tim_lock_on"]:
+                    self.tim_lock = 1
+                elif mean < config["tim_lock_off"]:
+                    self.tim_lock = 0
+                total = 0
+            self.tim_sum = total
+            self.tim_count = (self.tim_count + 1) & (LOCK_WINDOW - 1)
+
+        # carrier window
+        if self.good_valid:
+            total = self.car_good + self.good
+            if self.car_count == LOCK_WINDOW - 1:
+                if total >= config["car_lock_on"]:
+                    self.car_lock = 1
+                elif total < config["car_lock_off"]:
+                    self.car_lock = 0
+                total = 0
+            self.car_good = total
+            self.car_count = (self.car_count + 1) & (LOCK_WINDOW - 1)
+
+        # per-symbol metrics
+        valid, on, y_i, y_q = farrow
+        magnitude = abs(y_i) + abs(y_q)
+        self.metric_valid = int(valid and on)
+        if valid and on:
+            self.metric = magnitude - self.mid_mag
+        elif valid:
+            self.mid_mag = magnitude
+        rot_valid, d_i, d_q = rotated
+        self.good_valid = rot_valid
+        if rot_valid:
+            a, b = abs(d_i), abs(d_q)
+            self.good = int((abs(a - b) << 2) < a + b)
+
+
+class DemodChain:
+    """demod_chain: subband samples in, QPSK decisions, locks and telemetry out, clock by clock."""
+
+    def __init__(self, config=None, mf_taps=17):
+        self.taps = mf_taps
+        self.config = dict(config) if config else default_config(mf_taps)
+        self.config["coef"] = list(self.config["coef"])
+        self.mf = MatchedFilter(mf_taps)
+        self.farrow = FarrowInterp()
+        self.timing = TimingLoop()
+        self.carrier = CarrierLoop()
+        self.lock = LockDetect()
+        self.cycle = 0
+
+    def telemetry(self):
+        """Current (tim_freq, car_freq, car_phase) as 16-bit unsigned words."""
+        return ((self.timing.integ >> (TIM_INTEG_BITS - 16)) & 0xFFFF,
+                (self.carrier.integ >> (CAR_INTEG_BITS - 16)) & 0xFFFF,
+                self.carrier.phase >> (PHASE_BITS - 16))
+
+    def outputs(self):
+        """Current (sym_valid, sym_dibit, tim_lock, car_lock)."""
+        valid, d_i, d_q = self.carrier.outputs()
+        return valid, (int(d_i < 0) << 1) | int(d_q < 0), self.lock.tim_lock, self.lock.car_lock
+
+    def tick(self, restart=0, sb_valid=0, sb_i=0, sb_q=0):
+        """Advance one clock with the inputs present in this cycle."""
+        cfg = self.config
+        mf = self.mf.outputs()
+        farrow = self.farrow.outputs()
+        strobe, _ = self.timing.outputs()
+        rotated = self.carrier.outputs()
+        self.mf.tick(restart, sb_valid and not restart, sb_i, sb_q, cfg["coef"])
+        self.farrow.tick(restart, mf[0], mf[1], mf[2], strobe)
+        self.timing.tick(restart, mf[0], farrow, cfg["tim_kp"], cfg["tim_ki"])
+        self.carrier.tick(restart, farrow[0] and farrow[1], farrow[2], farrow[3],
+                          cfg["car_kp"], cfg["car_ki"], cfg["car_freq_init"])
+        self.lock.tick(restart, farrow, rotated, cfg)
+        self.cycle += 1
+
+    def run(self, samples_i, samples_q, spacing=4, start=0):
+        """Feed samples every spacing clocks; return a list of (clock, dibit, tim_lock, car_lock, tim_freq, car_freq, car_phase)."""
+        symbols = []
+        total = start + spacing * len(samples_i) + 64
+        index = 0
+        for clock in range(total):
+            valid = clock >= start and (clock - start) % spacing == 0 and index < len(samples_i)
+            sample = (samples_i[index], samples_q[index]) if valid else (0, 0)
+            self.tick(0, int(valid), sample[0], sample[1])
+            index += int(valid)
+            sym_valid, dibit, tim_lock, car_lock = self.outputs()
+            if sym_valid:
+                symbols.append((self.cycle, dibit, tim_lock, car_lock) + self.telemetry())
+        return symbols
