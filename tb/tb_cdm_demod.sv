@@ -1,0 +1,754 @@
+// Demodulator partition testbench
+`timescale 1ns / 1ps
+
+module tb_cdm_demod;
+
+  localparam int PARAM_COUNT = 16;
+  localparam int MAX_SAMPLES = 1 << 16;
+  localparam int MAX_WORDS = 1 << 13;
+  localparam logic [31:0] MARKER = 32'h1ACFFC1D;
+
+  // Clock and run control
+  real         period_ns = 7.30;
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  int unsigned cycle = 0;
+  int unsigned cycle_limit = 400000;
+  int          errors = 0;
+  string       test = "fifo";
+  string       case_name = "demod_nominal";
+
+  // Ports
+  logic [13:0] sb_i = '0;
+  logic [13:0] sb_q = '0;
+  logic        sb_valid = 1'b0;
+  logic        cfg_we = 1'b0;
+  logic [7:0]  cfg_addr = '0;
+  logic [15:0] cfg_wdata = '0;
+  logic        rd_en = 1'b0;
+  logic [8:0]  rd_addr = '0;
+  logic [31:0] rd_data;
+  logic        rd_mark;
+  logic [8:0]  wr_addr;
+  logic [8:0]  mark_addr;
+  logic        mark_seen;
+  logic        tim_lock;
+  logic        car_lock;
+  logic        frm_lock;
+  logic        fifo_ovf;
+  logic [3:0]  st_addr = '0;
+  logic [15:0] st_data;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [3:0]  scan_in = '0;
+  logic [3:0]  scan_out;
+  logic        bist_start = 1'b0;
+  logic        bist_done;
+  logic [1:0]  bist_fail;
+
+  cdm_demod dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .sb_i       (sb_i),
+    .sb_q       (sb_q),
+    .sb_valid   (sb_valid),
+    .cfg_we     (cfg_we),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .rd_en      (rd_en),
+    .rd_addr    (rd_addr),
+    .rd_data    (rd_data),
+    .rd_mark    (rd_mark),
+    .wr_addr    (wr_addr),
+    .mark_addr  (mark_addr),
+    .mark_seen  (mark_seen),
+    .tim_lock   (tim_lock),
+    .car_lock   (car_lock),
+    .frm_lock   (frm_lock),
+    .fifo_ovf   (fifo_ovf),
+    .st_addr    (st_addr),
+    .st_data    (st_data),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .bist_start (bist_start),
+    .bist_done  (bist_done),
+    .bist_fail  (bist_fail)
+  );
+
+  // Stimulus and expected words
+  logic [27:0] samples [0:MAX_SAMPLES-1];
+  logic [31:0] band [0:PARAM_COUNT+MAX_WORDS-1];
+  int          sample_count;
+  int          word_count;
+  int          frame_words;
+  bit          periodic;
+
+  // Report a failed check
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL: too many errors");
+      $finish;
+    end
+  endfunction
+
+  function automatic logic [31:0] expected_word(longint index);
+    if (periodic) return band[PARAM_COUNT + int'(index % word_count)];
+    if (index < 0 || index >= word_count) return 32'hxxxxxxxx;
+    return band[PARAM_COUNT + int'(index)];
+  endfunction
+
+  function automatic logic [8:0] next_address(logic [8:0] address, int step);
+    return 9'((int'(address) + step) % 512);
+  endfunction
+
+  function automatic int distance(logic [8:0] ahead, logic [8:0] behind);
+    return (int'(ahead) - int'(behind) + 512) % 512;
+  endfunction
+
+  // Generate the clock
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Stop a run that hangs
+  always @(posedge clk) begin
+    if (cycle >= cycle_limit) begin
+      $display("BENCH FAIL: watchdog at cycle %0d in %s", cycle, test);
+      $finish;
+    end
+  end
+
+  // Print progress
+  initial begin
+    forever begin
+      repeat (20000) @(posedge clk);
+      $display("cycle %0d: locks %b%b%b wr_addr %0d mark_seen %b, %0d words checked, %0d errors",
+               cycle, tim_lock, car_lock, frm_lock, wr_addr, mark_seen, words_checked, errors);
+    end
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // Sample player, one subband sample per 4 clocks
+  bit          playing = 0;
+  int          sample_index = 0;
+  bit          stream_done = 0;
+
+  initial begin
+    int phase;
+    phase = 0;
+    forever begin
+      @(negedge clk);
+      sb_valid = 1'b0;
+      if (playing) begin
+        phase = (phase + 1) % 4;
+        if (phase == 0) begin
+          if (sample_index >= sample_count && periodic) sample_index = 0;
+          if (sample_index < sample_count) begin
+            {sb_i, sb_q} = samples[sample_index];
+            sb_valid = 1'b1;
+            sample_index++;
+          end else begin
+            stream_done = 1;
+          end
+        end
+      end
+    end
+  end
+
+  // Write one band register
+  task automatic write_register(logic [7:0] address, logic [15:0] value);
+    @(negedge clk);
+    cfg_we = 1'b1;
+    cfg_addr = address;
+    cfg_wdata = value;
+    @(negedge clk);
+    cfg_we = 1'b0;
+  endtask
+
+  // Status register read through st_addr
+  task automatic read_status(logic [3:0] address, output logic [15:0] value);
+    @(negedge clk);
+    st_addr = address;
+    @(negedge clk);
+    @(negedge clk);
+    value = st_data;
+  endtask
+
+  // Deskew reader as the top runs it, with its expected words
+  localparam int READ_MARK = 1;
+  localparam int READ_HEAD = 2;
+  localparam int READ_RUN = 3;
+  bit          reader_on = 0;
+  int          reader_state = 0;
+  logic [8:0]  read_address;
+  longint      read_index;
+  int          words_checked = 0;
+  int          markers_checked = 0;
+  int unsigned last_issue = 0;
+  bit          pending = 0;
+  int unsigned pending_edge;
+  int          pending_kind;
+  logic [31:0] pending_word;
+  bit          pending_mark;
+  bit          pending_data_known;
+  bit          pending_mark_known;
+  logic [31:0] held_data;
+  bit          held_mark;
+  logic [31:0] previous_data;
+  logic [8:0]  last_read_address;
+
+  // armed state of the FIFO, as the contract gives it
+  bit          armed = 0;
+  logic [8:0]  armed_address;
+  int          overflows_expected = 0;
+  int          overflows_seen = 0;
+  int unsigned overflow_due = 0;
+  bit          overflow_pending = 0;
+
+  // clear events that the bench causes
+  bit          clear_pending = 0;
+  bit          inputs_blocked = 0;
+
+  // Find the frame whose first payload word follows the marker
+  function automatic longint find_frame(logic [31:0] word);
+    longint found;
+    int     frames;
+    found = -1;
+    frames = word_count / frame_words;
+    for (int frame = 0; frame < frames; frame++) begin
+      if (band[PARAM_COUNT + frame * frame_words + 1] == word) begin
+        if (found >= 0) return -2;
+        found = frame;
+      end
+    end
+    return found;
+  endfunction
+
+  // Issue a read at the edge after this negedge
+  task automatic issue_read(logic [8:0] address, int kind, bit data_known, logic [31:0] word, bit mark_known, bit mark);
+    rd_en = 1'b1;
+    rd_addr = address;
+    last_issue = cycle + 1;
+    if (!inputs_blocked) begin
+      pending = 1;
+      pending_edge = cycle + 1;
+      pending_kind = kind;
+      pending_word = word;
+      pending_mark = mark;
+      pending_data_known = data_known;
+      pending_mark_known = mark_known;
+      armed = 1;
+      armed_address = next_address(address, 1);
+      last_read_address = address;
+    end
+  endtask
+
+  // Check read data at edge n+3 and held data before it
+  initial begin
+    forever begin
+      @(negedge clk);
+      rd_en = 1'b0;
+      if (!rst_n) begin
+        held_data = rd_data;
+        held_mark = rd_mark;
+        pending = 0;
+      end else if (pending && cycle == pending_edge + 3) begin
+        pending = 0;
+        previous_data = held_data;
+        held_data = rd_data;
+        held_mark = rd_mark;
+        if ((pending_data_known && rd_data !== pending_word) || (pending_mark_known && rd_mark !== pending_mark)) begin
+          fail($sformatf("read of address %0d at edge %0d: got %h mark %b, expected %h mark %b",
+                         last_read_address, pending_edge, rd_data, rd_mark, pending_word, pending_mark));
+        end else if (pending_data_known) begin
+          words_checked++;
+          if (pending_mark) markers_checked++;
+        end
+        if (pending_kind == READ_HEAD) begin
+          longint frame;
+          frame = find_frame(rd_data);
+          if (frame < 0) begin
+            fail($sformatf("word %h after the marker starts no frame of the band (%0d)", rd_data, frame));
+            reader_state = 0;
+          end else begin
+            reader_state = READ_RUN;
+            read_index = frame * frame_words + 2;
+            words_checked++;
+            $display("cycle %0d: reader on frame %0d of the band", cycle, frame);
+          end
+        end
+      end else if (rd_data !== held_data || rd_mark !== held_mark) begin
+        fail($sformatf("rd_data changed to %h mark %b from %h mark %b with no read due", rd_data, rd_mark, held_data, held_mark));
+        held_data = rd_data;
+        held_mark = rd_mark;
+      end
+    end
+  end
+
+  // Reader decisions at each negedge
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (!reader_on || !rst_n) begin
+        reader_state = 0;
+      end else if (reader_state == 0) begin
+        if (mark_seen && wr_addr == next_address(mark_addr, 1) && !pending) begin
+          reader_state = READ_MARK;
+          read_address = mark_addr;
+          $display("cycle %0d: reader aligned on the marker word at address %0d", cycle, mark_addr);
+        end
+      end else if (!pending && cycle + 1 >= last_issue + 4 && distance(wr_addr, read_address) >= 3) begin
+        if (reader_state == READ_MARK) begin
+          issue_read(read_address, READ_MARK, 1, MARKER, 1, 1);
+          read_address = next_address(read_address, 1);
+          reader_state = READ_HEAD;
+        end else if (reader_state == READ_HEAD) begin
+          issue_read(read_address, READ_HEAD, 0, 0, 1, 0);
+          read_address = next_address(read_address, 1);
+          reader_state = -1;
+        end else if (reader_state == READ_RUN) begin
+          issue_read(read_address, READ_RUN, 1, expected_word(read_index), 1, (read_index % frame_words) == 0);
+          read_address = next_address(read_address, 1);
+          read_index++;
+        end
+      end
+    end
+  end
+
+  // Writer state rules and overflow arming
+  logic [8:0] last_wr_addr;
+  logic [8:0] last_mark_addr;
+  logic       last_mark_seen;
+  logic       last_frm_lock;
+  bit         writer_checked = 0;
+  int         marker_writes = 0;
+  int         frm_lock_falls = 0;
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (!rst_n) begin
+        writer_checked = 0;
+      end else if (writer_checked) begin
+        bit wrote;
+        wrote = wr_addr != last_wr_addr;
+        if (wrote && !(clear_pending && wr_addr == 0) && wr_addr != next_address(last_wr_addr, 1)) begin
+          fail($sformatf("wr_addr stepped from %0d to %0d", last_wr_addr, wr_addr));
+        end
+        if (wrote && !clear_pending && !last_frm_lock && !frm_lock) begin
+          fail($sformatf("wr_addr advanced to %0d while frm_lock was 0", wr_addr));
+        end
+        if (mark_addr != last_mark_addr && !clear_pending) begin
+          marker_writes++;
+          if (!wrote || mark_addr != last_wr_addr || !mark_seen) begin
+            fail($sformatf("mark_addr became %0d with wr_addr %0d -> %0d and mark_seen %b",
+                           mark_addr, last_wr_addr, wr_addr, mark_seen));
+          end
+        end
+        if (mark_seen && !last_mark_seen && mark_addr == last_mark_addr && !clear_pending) begin
+          fail("mark_seen rose with no marker word written");
+        end
+        if (!mark_seen && last_mark_seen && !clear_pending && distance(wr_addr, mark_addr) != 510) begin
+          fail($sformatf("mark_seen fell with wr_addr %0d and mark_addr %0d", wr_addr, mark_addr));
+        end
+        if (mark_seen && distance(wr_addr, mark_addr) >= 510) begin
+          fail($sformatf("mark_seen still 1 with wr_addr %0d and mark_addr %0d", wr_addr, mark_addr));
+        end
+        if (last_frm_lock && !frm_lock) frm_lock_falls++;
+        if (wrote && armed && distance(last_wr_addr, armed_address) >= 510) begin
+          armed = 0;
+          overflows_expected++;
+          overflow_pending = 1;
+          overflow_due = cycle;
+          $display("cycle %0d: write at %0d is 510 words past the armed address %0d, overflow expected",
+                   cycle, last_wr_addr, armed_address);
+        end
+      end
+      if (fifo_ovf) begin
+        overflows_seen++;
+        if (!overflow_pending || cycle > overflow_due + 2) begin
+          fail($sformatf("fifo_ovf with no overflow due (wr_addr %0d, armed %b at %0d)", wr_addr, armed, armed_address));
+        end
+        overflow_pending = 0;
+      end
+      if (overflow_pending && cycle > overflow_due + 2) begin
+        fail("fifo_ovf missing after the overflowing write");
+        overflow_pending = 0;
+      end
+      writer_checked = rst_n;
+      last_wr_addr = wr_addr;
+      last_mark_addr = mark_addr;
+      last_mark_seen = mark_seen;
+      last_frm_lock = frm_lock;
+    end
+  end
+
+  // Load a case
+  task automatic load_case(string name);
+    string path;
+    path = {"tests/cases/", name, ".sb.hex"};
+    $readmemh(path, samples);
+    path = {"tests/cases/", name, ".band.hex"};
+    $readmemh(path, band);
+    if (band[0] !== 32'hCD3A0001) begin
+      $display("BENCH FAIL: %s is missing or not a band file", path);
+      $finish;
+    end
+    word_count = band[1];
+    frame_words = band[2];
+    periodic = band[3][0];
+    sample_count = band[4];
+    $display("case %s: %0d samples, %0d words, frames of %0d words%s", name, sample_count, word_count,
+             frame_words, periodic ? ", looped" : "");
+  endtask
+
+  // Reset, asserted at once and released after a rising edge
+  task automatic apply_reset(int length);
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    clear_pending = 1;
+    armed = 0;
+    repeat (length) @(negedge clk);
+    check_reset_outputs();
+    rst_n = 1'b1;
+  endtask
+
+  // Every output is 0 during reset
+  task automatic check_reset_outputs();
+    if (rd_data !== 0 || rd_mark !== 0 || wr_addr !== 0 || mark_addr !== 0 || mark_seen !== 0 ||
+        tim_lock !== 0 || car_lock !== 0 || frm_lock !== 0 || fifo_ovf !== 0 || st_data !== 0 ||
+        scan_out !== 0 || bist_done !== 0 || bist_fail !== 0) begin
+      fail($sformatf("outputs during reset: rd_data %h rd_mark %b wr_addr %0d mark_addr %0d mark_seen %b locks %b%b%b ovf %b st_data %h scan_out %h bist %b %b",
+                     rd_data, rd_mark, wr_addr, mark_addr, mark_seen, tim_lock, car_lock, frm_lock, fifo_ovf,
+                     st_data, scan_out, bist_done, bist_fail));
+    end
+    held_data = rd_data;
+    held_mark = rd_mark;
+  endtask
+
+  // Wait for the reader to check a number of words
+  task automatic wait_words(int count, int unsigned limit, string what);
+    int target;
+    target = words_checked + count;
+    while (words_checked < target) begin
+      @(negedge clk);
+      if (cycle > limit) begin
+        fail($sformatf("%s: %0d of %0d words checked by cycle %0d", what, words_checked - target + count, count, limit));
+        return;
+      end
+    end
+    $display("cycle %0d: %s, %0d words checked so far", cycle, what, words_checked);
+  endtask
+
+  // Run BIST and check its result
+  task automatic run_bist(logic [1:0] expect_fail, output int cycles);
+    int unsigned start;
+    logic [15:0] status;
+    @(negedge clk);
+    bist_start = 1'b1;
+    start = cycle + 1;
+    @(negedge clk);
+    bist_start = 1'b0;
+    clear_pending = 1;
+    armed = 0;
+    @(negedge clk);
+    if (bist_done !== 1'b0) fail("bist_done still 1 two edges after the start");
+    while (bist_done !== 1'b1) begin
+      if (cycle > start + 4000) begin
+        fail("BIST not done within 4,000 cycles");
+        cycles = -1;
+        return;
+      end
+      if (cycle > start + 4 && (wr_addr !== 0 || mark_seen !== 0)) fail($sformatf("writer not cleared during BIST (wr_addr %0d mark_seen %b)", wr_addr, mark_seen));
+      @(negedge clk);
+    end
+    cycles = cycle - start;
+    $display("cycle %0d: BIST done after %0d cycles, bist_fail %b", cycle, cycles, bist_fail);
+    if (bist_fail !== expect_fail) fail($sformatf("bist_fail %b, expected %b", bist_fail, expect_fail));
+    read_status(4'd7, status);
+    if (status !== {1'b1, 13'b0, expect_fail}) fail($sformatf("status register 7 reads %h after BIST", status));
+    clear_pending = 0;
+  endtask
+
+  // Start traffic and the reader, then wait for the first checked words
+  task automatic start_traffic();
+    write_register(8'h1C, 16'd256);
+    playing = 1;
+    reader_on = 1;
+    clear_pending = 0;
+  endtask
+
+  // Status port: latency and fixed contents
+  task automatic check_status_port();
+    logic [15:0] value;
+    logic [15:0] taps;
+    @(negedge clk);
+    st_addr = 4'd8;
+    @(negedge clk);
+    st_addr = 4'd9;
+    @(negedge clk);
+    st_addr = 4'd12;
+    if (st_data !== 16'd256) fail($sformatf("st_data %h two negedges after selecting FRAME_BYTES", st_data));
+    @(negedge clk);
+    st_addr = 4'd0;
+    taps = st_data;
+    if (taps < 13 || taps > 21 || taps[0] !== 1'b1) fail($sformatf("MF_TAPS reads %0d", taps));
+    @(negedge clk);
+    st_addr = 4'd5;
+    if (st_data !== 16'd0) fail($sformatf("status register 12 reads %h", st_data));
+    @(negedge clk);
+    if (st_data !== {13'b0, frm_lock, car_lock, tim_lock}) fail($sformatf("status register 0 reads %h", st_data));
+    @(negedge clk);
+    if (st_data !== {7'b0, wr_addr} && st_data !== {7'b0, last_wr_addr}) begin
+      fail($sformatf("status register 5 reads %h, wr_addr %0d", st_data, wr_addr));
+    end
+    for (int address = 10; address < 16; address++) begin
+      read_status(4'(address), value);
+      if (value !== 0) fail($sformatf("status register %0d reads %h", address, value));
+    end
+    read_status(4'd7, value);
+    if (value !== 16'd0) fail($sformatf("status register 7 reads %h before any BIST", value));
+    $display("cycle %0d: status port checked, MF_TAPS %0d", cycle, taps);
+  endtask
+
+  // Marker count in status register 4 follows the marker writes
+  task automatic check_marker_count(int base_writes, logic [15:0] base_count);
+    logic [15:0] value;
+    read_status(4'd4, value);
+    if (value !== 16'(base_count + (marker_writes - base_writes))) begin
+      fail($sformatf("status register 4 reads %0d, expected %0d", value, base_count + (marker_writes - base_writes)));
+    end
+  endtask
+
+  // Wait until no read is in flight and the next may be issued
+  task automatic wait_read_slot();
+    while (pending || cycle + 1 < last_issue + 4) @(negedge clk);
+  endtask
+
+  // Runs
+  initial begin
+    int          bist_cycles;
+    logic [15:0] value;
+    int unsigned restart_edge;
+    logic [31:0] held_before;
+    logic [31:0] earlier;
+    logic [8:0]  probe;
+    int          expect_mask;
+
+    void'($value$plusargs("test=%s", test));
+    if (test == "ppm_fast") case_name = "demod_ppm_fast";
+    if (test == "ppm_slow") case_name = "demod_ppm_slow";
+    load_case(case_name);
+    expect_mask = 0;
+    void'($value$plusargs("expect_fail=%d", expect_mask));
+    $display("run %s", test);
+
+    apply_reset(4);
+    clear_pending = 0;
+
+    case (test)
+      "fifo": begin
+        cycle_limit = 120000;
+        start_traffic();
+        wait_words(40, 70000, "first words after lock");
+        check_status_port();
+        read_status(4'd4, value);
+        begin
+          int base_writes;
+          base_writes = marker_writes;
+          wait_words(200, 110000, "steady reading");
+          check_marker_count(base_writes, value);
+        end
+        if (frm_lock_falls != 0) fail("frm_lock fell during steady traffic");
+        if (overflows_seen != 0) fail("fifo_ovf during steady traffic");
+      end
+
+      "overflow": begin
+        cycle_limit = 200000;
+        start_traffic();
+        wait_words(20, 70000, "first words after lock");
+        read_status(4'd6, value);
+        if (value !== 0) fail($sformatf("overflow count %0d before any overflow", value));
+        wait_read_slot();
+        reader_on = 0;
+        $display("cycle %0d: reader stopped after address %0d", cycle, last_read_address);
+        while (overflows_expected == 0 && cycle < 170000) @(negedge clk);
+        wait_cycles(2000);
+        if (overflows_seen != 1) fail($sformatf("%0d fifo_ovf pulses after one overflow", overflows_seen));
+        read_status(4'd6, value);
+        if (value !== 1) fail($sformatf("overflow count %0d after one overflow", value));
+        reader_on = 1;
+        wait_words(60, 195000, "reading again after the overflow");
+      end
+
+      "restart": begin
+        cycle_limit = 200000;
+        wait_cycles(10);
+        run_bist(2'b00, bist_cycles);
+        start_traffic();
+        wait_words(30, 70000, "first words after lock");
+        wait_read_slot();
+        reader_on = 0;
+        held_before = held_data;
+        earlier = previous_data;
+        probe = next_address(last_read_address, -1);
+
+        // restart at edge n, then a register write at n+1
+        @(negedge clk);
+        cfg_we = 1'b1;
+        cfg_addr = 8'h1F;
+        cfg_wdata = 16'h0001;
+        restart_edge = cycle + 1;
+        clear_pending = 1;
+        armed = 0;
+        @(negedge clk);
+        cfg_addr = 8'h1C;
+        cfg_wdata = 16'd512;
+        @(negedge clk);
+        cfg_we = 1'b0;
+        st_addr = 4'd8;
+        inputs_blocked = 1;
+
+        // write and BIST start at n+10
+        while (cycle + 1 < restart_edge + 10) @(negedge clk);
+        if (st_data !== 16'd512) fail($sformatf("FRAME_BYTES reads %0d after a write at edge n+1 of a restart", st_data));
+        cfg_we = 1'b1;
+        cfg_wdata = 16'd256;
+        bist_start = 1'b1;
+        @(negedge clk);
+        cfg_we = 1'b0;
+        bist_start = 1'b0;
+
+        // reads at n+17 (ignored) and n+18 (taken)
+        while (cycle + 1 < restart_edge + 17) @(negedge clk);
+        issue_read(probe, 0, 0, 0, 0, 0);
+        @(negedge clk);
+        inputs_blocked = 0;
+        issue_read(probe, 0, 1, earlier, 0, 0);
+        if (wr_addr !== 0 || mark_seen !== 0 || frm_lock !== 0 || tim_lock !== 0 || car_lock !== 0) begin
+          fail($sformatf("after restart: wr_addr %0d mark_seen %b locks %b%b%b", wr_addr, mark_seen, tim_lock, car_lock, frm_lock));
+        end
+        if (st_data !== 16'd256) fail($sformatf("FRAME_BYTES reads %0d after a write at edge n+10 of a restart", st_data));
+        if (bist_done !== 1'b1) fail("bist_start at edge n+10 of a restart was taken");
+        wait_cycles(5);
+        if (earlier === held_before) fail("restart probe words are equal, the check proves nothing");
+        $display("cycle %0d: restart edges checked, word at %0d reads %h", cycle, probe, rd_data);
+        clear_pending = 0;
+        reader_on = 1;
+        wait_words(60, 190000, "words after the restart");
+      end
+
+      "reset": begin
+        cycle_limit = 200000;
+        start_traffic();
+        wait_words(30, 70000, "first words after lock");
+        wait_read_slot();
+        reader_on = 0;
+        playing = 0;
+        @(posedge clk);
+        #(period_ns / 4.0);
+        rst_n = 1'b0;
+        clear_pending = 1;
+        armed = 0;
+        wait_cycles(3);
+        check_reset_outputs();
+        playing = 1;
+        rd_en = 1'b1;
+        cfg_we = 1'b1;
+        cfg_addr = 8'h1C;
+        cfg_wdata = 16'd1024;
+        wait_cycles(2);
+        check_reset_outputs();
+
+        // release, with a register write at the first edge
+        rd_en = 1'b0;
+        rst_n = 1'b1;
+        cfg_addr = 8'h1C;
+        cfg_wdata = 16'd256;
+        @(negedge clk);
+        cfg_we = 1'b0;
+        st_addr = 4'd8;
+        wait_cycles(2);
+        if (st_data !== 16'd256) fail($sformatf("FRAME_BYTES reads %0d after a write at the first edge out of reset", st_data));
+        clear_pending = 0;
+        reader_on = 1;
+        wait_words(60, 190000, "words after the reset");
+      end
+
+      "ppm_fast", "ppm_slow": begin
+        cycle_limit = 140000;
+        start_traffic();
+        wait_words(20, 70000, "first words after lock");
+        begin
+          int falls;
+          falls = frm_lock_falls;
+          while (!stream_done && cycle < 135000) @(negedge clk);
+          if (frm_lock_falls != falls) fail("frm_lock fell during the ppm run");
+        end
+        if (words_checked < 500) fail($sformatf("only %0d words checked over the ppm run", words_checked));
+      end
+
+      "bist": begin
+        cycle_limit = 160000;
+        start_traffic();
+        wait_words(30, 70000, "first words after lock");
+        wait_read_slot();
+        reader_on = 0;
+        held_before = held_data;
+        fork
+          run_bist(2'b00, bist_cycles);
+          begin
+            wait_cycles(40);
+            inputs_blocked = 1;
+            repeat (20) begin
+              @(negedge clk);
+              issue_read(9'd100, 0, 0, 0, 0, 0);
+              wait_cycles(60);
+            end
+            inputs_blocked = 0;
+          end
+        join
+        $display("FIGURE bist_cycles %0d", bist_cycles);
+        if (bist_cycles >= 4000) fail("BIST took 4,000 cycles or more");
+        @(negedge clk);
+        issue_read(9'd300, 0, 0, 0, 1, 0);
+        wait_cycles(5);
+        reader_on = 1;
+        wait_words(60, 150000, "words after BIST");
+        if (bist_done !== 1'b1 || bist_fail !== 2'b00) fail("BIST result did not hold");
+      end
+
+      "bist_fault": begin
+        cycle_limit = 20000;
+        wait_cycles(10);
+        run_bist(2'(expect_mask), bist_cycles);
+        $display("FIGURE bist_cycles %0d", bist_cycles);
+        wait_cycles(100);
+        if (bist_done !== 1'b1 || bist_fail !== 2'(expect_mask)) fail("BIST result did not hold");
+      end
+
+      default: fail({"unknown test ", test});
+    endcase
+
+    wait_cycles(10);
+    $display("words checked %0d, markers %0d, overflows %0d, cycles %0d", words_checked, markers_checked,
+             overflows_seen, cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
