@@ -1,0 +1,836 @@
+// Top-level testbench
+`timescale 1ns / 1ps
+
+module tb_cdm_top;
+
+  localparam int PARAM_COUNT = 16;
+  localparam int MAX_ENTRIES = 1 << 21;
+  localparam int MAX_WORDS = 1 << 16;
+  localparam int KIND_SAMPLE = 0;
+  localparam int KIND_CONFIG = 1;
+  localparam int KIND_IDLE = 2;
+
+  localparam logic [7:0] CAUSE_RESTART = 8'h01;
+  localparam logic [7:0] CAUSE_LOST = 8'h02;
+  localparam logic [7:0] CAUSE_OVERFLOW = 8'h04;
+  localparam logic [7:0] CAUSE_UNEQUAL = 8'h08;
+  localparam logic [7:0] CAUSE_ALIGNED = 8'h10;
+  localparam logic [7:0] CAUSE_REQUESTED = 8'h20;
+  localparam logic [7:0] CAUSE_EVENTS = 8'h0F;
+
+  // Clock and run control
+  real         period_ns = 7.30;
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  int unsigned cycle = 0;
+  int unsigned cycle_limit = 200000;
+  int          errors = 0;
+  string       test = "workload";
+  string       case_name = "top_nominal";
+  string       case_dir = "tests/cases";
+  int          seed = 1;
+
+  // Ports
+  logic [11:0] smp_i = '0;
+  logic [11:0] smp_q = '0;
+  logic        smp_valid = 1'b0;
+  logic        smp_cfg = 1'b0;
+  logic [7:0]  m_axis_tdata;
+  logic        m_axis_tvalid;
+  logic        m_axis_tlast;
+  logic        m_axis_tready = 1'b1;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        bist_start = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+  logic        bist_done;
+  logic        bist_fail;
+
+  cdm_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .smp_i         (smp_i),
+    .smp_q         (smp_q),
+    .smp_valid     (smp_valid),
+    .smp_cfg       (smp_cfg),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tready (m_axis_tready),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .bist_start    (bist_start),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .bist_done     (bist_done),
+    .bist_fail     (bist_fail)
+  );
+
+  // Stimulus and expected band words
+  logic [27:0] entries [0:MAX_ENTRIES-1];
+  logic [31:0] band [0:MAX_WORDS-1];
+  int          entry_count;
+  int          word_count;
+  int          frame_words;
+  bit          periodic;
+  int          slip_band;
+  int          bad_config_expected;
+  int          stop_entry;
+
+  // Report a failed check
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL: too many errors");
+      $finish;
+    end
+  endfunction
+
+  // Generate the clock
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Stop a run that hangs
+  always @(posedge clk) begin
+    if (cycle >= cycle_limit) begin
+      $display("BENCH FAIL: watchdog at cycle %0d in %s", cycle, test);
+      $finish;
+    end
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // Load a case
+  task automatic load_case(string name);
+    string path;
+    path = {case_dir, "/", name, ".smp.hex"};
+    $readmemh(path, entries);
+    path = {case_dir, "/", name, ".band.hex"};
+    $readmemh(path, band);
+    if (band[0] !== 32'hCD3A0001) begin
+      $display("BENCH FAIL: %s is missing or not a band file", path);
+      $finish;
+    end
+    word_count = band[1];
+    frame_words = band[2];
+    periodic = band[3][0];
+    entry_count = band[4];
+    slip_band = band[5] == 32'hFFFFFFFF ? -1 : int'(band[5]);
+    bad_config_expected = band[7];
+    stop_entry = band[8];
+    $display("case %s: %0d entries, %0d words per band, frames of %0d words%s", name, entry_count, word_count,
+             frame_words, periodic ? ", looped" : "");
+  endtask
+
+  // Stream player with configuration packets inserted as frame gaps
+  bit          playing = 0;
+  int          entry_index = 0;
+  int          idle_left = 0;
+  bit          stream_done = 0;
+  int          stream_limit = 0;
+  logic [23:0] inject [$];
+  int unsigned last_inject_edge = 0;
+  int          bad_config_sent = 0;
+  bit          manual = 0;
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (manual) continue;
+      smp_valid = 1'b0;
+      smp_cfg = 1'b0;
+      if (inject.size() > 0) begin
+        {smp_i, smp_q} = inject.pop_front();
+        smp_cfg = 1'b1;
+        last_inject_edge = cycle + 1;
+      end else if (playing && idle_left > 0) begin
+        idle_left--;
+      end else if (playing) begin
+        if (entry_index >= stream_limit && periodic) entry_index = 0;
+        if (entry_index < stream_limit) begin
+          logic [27:0] entry;
+          entry = entries[entry_index];
+          entry_index++;
+          case (int'(entry[27:24]))
+            KIND_SAMPLE: begin
+              {smp_i, smp_q} = entry[23:0];
+              smp_valid = 1'b1;
+            end
+            KIND_CONFIG: begin
+              {smp_i, smp_q} = entry[23:0];
+              smp_cfg = 1'b1;
+            end
+            KIND_IDLE: idle_left = int'(entry[23:0]) - 1;
+            default: fail($sformatf("entry %0d of kind %0d", entry_index - 1, entry[27:24]));
+          endcase
+        end else begin
+          stream_done = 1;
+        end
+      end
+    end
+  end
+
+  // Build one configuration packet with its check word
+  function automatic void build_packet(int target, int first, int values[$], ref logic [23:0] words [$]);
+    logic [23:0] sum;
+    words.push_back({4'hC, 4'(target), 8'(first), 8'(values.size())});
+    foreach (values[i]) words.push_back({8'h00, 16'(values[i])});
+    sum = 0;
+    foreach (words[i]) sum += words[i];
+    words.push_back(sum);
+  endfunction
+
+  // Queue one configuration packet
+  task automatic send_packet(int target, int first, int values[$]);
+    logic [23:0] words [$];
+    build_packet(target, first, values, words);
+    foreach (words[i]) inject.push_back(words[i]);
+  endtask
+
+  // Wait until every queued word has been sampled
+  task automatic wait_sent();
+    while (inject.size() > 0) @(negedge clk);
+    @(negedge clk);
+  endtask
+
+  // Output side: decoder ready
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+  int          ready_mode = READY_HIGH;
+
+  // Output stream state
+  int          data_words = 16;
+  byte         packet [$];
+  int unsigned packet_start_edge;
+  bit          in_packet = 0;
+  bit          held_valid = 0;
+  logic [7:0]  held_data;
+  logic        held_last;
+  int          packets_data = 0;
+  int          packets_incomplete = 0;
+  int          packets_lock = 0;
+  int          packets_bist = 0;
+  int          packets_telemetry = 0;
+  int          last_data_trailer = -1;
+  int          trailer_before_event = -1;
+
+  // alignment epochs of the merged stream
+  int          epoch = 0;
+  bit          aligned_seen = 0;
+  bit          data_allowed = 0;
+  bit          identified = 0;
+  longint      stream_position = 0;
+  longint      start_index [4];
+  byte         first_bytes [$];
+  longint      payload_checked = 0;
+  int          alignments = 0;
+  int          events_seen = 0;
+  logic [7:0]  causes_seen = 0;
+  logic [7:0]  causes_allowed = CAUSE_ALIGNED | CAUSE_REQUESTED;
+  logic [3:0]  event_bands = 0;
+  logic [7:0]  last_dropped = 0;
+  int          requested_seen = 0;
+  logic [7:0]  last_lock [0:5];
+  int          telemetry_address = -1;
+  logic [15:0] telemetry_value [4];
+
+  // BIST expectations
+  bit          bist_expected = 0;
+  bit          bist_result_seen = 0;
+  logic [9:0]  bist_fail_expected = 0;
+
+  // workload throughput window
+  int unsigned first_payload_edges [$];
+
+  function automatic logic [31:0] band_word(int k, longint index);
+    bit alternate;
+    alternate = slip_band == k && epoch == 1;
+    if (periodic) index = index % word_count;
+    if (index < 0 || index >= word_count) return 32'hxxxxxxxx;
+    if (alternate) return band[PARAM_COUNT + 4 * word_count + int'(index)];
+    return band[PARAM_COUNT + k * word_count + int'(index)];
+  endfunction
+
+  function automatic logic [7:0] expected_byte(longint position);
+    longint      read;
+    int          lane;
+    logic [31:0] word;
+    read = position / 16;
+    lane = int'(position % 16);
+    word = band_word(lane % 4, start_index[lane % 4] + read);
+    return word[31 - 8 * (lane / 4) -: 8];
+  endfunction
+
+  // Find the frame of band k whose first payload word is given
+  function automatic longint find_frame(int k, logic [31:0] word);
+    longint found;
+    found = -1;
+    for (int frame = 0; frame < word_count / frame_words; frame++) begin
+      if (band_word(k, longint'(frame) * frame_words + 1) == word) begin
+        if (found >= 0) return -2;
+        found = frame;
+      end
+    end
+    return found;
+  endfunction
+
+  // Check one payload byte of the merged stream
+  function automatic void payload_byte(logic [7:0] value);
+    if (!data_allowed) begin
+      fail($sformatf("payload byte %h with no alignment reported since the last event", value));
+      data_allowed = 1;
+      identified = 0;
+      first_bytes.delete();
+      stream_position = 0;
+      return;
+    end
+    if (!identified) begin
+      first_bytes.push_back(value);
+      if (first_bytes.size() < 32) return;
+      identify();
+      foreach (first_bytes[i]) check_byte(first_bytes[i]);
+      first_bytes.delete();
+      return;
+    end
+    check_byte(value);
+  endfunction
+
+  function automatic void check_byte(logic [7:0] value);
+    logic [7:0] expected;
+    expected = expected_byte(stream_position);
+    if (value !== expected) begin
+      fail($sformatf("payload byte %0d of alignment %0d (band %0d word %0d byte %0d): got %h, expected %h",
+                     stream_position, alignments, stream_position % 4, start_index[stream_position % 4] + stream_position / 16,
+                     (stream_position % 16) / 4, value, expected));
+    end else begin
+      payload_checked++;
+    end
+    stream_position++;
+  endfunction
+
+  // Pair the bands on the first merged read after the markers
+  function automatic void identify();
+    longint frame [4];
+    logic [31:0] head;
+    for (int i = 0; i < 16; i++) begin
+      if (first_bytes[i] !== 8'(32'h1ACFFC1D >> (24 - 8 * (i / 4)))) begin
+        fail($sformatf("merged byte %0d after alignment is %h, not the marker", i, first_bytes[i]));
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      head = {first_bytes[16 + k], first_bytes[20 + k], first_bytes[24 + k], first_bytes[28 + k]};
+      frame[k] = find_frame(k, head);
+      if (frame[k] < 0) begin
+        fail($sformatf("band %0d word %h after its marker starts no frame", k, head));
+        frame[k] = 0;
+      end
+      start_index[k] = frame[k] * frame_words;
+    end
+    $display("cycle %0d: alignment %0d pairs frames %0d %0d %0d %0d of bands 0 to 3", cycle, alignments,
+             frame[0], frame[1], frame[2], frame[3]);
+    if (frame[1] != frame[0] || frame[2] != frame[0] || frame[3] != frame[0]) begin
+      fail("the bands are paired across different transmitted frames");
+    end
+    identified = 1;
+    stream_position = 0;
+  endfunction
+
+  // Judge one whole packet
+  function automatic void packet_done();
+    int length;
+    length = packet.size();
+    case (packet[0])
+      8'h01: begin
+        int payload;
+        payload = length - 2;
+        packets_data++;
+        if (bist_expected && !bist_result_seen) fail("data packet between the BIST start and its result packet");
+        if (packet[length - 1] == 8'h00) begin
+          if (payload != 4 * data_words) fail($sformatf("complete data packet with %0d payload bytes", payload));
+        end else if (packet[length - 1] == 8'h01) begin
+          packets_incomplete++;
+          if (payload % 4 != 0 || payload >= 4 * data_words) fail($sformatf("incomplete data packet with %0d payload bytes", payload));
+          $display("cycle %0d: data packet ended early after %0d payload bytes", cycle, payload);
+        end else begin
+          fail($sformatf("data packet trailer %h", packet[length - 1]));
+        end
+        last_data_trailer = packet[length - 1];
+      end
+      8'h02: begin
+        packets_lock++;
+        if (length != 6) fail($sformatf("lock status packet of %0d bytes", length));
+        else lock_status();
+      end
+      8'h03: begin
+        packets_bist++;
+        if (length != 3) fail($sformatf("BIST result packet of %0d bytes", length));
+        else bist_result();
+      end
+      8'h04: begin
+        packets_telemetry++;
+        if (length != 10) fail($sformatf("telemetry packet of %0d bytes", length));
+        else telemetry();
+      end
+      default: fail($sformatf("packet of type %h and %0d bytes", packet[0], length));
+    endcase
+  endfunction
+
+  function automatic void lock_status();
+    logic [7:0] causes;
+    causes = packet[3];
+    for (int i = 0; i < 6; i++) last_lock[i] = packet[i];
+    $display("cycle %0d: lock status frm %b merging %b tim %b car %b causes %b bands %b dropped %0d", cycle,
+             packet[1][3:0], packet[1][4], packet[2][3:0], packet[2][7:4], causes[5:0], packet[4][3:0], packet[5]);
+    if (packet[1][7:5] != 0 || causes[7:6] != 0 || packet[4][7:4] != 0) fail("lock status with unlisted bits set");
+    if ((causes & ~causes_allowed) != 0) fail($sformatf("lock status cause %b not expected in this run", causes[5:0]));
+    causes_seen |= causes;
+    if (packet[5] < last_dropped) fail($sformatf("dropped count fell from %0d to %0d", last_dropped, packet[5]));
+    if (packet[5] > bad_config_sent + bad_config_expected) fail($sformatf("dropped count %0d above the %0d bad words and packets sent", packet[5], bad_config_sent + bad_config_expected));
+    last_dropped = packet[5];
+    if (causes & CAUSE_REQUESTED) requested_seen++;
+    if (causes & CAUSE_EVENTS) begin
+      if (events_seen == 0) trailer_before_event = last_data_trailer;
+      events_seen++;
+      event_bands |= packet[4][3:0];
+      if (packet[4][3:0] == 0) fail("event reported with no band involved");
+      data_allowed = 0;
+      identified = 0;
+      first_bytes.delete();
+    end
+    if (causes & CAUSE_ALIGNED) begin
+      if (packet[1][4] !== 1'b1 || packet[1][3:0] !== 4'hF) fail("alignment reported without all bands in frame lock and merging");
+      alignments++;
+      epoch++;
+      aligned_seen = 1;
+      data_allowed = 1;
+      identified = 0;
+      first_bytes.delete();
+      stream_position = 0;
+    end
+  endfunction
+
+  function automatic void bist_result();
+    logic [9:0] fails;
+    fails = {packet[2][1:0], packet[1]};
+    $display("cycle %0d: BIST result fail %b done %b", cycle, fails, packet[2][7]);
+    if (!bist_expected) fail("BIST result packet with no BIST started");
+    if (packet[2][7] !== 1'b1) fail("BIST result without done");
+    if (packet[2][6:2] != 0) fail("BIST result with unlisted bits set");
+    if (fails !== bist_fail_expected) fail($sformatf("BIST fail %b, expected %b", fails, bist_fail_expected));
+    bist_result_seen = 1;
+  endfunction
+
+  function automatic void telemetry();
+    telemetry_address = packet[1];
+    for (int k = 0; k < 4; k++) telemetry_value[k] = {packet[2 + 2 * k], packet[3 + 2 * k]};
+    $display("cycle %0d: telemetry of status register %0d: %h %h %h %h", cycle, telemetry_address,
+             telemetry_value[0], telemetry_value[1], telemetry_value[2], telemetry_value[3]);
+    if (packet[1] > 15) fail("telemetry of a status address above 15");
+  endfunction
+
+  // AXI4-Stream monitor, sampled late in each cycle
+  initial begin
+    forever begin
+      @(negedge clk);
+      case (ready_mode)
+        READY_HIGH: m_axis_tready = 1'b1;
+        READY_LOW: m_axis_tready = 1'b0;
+        default: m_axis_tready = ($urandom % 4) != 0;
+      endcase
+      #(period_ns / 4.0);
+      if (!rst_n) begin
+        if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid high during reset");
+        if (bist_done !== 1'b0 || bist_fail !== 1'b0) fail("bist_done or bist_fail high during reset");
+        held_valid = 0;
+        in_packet = 0;
+        packet.delete();
+      end else begin
+        if (held_valid && (m_axis_tvalid !== 1'b1 || m_axis_tdata !== held_data || m_axis_tlast !== held_last)) begin
+          fail($sformatf("AXI byte withdrawn or changed before its transfer (valid %b data %h last %b, held %h last %b)",
+                         m_axis_tvalid, m_axis_tdata, m_axis_tlast, held_data, held_last));
+        end
+        if (in_packet && m_axis_tvalid !== 1'b1) fail("m_axis_tvalid fell inside a packet");
+        held_valid = m_axis_tvalid && !m_axis_tready;
+        held_data = m_axis_tdata;
+        held_last = m_axis_tlast;
+        if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+          if (packet.size() == 0) packet_start_edge = cycle + 1;
+          packet.push_back(m_axis_tdata);
+          if (packet[0] == 8'h01 && packet.size() == 2) first_payload_edges.push_back(cycle + 1);
+          if (packet[0] == 8'h01 && packet.size() >= 2 && !m_axis_tlast) payload_byte(m_axis_tdata);
+          in_packet = !m_axis_tlast;
+          if (m_axis_tlast) begin
+            packet_done();
+            packet.delete();
+          end
+        end
+      end
+    end
+  end
+
+  // Print progress
+  initial begin
+    forever begin
+      repeat (25000) @(posedge clk);
+      $display("cycle %0d: %0d data packets (%0d ended early), %0d lock status, %0d payload bytes checked, %0d errors",
+               cycle, packets_data, packets_incomplete, packets_lock, payload_checked, errors);
+    end
+  end
+
+  // Reset asserted at once, released between edges
+  task automatic assert_reset();
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+  endtask
+
+  // Start the bands on short frames
+  task automatic configure_short_frames();
+    send_packet(4, 8'h1C, '{256});
+    wait_sent();
+  endtask
+
+  // Wait for an alignment and a number of checked payload bytes
+  task automatic wait_payload(longint count, int unsigned limit, string what);
+    longint target;
+    target = payload_checked + count;
+    while (payload_checked < target) begin
+      @(negedge clk);
+      if (cycle > limit) begin
+        fail($sformatf("%s: %0d of %0d payload bytes checked by cycle %0d", what, payload_checked - target + count, count, limit));
+        return;
+      end
+    end
+    $display("cycle %0d: %s, %0d payload bytes checked so far", cycle, what, payload_checked);
+  endtask
+
+  task automatic wait_alignments(int count, int unsigned limit, string what);
+    while (alignments < count) begin
+      @(negedge clk);
+      if (cycle > limit) begin
+        fail($sformatf("%s: no alignment by cycle %0d", what, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Wait for the start of a data packet's payload
+  task automatic wait_data_packet_start();
+    int count;
+    count = first_payload_edges.size();
+    while (first_payload_edges.size() == count) @(negedge clk);
+  endtask
+
+  // Run BIST from the command and check the result packet
+  task automatic bist_by_command(int unsigned limit, output int cycles);
+    int unsigned start;
+    bist_expected = 1;
+    bist_result_seen = 0;
+    send_packet(8, 8'h00, '{16'h0001});
+    wait_sent();
+    start = last_inject_edge;
+    while (bist_done !== 1'b0 && cycle < start + 20) @(negedge clk);
+    if (bist_done !== 1'b0) fail("bist_done did not fall at the start");
+    while (bist_done !== 1'b1 && cycle < limit) @(negedge clk);
+    cycles = cycle - start;
+    $display("cycle %0d: bist_done after %0d cycles from the command's check word, bist_fail %b", cycle, cycles, bist_fail);
+  endtask
+
+  // Runs
+  initial begin
+    int unsigned mark;
+    int          bist_cycles;
+    int          expect_fail;
+
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("case_dir=%s", case_dir));
+    if (test == "gaps_ppm" || test == "slip") case_name = "top_ppm_slip";
+    void'($value$plusargs("case=%s", case_name));
+    load_case(case_name);
+    stream_limit = entry_count;
+    void'($urandom(seed));
+    $display("run %s", test);
+
+    wait_cycles(3);
+    rst_n = 1'b1;
+    wait_cycles(4);
+
+    case (test)
+      "workload": begin
+        cycle_limit = 90000;
+        configure_short_frames();
+        playing = 1;
+        wait_payload(64, 70000, "first payload after alignment");
+        begin
+          int first;
+          int unsigned start_edge;
+          int packets;
+          first = first_payload_edges.size();
+          wait_payload(2048, 88000, "steady-state window");
+          wait_data_packet_start();
+          packets = first_payload_edges.size() - 1 - first;
+          start_edge = first_payload_edges[first];
+          if (packets < 8) fail("steady-state window too short");
+          else $display("FIGURE clocks_per_byte %0.3f", real'(first_payload_edges[first + packets] - start_edge) / real'(packets * 4 * data_words));
+        end
+        if (events_seen != 0) fail("realignment during the workload");
+      end
+
+      "reset": begin
+        cycle_limit = 190000;
+        configure_short_frames();
+        playing = 1;
+        wait_payload(256, 70000, "payload before the reset");
+
+        // reset alone in mid-traffic
+        assert_reset();
+        wait_cycles(5);
+        rst_n = 1'b1;
+        playing = 0;
+        aligned_seen = 0;
+        data_allowed = 0;
+        identified = 0;
+        last_dropped = 0;
+        data_words = 16;
+
+        // a stray word at the second edge must be ignored, the header at the third taken
+        begin
+          logic [23:0] words [$];
+          build_packet(8, 8'h01, '{8}, words);
+          manual = 1;
+          @(negedge clk);
+          smp_valid = 1'b0;
+          smp_cfg = 1'b1;
+          {smp_i, smp_q} = 24'h000055;
+          @(negedge clk);
+          {smp_i, smp_q} = words.pop_front();
+          foreach (words[i]) inject.push_back(words[i]);
+          @(negedge clk);
+          manual = 0;
+          smp_cfg = 1'b0;
+          wait_sent();
+        end
+        data_words = 8;
+        configure_short_frames();
+        playing = 1;
+        mark = cycle;
+        wait_payload(1024, 185000, "payload after the reset");
+        if (last_dropped != 0) fail($sformatf("dropped count %0d after the reset, the word at the second edge was taken", last_dropped));
+      end
+
+      "restart": begin
+        cycle_limit = 200000;
+        causes_allowed = CAUSE_ALIGNED | CAUSE_REQUESTED | CAUSE_RESTART | CAUSE_LOST;
+        configure_short_frames();
+        playing = 1;
+        wait_payload(256, 70000, "payload before the restart");
+
+        // restart band 2 while merged words wait in the buffer, then write its frame length in the next packet
+        wait_data_packet_start();
+        wait_cycles(360);
+        send_packet(2, 8'h1F, '{1});
+        send_packet(2, 8'h1C, '{1024});
+        wait_sent();
+        mark = cycle;
+        send_packet(2, 8'h1C, '{512});
+        send_packet(8, 8'h00, '{16'h0804});
+        wait_sent();
+        while (events_seen == 0 && cycle < mark + 3000) @(negedge clk);
+        if (events_seen == 0) fail("no lock status packet for the restart");
+        if (trailer_before_event != 1) fail("the words buffered at the restart did not end with the incomplete trailer");
+        if (!(causes_seen & CAUSE_RESTART) || event_bands != 4'b0100) fail($sformatf("restart reported as causes %b for bands %b", causes_seen, event_bands));
+        while (telemetry_address < 0 && cycle < mark + 4000) @(negedge clk);
+        if (telemetry_address != 8 || telemetry_value[2] != 16'd512 || telemetry_value[0] != 16'd256) begin
+          fail("FRAME_BYTES written in the packet after the restart did not take effect");
+        end
+
+        // a write and a restart in one packet, then writes through the restart
+        send_packet(2, 8'h1C, '{1024, 0, 0, 1});
+        for (int i = 0; i < 8; i++) send_packet(2, 8'h1C, '{i % 2 == 0 ? 512 : 256});
+        telemetry_address = -1;
+        send_packet(8, 8'h00, '{16'h0804});
+        wait_sent();
+        mark = cycle;
+        while (telemetry_address < 0 && cycle < mark + 4000) @(negedge clk);
+        if (telemetry_address != 8 || telemetry_value[2] != 16'd256) fail("FRAME_BYTES written during the restart did not take effect");
+        wait_alignments(2, 195000, "realignment after the restart");
+        wait_payload(512, 198000, "payload after the restart");
+      end
+
+      "gaps_ppm": begin
+        cycle_limit = 100000;
+        stream_limit = stop_entry;
+        configure_short_frames();
+        playing = 1;
+        while (!stream_done && cycle < 96000) @(negedge clk);
+        wait_cycles(2500);
+        if (alignments != 1) fail($sformatf("%0d alignments over the run", alignments));
+        if (payload_checked < 4096) fail($sformatf("only %0d payload bytes checked", payload_checked));
+        if (requested_seen < 2) fail($sformatf("%0d requested lock status packets, 2 were sent", requested_seen));
+        if (last_dropped != bad_config_expected) fail($sformatf("dropped count %0d, expected %0d", last_dropped, bad_config_expected));
+        if (telemetry_address != 8 || telemetry_value[0] != 256 || telemetry_value[1] != 256 ||
+            telemetry_value[2] != 256 || telemetry_value[3] != 256) fail("telemetry of FRAME_BYTES did not read 256 in every band");
+      end
+
+      "backpressure": begin
+        cycle_limit = 280000;
+        causes_allowed = CAUSE_ALIGNED | CAUSE_REQUESTED | CAUSE_OVERFLOW;
+        configure_short_frames();
+        playing = 1;
+        wait_payload(256, 70000, "payload before the stalls");
+
+        // a stall past the output buffer's reach but within the FIFOs' loses nothing
+        ready_mode = READY_LOW;
+        wait_cycles(24000);
+        ready_mode = READY_HIGH;
+        wait_payload(4096, cycle + 30000, "payload after a 24,000-cycle stall");
+        if (events_seen != 0) fail("event after a stall within reach");
+
+        // a stall past both overflows a FIFO
+        ready_mode = READY_LOW;
+        wait_cycles(90000);
+        ready_mode = READY_HIGH;
+        mark = cycle;
+        while (events_seen == 0 && cycle < mark + 5000) @(negedge clk);
+        if (!(causes_seen & CAUSE_OVERFLOW)) fail("no overflow reported after a 90,000-cycle stall");
+        wait_alignments(2, mark + 70000, "realignment after the overflow");
+        wait_payload(512, mark + 78000, "payload after the overflow");
+      end
+
+      "slip": begin
+        cycle_limit = 170000;
+        causes_allowed = CAUSE_ALIGNED | CAUSE_REQUESTED | CAUSE_LOST | CAUSE_UNEQUAL;
+        configure_short_frames();
+        playing = 1;
+        wait_payload(512, 70000, "payload before the slip");
+        while (events_seen == 0 && cycle < 125000) @(negedge clk);
+        if (events_seen == 0) fail("no event after the slip");
+        if (!event_bands[slip_band] && !(causes_seen & CAUSE_UNEQUAL)) fail($sformatf("slip reported for bands %b", event_bands));
+        wait_alignments(2, 160000, "realignment after the slip");
+        wait_payload(512, 168000, "payload after the slip");
+      end
+
+      "bist_traffic": begin
+        cycle_limit = 160000;
+        causes_allowed = CAUSE_ALIGNED | CAUSE_REQUESTED;
+        configure_short_frames();
+        playing = 1;
+        wait_payload(256, 70000, "payload before BIST");
+        wait_data_packet_start();
+        bist_by_command(cycle + 4200, bist_cycles);
+        $display("FIGURE bist_cycles %0d", bist_cycles);
+        if (bist_cycles >= 4000) fail("BIST took 4,000 cycles or more");
+        if (bist_fail !== 1'b0) fail("bist_fail after a BIST of good SRAMs");
+        if (last_data_trailer != 1) fail("the data packet open at the BIST start did not end with the incomplete trailer");
+        wait_alignments(2, 150000, "realignment after BIST");
+        wait_payload(512, 158000, "payload after BIST");
+        if (!bist_result_seen) fail("no BIST result packet");
+        if (bist_done !== 1'b1 || bist_fail !== 1'b0) fail("BIST result did not hold");
+      end
+
+      "bist_faults": begin
+        cycle_limit = 12000;
+        expect_fail = 0;
+        void'($value$plusargs("expect_fail=%h", expect_fail));
+        bist_fail_expected = 10'(expect_fail);
+        bist_expected = 1;
+        @(negedge clk);
+        bist_start = 1'b1;
+        mark = cycle + 1;
+        @(negedge clk);
+        bist_start = 1'b0;
+        while (bist_done !== 1'b1 && cycle < mark + 4500) @(negedge clk);
+        $display("cycle %0d: bist_done after %0d cycles from bist_start, bist_fail %b", cycle, cycle - mark, bist_fail);
+        $display("FIGURE bist_cycles %0d", cycle - mark);
+        if (bist_done !== 1'b1) fail("BIST not done");
+        if (bist_fail !== (expect_fail != 0)) fail($sformatf("bist_fail %b with planted faults %h", bist_fail, expect_fail));
+        while (!bist_result_seen && cycle < mark + 6000) @(negedge clk);
+        if (!bist_result_seen) fail("no BIST result packet");
+        wait_cycles(200);
+        if (bist_done !== 1'b1 || bist_fail !== (expect_fail != 0)) fail("BIST result did not hold");
+      end
+
+      "status": begin
+        cycle_limit = 90000;
+        configure_short_frames();
+        playing = 1;
+        wait_payload(256, 70000, "payload before the requests");
+        send_packet(8, 8'h00, '{16'h0002});
+        send_packet(8, 8'h00, '{16'h0002});
+        wait_sent();
+        mark = cycle;
+        while (requested_seen == 0 && cycle < mark + 2000) @(negedge clk);
+        if (requested_seen == 0) fail("no lock status packet after a request");
+        else if (last_lock[1] !== 8'h1F || last_lock[2] !== 8'hFF || last_lock[4] !== 8'h00 || last_lock[5] !== 8'h00) begin
+          fail("requested lock status does not show four locked bands and no event");
+        end
+        foreach (telemetry_value[k]) telemetry_value[k] = 0;
+        for (int address = 0; address < 16; address++) begin
+          if (address == 1 || address == 2 || address == 3) continue;
+          telemetry_address = -1;
+          send_packet(8, 8'h00, '{16'h0004 | (address << 8)});
+          wait_sent();
+          mark = cycle;
+          while (telemetry_address < 0 && cycle < mark + 2000) @(negedge clk);
+          if (telemetry_address != address) begin
+            fail($sformatf("telemetry for status register %0d answered with %0d", address, telemetry_address));
+            continue;
+          end
+          for (int k = 0; k < 4; k++) begin
+            logic [15:0] value;
+            value = telemetry_value[k];
+            case (address)
+              0: if (value !== 16'h0007) fail($sformatf("band %0d lock bits %h", k, value));
+              4: if (value == 0) fail($sformatf("band %0d counts no marker words", k));
+              5: if (value > 511) fail($sformatf("band %0d wr_addr %0d", k, value));
+              6: if (value !== 0) fail($sformatf("band %0d counts %0d overflows", k, value));
+              7: if (value !== 16'h0000) fail($sformatf("band %0d BIST status %h before any BIST", k, value));
+              8: if (value !== 16'd256) fail($sformatf("band %0d FRAME_BYTES %0d", k, value));
+              9: if (value < 13 || value > 21 || value[0] !== 1'b1 || value !== telemetry_value[0]) fail($sformatf("band %0d MF_TAPS %0d", k, value));
+              default: if (value !== 0) fail($sformatf("band %0d status register %0d reads %h", k, address, value));
+            endcase
+          end
+        end
+        wait_payload(512, 88000, "payload after the requests");
+        if (events_seen != 0) fail("realignment during the status run");
+      end
+
+      "long_skew": begin
+        cycle_limit = 2400000;
+        playing = 1;
+        wait_payload(32768, 2390000, "payload at the default frame length");
+        if (events_seen != 0) fail("realignment during the long skew run");
+      end
+
+      "long_past": begin
+        cycle_limit = 2400000;
+        causes_allowed = CAUSE_ALIGNED | CAUSE_REQUESTED | CAUSE_OVERFLOW | CAUSE_UNEQUAL;
+        playing = 1;
+        while (!(causes_seen & CAUSE_OVERFLOW) && cycle < 2390000) @(negedge clk);
+        if (!(causes_seen & CAUSE_OVERFLOW)) fail("no overflow reported with the skew past the FIFO's reach");
+      end
+
+      default: fail({"unknown test ", test});
+    endcase
+
+    wait_cycles(20);
+    $display("%0d data packets (%0d ended early), %0d lock status, %0d BIST, %0d telemetry, %0d payload bytes checked, %0d alignments, %0d cycles",
+             packets_data, packets_incomplete, packets_lock, packets_bist, packets_telemetry, payload_checked, alignments, cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
