@@ -814,6 +814,17 @@ module tb_cdm_top;
         if (events_seen != 0) fail("realignment during the long skew run");
       end
 
+      "long_realign": begin
+        cycle_limit = 3600000;
+        causes_allowed = CAUSE_ALIGNED | CAUSE_REQUESTED | CAUSE_RESTART | CAUSE_LOST;
+        playing = 1;
+        wait_payload(8192, 2000000, "payload at the default frame length");
+        send_packet(0, 8'h1F, '{1});
+        wait_sent();
+        wait_alignments(2, 3500000, "realignment at the default frame length");
+        wait_payload(8192, 3590000, "payload after the realignment");
+      end
+
       "long_past": begin
         cycle_limit = 2400000;
         causes_allowed = CAUSE_ALIGNED | CAUSE_REQUESTED | CAUSE_OVERFLOW | CAUSE_UNEQUAL;

@@ -1,0 +1,109 @@
+#!/usr/bin/env python3
+# Long top-level runs at the default frame length
+import argparse
+import glob
+import json
+import os
+import pathlib
+import subprocess
+import sys
+import time
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+BUILD = ROOT / "build" / "tb" / "long"
+CASES = BUILD / "cases"
+
+RUNS = [
+    ("skew_476us", "long_skew", "long_skew_476us"),
+    ("realign_476us", "long_realign", "long_skew_476us"),
+    ("past_480us", "long_past", "long_skew_480us"),
+]
+
+
+def rtl_files():
+    """The top's RTL as the design file lists it, else every file under rtl/."""
+    design = ROOT / "designs" / "cdm_top.json"
+    if design.exists():
+        files = json.loads(design.read_text())["files"]
+        return [str(ROOT / name) for name in files if not name.startswith("tb/")]
+    files = sorted(glob.glob(str(ROOT / "rtl" / "**" / "*.sv"), recursive=True))
+    return files
+
+
+def build():
+    models = [str(ROOT / "tb" / "models" / "RM_IHPSG13_2P_256x32_c2_bm_bist.sv")]
+    command = ["verilator", "--binary", "--timing", "-j", "4", "--threads", "1", "-Wno-fatal", "-Wno-lint",
+               "-Wno-style", "--top-module", "tb_cdm_top", "--Mdir", str(BUILD / "obj"), "-o", "tb_cdm_top"]
+    command += models + rtl_files() + [str(ROOT / "tb" / "tb_cdm_top.sv")]
+    print("building the top bench", flush=True)
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    if result.returncode != 0:
+        print(result.stdout[-4000:], result.stderr[-4000:])
+        return None
+    return BUILD / "obj" / "tb_cdm_top"
+
+
+def generate():
+    needed = [case for _, _, case in RUNS if not (CASES / f"{case}.smp.hex").exists()]
+    if not needed:
+        return True
+    print("generating the long cases", flush=True)
+    command = [sys.executable, "-m", "cdm_model.stimulus", "--out", str(CASES),
+               "--long-skew", "476", "--long-skew", "480"]
+    environment = dict(os.environ, PYTHONPATH=str(ROOT / "model"))
+    return subprocess.run(command, cwd=ROOT, env=environment).returncode == 0
+
+
+def run(binary, name, test, case, limit):
+    print(f"run {name}: +test={test} +case={case}", flush=True)
+    start = time.time()
+    command = [str(binary), f"+test={test}", f"+case={case}", f"+case_dir={CASES}", "+period_ns=7.3"]
+    try:
+        process = subprocess.Popen(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        last = ""
+        for line in process.stdout:
+            line = line.rstrip()
+            if line:
+                last = line
+            if line.startswith(("cycle", "ERROR", "FIGURE", "BENCH")):
+                print(f"  {line}", flush=True)
+            if time.time() - start > limit:
+                process.kill()
+                print(f"  time-out after {limit} s")
+                return False
+        process.wait()
+    except OSError as error:
+        print(f"  cannot run: {error}")
+        return False
+    passed = process.returncode == 0 and last == "BENCH PASS"
+    print(f"run {name}: {'passed' if passed else 'failed'} in {time.time() - start:.1f} s", flush=True)
+    return passed
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Long top-level runs at the default frame length.")
+    parser.add_argument("--time-limit", type=float, default=900.0, help="seconds per run")
+    args = parser.parse_args()
+    BUILD.mkdir(parents=True, exist_ok=True)
+    passed = 0
+    failed = 0
+    if not generate():
+        print("case generation failed")
+        failed = len(RUNS)
+    else:
+        binary = build()
+        if binary is None:
+            print("bench build failed")
+            failed = len(RUNS)
+        else:
+            for name, test, case in RUNS:
+                if run(binary, name, test, case, args.time_limit):
+                    passed += 1
+                else:
+                    failed += 1
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
