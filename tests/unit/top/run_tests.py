@@ -105,8 +105,81 @@ def test_channelizer(seed):
     return True, f"{len(got)} outputs of 4 bands exact"
 
 
+# Link receiver and parser: good, bad and stray words between samples
+def test_cfg_parser(seed):
+    results = []
+    for packets in (120, 700):
+        ok, message = cfg_parser_run(seed, packets)
+        if not ok:
+            return ok, message
+        results.append(message)
+    return True, "; ".join(results)
+
+
+def cfg_parser_run(seed, packets):
+    from cdm_model.cfg_parser import CfgParser
+
+    rng = random.Random(seed)
+    words = []
+    for _ in range(packets):
+        kind = rng.random()
+        if kind < 0.08:
+            words.append(rng.choice([0x123456, 0xB00000, 0xFFFFFF, 0x000000]))
+            continue
+        target = rng.choice([0, 1, 2, 3, 4, 4, 8, 8, 8, 5, 9, 15])
+        count = rng.choice([1, 2, 3, 8, 8, 8, 4, 0, 9, 12])
+        if target == 8:
+            first = rng.choice([0, 1, 2])
+        else:
+            first = rng.choice([0x1C, 0x1F, 0x1E, 0x00, 0x10, 0xFE, rng.randint(0, 255)])
+        header = (0xC << 20) | (target << 16) | (first << 8) | count
+        data = []
+        for _ in range(count):
+            value = rng.choice([0x0001, 0x0003, 0x0007, 0x0504, 0x0100, 0x2000, 0xFFFC, 0x00FF,
+                                0x0000, 0x0106, rng.randint(0, 0xFFFF)])
+            data.append((rng.randint(0, 255) << 16) | value)
+        check = (header + sum(data)) & 0xFFFFFF
+        if rng.random() < 0.15:
+            check ^= 1 << rng.randint(0, 23)
+        words += [header] + data + [check]
+    lines = []
+    for value in words:
+        while rng.random() < 0.4:
+            flags = rng.choice([0b10, 0b11, 0b00])
+            lines.append(hex_of((flags << 24) | rng.randint(0, 0xFFFFFF), 26))
+        lines.append(hex_of((0b01 << 24) | value, 26))
+    samples = sum(1 for line in lines if int(line, 16) >> 25)
+    work = BUILD / "tb_cfg_parser"
+    work.mkdir(parents=True, exist_ok=True)
+    (work / "in.hex").write_text("\n".join(lines) + "\n")
+    model = CfgParser()
+    expected = []
+    data_words = 16
+    for value in words:
+        for event in model.word(value):
+            if event[0] == "data_words":
+                if event[1] == data_words:
+                    continue
+                data_words = event[1]
+            expected.append(" ".join(str(field) for field in event))
+    expected.append(f"drop_count {model.drop_count}")
+    expected.append(f"samples {samples}")
+    executable = build("tb_cfg_parser", rtl("link_rx", "cfg_parser", "clk_gate") + CELLS
+                       + [TESTS / "tb_cfg_parser.sv"])
+    simulate(executable, f"+in={work / 'in.hex'}", f"+out={work / 'out.txt'}")
+    got = [line for line in (work / "out.txt").read_text().split("\n") if line]
+    for index, (have, want) in enumerate(zip(got, expected)):
+        if have != want:
+            return False, f"event {index}: '{have}' expected '{want}'"
+    if len(got) != len(expected):
+        return False, f"{len(got)} events, expected {len(expected)}"
+    writes = sum(1 for line in expected if line.startswith("band"))
+    return True, f"{writes} band writes, {len(expected) - writes - 2} other events, {model.drop_count} drops"
+
+
 TEST_LIST = [
     ("channelizer", test_channelizer),
+    ("cfg_parser", test_cfg_parser),
 ]
 
 
