@@ -79,10 +79,10 @@ def default_config(mf_taps=17):
     coefs = reset_coefficients(mf_taps) + [0] * (MAX_COEFS - (mf_taps + 1) // 2)
     return {
         "coef": coefs,
-        "tim_kp": 5, "tim_ki": 13,
-        "car_kp": 4, "car_ki": 9,
+        "tim_kp": 4, "tim_ki": 8,
+        "car_kp": 3, "car_ki": 7,
         "car_freq_init": 0,
-        "tim_lock_on": 40, "tim_lock_off": 20,
+        "tim_lock_on": 4, "tim_lock_off": 5,
         "car_lock_on": 224, "car_lock_off": 160,
     }
 
@@ -92,10 +92,9 @@ REGISTER_FIELDS = {
     0x10: [("tim_kp", 0, 4, False), ("tim_ki", 4, 4, False)],
     0x11: [("car_kp", 0, 4, False), ("car_ki", 4, 4, False)],
     0x12: [("car_freq_init", 0, 16, True)],
-    0x13: [("tim_lock_on", 0, 16, True)],
-    0x14: [("tim_lock_off", 0, 16, True)],
-    0x15: [("car_lock_on", 0, 9, False)],
-    0x16: [("car_lock_off", 0, 9, False)],
+    0x13: [("tim_lock_on", 0, 4, False), ("tim_lock_off", 4, 4, False)],
+    0x14: [("car_lock_on", 0, 9, False)],
+    0x15: [("car_lock_off", 0, 9, False)],
 }
 
 
@@ -314,7 +313,7 @@ class TimingLoop:
         self.next_on = 0
         self.strobe = (0, 0, 0, 0, 0, 0)
         self.mid = [0, 0]
-        self.prev_neg = [0, 0]
+        self.prev = [0, 0]
         self.err_valid = 0
         self.err = 0
         self.integ = 0
@@ -358,10 +357,9 @@ class TimingLoop:
         if valid and on:
             err = 0
             for rail, value in enumerate((y_i, y_q)):
-                neg = int(value < 0)
-                if self.prev_neg[rail] != neg:
-                    err += -2 * self.mid[rail] if self.prev_neg[rail] else 2 * self.mid[rail]
-                self.prev_neg[rail] = neg
+                diff = self.prev[rail] - value
+                err += -diff if self.mid[rail] < 0 else diff
+                self.prev[rail] = value
             self.err = err
         elif valid:
             self.mid = [y_i, y_q]
@@ -450,7 +448,9 @@ class LockDetect:
         self.mid_mag = 0
         self.metric_valid = 0
         self.metric = 0
+        self.on_mag = 0
         self.tim_sum = 0
+        self.tim_on_sum = 0
         self.tim_count = 0
         self.tim_lock = 0
         self.good_valid = 0
@@ -468,14 +468,16 @@ class LockDetect:
         # timing window
         if self.metric_valid:
             total = self.tim_sum + self.metric
+            on_total = self.tim_on_sum + self.on_mag
             if self.tim_count == LOCK_WINDOW - 1:
-                mean = total >> 8
-                if mean >= config["tim_lock_on"]:
+                if total >= on_total >> config["tim_lock_on"]:
                     self.tim_lock = 1
-                elif mean < config["tim_lock_off"]:
+                elif total < on_total >> config["tim_lock_off"]:
                     self.tim_lock = 0
                 total = 0
+                on_total = 0
             self.tim_sum = total
+            self.tim_on_sum = on_total
             self.tim_count = (self.tim_count + 1) & (LOCK_WINDOW - 1)
 
         # carrier window
@@ -492,10 +494,11 @@ class LockDetect:
 
         # per-symbol metrics
         valid, on, y_i, y_q = farrow
-        magnitude = abs(y_i) + abs(y_q)
+        magnitude = max(abs(y_i), abs(y_q)) + (min(abs(y_i), abs(y_q)) >> 1)
         self.metric_valid = int(valid and on)
         if valid and on:
             self.metric = magnitude - self.mid_mag
+            self.on_mag = magnitude
         elif valid:
             self.mid_mag = magnitude
         rot_valid, d_i, d_q = rotated
