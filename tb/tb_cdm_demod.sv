@@ -351,13 +351,15 @@ module tb_cdm_demod;
           fail($sformatf("wr_addr advanced to %0d while frm_lock was 0", wr_addr));
         end
         if (mark_addr != last_mark_addr && !clear_pending) begin
-          marker_writes++;
           if (!wrote || mark_addr != last_wr_addr || !mark_seen) begin
             fail($sformatf("mark_addr became %0d with wr_addr %0d -> %0d and mark_seen %b",
                            mark_addr, last_wr_addr, wr_addr, mark_seen));
           end
         end
-        if (mark_seen && !last_mark_seen && mark_addr == last_mark_addr && !clear_pending) begin
+        if (wrote && mark_seen && mark_addr == last_wr_addr && (mark_addr != last_mark_addr || !last_mark_seen)) begin
+          marker_writes++;
+        end
+        if (mark_seen && !last_mark_seen && !clear_pending && !(wrote && mark_addr == last_wr_addr)) begin
           fail("mark_seen rose with no marker word written");
         end
         if (!mark_seen && last_mark_seen && !clear_pending && distance(wr_addr, mark_addr) != 510) begin
