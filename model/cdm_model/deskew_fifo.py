@@ -56,13 +56,12 @@ class DeskewFifo:
     def bist_active(self):
         return int(any(bank.engine.active for bank in self.banks))
 
-    @property
-    def bist_done(self):
-        return int(all(bank.engine.done for bank in self.banks))
-
-    @property
-    def bist_fail(self):
-        return self.banks[0].engine.fail | (self.banks[1].engine.fail << 1)
+    def bist_result(self, bist_start=0):
+        """bist_done and bist_fail as the unit shows them, cleared while a start is taken."""
+        if bist_start and not self.bist_active:
+            return 0, 0
+        done = int(all(bank.engine.done for bank in self.banks))
+        return done, self.banks[0].engine.fail | (self.banks[1].engine.fail << 1)
 
     @property
     def read_word(self):

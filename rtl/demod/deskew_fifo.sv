@@ -31,6 +31,8 @@ module deskew_fifo (
   logic              restart_seen;
   logic [1:0]        bank_active;
   logic [1:0]        bank_done;
+  logic [1:0]        bank_fail;
+  logic              bist_taken;
   logic              bist_active;
   logic              function_idle;
   logic              clear;
@@ -67,7 +69,8 @@ module deskew_fifo (
   // accept traffic outside restart and BIST
   assign bist_active   = |bank_active;
   assign function_idle = bist_start || bist_active;
-  assign clear         = restart || (bist_start && !bist_active);
+  assign bist_taken    = bist_start && !bist_active;
+  assign clear         = restart || bist_taken;
   assign read_accept   = rd_en && !restart_seen && !function_idle;
   assign write_accept  = word_valid && !restart && !function_idle;
 
@@ -189,7 +192,7 @@ module deskew_fifo (
     .bist_start    (bist_start),
     .bist_active   (bank_active[0]),
     .bist_done     (bank_done[0]),
-    .bist_fail     (bist_fail[0])
+    .bist_fail     (bank_fail[0])
   );
 
   fifo_bank u_bank1 (
@@ -205,9 +208,11 @@ module deskew_fifo (
     .bist_start    (bist_start),
     .bist_active   (bank_active[1]),
     .bist_done     (bank_done[1]),
-    .bist_fail     (bist_fail[1])
+    .bist_fail     (bank_fail[1])
   );
 
-  assign bist_done = &bank_done;
+  // show the result cleared from the cycle that takes the start
+  assign bist_done = &bank_done && !bist_taken;
+  assign bist_fail = bist_taken ? 2'b00 : bank_fail;
 
 endmodule

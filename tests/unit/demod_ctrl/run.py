@@ -273,11 +273,12 @@ def fifo_model(scenario):
     pins = []
     for line in scenario.lines:
         fifo.step(**line)
-        pins.append(dict(fifo.pins[0]), )
-        pins[-1] = (dict(fifo.pins[0]), dict(fifo.pins[1]))
+        pins.append((dict(fifo.pins[0]), dict(fifo.pins[1])))
+        # the bench traces after the edge with this line's inputs still applied
+        done, fail = fifo.bist_result(line["bist_start"])
         trace.append("R %03x %03x %d %d %d %d %08x %d %d %d" % (
             fifo.wr_addr, fifo.mark_addr, fifo.mark_seen, fifo.overflow, fifo.marker_written,
-            fifo.read_valid, fifo.read_word, fifo.read_mark, fifo.bist_done, fifo.bist_fail))
+            fifo.read_valid, fifo.read_word, fifo.read_mark, done, fail))
     return trace, pins
 
 
