@@ -177,9 +177,288 @@ def cfg_parser_run(seed, packets):
     return True, f"{writes} band writes, {len(expected) - writes - 2} other events, {model.drop_count} drops"
 
 
+# Deskew reader, merger, output buffer, packetizer, AXI stage and BIST controller
+FRAME_WORDS = 64
+PERIOD = 24
+MARKER_WORD = 0x1ACFFC1D
+
+
+def band_word(band, index):
+    if index % FRAME_WORDS == 0:
+        return MARKER_WORD
+    value = (index * 2654435761 + band * 0x9E3779B9 + 0x3C6EF372) & 0xFFFFFFFF
+    return value ^ 1 if value == MARKER_WORD else value
+
+
+class Schedule:
+    """Band writes and events of one datapath run."""
+
+    def __init__(self, delays, cycles):
+        self.delays = delays
+        self.cycles = cycles
+        self.pauses = {band: [] for band in range(4)}
+        self.skips = {band: set() for band in range(4)}
+        self.events = []
+
+    def pause(self, band, start, end, relock):
+        self.pauses[band].append((start, end, relock))
+
+    def event(self, cycle, kind, argument=0):
+        self.events.append((cycle, kind, argument))
+
+
+def build_schedule(schedule):
+    """Band writes with relock at a marker after each pause, and the lock events."""
+    lock = [1, 1, 1, 1]
+    lock_events = []
+    band_writes = []
+    for band in range(4):
+        writes = []
+        index = 0
+        waiting_marker = False
+        pauses = sorted(schedule.pauses[band])
+        while True:
+            cycle = 100 + (index + schedule.delays[band]) * PERIOD
+            if cycle >= schedule.cycles:
+                break
+            active = [p for p in pauses if p[0] <= cycle < p[1]]
+            if active:
+                waiting_marker = waiting_marker or active[0][2]
+                index += 1
+                continue
+            if waiting_marker:
+                if index % FRAME_WORDS != 0:
+                    index += 1
+                    continue
+                waiting_marker = False
+                lock_events.append((cycle - 2, band, 1))
+            if index not in schedule.skips[band]:
+                writes.append((cycle, index))
+            index += 1
+        for start, end, relock in pauses:
+            if relock:
+                lock_events.append((start, band, 0))
+        band_writes.append(writes)
+    return band_writes, sorted(lock_events)
+
+
+def datapath_run(name, schedule, seed):
+    band_writes, lock_events = build_schedule(schedule)
+    work = BUILD / "tb_datapath" / name
+    work.mkdir(parents=True, exist_ok=True)
+    args = []
+    values = []
+    for band in range(4):
+        lines = []
+        values.append([(band_word(band, index), index) for _, index in band_writes[band]])
+        for cycle, index in band_writes[band]:
+            marker = 1 if index % FRAME_WORDS == 0 else 0
+            lines.append(f"{cycle:06x}{marker:02x}{band_word(band, index):08x}")
+        (work / f"band{band}.hex").write_text("\n".join(lines) + "\n")
+        args.append(f"+band{band}={work / f'band{band}.hex'}")
+    events = list(schedule.events)
+    lock = 0xF
+    events.append((1, 1, 0xF))
+    for cycle, band, level in lock_events:
+        lock = (lock | (1 << band)) if level else (lock & ~(1 << band))
+        events.append((cycle, 1, lock))
+    events.append((schedule.cycles, 10, 0))
+    events.sort(key=lambda item: (item[0], item[1] != 1))
+    lines = [f"{cycle:06x}{kind:02x}{argument & 0xFFFFFFFF:08x}" for cycle, kind, argument in events]
+    (work / "events.hex").write_text("\n".join(lines) + "\n")
+    executable = build("tb_datapath", rtl("deskew_reader", "merger", "out_buffer", "packetizer", "axis_out",
+                                          "bist_ctrl", "sram_2p_256x32", "bist_engine", "clk_gate")
+                       + CELLS + SRAM + [TESTS / "tb_datapath.sv"])
+    simulate(executable, *args, f"+events={work / 'events.hex'}", f"+out={work / 'out.txt'}", f"+seed={seed}")
+    stream = []
+    notes = []
+    for line in (work / "out.txt").read_text().split("\n"):
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] == "ERROR":
+            raise RuntimeError(line)
+        if fields[0] in ("bist_done", "end"):
+            notes.append(fields)
+            continue
+        stream.append((int(fields[1], 16), int(fields[2])))
+    return stream, notes, values
+
+
+def check_segments(packets, values, data_words_at):
+    """Check packet formats and the merged data of every aligned stretch; return the status causes."""
+    from cdm_model import deskew_reader, merger, packetizer
+
+    causes = []
+    segments = []
+    current = None
+    data_words = 16
+    for number, packet in enumerate(packets):
+        data_words = data_words_at(number, data_words)
+        fault = packetizer.format_errors(packet, data_words)
+        if fault:
+            raise AssertionError(f"packet {number}: {fault}: {packet.hex()}")
+        if packet[0] == packetizer.LOCK:
+            causes.append(packet[3])
+            if packet[3] & deskew_reader.CAUSE_ALIGNED:
+                current = bytearray()
+                segments.append(current)
+        elif packet[0] == packetizer.DATA:
+            if current is None:
+                raise AssertionError(f"packet {number}: data before the first alignment")
+            current += packet[1:-1]
+    checked = 0
+    for segment in segments:
+        if len(segment) == 0:
+            continue
+        if bytes(segment[:16]) != bytes.fromhex("1A1A1A1ACFCFCFCFFCFCFCFC1D1D1D1D"):
+            raise AssertionError(f"segment does not start on the markers: {bytes(segment[:16]).hex()}")
+        if len(segment) < 32:
+            continue
+        words = []
+        for band in range(4):
+            word = 0
+            for byte in range(4):
+                word = (word << 8) | segment[16 + 4 * byte + band]
+            words.append(word)
+        starts = []
+        for band in range(4):
+            found = [position for position, (value, _) in enumerate(values[band]) if value == words[band]]
+            if len(found) != 1:
+                raise AssertionError(f"band {band} word {words[band]:08x} not found once")
+            starts.append(found[0] - 1)
+        frames = {values[band][starts[band]][1] for band in range(4)}
+        if len(frames) != 1:
+            raise AssertionError(f"bands paired on different frames: {frames}")
+        reads = len(segment) // 16
+        expected = merger.merged_bytes(deskew_reader.segment_reads(
+            [[value for value, _ in values[band]] for band in range(4)], starts, reads))
+        if bytes(segment[:16 * reads]) != expected:
+            first = next(i for i in range(16 * reads) if segment[i] != expected[i])
+            raise AssertionError(f"segment byte {first}: {segment[first]:02x} expected {expected[first]:02x}")
+        if len(segment) % 16:
+            tail = len(segment) % 16
+            more = merger.merged_bytes(deskew_reader.segment_reads(
+                [[value for value, _ in values[band]] for band in range(4)],
+                [start + reads for start in starts], 1))
+            if bytes(segment[16 * reads:]) != more[:tail]:
+                raise AssertionError("segment tail differs")
+        checked += len(segment)
+    return causes, segments, checked
+
+
+def datapath_nominal(seed):
+    schedule = Schedule([0, 7, 15, 25], 60000)
+    schedule.event(5, 8, 256)
+    stream, notes, values = datapath_run("nominal", schedule, seed)
+    packets, tail = split_stream(stream)
+    causes, segments, checked = check_segments(packets, values, lambda number, words: words)
+    if causes[:1] != [0x10] or len(segments) != 1 or checked < 30000:
+        return False, f"causes {causes}, {len(segments)} segments, {checked} bytes"
+    return True, f"{len(packets)} packets, {checked} merged bytes exact"
+
+
+def split_stream(stream):
+    from cdm_model import packetizer
+    return packetizer.split(stream)
+
+
+def datapath_events(seed):
+    schedule = Schedule([3, 0, 20, 11], 200000)
+    schedule.event(5, 8, 256)
+    schedule.event(20000, 2, 0b0010)
+    schedule.pause(1, 20000, 26000, True)
+    schedule.event(30000, 5)
+    schedule.event(31000, 6, 0x9)
+    schedule.event(40000, 7, 5)
+    schedule.pause(3, 60000, 64000, True)
+    for index in range(2900, 2901):
+        schedule.skips[2].add(index)
+    schedule.event(100000, 4, 75)
+    stream, notes, values = datapath_run("events", schedule, seed)
+    packets, tail = split_stream(stream)
+    change = next((number for number, packet in enumerate(packets)
+                   if packet[0] == 1 and len(packet) == 2 + 4 * 5 and packet[-1] == 0), len(packets))
+    causes, segments, checked = check_segments(packets, values, lambda number, words: 5 if number >= change else 16)
+    telemetry = [packet for packet in packets if packet[0] == 4]
+    if telemetry != [bytes([4, 9, 0xA0, 9, 0xA1, 9, 0xA2, 9, 0xA3, 9])]:
+        return False, f"telemetry {[packet.hex() for packet in telemetry]}"
+    events = [cause for cause in causes if cause & 0x0F]
+    wanted = [0x01, 0x02, 0x08]
+    if len(events) < 3 or any(not (have & want) for have, want in zip(events, wanted)):
+        return False, f"event causes {[hex(c) for c in causes]}"
+    if not any(cause & 0x20 for cause in causes):
+        return False, "requested status missing"
+    return True, f"{len(packets)} packets, causes {[hex(c) for c in causes]}, {checked} merged bytes exact"
+
+
+def datapath_stall(seed):
+    schedule = Schedule([0, 9, 4, 17], 120000)
+    schedule.event(5, 8, 256)
+    schedule.event(2, 4, 70)
+    schedule.event(30000, 4, 0)
+    schedule.event(60000, 4, 100)
+    stream, notes, values = datapath_run("stall", schedule, seed)
+    packets, tail = split_stream(stream)
+    causes, segments, checked = check_segments(packets, values, lambda number, words: words)
+    events = [cause for cause in causes if cause & 0x0F]
+    if not events or not events[0] & 0x04 or len(segments) < 2:
+        return False, f"causes {[hex(c) for c in causes]}, {len(segments)} segments"
+    return True, f"{len(packets)} packets, causes {[hex(c) for c in causes]}, {checked} merged bytes exact"
+
+
+def datapath_bist(seed):
+    starts = (20030, 45000)
+    schedule = Schedule([5, 0, 12, 2], 75000)
+    schedule.event(5, 8, 256)
+    schedule.event(3, 9, 0b00100000)
+    for start in starts:
+        schedule.event(start, 3)
+        for band in range(4):
+            schedule.pause(band, start, start + 2800, False)
+    stream, notes, values = datapath_run("bist", schedule, seed)
+    packets, tail = split_stream(stream)
+    causes, segments, checked = check_segments(packets, values, lambda number, words: words)
+    kinds = [packet[0] for packet in packets]
+    results = [number for number, kind in enumerate(kinds) if kind == 3]
+    if len(results) != 2:
+        return False, f"{len(results)} BIST result packets"
+    closed = 0
+    for number in results:
+        if packets[number] != bytes([3, 0x20, 0x80]):
+            return False, f"BIST result {packets[number].hex()}"
+        after = kinds[number + 1:]
+        if 1 in after and (2 not in after or after.index(2) > after.index(1)):
+            return False, "data before the realignment status"
+        previous = [packet for packet in packets[:number] if packet[0] == 1]
+        if previous and previous[-1][-1] == 1:
+            closed += 1
+    if closed == 0:
+        return False, "no open packet was closed early by BIST"
+    done = [note for note in notes if note[0] == "bist_done"]
+    times = [int(note[1]) - start for note, start in zip(done, starts)]
+    if len(done) != 2 or any(note[2] != "1" for note in done) or not all(2500 < time < 4000 for time in times):
+        return False, f"bist_done {done}"
+    return True, f"{len(packets)} packets, BIST done after {times} cycles, {closed} packet closed early, {checked} bytes exact"
+
+
+def test_datapath(seed):
+    results = []
+    for name, function in (("nominal", datapath_nominal), ("events", datapath_events),
+                           ("stall", datapath_stall), ("bist", datapath_bist)):
+        print(f"    datapath {name} ...", flush=True)
+        ok, message = function(seed)
+        print(f"    datapath {name}: {message}", flush=True)
+        if not ok:
+            return False, f"{name}: {message}"
+        results.append(name)
+    return True, "runs " + ", ".join(results)
+
+
 TEST_LIST = [
     ("channelizer", test_channelizer),
     ("cfg_parser", test_cfg_parser),
+    ("datapath", test_datapath),
 ]
 
 
