@@ -562,3 +562,66 @@ class DemodChain:
             if sym_valid:
                 symbols.append((self.cycle, dibit, tim_lock, car_lock) + self.telemetry())
         return symbols
+
+
+class CfgRegs:
+    """cfg_regs: band registers and the 16-cycle restart pulse."""
+
+    def __init__(self, mf_taps=17):
+        self.taps = mf_taps
+        self.config = default_config(mf_taps)
+        self.frame_bytes = 8192
+        self.band_restart = 0
+        self.count = 0
+
+    def tick(self, cfg_we=0, cfg_addr=0, cfg_wdata=0):
+        """Advance one clock with the write present in this cycle."""
+        command = cfg_we and cfg_addr == 0x1F and cfg_wdata & 1
+        if command:
+            self.band_restart, self.count = 1, 15
+        elif self.band_restart:
+            self.band_restart, self.count = int(self.count != 0), (self.count - 1) & 15
+        if cfg_we:
+            write_register(self.config, cfg_addr, cfg_wdata, self.taps)
+            if cfg_addr == 0x1C and cfg_wdata & 3 == 0 and cfg_wdata >= 256:
+                self.frame_bytes = cfg_wdata
+
+
+class DemodBand:
+    """cfg_regs and demod_chain together, as wired in the partition."""
+
+    def __init__(self, mf_taps=17):
+        self.regs = CfgRegs(mf_taps)
+        self.chain = DemodChain(self.regs.config, mf_taps)
+        self.chain.config = self.regs.config
+
+    def tick(self, cfg_we=0, cfg_addr=0, cfg_wdata=0, sb_valid=0, sb_i=0, sb_q=0):
+        """Advance one clock; sb_i and sb_q are signed integers."""
+        self.chain.tick(self.regs.band_restart, sb_valid, sb_i, sb_q)
+        self.regs.tick(cfg_we, cfg_addr, cfg_wdata)
+
+    def run(self, events, cycles):
+        """Run from reset for a number of cycles.
+
+        events maps a cycle to a dict with optional keys 'write' (addr, data) and
+        'sample' (i, q). Returns (symbols, locks): symbols is a list of
+        (cycle, dibit, tim_lock, car_lock, tim_freq, car_freq, car_phase) at each
+        sym_valid, locks a list of (cycle, tim_lock, car_lock) at each change.
+        Cycle c is the cycle after the c-th rising edge.
+        """
+        symbols = []
+        locks = []
+        last = (0, 0)
+        for clock in range(cycles):
+            event = events.get(clock, {})
+            write = event.get("write")
+            sample = event.get("sample")
+            self.tick(1 if write else 0, write[0] if write else 0, write[1] if write else 0,
+                      1 if sample else 0, sample[0] if sample else 0, sample[1] if sample else 0)
+            sym_valid, dibit, tim_lock, car_lock = self.chain.outputs()
+            if sym_valid:
+                symbols.append((clock + 1, dibit, tim_lock, car_lock) + self.chain.telemetry())
+            if (tim_lock, car_lock) != last:
+                locks.append((clock + 1, tim_lock, car_lock))
+                last = (tim_lock, car_lock)
+        return symbols, locks

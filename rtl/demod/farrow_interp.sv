@@ -1,0 +1,359 @@
+// Cubic Farrow interpolator
+module farrow_interp (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        restart,
+
+  input  logic        mf_valid,
+  input  logic signed [11:0] mf_i,
+  input  logic signed [11:0] mf_q,
+
+  input  logic        first,
+  input  logic [7:0]  mu_first,
+  input  logic        on_first,
+  input  logic        second,
+  input  logic [7:0]  mu_second,
+  input  logic        on_second,
+
+  output logic        out_valid,
+  output logic        out_on,
+  output logic signed [11:0] out_i,
+  output logic signed [11:0] out_q
+);
+
+  logic [2:0]  delay;
+
+  logic        window_clk;
+  logic signed [11:0] window_i [4];
+  logic signed [11:0] window_q [4];
+
+  logic        terms_clk;
+  logic signed [14:0] c0_i;
+  logic signed [15:0] c1_i;
+  logic signed [15:0] c2_i;
+  logic signed [14:0] c3_i;
+  logic signed [14:0] c0_q;
+  logic signed [15:0] c1_q;
+  logic signed [15:0] c2_q;
+  logic signed [14:0] c3_q;
+
+  logic        launch;
+  logic [7:0]  launch_mu;
+  logic        launch_on;
+
+  logic        p1_valid;
+  logic        p1_clk;
+  logic [7:0]  p1_mu;
+  logic [7:0]  p1_square;
+  logic        p1_on;
+
+  logic        p2_valid;
+  logic        p2_clk;
+  logic [7:0]  p2_mu;
+  logic [7:0]  p2_square;
+  logic [7:0]  p2_cube;
+  logic        p2_on;
+
+  logic        p3_valid;
+  logic        p3_clk;
+  logic [7:0]  p3_mu;
+  logic [7:0]  p3_square;
+  logic [7:0]  p3_cube;
+  logic        p3_on;
+
+  logic [15:0] square_full;
+  logic [15:0] cube_full;
+
+  logic [7:0]  use_mu;
+  logic [7:0]  use_square;
+  logic [7:0]  use_cube;
+  logic        use_on;
+  logic        use_rail;
+  logic signed [14:0] use_c0;
+  logic signed [15:0] use_c1;
+  logic signed [15:0] use_c2;
+  logic signed [14:0] use_c3;
+
+  logic        prod_valid;
+  logic        prod_clk;
+  logic        prod_rail;
+  logic        prod_on;
+  logic signed [14:0] prod_c0;
+  logic signed [23:0] prod_1;
+  logic signed [23:0] prod_2;
+  logic signed [22:0] prod_3;
+
+  logic signed [25:0] total;
+  logic signed [14:0] scaled;
+  logic signed [11:0] value;
+  logic        out_i_clk;
+  logic        out_q_clk;
+
+  // delay mf_valid to time the launches and the terms
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay <= 3'd0;
+    end else if (restart) begin
+      delay <= 3'd0;
+    end else begin
+      delay <= {delay[1:0], mf_valid};
+    end
+  end
+
+  // window of four filter outputs, newest first
+  clk_gate u_window_gate (
+    .clk         (clk),
+    .enable      (mf_valid | restart),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int n = 0; n < 4; n++) begin
+        window_i[n] <= '0;
+        window_q[n] <= '0;
+      end
+    end else if (restart) begin
+      for (int n = 0; n < 4; n++) begin
+        window_i[n] <= '0;
+        window_q[n] <= '0;
+      end
+    end else begin
+      window_i[0] <= mf_i;
+      window_q[0] <= mf_q;
+      for (int n = 1; n < 4; n++) begin
+        window_i[n] <= window_i[n-1];
+        window_q[n] <= window_q[n-1];
+      end
+    end
+  end
+
+  // Farrow terms, held from the third to the sixth cycle after mf_valid
+  clk_gate u_terms_gate (
+    .clk         (clk),
+    .enable      (delay[1] | restart),
+    .test_enable (scan_en),
+    .gated_clk   (terms_clk)
+  );
+
+  always_ff @(posedge terms_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c0_i <= '0;
+      c1_i <= '0;
+      c2_i <= '0;
+      c3_i <= '0;
+      c0_q <= '0;
+      c1_q <= '0;
+      c2_q <= '0;
+      c3_q <= '0;
+    end else if (restart) begin
+      c0_i <= '0;
+      c1_i <= '0;
+      c2_i <= '0;
+      c3_i <= '0;
+      c0_q <= '0;
+      c1_q <= '0;
+      c2_q <= '0;
+      c3_q <= '0;
+    end else begin
+      c0_i <= term0(window_i[2]);
+      c1_i <= term1(window_i[3], window_i[2], window_i[1], window_i[0]);
+      c2_i <= term2(window_i[3], window_i[2], window_i[1]);
+      c3_i <= term3(window_i[3], window_i[2], window_i[1], window_i[0]);
+      c0_q <= term0(window_q[2]);
+      c1_q <= term1(window_q[3], window_q[2], window_q[1], window_q[0]);
+      c2_q <= term2(window_q[3], window_q[2], window_q[1]);
+      c3_q <= term3(window_q[3], window_q[2], window_q[1], window_q[0]);
+    end
+  end
+
+  // launch the first interpolant one cycle and the second three cycles after mf_valid
+  assign launch    = (delay[0] & first) | (delay[2] & second);
+  assign launch_mu = delay[0] ? mu_first : mu_second;
+  assign launch_on = delay[0] ? on_first : on_second;
+
+  // square of mu
+  assign square_full = launch_mu * launch_mu;
+
+  clk_gate u_p1_gate (
+    .clk         (clk),
+    .enable      (launch),
+    .test_enable (scan_en),
+    .gated_clk   (p1_clk)
+  );
+
+  always_ff @(posedge p1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p1_mu     <= '0;
+      p1_square <= '0;
+      p1_on     <= 1'b0;
+    end else begin
+      p1_mu     <= launch_mu;
+      p1_square <= square_full[15:8];
+      p1_on     <= launch_on;
+    end
+  end
+
+  // cube of mu
+  assign cube_full = p1_square * p1_mu;
+
+  clk_gate u_p2_gate (
+    .clk         (clk),
+    .enable      (p1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (p2_clk)
+  );
+
+  always_ff @(posedge p2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p2_mu     <= '0;
+      p2_square <= '0;
+      p2_cube   <= '0;
+      p2_on     <= 1'b0;
+    end else begin
+      p2_mu     <= p1_mu;
+      p2_square <= p1_square;
+      p2_cube   <= cube_full[15:8];
+      p2_on     <= p1_on;
+    end
+  end
+
+  // hold the powers a second cycle for rail Q
+  clk_gate u_p3_gate (
+    .clk         (clk),
+    .enable      (p2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (p3_clk)
+  );
+
+  always_ff @(posedge p3_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p3_mu     <= '0;
+      p3_square <= '0;
+      p3_cube   <= '0;
+      p3_on     <= 1'b0;
+    end else begin
+      p3_mu     <= p2_mu;
+      p3_square <= p2_square;
+      p3_cube   <= p2_cube;
+      p3_on     <= p2_on;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p1_valid   <= 1'b0;
+      p2_valid   <= 1'b0;
+      p3_valid   <= 1'b0;
+      prod_valid <= 1'b0;
+      out_valid  <= 1'b0;
+    end else if (restart) begin
+      p1_valid   <= 1'b0;
+      p2_valid   <= 1'b0;
+      p3_valid   <= 1'b0;
+      prod_valid <= 1'b0;
+      out_valid  <= 1'b0;
+    end else begin
+      p1_valid   <= launch;
+      p2_valid   <= p1_valid;
+      p3_valid   <= p2_valid;
+      prod_valid <= p2_valid | p3_valid;
+      out_valid  <= prod_valid & prod_rail;
+    end
+  end
+
+  // products, rail I then rail Q through the same multipliers
+  assign use_rail   = !p2_valid;
+  assign use_mu     = p2_valid ? p2_mu : p3_mu;
+  assign use_square = p2_valid ? p2_square : p3_square;
+  assign use_cube   = p2_valid ? p2_cube : p3_cube;
+  assign use_on     = p2_valid ? p2_on : p3_on;
+  assign use_c0     = p2_valid ? c0_i : c0_q;
+  assign use_c1     = p2_valid ? c1_i : c1_q;
+  assign use_c2     = p2_valid ? c2_i : c2_q;
+  assign use_c3     = p2_valid ? c3_i : c3_q;
+
+  clk_gate u_prod_gate (
+    .clk         (clk),
+    .enable      (p2_valid | p3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (prod_clk)
+  );
+
+  always_ff @(posedge prod_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prod_rail <= 1'b0;
+      prod_on   <= 1'b0;
+      prod_c0   <= '0;
+      prod_1    <= '0;
+      prod_2    <= '0;
+      prod_3    <= '0;
+    end else begin
+      prod_rail <= use_rail;
+      prod_on   <= use_on;
+      prod_c0   <= use_c0;
+      prod_1    <= use_c1 * $signed({1'b0, use_mu});
+      prod_2    <= use_c2 * $signed({1'b0, use_square});
+      prod_3    <= use_c3 * $signed({1'b0, use_cube});
+    end
+  end
+
+  // sum, scale by 6/8 and saturate
+  assign total  = (26'(prod_c0) <<< 8) + 26'(prod_1) + 26'(prod_2) + 26'(prod_3) + 26'sd1024;
+  assign scaled = total[25:11];
+  assign value  = scaled > 15'sd2047 ? 12'sd2047 : (scaled < -15'sd2048 ? -12'sd2048 : scaled[11:0]);
+
+  clk_gate u_out_i_gate (
+    .clk         (clk),
+    .enable      (prod_valid & ~prod_rail),
+    .test_enable (scan_en),
+    .gated_clk   (out_i_clk)
+  );
+
+  always_ff @(posedge out_i_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_i <= '0;
+    end else begin
+      out_i <= value;
+    end
+  end
+
+  clk_gate u_out_q_gate (
+    .clk         (clk),
+    .enable      (prod_valid & prod_rail),
+    .test_enable (scan_en),
+    .gated_clk   (out_q_clk)
+  );
+
+  always_ff @(posedge out_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_q  <= '0;
+      out_on <= 1'b0;
+    end else begin
+      out_q  <= value;
+      out_on <= prod_on;
+    end
+  end
+
+  function automatic logic signed [14:0] term0(input logic signed [11:0] s0);
+    return 15'(s0) * 15'sd6;
+  endfunction
+
+  function automatic logic signed [15:0] term1(input logic signed [11:0] sm1, input logic signed [11:0] s0,
+                                               input logic signed [11:0] s1, input logic signed [11:0] s2);
+    return -(16'(sm1) <<< 1) - 16'(s0) * 16'sd3 + 16'(s1) * 16'sd6 - 16'(s2);
+  endfunction
+
+  function automatic logic signed [15:0] term2(input logic signed [11:0] sm1, input logic signed [11:0] s0,
+                                               input logic signed [11:0] s1);
+    return 16'(sm1) * 16'sd3 - 16'(s0) * 16'sd6 + 16'(s1) * 16'sd3;
+  endfunction
+
+  function automatic logic signed [14:0] term3(input logic signed [11:0] sm1, input logic signed [11:0] s0,
+                                               input logic signed [11:0] s1, input logic signed [11:0] s2);
+    return -15'(sm1) + 15'(s0) * 15'sd3 - 15'(s1) * 15'sd3 + 15'(s2);
+  endfunction
+
+endmodule

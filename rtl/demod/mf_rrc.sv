@@ -1,0 +1,307 @@
+// Matched filter with shared multipliers
+module mf_rrc #(
+  parameter int MF_TAPS = 17
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        restart,
+
+  input  logic        in_valid,
+  input  logic signed [13:0] in_i,
+  input  logic signed [13:0] in_q,
+  input  logic [demod_pkg::MAX_COEFS-1:0][demod_pkg::COEF_BITS-1:0] coef,
+
+  output logic        out_valid,
+  output logic signed [11:0] out_i,
+  output logic signed [11:0] out_q
+);
+
+  import demod_pkg::*;
+
+  localparam int CENTRE = (MF_TAPS - 1) / 2;
+  localparam int MULTS = (CENTRE + 2) / 2;
+
+  logic signed [13:0] line_i [MF_TAPS];
+  logic signed [13:0] line_q [MF_TAPS];
+  logic               line_clk;
+
+  logic        busy;
+  logic [1:0]  slot;
+
+  logic        s1_valid;
+  logic [1:0]  s1_slot;
+  logic        s1_clk;
+  logic signed [14:0]          s1_pair [MULTS];
+  logic signed [COEF_BITS-1:0] s1_coef [MULTS];
+
+  logic        s2_valid;
+  logic [1:0]  s2_slot;
+  logic        s2_clk;
+  logic signed [19:0] s2_high [MULTS];
+  logic signed [19:0] s2_low  [MULTS];
+
+  logic        s3_valid;
+  logic [1:0]  s3_slot;
+  logic        s3_clk;
+  logic signed [22:0] s3_high;
+  logic signed [22:0] s3_low;
+  logic signed [22:0] high_sum;
+  logic signed [22:0] low_sum;
+
+  logic        acc_clk;
+  logic signed [29:0] acc_i;
+  logic signed [29:0] acc_q;
+  logic signed [29:0] term;
+  logic        last;
+
+  logic        out_clk;
+  logic signed [29:0] round_i;
+  logic signed [29:0] round_q;
+
+  // delay line
+  clk_gate u_line_gate (
+    .clk         (clk),
+    .enable      (in_valid | restart),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int n = 0; n < MF_TAPS; n++) begin
+        line_i[n] <= '0;
+        line_q[n] <= '0;
+      end
+    end else if (restart) begin
+      for (int n = 0; n < MF_TAPS; n++) begin
+        line_i[n] <= '0;
+        line_q[n] <= '0;
+      end
+    end else begin
+      line_i[0] <= in_i;
+      line_q[0] <= in_q;
+      for (int n = 1; n < MF_TAPS; n++) begin
+        line_i[n] <= line_i[n-1];
+        line_q[n] <= line_q[n-1];
+      end
+    end
+  end
+
+  // count the four slots of a sample
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      slot <= 2'd0;
+    end else if (restart) begin
+      busy <= 1'b0;
+      slot <= 2'd0;
+    end else if (in_valid) begin
+      busy <= 1'b1;
+      slot <= 2'd0;
+    end else if (busy) begin
+      busy <= slot != 2'd3;
+      slot <= slot + 2'd1;
+    end
+  end
+
+  // stage 1: select and pre-add a pair, select its coefficient
+  clk_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (busy),
+    .test_enable (scan_en),
+    .gated_clk   (s1_clk)
+  );
+
+  for (genvar m = 0; m < MULTS; m++) begin : g_pair
+    logic signed [14:0] pair_even_i;
+    logic signed [14:0] pair_even_q;
+    logic signed [14:0] pair_odd_i;
+    logic signed [14:0] pair_odd_q;
+    logic signed [COEF_BITS-1:0] coef_even;
+    logic signed [COEF_BITS-1:0] coef_odd;
+
+    if (2 * m < CENTRE) begin : g_even_pair
+      assign pair_even_i = 15'(line_i[2*m]) + 15'(line_i[MF_TAPS-1-2*m]);
+      assign pair_even_q = 15'(line_q[2*m]) + 15'(line_q[MF_TAPS-1-2*m]);
+      assign coef_even   = coef[2*m];
+    end else begin : g_even_centre
+      assign pair_even_i = 15'(line_i[CENTRE]);
+      assign pair_even_q = 15'(line_q[CENTRE]);
+      assign coef_even   = coef[CENTRE];
+    end
+
+    if (2 * m + 1 < CENTRE) begin : g_odd_pair
+      assign pair_odd_i = 15'(line_i[2*m+1]) + 15'(line_i[MF_TAPS-2-2*m]);
+      assign pair_odd_q = 15'(line_q[2*m+1]) + 15'(line_q[MF_TAPS-2-2*m]);
+      assign coef_odd   = coef[2*m+1];
+    end else if (2 * m + 1 == CENTRE) begin : g_odd_centre
+      assign pair_odd_i = 15'(line_i[CENTRE]);
+      assign pair_odd_q = 15'(line_q[CENTRE]);
+      assign coef_odd   = coef[CENTRE];
+    end else begin : g_odd_none
+      assign pair_odd_i = '0;
+      assign pair_odd_q = '0;
+      assign coef_odd   = '0;
+    end
+
+    always_ff @(posedge s1_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        s1_pair[m] <= '0;
+        s1_coef[m] <= '0;
+      end else begin
+        case (slot)
+          2'd0:    s1_pair[m] <= pair_even_i;
+          2'd1:    s1_pair[m] <= pair_even_q;
+          2'd2:    s1_pair[m] <= pair_odd_i;
+          default: s1_pair[m] <= pair_odd_q;
+        endcase
+        s1_coef[m] <= slot[1] ? coef_odd : coef_even;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+      last     <= 1'b0;
+    end else if (restart) begin
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+      last     <= 1'b0;
+    end else begin
+      s1_valid <= busy;
+      s2_valid <= s1_valid;
+      s3_valid <= s2_valid;
+      last     <= s3_valid && s3_slot == 2'd3;
+    end
+  end
+
+  // stage 2: split products
+  clk_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s2_clk)
+  );
+
+  for (genvar m = 0; m < MULTS; m++) begin : g_product
+    always_ff @(posedge s2_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        s2_high[m] <= '0;
+        s2_low[m]  <= '0;
+      end else begin
+        s2_high[m] <= s1_pair[m] * $signed(s1_coef[m][9:5]);
+        s2_low[m]  <= s1_pair[m] * $signed({1'b0, s1_coef[m][4:0]});
+      end
+    end
+  end
+
+  // stage 3: sum over the multipliers
+  always_comb begin
+    high_sum = '0;
+    low_sum  = '0;
+    for (int m = 0; m < MULTS; m++) begin
+      high_sum = high_sum + 23'(s2_high[m]);
+      low_sum  = low_sum + 23'(s2_low[m]);
+    end
+  end
+
+  clk_gate u_s3_gate (
+    .clk         (clk),
+    .enable      (s2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s3_clk)
+  );
+
+  always_ff @(posedge s3_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_high <= '0;
+      s3_low  <= '0;
+    end else begin
+      s3_high <= high_sum;
+      s3_low  <= low_sum;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_slot <= 2'd0;
+      s2_slot <= 2'd0;
+      s3_slot <= 2'd0;
+    end else begin
+      s1_slot <= slot;
+      s2_slot <= s1_slot;
+      s3_slot <= s2_slot;
+    end
+  end
+
+  // stage 4: accumulate each rail over two slots
+  assign term = (30'(s3_high) <<< 5) + 30'(s3_low);
+
+  clk_gate u_acc_gate (
+    .clk         (clk),
+    .enable      (s3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_i <= '0;
+      acc_q <= '0;
+    end else begin
+      case (s3_slot)
+        2'd0:    acc_i <= term;
+        2'd1:    acc_q <= term;
+        2'd2:    acc_i <= acc_i + term;
+        default: acc_q <= acc_q + term;
+      endcase
+    end
+  end
+
+  // stage 5: round and saturate
+  assign round_i = (acc_i + 30'sd256) >>> 9;
+  assign round_q = (acc_q + 30'sd256) >>> 9;
+
+  clk_gate u_out_gate (
+    .clk         (clk),
+    .enable      (last),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_i <= '0;
+      out_q <= '0;
+    end else begin
+      out_i <= saturate(round_i);
+      out_q <= saturate(round_q);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (restart) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= last;
+    end
+  end
+
+  function automatic logic signed [11:0] saturate(input logic signed [29:0] value);
+    if (value > 30'sd2047) begin
+      return 12'sd2047;
+    end else if (value < -30'sd2048) begin
+      return -12'sd2048;
+    end else begin
+      return value[11:0];
+    end
+  endfunction
+
+endmodule

@@ -1,0 +1,221 @@
+// Symbol timing recovery
+module timing_loop (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        restart,
+  input  logic [3:0]  kp,
+  input  logic [3:0]  ki,
+
+  input  logic        mf_valid,
+
+  input  logic        interp_valid,
+  input  logic        interp_on,
+  input  logic signed [11:0] interp_i,
+  input  logic signed [11:0] interp_q,
+
+  output logic        first,
+  output logic [7:0]  mu_first,
+  output logic        on_first,
+  output logic        second,
+  output logic [7:0]  mu_second,
+  output logic        on_second,
+  output logic [15:0] tim_freq
+);
+
+  localparam logic [25:0] ONE = 26'h100_0000;
+
+  logic        control_clk;
+  logic [25:0] position;
+  logic        next_on;
+  logic [25:0] step;
+  logic [25:0] position_1;
+  logic [25:0] position_2;
+  logic [25:0] position_3;
+  logic        take_first;
+  logic        take_second;
+
+  logic        mid_clk;
+  logic signed [11:0] mid_i;
+  logic signed [11:0] mid_q;
+  logic        prev_clk;
+  logic signed [11:0] prev_i;
+  logic signed [11:0] prev_q;
+  logic signed [12:0] diff_i;
+  logic signed [12:0] diff_q;
+  logic signed [13:0] detector;
+
+  logic        err_valid;
+  logic        err_clk;
+  logic signed [13:0] err;
+
+  logic        filter_clk;
+  logic signed [27:0] integ;
+  logic signed [23:0] ctrl;
+  logic signed [25:0] err_shifted;
+  logic signed [25:0] ki_term;
+  logic signed [25:0] kp_term;
+  logic signed [28:0] integ_sum;
+  logic signed [27:0] integ_next;
+  logic signed [26:0] ctrl_sum;
+
+  // interpolation controller
+  assign step        = ONE + 26'(ctrl);
+  assign position_1  = position - ONE;
+  assign position_2  = position_1 + step;
+  assign position_3  = position_2 + step;
+  assign take_first  = position_1[25:24] == 2'd0;
+  assign take_second = take_first && position_2[25:24] == 2'd0;
+
+  clk_gate u_control_gate (
+    .clk         (clk),
+    .enable      (mf_valid | restart),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position  <= ONE;
+      next_on   <= 1'b0;
+      first     <= 1'b0;
+      mu_first  <= '0;
+      on_first  <= 1'b0;
+      second    <= 1'b0;
+      mu_second <= '0;
+      on_second <= 1'b0;
+    end else if (restart) begin
+      position  <= ONE;
+      next_on   <= 1'b0;
+      first     <= 1'b0;
+      mu_first  <= '0;
+      on_first  <= 1'b0;
+      second    <= 1'b0;
+      mu_second <= '0;
+      on_second <= 1'b0;
+    end else begin
+      first     <= take_first;
+      mu_first  <= position_1[23:16];
+      on_first  <= next_on;
+      second    <= take_second;
+      mu_second <= position_2[23:16];
+      on_second <= !next_on;
+      next_on   <= next_on ^ take_first ^ take_second;
+      if (take_second) begin
+        position <= position_3;
+      end else if (take_first) begin
+        position <= position_2;
+      end else begin
+        position <= position_1;
+      end
+    end
+  end
+
+  // Gardner detector with the sign of the midpoint
+  assign diff_i   = 13'(prev_i) - 13'(interp_i);
+  assign diff_q   = 13'(prev_q) - 13'(interp_q);
+  assign detector = (mid_i < 0 ? -14'(diff_i) : 14'(diff_i)) + (mid_q < 0 ? -14'(diff_q) : 14'(diff_q));
+
+  clk_gate u_mid_gate (
+    .clk         (clk),
+    .enable      ((interp_valid & ~interp_on) | restart),
+    .test_enable (scan_en),
+    .gated_clk   (mid_clk)
+  );
+
+  always_ff @(posedge mid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mid_i <= '0;
+      mid_q <= '0;
+    end else if (restart) begin
+      mid_i <= '0;
+      mid_q <= '0;
+    end else begin
+      mid_i <= interp_i;
+      mid_q <= interp_q;
+    end
+  end
+
+  clk_gate u_prev_gate (
+    .clk         (clk),
+    .enable      ((interp_valid & interp_on) | restart),
+    .test_enable (scan_en),
+    .gated_clk   (prev_clk)
+  );
+
+  always_ff @(posedge prev_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prev_i <= '0;
+      prev_q <= '0;
+    end else if (restart) begin
+      prev_i <= '0;
+      prev_q <= '0;
+    end else begin
+      prev_i <= interp_i;
+      prev_q <= interp_q;
+    end
+  end
+
+  clk_gate u_err_gate (
+    .clk         (clk),
+    .enable      (interp_valid & interp_on),
+    .test_enable (scan_en),
+    .gated_clk   (err_clk)
+  );
+
+  always_ff @(posedge err_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      err <= '0;
+    end else begin
+      err <= detector;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      err_valid <= 1'b0;
+    end else if (restart) begin
+      err_valid <= 1'b0;
+    end else begin
+      err_valid <= interp_valid & interp_on;
+    end
+  end
+
+  // proportional-integral loop filter
+  assign err_shifted = 26'(err) <<< 12;
+  assign ki_term     = err_shifted >>> ki;
+  assign kp_term     = err_shifted >>> kp;
+  assign integ_sum   = 29'(integ) + 29'(ki_term);
+  assign integ_next  = integ_sum > 29'sh7FF_FFFF ? 28'sh7FF_FFFF :
+                       (integ_sum < -29'sh800_0000 ? -28'sh800_0000 : integ_sum[27:0]);
+  assign ctrl_sum    = 27'(integ_next >>> 8) + 27'(kp_term);
+
+  clk_gate u_filter_gate (
+    .clk         (clk),
+    .enable      (err_valid | restart),
+    .test_enable (scan_en),
+    .gated_clk   (filter_clk)
+  );
+
+  always_ff @(posedge filter_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integ <= '0;
+      ctrl  <= '0;
+    end else if (restart) begin
+      integ <= '0;
+      ctrl  <= '0;
+    end else begin
+      integ <= integ_next;
+      if (ctrl_sum > 27'sh40_0000) begin
+        ctrl <= 24'sh40_0000;
+      end else if (ctrl_sum < -27'sh40_0000) begin
+        ctrl <= -24'sh40_0000;
+      end else begin
+        ctrl <= ctrl_sum[23:0];
+      end
+    end
+  end
+
+  assign tim_freq = integ[27:12];
+
+endmodule
