@@ -515,8 +515,64 @@ def main():
     except (RuntimeError, OSError, subprocess.TimeoutExpired) as error:
         report("status", str(error))
 
+    print("building the partition port bench", flush=True)
+    try:
+        lines = run_ports("ports")
+        if not lines:
+            report("ports", "the bench printed no checks")
+        for line in lines:
+            report("ports " + line[5:], None if line.startswith("pass ") else "check failed")
+    except (RuntimeError, OSError, subprocess.TimeoutExpired) as error:
+        report("ports", str(error))
+    try:
+        report("self: port bench catches a missing restart block",
+               None if ports_mutant_caught() else "the changed RTL passed")
+    except (RuntimeError, OSError, subprocess.TimeoutExpired) as error:
+        report("self: port bench catches a missing restart block", str(error))
+
     print("%d passed, %d failed" % (passed, failed))
     return 1 if failed else 0
+
+
+def partition_sources(replace=None):
+    """The partition's RTL in compile order, with one file swapped for a changed copy if asked."""
+    demod = sorted((ROOT / "rtl/demod").glob("*.sv"))
+    package = [f for f in demod if f.name == "demod_pkg.sv"]
+    common = [ROOT / "rtl/common" / name for name in ("clk_gate.sv", "sram_2p_256x32.sv", "bist_engine.sv")]
+    files = package + common + [f for f in demod if f.name != "demod_pkg.sv"]
+    if replace:
+        files = [replace[f.name] if f.name in replace else f for f in files]
+    return files
+
+
+def run_ports(name, replace=None):
+    """Build the port timing bench with Verilator and return its pass and FAIL lines."""
+    build = BUILD / name
+    command = ["verilator", "--binary", "--timing", "-DFUNCTIONAL", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "-j", "4", "--Mdir", str(build), "--top-module", "tb_partition_ports"]
+    command += [str(f) for f in partition_sources(replace)] + [str(HERE / "tb_partition_ports.sv")]
+    command += [str(f) for f in kit_files()]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=TIMEOUT)
+    if result.returncode != 0:
+        errors = [line for line in result.stderr.splitlines() if "%Error" in line]
+        raise RuntimeError("verilator failed for %s:\n%s" % (name, "\n".join(errors[-20:])))
+    result = subprocess.run([str(build / "Vtb_partition_ports")], capture_output=True, text=True, timeout=TIMEOUT)
+    if result.returncode != 0 or "traced" not in result.stdout:
+        raise RuntimeError("port bench failed to finish:\n%s" % result.stdout[-2000:])
+    return [line for line in result.stdout.splitlines() if line.startswith(("pass ", "FAIL "))]
+
+
+def ports_mutant_caught():
+    """The port bench must fail when sb_valid is no longer blocked during a restart."""
+    original = (ROOT / "rtl/demod/cdm_demod.sv").read_text()
+    changed = original.replace("assign sample_valid = sb_valid_q && !restart_seen;", "assign sample_valid = sb_valid_q;")
+    if changed == original:
+        raise RuntimeError("the restart block on sb_valid was not found in cdm_demod.sv")
+    path = BUILD / "mutant" / "cdm_demod.sv"
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text(changed)
+    lines = run_ports("ports_mutant", {"cdm_demod.sv": path})
+    return any(line.startswith("FAIL ") for line in lines)
 
 
 def run_status(vvp):
