@@ -1,0 +1,48 @@
+# Shared flow settings
+
+export PLATFORM = ihp-sg13g2
+export FLOW_ROOT := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_ROOT := $(abspath $(FLOW_ROOT)/..)
+SRAM_HOME = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# Corners: slow for setup, fast for hold, typical for reports
+export CORNERS = slow fast
+export ADDITIONAL_LEFS += $(SRAM_HOME)/lef/$(SRAM).lef
+export ADDITIONAL_GDS += $(SRAM_HOME)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS += $(SRAM_HOME)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS += $(SRAM_HOME)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS += $(SRAM_HOME)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS += $(SRAM_HOME)/lib/$(SRAM)_typ_1p20V_25C.lib
+
+# Synthesis maps against the slow corner, where setup is signed off
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7300
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+export MAKE_TRACKS = $(FLOW_ROOT)/scripts/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_ROOT)/scripts/fastroute.tcl
+export TAPCELL_TCL = $(FLOW_ROOT)/scripts/tapcell.tcl
+
+# Placement hooks
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/scripts/scan_stitch.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/scripts/scan_replace.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/scripts/global_connect.tcl
+
+# Repair
+export HOLD_SLACK_MARGIN = 0.03
+export SETUP_SLACK_MARGIN = 0.0
+export TNS_END_PERCENT = 100
+
+# Clock tree: the fanout limit of 8 binds the tree too
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_ROOT)/scripts/post_cts.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,42 @@
+# Flow driver
+#
+# make -f flow/flow.mk place LEVEL=cdm_demod
+# make -f flow/flow.mk ci-place LEVEL=cdm_demod
+
+LEVEL ?= cdm_demod
+FLOW_VARIANT ?= base
+FLOW_HOME ?= /opt/orfs/flow
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+LEVEL_WORK = $(PROJECT)/build/flow/$(LEVEL)
+LEVEL_RESULTS = $(LEVEL_WORK)/results/ihp-sg13g2/$(LEVEL)/$(FLOW_VARIANT)
+
+# Run ORFS with eight threads, one level at a time
+ORFS = $(MAKE) --no-print-directory -C $(PROJECT) -f $(FLOW_HOME)/Makefile -f $(PROJECT)/flow/stages.mk \
+	DESIGN_CONFIG=$(PROJECT)/flow/$(LEVEL)/config.mk FLOW_VARIANT=$(FLOW_VARIANT) \
+	WORK_HOME=$(LEVEL_WORK) NUM_CORES=8
+
+# Stages of ORFS, each restarting from the first one whose inputs changed
+STAGES = synth floorplan global_place place cts grt route finish generate_abstract
+.PHONY: $(STAGES) ci-checks
+$(STAGES) ci-checks:
+	$(ORFS) $@
+
+# CI: the partition through global placement, then its checks
+.PHONY: ci-place
+ci-place: ci-checks floorplan-check
+
+# Floorplan and scan targets on the placed design
+.PHONY: floorplan-check
+floorplan-check: global_place
+	LEVEL=$(LEVEL) FLOW_CONFIG=$(PROJECT)/flow/$(LEVEL)/config.mk \
+	  CHECK_ODB=$(LEVEL_RESULTS)/3_3_place_gp.odb \
+	  python3 $(PROJECT)/scripts/check_floorplan.py
+
+# Early sign-off of the constraints on the placed design
+.PHONY: early
+early: global_place
+	cd $(PROJECT) && signoff run signoff/$(LEVEL).toml --early $(LEVEL_RESULTS)/3_3_place_gp.odb
+
+# Any other ORFS target, e.g. make -f flow/flow.mk orfs-clean_place
+orfs-%:
+	$(ORFS) $*
