@@ -245,6 +245,19 @@ module tb_cdm_top;
   int          telemetry_address = -1;
   logic [15:0] telemetry_value [4];
 
+  // requests that the bench made, for the packet order at a boundary
+  localparam int ORDER_MARGIN = 16;
+  localparam int LOCK_NONE = 0;
+  localparam int LOCK_REQUESTED = 1;
+  localparam int LOCK_EVENT = 2;
+  int          lock_pending = LOCK_NONE;
+  int unsigned lock_pending_edge;
+  bit          telemetry_pending = 0;
+  int unsigned telemetry_pending_edge;
+  bit          bist_result_pending = 0;
+  int unsigned bist_result_edge;
+  int unsigned bist_start_edge = 0;
+
   // BIST expectations
   bit          bist_expected = 0;
   bit          bist_result_seen = 0;
@@ -355,7 +368,6 @@ module tb_cdm_top;
         int payload;
         payload = length - 2;
         packets_data++;
-        if (bist_expected && !bist_result_seen) fail("data packet between the BIST start and its result packet");
         if (packet[length - 1] == 8'h00) begin
           if (payload != 4 * data_words) fail($sformatf("complete data packet with %0d payload bytes", payload));
         end else if (packet[length - 1] == 8'h01) begin
@@ -369,16 +381,19 @@ module tb_cdm_top;
       end
       8'h02: begin
         packets_lock++;
+        lock_pending = LOCK_NONE;
         if (length != 6) fail($sformatf("lock status packet of %0d bytes", length));
         else lock_status();
       end
       8'h03: begin
         packets_bist++;
+        bist_result_pending = 0;
         if (length != 3) fail($sformatf("BIST result packet of %0d bytes", length));
         else bist_result();
       end
       8'h04: begin
         packets_telemetry++;
+        telemetry_pending = 0;
         if (length != 10) fail($sformatf("telemetry packet of %0d bytes", length));
         else telemetry();
       end
@@ -439,6 +454,54 @@ module tb_cdm_top;
     if (packet[1] > 15) fail("telemetry of a status address above 15");
   endfunction
 
+  // Packet order at a boundary: BIST result, lock status, telemetry, data
+  function automatic void packet_order(logic [7:0] kind);
+    int unsigned due;
+    due = cycle + 1 - ORDER_MARGIN;
+    if (bist_result_pending && bist_result_edge <= due && kind != 8'h03) begin
+      fail($sformatf("packet of type %h sent while the BIST result has been due since edge %0d", kind, bist_result_edge));
+    end
+    if (lock_pending != LOCK_NONE && lock_pending_edge <= due &&
+        (kind == 8'h04 || (kind == 8'h01 && lock_pending == LOCK_REQUESTED))) begin
+      fail($sformatf("packet of type %h sent while a lock status has been pending since edge %0d", kind, lock_pending_edge));
+    end
+    if (telemetry_pending && telemetry_pending_edge <= due && kind == 8'h01) begin
+      fail($sformatf("data packet sent while a telemetry packet has been pending since edge %0d", telemetry_pending_edge));
+    end
+    if (kind == 8'h01 && bist_expected && !bist_result_seen && bist_start_edge != 0 && bist_start_edge <= due) begin
+      fail("data packet started between the BIST start and its result packet");
+    end
+  endfunction
+
+  // Note a request whose check word was sampled at the last injected edge
+  task automatic note_lock_request(int kind);
+    if (lock_pending == LOCK_NONE) begin
+      lock_pending = kind;
+      lock_pending_edge = last_inject_edge;
+    end
+  endtask
+
+  task automatic note_telemetry_request();
+    if (!telemetry_pending) begin
+      telemetry_pending = 1;
+      telemetry_pending_edge = last_inject_edge;
+    end
+  endtask
+
+  // Note bist_done rising with a result packet due
+  initial begin
+    logic last_done;
+    last_done = 0;
+    forever begin
+      @(negedge clk);
+      if (rst_n && bist_done === 1'b1 && last_done !== 1'b1 && bist_expected) begin
+        bist_result_pending = 1;
+        bist_result_edge = cycle;
+      end
+      last_done = bist_done;
+    end
+  end
+
   // AXI4-Stream monitor, sampled late in each cycle
   initial begin
     forever begin
@@ -465,7 +528,10 @@ module tb_cdm_top;
         held_data = m_axis_tdata;
         held_last = m_axis_tlast;
         if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
-          if (packet.size() == 0) packet_start_edge = cycle + 1;
+          if (packet.size() == 0) begin
+            packet_start_edge = cycle + 1;
+            packet_order(m_axis_tdata);
+          end
           packet.push_back(m_axis_tdata);
           if (packet[0] == 8'h01 && packet.size() == 2) first_payload_edges.push_back(cycle + 1);
           if (packet[0] == 8'h01 && packet.size() >= 2 && !m_axis_tlast) payload_byte(m_axis_tdata);
@@ -540,6 +606,7 @@ module tb_cdm_top;
     send_packet(8, 8'h00, '{16'h0001});
     wait_sent();
     start = last_inject_edge;
+    bist_start_edge = start;
     while (bist_done !== 1'b0 && cycle < start + 20) @(negedge clk);
     if (bist_done !== 1'b0) fail("bist_done did not fall at the start");
     while (bist_done !== 1'b1 && cycle < limit) @(negedge clk);
@@ -641,12 +708,15 @@ module tb_cdm_top;
         wait_data_packet_start();
         wait_cycles(360);
         send_packet(2, 8'h1F, '{1});
+        wait_sent();
+        note_lock_request(LOCK_EVENT);
         send_packet(2, 8'h1C, '{1024});
         wait_sent();
         mark = cycle;
         send_packet(2, 8'h1C, '{512});
         send_packet(8, 8'h00, '{16'h0804});
         wait_sent();
+        note_telemetry_request();
         while (events_seen == 0 && cycle < mark + 3000) @(negedge clk);
         if (events_seen == 0) fail("no lock status packet for the restart");
         if (trailer_before_event != 1) fail("the words buffered at the restart did not end with the incomplete trailer");
@@ -662,6 +732,7 @@ module tb_cdm_top;
         telemetry_address = -1;
         send_packet(8, 8'h00, '{16'h0804});
         wait_sent();
+        note_telemetry_request();
         mark = cycle;
         while (telemetry_address < 0 && cycle < mark + 4000) @(negedge clk);
         if (telemetry_address != 8 || telemetry_value[2] != 16'd256) fail("FRAME_BYTES written during the restart did not take effect");
@@ -749,6 +820,7 @@ module tb_cdm_top;
         @(negedge clk);
         bist_start = 1'b1;
         mark = cycle + 1;
+        bist_start_edge = mark;
         @(negedge clk);
         bist_start = 1'b0;
         while (bist_done !== 1'b1 && cycle < mark + 4500) @(negedge clk);
@@ -768,6 +840,8 @@ module tb_cdm_top;
         playing = 1;
         wait_payload(256, 70000, "payload before the requests");
         send_packet(8, 8'h00, '{16'h0002});
+        wait_sent();
+        note_lock_request(LOCK_REQUESTED);
         send_packet(8, 8'h00, '{16'h0002});
         wait_sent();
         mark = cycle;
@@ -782,6 +856,7 @@ module tb_cdm_top;
           telemetry_address = -1;
           send_packet(8, 8'h00, '{16'h0004 | (address << 8)});
           wait_sent();
+          note_telemetry_request();
           mark = cycle;
           while (telemetry_address < 0 && cycle < mark + 2000) @(negedge clk);
           if (telemetry_address != address) begin
