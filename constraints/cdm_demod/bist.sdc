@@ -1,7 +1,6 @@
 # BIST mode
 
-# Hold the test controls low: BIST runs at speed with scan off.
-set_case_analysis 0 [get_ports test_mode]
+# The partition reads no test_mode, so only scan_en is held.
 # Shift is off during BIST, so only the flops' D inputs are timed.
 set_case_analysis 0 [get_ports scan_en]
 

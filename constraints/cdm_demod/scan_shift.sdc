@@ -10,7 +10,6 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Hold test mode high in shift: the clock gates pass the clock and the chains are selected.
-set_case_analysis 1 [get_ports test_mode]
-# Shift selects every flop's scan input, so the chains are the timed paths.
+# The partition reads no test_mode, so only scan_en is held.
+# Shift selects every flop's scan input and opens every clock gate, so the chains are the timed paths.
 set_case_analysis 1 [get_ports scan_en]
