@@ -113,10 +113,12 @@ module packetizer (
   assign merged_causes = (start_status ? 6'd0 : pending_causes)
                        | (align_request ? status_causes : 6'd0)
                        | (status_command ? 6'b100000 : 6'd0)
-                       | ((release_boundary || (flush && boundary)) ? boundary_causes : 6'd0);
+                       | ((release_boundary || (flush && boundary)) ? boundary_causes : 6'd0)
+                       | ((flush && event_request) ? status_causes : 6'd0);
   assign merged_bands  = (start_status ? 4'd0 : pending_bands)
                        | (align_request ? status_bands : 4'd0)
-                       | ((release_boundary || (flush && boundary)) ? boundary_bands : 4'd0);
+                       | ((release_boundary || (flush && boundary)) ? boundary_bands : 4'd0)
+                       | ((flush && event_request) ? status_bands : 4'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
