@@ -182,11 +182,11 @@ Status port
    * - 4
      - marker words written, counted at the edge that accepts them, modulo 65536
    * - 5
-     - the FIFO's ``wr_addr``, one edge ahead of the ``wr_addr`` port
+     - ``wr_addr``
    * - 6
      - ``fifo_ovf`` pulses, saturating at 65535
    * - 7
-     - ``bist_done`` in bit 15 and ``bist_fail`` in bits 1:0, as the output registers will show them
+     - ``bist_done`` in bit 15 and ``bist_fail`` in bits 1:0
    * - 8
      - ``FRAME_BYTES``
    * - 9
@@ -194,7 +194,7 @@ Status port
    * - 10 to 15
      - 0
 
-Both counters are cleared by reset and by a restart, and not by BIST.
+Registers 0, 5 and 7 are taken from the same signals as the ``tim_lock``, ``car_lock``, ``frm_lock``, ``wr_addr``, ``bist_done`` and ``bist_fail`` output registers, so ``st_data`` and those ports change at the same edge. Both counters are cleared by reset and by a restart, and not by BIST.
 
 Memory BIST
 -----------
