@@ -278,6 +278,10 @@ def datapath_run(name, schedule, seed):
             continue
         if fields[0] == "ERROR":
             raise RuntimeError(line)
+        if fields[0] == "reset":
+            stream.append(("reset", int(fields[1])))
+            notes.append(fields)
+            continue
         if fields[0] in ("bist_done", "end"):
             notes.append(fields)
             continue
@@ -359,8 +363,18 @@ def datapath_nominal(seed):
 
 
 def split_stream(stream):
+    """Packets of the stream; a packet cut by a reset is dropped."""
     from cdm_model import packetizer
-    return packetizer.split(stream)
+    packets = []
+    part = []
+    for item in stream + [("reset", 0)]:
+        if item[0] == "reset":
+            done, tail = packetizer.split(part)
+            packets += done
+            part = []
+        else:
+            part.append(item)
+    return packets, b""
 
 
 def datapath_events(seed):
@@ -442,10 +456,26 @@ def datapath_bist(seed):
     return True, f"{len(packets)} packets, BIST done after {times} cycles, {closed} packet closed early, {checked} bytes exact"
 
 
+def datapath_reset(seed):
+    schedule = Schedule([2, 10, 0, 6], 60000)
+    schedule.event(5, 8, 256)
+    schedule.event(20037, 11, 3)
+    for band in range(4):
+        schedule.pause(band, 20037, 20040, False)
+    schedule.event(20038, 8, 256)
+    stream, notes, values = datapath_run("reset", schedule, seed)
+    packets, tail = split_stream(stream)
+    causes, segments, checked = check_segments(packets, values, lambda number, words: words)
+    resets = [note for note in notes if note[0] == "reset"]
+    if len(resets) != 1 or causes.count(0x10) != 2 or len(segments) != 2 or not segments[1]:
+        return False, f"{len(resets)} resets, causes {[hex(c) for c in causes]}, {len(segments)} segments"
+    return True, f"{len(packets)} packets, realigned after the reset, {checked} merged bytes exact"
+
+
 def test_datapath(seed):
     results = []
     for name, function in (("nominal", datapath_nominal), ("events", datapath_events),
-                           ("stall", datapath_stall), ("bist", datapath_bist)):
+                           ("stall", datapath_stall), ("bist", datapath_bist), ("reset", datapath_reset)):
         print(f"    datapath {name} ...", flush=True)
         ok, message = function(seed)
         print(f"    datapath {name}: {message}", flush=True)

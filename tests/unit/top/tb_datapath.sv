@@ -140,6 +140,7 @@ module tb_datapath;
   int          cycle;
   int          stop_cycle;
   int          ready_percent;
+  int          reset_cycles;
   int          seed;
   string       path;
   int          out_file;
@@ -261,6 +262,7 @@ module tb_datapath;
           end
           8'd9: band_bist_fail    <= events[event_index][7:0];
           8'd10: stop_cycle       = cycle;
+          8'd11: reset_cycles     = int'(events[event_index][31:0]);
           default: begin
           end
         endcase
@@ -271,8 +273,25 @@ module tb_datapath;
     end
   end
 
+  // Pulse the reset in mid-traffic
+  always @(negedge clk) begin
+    if (reset_cycles > 0 && rst_n) begin
+      rst_n = 1'b0;
+      $fdisplay(out_file, "reset %0d", cycle);
+      in_packet = 1'b0;
+    end else if (reset_cycles > 0) begin
+      reset_cycles = reset_cycles - 1;
+      if (reset_cycles == 0) begin
+        rst_n = 1'b1;
+      end
+    end
+  end
+
   // Log the output stream and check that tvalid holds inside a packet
   always @(posedge clk) begin
+    if (!rst_n && m_axis_tvalid) begin
+      $fdisplay(out_file, "ERROR tvalid during reset at cycle %0d", cycle);
+    end
     if (rst_n) begin
       if (in_packet && !m_axis_tvalid) begin
         $fdisplay(out_file, "ERROR tvalid fell inside a packet at cycle %0d", cycle);
@@ -326,6 +345,7 @@ module tb_datapath;
     cycle = 0;
     stop_cycle = 0;
     ready_percent = 100;
+    reset_cycles = 0;
     in_packet = 1'b0;
     tb_bist_done_last = 1'b0;
     rst_n = 1'b0;
