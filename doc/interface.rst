@@ -138,7 +138,7 @@ Resets
 
 ``rst_n`` resets every register of both levels except the SRAM contents. At the top it passes two synchroniser stages, so a sample or configuration word is accepted from the third rising edge of ``clk`` at which ``rst_n`` is high. While ``test_mode`` is 1 the reset is taken from the pin directly. At the partition, ``rst_n`` comes from the top's synchroniser, and the partition accepts a transfer from the first rising edge at which ``rst_n`` is high. During reset ``m_axis_tvalid``, ``bist_done``, ``bist_fail`` and every partition output are 0, and ``smp_valid``, ``smp_cfg``, ``rd_en``, ``cfg_we`` and ``bist_start`` are ignored.
 
-A band restart is the second reset. It is a write of 1 to bit 0 of band register ``COMMAND``. If ``cfg_we`` carrying that write is sampled at edge n, the restart is active for exactly 16 cycles, and ``sb_valid``, ``rd_en`` and ``bist_start`` are ignored at edges n+2 to n+17. They are accepted again from edge n+18. A restart clears the band's filters and loops, its lock bits, its frame sync, its FIFO pointers (``wr_addr`` 0, ``mark_seen`` 0) and its overflow arming. It keeps every band register. ``cfg_we`` is accepted in every cycle, during a restart too, so a register write that follows the restart command at once takes effect.
+A band restart is the second reset. It is a write of 1 to bit 0 of band register ``COMMAND``. If ``cfg_we`` carrying that write is sampled at edge n, the restart is active for exactly 16 cycles, and ``sb_valid``, ``rd_en`` and ``bist_start`` are ignored at edges n+2 to n+17. They are accepted again from edge n+18. A restart clears the band's filters and loops, its lock bits, its frame sync, its FIFO pointers (``wr_addr`` 0, ``mark_seen`` 0) and its overflow arming. It keeps every band register. ``cfg_we`` is accepted in every cycle, during a restart too, so a register write that follows the restart command at once takes effect. A sample or read sampled at edge n+1 acts while the restart is already high, so the sample is lost, and the read returns its word but leaves the FIFO disarmed.
 
 Sample link
 -----------
@@ -224,7 +224,7 @@ Band registers (targets 0 to 4) are write-only over ``cfg_we``. Their values are
    * - 0x1C
      - ``FRAME_BYTES``
      - 8192
-     - Band frame length in bytes, a multiple of 4 from 256 to 65532. A write of another value is ignored.
+     - Band frame length in bytes, a multiple of 4 from 256 to 65532. A write of another value is ignored. A write takes effect at the band's next expected marker position, so write it while the band is out of lock or follow it with a restart.
    * - 0x1F
      - ``COMMAND``
      - 0
@@ -266,7 +266,7 @@ Status registers
 Band data path
 --------------
 
-The band demodulates its QPSK symbols into dibits. A dibit is ``{b_i, b_q}``, where a bit is 1 when its rail is negative, so symbol ``(1 - 2 b_i) + j (1 - 2 b_q)`` carries it. Frame sync looks for the attached sync marker 1ACFFC1D (hex) in all four rotations of the constellation. It locks after two exact markers in the same rotation exactly one band frame apart. While locked it corrects the rotation, and a marker with at most 2 wrong bits of 32 at the expected place counts as found. Two missed markers in a row drop ``frm_lock`` and start a new search. The first dibit of a byte is its bits 7:6, and the first byte of a word is its bits 31:24, so every marker fills one word as 1ACFFC1D.
+The band demodulates its QPSK symbols into dibits. A dibit is ``{b_i, b_q}``, where a bit is 1 when its rail is negative, so symbol ``(1 - 2 b_i) + j (1 - 2 b_q)`` carries it. Frame sync looks for the attached sync marker 1ACFFC1D (hex) in all four rotations of the constellation. It locks after two exact markers in the same rotation exactly one band frame apart. While locked it corrects the rotation, and a marker with at most 2 wrong bits of 32 at the expected place counts as found. Two missed markers in a row drop ``frm_lock`` and start a new search. While ``frm_lock`` is 1, the word at every expected marker position is a marker word, whether the marker was found there or passed over as a first miss. The second of the two markers that give lock is the first word written. The first dibit of a byte is its bits 7:6, and the first byte of a word is its bits 31:24, so every marker fills one word as 1ACFFC1D.
 
 Deskew FIFO
 ~~~~~~~~~~~
@@ -277,7 +277,7 @@ The FIFO holds 512 words in two SRAMs. ``wr_addr`` bit 8 selects the SRAM. While
 
 A read of address a returns the word at a and ``rd_mark``, which is 1 when the word at a was written as a marker word and has not been overwritten since. The FIFO keeps this flag for up to 8 marker words, which covers 512 words at the shortest frame.
 
-The FIFO is armed by every accepted read and remembers the address after the last read. A word written while the FIFO is armed and (``wr_addr`` - that address) modulo 512 is already 510 is still written, but raises ``fifo_ovf`` for one cycle and disarms the FIFO. A restart and a BIST start also disarm it.
+The FIFO is armed by every accepted read and remembers the address after the last read. A word written while the FIFO is armed and (``wr_addr`` - that address) modulo 512 is already 510 is still written, but raises ``fifo_ovf`` for one cycle and disarms the FIFO. A read accepted at the same edge as an overflowing write leaves the FIFO armed, and ``fifo_ovf`` is still raised. A restart and a BIST start also disarm it, and a read sampled at the same edge as an accepted ``bist_start`` is ignored.
 
 Deskew reader and merger
 ------------------------
@@ -347,7 +347,7 @@ BIST starts when ``bist_start`` is sampled high or when bit 0 of the top's ``COM
 
 Each engine runs one March C- pass with an all-zero or all-one background and every mask bit set. Port A writes and port B reads in ⇑(r0,w1) and ⇓(r1,w0). Port B writes and port A reads in ⇑(r1,w0) and ⇓(r0,w1). The first element ⇕(w0) writes through port A, and the last ⇕(r0) reads through port A. So each port writes in both directions, and a decoder fault on either port that also selects a lower or a higher address is found. A read-write element takes 2 cycles per address, and one idle cycle separates the elements, so no address is accessed on both ports in one cycle. No functional or BIST access is made in the cycle before or after a ``BIST_EN`` change. From the start to ``bist_done`` takes fewer than 4,000 cycles.
 
-``bist_done`` falls at the start and rises when all ten engines have finished. ``bist_fail`` is 1 when any SRAM failed. Both hold until the next start. The BIST result packet goes out first, then the bands realign and data resume.
+``bist_done`` falls at the start and rises when all ten engines have finished. At a band, ``bist_done`` and ``bist_fail`` read 0 from the edge after ``bist_start`` is sampled, and ``bist_done`` rises 2,575 edges after that edge. ``bist_fail`` is 1 when any SRAM failed. Both hold until the next start. The BIST result packet goes out first, then the bands realign and data resume.
 
 Shared resources
 ----------------
@@ -368,7 +368,7 @@ Shared resources
    * - BIST start and traffic
      - BIST wins at once as described above. No BIST background reaches the output.
    * - BIST start and band restart
-     - Both take effect. The band restarts and also clears its FIFO pointers for BIST.
+     - A band ignores ``bist_start`` at edges n+2 to n+17 of its restart. The top holds a BIST start until no band restart that it commanded is in progress, so every band starts its engines.
    * - Status, BIST or telemetry packet and data
      - Placed between data packets, in the order of the output stream section.
    * - Two lock status causes
