@@ -301,7 +301,7 @@ A data packet starts when the buffer holds ``DATA_WORDS`` words and the first of
 Event boundary
 ~~~~~~~~~~~~~~
 
-An event's lock status request does not become pending at once. The packetizer records a boundary instead, because every word held at that moment was written before the event and no word is written after it until the next alignment. While the boundary is open, a data packet starts whenever at least one word is held, with ``DATA_WORDS`` words if so many are held and otherwise with all held words and the trailer 0x01. When no word is held at a packet boundary, the boundary closes and its request becomes pending. The reader does not realign while a boundary is open, so every word of the new alignment comes after the lock status packet.
+An event's lock status request does not become pending at once. The packetizer records a boundary instead, because every word held at that moment was written before the event and no word is written after it until the next alignment. While the boundary is open, a data packet starts whenever at least one word is held, with ``DATA_WORDS`` words if so many are held and otherwise with all held words and the trailer 0x01. When no word is held at a packet boundary, the boundary closes and its request becomes pending. A telemetry request waits while a boundary is open, so the event's lock status packet still goes ahead of it. The reader does not realign while a boundary is open, so every word of the new alignment comes after the lock status packet.
 
 BIST close
 ~~~~~~~~~~
