@@ -12,7 +12,7 @@ TABLE_BITS = 9
 R_FRAC = 24
 TIM_INTEG_BITS = 28
 TIM_CTRL_LIMIT = 1 << 22
-CAR_INTEG_BITS = 26
+CAR_INTEG_BITS = 28
 PHASE_BITS = 24
 LOCK_WINDOW = 256
 MAX_COEFS = 11
@@ -137,6 +137,7 @@ class MatchedFilter:
         self.s1 = (0, 0, [0] * self.mults, [0] * self.mults)
         self.s2 = (0, 0, [0] * self.mults, [0] * self.mults)
         self.s3 = (0, 0, 0, 0)
+        self.s4 = (0, 0, 0)
         self.acc = [0, 0]
         self.last = 0
         self.out_valid = 0
@@ -181,16 +182,19 @@ class MatchedFilter:
         valid, slot, high, low = self.s2
         new_s3 = (valid, slot, sum(high), sum(low))
 
-        # stage 4: accumulate per rail
+        # stage 4: join the halves
         valid, slot, sum_high, sum_low = self.s3
+        new_s4 = (valid, slot, (sum_high << 5) + sum_low)
+
+        # stage 5: accumulate per rail
+        valid, slot, term = self.s4
         acc = list(self.acc)
         if valid:
-            term = (sum_high << 5) + sum_low
             rail = slot & 1
             acc[rail] = term if slot < 2 else acc[rail] + term
         last = valid and slot == 3
 
-        # stage 5: round and saturate
+        # stage 6: round and saturate
         if self.last:
             self.out = [sat((self.acc[r] + 256) >> 9, MF_OUT_BITS) for r in range(2)]
         self.out_valid = self.last
@@ -201,7 +205,7 @@ class MatchedFilter:
             self.busy, self.slot = 1, 0
         elif self.busy:
             self.busy, self.slot = int(self.slot != 3), (self.slot + 1) & 3
-        self.s1, self.s2, self.s3 = new_s1, new_s2, new_s3
+        self.s1, self.s2, self.s3, self.s4 = new_s1, new_s2, new_s3, new_s4
         self.acc = acc
         self.last = int(last)
 
@@ -239,6 +243,7 @@ class FarrowInterp:
         self.p1 = (0, 0, 0, 0)
         self.p2 = (0, 0, 0, 0, 0)
         self.p3 = (0, 0, 0, 0, 0)
+        self.operands = (0, 0, 0, (0, 0, 0, 0), 0, 0, 0)
         self.prod = (0, 0, 0, 0, 0, 0, 0)
         self.out_i = 0
         self.out_q = 0
@@ -271,12 +276,15 @@ class FarrowInterp:
         valid, mu, square, on = self.p1
         new_p2 = (valid, mu, square, (square * mu) >> 8, on)
 
-        # products, rail I then rail Q
+        # operands, rail I then rail Q
         if self.p2[0]:
             rail, (valid, mu, square, cube, on) = 0, self.p2
         else:
             rail, (valid, mu, square, cube, on) = 1, self.p3
-        c0, c1, c2, c3 = self.terms[rail]
+        new_operands = (valid, rail, on, self.terms[rail], mu, square, cube)
+
+        # products
+        valid, rail, on, (c0, c1, c2, c3), mu, square, cube = self.operands
         new_prod = (valid, rail, on, c0, c1 * mu, c2 * square, c3 * cube)
 
         # sum, scale and saturate
@@ -292,13 +300,15 @@ class FarrowInterp:
         self.out_valid = out_valid
         self.out_on = on if valid and rail == 1 else self.out_on
 
+        if self.delay[0]:
+            self.terms[0] = farrow_terms(self.window[0][::-1])
         if self.delay[1]:
-            self.terms = [farrow_terms(self.window[r][::-1]) for r in range(2)]
+            self.terms[1] = farrow_terms(self.window[1][::-1])
         if mf_valid:
             self.window = [[mf_i] + self.window[0][:3], [mf_q] + self.window[1][:3]]
         self.delay = [mf_valid, self.delay[0], self.delay[1]]
         self.p3 = self.p2
-        self.p1, self.p2, self.prod = new_p1, new_p2, new_prod
+        self.p1, self.p2, self.operands, self.prod = new_p1, new_p2, new_operands, new_prod
 
 
 class TimingLoop:
@@ -316,6 +326,8 @@ class TimingLoop:
         self.prev = [0, 0]
         self.err_valid = 0
         self.err = 0
+        self.terms = (0, 0, 0)
+        self.prop = (0, 0)
         self.integ = 0
         self.ctrl = 0
 
@@ -344,12 +356,18 @@ class TimingLoop:
             self.r = r3 if second else (r2 if first else r1)
             self.next_on ^= (first ^ second)
 
-        # loop filter
-        if self.err_valid:
-            integ = sat(self.integ + ((self.err << 12) >> ki), TIM_INTEG_BITS)
-            ctrl = (integ >> 8) + ((self.err << 12) >> kp)
-            self.integ = integ
+        # loop filter: control, integrator, gain shifts
+        if self.prop[0]:
+            ctrl = (self.integ >> 8) + self.prop[1]
             self.ctrl = max(-TIM_CTRL_LIMIT, min(TIM_CTRL_LIMIT, ctrl))
+        valid, ki_term, kp_term = self.terms
+        if valid:
+            self.integ = sat(self.integ + ki_term, TIM_INTEG_BITS)
+        self.prop = (valid, kp_term)
+        if self.err_valid:
+            self.terms = (1, (self.err << 12) >> ki, (self.err << 12) >> kp)
+        else:
+            self.terms = (0,) + self.terms[1:]
 
         # detector
         valid, on, y_i, y_q = farrow
@@ -377,10 +395,11 @@ class CarrierLoop:
         self.rot_valid = 0
         self.rot = [0, 0]
         self.ped_valid = 0
-        self.ped = 0
+        self.ki_term = 0
+        self.kp_term = 0
         self.ctrl_valid = 0
         self.ctrl = 0
-        self.integ = freq_init << 10
+        self.integ = wrap(freq_init << 12, CAR_INTEG_BITS)
         self.phase_valid = 0
         self.phase = 0
         self.cos = 255
@@ -412,15 +431,16 @@ class CarrierLoop:
 
         # loop filter
         if self.ped_valid:
-            integ = sat(self.integ + ((self.ped << 12) >> ki), CAR_INTEG_BITS)
-            self.ctrl = wrap((integ >> 4) + ((self.ped << 12) >> kp), PHASE_BITS)
-            self.integ = integ
+            self.integ = wrap(self.integ + self.ki_term, CAR_INTEG_BITS)
+            self.ctrl = wrap((self.integ >> 4) + self.kp_term, PHASE_BITS)
         self.ctrl_valid = self.ped_valid
 
-        # decision and phase error
+        # decision, phase error and gain shifts
         if self.rot_valid:
             d_i, d_q = self.rot
-            self.ped = (d_q if d_i >= 0 else -d_q) - (d_i if d_q >= 0 else -d_i)
+            error = (d_q if d_i >= 0 else -d_q) - (d_i if d_q >= 0 else -d_i)
+            self.ki_term = (error << 12) >> ki
+            self.kp_term = wrap((error << 12) >> kp, PHASE_BITS)
         self.ped_valid = self.rot_valid
 
         # second multiplier stage
@@ -452,11 +472,13 @@ class LockDetect:
         self.tim_sum = 0
         self.tim_on_sum = 0
         self.tim_count = 0
+        self.tim_judge = 0
         self.tim_lock = 0
         self.good_valid = 0
         self.good = 0
         self.car_good = 0
         self.car_count = 0
+        self.car_judge = 0
         self.car_lock = 0
 
     def tick(self, restart, farrow, rotated, config):
@@ -466,30 +488,29 @@ class LockDetect:
             return
 
         # timing window
+        if self.tim_judge:
+            if self.tim_sum >= self.tim_on_sum >> config["tim_lock_on"]:
+                self.tim_lock = 1
+            elif self.tim_sum < self.tim_on_sum >> config["tim_lock_off"]:
+                self.tim_lock = 0
+            self.tim_sum = 0
+            self.tim_on_sum = 0
+        self.tim_judge = int(bool(self.metric_valid and self.tim_count == LOCK_WINDOW - 1))
         if self.metric_valid:
-            total = self.tim_sum + self.metric
-            on_total = self.tim_on_sum + self.on_mag
-            if self.tim_count == LOCK_WINDOW - 1:
-                if total >= on_total >> config["tim_lock_on"]:
-                    self.tim_lock = 1
-                elif total < on_total >> config["tim_lock_off"]:
-                    self.tim_lock = 0
-                total = 0
-                on_total = 0
-            self.tim_sum = total
-            self.tim_on_sum = on_total
+            self.tim_sum += self.metric
+            self.tim_on_sum += self.on_mag
             self.tim_count = (self.tim_count + 1) & (LOCK_WINDOW - 1)
 
         # carrier window
+        if self.car_judge:
+            if self.car_good >= config["car_lock_on"]:
+                self.car_lock = 1
+            elif self.car_good < config["car_lock_off"]:
+                self.car_lock = 0
+            self.car_good = 0
+        self.car_judge = int(bool(self.good_valid and self.car_count == LOCK_WINDOW - 1))
         if self.good_valid:
-            total = self.car_good + self.good
-            if self.car_count == LOCK_WINDOW - 1:
-                if total >= config["car_lock_on"]:
-                    self.car_lock = 1
-                elif total < config["car_lock_off"]:
-                    self.car_lock = 0
-                total = 0
-            self.car_good = total
+            self.car_good += self.good
             self.car_count = (self.car_count + 1) & (LOCK_WINDOW - 1)
 
         # per-symbol metrics

@@ -19,20 +19,19 @@ module carrier_loop (
 
   logic        error_valid;
   logic        error_clk;
-  logic signed [13:0] error;
   logic signed [13:0] detector;
+  logic signed [25:0] detector_shifted;
+  logic signed [27:0] ki_term;
+  logic signed [23:0] kp_term;
 
   logic        filter_clk;
-  logic signed [25:0] integ;
-  logic signed [25:0] err_shifted;
-  logic signed [25:0] ki_term;
-  logic signed [25:0] kp_term;
-  logic signed [26:0] integ_sum;
-  logic signed [25:0] integ_next;
-  logic signed [25:0] ctrl_sum;
+  logic signed [27:0] integ;
+  logic signed [27:0] integ_next;
+  logic signed [27:0] ctrl_sum;
 
-  // decision and phase error
-  assign detector = (sym_i < 0 ? -14'(sym_q) : 14'(sym_q)) - (sym_q < 0 ? -14'(sym_i) : 14'(sym_i));
+  // decision, phase error and gain shifts
+  assign detector         = (sym_i < 0 ? -14'(sym_q) : 14'(sym_q)) - (sym_q < 0 ? -14'(sym_i) : 14'(sym_i));
+  assign detector_shifted = 26'(detector) <<< 12;
 
   clk_gate u_error_gate (
     .clk         (clk),
@@ -43,20 +42,17 @@ module carrier_loop (
 
   always_ff @(posedge error_clk or negedge rst_n) begin
     if (!rst_n) begin
-      error <= '0;
+      ki_term <= '0;
+      kp_term <= '0;
     end else begin
-      error <= detector;
+      ki_term <= 28'(detector_shifted >>> ki);
+      kp_term <= 24'(detector_shifted >>> kp);
     end
   end
 
-  // proportional-integral loop filter
-  assign err_shifted = 26'(error) <<< 12;
-  assign ki_term     = err_shifted >>> ki;
-  assign kp_term     = err_shifted >>> kp;
-  assign integ_sum   = 27'(integ) + 27'(ki_term);
-  assign integ_next  = integ_sum > 27'sh1FF_FFFF ? 26'sh1FF_FFFF :
-                       (integ_sum < -27'sh200_0000 ? -26'sh200_0000 : integ_sum[25:0]);
-  assign ctrl_sum    = (integ_next >>> 4) + kp_term;
+  // proportional-integral loop filter; the integrator wraps like the phase it drives
+  assign integ_next = integ + ki_term;
+  assign ctrl_sum   = integ + ki_term + {kp_term, 4'd0};
 
   clk_gate u_filter_gate (
     .clk         (clk),
@@ -70,11 +66,11 @@ module carrier_loop (
       integ <= '0;
       ctrl  <= '0;
     end else if (restart) begin
-      integ <= 26'(freq_init) <<< 10;
+      integ <= 28'(freq_init) <<< 12;
       ctrl  <= '0;
     end else begin
       integ <= integ_next;
-      ctrl  <= ctrl_sum[23:0];
+      ctrl  <= ctrl_sum[27:4];
     end
   end
 
@@ -91,6 +87,6 @@ module carrier_loop (
     end
   end
 
-  assign car_freq = integ[25:10];
+  assign car_freq = integ[27:12];
 
 endmodule

@@ -28,7 +28,13 @@ module farrow_interp (
   logic signed [11:0] window_i [4];
   logic signed [11:0] window_q [4];
 
-  logic        terms_clk;
+  logic        term_rail;
+  logic signed [11:0] term_m1;
+  logic signed [11:0] term_0;
+  logic signed [11:0] term_1;
+  logic signed [11:0] term_2;
+  logic        terms_i_clk;
+  logic        terms_q_clk;
   logic signed [14:0] c0_i;
   logic signed [15:0] c1_i;
   logic signed [15:0] c2_i;
@@ -65,15 +71,17 @@ module farrow_interp (
   logic [15:0] square_full;
   logic [15:0] cube_full;
 
-  logic [7:0]  use_mu;
-  logic [7:0]  use_square;
-  logic [7:0]  use_cube;
-  logic        use_on;
-  logic        use_rail;
-  logic signed [14:0] use_c0;
-  logic signed [15:0] use_c1;
-  logic signed [15:0] use_c2;
-  logic signed [14:0] use_c3;
+  logic        op_valid;
+  logic        operand_clk;
+  logic        op_rail;
+  logic        op_on;
+  logic [7:0]  op_mu;
+  logic [7:0]  op_square;
+  logic [7:0]  op_cube;
+  logic signed [14:0] op_c0;
+  logic signed [15:0] op_c1;
+  logic signed [15:0] op_c2;
+  logic signed [14:0] op_c3;
 
   logic        prod_valid;
   logic        prod_clk;
@@ -130,42 +138,62 @@ module farrow_interp (
     end
   end
 
-  // Farrow terms, held from the third to the sixth cycle after mf_valid
-  clk_gate u_terms_gate (
+  // Farrow terms of rail I one cycle and of rail Q two cycles after mf_valid, through one set of adders
+  assign term_rail = !delay[0];
+  assign term_m1   = term_rail ? window_q[3] : window_i[3];
+  assign term_0    = term_rail ? window_q[2] : window_i[2];
+  assign term_1    = term_rail ? window_q[1] : window_i[1];
+  assign term_2    = term_rail ? window_q[0] : window_i[0];
+
+  clk_gate u_terms_i_gate (
     .clk         (clk),
-    .enable      (delay[1] | restart),
+    .enable      (delay[0] | restart),
     .test_enable (scan_en),
-    .gated_clk   (terms_clk)
+    .gated_clk   (terms_i_clk)
   );
 
-  always_ff @(posedge terms_clk or negedge rst_n) begin
+  always_ff @(posedge terms_i_clk or negedge rst_n) begin
     if (!rst_n) begin
       c0_i <= '0;
       c1_i <= '0;
       c2_i <= '0;
       c3_i <= '0;
-      c0_q <= '0;
-      c1_q <= '0;
-      c2_q <= '0;
-      c3_q <= '0;
     end else if (restart) begin
       c0_i <= '0;
       c1_i <= '0;
       c2_i <= '0;
       c3_i <= '0;
+    end else begin
+      c0_i <= term0(term_0);
+      c1_i <= term1(term_m1, term_0, term_1, term_2);
+      c2_i <= term2(term_m1, term_0, term_1);
+      c3_i <= term3(term_m1, term_0, term_1, term_2);
+    end
+  end
+
+  clk_gate u_terms_q_gate (
+    .clk         (clk),
+    .enable      (delay[1] | restart),
+    .test_enable (scan_en),
+    .gated_clk   (terms_q_clk)
+  );
+
+  always_ff @(posedge terms_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c0_q <= '0;
+      c1_q <= '0;
+      c2_q <= '0;
+      c3_q <= '0;
+    end else if (restart) begin
       c0_q <= '0;
       c1_q <= '0;
       c2_q <= '0;
       c3_q <= '0;
     end else begin
-      c0_i <= term0(window_i[2]);
-      c1_i <= term1(window_i[3], window_i[2], window_i[1], window_i[0]);
-      c2_i <= term2(window_i[3], window_i[2], window_i[1]);
-      c3_i <= term3(window_i[3], window_i[2], window_i[1], window_i[0]);
-      c0_q <= term0(window_q[2]);
-      c1_q <= term1(window_q[3], window_q[2], window_q[1], window_q[0]);
-      c2_q <= term2(window_q[3], window_q[2], window_q[1]);
-      c3_q <= term3(window_q[3], window_q[2], window_q[1], window_q[0]);
+      c0_q <= term0(term_0);
+      c1_q <= term1(term_m1, term_0, term_1, term_2);
+      c2_q <= term2(term_m1, term_0, term_1);
+      c3_q <= term3(term_m1, term_0, term_1, term_2);
     end
   end
 
@@ -247,37 +275,62 @@ module farrow_interp (
       p1_valid   <= 1'b0;
       p2_valid   <= 1'b0;
       p3_valid   <= 1'b0;
+      op_valid   <= 1'b0;
       prod_valid <= 1'b0;
       out_valid  <= 1'b0;
     end else if (restart) begin
       p1_valid   <= 1'b0;
       p2_valid   <= 1'b0;
       p3_valid   <= 1'b0;
+      op_valid   <= 1'b0;
       prod_valid <= 1'b0;
       out_valid  <= 1'b0;
     end else begin
       p1_valid   <= launch;
       p2_valid   <= p1_valid;
       p3_valid   <= p2_valid;
-      prod_valid <= p2_valid | p3_valid;
+      op_valid   <= p2_valid | p3_valid;
+      prod_valid <= op_valid;
       out_valid  <= prod_valid & prod_rail;
     end
   end
 
-  // products, rail I then rail Q through the same multipliers
-  assign use_rail   = !p2_valid;
-  assign use_mu     = p2_valid ? p2_mu : p3_mu;
-  assign use_square = p2_valid ? p2_square : p3_square;
-  assign use_cube   = p2_valid ? p2_cube : p3_cube;
-  assign use_on     = p2_valid ? p2_on : p3_on;
-  assign use_c0     = p2_valid ? c0_i : c0_q;
-  assign use_c1     = p2_valid ? c1_i : c1_q;
-  assign use_c2     = p2_valid ? c2_i : c2_q;
-  assign use_c3     = p2_valid ? c3_i : c3_q;
-
-  clk_gate u_prod_gate (
+  // operands, rail I then rail Q for the same multipliers
+  clk_gate u_operand_gate (
     .clk         (clk),
     .enable      (p2_valid | p3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_rail   <= 1'b0;
+      op_on     <= 1'b0;
+      op_mu     <= '0;
+      op_square <= '0;
+      op_cube   <= '0;
+      op_c0     <= '0;
+      op_c1     <= '0;
+      op_c2     <= '0;
+      op_c3     <= '0;
+    end else begin
+      op_rail   <= !p2_valid;
+      op_on     <= p2_valid ? p2_on : p3_on;
+      op_mu     <= p2_valid ? p2_mu : p3_mu;
+      op_square <= p2_valid ? p2_square : p3_square;
+      op_cube   <= p2_valid ? p2_cube : p3_cube;
+      op_c0     <= p2_valid ? c0_i : c0_q;
+      op_c1     <= p2_valid ? c1_i : c1_q;
+      op_c2     <= p2_valid ? c2_i : c2_q;
+      op_c3     <= p2_valid ? c3_i : c3_q;
+    end
+  end
+
+  // products
+  clk_gate u_prod_gate (
+    .clk         (clk),
+    .enable      (op_valid),
     .test_enable (scan_en),
     .gated_clk   (prod_clk)
   );
@@ -291,12 +344,12 @@ module farrow_interp (
       prod_2    <= '0;
       prod_3    <= '0;
     end else begin
-      prod_rail <= use_rail;
-      prod_on   <= use_on;
-      prod_c0   <= use_c0;
-      prod_1    <= use_c1 * $signed({1'b0, use_mu});
-      prod_2    <= use_c2 * $signed({1'b0, use_square});
-      prod_3    <= use_c3 * $signed({1'b0, use_cube});
+      prod_rail <= op_rail;
+      prod_on   <= op_on;
+      prod_c0   <= op_c0;
+      prod_1    <= op_c1 * $signed({1'b0, op_mu});
+      prod_2    <= op_c2 * $signed({1'b0, op_square});
+      prod_3    <= op_c3 * $signed({1'b0, op_cube});
     end
   end
 

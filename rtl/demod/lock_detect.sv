@@ -37,8 +37,7 @@ module lock_detect (
   logic signed [20:0] tim_sum;
   logic [19:0] tim_on_sum;
   logic [7:0]  tim_count;
-  logic signed [20:0] tim_total;
-  logic [19:0] tim_on_total;
+  logic        tim_judge;
   logic signed [20:0] tim_on_limit;
   logic signed [20:0] tim_off_limit;
 
@@ -52,7 +51,7 @@ module lock_detect (
   logic        car_clk;
   logic [8:0]  car_good;
   logic [7:0]  car_count;
-  logic [8:0]  car_total;
+  logic        car_judge;
 
   // magnitude estimate max + min/2
   assign abs_i     = interp_i < 0 ? 12'(-interp_i) : 12'(interp_i);
@@ -93,15 +92,13 @@ module lock_detect (
     end
   end
 
-  // timing lock over 256 symbols
-  assign tim_total     = tim_sum + 21'(metric);
-  assign tim_on_total  = tim_on_sum + 20'(on_magnitude);
-  assign tim_on_limit  = $signed({1'b0, tim_on_total >> tim_lock_on});
-  assign tim_off_limit = $signed({1'b0, tim_on_total >> tim_lock_off});
+  // timing lock over 256 symbols, judged in the cycle after the last one
+  assign tim_on_limit  = $signed({1'b0, tim_on_sum >> tim_lock_on});
+  assign tim_off_limit = $signed({1'b0, tim_on_sum >> tim_lock_off});
 
   clk_gate u_tim_gate (
     .clk         (clk),
-    .enable      (metric_valid | restart),
+    .enable      (metric_valid | tim_judge | restart),
     .test_enable (scan_en),
     .gated_clk   (tim_clk)
   );
@@ -117,20 +114,18 @@ module lock_detect (
       tim_on_sum <= '0;
       tim_count  <= '0;
       tim_lock   <= 1'b0;
-    end else begin
-      tim_count <= tim_count + 8'd1;
-      if (tim_count == 8'd255) begin
-        tim_sum    <= '0;
-        tim_on_sum <= '0;
-        if (tim_total >= tim_on_limit) begin
-          tim_lock <= 1'b1;
-        end else if (tim_total < tim_off_limit) begin
-          tim_lock <= 1'b0;
-        end
-      end else begin
-        tim_sum    <= tim_total;
-        tim_on_sum <= tim_on_total;
+    end else if (tim_judge) begin
+      tim_sum    <= '0;
+      tim_on_sum <= '0;
+      if (tim_sum >= tim_on_limit) begin
+        tim_lock <= 1'b1;
+      end else if (tim_sum < tim_off_limit) begin
+        tim_lock <= 1'b0;
       end
+    end else begin
+      tim_sum    <= tim_sum + 21'(metric);
+      tim_on_sum <= tim_on_sum + 20'(on_magnitude);
+      tim_count  <= tim_count + 8'd1;
     end
   end
 
@@ -158,21 +153,25 @@ module lock_detect (
     if (!rst_n) begin
       metric_valid <= 1'b0;
       good_valid   <= 1'b0;
+      tim_judge    <= 1'b0;
+      car_judge    <= 1'b0;
     end else if (restart) begin
       metric_valid <= 1'b0;
       good_valid   <= 1'b0;
+      tim_judge    <= 1'b0;
+      car_judge    <= 1'b0;
     end else begin
       metric_valid <= interp_valid & interp_on;
       good_valid   <= sym_valid;
+      tim_judge    <= metric_valid && tim_count == 8'd255;
+      car_judge    <= good_valid && car_count == 8'd255;
     end
   end
 
-  // carrier lock over 256 symbols
-  assign car_total = car_good + 9'(good);
-
+  // carrier lock over 256 symbols, judged in the cycle after the last one
   clk_gate u_car_gate (
     .clk         (clk),
-    .enable      (good_valid | restart),
+    .enable      (good_valid | car_judge | restart),
     .test_enable (scan_en),
     .gated_clk   (car_clk)
   );
@@ -186,18 +185,16 @@ module lock_detect (
       car_good  <= '0;
       car_count <= '0;
       car_lock  <= 1'b0;
-    end else begin
-      car_count <= car_count + 8'd1;
-      if (car_count == 8'd255) begin
-        car_good <= '0;
-        if (car_total >= car_lock_on) begin
-          car_lock <= 1'b1;
-        end else if (car_total < car_lock_off) begin
-          car_lock <= 1'b0;
-        end
-      end else begin
-        car_good <= car_total;
+    end else if (car_judge) begin
+      car_good <= '0;
+      if (car_good >= car_lock_on) begin
+        car_lock <= 1'b1;
+      end else if (car_good < car_lock_off) begin
+        car_lock <= 1'b0;
       end
+    end else begin
+      car_good  <= car_good + 9'(good);
+      car_count <= car_count + 8'd1;
     end
   end
 

@@ -49,10 +49,14 @@ module mf_rrc #(
   logic signed [22:0] high_sum;
   logic signed [22:0] low_sum;
 
+  logic        s4_valid;
+  logic [1:0]  s4_slot;
+  logic        s4_clk;
+  logic signed [27:0] s4_term;
+
   logic        acc_clk;
   logic signed [29:0] acc_i;
   logic signed [29:0] acc_q;
-  logic signed [29:0] term;
   logic        last;
 
   logic        out_clk;
@@ -114,35 +118,71 @@ module mf_rrc #(
   );
 
   for (genvar m = 0; m < MULTS; m++) begin : g_pair
-    logic signed [14:0] pair_even_i;
-    logic signed [14:0] pair_even_q;
-    logic signed [14:0] pair_odd_i;
-    logic signed [14:0] pair_odd_q;
+    logic signed [13:0] near_even_i;
+    logic signed [13:0] near_even_q;
+    logic signed [13:0] far_even_i;
+    logic signed [13:0] far_even_q;
+    logic signed [13:0] near_odd_i;
+    logic signed [13:0] near_odd_q;
+    logic signed [13:0] far_odd_i;
+    logic signed [13:0] far_odd_q;
     logic signed [COEF_BITS-1:0] coef_even;
     logic signed [COEF_BITS-1:0] coef_odd;
+    logic signed [13:0] near;
+    logic signed [13:0] far;
 
+    // taps of pair 2m, and of pair 2m+1 when it exists; the centre has no partner
+    assign near_even_i = line_i[2*m];
+    assign near_even_q = line_q[2*m];
+    assign coef_even   = coef[2*m];
     if (2 * m < CENTRE) begin : g_even_pair
-      assign pair_even_i = 15'(line_i[2*m]) + 15'(line_i[MF_TAPS-1-2*m]);
-      assign pair_even_q = 15'(line_q[2*m]) + 15'(line_q[MF_TAPS-1-2*m]);
-      assign coef_even   = coef[2*m];
+      assign far_even_i = line_i[MF_TAPS-1-2*m];
+      assign far_even_q = line_q[MF_TAPS-1-2*m];
     end else begin : g_even_centre
-      assign pair_even_i = 15'(line_i[CENTRE]);
-      assign pair_even_q = 15'(line_q[CENTRE]);
-      assign coef_even   = coef[CENTRE];
+      assign far_even_i = '0;
+      assign far_even_q = '0;
     end
 
     if (2 * m + 1 < CENTRE) begin : g_odd_pair
-      assign pair_odd_i = 15'(line_i[2*m+1]) + 15'(line_i[MF_TAPS-2-2*m]);
-      assign pair_odd_q = 15'(line_q[2*m+1]) + 15'(line_q[MF_TAPS-2-2*m]);
+      assign near_odd_i = line_i[2*m+1];
+      assign near_odd_q = line_q[2*m+1];
+      assign far_odd_i  = line_i[MF_TAPS-2-2*m];
+      assign far_odd_q  = line_q[MF_TAPS-2-2*m];
       assign coef_odd   = coef[2*m+1];
     end else if (2 * m + 1 == CENTRE) begin : g_odd_centre
-      assign pair_odd_i = 15'(line_i[CENTRE]);
-      assign pair_odd_q = 15'(line_q[CENTRE]);
+      assign near_odd_i = line_i[CENTRE];
+      assign near_odd_q = line_q[CENTRE];
+      assign far_odd_i  = '0;
+      assign far_odd_q  = '0;
       assign coef_odd   = coef[CENTRE];
     end else begin : g_odd_none
-      assign pair_odd_i = '0;
-      assign pair_odd_q = '0;
+      assign near_odd_i = '0;
+      assign near_odd_q = '0;
+      assign far_odd_i  = '0;
+      assign far_odd_q  = '0;
       assign coef_odd   = '0;
+    end
+
+    // select the two taps of this slot, then pre-add
+    always_comb begin
+      case (slot)
+        2'd0: begin
+          near = near_even_i;
+          far  = far_even_i;
+        end
+        2'd1: begin
+          near = near_even_q;
+          far  = far_even_q;
+        end
+        2'd2: begin
+          near = near_odd_i;
+          far  = far_odd_i;
+        end
+        default: begin
+          near = near_odd_q;
+          far  = far_odd_q;
+        end
+      endcase
     end
 
     always_ff @(posedge s1_clk or negedge rst_n) begin
@@ -150,12 +190,7 @@ module mf_rrc #(
         s1_pair[m] <= '0;
         s1_coef[m] <= '0;
       end else begin
-        case (slot)
-          2'd0:    s1_pair[m] <= pair_even_i;
-          2'd1:    s1_pair[m] <= pair_even_q;
-          2'd2:    s1_pair[m] <= pair_odd_i;
-          default: s1_pair[m] <= pair_odd_q;
-        endcase
+        s1_pair[m] <= 15'(near) + 15'(far);
         s1_coef[m] <= slot[1] ? coef_odd : coef_even;
       end
     end
@@ -166,17 +201,20 @@ module mf_rrc #(
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
       last     <= 1'b0;
     end else if (restart) begin
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
       last     <= 1'b0;
     end else begin
       s1_valid <= busy;
       s2_valid <= s1_valid;
       s3_valid <= s2_valid;
-      last     <= s3_valid && s3_slot == 2'd3;
+      s4_valid <= s3_valid;
+      last     <= s4_valid && s4_slot == 2'd3;
     end
   end
 
@@ -232,19 +270,35 @@ module mf_rrc #(
       s1_slot <= 2'd0;
       s2_slot <= 2'd0;
       s3_slot <= 2'd0;
+      s4_slot <= 2'd0;
     end else begin
       s1_slot <= slot;
       s2_slot <= s1_slot;
       s3_slot <= s2_slot;
+      s4_slot <= s3_slot;
     end
   end
 
-  // stage 4: accumulate each rail over two slots
-  assign term = (30'(s3_high) <<< 5) + 30'(s3_low);
-
-  clk_gate u_acc_gate (
+  // stage 4: join the halves
+  clk_gate u_s4_gate (
     .clk         (clk),
     .enable      (s3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s4_clk)
+  );
+
+  always_ff @(posedge s4_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s4_term <= '0;
+    end else begin
+      s4_term <= (28'(s3_high) <<< 5) + 28'(s3_low);
+    end
+  end
+
+  // stage 5: accumulate each rail over two slots
+  clk_gate u_acc_gate (
+    .clk         (clk),
+    .enable      (s4_valid),
     .test_enable (scan_en),
     .gated_clk   (acc_clk)
   );
@@ -254,16 +308,16 @@ module mf_rrc #(
       acc_i <= '0;
       acc_q <= '0;
     end else begin
-      case (s3_slot)
-        2'd0:    acc_i <= term;
-        2'd1:    acc_q <= term;
-        2'd2:    acc_i <= acc_i + term;
-        default: acc_q <= acc_q + term;
+      case (s4_slot)
+        2'd0:    acc_i <= 30'(s4_term);
+        2'd1:    acc_q <= 30'(s4_term);
+        2'd2:    acc_i <= acc_i + 30'(s4_term);
+        default: acc_q <= acc_q + 30'(s4_term);
       endcase
     end
   end
 
-  // stage 5: round and saturate
+  // stage 6: round and saturate
   assign round_i = (acc_i + 30'sd256) >>> 9;
   assign round_q = (acc_q + 30'sd256) >>> 9;
 

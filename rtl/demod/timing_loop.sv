@@ -49,14 +49,19 @@ module timing_loop (
   logic        err_clk;
   logic signed [13:0] err;
 
-  logic        filter_clk;
-  logic signed [27:0] integ;
-  logic signed [23:0] ctrl;
   logic signed [25:0] err_shifted;
+  logic        shift_valid;
+  logic        shift_clk;
   logic signed [25:0] ki_term;
   logic signed [25:0] kp_term;
+  logic        integ_valid;
+  logic        integ_clk;
+  logic signed [27:0] integ;
+  logic signed [25:0] kp_hold;
   logic signed [28:0] integ_sum;
   logic signed [27:0] integ_next;
+  logic        ctrl_clk;
+  logic signed [23:0] ctrl;
   logic signed [26:0] ctrl_sum;
 
   // interpolation controller
@@ -173,46 +178,84 @@ module timing_loop (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      err_valid <= 1'b0;
+      err_valid   <= 1'b0;
+      shift_valid <= 1'b0;
+      integ_valid <= 1'b0;
     end else if (restart) begin
-      err_valid <= 1'b0;
+      err_valid   <= 1'b0;
+      shift_valid <= 1'b0;
+      integ_valid <= 1'b0;
     end else begin
-      err_valid <= interp_valid & interp_on;
+      err_valid   <= interp_valid & interp_on;
+      shift_valid <= err_valid;
+      integ_valid <= shift_valid;
     end
   end
 
-  // proportional-integral loop filter
+  // proportional-integral loop filter, one step per cycle: gain shifts, integrator, control
   assign err_shifted = 26'(err) <<< 12;
-  assign ki_term     = err_shifted >>> ki;
-  assign kp_term     = err_shifted >>> kp;
-  assign integ_sum   = 29'(integ) + 29'(ki_term);
-  assign integ_next  = integ_sum > 29'sh7FF_FFFF ? 28'sh7FF_FFFF :
-                       (integ_sum < -29'sh800_0000 ? -28'sh800_0000 : integ_sum[27:0]);
-  assign ctrl_sum    = 27'(integ_next >>> 8) + 27'(kp_term);
 
-  clk_gate u_filter_gate (
+  clk_gate u_shift_gate (
     .clk         (clk),
-    .enable      (err_valid | restart),
+    .enable      (err_valid),
     .test_enable (scan_en),
-    .gated_clk   (filter_clk)
+    .gated_clk   (shift_clk)
   );
 
-  always_ff @(posedge filter_clk or negedge rst_n) begin
+  always_ff @(posedge shift_clk or negedge rst_n) begin
     if (!rst_n) begin
-      integ <= '0;
-      ctrl  <= '0;
-    end else if (restart) begin
-      integ <= '0;
-      ctrl  <= '0;
+      ki_term <= '0;
+      kp_term <= '0;
     end else begin
-      integ <= integ_next;
-      if (ctrl_sum > 27'sh40_0000) begin
-        ctrl <= 24'sh40_0000;
-      end else if (ctrl_sum < -27'sh40_0000) begin
-        ctrl <= -24'sh40_0000;
-      end else begin
-        ctrl <= ctrl_sum[23:0];
-      end
+      ki_term <= err_shifted >>> ki;
+      kp_term <= err_shifted >>> kp;
+    end
+  end
+
+  assign integ_sum  = 29'(integ) + 29'(ki_term);
+  assign integ_next = integ_sum > 29'sh7FF_FFFF ? 28'sh7FF_FFFF :
+                      (integ_sum < -29'sh800_0000 ? -28'sh800_0000 : integ_sum[27:0]);
+
+  clk_gate u_integ_gate (
+    .clk         (clk),
+    .enable      (shift_valid | restart),
+    .test_enable (scan_en),
+    .gated_clk   (integ_clk)
+  );
+
+  always_ff @(posedge integ_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integ   <= '0;
+      kp_hold <= '0;
+    end else if (restart) begin
+      integ   <= '0;
+      kp_hold <= '0;
+    end else begin
+      integ   <= integ_next;
+      kp_hold <= kp_term;
+    end
+  end
+
+  assign ctrl_sum = 27'(integ >>> 8) + 27'(kp_hold);
+
+  clk_gate u_ctrl_gate (
+    .clk         (clk),
+    .enable      (integ_valid | restart),
+    .test_enable (scan_en),
+    .gated_clk   (ctrl_clk)
+  );
+
+  always_ff @(posedge ctrl_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctrl <= '0;
+    end else if (restart) begin
+      ctrl <= '0;
+    end else if (ctrl_sum > 27'sh40_0000) begin
+      ctrl <= 24'sh40_0000;
+    end else if (ctrl_sum < -27'sh40_0000) begin
+      ctrl <= -24'sh40_0000;
+    end else begin
+      ctrl <= ctrl_sum[23:0];
     end
   end
 

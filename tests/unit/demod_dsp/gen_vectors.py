@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write the demodulator unit-test vectors into tests/cases/unit_demod_dsp/ from the bit-exact model."""
 
+import argparse
 import os
 import sys
 
@@ -83,8 +84,12 @@ def reconfigure():
 
 
 def main():
+    global OUT_DIR
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=OUT_DIR, help="directory for the vector files")
+    OUT_DIR = parser.parse_args().out
     os.makedirs(OUT_DIR, exist_ok=True)
-    print("writing vectors to tests/cases/unit_demod_dsp")
+    print("writing vectors to " + OUT_DIR)
     basic("nominal", "level 400, +100 ppm, +0.5% carrier, 17 taps", 1500, 400, 100, 0.005, 11)
     basic("low_level", "level 200, -100 ppm, -0.5% carrier, 17 taps", 1500, 200, -100, -0.005, 12, timing=1.1)
     basic("high_fast", "level 800, +3000 ppm, +0.3% carrier, 17 taps, many slots with two interpolants",
