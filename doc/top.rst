@@ -369,8 +369,8 @@ A trial synthesis with yosys (with the flow's Kogge-Stone adder map) to the slow
      - 2,236
      - 1.18 ns (SRAM ``DOUT`` to capture flop)
    * - ``packetizer``
-     - 820
-     - 2.94 ns
+     - 826
+     - 2.06 ns
    * - ``cdm_top`` without the partitions
-     - 13,163, of which 2,849 flops, 15 clock gates and 733 tie cells
+     - 13,138, of which 2,849 flops, 15 clock gates and 733 tie cells
      -
