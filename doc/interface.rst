@@ -148,7 +148,7 @@ The top samples ``smp_i``, ``smp_q``, ``smp_valid`` and ``smp_cfg`` at every ris
 Channelizer
 ~~~~~~~~~~~
 
-Band k is the input shifted down in frequency by k/4 of the sample rate, filtered by the 24-tap prototype and decimated by 4. Band 0 is centred at 0, band 1 at +1/4, band 2 at 1/2 and band 3 at -1/4 of the sample rate. All four bands get a new sample together, once per 4 input samples, on ``sb_valid``. The passband gain is 2, so a band whose symbols reach ``smp_*`` at 200 LSB per rail reaches ``sb_*`` at about 400 LSB.
+Band k is the input shifted down in frequency by k/4 of the sample rate, filtered by the 24-tap prototype and decimated by 4. Band 0 is centred at 0, band 1 at +1/4, band 2 at 1/2 and band 3 at -1/4 of the sample rate. Counting samples from reset, output m of band k is y\ :sub:`k`\ [m] = Σ\ :sub:`n` h[n] j\ :sup:`kn` x[4m+3-n] over the 24 taps. All four bands get a new sample together, once per 4 input samples, on ``sb_valid``. The passband gain is 2, so a band whose symbols reach ``smp_*`` at 200 LSB per rail reaches ``sb_*`` at about 400 LSB.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -179,7 +179,7 @@ A packet is a header word, 1 to 8 data words and a check word.
      -
      -
 
-Targets are 0 to 3 for band 0 to band 3, 4 for all four bands and 8 for the top. The data words are written to consecutive addresses from the first address, in order, once the check word has matched. A packet whose check word does not match, whose count is 0 or above 8, or whose target is not listed, is dropped as a whole and counted. A configuration word that arrives outside a packet and does not carry C in bits 23:20 is dropped and counted. The count of dropped packets and words saturates at 255 and is reported in every lock status packet.
+Targets are 0 to 3 for band 0 to band 3, 4 for all four bands and 8 for the top. The data words are written to consecutive addresses from the first address, in order, once the check word has matched. A packet whose check word does not match, whose count is 0 or above 8, or whose target is not listed, is dropped as a whole and counted once. Such a packet still spans its count of data words and a check word. A configuration word that arrives outside a packet and does not carry C in bits 23:20 is dropped and counted. The count of dropped packets and words saturates at 255 and is reported in every lock status packet.
 
 Writes from one packet reach the bands before any write of a later packet. A write to a band register reaches ``cfg_we`` of the target band, or of all four bands together for target 4.
 
@@ -202,7 +202,7 @@ Top registers (target 8) are write-only.
    * - 0x01
      - ``DATA_WORDS``
      - 16
-     - Merged words (4 bytes each) per data packet, 1 to 255. A write of 0 is ignored.
+     - Merged words (4 bytes each) per data packet, 1 to 255. A write outside 1 to 255 is ignored.
 
 Band registers (targets 0 to 4) are write-only over ``cfg_we``. Their values are read back through the status port where listed there.
 
@@ -287,7 +287,7 @@ The top holds each band's read address. It aligns the bands on their markers and
 Alignment
 ~~~~~~~~~
 
-Band k is fresh once ``mark_seen`` is 1 and ``wr_addr`` equals ``mark_addr`` + 1, so that the top has seen that marker word written. It stays fresh until ``mark_seen`` falls or the contents are discarded. When all four bands are fresh and in frame lock, and no BIST or BIST result packet is pending, each band's read address is set to its ``mark_addr``, merging starts and a lock status packet reports it. A FIFO wraps freely while the top is not aligned, and neither ``fifo_ovf`` nor a wrap counts as an event then. Pairing the bands on their markers is unambiguous while the differential delay is less than half a band frame.
+Band k is fresh once ``mark_seen`` is 1 and ``wr_addr`` equals ``mark_addr`` + 1, so that the top has seen that marker word written. It stays fresh while ``mark_seen`` is 1 and (``wr_addr`` - ``mark_addr``) modulo 512 is at most ``FRAME_BYTES``/8 (and at most 512), until the contents are discarded, so that bands fresh on different frames are never paired. The top takes each band's ``FRAME_BYTES`` from the configuration writes that it passes on. When all four bands are fresh and in frame lock, every merged word written before the last event has been sent, and no BIST or BIST result packet is pending, each band's read address is set to its ``mark_addr``, merging starts and a lock status packet reports it. A FIFO wraps freely while the top is not aligned, and neither ``fifo_ovf`` nor a wrap counts as an event then. Pairing the bands on their markers is unambiguous while the differential delay is less than half a band frame.
 
 Lockstep reads
 ~~~~~~~~~~~~~~
@@ -333,7 +333,7 @@ Bytes leave on ``m_axis_tdata`` when ``m_axis_tvalid`` and ``m_axis_tready`` are
      - Telemetry
      - 9 bytes: the status address, then each band's status register, band 0 first, high byte first
 
-A data packet starts when the output buffer holds a whole packet, so its bytes follow without a gap while the decoder is ready. Other packets are placed only between data packets. At a packet boundary a pending BIST result goes first, then a lock status packet, then a telemetry packet, then data. Requests of the same type that meet before their packet is sent are merged into one packet whose cause bits are the union.
+A data packet starts when the output buffer holds a whole packet, so its bytes follow without a gap while the decoder is ready. Other packets are placed only between data packets. At a packet boundary a pending BIST result goes first, then a lock status packet, then a telemetry packet, then data. Requests of the same type that meet before their packet is sent are merged into one packet whose cause bits are the union. Merged telemetry requests use the latest status address. A telemetry request waits behind the lock status packet of an event whose words are still being sent. In a lock status packet, the bands involved are the restarted, unlocked or overflowing bands for those causes, the bands whose ``rd_mark`` is 1 for unequal flags, all four for alignment and none for a request.
 
 SRAM numbering
 ~~~~~~~~~~~~~~
@@ -343,11 +343,11 @@ SRAM 2k+j is SRAM j of band k, where SRAM 0 holds FIFO addresses 0 to 255 and SR
 Memory BIST
 -----------
 
-BIST starts when ``bist_start`` is sampled high or when bit 0 of the top's ``COMMAND`` is written, and no BIST is running. A start during a BIST is ignored. The top stops reading at once, ends the open data packet after the byte in progress with the incomplete trailer, empties the output buffer and sends ``bist_start`` to the four bands, which stop writing and clear their FIFO pointers. All ten SRAMs are then tested together by their own engines, through their BIST ports.
+BIST starts when ``bist_start`` is sampled high or when bit 0 of the top's ``COMMAND`` is written, and no BIST is running. A BIST counts as running until its result packet starts, and a start before then is ignored. Because ``bist_start`` is sampled as a level, holding it high repeats BIST. The top stops reading at once, ends the data packet being sent after the merged word in progress with the incomplete trailer, discards the merged words not yet in a packet and sends ``bist_start`` to the four bands, which stop writing and clear their FIFO pointers. All ten SRAMs are then tested together by their own engines, through their BIST ports.
 
 Each engine runs one March C- pass with an all-zero or all-one background and every mask bit set. Port A writes and port B reads in ⇑(r0,w1) and ⇓(r1,w0). Port B writes and port A reads in ⇑(r1,w0) and ⇓(r0,w1). The first element ⇕(w0) writes through port A, and the last ⇕(r0) reads through port A. So each port writes in both directions, and a decoder fault on either port that also selects a lower or a higher address is found. A read-write element takes 2 cycles per address, and one idle cycle separates the elements, so no address is accessed on both ports in one cycle. No functional or BIST access is made in the cycle before or after a ``BIST_EN`` change. From the start to ``bist_done`` takes fewer than 4,000 cycles.
 
-``bist_done`` falls at the start and rises when all ten engines have finished. At a band, ``bist_done`` and ``bist_fail`` read 0 from the edge after ``bist_start`` is sampled, and ``bist_done`` rises 2,575 edges after that edge. ``bist_fail`` is 1 when any SRAM failed. Both hold until the next start. The BIST result packet goes out first, then the bands realign and data resume.
+``bist_done`` falls at the start and rises when all ten engines have finished. An engine that has not finished 3,990 cycles after its start is reported as failed. A BIST start is reported by the BIST result packet, not by a lock status packet. At a band, ``bist_done`` and ``bist_fail`` read 0 from the edge after ``bist_start`` is sampled, and ``bist_done`` rises 2,575 edges after that edge. ``bist_fail`` is 1 when any SRAM failed. Both hold until the next start. The BIST result packet goes out first, then the bands realign and data resume.
 
 Shared resources
 ----------------
