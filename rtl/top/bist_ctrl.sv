@@ -5,6 +5,7 @@ module bist_ctrl (
 
   input  logic            bist_start,
   input  logic            bist_command,
+  input  logic [3:0]      restart,
 
   output logic            stop,
   output logic            hold,
@@ -27,6 +28,9 @@ module bist_ctrl (
   localparam logic [11:0] SETTLE  = 12'd16;
   localparam logic [11:0] TIMEOUT = 12'd3990;
 
+  // A band ignores bist_start for 16 cycles of its restart, so the start waits out every restart in flight
+  localparam logic [4:0]  RESTART_GUARD = 5'd24;
+
   typedef enum logic [1:0] {
     IDLE,
     DRAIN_WAIT,
@@ -42,6 +46,7 @@ module bist_ctrl (
   logic            finished;
   logic [9:0]      done_all;
   logic [9:0]      fail_all;
+  logic [4:0]      guard;
 
   // Register the pins and the band results
   always_ff @(posedge clk or negedge rst_n) begin
@@ -60,6 +65,17 @@ module bist_ctrl (
   assign fail_all = {top_fail, band_fail_q[3], band_fail_q[2], band_fail_q[1], band_fail_q[0]};
   assign finished = (count >= SETTLE) && ((done_all == 10'h3FF) || (count == TIMEOUT));
   assign hold     = (state != IDLE);
+
+  // Count down after each band restart command
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      guard <= '0;
+    end else if (restart != 4'd0) begin
+      guard <= RESTART_GUARD;
+    end else if (guard != 5'd0) begin
+      guard <= guard - 5'd1;
+    end
+  end
 
   // Step through drain, run and report
   always_ff @(posedge clk or negedge rst_n) begin
@@ -89,8 +105,10 @@ module bist_ctrl (
           end
         end
         DRAIN_WAIT: begin
-          count <= count + 12'd1;
-          if (count == DRAIN) begin
+          if (count != DRAIN) begin
+            count <= count + 12'd1;
+          end
+          if (count == DRAIN && guard == 5'd0 && restart == 4'd0) begin
             band_start <= 4'hF;
             count      <= '0;
             state      <= RUN;

@@ -397,6 +397,7 @@ module cdm_top (
     .rst_n          (core_rst_n),
     .bist_start     (bist_start),
     .bist_command   (bist_command),
+    .restart        (restart),
     .stop           (bist_stop),
     .hold           (bist_hold),
     .band_start     (band_bist_start),
