@@ -660,6 +660,8 @@ module tb_cdm_demod;
         wait_read_slot();
         reader_on = 0;
         playing = 0;
+        earlier = previous_data;
+        probe = next_address(last_read_address, -1);
         @(posedge clk);
         #(period_ns / 4.0);
         rst_n = 1'b0;
@@ -675,16 +677,19 @@ module tb_cdm_demod;
         wait_cycles(2);
         check_reset_outputs();
 
-        // release, with a register write at the first edge
+        // release, with a register write and a read at the first edge
         rd_en = 1'b0;
         rst_n = 1'b1;
         cfg_addr = 8'h1C;
         cfg_wdata = 16'd256;
+        issue_read(probe, 0, 1, earlier, 0, 0);
         @(negedge clk);
         cfg_we = 1'b0;
         st_addr = 4'd8;
         wait_cycles(2);
         if (st_data !== 16'd256) fail($sformatf("FRAME_BYTES reads %0d after a write at the first edge out of reset", st_data));
+        wait_cycles(2);
+        if (rd_data !== earlier) fail($sformatf("read at the first edge out of reset gave %h, expected %h", rd_data, earlier));
         clear_pending = 0;
         reader_on = 1;
         wait_words(60, 190000, "words after the reset");
@@ -705,6 +710,7 @@ module tb_cdm_demod;
 
       "bist": begin
         cycle_limit = 160000;
+        restart_edge = 0;
         start_traffic();
         wait_words(30, 70000, "first words after lock");
         wait_read_slot();
@@ -731,6 +737,33 @@ module tb_cdm_demod;
         reader_on = 1;
         wait_words(60, 150000, "words after BIST");
         if (bist_done !== 1'b1 || bist_fail !== 2'b00) fail("BIST result did not hold");
+
+        // bist_start held from edge n+2 of a restart is taken at edge n+18 only
+        wait_read_slot();
+        reader_on = 0;
+        @(negedge clk);
+        cfg_we = 1'b1;
+        cfg_addr = 8'h1F;
+        cfg_wdata = 16'h0001;
+        restart_edge = cycle + 1;
+        clear_pending = 1;
+        armed = 0;
+        @(negedge clk);
+        cfg_we = 1'b0;
+        @(negedge clk);
+        bist_start = 1'b1;
+        while (cycle + 1 < restart_edge + 18) @(negedge clk);
+        @(negedge clk);
+        bist_start = 1'b0;
+        while (bist_done !== 1'b0 && cycle < restart_edge + 30) @(negedge clk);
+        while (bist_done !== 1'b1 && cycle < restart_edge + 4100) @(negedge clk);
+        $display("cycle %0d: BIST held through a restart done %0d cycles after edge n+18", cycle, cycle - (restart_edge + 18));
+        if (cycle - (restart_edge + 18) != bist_cycles) begin
+          fail($sformatf("BIST started from edge n+18 of a restart took %0d cycles, a BIST takes %0d", cycle - (restart_edge + 18), bist_cycles));
+        end
+        clear_pending = 0;
+        reader_on = 1;
+        wait_words(60, 150000, "words after the restart and BIST");
       end
 
       "bist_fault": begin

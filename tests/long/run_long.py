@@ -27,18 +27,26 @@ def rtl_files():
         files = json.loads(design.read_text())["files"]
         return [str(ROOT / name) for name in files if not name.startswith("tb/")]
     files = sorted(glob.glob(str(ROOT / "rtl" / "**" / "*.sv"), recursive=True))
-    return files
+    packages = [name for name in files if name.endswith("_pkg.sv")]
+    return packages + [name for name in files if name not in packages]
+
+
+def kit_cells():
+    """Simulation views of the standard cells that the wrappers instantiate."""
+    cells = pathlib.Path(os.environ.get("PDK_ROOT", "/nonexistent")) / "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
+    return [str(cells / "sg13g2_udp.v"), str(cells / "sg13g2_stdcell.v")]
 
 
 def build():
-    models = [str(ROOT / "tb" / "models" / "RM_IHPSG13_2P_256x32_c2_bm_bist.sv")]
-    command = ["verilator", "--binary", "--timing", "-j", "4", "--threads", "1", "-Wno-fatal", "-Wno-lint",
+    models = [str(ROOT / "tb" / "models" / "RM_IHPSG13_2P_256x32_c2_bm_bist.sv")] + kit_cells()
+    command = ["verilator", "--binary", "--timing", "-DFUNCTIONAL", "-j", "4", "--threads", "1", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "--top-module", "tb_cdm_top", "--Mdir", str(BUILD / "obj"), "-o", "tb_cdm_top"]
     command += models + rtl_files() + [str(ROOT / "tb" / "tb_cdm_top.sv")]
     print("building the top bench", flush=True)
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     if result.returncode != 0:
-        print(result.stdout[-4000:], result.stderr[-4000:])
+        errors = [line for line in (result.stdout + result.stderr).splitlines() if "%Error" in line]
+        print("\n".join(errors[:20]))
         return None
     return BUILD / "obj" / "tb_cdm_top"
 
