@@ -37,6 +37,15 @@ floorplan-check: global_place
 early: global_place
 	cd $(PROJECT) && signoff run signoff/$(LEVEL).toml --early $(LEVEL_RESULTS)/3_3_place_gp.odb
 
+# Partition abstract for the top: LEF and one Liberty view per corner, each
+# written in a session of its own so that no view mixes corners
+ABSTRACT_SOURCE ?= 3_place
+.PHONY: abstract
+abstract:
+	for corner in slow typ fast; do \
+	  $(ORFS) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$$corner || exit 1; \
+	done
+
 # Any other ORFS target, e.g. make -f flow/flow.mk orfs-clean_place
 orfs-%:
 	$(ORFS) $*

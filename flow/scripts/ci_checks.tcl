@@ -37,7 +37,7 @@ foreach miss $::unmatched {
 
 # Find unconstrained endpoints and unclocked registers
 sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops -multiple_clock
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -multiple_clock
 set report [string trim [sta::redirect_string_end]]
 if {$report ne ""} {
   puts $report

@@ -1,0 +1,55 @@
+# Top level with the four partitions
+
+export DESIGN_NAME = cdm_top
+export DESIGN_NICKNAME = cdm_top
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+LEVEL_DIR = $(FLOW_ROOT)/cdm_top
+
+# The partition comes in as its abstract: LEF and one Liberty view per corner
+PARTITION ?= $(PROJECT_ROOT)/build/flow/cdm_demod/results/ihp-sg13g2/cdm_demod/base
+export ADDITIONAL_LEFS += $(PARTITION)/cdm_demod.lef
+export ADDITIONAL_SLOW_LIBS += $(PARTITION)/cdm_demod_slow.lib
+export ADDITIONAL_FAST_LIBS += $(PARTITION)/cdm_demod_fast.lib
+export ADDITIONAL_TYP_LIBS += $(PARTITION)/cdm_demod_typ.lib
+export ADDITIONAL_LIBS += $(PARTITION)/cdm_demod_typ.lib
+
+# Synthesis: the top's own RTL, the partition as a black box
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/common/bist_engine.sv \
+                       $(PROJECT_ROOT)/rtl/common/clk_gate.sv \
+                       $(PROJECT_ROOT)/rtl/common/rst_sync.sv \
+                       $(PROJECT_ROOT)/rtl/common/sram_2p_256x32.sv \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+export SYNTH_BLACKBOXES = cdm_demod
+export SDC_FILE = $(WORK_HOME)/flow.sdc
+export FLOW_SDC_PARTS = $(PROJECT_ROOT)/constraints/cdm_top/clock.sdc \
+                        $(PROJECT_ROOT)/constraints/cdm_top/interface.sdc
+
+# Floorplan: partitions stacked with 49.14 um channels (13 rows) between a
+# west column of about 160 um and an east column of about 340 um
+export DIE_AREA = 0 0 2040 3205
+export CORE_AREA = 10.08 7.56 2030.4 3197.7
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export PARTITION_X = 170.4
+export PARTITION_Y = 52.92
+export PARTITION_PITCH = 786.24
+export SRAM_EAST_GAP = 5
+export SRAM_AXI_GAP = 80
+export MACRO_PIN_HALO = 10
+export MACRO_SIDE_HALO = 10
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
+
+# Scan: four chains of the top's own flops; the synchroniser's first stage stays plain
+export SCAN_CHAINS = 4
+export SCAN_FLOP = sg13g2_sdfrbp_1
+export SCAN_SYNC_PATTERN = *u_rst_sync*
+
+# Placement
+export PLACE_DENSITY = 0.55
+
+# Sign-off modes, each a list of constraint files read in order
+CONSTRAINTS = $(PROJECT_ROOT)/constraints/cdm_top
+export MODES = func scan_shift bist
+export SDC_func = $(CONSTRAINTS)/clock.sdc $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/interface.sdc
+export SDC_scan_shift = $(CONSTRAINTS)/scan_shift.sdc $(CONSTRAINTS)/interface.sdc
+export SDC_bist = $(CONSTRAINTS)/clock.sdc $(CONSTRAINTS)/bist.sdc $(CONSTRAINTS)/interface.sdc

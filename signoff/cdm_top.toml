@@ -1,0 +1,62 @@
+# Top-level sign-off
+
+include = "signoff/cdm_top.limits.toml"
+design = "designs/cdm_top.json"
+
+[files]
+synth = "build/flow/cdm_top/results/ihp-sg13g2/cdm_top/base/1_2_yosys.v"
+odb = "build/flow/cdm_top/results/ihp-sg13g2/cdm_top/base/6_final.odb"
+gds = "build/flow/cdm_top/results/ihp-sg13g2/cdm_top/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
+
+# The partition's abstract, one timing view per corner
+[[macro]]
+name = "cdm_demod"
+lef = "build/flow/cdm_demod/results/ihp-sg13g2/cdm_demod/base/cdm_demod.lef"
+gds = "build/flow/cdm_demod/results/ihp-sg13g2/cdm_demod/base/6_final.gds"
+lib = { slow = "build/flow/cdm_demod/results/ihp-sg13g2/cdm_demod/base/cdm_demod_slow.lib", typical = "build/flow/cdm_demod/results/ihp-sg13g2/cdm_demod/base/cdm_demod_typ.lib", fast = "build/flow/cdm_demod/results/ihp-sg13g2/cdm_demod/base/cdm_demod_fast.lib" }
+report = "build/signoff/cdm_demod/report.json"
+
+# Modes, each read as clock, mode, then ports
+[[mode]]
+name = "func"
+sdc = ["constraints/cdm_top/clock.sdc", "constraints/cdm_top/func.sdc", "constraints/cdm_top/interface.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/cdm_top/scan_shift.sdc", "constraints/cdm_top/interface.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/cdm_top/clock.sdc", "constraints/cdm_top/bist.sdc", "constraints/cdm_top/interface.sdc"]
+
+# Test and BIST pins along the south edge take the sample link's budget
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Reset pin: asynchronous assertion, released by the synchroniser
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "outside pin, released through rst_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["scan_shift"]
+reason = "in test mode scan drives the reset from the pin past the synchroniser"
+
+# Scan is added by the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones and the top's chains are stitched after placement"
