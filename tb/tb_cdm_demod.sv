@@ -467,7 +467,7 @@ module tb_cdm_demod;
     clear_pending = 1;
     armed = 0;
     @(negedge clk);
-    if (bist_done !== 1'b0) fail("bist_done still 1 two edges after the start");
+    if (bist_done !== 1'b0 || bist_fail !== 2'b00) fail("bist_done or bist_fail not 0 at the edge after bist_start is sampled");
     while (bist_done !== 1'b1) begin
       if (cycle > start + 4000) begin
         fail("BIST not done within 4,000 cycles");
@@ -478,7 +478,8 @@ module tb_cdm_demod;
       @(negedge clk);
     end
     cycles = cycle - start;
-    $display("cycle %0d: BIST done after %0d cycles, bist_fail %b", cycle, cycles, bist_fail);
+    $display("cycle %0d: BIST done %0d edges after the edge that sampled bist_start, bist_fail %b", cycle, cycles, bist_fail);
+    if (cycles != 1 + 2575) fail($sformatf("bist_done rose %0d edges after the edge that follows the start, not 2,575", cycles - 1));
     if (bist_fail !== expect_fail) fail($sformatf("bist_fail %b, expected %b", bist_fail, expect_fail));
     read_status(4'd7, status);
     if (status !== {1'b1, 13'b0, expect_fail}) fail($sformatf("status register 7 reads %h after BIST", status));
@@ -755,6 +756,9 @@ module tb_cdm_demod;
         while (cycle + 1 < restart_edge + 18) @(negedge clk);
         @(negedge clk);
         bist_start = 1'b0;
+        if (bist_done !== 1'b1) fail("bist_done fell before the edge after the one that took bist_start");
+        @(negedge clk);
+        if (bist_done !== 1'b0) fail("bist_done still 1 at the edge after the one that took bist_start");
         while (bist_done !== 1'b0 && cycle < restart_edge + 30) @(negedge clk);
         while (bist_done !== 1'b1 && cycle < restart_edge + 4100) @(negedge clk);
         $display("cycle %0d: BIST held through a restart done %0d cycles after edge n+18", cycle, cycle - (restart_edge + 18));

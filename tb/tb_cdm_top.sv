@@ -414,6 +414,8 @@ module tb_cdm_top;
     if (packet[5] > bad_config_sent + bad_config_expected) fail($sformatf("dropped count %0d above the %0d bad words and packets sent", packet[5], bad_config_sent + bad_config_expected));
     last_dropped = packet[5];
     if (causes & CAUSE_REQUESTED) requested_seen++;
+    if (causes == CAUSE_REQUESTED && packet[4][3:0] != 0) fail("requested lock status names bands");
+    if ((causes & ~CAUSE_REQUESTED) == CAUSE_ALIGNED && packet[4][3:0] != 4'hF) fail("alignment reported without all four bands");
     if (causes & CAUSE_EVENTS) begin
       if (events_seen == 0) trailer_before_event = last_data_trailer;
       events_seen++;
@@ -741,11 +743,11 @@ module tb_cdm_top;
       end
 
       "gaps_ppm": begin
-        cycle_limit = 100000;
+        cycle_limit = 75000;
         stream_limit = stop_entry;
         configure_short_frames();
         playing = 1;
-        while (!stream_done && cycle < 96000) @(negedge clk);
+        while (!stream_done && cycle < 71000) @(negedge clk);
         wait_cycles(2500);
         if (alignments != 1) fail($sformatf("%0d alignments over the run", alignments));
         if (payload_checked < 4096) fail($sformatf("only %0d payload bytes checked", payload_checked));
@@ -781,16 +783,17 @@ module tb_cdm_top;
       end
 
       "slip": begin
-        cycle_limit = 170000;
+        cycle_limit = 125000;
         causes_allowed = CAUSE_ALIGNED | CAUSE_REQUESTED | CAUSE_LOST | CAUSE_UNEQUAL;
         configure_short_frames();
         playing = 1;
-        wait_payload(512, 70000, "payload before the slip");
-        while (events_seen == 0 && cycle < 125000) @(negedge clk);
+        wait_payload(512, 60000, "payload before the slip");
+        while (events_seen == 0 && cycle < 100000) @(negedge clk);
         if (events_seen == 0) fail("no event after the slip");
         if (!event_bands[slip_band] && !(causes_seen & CAUSE_UNEQUAL)) fail($sformatf("slip reported for bands %b", event_bands));
-        wait_alignments(2, 160000, "realignment after the slip");
-        wait_payload(512, 168000, "payload after the slip");
+        mark = cycle;
+        wait_alignments(2, mark + 30000, "realignment after the slip");
+        wait_payload(512, mark + 36000, "payload after the slip");
       end
 
       "bist_traffic": begin

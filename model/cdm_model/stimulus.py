@@ -219,11 +219,11 @@ def ppm_slip_top(out_dir):
     carriers = [1.5e-4, -1.0e-4, 0.8e-4, -1.8e-4]
     phases = [1.1, -0.6, 2.5, -2.2]
     slip_band = 2
-    slip_frame = 12
+    slip_frame = 8
     slip_dibit = (slip_frame * frame_bytes + 100) * 4
-    gap_times = [4000, 14000, 22000, 30000, 38000, 38600, 46000, 62000]
-    stop_time = 80000
-    count = 150000
+    gap_times = [4000, 12000, 20000, 28000, 36000, 36600, 44000, 55000]
+    stop_time = 64000
+    count = 120000
     bands = []
     for k in range(4):
         stream = level.band_stream(k, frames, frame_bytes, seed=23)
