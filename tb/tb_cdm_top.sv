@@ -766,18 +766,18 @@ module tb_cdm_top;
 
         // a stall past the output buffer's reach but within the FIFOs' loses nothing
         ready_mode = READY_LOW;
-        wait_cycles(24000);
+        wait_cycles(19000);
         ready_mode = READY_HIGH;
-        wait_payload(4096, cycle + 30000, "payload after a 24,000-cycle stall");
+        wait_payload(4096, cycle + 30000, "payload after a 19,000-cycle stall");
         if (events_seen != 0) fail("event after a stall within reach");
 
         // a stall past both overflows a FIFO
         ready_mode = READY_LOW;
-        wait_cycles(90000);
+        wait_cycles(88000);
         ready_mode = READY_HIGH;
         mark = cycle;
         while (events_seen == 0 && cycle < mark + 5000) @(negedge clk);
-        if (!(causes_seen & CAUSE_OVERFLOW)) fail("no overflow reported after a 90,000-cycle stall");
+        if (!(causes_seen & CAUSE_OVERFLOW)) fail("no overflow reported after an 88,000-cycle stall");
         wait_alignments(2, mark + 70000, "realignment after the overflow");
         wait_payload(512, mark + 78000, "payload after the overflow");
       end
