@@ -15,7 +15,8 @@ CASES = BUILD / "cases"
 
 RUNS = [
     ("skew_476us", "long_skew", "long_skew_476us"),
-    ("realign_476us", "long_realign", "long_skew_476us"),
+    ("skew_473us", "long_skew", "long_skew_473us"),
+    ("realign_470us", "long_realign", "long_skew_470us"),
     ("past_480us", "long_past", "long_skew_480us"),
 ]
 
@@ -56,8 +57,9 @@ def generate():
     if not needed:
         return True
     print("generating the long cases", flush=True)
-    command = [sys.executable, "-m", "cdm_model.stimulus", "--out", str(CASES),
-               "--long-skew", "476", "--long-skew", "480"]
+    command = [sys.executable, "-m", "cdm_model.stimulus", "--out", str(CASES)]
+    for case in needed:
+        command += ["--long-skew", case.split("_")[-1].replace("us", "").replace("p", ".")]
     environment = dict(os.environ, PYTHONPATH=str(ROOT / "model"))
     return subprocess.run(command, cwd=ROOT, env=environment).returncode == 0
 
