@@ -177,3 +177,36 @@ def march_cminus_cycles(words=256):
     elements = words + 4 * 2 * words + words
     idles = 5
     return elements + idles
+
+
+def self_check():
+    """Check the model against the contract's own examples."""
+    results = []
+    streams = [band_stream(k, 2, 256) for k in range(4)]
+    words = [words_of(stream) for stream in streams]
+    merged = merged_bytes(words, [0, 0, 0, 0], 4)
+    results.append(("merged stream starts with four markers",
+                    merged[:16] == bytes.fromhex("1A1A1A1ACFCFCFCFFCFCFCFC1D1D1D1D")))
+    results.append(("merged byte 16 + k is byte 4 of band k", all(merged[16 + k] == streams[k][4] for k in range(4))))
+    packet = config_packet(TARGET_ALL_BANDS, BAND_FRAME_BYTES, [256])
+    results.append(("check word is the sum of header and data", packet == [0xC41C01, 0x000100, 0xC41D01]))
+    slipped = slipped_words(streams[2], 4 * 100)
+    results.append(("a slip keeps the words before it", slipped[:25] == words[2][:25] and slipped[25] != words[2][25]))
+    output = bytes([PACKET_LOCK, 0x1F, 0xFF, CAUSE_ALIGNED, 0x0F, 0]) + bytes([PACKET_DATA]) + merged[:64] + bytes([0])
+    lasts = [0] * 5 + [1] + [0] * 65 + [1]
+    packets, rest = split_packets(output, lasts)
+    results.append(("packets split on tlast", len(packets) == 2 and rest == b""))
+    results.append(("well-formed packets pass", all(not check_packet(p, DATA_WORDS_RESET) for p in packets)))
+    results.append(("a short complete data packet fails", bool(check_packet(bytes([PACKET_DATA]) + merged[:60] + bytes([0]), 16))))
+    results.append(("March C- fits the BIST limit", march_cminus_cycles() < BIST_LIMIT_CYCLES))
+    passed = 0
+    for name, ok in results:
+        print(f"{'pass' if ok else 'FAIL'}: {name}")
+        passed += ok
+    print(f"{passed} passed, {len(results) - passed} failed")
+    return passed == len(results)
+
+
+if __name__ == "__main__":
+    import sys
+    sys.exit(0 if self_check() else 1)
