@@ -36,8 +36,8 @@ Word formats
      - 24
      - 1.0 sample = 2\ :sup:`24`, clamped to +/-2\ :sup:`22`
    * - Carrier integrator
-     - 26
-     - 1.0 cycle per symbol = 2\ :sup:`28`, saturated
+     - 28
+     - 1.0 cycle per symbol = 2\ :sup:`28`, wrapping
    * - NCO phase and carrier control
      - 24
      - 1.0 cycle = 2\ :sup:`24`, wrapping
@@ -74,7 +74,7 @@ on both rails. The coefficients reset to a root-raised-cosine of rolloff 0.35 sa
    * - 21
      - 3, -4, 1, 3, -9, 9, 21, -49, -31, 220, 397
 
-The products are shared over the 4 clocks of a sample. There are M = (C + 2)/2 multipliers (5 for 17 taps), rounded down. In slot s (0 to 3) of a sample, multiplier m takes pair 2m + (s >> 1) of rail s & 1 (0 is I). Slots 0 and 2 therefore make the I output and slots 1 and 3 the Q output, and a pair index above C gives 0. Each multiplier is split in two, so that no stage holds a multiplier wider than 15 x 5 bits: the high part multiplies the pair by h[9:5] (signed) and the low part by h[4:0] (unsigned).
+The products are shared over the 4 clocks of a sample. There are M = (C + 2)/2 multipliers (5 for 17 taps), rounded down. In slot s (0 to 3) of a sample, multiplier m takes pair 2m + (s >> 1) of rail s & 1 (0 is I). Slots 0 and 2 therefore make the I output and slots 1 and 3 the Q output, and a pair index above C gives 0. Each multiplier is split in two, so that no stage holds a multiplier wider than 15 x 5 bits: the high part multiplies the pair by h[9:5] (signed) and the low part by h[4:0] (unsigned). The taps are selected in one stage and added in the next, because the slot select drives every multiplier's operand multiplexers.
 
 .. list-table:: Matched-filter stages, for ``sb_valid`` in cycle t
    :header-rows: 1
@@ -86,20 +86,26 @@ The products are shared over the 4 clocks of a sample. There are M = (C + 2)/2 m
      - delay line
      - the new sample, the others move one place
    * - t+2 .. t+5
-     - stage 1
-     - pair (15 bits) and coefficient of slot 0 .. 3, for every multiplier
+     - select
+     - the two taps and the coefficient of slot 0 .. 3, for every multiplier
    * - t+3 .. t+6
-     - stage 2
-     - pair x h[9:5] and pair x h[4:0] (20 bits each)
+     - pre-add
+     - pair (15 bits)
    * - t+4 .. t+7
-     - stage 3
-     - sum of the high parts and sum of the low parts over the multipliers
+     - product
+     - pair x h[9:5] and pair x h[4:0] (20 bits each)
    * - t+5 .. t+8
+     - sum
+     - sum of the high parts and sum of the low parts over the multipliers (23 bits each)
+   * - t+6 .. t+9
+     - join
+     - (high << 5) + low (28 bits)
+   * - t+7 .. t+10
      - accumulator
-     - (high << 5) + low, loaded in slots 0 and 1, added in slots 2 and 3 (30 bits per rail)
-   * - t+9
+     - loaded in slots 0 and 1, added in slots 2 and 3 (30 bits per rail)
+   * - t+11
      - output
-     - y on both rails, ``mf_valid`` high in cycle t+9
+     - y on both rails, ``mf_valid`` high in cycle t+11
 
 Samples must be at least 4 clocks apart.
 
@@ -124,7 +130,7 @@ The powers of mu are rounded down to 8 bits, and the interpolant is scaled by 6/
 
 The interpolator therefore has a gain of 0.75, and a symbol of level A at the input reaches about 0.97 x A at its output.
 
-I and Q share three multipliers (C1 x mu, C2 x mu2, C3 x mu3), rail I one clock and rail Q the next. The squarer and the cuber are shared by the two interpolants of a sample slot. For ``mf_valid`` in cycle v, the window moves at edge v+1 and the terms are loaded at edge v+3, so they hold from cycle v+3 to v+6, which covers the reads of both interpolants of that slot.
+I and Q share three multipliers (C1 x mu, C2 x mu2, C3 x mu3), rail I one clock and rail Q the next. They also share the adders of the terms, and the squarer and the cuber are shared by the two interpolants of a sample slot. For ``mf_valid`` in cycle v, the window moves at edge v+1. The samples of rail I are picked at edge v+2 and its terms loaded at edge v+3, and rail Q follows one clock later. The terms of rail I therefore hold from cycle v+3 to v+6 and those of rail Q from v+4 to v+7, which covers the reads of both interpolants of the slot.
 
 .. list-table:: Interpolator stages, for an interpolant launched in cycle L
    :header-rows: 1
@@ -136,13 +142,15 @@ I and Q share three multipliers (C1 x mu, C2 x mu2, C3 x mu3), rail I one clock 
    * - L+2
      - mu, mu2, mu3
    * - L+3
-     - the three products of rail I
+     - operands of rail I (terms and powers)
    * - L+4
-     - the three products of rail Q, interpolant I
+     - operands of rail Q, the three products of rail I
    * - L+5
-     - interpolant Q, valid high in cycle L+5
+     - the three products of rail Q, interpolant I
+   * - L+6
+     - interpolant Q, valid high in cycle L+6
 
-The first interpolant of a slot is launched in cycle v+1 and the second in cycle v+3, so an interpolant is valid in cycle v+6 or v+8 and two interpolants are at least 2 clocks apart.
+The first interpolant of a slot is launched in cycle v+1 and the second in cycle v+3, so an interpolant is valid in cycle v+7 or v+9 and two interpolants are at least 2 clocks apart.
 
 Timing loop
 -----------
@@ -173,7 +181,7 @@ The loop filter then computes
 
     ctrl = clamp((integ >> 8) + ((e << 12) >> ``TIM_KP``), +/-2\ :sup:`22`)
 
-and the step becomes 1.0 + ctrl. The integrator resets and restarts to 0. ``tim_freq`` is integ[27:12], the rate offset in units of 2\ :sup:`-20` of a sample per interpolant (about 0.95 ppm).
+one step per clock (gain shifts, integrator, control), and the step becomes 1.0 + ctrl. The integrator resets and restarts to 0. ``tim_freq`` is integ[27:12], the rate offset in units of 2\ :sup:`-20` of a sample per interpolant (about 0.95 ppm).
 
 .. list-table:: Timing loop stages, for an on-time interpolant valid in cycle f
    :header-rows: 1
@@ -183,7 +191,11 @@ and the step becomes 1.0 + ctrl. The integrator resets and restarts to 0. ``tim_
    * - f+1
      - e, and the held on-time interpolant
    * - f+2
-     - integrator and control, used by the controller from cycle f+2
+     - (e << 12) >> ``TIM_KI`` and (e << 12) >> ``TIM_KP``
+   * - f+3
+     - integrator
+   * - f+4
+     - control, used by the controller from cycle f+4
 
 Carrier loop
 ------------
@@ -200,13 +212,13 @@ The decision of a rail is its sign, and ``sym_dibit`` is {I' < 0, Q' < 0}. The p
 
 with sgn(0) = +1. A positive e means the constellation is turned counter-clockwise, so the NCO phase must advance. The loop filter and the NCO compute
 
-    integ = sat26(integ + ((e << 12) >> ``CAR_KI``))
+    integ = wrap28(integ + ((e << 12) >> ``CAR_KI``))
 
     ctrl = wrap24((integ >> 4) + ((e << 12) >> ``CAR_KP``))
 
     phase = wrap24(phase + ctrl)
 
-once per symbol. The NCO therefore advances by the integrator's frequency, in cycles per symbol, at every symbol. The phase resets and restarts to 0. The integrator resets to 0 and restarts to ``CAR_FREQ`` << 10, so a new ``CAR_FREQ`` takes effect at the next band restart. ``car_freq`` is integ[25:10] (units of 2\ :sup:`-18` cycle per symbol) and ``car_phase`` is phase[23:8].
+once per symbol. The integrator wraps rather than saturates, because a frequency of one cycle per symbol is the same as none. The NCO therefore advances by the integrator's frequency, in cycles per symbol, at every symbol. The gain shifts are made in the stage of the phase error, and the loop filter adds integ, the shifted error and the proportional term << 4 in one sum, whose bits 27:4 are ctrl. The phase resets and restarts to 0. The integrator resets to 0 and restarts to ``CAR_FREQ`` << 12, so a new ``CAR_FREQ`` takes effect at the next band restart. ``car_freq`` is integ[27:12] (units of 2\ :sup:`-16` cycle per symbol) and ``car_phase`` is phase[23:8].
 
 The sine and cosine come from a table of 65 values T[k] = round(255 sin(2 pi k / 256)), k = 0 to 64, addressed by phase[23:16] (p). With quadrant q = p[7:6] and index i = p[5:0], sin(p) is T[i], T[64 - i], -T[i] or -T[64 - i] for q = 0, 1, 2 or 3, and cos(p) = sin(p + 64). The phasor resets and restarts to cos = 255, sin = 0.
 
@@ -226,7 +238,7 @@ The sine and cosine come from a table of 65 values T[k] = round(255 sin(2 pi k /
      - I', Q' (second multiplier stage), ``sym_valid`` high in cycle f+2
      - 3
    * - f+3
-     - phase error
+     - phase error, shifted by both gains
      - 4
    * - f+4
      - integrator and control
@@ -243,7 +255,7 @@ A symbol whose interpolant is valid in cycle f therefore sets the phasor that ev
 Lock detectors
 --------------
 
-Both lock bits are decided at the end of windows of 256 symbols and hold in between. They reset and restart to 0.
+Both lock bits are decided at the end of windows of 256 symbols and hold in between. The sums of a window are compared in the cycle after its last symbol, so a lock bit changes 3 cycles after the on-time interpolant (timing) or 2 cycles after the ``sym_valid`` (carrier) of that symbol. They reset and restart to 0.
 
 For timing lock, the magnitude of an interpolant is approximated by |z| = max(|I|, |Q|) + min(|I|, |Q|)/2. At each on-time interpolant the detector adds |z| of that interpolant to S and |z| of the midpoint before it, subtracted from it, to D. At the end of a window ``tim_lock`` is set when D >= S >> ``TIM_LOCK_ON``, cleared when D < S >> ``TIM_LOCK_OFF`` and otherwise kept, and D and S start again from 0. Because the test is a ratio it does not depend on the signal level. D/S is about 0.12 to 0.2 at the correct timing, depending on the carrier phase, and 0 a quarter of a symbol away.
 
@@ -281,7 +293,7 @@ A write to a band register takes effect on the clock after ``cfg_we`` is seen. F
      - ``CAR_FREQ``
      - 15:0
      - 0
-     - Initial NCO frequency, signed, 2\ :sup:`-18` cycle per symbol, loaded by a band restart
+     - Initial NCO frequency, signed, 2\ :sup:`-16` cycle per symbol, loaded by a band restart
    * - 0x13
      - ``TIM_LOCK``
      - 3:0, 7:4
@@ -308,7 +320,7 @@ While ``band_restart`` is high the chain ignores ``sb_valid``, gives no ``sym_va
 Timing of the chain
 -------------------
 
-For ``sb_valid`` in cycle t, the filter output is valid in cycle t+9. The first interpolant of that slot is valid in cycle t+15 and the second in cycle t+17. An on-time interpolant valid in cycle f gives ``sym_valid`` in cycle f+2, so a symbol leaves the chain 17 or 19 cycles after the sample that completed its interpolation window. ``sym_valid`` pulses are at least 4 cycles apart.
+For ``sb_valid`` in cycle t, the filter output is valid in cycle t+11. The first interpolant of that slot is valid in cycle t+18 and the second in cycle t+20. An on-time interpolant valid in cycle f gives ``sym_valid`` in cycle f+2, so a symbol leaves the chain 20 or 22 cycles after the sample that completed its interpolation window. ``sym_valid`` pulses are at least 4 cycles apart.
 
 Performance
 -----------

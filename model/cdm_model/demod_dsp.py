@@ -12,6 +12,8 @@ TABLE_BITS = 9
 R_FRAC = 24
 TIM_INTEG_BITS = 28
 TIM_CTRL_LIMIT = 1 << 22
+TIM_ERR_SHIFT = 12
+LEVEL_RESET = 5
 CAR_INTEG_BITS = 28
 PHASE_BITS = 24
 LOCK_WINDOW = 256
@@ -79,7 +81,7 @@ def default_config(mf_taps=17):
     coefs = reset_coefficients(mf_taps) + [0] * (MAX_COEFS - (mf_taps + 1) // 2)
     return {
         "coef": coefs,
-        "tim_kp": 4, "tim_ki": 8,
+        "tim_kp": 2, "tim_ki": 3,
         "car_kp": 3, "car_ki": 7,
         "car_freq_init": 0,
         "tim_lock_on": 4, "tim_lock_off": 5,
@@ -135,6 +137,7 @@ class MatchedFilter:
         self.busy = 0
         self.slot = 0
         self.s1 = (0, 0, [0] * self.mults, [0] * self.mults)
+        self.pair = (0, 0, [0] * self.mults, [0] * self.mults)
         self.s2 = (0, 0, [0] * self.mults, [0] * self.mults)
         self.s3 = (0, 0, 0, 0)
         self.s4 = (0, 0, 0)
@@ -156,7 +159,7 @@ class MatchedFilter:
             return
         load = in_valid
 
-        # stage 1: select pair, pre-add, select coefficient
+        # stages 1 and 2: select the taps and the coefficient, pre-add
         s1_pre = [0] * self.mults
         s1_coef = [0] * self.mults
         if self.busy:
@@ -172,21 +175,21 @@ class MatchedFilter:
                     s1_coef[m] = coef[pair]
         new_s1 = (self.busy, self.slot, s1_pre, s1_coef)
 
-        # stage 2: split products
-        valid, slot, pre, cf = self.s1
+        # stage 3: split products
+        valid, slot, pre, cf = self.pair
         high = [pre[m] * (cf[m] >> 5) for m in range(self.mults)]
         low = [pre[m] * (cf[m] & 31) for m in range(self.mults)]
         new_s2 = (valid, slot, high, low)
 
-        # stage 3: sum over multipliers
+        # stage 4: sum over multipliers
         valid, slot, high, low = self.s2
         new_s3 = (valid, slot, sum(high), sum(low))
 
-        # stage 4: join the halves
+        # stage 5: join the halves
         valid, slot, sum_high, sum_low = self.s3
         new_s4 = (valid, slot, (sum_high << 5) + sum_low)
 
-        # stage 5: accumulate per rail
+        # stage 6: accumulate per rail
         valid, slot, term = self.s4
         acc = list(self.acc)
         if valid:
@@ -194,7 +197,7 @@ class MatchedFilter:
             acc[rail] = term if slot < 2 else acc[rail] + term
         last = valid and slot == 3
 
-        # stage 6: round and saturate
+        # stage 7: round and saturate
         if self.last:
             self.out = [sat((self.acc[r] + 256) >> 9, MF_OUT_BITS) for r in range(2)]
         self.out_valid = self.last
@@ -205,7 +208,7 @@ class MatchedFilter:
             self.busy, self.slot = 1, 0
         elif self.busy:
             self.busy, self.slot = int(self.slot != 3), (self.slot + 1) & 3
-        self.s1, self.s2, self.s3, self.s4 = new_s1, new_s2, new_s3, new_s4
+        self.s1, self.pair, self.s2, self.s3, self.s4 = new_s1, self.s1, new_s2, new_s3, new_s4
         self.acc = acc
         self.last = int(last)
 
@@ -300,9 +303,9 @@ class FarrowInterp:
         self.out_valid = out_valid
         self.out_on = on if valid and rail == 1 else self.out_on
 
-        if self.delay[0]:
-            self.terms[0] = farrow_terms(self.window[0][::-1])
         if self.delay[1]:
+            self.terms[0] = farrow_terms(self.window[0][::-1])
+        if self.delay[2]:
             self.terms[1] = farrow_terms(self.window[1][::-1])
         if mf_valid:
             self.window = [[mf_i] + self.window[0][:3], [mf_q] + self.window[1][:3]]
@@ -324,6 +327,7 @@ class TimingLoop:
         self.strobe = (0, 0, 0, 0, 0, 0)
         self.mid = [0, 0]
         self.prev = [0, 0]
+        self.operands = (0, [0, 0], [0, 0])
         self.err_valid = 0
         self.err = 0
         self.terms = (0, 0, 0)
@@ -335,8 +339,8 @@ class TimingLoop:
         """Registered strobe outputs and the integrator."""
         return self.strobe, self.integ
 
-    def tick(self, restart, mf_valid, farrow, kp, ki):
-        """Advance one clock."""
+    def tick(self, restart, mf_valid, farrow, kp, ki, level=5):
+        """Advance one clock; level is the detector's scaling shift from the lock detector."""
         if restart:
             self.clear()
             return
@@ -365,20 +369,23 @@ class TimingLoop:
             self.integ = sat(self.integ + ki_term, TIM_INTEG_BITS)
         self.prop = (valid, kp_term)
         if self.err_valid:
-            self.terms = (1, (self.err << 12) >> ki, (self.err << 12) >> kp)
+            self.terms = (1, (self.err << TIM_ERR_SHIFT) >> ki, (self.err << TIM_ERR_SHIFT) >> kp)
         else:
             self.terms = (0,) + self.terms[1:]
 
-        # detector
+        # detector: products of the scaled midpoint and difference
+        if self.operands[0]:
+            mids, diffs = self.operands[1], self.operands[2]
+            self.err = sat(mids[0] * diffs[0] + mids[1] * diffs[1], 16)
+        self.err_valid = self.operands[0]
+
+        # detector: scale the midpoint and the difference to the signal level
         valid, on, y_i, y_q = farrow
-        self.err_valid = int(valid and on)
+        self.operands = (0,) + self.operands[1:]
         if valid and on:
-            err = 0
-            for rail, value in enumerate((y_i, y_q)):
-                diff = self.prev[rail] - value
-                err += -diff if self.mid[rail] < 0 else diff
-                self.prev[rail] = value
-            self.err = err
+            self.operands = (1, [sat(self.mid[r] >> level, 9) for r in range(2)],
+                             [sat((self.prev[r] - v) >> level, 10) for r, v in enumerate((y_i, y_q))])
+            self.prev = [y_i, y_q]
         elif valid:
             self.mid = [y_i, y_q]
 
@@ -474,6 +481,7 @@ class LockDetect:
         self.tim_count = 0
         self.tim_judge = 0
         self.tim_lock = 0
+        self.level = LEVEL_RESET
         self.good_valid = 0
         self.good = 0
         self.car_good = 0
@@ -489,6 +497,7 @@ class LockDetect:
 
         # timing window
         if self.tim_judge:
+            self.level = max(self.tim_on_sum.bit_length() - 13, 0)
             if self.tim_sum >= self.tim_on_sum >> config["tim_lock_on"]:
                 self.tim_lock = 1
             elif self.tim_sum < self.tim_on_sum >> config["tim_lock_off"]:
@@ -563,7 +572,7 @@ class DemodChain:
         rotated = self.carrier.outputs()
         self.mf.tick(restart, sb_valid and not restart, sb_i, sb_q, cfg["coef"])
         self.farrow.tick(restart, mf[0], mf[1], mf[2], strobe)
-        self.timing.tick(restart, mf[0], farrow, cfg["tim_kp"], cfg["tim_ki"])
+        self.timing.tick(restart, mf[0], farrow, cfg["tim_kp"], cfg["tim_ki"], self.lock.level)
         self.carrier.tick(restart, farrow[0] and farrow[1], farrow[2], farrow[3],
                           cfg["car_kp"], cfg["car_ki"], cfg["car_freq_init"])
         self.lock.tick(restart, farrow, rotated, cfg)

@@ -52,7 +52,7 @@ module cfg_regs #(
   // loop settings
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tim_gain <= 8'h84;
+      tim_gain <= 8'h32;
     end else if (cfg_we && cfg_addr == ADDR_TIM_GAIN) begin
       tim_gain <= cfg_wdata[7:0];
     end

@@ -45,6 +45,8 @@ module demod_chain #(
   logic signed [11:0] rot_i;
   logic signed [11:0] rot_q;
 
+  logic [3:0]  level;
+
   logic        ctrl_valid;
   logic signed [23:0] ctrl;
 
@@ -73,6 +75,7 @@ module demod_chain #(
     .restart      (band_restart),
     .kp           (config_word.tim_kp),
     .ki           (config_word.tim_ki),
+    .level        (level),
     .mf_valid     (mf_valid),
     .interp_valid (interp_valid),
     .interp_on    (interp_on),
@@ -168,7 +171,8 @@ module demod_chain #(
     .sym_i        (rot_i),
     .sym_q        (rot_q),
     .tim_lock     (tim_lock),
-    .car_lock     (car_lock)
+    .car_lock     (car_lock),
+    .level        (level)
   );
 
   // decisions: a bit is 1 when its rail is negative

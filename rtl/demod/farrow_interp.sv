@@ -28,7 +28,7 @@ module farrow_interp (
   logic signed [11:0] window_i [4];
   logic signed [11:0] window_q [4];
 
-  logic        term_rail;
+  logic        pick_clk;
   logic signed [11:0] term_m1;
   logic signed [11:0] term_0;
   logic signed [11:0] term_1;
@@ -138,16 +138,31 @@ module farrow_interp (
     end
   end
 
-  // Farrow terms of rail I one cycle and of rail Q two cycles after mf_valid, through one set of adders
-  assign term_rail = !delay[0];
-  assign term_m1   = term_rail ? window_q[3] : window_i[3];
-  assign term_0    = term_rail ? window_q[2] : window_i[2];
-  assign term_1    = term_rail ? window_q[1] : window_i[1];
-  assign term_2    = term_rail ? window_q[0] : window_i[0];
+  // Farrow terms of rail I two cycles and of rail Q three cycles after mf_valid, through one set of adders
+  clk_gate u_pick_gate (
+    .clk         (clk),
+    .enable      (delay[0] | delay[1]),
+    .test_enable (scan_en),
+    .gated_clk   (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_m1 <= '0;
+      term_0  <= '0;
+      term_1  <= '0;
+      term_2  <= '0;
+    end else begin
+      term_m1 <= delay[0] ? window_i[3] : window_q[3];
+      term_0  <= delay[0] ? window_i[2] : window_q[2];
+      term_1  <= delay[0] ? window_i[1] : window_q[1];
+      term_2  <= delay[0] ? window_i[0] : window_q[0];
+    end
+  end
 
   clk_gate u_terms_i_gate (
     .clk         (clk),
-    .enable      (delay[0] | restart),
+    .enable      (delay[1] | restart),
     .test_enable (scan_en),
     .gated_clk   (terms_i_clk)
   );
@@ -173,7 +188,7 @@ module farrow_interp (
 
   clk_gate u_terms_q_gate (
     .clk         (clk),
-    .enable      (delay[1] | restart),
+    .enable      (delay[2] | restart),
     .test_enable (scan_en),
     .gated_clk   (terms_q_clk)
   );

@@ -19,8 +19,11 @@ module lock_detect (
   input  logic signed [11:0] sym_q,
 
   output logic        tim_lock,
-  output logic        car_lock
+  output logic        car_lock,
+  output logic [3:0]  level
 );
+
+  localparam logic [3:0] LEVEL_RESET = 4'd5;
 
   logic [11:0] abs_i;
   logic [11:0] abs_q;
@@ -38,6 +41,7 @@ module lock_detect (
   logic [19:0] tim_on_sum;
   logic [7:0]  tim_count;
   logic        tim_judge;
+  logic [3:0]  level_next;
   logic signed [20:0] tim_on_limit;
   logic signed [20:0] tim_off_limit;
 
@@ -92,6 +96,16 @@ module lock_detect (
     end
   end
 
+  // signal level for the timing detector: bit length of the window's magnitude sum, less 13
+  always_comb begin
+    level_next = 4'd0;
+    for (int n = 13; n < 20; n++) begin
+      if (tim_on_sum[n]) begin
+        level_next = 4'(n - 12);
+      end
+    end
+  end
+
   // timing lock over 256 symbols, judged in the cycle after the last one
   assign tim_on_limit  = $signed({1'b0, tim_on_sum >> tim_lock_on});
   assign tim_off_limit = $signed({1'b0, tim_on_sum >> tim_lock_off});
@@ -109,14 +123,17 @@ module lock_detect (
       tim_on_sum <= '0;
       tim_count  <= '0;
       tim_lock   <= 1'b0;
+      level      <= LEVEL_RESET;
     end else if (restart) begin
       tim_sum    <= '0;
       tim_on_sum <= '0;
       tim_count  <= '0;
       tim_lock   <= 1'b0;
+      level      <= LEVEL_RESET;
     end else if (tim_judge) begin
       tim_sum    <= '0;
       tim_on_sum <= '0;
+      level      <= level_next;
       if (tim_sum >= tim_on_limit) begin
         tim_lock <= 1'b1;
       end else if (tim_sum < tim_off_limit) begin

@@ -32,8 +32,15 @@ module mf_rrc #(
   logic        s1_valid;
   logic [1:0]  s1_slot;
   logic        s1_clk;
-  logic signed [14:0]          s1_pair [MULTS];
+  logic signed [13:0]          s1_near [MULTS];
+  logic signed [13:0]          s1_far  [MULTS];
   logic signed [COEF_BITS-1:0] s1_coef [MULTS];
+
+  logic        pair_valid;
+  logic [1:0]  pair_slot;
+  logic        pair_clk;
+  logic signed [14:0]          pair_sum  [MULTS];
+  logic signed [COEF_BITS-1:0] pair_coef [MULTS];
 
   logic        s2_valid;
   logic [1:0]  s2_slot;
@@ -109,7 +116,7 @@ module mf_rrc #(
     end
   end
 
-  // stage 1: select and pre-add a pair, select its coefficient
+  // stage 1: select the taps of a pair and its coefficient
   clk_gate u_s1_gate (
     .clk         (clk),
     .enable      (busy),
@@ -163,7 +170,7 @@ module mf_rrc #(
       assign coef_odd   = '0;
     end
 
-    // select the two taps of this slot, then pre-add
+    // select the two taps of this slot
     always_comb begin
       case (slot)
         2'd0: begin
@@ -187,10 +194,12 @@ module mf_rrc #(
 
     always_ff @(posedge s1_clk or negedge rst_n) begin
       if (!rst_n) begin
-        s1_pair[m] <= '0;
+        s1_near[m] <= '0;
+        s1_far[m]  <= '0;
         s1_coef[m] <= '0;
       end else begin
-        s1_pair[m] <= 15'(near) + 15'(far);
+        s1_near[m] <= near;
+        s1_far[m]  <= far;
         s1_coef[m] <= slot[1] ? coef_odd : coef_even;
       end
     end
@@ -198,30 +207,53 @@ module mf_rrc #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s1_valid <= 1'b0;
-      s2_valid <= 1'b0;
+      s1_valid   <= 1'b0;
+      pair_valid <= 1'b0;
+      s2_valid   <= 1'b0;
       s3_valid <= 1'b0;
       s4_valid <= 1'b0;
       last     <= 1'b0;
     end else if (restart) begin
-      s1_valid <= 1'b0;
-      s2_valid <= 1'b0;
+      s1_valid   <= 1'b0;
+      pair_valid <= 1'b0;
+      s2_valid   <= 1'b0;
       s3_valid <= 1'b0;
       s4_valid <= 1'b0;
       last     <= 1'b0;
     end else begin
-      s1_valid <= busy;
-      s2_valid <= s1_valid;
+      s1_valid   <= busy;
+      pair_valid <= s1_valid;
+      s2_valid   <= pair_valid;
       s3_valid <= s2_valid;
       s4_valid <= s3_valid;
       last     <= s4_valid && s4_slot == 2'd3;
     end
   end
 
-  // stage 2: split products
-  clk_gate u_s2_gate (
+  // stage 2: pre-add the pair
+  clk_gate u_pair_gate (
     .clk         (clk),
     .enable      (s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  for (genvar m = 0; m < MULTS; m++) begin : g_pre_add
+    always_ff @(posedge pair_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pair_sum[m]  <= '0;
+        pair_coef[m] <= '0;
+      end else begin
+        pair_sum[m]  <= 15'(s1_near[m]) + 15'(s1_far[m]);
+        pair_coef[m] <= s1_coef[m];
+      end
+    end
+  end
+
+  // stage 3: multiply by both halves of the coefficient
+  clk_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (pair_valid),
     .test_enable (scan_en),
     .gated_clk   (s2_clk)
   );
@@ -232,13 +264,13 @@ module mf_rrc #(
         s2_high[m] <= '0;
         s2_low[m]  <= '0;
       end else begin
-        s2_high[m] <= s1_pair[m] * $signed(s1_coef[m][9:5]);
-        s2_low[m]  <= s1_pair[m] * $signed({1'b0, s1_coef[m][4:0]});
+        s2_high[m] <= pair_sum[m] * $signed(pair_coef[m][9:5]);
+        s2_low[m]  <= pair_sum[m] * $signed({1'b0, pair_coef[m][4:0]});
       end
     end
   end
 
-  // stage 3: sum over the multipliers
+  // stage 4: sum over the multipliers
   always_comb begin
     high_sum = '0;
     low_sum  = '0;
@@ -267,19 +299,21 @@ module mf_rrc #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s1_slot <= 2'd0;
-      s2_slot <= 2'd0;
+      s1_slot   <= 2'd0;
+      pair_slot <= 2'd0;
+      s2_slot   <= 2'd0;
       s3_slot <= 2'd0;
       s4_slot <= 2'd0;
     end else begin
-      s1_slot <= slot;
-      s2_slot <= s1_slot;
+      s1_slot   <= slot;
+      pair_slot <= s1_slot;
+      s2_slot   <= pair_slot;
       s3_slot <= s2_slot;
       s4_slot <= s3_slot;
     end
   end
 
-  // stage 4: join the halves
+  // stage 5: join the halves
   clk_gate u_s4_gate (
     .clk         (clk),
     .enable      (s3_valid),
@@ -295,7 +329,7 @@ module mf_rrc #(
     end
   end
 
-  // stage 5: accumulate each rail over two slots
+  // stage 6: accumulate each rail over two slots
   clk_gate u_acc_gate (
     .clk         (clk),
     .enable      (s4_valid),
@@ -317,7 +351,7 @@ module mf_rrc #(
     end
   end
 
-  // stage 6: round and saturate
+  // stage 7: round and saturate
   assign round_i = (acc_i + 30'sd256) >>> 9;
   assign round_q = (acc_q + 30'sd256) >>> 9;
 

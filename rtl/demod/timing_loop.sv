@@ -6,6 +6,7 @@ module timing_loop (
   input  logic        restart,
   input  logic [3:0]  kp,
   input  logic [3:0]  ki,
+  input  logic [3:0]  level,
 
   input  logic        mf_valid,
 
@@ -28,7 +29,6 @@ module timing_loop (
   logic        control_clk;
   logic [25:0] position;
   logic        next_on;
-  logic [25:0] step;
   logic [25:0] position_1;
   logic [25:0] position_2;
   logic [25:0] position_3;
@@ -43,32 +43,39 @@ module timing_loop (
   logic signed [11:0] prev_q;
   logic signed [12:0] diff_i;
   logic signed [12:0] diff_q;
-  logic signed [13:0] detector;
+  logic        scaled_valid;
+  logic signed [8:0]  scaled_mid_i;
+  logic signed [8:0]  scaled_mid_q;
+  logic signed [9:0]  scaled_dif_i;
+  logic signed [9:0]  scaled_dif_q;
+  logic signed [19:0] detector;
 
   logic        err_valid;
   logic        err_clk;
-  logic signed [13:0] err;
+  logic signed [15:0] err;
 
-  logic signed [25:0] err_shifted;
+  logic signed [27:0] err_shifted;
   logic        shift_valid;
   logic        shift_clk;
-  logic signed [25:0] ki_term;
-  logic signed [25:0] kp_term;
+  logic signed [27:0] ki_term;
+  logic signed [27:0] kp_term;
   logic        integ_valid;
   logic        integ_clk;
   logic signed [27:0] integ;
-  logic signed [25:0] kp_hold;
+  logic signed [27:0] kp_hold;
   logic signed [28:0] integ_sum;
   logic signed [27:0] integ_next;
   logic        ctrl_clk;
   logic signed [23:0] ctrl;
-  logic signed [26:0] ctrl_sum;
+  logic signed [24:0] ctrl_double;
+  logic signed [28:0] ctrl_sum;
+  logic signed [23:0] ctrl_next;
 
   // interpolation controller
-  assign step        = ONE + 26'(ctrl);
+  // Two steps are added to position_1 at once, so that the two sums settle in parallel.
   assign position_1  = position - ONE;
-  assign position_2  = position_1 + step;
-  assign position_3  = position_2 + step;
+  assign position_2  = position_1 + ONE + 26'(ctrl);
+  assign position_3  = position_1 + (ONE <<< 1) + 26'(ctrl_double);
   assign take_first  = position_1[25:24] == 2'd0;
   assign take_second = take_first && position_2[25:24] == 2'd0;
 
@@ -116,10 +123,9 @@ module timing_loop (
     end
   end
 
-  // Gardner detector with the sign of the midpoint
-  assign diff_i   = 13'(prev_i) - 13'(interp_i);
-  assign diff_q   = 13'(prev_q) - 13'(interp_q);
-  assign detector = (mid_i < 0 ? -14'(diff_i) : 14'(diff_i)) + (mid_q < 0 ? -14'(diff_q) : 14'(diff_q));
+  // Gardner detector: scale the midpoint and the difference to the signal level
+  assign diff_i = 13'(prev_i) - 13'(interp_i);
+  assign diff_q = 13'(prev_q) - 13'(interp_q);
 
   clk_gate u_mid_gate (
     .clk         (clk),
@@ -150,20 +156,35 @@ module timing_loop (
 
   always_ff @(posedge prev_clk or negedge rst_n) begin
     if (!rst_n) begin
-      prev_i <= '0;
-      prev_q <= '0;
+      prev_i       <= '0;
+      prev_q       <= '0;
+      scaled_mid_i <= '0;
+      scaled_mid_q <= '0;
+      scaled_dif_i <= '0;
+      scaled_dif_q <= '0;
     end else if (restart) begin
-      prev_i <= '0;
-      prev_q <= '0;
+      prev_i       <= '0;
+      prev_q       <= '0;
+      scaled_mid_i <= '0;
+      scaled_mid_q <= '0;
+      scaled_dif_i <= '0;
+      scaled_dif_q <= '0;
     end else begin
-      prev_i <= interp_i;
-      prev_q <= interp_q;
+      prev_i       <= interp_i;
+      prev_q       <= interp_q;
+      scaled_mid_i <= 9'(clamp(26'(mid_i >>> level), 9));
+      scaled_mid_q <= 9'(clamp(26'(mid_q >>> level), 9));
+      scaled_dif_i <= 10'(clamp(26'(diff_i >>> level), 10));
+      scaled_dif_q <= 10'(clamp(26'(diff_q >>> level), 10));
     end
   end
 
+  // Gardner detector: Re{mid* (previous - present)}
+  assign detector = 20'(scaled_mid_i * scaled_dif_i) + 20'(scaled_mid_q * scaled_dif_q);
+
   clk_gate u_err_gate (
     .clk         (clk),
-    .enable      (interp_valid & interp_on),
+    .enable      (scaled_valid),
     .test_enable (scan_en),
     .gated_clk   (err_clk)
   );
@@ -172,28 +193,31 @@ module timing_loop (
     if (!rst_n) begin
       err <= '0;
     end else begin
-      err <= detector;
+      err <= 16'(clamp(26'(detector), 16));
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      err_valid   <= 1'b0;
-      shift_valid <= 1'b0;
-      integ_valid <= 1'b0;
+      scaled_valid <= 1'b0;
+      err_valid    <= 1'b0;
+      shift_valid  <= 1'b0;
+      integ_valid  <= 1'b0;
     end else if (restart) begin
-      err_valid   <= 1'b0;
-      shift_valid <= 1'b0;
-      integ_valid <= 1'b0;
+      scaled_valid <= 1'b0;
+      err_valid    <= 1'b0;
+      shift_valid  <= 1'b0;
+      integ_valid  <= 1'b0;
     end else begin
-      err_valid   <= interp_valid & interp_on;
-      shift_valid <= err_valid;
-      integ_valid <= shift_valid;
+      scaled_valid <= interp_valid & interp_on;
+      err_valid    <= scaled_valid;
+      shift_valid  <= err_valid;
+      integ_valid  <= shift_valid;
     end
   end
 
   // proportional-integral loop filter, one step per cycle: gain shifts, integrator, control
-  assign err_shifted = 26'(err) <<< 12;
+  assign err_shifted = 28'(err) <<< 12;
 
   clk_gate u_shift_gate (
     .clk         (clk),
@@ -213,8 +237,9 @@ module timing_loop (
   end
 
   assign integ_sum  = 29'(integ) + 29'(ki_term);
-  assign integ_next = integ_sum > 29'sh7FF_FFFF ? 28'sh7FF_FFFF :
-                      (integ_sum < -29'sh800_0000 ? -28'sh800_0000 : integ_sum[27:0]);
+  // saturate on overflow, seen as the two top bits of the sum differing
+  assign integ_next = integ_sum[28] == integ_sum[27] ? integ_sum[27:0] :
+                      (integ_sum[28] ? -28'sh800_0000 : 28'sh7FF_FFFF);
 
   clk_gate u_integ_gate (
     .clk         (clk),
@@ -236,7 +261,7 @@ module timing_loop (
     end
   end
 
-  assign ctrl_sum = 27'(integ >>> 8) + 27'(kp_hold);
+  assign ctrl_sum = 29'(integ >>> 8) + 29'(kp_hold);
 
   clk_gate u_ctrl_gate (
     .clk         (clk),
@@ -245,20 +270,34 @@ module timing_loop (
     .gated_clk   (ctrl_clk)
   );
 
+  assign ctrl_next = ctrl_sum > 29'sh40_0000 ? 24'sh40_0000 :
+                     (ctrl_sum < -29'sh40_0000 ? -24'sh40_0000 : ctrl_sum[23:0]);
+
   always_ff @(posedge ctrl_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctrl <= '0;
+      ctrl        <= '0;
+      ctrl_double <= '0;
     end else if (restart) begin
-      ctrl <= '0;
-    end else if (ctrl_sum > 27'sh40_0000) begin
-      ctrl <= 24'sh40_0000;
-    end else if (ctrl_sum < -27'sh40_0000) begin
-      ctrl <= -24'sh40_0000;
+      ctrl        <= '0;
+      ctrl_double <= '0;
     end else begin
-      ctrl <= ctrl_sum[23:0];
+      ctrl        <= ctrl_next;
+      ctrl_double <= 25'(ctrl_next) <<< 1;
     end
   end
 
   assign tim_freq = integ[27:12];
+
+  function automatic logic signed [25:0] clamp(input logic signed [25:0] value, input int bits);
+    logic signed [25:0] high;
+    high = (26'sd1 <<< (bits - 1)) - 26'sd1;
+    if (value > high) begin
+      return high;
+    end else if (value < -high - 26'sd1) begin
+      return -high - 26'sd1;
+    end else begin
+      return value;
+    end
+  endfunction
 
 endmodule
