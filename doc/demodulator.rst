@@ -138,19 +138,21 @@ I and Q share three multipliers (C1 x mu, C2 x mu2, C3 x mu3), rail I one clock 
    * - Loaded at edge
      - Register
    * - L+1
-     - mu, mu2
+     - mu
    * - L+2
-     - mu, mu2, mu3
+     - mu, mu2
    * - L+3
-     - operands of rail I (terms and powers)
+     - mu, mu2, mu3
    * - L+4
-     - operands of rail Q, the three products of rail I
+     - operands of rail I (terms and powers)
    * - L+5
-     - the three products of rail Q, interpolant I
+     - operands of rail Q, the three products of rail I
    * - L+6
-     - interpolant Q, valid high in cycle L+6
+     - the three products of rail Q, interpolant I
+   * - L+7
+     - interpolant Q, valid high in cycle L+7
 
-The first interpolant of a slot is launched in cycle v+1 and the second in cycle v+3, so an interpolant is valid in cycle v+7 or v+9 and two interpolants are at least 2 clocks apart.
+The first interpolant of a slot is launched in cycle v+1 and the second in cycle v+3, so an interpolant is valid in cycle v+8 or v+10 and two interpolants are at least 2 clocks apart. The terms of rail I are read in cycle v+4 or v+6 and those of rail Q in cycle v+5 or v+7.
 
 Timing loop
 -----------
@@ -169,11 +171,13 @@ Interpolants alternate between midpoint and on-time, starting with a midpoint af
 Detector and loop filter
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-At each on-time interpolant y\ :sub:`k` the detector compares it with the previous one and with the midpoint m between them, on both rails:
+At each on-time interpolant y\ :sub:`k` the detector takes the midpoint m before it and the previous on-time interpolant, on both rails, and forms the Gardner error Re{m* (y\ :sub:`k-1` - y\ :sub:`k`)}. The operands are first scaled to the signal level, so that the loop gain does not grow with the square of the level:
 
-    e = sum over I and Q of sgn(m) x (y\ :sub:`k-1` - y\ :sub:`k`)   (14 bits)
+    m' = sat9(m >> L),  d' = sat10((y\ :sub:`k-1` - y\ :sub:`k`) >> L)
 
-where sgn(m) is -1 for a negative midpoint and +1 otherwise. This form of the Gardner detector is independent of the carrier phase, as the classic one is, and its gain is proportional to the signal level instead of to its square, so the loop keeps its damping over the 4:1 range of levels. At the correct timing its mean is 0. A negative e means the interpolants are late.
+    e = sat16(m'\ :sub:`I` x d'\ :sub:`I` + m'\ :sub:`Q` x d'\ :sub:`Q`)
+
+The shift L comes from the timing lock detector. At the end of each window of 256 symbols it is set to the bit length of the window's magnitude sum S less 13, and at least 0, and it resets and restarts to 5. Levels of 200, 400 and 800 at the input give L = 3, 4 and 5. Within one octave of level the detector gain still varies by up to 4:1, against 16:1 without the scaling. The detector does not depend on the carrier phase, its mean is 0 at the correct timing, and a negative e means the interpolants are late. A detector that takes only the sign of the midpoint is cheaper and linear in the level, but it was not used, because it has a second stable point half a symbol away when the constellation stands near 45 degrees.
 
 The loop filter then computes
 
@@ -181,7 +185,7 @@ The loop filter then computes
 
     ctrl = clamp((integ >> 8) + ((e << 12) >> ``TIM_KP``), +/-2\ :sup:`22`)
 
-one step per clock (gain shifts, integrator, control), and the step becomes 1.0 + ctrl. The integrator resets and restarts to 0. ``tim_freq`` is integ[27:12], the rate offset in units of 2\ :sup:`-20` of a sample per interpolant (about 0.95 ppm).
+one step per clock (gain shifts, integrator, control), and the step becomes 1.0 + ctrl. The integrator saturates when the top two bits of its 29-bit sum differ. The integrator resets and restarts to 0. ``tim_freq`` is integ[27:12], the rate offset in units of 2\ :sup:`-20` of a sample per interpolant (about 0.95 ppm).
 
 .. list-table:: Timing loop stages, for an on-time interpolant valid in cycle f
    :header-rows: 1
@@ -189,13 +193,17 @@ one step per clock (gain shifts, integrator, control), and the step becomes 1.0 
    * - Loaded at edge
      - Register
    * - f+1
-     - e, and the held on-time interpolant
+     - m' and d' on both rails, and the held on-time interpolant
    * - f+2
-     - (e << 12) >> ``TIM_KI`` and (e << 12) >> ``TIM_KP``
+     - m' x d' on both rails
    * - f+3
-     - integrator
+     - e
    * - f+4
-     - control, used by the controller from cycle f+4
+     - (e << 12) >> ``TIM_KI`` and (e << 12) >> ``TIM_KP``
+   * - f+5
+     - integrator
+   * - f+6
+     - control, used by the controller from cycle f+6
 
 Carrier loop
 ------------
@@ -282,7 +290,7 @@ A write to a band register takes effect on the clock after ``cfg_we`` is seen. F
    * - 0x10
      - ``TIM_GAIN``
      - 3:0, 7:4
-     - 4, 8
+     - 2, 3
      - ``TIM_KP`` and ``TIM_KI``, shifts of the timing loop gains
    * - 0x11
      - ``CAR_GAIN``
@@ -320,9 +328,31 @@ While ``band_restart`` is high the chain ignores ``sb_valid``, gives no ``sym_va
 Timing of the chain
 -------------------
 
-For ``sb_valid`` in cycle t, the filter output is valid in cycle t+11. The first interpolant of that slot is valid in cycle t+18 and the second in cycle t+20. An on-time interpolant valid in cycle f gives ``sym_valid`` in cycle f+2, so a symbol leaves the chain 20 or 22 cycles after the sample that completed its interpolation window. ``sym_valid`` pulses are at least 4 cycles apart.
+For ``sb_valid`` in cycle t, the filter output is valid in cycle t+11. The first interpolant of that slot is valid in cycle t+19 and the second in cycle t+21. An on-time interpolant valid in cycle f gives ``sym_valid`` in cycle f+2, so a symbol leaves the chain 21 or 23 cycles after the sample that completed its interpolation window. ``sym_valid`` pulses are at least 4 cycles apart.
 
 Performance
 -----------
 
-The loops were run in the model with a noise-free QPSK signal at 2 samples per symbol (root-raised-cosine 0.35, random dibits), at levels of 200, 400 and 800 LSB per rail at ``sb_i`` and ``sb_q``, with the register defaults.
+The loops were run in the model with a noise-free QPSK signal at 2 samples per symbol (root-raised-cosine 0.35, random dibits), from reset with the register defaults. The level is the value a rail reaches at its symbol instants at ``sb_i`` and ``sb_q``. Each level was run at +/-100 ppm of symbol rate, with carrier offsets of -0.5%, 0 and +0.5% of the symbol rate and five starting pairs of timing and carrier phase (among them the timing half a symbol off and the carrier at 45 degrees), 3,000 symbols each. A symbol is counted from the first decision out of the chain, and a decision counts as right after the best of the four rotations and the delay are taken out.
+
+.. list-table:: Acquisition from reset, worst of 24 runs per level
+   :header-rows: 1
+
+   * - Level per rail
+     - Decisions right from symbol
+     - ``tim_lock`` set by symbol
+     - ``car_lock`` set by symbol
+   * - 200
+     - 293
+     - 512
+     - 768
+   * - 400
+     - 211
+     - 512
+     - 512
+   * - 800
+     - 38
+     - 256
+     - 256
+
+All 72 runs acquire within the 2,000 symbols required, and after acquisition no decision is wrong and no lock bit falls. Four runs of 20,000 symbols at levels 200 and 800, +/-100 ppm and +/-0.5% carrier offset, have no slip and no wrong decision after symbol 5. Single runs of 4,000 symbols beyond the required range acquired at up to +/-1.25% carrier offset and +/-3,000 ppm at level 200 within 2,000 symbols, and at +/-2% and +/-5,000 ppm at level 800. These figures come from ``tests/unit/demod_dsp/run.py``, which also checks the RTL bit-exactly against the model on the vectors in ``tests/cases/unit_demod_dsp``.

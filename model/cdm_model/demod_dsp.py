@@ -243,6 +243,7 @@ class FarrowInterp:
         self.window = [[0] * 4, [0] * 4]
         self.terms = [(0, 0, 0, 0), (0, 0, 0, 0)]
         self.delay = [0, 0, 0]
+        self.p0 = (0, 0, 0)
         self.p1 = (0, 0, 0, 0)
         self.p2 = (0, 0, 0, 0, 0)
         self.p3 = (0, 0, 0, 0, 0)
@@ -266,14 +267,15 @@ class FarrowInterp:
             return
         first, mu_first, on_first, second, mu_second, on_second = strobe
 
-        # launch: square of mu
+        # launch, then the square of mu
         if self.delay[0] and first:
             launch = (1, mu_first, on_first)
         elif self.delay[2] and second:
             launch = (1, mu_second, on_second)
         else:
             launch = (0, 0, 0)
-        new_p1 = (launch[0], launch[1], (launch[1] * launch[1]) >> 8, launch[2])
+        valid, mu, on = self.p0
+        new_p1 = (valid, mu, (mu * mu) >> 8, on)
 
         # cube of mu
         valid, mu, square, on = self.p1
@@ -311,7 +313,7 @@ class FarrowInterp:
             self.window = [[mf_i] + self.window[0][:3], [mf_q] + self.window[1][:3]]
         self.delay = [mf_valid, self.delay[0], self.delay[1]]
         self.p3 = self.p2
-        self.p1, self.p2, self.operands, self.prod = new_p1, new_p2, new_operands, new_prod
+        self.p0, self.p1, self.p2, self.operands, self.prod = launch, new_p1, new_p2, new_operands, new_prod
 
 
 class TimingLoop:
@@ -328,6 +330,7 @@ class TimingLoop:
         self.mid = [0, 0]
         self.prev = [0, 0]
         self.operands = (0, [0, 0], [0, 0])
+        self.products = (0, 0, 0)
         self.err_valid = 0
         self.err = 0
         self.terms = (0, 0, 0)
@@ -373,11 +376,14 @@ class TimingLoop:
         else:
             self.terms = (0,) + self.terms[1:]
 
+        # detector: sum of the products
+        if self.products[0]:
+            self.err = sat(self.products[1] + self.products[2], 16)
+        self.err_valid = self.products[0]
+
         # detector: products of the scaled midpoint and difference
-        if self.operands[0]:
-            mids, diffs = self.operands[1], self.operands[2]
-            self.err = sat(mids[0] * diffs[0] + mids[1] * diffs[1], 16)
-        self.err_valid = self.operands[0]
+        mids, diffs = self.operands[1], self.operands[2]
+        self.products = (self.operands[0], mids[0] * diffs[0], mids[1] * diffs[1])
 
         # detector: scale the midpoint and the difference to the signal level
         valid, on, y_i, y_q = farrow

@@ -48,6 +48,11 @@ module farrow_interp (
   logic [7:0]  launch_mu;
   logic        launch_on;
 
+  logic        p0_valid;
+  logic        p0_clk;
+  logic [7:0]  p0_mu;
+  logic        p0_on;
+
   logic        p1_valid;
   logic        p1_clk;
   logic [7:0]  p1_mu;
@@ -217,12 +222,30 @@ module farrow_interp (
   assign launch_mu = delay[0] ? mu_first : mu_second;
   assign launch_on = delay[0] ? on_first : on_second;
 
+  // hold mu
+  clk_gate u_p0_gate (
+    .clk         (clk),
+    .enable      (launch),
+    .test_enable (scan_en),
+    .gated_clk   (p0_clk)
+  );
+
+  always_ff @(posedge p0_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p0_mu <= '0;
+      p0_on <= 1'b0;
+    end else begin
+      p0_mu <= launch_mu;
+      p0_on <= launch_on;
+    end
+  end
+
   // square of mu
-  assign square_full = launch_mu * launch_mu;
+  assign square_full = p0_mu * p0_mu;
 
   clk_gate u_p1_gate (
     .clk         (clk),
-    .enable      (launch),
+    .enable      (p0_valid),
     .test_enable (scan_en),
     .gated_clk   (p1_clk)
   );
@@ -233,9 +256,9 @@ module farrow_interp (
       p1_square <= '0;
       p1_on     <= 1'b0;
     end else begin
-      p1_mu     <= launch_mu;
+      p1_mu     <= p0_mu;
       p1_square <= square_full[15:8];
-      p1_on     <= launch_on;
+      p1_on     <= p0_on;
     end
   end
 
@@ -287,6 +310,7 @@ module farrow_interp (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      p0_valid   <= 1'b0;
       p1_valid   <= 1'b0;
       p2_valid   <= 1'b0;
       p3_valid   <= 1'b0;
@@ -294,6 +318,7 @@ module farrow_interp (
       prod_valid <= 1'b0;
       out_valid  <= 1'b0;
     end else if (restart) begin
+      p0_valid   <= 1'b0;
       p1_valid   <= 1'b0;
       p2_valid   <= 1'b0;
       p3_valid   <= 1'b0;
@@ -301,7 +326,8 @@ module farrow_interp (
       prod_valid <= 1'b0;
       out_valid  <= 1'b0;
     end else begin
-      p1_valid   <= launch;
+      p0_valid   <= launch;
+      p1_valid   <= p0_valid;
       p2_valid   <= p1_valid;
       p3_valid   <= p2_valid;
       op_valid   <= p2_valid | p3_valid;

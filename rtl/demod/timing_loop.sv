@@ -48,6 +48,10 @@ module timing_loop (
   logic signed [8:0]  scaled_mid_q;
   logic signed [9:0]  scaled_dif_i;
   logic signed [9:0]  scaled_dif_q;
+  logic        product_valid;
+  logic        product_clk;
+  logic signed [18:0] product_i;
+  logic signed [18:0] product_q;
   logic signed [19:0] detector;
 
   logic        err_valid;
@@ -179,12 +183,29 @@ module timing_loop (
     end
   end
 
-  // Gardner detector: Re{mid* (previous - present)}
-  assign detector = 20'(scaled_mid_i * scaled_dif_i) + 20'(scaled_mid_q * scaled_dif_q);
+  // Gardner detector: Re{mid* (previous - present)}, products then their sum
+  clk_gate u_product_gate (
+    .clk         (clk),
+    .enable      (scaled_valid),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_i <= '0;
+      product_q <= '0;
+    end else begin
+      product_i <= scaled_mid_i * scaled_dif_i;
+      product_q <= scaled_mid_q * scaled_dif_q;
+    end
+  end
+
+  assign detector = 20'(product_i) + 20'(product_q);
 
   clk_gate u_err_gate (
     .clk         (clk),
-    .enable      (scaled_valid),
+    .enable      (product_valid),
     .test_enable (scan_en),
     .gated_clk   (err_clk)
   );
@@ -199,18 +220,21 @@ module timing_loop (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      scaled_valid <= 1'b0;
+      scaled_valid  <= 1'b0;
+      product_valid <= 1'b0;
       err_valid    <= 1'b0;
       shift_valid  <= 1'b0;
       integ_valid  <= 1'b0;
     end else if (restart) begin
-      scaled_valid <= 1'b0;
+      scaled_valid  <= 1'b0;
+      product_valid <= 1'b0;
       err_valid    <= 1'b0;
       shift_valid  <= 1'b0;
       integ_valid  <= 1'b0;
     end else begin
-      scaled_valid <= interp_valid & interp_on;
-      err_valid    <= scaled_valid;
+      scaled_valid  <= interp_valid & interp_on;
+      product_valid <= scaled_valid;
+      err_valid    <= product_valid;
       shift_valid  <= err_valid;
       integ_valid  <= shift_valid;
     end
