@@ -6,17 +6,18 @@
 LEVEL ?= cdm_demod
 FLOW_VARIANT ?= base
 FLOW_HOME ?= /opt/orfs/flow
+CORES ?= 8
 PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 LEVEL_WORK = $(PROJECT)/build/flow/$(LEVEL)
 LEVEL_RESULTS = $(LEVEL_WORK)/results/ihp-sg13g2/$(LEVEL)/$(FLOW_VARIANT)
 
-# Run ORFS with eight threads, one level at a time
+# Run ORFS with eight threads, or four beside another run
 ORFS = $(MAKE) --no-print-directory -C $(PROJECT) -f $(FLOW_HOME)/Makefile -f $(PROJECT)/flow/stages.mk \
 	DESIGN_CONFIG=$(PROJECT)/flow/$(LEVEL)/config.mk FLOW_VARIANT=$(FLOW_VARIANT) \
-	WORK_HOME=$(LEVEL_WORK) NUM_CORES=8
+	WORK_HOME=$(LEVEL_WORK) NUM_CORES=$(CORES)
 
 # Stages of ORFS, each restarting from the first one whose inputs changed
-STAGES = synth floorplan global_place place cts grt route finish generate_abstract
+STAGES = synth floorplan global_place place cts grt route finish generate_abstract paths
 .PHONY: $(STAGES) ci-checks
 $(STAGES) ci-checks:
 	$(ORFS) $@

@@ -24,3 +24,8 @@ ci-checks: $(CHECK_ODB)
 	  CHECK_ODB=$(CHECK_ODB) CHECK_MODE=$$mode CHECK_SDC="$$(printenv SDC_$$mode)" \
 	    $(OPENROAD_CMD) -no_splash $(FLOW_ROOT)/scripts/ci_checks.tcl; \
 	done
+
+# Worst failing path of each module in the functional mode
+.PHONY: paths
+paths: $(CHECK_ODB)
+	CHECK_ODB=$(CHECK_ODB) CHECK_SDC="$(SDC_func)" $(OPENROAD_CMD) -no_splash $(FLOW_ROOT)/scripts/report_paths.tcl

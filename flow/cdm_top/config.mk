@@ -26,12 +26,12 @@ export FLOW_SDC_PARTS = $(PROJECT_ROOT)/constraints/cdm_top/clock.sdc \
 
 # Floorplan: partitions stacked with 49.14 um channels (13 rows) between a
 # west column of about 160 um and an east column of about 340 um
-export DIE_AREA = 0 0 2040 3205
-export CORE_AREA = 10.08 7.56 2030.4 3197.7
+export DIE_AREA = 0 0 2040 3280
+export CORE_AREA = 10.08 7.56 2030.4 3269.7
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export PARTITION_X = 170.4
 export PARTITION_Y = 52.92
-export PARTITION_PITCH = 786.24
+export PARTITION_CHANNEL = 49.14
 export SRAM_EAST_GAP = 5
 export SRAM_AXI_GAP = 80
 export MACRO_PIN_HALO = 10

@@ -31,7 +31,7 @@ foreach entry $partitions {
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
   puts "Partition [$inst getName] at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) R0"
-  set y [expr {$y + round($::env(PARTITION_PITCH) * $dbu)}]
+  set y [expr {$y + [[$inst getMaster] getHeight] + round($::env(PARTITION_CHANNEL) * $dbu)}]
 }
 
 # Stand the output-buffer SRAMs along the east edge, turned so that their

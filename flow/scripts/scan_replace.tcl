@@ -15,7 +15,7 @@ if {[info exists ::env(SCAN_SYNC_PATTERN)] && $::env(SCAN_SYNC_PATTERN) ne ""} {
     set d [$inst findITerm D]
     if {$d eq "NULL" || [$d getNet] eq "NULL"} continue
     foreach driver [[$d getNet] getITerms] {
-      if {[$driver isOutputSignal] && [string match *tiehi* [[$driver getInst] getMaster] getName]]} {
+      if {[$driver isOutputSignal] && [string match *tiehi* [[[$driver getInst] getMaster] getName]]} {
         lappend keep [$inst getName]
       }
     }
