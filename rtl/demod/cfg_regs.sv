@@ -28,6 +28,7 @@ module cfg_regs #(
   dsp_config_t config_word;
 
   logic [COEFS-1:0][COEF_BITS-1:0] coef;
+  logic [MAX_COEFS-1:0][COEF_BITS-1:0] coef_field;
   logic [7:0]  tim_gain;
   logic [7:0]  car_gain;
   logic [15:0] car_freq;
@@ -126,7 +127,15 @@ module cfg_regs #(
     end
   end
 
-  // pack the configuration
+  // pack the configuration; coefficients beyond the filter's half read as 0
+  for (genvar k = 0; k < MAX_COEFS; k++) begin : g_coef_field
+    if (k < COEFS) begin : g_used
+      assign coef_field[k] = coef[k];
+    end else begin : g_unused
+      assign coef_field[k] = '0;
+    end
+  end
+
   always_comb begin
     config_word              = '0;
     config_word.tim_kp       = tim_gain[3:0];
@@ -138,9 +147,7 @@ module cfg_regs #(
     config_word.tim_lock_off = tim_lock[7:4];
     config_word.car_lock_on  = car_lock_on;
     config_word.car_lock_off = car_lock_off;
-    for (int k = 0; k < COEFS; k++) begin
-      config_word.coef[k] = coef[k];
-    end
+    config_word.coef         = coef_field;
   end
 
   assign dsp_config = config_word;
