@@ -639,8 +639,8 @@ class DemodBand:
     def run(self, events, cycles):
         """Run from reset for a number of cycles.
 
-        events maps a cycle to a dict with optional keys 'write' (addr, data) and
-        'sample' (i, q). Returns (symbols, locks): symbols is a list of
+        events maps a cycle to a dict with optional keys 'write' (addr, data),
+        'sample' (i, q) and 'reset' (rst_n low in that cycle, inputs ignored). Returns (symbols, locks): symbols is a list of
         (cycle, dibit, tim_lock, car_lock, tim_freq, car_freq, car_phase) at each
         sym_valid, locks a list of (cycle, tim_lock, car_lock) at each change.
         Cycle c is the cycle after the c-th rising edge.
@@ -652,8 +652,11 @@ class DemodBand:
             event = events.get(clock, {})
             write = event.get("write")
             sample = event.get("sample")
-            self.tick(1 if write else 0, write[0] if write else 0, write[1] if write else 0,
-                      1 if sample else 0, sample[0] if sample else 0, sample[1] if sample else 0)
+            if event.get("reset"):
+                self.__init__(self.regs.taps)
+            else:
+                self.tick(1 if write else 0, write[0] if write else 0, write[1] if write else 0,
+                          1 if sample else 0, sample[0] if sample else 0, sample[1] if sample else 0)
             sym_valid, dibit, tim_lock, car_lock = self.chain.outputs()
             if sym_valid:
                 symbols.append((clock + 1, dibit, tim_lock, car_lock) + self.chain.telemetry())

@@ -34,6 +34,8 @@ def write_case(name, description, mf_taps, events, cycles):
              "taps %d" % mf_taps, "cycles %d" % cycles]
     rows = []
     for clock, event in events.items():
+        if event.get("reset"):
+            rows.append((clock, 0, "r %d" % clock))
         if "write" in event:
             rows.append((clock, 0, "w %d %02x %04x" % ((clock,) + event["write"])))
         if "sample" in event:
@@ -79,8 +81,30 @@ def reconfigure():
               (clocks[1500] + 30, (0x15, 0x0090))]
     for clock, write in writes:
         events.setdefault(clock, {})["write"] = write
+
+    # Move a sample to the first cycle after the second restart ends.
+    restart_end = clocks[1500] + 9 + 17
+    move_sample(events, restart_end)
+
+    # Reset in mid-traffic, then a sample and a write in the first cycle after it.
+    reset_at = clocks[2000] + 1
+    events.setdefault(reset_at, {})["reset"] = True
+    events[reset_at].pop("sample", None)
+    events[reset_at].pop("write", None)
+    move_sample(events, reset_at + 1)
+    events[reset_at + 1]["write"] = (0x13, 0x0054)
     write_case("reconfigure", "coefficient and gain writes in traffic, restart in mid-traffic with a write "
-               "during it, samples 4 to 6 clocks apart, level 400, +60 ppm, +0.4% carrier", 17, events, end + 40)
+               "during it, reset in mid-traffic, samples 4 to 6 clocks apart, level 400, +60 ppm, +0.4% carrier",
+               17, events, end + 40)
+
+
+def move_sample(events, clock):
+    """Move the nearest later sample to the given cycle, keeping samples at least 4 clocks apart."""
+    later = min(c for c in events if c >= clock and "sample" in events[c])
+    earlier = max((c for c in events if c < clock and "sample" in events[c]), default=-10)
+    if clock - earlier < 4:
+        events[earlier].pop("sample")
+    events.setdefault(clock, {})["sample"] = events[later].pop("sample")
 
 
 def main():

@@ -122,6 +122,13 @@ module tb_demod_dsp;
         got = $sscanf(line, "%s %d", kind, file_taps);
       end else if (kind == "cycles") begin
         got = $sscanf(line, "%s %d", kind, cycles);
+      end else if (kind == "r") begin
+        got = $sscanf(line, "%s %d", kind, a);
+        in_cycle[in_count] = a;
+        in_kind[in_count]  = 8'd3;
+        in_a[in_count]     = 0;
+        in_b[in_count]     = 0;
+        in_count++;
       end else if (kind == "w" || kind == "s") begin
         got = $sscanf(line, "%s %d %h %h", kind, a, b, c);
         in_cycle[in_count] = a;
@@ -259,10 +266,15 @@ module tb_demod_dsp;
         check(k);
         measure(k);
       end
+      rst_n    = 1'b1;
       cfg_we   = 1'b0;
       sb_valid = 1'b0;
       while (in_next < in_count && in_cycle[in_next] == k) begin
-        if (in_kind[in_next] == 8'd1) begin
+        if (in_kind[in_next] == 8'd3) begin
+          rst_n    = 1'b0;
+          last_sym = -1;
+          loop_entry.delete();
+        end else if (in_kind[in_next] == 8'd1) begin
           cfg_we    = 1'b1;
           cfg_addr  = 8'(in_a[in_next]);
           cfg_wdata = 16'(in_b[in_next]);
