@@ -263,9 +263,9 @@ A symbol whose interpolant is valid in cycle f therefore sets the phasor that ev
 Lock detectors
 --------------
 
-Both lock bits are decided at the end of windows of 256 symbols and hold in between. The sums of a window are compared in the cycle after its last symbol, so a lock bit changes 3 cycles after the on-time interpolant (timing) or 2 cycles after the ``sym_valid`` (carrier) of that symbol. They reset and restart to 0.
+Both lock bits are decided at the end of windows of 256 symbols and hold in between. The sums of a window are compared in the cycle after its last symbol, so a lock bit changes 3 cycles after the on-time interpolant (timing) or after the ``sym_valid`` (carrier) of that symbol. They reset and restart to 0.
 
-For timing lock, the magnitude of an interpolant is approximated by |z| = max(|I|, |Q|) + min(|I|, |Q|)/2. At each on-time interpolant the detector adds |z| of that interpolant to S and |z| of the midpoint before it, subtracted from it, to D. At the end of a window ``tim_lock`` is set when D >= S >> ``TIM_LOCK_ON``, cleared when D < S >> ``TIM_LOCK_OFF`` and otherwise kept, and D and S start again from 0. Because the test is a ratio it does not depend on the signal level. D/S is about 0.12 to 0.2 at the correct timing, depending on the carrier phase, and 0 a quarter of a symbol away.
+For timing lock, the magnitude of an interpolant is approximated by |z| = max(|I|, |Q|) + min(|I|, |Q|)/2. At each on-time interpolant the detector adds |z| of that interpolant to S and |z| of the midpoint before it, subtracted from it, to D. At the end of a window ``tim_lock`` is set when D >= S >> ``TIM_LOCK_ON``, cleared when D < S >> ``TIM_LOCK_OFF`` and otherwise kept, and D and S start again from 0. Because the test is a ratio it does not depend on the signal level. D/S is about 0.12 to 0.2 at the correct timing, depending on the carrier phase, and 0 a quarter of a symbol away. The same S sets the timing detector's scaling L at the end of every window.
 
 For carrier lock, a derotated symbol is good when 4 x ||I'| - |Q'|| < |I'| + |Q'|, which is a phase error below 14 degrees. At the end of a window ``car_lock`` is set when at least ``CAR_LOCK_ON`` of its symbols were good, cleared when fewer than ``CAR_LOCK_OFF`` were and otherwise kept. While the carrier slips, about 31% of symbols are good.
 
@@ -323,10 +323,12 @@ Addresses 0x16 and 0x17 are not used. ``cfg_regs`` also holds ``FRAME_BYTES`` (0
 Restart
 -------
 
-While ``band_restart`` is high the chain ignores ``sb_valid``, gives no ``sym_valid`` and clears, at every clock, the filter's delay line, the interpolator's window and terms, every valid bit, the controller (``r`` = 1.0, next interpolant a midpoint), both loop filters, the NCO phase and phasor, and both lock detectors. The registers that hold data behind a valid bit (such as the output of the filter and the decisions) are not cleared, because they are read only with their valid bit. The chain starts again from its reset state with the first sample after the restart.
+While ``band_restart`` is high the chain ignores ``sb_valid``, gives no ``sym_valid`` and clears, at every clock, the filter's delay line, the interpolator's window and terms, every valid bit, the controller (``r`` = 1.0, next interpolant a midpoint), both loop filters, the NCO phase and phasor, and both lock detectors. The registers that hold data behind a valid bit (such as the output of the filter and the decisions) are not cleared, because they are read only with their valid bit. The chain starts again from its reset state with the first sample after the restart, except that the carrier integrator holds ``CAR_FREQ`` << 12.
 
 Timing of the chain
 -------------------
+
+Every group of registers that loads on one enable is clocked through ``clk_gate``, with its test enable on ``scan_en``, and registers that load in every cycle (the valid bits and the slot counter) are clocked directly. ``cfg_regs`` has no ``scan_en`` port, so its registers hold through an enable on their inputs instead.
 
 For ``sb_valid`` in cycle t, the filter output is valid in cycle t+11. The first interpolant of that slot is valid in cycle t+19 and the second in cycle t+21. An on-time interpolant valid in cycle f gives ``sym_valid`` in cycle f+2, so a symbol leaves the chain 21 or 23 cycles after the sample that completed its interpolation window. ``sym_valid`` pulses are at least 4 cycles apart.
 
