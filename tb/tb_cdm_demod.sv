@@ -77,6 +77,10 @@ module tb_cdm_demod;
     .bist_fail  (bist_fail)
   );
 
+  // Loop telemetry of the bit-exact model, one entry per clock
+  localparam int MAX_TRACE = 1 << 15;
+  logic [47:0] trace [0:PARAM_COUNT+MAX_TRACE-1];
+
   // Stimulus and expected words
   logic [27:0] samples [0:MAX_SAMPLES-1];
   logic [31:0] band [0:PARAM_COUNT+MAX_WORDS-1];
@@ -143,6 +147,7 @@ module tb_cdm_demod;
   // Sample player, one subband sample per 4 clocks
   bit          playing = 0;
   int          sample_index = 0;
+  int unsigned first_sample_edge = 0;
   bit          stream_done = 0;
 
   initial begin
@@ -156,6 +161,7 @@ module tb_cdm_demod;
         if (phase == 0) begin
           if (sample_index >= sample_count && periodic) sample_index = 0;
           if (sample_index < sample_count) begin
+            if (sample_index == 0 && first_sample_edge == 0) first_sample_edge = cycle + 1;
             {sb_i, sb_q} = samples[sample_index];
             sb_valid = 1'b1;
             sample_index++;
@@ -537,6 +543,26 @@ module tb_cdm_demod;
     end
   endtask
 
+  // Model value of the status register selected one edge before entry i
+  function automatic logic [15:0] telemetry_value(int i, int offset, ref int selected [$], input int unsigned base, input int length);
+    int          index;
+    logic [47:0] entry;
+    index = i - offset;
+    if (i < 1 || index < 0 || index >= length) return 16'hxxxx;
+    entry = trace[PARAM_COUNT + index];
+    case (selected[i - 1])
+      1: return entry[47:32];
+      2: return entry[31:16];
+      3: return entry[15:0];
+      default: return 16'hxxxx;
+    endcase
+  endfunction
+
+  function automatic int telemetry_mismatch(int i, int offset, ref logic [15:0] observed [$], ref int selected [$],
+                                            input int unsigned base, input int length);
+    return observed[i] !== telemetry_value(i, offset, selected, base, length);
+  endfunction
+
   // Wait until no read is in flight and the next may be issued
   task automatic wait_read_slot();
     while (pending || cycle + 1 < last_issue + 4) @(negedge clk);
@@ -769,6 +795,60 @@ module tb_cdm_demod;
         clear_pending = 0;
         reader_on = 1;
         wait_words(60, 150000, "words after the restart and BIST");
+      end
+
+      "numerics": begin
+        int          taps;
+        int          length;
+        int          best_offset;
+        int          best_errors;
+        int          mismatches;
+        int unsigned base;
+        logic [15:0] observed [$];
+        int          selected [$];
+        cycle_limit = 30000;
+        $readmemh("tests/cases/demod_nominal.tel.hex", trace);
+        if (trace[0] !== 48'hCD3A0001) fail("tests/cases/demod_nominal.tel.hex is missing or not a trace");
+        taps = int'(trace[1]);
+        length = int'(trace[2]);
+        read_status(4'd9, value);
+        if (value != taps) fail($sformatf("trace made for %0d taps, the design has %0d: rebuild the cases with --taps %0d", taps, value, value));
+        write_register(8'h1C, 16'd256);
+        playing = 1;
+        while (first_sample_edge == 0) @(negedge clk);
+        base = first_sample_edge;
+
+        // select status registers 1 to 3 in turn and record what each edge loads
+        while (cycle < base + length - 40) begin
+          @(negedge clk);
+          selected.push_back(int'(st_addr));
+          observed.push_back(st_data);
+          st_addr = 4'(1 + (cycle % 3));
+        end
+
+        // find the model's clock offset on the first 4,000 cycles, then check every cycle
+        best_offset = 0;
+        best_errors = 1 << 30;
+        for (int offset = -8; offset <= 24; offset++) begin
+          int count;
+          count = 0;
+          for (int i = 100; i < 4100; i++) count += telemetry_mismatch(i, offset, observed, selected, base, length);
+          if (count < best_errors) begin
+            best_errors = count;
+            best_offset = offset;
+          end
+        end
+        mismatches = 0;
+        for (int i = 100; i < observed.size(); i++) begin
+          if (telemetry_mismatch(i, best_offset, observed, selected, base, length) != 0) begin
+            mismatches++;
+            if (mismatches <= 5) begin
+              fail($sformatf("status register %0d at %0d cycles after the first sample reads %h, the model gives %h",
+                             selected[i - 1], i, observed[i], telemetry_value(i, best_offset, selected, base, length)));
+            end
+          end
+        end
+        $display("loop telemetry: %0d cycles compared at model offset %0d, %0d differ", observed.size() - 100, best_offset, mismatches);
       end
 
       "bist_fault": begin

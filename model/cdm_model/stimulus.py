@@ -266,6 +266,27 @@ def demod_case(out_dir, name, ppm, frames, periodic, fraction, carrier_turns, se
     samples = band_samples(band, count, noise=3.0, seed=seed)
     write_entries(out_dir / f"{name}.sb.hex", name, [int(v) for v in samples], 7)
     write_bands(out_dir / f"{name}.band.hex", name, [level.words_of(stream)], frame_bytes // 4, periodic, count)
+    return samples
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def demod_trace(out_dir, name, samples, taps, cycles):
+    """Loop telemetry of the bit-exact demodulator model, one entry per clock, samples every 4 clocks."""
+    from . import demod_dsp
+    chain = demod_dsp.DemodChain(mf_taps=taps)
+    entries = [PARAM_MAGIC, taps, cycles] + [0] * (PARAM_COUNT - 3)
+    for clock in range(cycles):
+        index = clock // 4
+        valid = clock % 4 == 0 and index < len(samples)
+        value = int(samples[index]) if valid else 0
+        chain.tick(0, int(valid), signed(value >> 14, 14), signed(value, 14))
+        tim_freq, car_freq, car_phase = chain.telemetry()
+        entries.append((tim_freq << 32) | (car_freq << 16) | car_phase)
+    write_entries(out_dir / f"{name}.tel.hex", name, entries, 12)
 
 
 def long_skew_top(out_dir, skew_us, name):
@@ -295,12 +316,14 @@ def main(argv=None):
     parser.add_argument("--long-skew", type=float, action="append", default=[],
                         help="build a long-test case with this skew in microseconds")
     parser.add_argument("--out", type=pathlib.Path, default=CASES)
+    parser.add_argument("--taps", type=int, default=17, help="MF_TAPS of the design, for the telemetry trace")
     args = parser.parse_args(argv)
     args.out.mkdir(parents=True, exist_ok=True)
     if args.all:
         nominal_top(args.out)
         ppm_slip_top(args.out)
-        demod_case(args.out, "demod_nominal", 0.0, 8, True, 0.35, 2, 41)
+        nominal = demod_case(args.out, "demod_nominal", 0.0, 8, True, 0.35, 2, 41)
+        demod_trace(args.out, "demod_nominal", nominal, args.taps, 16000)
         demod_case(args.out, "demod_ppm_fast", 100.0, 16, False, 0.10, 2.0e-4, 42)
         demod_case(args.out, "demod_ppm_slow", -100.0, 16, False, 0.85, -1.5e-4, 43)
     for skew in args.long_skew:
