@@ -330,8 +330,9 @@ def check_macros_top(design, values):
 def check_chains(design, values):
     print("Checking scan chains")
     chains = int(values["SCAN_CHAINS"])
-    flop = values["SCAN_FLOP"]
-    flops = [inst for inst in design["insts"] if inst["master"] == flop]
+    # count resized scan flops too (sg13g2_sdfrbp_2 for sg13g2_sdfrbp_1)
+    family = re.sub(r"_\d+$", "_", values["SCAN_FLOP"])
+    flops = [inst for inst in design["insts"] if inst["master"].startswith(family)]
     by_scan_input = {}
     for inst in flops:
         by_scan_input.setdefault(inst["scd"], []).append(inst)

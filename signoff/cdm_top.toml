@@ -48,12 +48,6 @@ from = ["rst_n"]
 modes = ["func", "bist"]
 reason = "outside pin, released through rst_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["scan_shift"]
-reason = "in test mode scan drives the reset from the pin past the synchroniser"
-
 # Scan is added by the flow
 [[inserted]]
 hold = { scan_en = 0 }

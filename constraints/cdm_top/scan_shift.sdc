@@ -14,3 +14,6 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 1 [get_ports test_mode]
 # Shift selects every flop's scan input and opens every clock gate, so the chains are the timed paths.
 set_case_analysis 1 [get_ports scan_en]
+# Hold the reset released during shift, because a reset from the pin
+# would clear the chains; capture cycles that use it are not timed here.
+set_case_analysis 1 [get_ports rst_n]

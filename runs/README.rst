@@ -1,0 +1,17 @@
+Flow runs
+=========
+
+Each run of the place-and-route flow that decided something has a record here, and ``runs.csv`` gives its figures. Timing is at the slow corner (1.08 V, 125 C) with 5% derates and 0.22 ns of setup uncertainty, from the flow's own reports. Before the clock tree the clock is ideal, so these figures are estimates, and a top-level figure rests on the partition's abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Record
+   * - demod-p1
+     - ``cdm_demod``
+     - First synthesis and placement, outline sizing, power grid layers
+   * - demod-p2
+     - ``cdm_demod``
+     - Pipelined loop filters, hold at the SRAM inputs
