@@ -29,3 +29,11 @@ ci-checks: $(CHECK_ODB)
 .PHONY: paths
 paths: $(CHECK_ODB)
 	CHECK_ODB=$(CHECK_ODB) CHECK_SDC="$(SDC_func)" $(OPENROAD_CMD) -no_splash $(FLOW_ROOT)/scripts/report_paths.tcl
+
+# Picture of the placed level for the run records
+PICTURE_ODB ?= $(RESULTS_DIR)/3_place.odb
+PICTURE_RESOLUTION ?= 2.0
+.PHONY: picture
+picture: $(PICTURE_ODB)
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_PNG=$(PROJECT_ROOT)/runs/$(DESIGN_NAME)_placed.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -no_init -no_splash -exit $(FLOW_ROOT)/scripts/save_layout.tcl

@@ -13,8 +13,8 @@ export FLOW_SDC_PARTS = $(PROJECT_ROOT)/constraints/cdm_demod/clock.sdc \
                         $(PROJECT_ROOT)/constraints/cdm_demod/interface.sdc
 
 # Floorplan: two SRAMs along the north edge; the core is sized for 52% from trial synthesis
-export DIE_AREA = 0 0 1530.72 737.1
-export CORE_AREA = 20.16 15.12 1510.56 721.98
+export DIE_AREA = 0 0 1530.72 756.0
+export CORE_AREA = 20.16 15.12 1510.56 740.88
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export MACRO_EDGE_GAP = 22
 export MACRO_SPACING = 40

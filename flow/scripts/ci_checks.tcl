@@ -29,7 +29,9 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 puts "Checking mode $::env(CHECK_MODE)"
 foreach part $::env(CHECK_SDC) {
   puts "Reading $part"
-  source $part
+  if {[catch {source $part} message]} {
+    fail "$part does not read: $message"
+  }
 }
 foreach miss $::unmatched {
   fail "constraint matches nothing: $miss"
