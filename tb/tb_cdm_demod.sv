@@ -11,7 +11,7 @@ module tb_cdm_demod;
   // Clock and run control
   real         period_ns = 7.30;
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   int unsigned cycle = 0;
   int unsigned cycle_limit = 400000;
   int          errors = 0;

@@ -21,7 +21,7 @@ module tb_cdm_top;
   // Clock and run control
   real         period_ns = 7.30;
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   int unsigned cycle = 0;
   int unsigned cycle_limit = 200000;
   int          errors = 0;
@@ -39,7 +39,7 @@ module tb_cdm_top;
   logic        m_axis_tvalid;
   logic        m_axis_tlast;
   logic        m_axis_tready = 1'b1;
-  logic        test_mode = 1'b0;
+  logic        test_mode = 1'b1;
   logic        scan_en = 1'b0;
   logic        bist_start = 1'b0;
   logic [19:0] scan_in = '0;
@@ -632,6 +632,12 @@ module tb_cdm_top;
     void'($urandom(seed));
     $display("run %s", test);
 
+    // Give every reset net a falling edge, because flops behind a closed clock gate see no clock in reset.
+    // Test mode passes the pin straight to the bands for this first edge.
+    #1;
+    rst_n = 1'b0;
+    #1;
+    test_mode = 1'b0;
     wait_cycles(3);
     rst_n = 1'b1;
     wait_cycles(4);
