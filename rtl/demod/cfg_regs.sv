@@ -1,6 +1,6 @@
 // Band registers
 module cfg_regs #(
-  parameter int MF_TAPS = 17
+  parameter int MF_TAPS = 13
 ) (
   input  logic        clk,
   input  logic        rst_n,

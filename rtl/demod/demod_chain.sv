@@ -1,6 +1,6 @@
 // Demodulator chain of one band
 module demod_chain #(
-  parameter int MF_TAPS = 17
+  parameter int MF_TAPS = 13
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,6 +1,6 @@
 // Matched filter with shared multipliers
 module mf_rrc #(
-  parameter int MF_TAPS = 17
+  parameter int MF_TAPS = 13
 ) (
   input  logic        clk,
   input  logic        rst_n,
