@@ -79,7 +79,7 @@ module tb_cdm_demod;
 
   // Loop telemetry of the bit-exact model, one entry per clock
   localparam int MAX_TRACE = 1 << 15;
-  logic [47:0] trace [0:PARAM_COUNT+MAX_TRACE-1];
+  logic [51:0] trace [0:PARAM_COUNT+MAX_TRACE-1];
 
   // Stimulus and expected words
   logic [27:0] samples [0:MAX_SAMPLES-1];
@@ -543,14 +543,18 @@ module tb_cdm_demod;
     end
   endtask
 
-  // Model value of the status register selected one edge before entry i
-  function automatic logic [15:0] telemetry_value(int i, int offset, ref int selected [$], input int unsigned base, input int length);
-    int          index;
-    logic [47:0] entry;
+  // Model entry of the trace section for observation i at a clock offset
+  function automatic logic [51:0] trace_entry(int section, int length, int i, int offset);
+    int index;
     index = i - offset;
-    if (i < 1 || index < 0 || index >= length) return 16'hxxxx;
-    entry = trace[PARAM_COUNT + index];
-    case (selected[i - 1])
+    if (index < 0 || index >= length) return 52'hx;
+    return trace[PARAM_COUNT + section + index];
+  endfunction
+
+  // Model value of a status register, lock bits only for register 0
+  function automatic logic [15:0] status_model(logic [51:0] entry, int register);
+    case (register)
+      0: return {14'd0, entry[49:48]};
       1: return entry[47:32];
       2: return entry[31:16];
       3: return entry[15:0];
@@ -558,10 +562,62 @@ module tb_cdm_demod;
     endcase
   endfunction
 
-  function automatic int telemetry_mismatch(int i, int offset, ref logic [15:0] observed [$], ref int selected [$],
-                                            input int unsigned base, input int length);
-    return observed[i] !== telemetry_value(i, offset, selected, base, length);
-  endfunction
+  // Play the case from its first sample and compare registers 0 to 3 of the status port with the model
+  task automatic compare_telemetry(int section, int length, string what);
+    logic [15:0] observed [$];
+    int          selected [$];
+    int          best_offset;
+    int          best_errors;
+    int          mismatches;
+    sample_index = 0;
+    first_sample_edge = 0;
+    playing = 1;
+    while (first_sample_edge == 0) @(negedge clk);
+    while (cycle < first_sample_edge + length - 40) begin
+      @(negedge clk);
+      selected.push_back(int'(st_addr));
+      observed.push_back(st_data);
+      st_addr = 4'(cycle % 4);
+    end
+    playing = 0;
+
+    // find the model's clock offset on the loop registers, then check every cycle
+    best_offset = 0;
+    best_errors = 1 << 30;
+    for (int offset = -8; offset <= 24; offset++) begin
+      int count;
+      count = 0;
+      for (int i = 100; i < 4100; i++) begin
+        if (selected[i - 1] != 0) count += observed[i] !== status_model(trace_entry(section, length, i, offset), selected[i - 1]);
+      end
+      if (count < best_errors) begin
+        best_errors = count;
+        best_offset = offset;
+      end
+    end
+    mismatches = 0;
+    for (int i = 100; i < observed.size(); i++) begin
+      bit ok;
+      if (selected[i - 1] == 0) begin
+        // lock bits may pass one more register than the loop values
+        ok = 0;
+        for (int slack = -2; slack <= 2; slack++) begin
+          if (observed[i][1:0] === status_model(trace_entry(section, length, i, best_offset + slack), 0)) ok = 1;
+        end
+      end else begin
+        ok = observed[i] === status_model(trace_entry(section, length, i, best_offset), selected[i - 1]);
+      end
+      if (!ok) begin
+        mismatches++;
+        if (mismatches <= 5) begin
+          fail($sformatf("%s: status register %0d at %0d cycles after the first sample reads %h, the model gives %h", what,
+                         selected[i - 1], i, observed[i], status_model(trace_entry(section, length, i, best_offset), selected[i - 1])));
+        end
+      end
+    end
+    $display("cycle %0d: loop telemetry %s: %0d cycles compared at model offset %0d, %0d differ", cycle, what,
+             observed.size() - 100, best_offset, mismatches);
+  endtask
 
   // Wait until no read is in flight and the next may be issued
   task automatic wait_read_slot();
@@ -800,55 +856,27 @@ module tb_cdm_demod;
       "numerics": begin
         int          taps;
         int          length;
-        int          best_offset;
-        int          best_errors;
-        int          mismatches;
-        int unsigned base;
-        logic [15:0] observed [$];
-        int          selected [$];
-        cycle_limit = 30000;
+        cycle_limit = 60000;
         $readmemh("tests/cases/demod_nominal.tel.hex", trace);
-        if (trace[0] !== 48'hCD3A0001) fail("tests/cases/demod_nominal.tel.hex is missing or not a trace");
+        if (trace[0] !== 52'hCD3A0001) fail("tests/cases/demod_nominal.tel.hex is missing or not a trace");
         taps = int'(trace[1]);
         length = int'(trace[2]);
         read_status(4'd9, value);
         if (value != taps) fail($sformatf("trace made for %0d taps, the design has %0d: rebuild the cases with --taps %0d", taps, value, value));
-        write_register(8'h1C, 16'd256);
-        playing = 1;
-        while (first_sample_edge == 0) @(negedge clk);
-        base = first_sample_edge;
 
-        // select status registers 1 to 3 in turn and record what each edge loads
-        while (cycle < base + length - 40) begin
-          @(negedge clk);
-          selected.push_back(int'(st_addr));
-          observed.push_back(st_data);
-          st_addr = 4'(1 + (cycle % 3));
-        end
+        // from reset, with an initial carrier frequency loaded by a restart
+        write_register(8'h12, 16'(trace[3]));
+        write_register(8'h1F, 16'h0001);
+        wait_cycles(60);
+        compare_telemetry(0, length, "after a CAR_FREQ write and a restart");
 
-        // find the model's clock offset on the first 4,000 cycles, then check every cycle
-        best_offset = 0;
-        best_errors = 1 << 30;
-        for (int offset = -8; offset <= 24; offset++) begin
-          int count;
-          count = 0;
-          for (int i = 100; i < 4100; i++) count += telemetry_mismatch(i, offset, observed, selected, base, length);
-          if (count < best_errors) begin
-            best_errors = count;
-            best_offset = offset;
-          end
-        end
-        mismatches = 0;
-        for (int i = 100; i < observed.size(); i++) begin
-          if (telemetry_mismatch(i, best_offset, observed, selected, base, length) != 0) begin
-            mismatches++;
-            if (mismatches <= 5) begin
-              fail($sformatf("status register %0d at %0d cycles after the first sample reads %h, the model gives %h",
-                             selected[i - 1], i, observed[i], telemetry_value(i, best_offset, selected, base, length)));
-            end
-          end
-        end
-        $display("loop telemetry: %0d cycles compared at model offset %0d, %0d differ", observed.size() - 100, best_offset, mismatches);
+        // from a reset in mid-traffic, so that every register starts from a used state
+        @(posedge clk);
+        #(period_ns / 4.0);
+        rst_n = 1'b0;
+        wait_cycles(3);
+        rst_n = 1'b1;
+        compare_telemetry(length, length, "after a reset in mid-traffic");
       end
 
       "bist_fault": begin

@@ -274,19 +274,30 @@ def signed(value, bits):
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
-def demod_trace(out_dir, name, samples, taps, cycles):
-    """Loop telemetry of the bit-exact demodulator model, one entry per clock, samples every 4 clocks."""
+def demod_trace(out_dir, name, samples, taps, cycles, car_freq_init=64):
+    """Lock bits and loop telemetry of the bit-exact demodulator model, one entry per clock from the first sample.
+
+    Section A starts from reset with a CAR_FREQ write and a restart well ahead of the samples, section B
+    from reset alone. Each entry is {car_lock, tim_lock, tim_freq, car_freq, car_phase}.
+    """
     from . import demod_dsp
-    chain = demod_dsp.DemodChain(mf_taps=taps)
-    entries = [PARAM_MAGIC, taps, cycles] + [0] * (PARAM_COUNT - 3)
-    for clock in range(cycles):
-        index = clock // 4
-        valid = clock % 4 == 0 and index < len(samples)
-        value = int(samples[index]) if valid else 0
-        chain.tick(0, int(valid), signed(value >> 14, 14), signed(value, 14))
-        tim_freq, car_freq, car_phase = chain.telemetry()
-        entries.append((tim_freq << 32) | (car_freq << 16) | car_phase)
-    write_entries(out_dir / f"{name}.tel.hex", name, entries, 12)
+    lead = 64
+    entries = [PARAM_MAGIC, taps, cycles, car_freq_init] + [0] * (PARAM_COUNT - 4)
+    for writes in ({0: (0x12, car_freq_init), 1: (0x1F, 1)}, {}):
+        band = demod_dsp.DemodBand(taps)
+        for clock in range(lead + cycles):
+            write = writes.get(clock)
+            index = (clock - lead) // 4
+            valid = clock >= lead and (clock - lead) % 4 == 0 and index < len(samples)
+            value = int(samples[index]) if valid else 0
+            band.tick(1 if write else 0, write[0] if write else 0, write[1] if write else 0,
+                      int(valid), signed(value >> 14, 14), signed(value, 14))
+            if clock >= lead:
+                _, _, tim_lock, car_lock = band.chain.outputs()
+                tim_freq, car_freq, car_phase = band.chain.telemetry()
+                locks = (car_lock << 1) | tim_lock
+                entries.append((locks << 48) | (tim_freq << 32) | (car_freq << 16) | car_phase)
+    write_entries(out_dir / f"{name}.tel.hex", name, entries, 13)
 
 
 def long_skew_top(out_dir, skew_us, name):
@@ -316,14 +327,14 @@ def main(argv=None):
     parser.add_argument("--long-skew", type=float, action="append", default=[],
                         help="build a long-test case with this skew in microseconds")
     parser.add_argument("--out", type=pathlib.Path, default=CASES)
-    parser.add_argument("--taps", type=int, default=17, help="MF_TAPS of the design, for the telemetry trace")
+    parser.add_argument("--taps", type=int, default=13, help="MF_TAPS of the design, for the telemetry trace")
     args = parser.parse_args(argv)
     args.out.mkdir(parents=True, exist_ok=True)
     if args.all:
         nominal_top(args.out)
         ppm_slip_top(args.out)
         nominal = demod_case(args.out, "demod_nominal", 0.0, 8, True, 0.35, 2, 41)
-        demod_trace(args.out, "demod_nominal", nominal, args.taps, 16000)
+        demod_trace(args.out, "demod_nominal", nominal, args.taps, 10000)
         demod_case(args.out, "demod_ppm_fast", 100.0, 16, False, 0.10, 2.0e-4, 42)
         demod_case(args.out, "demod_ppm_slow", -100.0, 16, False, 0.85, -1.5e-4, 43)
     for skew in args.long_skew:
