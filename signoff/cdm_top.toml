@@ -33,11 +33,12 @@ sdc = ["constraints/cdm_top/scan_shift.sdc", "constraints/cdm_top/interface.sdc"
 name = "bist"
 sdc = ["constraints/cdm_top/clock.sdc", "constraints/cdm_top/bist.sdc", "constraints/cdm_top/interface.sdc"]
 
-# Test and BIST pins along the south edge take the sample link's budget
+# Test and BIST pins along the south edge: the outside keeps 1.5 ns, since
+# the bands' chain ends sit up to 2.4 mm from these pins
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 2.9]
-output_ns = [0.0, 2.9]
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 1.5]
 driver = "sg13g2_buf_2"
 load_ff = 20
 

@@ -20,12 +20,13 @@ set axis_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
 set_output_delay {*}$outside -max 3.6 $axis_outputs
 set_output_delay {*}$outside -min 0.0 $axis_outputs
 
-# South: test controls, BIST and scan
+# South: test controls, BIST and scan. The bands' chain ends sit up to 2.4 mm
+# from these pins, so the outside keeps 1.5 ns of the cycle.
 set south_inputs [get_ports {test_mode scan_en bist_start scan_in[*]}]
-set_input_delay {*}$outside -max 2.9 $south_inputs
+set_input_delay {*}$outside -max 1.5 $south_inputs
 set_input_delay {*}$outside -min 0.0 $south_inputs
 set south_outputs [get_ports {bist_done bist_fail scan_out[*]}]
-set_output_delay {*}$outside -max 2.9 $south_outputs
+set_output_delay {*}$outside -max 1.5 $south_outputs
 set_output_delay {*}$outside -min 0.0 $south_outputs
 
 # The reset pin is asynchronous and released by the synchroniser, so bound its

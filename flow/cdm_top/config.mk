@@ -22,6 +22,7 @@ export VERILOG_FILES = $(PROJECT_ROOT)/rtl/common/bist_engine.sv \
 export SYNTH_BLACKBOXES = cdm_demod
 export SDC_FILE = $(WORK_HOME)/flow.sdc
 export FLOW_SDC_PARTS = $(PROJECT_ROOT)/constraints/cdm_top/clock.sdc \
+                        $(PROJECT_ROOT)/constraints/cdm_top/flow.sdc \
                         $(PROJECT_ROOT)/constraints/cdm_top/interface.sdc
 
 # Floorplan: partitions stacked with 49.14 um channels (13 rows) between a
