@@ -706,7 +706,7 @@ module tb_cdm_top;
       end
 
       "restart": begin
-        cycle_limit = 200000;
+        cycle_limit = 240000;
         causes_allowed = CAUSE_ALIGNED | CAUSE_REQUESTED | CAUSE_RESTART | CAUSE_LOST;
         configure_short_frames();
         playing = 1;
@@ -746,6 +746,21 @@ module tb_cdm_top;
         if (telemetry_address != 8 || telemetry_value[2] != 16'd256) fail("FRAME_BYTES written during the restart did not take effect");
         wait_alignments(2, 195000, "realignment after the restart");
         wait_payload(512, 198000, "payload after the restart");
+
+        // a restart of another band while aligned is reported for that band
+        begin
+          int events_before;
+          events_before = events_seen;
+          event_bands = 0;
+          send_packet(1, 8'h1F, '{1});
+          wait_sent();
+          note_lock_request(LOCK_EVENT);
+          mark = cycle;
+          while (events_seen == events_before && cycle < mark + 3000) @(negedge clk);
+          if (events_seen == events_before || event_bands != 4'b0010) fail($sformatf("restart of band 1 reported for bands %b", event_bands));
+          wait_alignments(3, mark + 40000, "realignment after the restart of band 1");
+          wait_payload(256, mark + 44000, "payload after the restart of band 1");
+        end
       end
 
       "gaps_ppm": begin
@@ -844,7 +859,7 @@ module tb_cdm_top;
       end
 
       "status": begin
-        cycle_limit = 90000;
+        cycle_limit = 130000;
         configure_short_frames();
         playing = 1;
         wait_payload(256, 70000, "payload before the requests");
@@ -887,7 +902,34 @@ module tb_cdm_top;
             endcase
           end
         end
-        wait_payload(512, 88000, "payload after the requests");
+        // marker words counted over a known number of frames
+        begin
+          logic [15:0] first_count [4];
+          int unsigned first_edge;
+          int          frames;
+          telemetry_address = -1;
+          send_packet(8, 8'h00, '{16'h0404});
+          wait_sent();
+          note_telemetry_request();
+          first_edge = last_inject_edge;
+          while (telemetry_address < 0) @(negedge clk);
+          foreach (first_count[k]) first_count[k] = telemetry_value[k];
+          wait_cycles(3 * 8192);
+          telemetry_address = -1;
+          send_packet(8, 8'h00, '{16'h0404});
+          wait_sent();
+          note_telemetry_request();
+          frames = (last_inject_edge - first_edge + 4096) / 8192;
+          while (telemetry_address < 0) @(negedge clk);
+          for (int k = 0; k < 4; k++) begin
+            int delta;
+            delta = int'(16'(telemetry_value[k] - first_count[k]));
+            if (delta < frames - 1 || delta > frames + 1) begin
+              fail($sformatf("band %0d counted %0d marker words over %0d frames", k, delta, frames));
+            end
+          end
+        end
+        wait_payload(512, cycle + 6000, "payload after the requests");
         if (events_seen != 0) fail("realignment during the status run");
       end
 
