@@ -15,3 +15,9 @@ Each run of the place-and-route flow that decided something has a record here, a
    * - demod-p2
      - ``cdm_demod``
      - Pipelined loop filters, hold at the SRAM inputs
+   * - demod-p3
+     - ``cdm_demod``
+     - Core of 192 rows, abstract for the top
+   * - top-t1, top-t2
+     - ``cdm_top``
+     - Top through placement with the partition's abstract
