@@ -30,6 +30,11 @@ ci-checks: $(CHECK_ODB)
 paths: $(CHECK_ODB)
 	CHECK_ODB=$(CHECK_ODB) CHECK_SDC="$(SDC_func)" $(OPENROAD_CMD) -no_splash $(FLOW_ROOT)/scripts/report_paths.tcl
 
+# Register clock latencies at each corner
+.PHONY: latency
+latency: $(CHECK_ODB)
+	CHECK_ODB=$(CHECK_ODB) CHECK_SDC="$(SDC_func)" $(OPENROAD_CMD) -no_splash $(FLOW_ROOT)/scripts/report_latency.tcl
+
 # Picture of the placed level for the run records
 PICTURE_ODB ?= $(RESULTS_DIR)/3_place.odb
 PICTURE_RESOLUTION ?= 2.0

@@ -4,3 +4,4 @@ demod-p2,cdm_demod,detailed place,0.41,0.00,-0.67,,,645299,pipelined loop filter
 demod-p3,cdm_demod,detailed place,0.41,0.00,-0.63,,,667373,core grown to 192 rows; start 51.3% without synthesis buffers
 top-t1,cdm_top,detailed place,-3.60,-6200.81,-1.66,,,5151131,partition abstract of demod-p3; flow SDC with test_mode free
 top-t2,cdm_top,detailed place,-2.32,-71.20,-1.66,,,5152619,test_mode held in the flow; test pins 1.5 ns outside
+demod-c1,cdm_demod,clock tree,0.088,0.000,0.026,,,683466,tree and repair after re-reading the SDC; 238 hold buffers; register latency 1.97 ns mean at slow

@@ -4,10 +4,17 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Time a built tree as propagated, so that port budgets follow it
+set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 foreach part $::env(CHECK_SDC) {
   source $part
 }
 estimate_parasitics -placement
+
+# Report the worst setup and hold slack over both corners
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
 
 # List the worst path to each failing endpoint with its module, start and slack
 set count 0
