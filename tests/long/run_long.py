@@ -73,7 +73,7 @@ def run(binary, name, test, case, limit):
         last = ""
         for line in process.stdout:
             line = line.rstrip()
-            if line:
+            if line and not line.startswith("- "):
                 last = line
             if line.startswith(("cycle", "ERROR", "FIGURE", "BENCH")):
                 print(f"  {line}", flush=True)
