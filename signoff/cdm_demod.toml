@@ -50,7 +50,6 @@ input_ns = [0.0, 4.88]
 output_ns = [0.0, 4.88]
 driver = "sg13g2_buf_4"
 load_ff = 20
-against = "mean"
 
 # Scan is added by the flow
 [[inserted]]
