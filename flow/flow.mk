@@ -49,6 +49,13 @@ abstract:
 	  sed -i "1s/^library (cdm_demod)/library (cdm_demod_$$corner)/" $(LEVEL_RESULTS)/cdm_demod_$$corner.lib; \
 	done
 
+# Early sign-off of the constraints on the synthesized netlist, for a level
+# that CI does not place
+.PHONY: early-synth
+early-synth:
+	$(ORFS) netlist
+	cd $(PROJECT) && signoff run signoff/$(LEVEL).toml --early $(LEVEL_RESULTS)/1_2_yosys.v $(SIGNOFF_ARGS)
+
 # Any other ORFS target, e.g. make -f flow/flow.mk orfs-clean_place
 orfs-%:
 	$(ORFS) $*

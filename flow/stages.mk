@@ -42,3 +42,21 @@ PICTURE_RESOLUTION ?= 2.0
 picture: $(PICTURE_ODB)
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_PNG=$(PROJECT_ROOT)/runs/$(DESIGN_NAME)_placed.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -no_init -no_splash -exit $(FLOW_ROOT)/scripts/save_layout.tcl
+
+# Without the partition's abstract, Yosys writes the black-box partition with
+# its parameter list, which OpenROAD's reader refuses: strip it, since the
+# top sets no parameter of the partition.
+ifneq ($(PARTITION_RTL),)
+$(RESULTS_DIR)/1_synth.odb: $(RESULTS_DIR)/1_2_yosys.stripped
+$(RESULTS_DIR)/1_2_yosys.stripped: $(RESULTS_DIR)/1_2_yosys.v
+	perl -0pi -e 's/^(\s*cdm_demod) #\(.*?\n\s*\) /$$1 /gms' $<
+	touch $@
+endif
+
+# The synthesized netlist alone, for early sign-off of a level that CI does not place
+.PHONY: netlist
+ifneq ($(PARTITION_RTL),)
+netlist: $(RESULTS_DIR)/1_2_yosys.stripped
+else
+netlist: $(RESULTS_DIR)/1_2_yosys.v
+endif

@@ -3,6 +3,9 @@
 include = "signoff/cdm_top.limits.toml"
 design = "designs/cdm_top.json"
 
+[vars]
+partition = "build/flow/cdm_demod/results/ihp-sg13g2/cdm_demod/base"
+
 [files]
 synth = "build/flow/cdm_top/results/ihp-sg13g2/cdm_top/base/1_2_yosys.v"
 odb = "build/flow/cdm_top/results/ihp-sg13g2/cdm_top/base/6_final.odb"
@@ -15,9 +18,9 @@ model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 # The partition's abstract, one timing view per corner
 [[macro]]
 name = "cdm_demod"
-lef = "build/flow/cdm_demod/results/ihp-sg13g2/cdm_demod/base/cdm_demod.lef"
-gds = "build/flow/cdm_demod/results/ihp-sg13g2/cdm_demod/base/6_final.gds"
-lib = { slow = "build/flow/cdm_demod/results/ihp-sg13g2/cdm_demod/base/cdm_demod_slow.lib", typical = "build/flow/cdm_demod/results/ihp-sg13g2/cdm_demod/base/cdm_demod_typ.lib", fast = "build/flow/cdm_demod/results/ihp-sg13g2/cdm_demod/base/cdm_demod_fast.lib" }
+lef = "$partition/cdm_demod.lef"
+gds = "$partition/6_final.gds"
+lib = { slow = "$partition/cdm_demod_slow.lib", typical = "$partition/cdm_demod_typ.lib", fast = "$partition/cdm_demod_fast.lib" }
 report = "build/signoff/cdm_demod/report.json"
 
 # Modes, each read as clock, mode, then ports

@@ -5,16 +5,24 @@ export DESIGN_NICKNAME = cdm_top
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 LEVEL_DIR = $(FLOW_ROOT)/cdm_top
 
-# The partition comes in as its abstract: LEF and one Liberty view per corner
+# The partition comes in as its abstract: LEF and one Liberty view per corner.
+# Before the abstract exists (as in CI) synthesis reads the partition's RTL
+# and keeps the partition a black box.
 PARTITION ?= $(PROJECT_ROOT)/build/flow/cdm_demod/results/ihp-sg13g2/cdm_demod/base
+ifneq ($(wildcard $(PARTITION)/cdm_demod_slow.lib),)
 export ADDITIONAL_LEFS += $(PARTITION)/cdm_demod.lef
 export ADDITIONAL_SLOW_LIBS += $(PARTITION)/cdm_demod_slow.lib
 export ADDITIONAL_FAST_LIBS += $(PARTITION)/cdm_demod_fast.lib
 export ADDITIONAL_TYP_LIBS += $(PARTITION)/cdm_demod_typ.lib
 export ADDITIONAL_LIBS += $(PARTITION)/cdm_demod_typ.lib
+PARTITION_RTL =
+else
+PARTITION_RTL = $(PROJECT_ROOT)/rtl/demod/demod_pkg.sv $(filter-out %/demod_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/demod/*.sv)))
+endif
 
 # Synthesis: the top's own RTL, the partition as a black box
-export VERILOG_FILES = $(PROJECT_ROOT)/rtl/common/bist_engine.sv \
+export VERILOG_FILES = $(PARTITION_RTL) \
+                       $(PROJECT_ROOT)/rtl/common/bist_engine.sv \
                        $(PROJECT_ROOT)/rtl/common/clk_gate.sv \
                        $(PROJECT_ROOT)/rtl/common/rst_sync.sv \
                        $(PROJECT_ROOT)/rtl/common/sram_2p_256x32.sv \
