@@ -47,11 +47,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=fifo",
+      "+test=numerics",
       "+test=overflow",
       "+test=restart",
       "+test=reset",
+      "+test=ppm_fast",
+      "+test=ppm_slow",
       "+test=bist",
-      "+test=bist_fault"
+      "+test=bist_fault +expect_fail=2 +sram_stuck=*u_bank1*u_sram*,77,13,1",
+      "+test=bist_fault +expect_fail=3 +sram_decoder=*u_sram*,A,100,99",
+      "+test=bist_fault +expect_fail=3 +sram_decoder=*u_sram*,B,200,201",
+      "+test=bist_fault +expect_fail=3 +sram_couple=*u_sram*,41,40,7"
     ]
   },
   "spec": "doc/partition.rst",

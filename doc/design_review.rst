@@ -20,8 +20,8 @@ The plan was reviewed twice before design work, each time by readers who had onl
    * - R2
      - Pairing each band's latest marker merges frame n with frame n+1 at short frames and 300 us of skew. 480 us is 514 words, more than the FIFO holds.
      - serious
-     - The band frame length is a register (8,192 bytes by default). Pairing holds below half a frame. The usable skew is 476 us (510 words).
-     - ``tests/long`` skew run at 476 us, and one past it that reports overflow
+     - The band frame length is a register (8,192 bytes by default). Pairing holds below half a frame. The usable skew is 473 us (507 words), 3 words short of the plan's 476 us, which stays open.
+     - ``tests/long`` runs at 473 us and 470 us with realignment (pass), at 476 us (listed miss), and one past the reach
    * - R3
      - After a slip, frame sync relocks one word away, and every fourth byte is wrong while all lock bits read 1.
      - serious

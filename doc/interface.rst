@@ -230,7 +230,7 @@ Band registers (targets 0 to 4) are write-only over ``cfg_we``. Their values are
      - 0
      - Bit 0 restarts the band. The bit is a pulse.
 
-A write to an address that is not listed is ignored.
+A write to an address that is not listed is ignored. Register addresses do not wrap, so a write that must follow a restart command goes in the next packet. A ``DATA_WORDS`` write takes effect from the next data packet.
 
 Status registers
 ~~~~~~~~~~~~~~~~
@@ -289,6 +289,8 @@ Alignment
 
 Band k is fresh once ``mark_seen`` is 1 and ``wr_addr`` equals ``mark_addr`` + 1, so that the top has seen that marker word written. It stays fresh while ``mark_seen`` is 1 and (``wr_addr`` - ``mark_addr``) modulo 512 is at most ``FRAME_BYTES``/8 (and at most 512), until the contents are discarded, so that bands fresh on different frames are never paired. The top takes each band's ``FRAME_BYTES`` from the configuration writes that it passes on. When all four bands are fresh and in frame lock, every merged word written before the last event has been sent, and no BIST or BIST result packet is pending, each band's read address is set to its ``mark_addr``, merging starts and a lock status packet reports it. A FIFO wraps freely while the top is not aligned, and neither ``fifo_ovf`` nor a wrap counts as an event then. Pairing the bands on their markers is unambiguous while the differential delay is less than half a band frame.
 
+The usable skew is 507 words (473 us). At alignment the latest band holds 1 word past its marker, and the first lockstep read waits for 2 more. The earliest band then holds its skew plus 3 words, and the overflow rule allows 509 beyond the address after the last read. With a larger skew the bands are never fresh together, so the top does not align. No data packet and no event follow, and a lock status packet on request shows every band in frame lock with merging inactive.
+
 Lockstep reads
 ~~~~~~~~~~~~~~
 
@@ -305,9 +307,9 @@ The merger turns the four band words of one read into four merged words. Merged 
 Events and realignment
 ~~~~~~~~~~~~~~~~~~~~~~
 
-While aligned, each of these is an event: a band restart command, ``frm_lock`` falling in any band, ``fifo_ovf`` from any band after the first read since alignment has returned, unequal ``rd_mark`` flags, and a BIST start. On an event the top stops issuing reads at once and drops the reads in flight. It discards the contents of all four FIFOs by forgetting its read addresses and clearing every band's fresh state, and it waits for a new alignment. Merged words that reached the output buffer before the event are sent. The data packet that is open then ends after the last of them with the incomplete trailer, and the lock status packet that reports the event follows before any later data.
+While aligned, each of these is an event: a band restart command, ``frm_lock`` falling in any band, ``fifo_ovf`` from any band after the first read since alignment has returned, unequal ``rd_mark`` flags, and a BIST start. On an event the top stops issuing reads at once and drops the reads in flight. It discards the contents of all four FIFOs by forgetting its read addresses and clearing every band's fresh state, and it waits for a new alignment. Merged words that reached the output buffer before the event are sent. The data packet that is open then ends after the last of them with the incomplete trailer (if no data packet is open, those words are sent as one data packet with the incomplete trailer), and the lock status packet that reports the event follows before any later data.
 
-A stall of the decoder of up to 120 us, plus the FIFO's reach of 476 us less the present skew, loses nothing. A longer stall overflows a FIFO, which is reported and realigned. After a stall the decoder must take more than one byte per 8 clocks on average to drain the buffer.
+A stall of the decoder of up to 120 us, plus the FIFO's reach of 473 us less the present skew, loses nothing. A longer stall overflows a FIFO, which is reported and realigned. After a stall the decoder must take more than one byte per 8 clocks on average to drain the buffer.
 
 Output stream
 -------------
@@ -345,9 +347,9 @@ Memory BIST
 
 BIST starts when ``bist_start`` is sampled high or when bit 0 of the top's ``COMMAND`` is written, and no BIST is running. A BIST counts as running until its result packet starts, and a start before then is ignored. Because ``bist_start`` is sampled as a level, holding it high repeats BIST. The top stops reading at once, ends the data packet being sent after the merged word in progress with the incomplete trailer, discards the merged words not yet in a packet and sends ``bist_start`` to the four bands, which stop writing and clear their FIFO pointers. All ten SRAMs are then tested together by their own engines, through their BIST ports.
 
-Each engine runs one March C- pass with an all-zero or all-one background and every mask bit set. Port A writes and port B reads in ⇑(r0,w1) and ⇓(r1,w0). Port B writes and port A reads in ⇑(r1,w0) and ⇓(r0,w1). The first element ⇕(w0) writes through port A, and the last ⇕(r0) reads through port A. So each port writes in both directions, and a decoder fault on either port that also selects a lower or a higher address is found. A read-write element takes 2 cycles per address, and one idle cycle separates the elements, so no address is accessed on both ports in one cycle. No functional or BIST access is made in the cycle before or after a ``BIST_EN`` change. From the start to ``bist_done`` takes fewer than 4,000 cycles.
+Each engine runs one March C- pass with an all-zero or all-one background and every mask bit set. Port A writes and port B reads in ⇑(r0,w1) and ⇓(r1,w0). Port B writes and port A reads in ⇑(r1,w0) and ⇓(r0,w1). The first element ⇕(w0) writes through port A, and the last ⇕(r0) reads through port A. So each port writes in both directions, and a decoder fault on either port that also selects a lower or a higher address is found. A read-write element takes 2 cycles per address, and one idle cycle separates the elements, so no address is accessed on both ports in one cycle. No access is sampled at the last edge that samples the old ``BIST_EN`` value nor at the first edge that samples the new one. From the start to ``bist_done`` takes fewer than 4,000 cycles.
 
-``bist_done`` falls at the start and rises when all ten engines have finished. An engine that has not finished 3,990 cycles after its start is reported as failed. A BIST start is reported by the BIST result packet, not by a lock status packet. At a band, ``bist_done`` and ``bist_fail`` read 0 from the edge after ``bist_start`` is sampled, and ``bist_done`` rises 2,575 edges after that edge. ``bist_fail`` is 1 when any SRAM failed. Both hold until the next start. The BIST result packet goes out first, then the bands realign and data resume.
+``bist_done`` falls at the start and rises when all ten engines have finished. An engine that has not finished 3,990 cycles after its start is reported as failed. A BIST start is reported by the BIST result packet, not by a lock status packet. At a band, if ``bist_start`` is sampled at edge n, ``bist_done`` and ``bist_fail`` read 0 from edge n+1, and ``bist_done`` rises at edge n+2,575. ``bist_fail`` is 1 when any SRAM failed. Both hold until the next start. The BIST result packet goes out first, then the bands realign and data resume.
 
 Shared resources
 ----------------

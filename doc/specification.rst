@@ -36,8 +36,8 @@ Rates and sizes
      - one byte per 8 clocks, 17.125 MB/s
      - four bands
    * - Deskew FIFO
-     - 512 words, 478 us of one band, 476 us (510 words) usable
-     - 2 words are kept between writer and reader, and 510 x 128 x 7.30 ns = 476.6 us
+     - 512 words, 478 us of one band, 473 us (507 words) usable
+     - 2 words are kept between writer and reader, and the alignment costs 3 more (the latest band's marker and the 2-word read condition), so 507 x 128 x 7.30 ns = 473.7 us. The plan's 476 us (510 words) is not reached.
    * - Output buffer
      - 512 words, 2,048 bytes, 120 us at the output rate
      - 2,048 x 8 x 7.30 ns = 119.6 us
