@@ -6,7 +6,7 @@ export PROJECT_ROOT := $(abspath $(FLOW_ROOT)/..)
 SRAM_HOME = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
 
-# Corners: slow for setup, fast for hold, typical for reports
+# Corners: slow for setup, fast for hold
 export CORNERS = slow fast
 export ADDITIONAL_LEFS += $(SRAM_HOME)/lef/$(SRAM).lef
 export ADDITIONAL_GDS += $(SRAM_HOME)/gds/$(SRAM).gds

@@ -1,7 +1,4 @@
 # Flow driver
-#
-# make -f flow/flow.mk place LEVEL=cdm_demod
-# make -f flow/flow.mk ci-place LEVEL=cdm_demod
 
 LEVEL ?= cdm_demod
 FLOW_VARIANT ?= base
@@ -36,7 +33,7 @@ floorplan-check: global_place
 # Early sign-off of the constraints on the placed design
 .PHONY: early
 early: global_place
-	cd $(PROJECT) && signoff run signoff/$(LEVEL).toml --early $(LEVEL_RESULTS)/3_3_place_gp.odb
+	cd $(PROJECT) && signoff run signoff/$(LEVEL).toml --early $(LEVEL_RESULTS)/3_3_place_gp.odb $(SIGNOFF_ARGS)
 
 # Partition abstract for the top: LEF and one Liberty view per corner, each
 # written in a session of its own so that no view mixes corners. Each view

@@ -18,6 +18,9 @@ Each run of the place-and-route flow that decided something has a record here, a
    * - demod-p3
      - ``cdm_demod``
      - Core of 192 rows, abstract for the top
+   * - demod-p4
+     - ``cdm_demod``
+     - 13 taps, CI checks, floorplan check and early sign-off
    * - demod-c1
      - ``cdm_demod``
      - Clock tree and repair after re-reading the constraints

@@ -1,7 +1,7 @@
 Partition clock tree (demod-c1)
 ===============================
 
-The clock tree was built on demod-p3 with clusters of 8 sinks and buffers every 100 um, as the kit's fanout limit of 8 asks. Timing repair then ran in the flow's post-tree hook, after the constraints were read again with the tree built, so that the port budgets count from the registers' mean clock arrival. The tree step's own report shows the slack from before that hook.
+The clock tree was built on demod-p4 with clusters of 8 sinks and buffers every 100 um, as the kit's fanout limit of 8 asks. Timing repair then ran in the flow's post-tree hook, after the constraints were read again with the tree built, so that the port budgets count from the registers' mean clock arrival. The tree step's own report shows the slack from before that hook.
 
 The hook repaired setup first and then hold::
 
@@ -16,19 +16,19 @@ Hold repair started at -0.507 ns on ``A_DIN[3]`` of SRAM 1. Most of the hold buf
    :header-rows: 1
 
    * - Figure, functional mode, both corners, placement parasitics
-     - demod-p3 (ideal clock)
+     - demod-p4 (ideal clock)
      - demod-c1
    * - Setup WNS
-     - +0.41 ns
+     - -0.08 ns
      - +0.088 ns
    * - Setup TNS
-     - 0.00 ns
+     - -2.01 ns
      - 0.00 ns
    * - Hold WNS
-     - -0.63 ns
+     - -0.66 ns
      - +0.026 ns
    * - Cell area
-     - 667,373 um2 (62%)
+     - 638,462 um2 (59%)
      - 683,466 um2 (63%)
 
 The registers' clock arrivals (``make -f flow/flow.mk latency``, SRAMs and clock gates aside):

@@ -1,7 +1,8 @@
 run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 demod-p1,cdm_demod,global place,-1.13,-28.06,-0.66,,,602169,first RTL; 7.30 ns slow corner; ideal clock; loop filters not yet pipelined
 demod-p2,cdm_demod,detailed place,0.41,0.00,-0.67,,,645299,pipelined loop filters; hold miss at SRAM data pins before the tree
-demod-p3,cdm_demod,detailed place,0.41,0.00,-0.63,,,667373,core grown to 192 rows; start 51.3% without synthesis buffers
+demod-p3,cdm_demod,detailed place,0.41,0.00,-0.63,,,667373,core grown to 192 rows; 17 taps; abstract for the top
+demod-p4,cdm_demod,detailed place,-0.08,-2.01,-0.66,,,638462,13 taps; start 51.3% without synthesis buffers; reset recovery path
 top-t1,cdm_top,detailed place,-3.60,-6200.81,-1.66,,,5151131,partition abstract of demod-p3; flow SDC with test_mode free
 top-t2,cdm_top,detailed place,-2.32,-71.20,-1.66,,,5152619,test_mode held in the flow; test pins 1.5 ns outside
 demod-c1,cdm_demod,clock tree,0.088,0.000,0.026,,,683466,tree and repair after re-reading the SDC; 238 hold buffers; register latency 1.97 ns mean at slow
