@@ -27,9 +27,11 @@ export MAKE_TRACKS = $(FLOW_ROOT)/scripts/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_ROOT)/scripts/fastroute.tcl
 export TAPCELL_TCL = $(FLOW_ROOT)/scripts/tapcell.tcl
 
-# Placement hooks
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/scripts/scan_stitch.tcl
+# Scan: swap the flops before the grid, stitch them once placed
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/scripts/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/scripts/scan_stitch.tcl
+
+# Placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/scripts/global_connect.tcl
 
 # Repair

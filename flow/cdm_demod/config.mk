@@ -19,11 +19,12 @@ export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export MACRO_EDGE_GAP = 22
 export MACRO_SPACING = 40
 export MACRO_PIN_HALO = 10
+# Cut the rows beside and between the SRAMs too: the strips are too narrow to use.
 export MACRO_SIDE_HALO = 24
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 
-# Scan: four chains, all flops but none excluded at this level
+# Scan: four chains through every flop
 export SCAN_CHAINS = 4
 export SCAN_FLOP = sg13g2_sdfrbp_1
 
