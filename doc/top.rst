@@ -131,15 +131,18 @@ The history holds the newest 21 samples and shifts only on an accepted sample, t
      - history, phase and one-hot slot selects
      - 21 x (12 + 12)
    * - n+2
+     - the selected digits of every slot
+     - 6 x 3 x 2 x 22
+   * - n+3
      - sum of each tap's three slots (tap 0 also adds the correction)
      - 6 x 2 x 22
-   * - n+3
+   * - n+4
      - branch sum v(3-q)
      - 2 x 22
-   * - n+4
+   * - n+5
      - for q = 0, 1, 2 the branch is held; for q = 3 the first DFT stage
      - 8 x 24
-   * - n+5
+   * - n+6
      - ``sb_i``, ``sb_q`` of every band and ``sb_valid``
      - 4 x (14 + 14), 4 x 1
 
@@ -150,7 +153,7 @@ The first DFT stage forms, for each rail, v0+v2, v0-v2, v1+v3 and v1-v3, and add
 * band 2: (v0+v2) - (v1+v3)
 * band 3: (v0-v2) - j(v1-v3)
 
-and bits 23:10 of each 24-bit result are loaded into the output registers. This rounds half up. The branch sums are exact in 22 bits and the DFT in 24 bits. ``sb_valid`` is a one-cycle pulse in all four bands together, 5 edges after the sample 4m+3 was captured at the pins.
+and bits 23:10 of each 24-bit result are loaded into the output registers. This rounds half up. The branch sums are exact in 22 bits and the DFT in 24 bits. ``sb_valid`` is a one-cycle pulse in all four bands together, 6 edges after the sample 4m+3 was captured at the pins. The selected digits are registered before their sum because, placed in the narrow west column, the select fanout and the three-digit sum missed the cycle by 2.3 ns together.
 
 Configuration parser
 --------------------

@@ -88,6 +88,11 @@ module channelizer (
   logic [SUM_BITS-1:0]    term_q [DEPTH][SLOTS];
   logic [SUM_BITS-1:0]    correction;
 
+  logic                   picked_valid;
+  logic [1:0]             picked_phase;
+  logic [SUM_BITS-1:0]    picked_i [DEPTH][SLOTS];
+  logic [SUM_BITS-1:0]    picked_q [DEPTH][SLOTS];
+
   logic                   s1_valid;
   logic [1:0]             s1_phase;
   logic [SUM_BITS-1:0]    product_i [DEPTH];
@@ -183,9 +188,32 @@ module channelizer (
     end
   end
 
+  // Register the selected digits, so that the select fanout and the digit sum take a cycle each
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      picked_valid <= 1'b0;
+      picked_phase <= '0;
+      for (int tap = 0; tap < DEPTH; tap++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          picked_i[tap][slot] <= '0;
+          picked_q[tap][slot] <= '0;
+        end
+      end
+    end else begin
+      picked_valid <= s0_valid;
+      picked_phase <= s0_phase;
+      for (int tap = 0; tap < DEPTH; tap++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          picked_i[tap][slot] <= term_i[tap][slot];
+          picked_q[tap][slot] <= term_q[tap][slot];
+        end
+      end
+    end
+  end
+
   // Add back one for every inverted digit
   always_comb begin
-    case (s0_phase)
+    case (picked_phase)
       2'd0:    correction = SUM_BITS'(negative_terms(0));
       2'd1:    correction = SUM_BITS'(negative_terms(1));
       2'd2:    correction = SUM_BITS'(negative_terms(2));
@@ -203,13 +231,13 @@ module channelizer (
         product_q[tap] <= '0;
       end
     end else begin
-      s1_valid <= s0_valid;
-      s1_phase <= s0_phase;
-      product_i[0] <= term_i[0][0] + term_i[0][1] + term_i[0][2] + correction;
-      product_q[0] <= term_q[0][0] + term_q[0][1] + term_q[0][2] + correction;
+      s1_valid <= picked_valid;
+      s1_phase <= picked_phase;
+      product_i[0] <= picked_i[0][0] + picked_i[0][1] + picked_i[0][2] + correction;
+      product_q[0] <= picked_q[0][0] + picked_q[0][1] + picked_q[0][2] + correction;
       for (int tap = 1; tap < DEPTH; tap++) begin
-        product_i[tap] <= term_i[tap][0] + term_i[tap][1] + term_i[tap][2];
-        product_q[tap] <= term_q[tap][0] + term_q[tap][1] + term_q[tap][2];
+        product_i[tap] <= picked_i[tap][0] + picked_i[tap][1] + picked_i[tap][2];
+        product_q[tap] <= picked_q[tap][0] + picked_q[tap][1] + picked_q[tap][2];
       end
     end
   end
