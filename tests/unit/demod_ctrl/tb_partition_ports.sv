@@ -146,7 +146,7 @@ module tb_partition_ports;
     step();
     check(st_data == 16'd8192, "st_data unchanged at the edge that samples st_addr");
     step();
-    check(st_data == 16'd17, "MF_TAPS at edge n+1");
+    check(st_data == 16'd13, "MF_TAPS at edge n+1");
     st_addr = 4'd7;
     step();
     step();

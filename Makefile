@@ -1,0 +1,34 @@
+# Aalborg-CDM
+
+LEVEL ?= cdm_demod
+PYTHON ?= python3
+SIGNOFF_JOBS ?= 8
+
+.PHONY: ci bench mutants unit long cases place early picture
+
+# CI: sign-off's function checks, unit tests, the partition through global placement, early sign-off
+ci:
+	$(PYTHON) scripts/ci.py
+
+bench:
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/bench/$(LEVEL)
+
+mutants:
+	signoff run signoff/$(LEVEL).toml --only mutants -j $(SIGNOFF_JOBS) --out build/mutants/$(LEVEL)
+
+unit:
+	$(PYTHON) tests/unit/demod_dsp/run.py
+	$(PYTHON) tests/unit/demod_ctrl/run.py
+	$(PYTHON) tests/unit/top/run_tests.py
+
+long:
+	$(PYTHON) tests/long/run_long.py
+
+# Rebuild the generated cases from the models
+cases:
+	PYTHONPATH=model $(PYTHON) -m cdm_model.stimulus --all
+	$(PYTHON) tests/unit/demod_dsp/gen_vectors.py --out tests/cases/unit_demod_dsp
+
+# Flow stages of one level, one database per stage under build/flow
+place early picture:
+	$(MAKE) -f flow/flow.mk $(subst place,global_place,$@) LEVEL=$(LEVEL)
