@@ -48,10 +48,10 @@ Rates and sizes
      - RM_IHPSG13_2P_256x32_c2_bm_bist, 702.83 x 136.97 um, 96,267 um\ :sup:`2`
      - IHP SG13G2 SRAM library, ten in all
    * - Cells
-     - 17,000 per partition, 15,000 at the top
-     - estimate, corrected after trial synthesis
+     - 25,719 per partition, 14,174 at the top
+     - trial synthesis at ``MF_TAPS`` 13, logic cells without buffers and ties, SRAMs and partitions counted as one cell each (planned 17,000 and 15,000)
 
-The matched filter length ``MF_TAPS`` (odd, 13 to 21, default 17) is the sizing parameter. It is set once, after the first synthesis, to bring the partition nearest 17,000 cells. Throughput does not depend on it.
+The matched filter length ``MF_TAPS`` (odd, 13 to 21) is the sizing parameter. It was set once, after the first synthesis, to bring the partition nearest 17,000 cells. The demodulator chain alone synthesised to 22,256 cells at 13 taps, 22,448 at 15, 23,707 at 17, 24,010 at 19 and 25,262 at 21, so ``MF_TAPS`` is 13. Even so the partition is about 1.5 times its planned size, because the chain has 16 multipliers and about 2,400 flops. Throughput does not depend on ``MF_TAPS``.
 
 Clocks, modes and resets
 ------------------------
@@ -114,16 +114,37 @@ At the top, the limits give the sample link an input delay of 2.9 ns and the AXI
 
 The converter launches ``smp_*`` from its own edge of ``clk``, which is the pin edge and not the mean arrival inside. The project's flat timing check therefore also launches ``smp_*`` from the ``clk`` pin without tree latency, at both corners. To close both checks, the ``link_rx`` capture flops are clocked from an early tap of the trunk at the SW corner, and the sample inputs carry a delay that tracks the tree. With a capture latency L, the inputs need at least L plus the hold margin at the fast corner and at most 4.0 ns plus L at the slow corner (7.30 - 0.22 - 2.9 less the flop's setup).
 
-Every partition port except ``clk``, ``rst_n``, ``test_mode`` and ``scan_en`` is registered on the partition side within about 50 um of its pin, and the top registers the other end. The split of the cycle between the levels is given in the partition's sign-off configuration and in its SDC.
+Every partition port except ``clk``, ``rst_n``, ``test_mode`` and ``scan_en`` is registered on the partition side within about 50 um of its pin, and the top registers the other end. Each such path runs from a register in one level to a register in the other. Each level counts its budgets from the mean clock arrival at its own registers, and the two means may differ by the 0.3 ns skew budget between the levels. Of the 7.30 ns cycle, 0.22 ns is setup uncertainty and 0.3 ns that skew, which leaves 6.78 ns for the two halves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Budget
+     - Contents
+   * - Partition side
+     - 2.2 ns
+     - port register next to the pin and the pin buffer (about 0.9 ns at the slow corner with derate), plus up to 0.3 ns of the register's offset from the mean
+   * - Top side
+     - 4.58 ns
+     - register, up to about 1.5 mm of repeated wire from a column to the farthest band, and setup
+   * - Partition SDC
+     - 4.88 ns
+     - input and output delay, 7.30 - 0.22 - 2.2, from the mean arrival; the 0.3 ns skew is the difference to the top's 4.58 ns
+   * - ``rst_n``
+     - 3.0 ns outside
+     - the top's reset register and about 2.5 mm to the farthest band, leaving 4.08 ns for the partition's reset tree as a recovery path
+
+Minimum delays are 0 on both sides, so the top's registers and wires must give at least the skew plus a port register's hold at the fast corner. The flat timing check shows this. ``test_mode`` and ``scan_en`` take the same 3.0 ns as ``rst_n``, but every sign-off mode holds them by case analysis. At the top, the test pins on the south edge keep 1.5 ns outside.
 
 Floorplan
 ---------
 
-The partition is a rectangle of about 1,490 x 650 um of core at 52% starting utilization, counted as standard cells and SRAMs over core area after synthesis. The two SRAMs sit side by side along the north edge, unrotated, with their pins facing south into the logic. They stand 22 um from the west and east core edges and 40 um apart (22 + 702.83 + 40 + 702.83 + 22 = 1,490 um). A halo of 10 um on the pin edge lets the capture flops sit next to the pins. Below them, 650 - 137 - 10 = 503 um of height is left for logic. The datapath runs west to east in that band: matched filter and interpolator in the west third, loops and frame sync in the middle, packer and FIFO control under the SRAMs' address pins, and the ``DOUT`` capture rows along both pin edges. Read data are collected east to the output registers. The BIST engines sit at the middle of each pin edge, and the scan and BIST pins at the west end of the south edge.
+The partition is a rectangle with a core of 1,490.4 x 725.76 um (192 rows) inside a die of 1,530.72 x 756.0 um. Its height follows from trial synthesis at 52% starting utilization, counted as standard cells and SRAMs over core area without the synthesis buffers: 25,719 logic cells and the two SRAMs give 51.3%. The plan's 650 um of core height assumed 17,000 cells. The two SRAMs sit side by side along the north edge, unrotated, with their pins facing south into the logic. They stand 22 um from the west and east core edges and 40 um apart (22 + 702.83 + 40 + 702.83 + 22 = 1,490 um). A halo of 10 um on the pin edge lets the capture flops sit next to the pins. Below them, 725.76 - 136.97 - 10 = 579 um of height is left for logic. The datapath runs west to east in that band: matched filter and interpolator in the west third, loops and frame sync in the middle, packer and FIFO control under the SRAMs' address pins, and the ``DOUT`` capture rows along both pin edges. Read data are collected east to the output registers. The BIST engines sit at the middle of each pin edge, and the scan and BIST pins at the west end of the south edge.
 
-The top is a rectangle of about 2,040 x 2,870 um. The four partitions are stacked north to south with 50 um channels, ``u_band0`` at the south. A west column about 160 um wide holds ``link_rx`` and ``rst_sync`` at the SW corner, the channelizer at mid height, the configuration parser and the BIST controller. An east column about 340 um wide holds the deskew reader, the merger, the packetizer and the AXI stage at mid height. The two output-buffer SRAMs stand along the east edge, turned so that their pins face west, with the AXI pins in the gap between them. Every band's samples enter its west edge from the west column, and its read port faces the east column, so the channels carry only test and BIST wires. Test pins lie along the south edge.
+The top is a rectangle of 2,040 x 3,280 um, taller than the plan's 2,870 um because each partition is 756 um high (4 x 756 + 3 x 49.14 channels + the south and north margins). The four partitions are stacked north to south with channels of 49.14 um (13 rows), ``u_band0`` at the south. A west column about 160 um wide holds ``link_rx`` and ``rst_sync`` at the SW corner, the channelizer at mid height, the configuration parser and the BIST controller. An east column about 340 um wide holds the deskew reader, the merger, the packetizer and the AXI stage at mid height. The two output-buffer SRAMs stand along the east edge, turned so that their pins face west, with the AXI pins in the gap between them. Every band's samples enter its west edge from the west column, and its read port faces the east column, so the channels carry only test and BIST wires. Test pins lie along the south edge.
 
-Signals use Metal1 to Metal5 at both levels. The partition's grid is Metal5 stripes, which also cross the SRAMs' Metal4 supply pins, and TopMetal1 stripes that carry its supply pins. The top's grid is Metal5, TopMetal1 and TopMetal2, with TopMetal2 joining each partition's TopMetal1 pins. The static IR drop limit of 3% per rail is shared out as 1.5% in each partition and 1.5% at the top, because the drops of the two levels add.
+Signals use Metal1 to Metal5 at both levels. The partition's grid has Metal5 stripes over the SRAMs, where they cross the SRAMs' Metal4 supply pins, and TopMetal1 stripes that carry its supply pins. Over the rows the cell rails join TopMetal1 directly, because Metal5 stripes across the rows blocked the rails' via stacks. At the top, TopMetal1 straps cross the turned SRAMs' Metal4 pins, since Metal5 would run parallel to them. The top's grid is Metal5, TopMetal1 and TopMetal2, with TopMetal2 joining each partition's TopMetal1 pins. The static IR drop limit of 3% per rail is shared out as 1.5% in each partition and 1.5% at the top, because the drops of the two levels add.
 
 Clock structure
 ---------------
