@@ -78,8 +78,9 @@ module tb_cdm_demod;
   );
 
   // Loop telemetry of the bit-exact model, one entry per clock
-  localparam int MAX_TRACE = 1 << 15;
+  localparam int MAX_TRACE = 1 << 16;
   logic [51:0] trace [0:PARAM_COUNT+MAX_TRACE-1];
+  int          trace_header = PARAM_COUNT;
 
   // Stimulus and expected words
   logic [27:0] samples [0:MAX_SAMPLES-1];
@@ -464,6 +465,8 @@ module tb_cdm_demod;
   // Run BIST and check its result
   task automatic run_bist(logic [1:0] expect_fail, output int cycles);
     int unsigned start;
+    int unsigned first_fail;
+    int          fail_due;
     logic [15:0] status;
     @(negedge clk);
     bist_start = 1'b1;
@@ -474,7 +477,9 @@ module tb_cdm_demod;
     armed = 0;
     @(negedge clk);
     if (bist_done !== 1'b0 || bist_fail !== 2'b00) fail("bist_done or bist_fail not 0 at the edge after bist_start is sampled");
+    first_fail = 0;
     while (bist_done !== 1'b1) begin
+      if (first_fail == 0 && bist_fail !== 2'b00) first_fail = cycle;
       if (cycle > start + 4000) begin
         fail("BIST not done within 4,000 cycles");
         cycles = -1;
@@ -484,7 +489,17 @@ module tb_cdm_demod;
       @(negedge clk);
     end
     cycles = cycle - start;
+    if (first_fail == 0 && bist_fail !== 2'b00) first_fail = cycle;
     $display("cycle %0d: BIST done %0d edges after the edge that sampled bist_start, bist_fail %b", cycle, cycles, bist_fail);
+
+    // A lone stuck cell is first seen by the read of its address in the first element that expects the other value.
+    fail_due = stuck_fail_edge();
+    if (fail_due > 0) begin
+      $display("cycle %0d: bist_fail rose %0d edges after the edge that sampled bist_start, the stuck cell is read for edge %0d",
+               cycle, first_fail - start, fail_due);
+      if (first_fail - start != fail_due) fail($sformatf("bist_fail rose %0d edges after the start, the March C- schedule gives %0d",
+                                                          first_fail - start, fail_due));
+    end
     // The contract's "2,575 edges after that edge" can count from the sampling edge or the one after it.
     if (cycles != 2575 && cycles != 2576) fail($sformatf("bist_done rose %0d edges after the edge that sampled bist_start, not 2,575 or 2,576", cycles));
     if (bist_fail !== expect_fail) fail($sformatf("bist_fail %b, expected %b", bist_fail, expect_fail));
@@ -492,6 +507,29 @@ module tb_cdm_demod;
     if (status !== {1'b1, 13'b0, expect_fail}) fail($sformatf("status register 7 reads %h after BIST", status));
     clear_pending = 0;
   endtask
+
+  // Edge at which bist_fail shows a lone stuck cell, counted from the edge that samples bist_start, or 0
+  // A 1 stuck in a cell is read first by port B in the up element r0,w1 (engine edge 262 + 2i), a 0 by port A in
+  // the up element r1,w0 (engine edge 775 + 2i). The engine starts one edge after the start is sampled, compares
+  // two edges after the read, and the port register shows the result one edge later.
+  function automatic int stuck_fail_edge();
+    string text;
+    int    fields [$];
+    int    value;
+    if (!$value$plusargs("sram_stuck=%s", text)) return 0;
+    if ($test$plusargs("sram_couple") || $test$plusargs("sram_decoder")) return 0;
+    value = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        fields.push_back(value);
+        value = 0;
+      end else if (text[i] >= "0" && text[i] <= "9") begin
+        value = value * 10 + (text[i] - "0");
+      end
+    end
+    if (fields.size() != 4) return 0;
+    return 1 + (fields[3] != 0 ? 262 : 775) + 2 * fields[1] + 3;
+  endfunction
 
   // Start traffic and the reader, then wait for the first checked words
   task automatic start_traffic();
@@ -543,12 +581,27 @@ module tb_cdm_demod;
     end
   endtask
 
+  // Reset pulse between two rising edges, with the outputs checked at once
+  task automatic short_reset();
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    clear_pending = 1;
+    armed = 0;
+    playing = 0;
+    #(period_ns / 8.0);
+    check_reset_outputs();
+    @(negedge clk);
+    #(period_ns / 8.0);
+    rst_n = 1'b1;
+  endtask
+
   // Model entry of the trace section for observation i at a clock offset
   function automatic logic [51:0] trace_entry(int section, int length, int i, int offset);
     int index;
     index = i - offset;
     if (index < 0 || index >= length) return 52'hx;
-    return trace[PARAM_COUNT + section + index];
+    return trace[trace_header + section + index];
   endfunction
 
   // Model value of a status register, lock bits only for register 0
@@ -751,6 +804,9 @@ module tb_cdm_demod;
         rst_n = 1'b0;
         clear_pending = 1;
         armed = 0;
+        if (wr_addr === 0) fail("wr_addr is 0 before the reset, the reset check proves nothing");
+        #(period_ns / 8.0);
+        check_reset_outputs();
         wait_cycles(3);
         check_reset_outputs();
         playing = 1;
@@ -856,27 +912,54 @@ module tb_cdm_demod;
       "numerics": begin
         int          taps;
         int          length;
-        cycle_limit = 60000;
+        int          sections;
+        int          loaded;
+        cycle_limit = 150000;
         $readmemh("tests/cases/demod_nominal.tel.hex", trace);
         if (trace[0] !== 52'hCD3A0001) fail("tests/cases/demod_nominal.tel.hex is missing or not a trace");
         taps = int'(trace[1]);
         length = int'(trace[2]);
+        sections = int'(trace[3]);
+        trace_header = PARAM_COUNT + 16 * sections;
         read_status(4'd9, value);
         if (value != taps) fail($sformatf("trace made for %0d taps, the design has %0d: rebuild the cases with --taps %0d", taps, value, value));
+        loaded = 0;
 
-        // from reset, with an initial carrier frequency loaded by a restart
-        write_register(8'h12, 16'(trace[3]));
-        write_register(8'h1F, 16'h0001);
-        wait_cycles(60);
-        compare_telemetry(0, length, "after a CAR_FREQ write and a restart");
+        for (int section = 0; section < sections; section++) begin
+          int    block;
+          int    kind;
+          int    writes;
+          string what;
+          block = PARAM_COUNT + 16 * section;
+          kind = int'(trace[block + 1]);
+          writes = int'(trace[block + 2]);
+          if (int'(trace[block]) != loaded) begin
+            loaded = int'(trace[block]);
+            load_case(loaded == 0 ? "demod_nominal" : "demod_sweep");
+          end
+          $display("cycle %0d: numerics section %0d, %s with %0d register writes", cycle, section,
+                   kind == 0 ? "restart" : "reset", writes);
 
-        // from a reset in mid-traffic, so that every register starts from a used state
-        @(posedge clk);
-        #(period_ns / 4.0);
-        rst_n = 1'b0;
-        wait_cycles(3);
-        rst_n = 1'b1;
-        compare_telemetry(length, length, "after a reset in mid-traffic");
+          if (kind == 0) begin
+            // register writes, then a restart that loads CAR_FREQ
+            for (int w = 0; w < writes; w++) write_register(8'(trace[block + 3 + w] >> 16), 16'(trace[block + 3 + w]));
+            write_register(8'h1F, 16'h0001);
+            wait_cycles(60);
+            what = $sformatf("section %0d after a restart", section);
+            compare_telemetry(section * length, length, what);
+          end else begin
+            // a reset between two edges with samples in flight, at four phases of the sample slot
+            for (int phase = 0; phase < 4; phase++) begin
+              playing = 1;
+              wait_cycles(200 + phase);
+              short_reset();
+              clear_pending = 0;
+              for (int w = 0; w < writes; w++) write_register(8'(trace[block + 3 + w] >> 16), 16'(trace[block + 3 + w]));
+              what = $sformatf("section %0d after a reset at phase %0d", section, phase);
+              compare_telemetry(section * length, length, what);
+            end
+          end
+        end
       end
 
       "bist_fault": begin

@@ -97,23 +97,24 @@ def quantise(signal, bits):
     return ((i & mask) << bits) | (q & mask)
 
 
-def top_samples(bands, count, noise=0.0, seed=7):
+def top_samples(bands, count, noise=0.0, seed=7, amplitudes=None):
     """Converter words of the four bands, band k shifted up by k/4 of the sample rate."""
     t = np.arange(count, dtype=float)
     total = np.zeros(count, dtype=complex)
-    for band in bands:
+    for number, band in enumerate(bands):
         shift = np.exp(1j * math.pi / 2 * band.index * t)
-        total += band.baseband(t, TOP_SAMPLES_PER_SYMBOL, TOP_AMPLITUDE) * shift
+        amplitude = amplitudes[number] if amplitudes else TOP_AMPLITUDE
+        total += band.baseband(t, TOP_SAMPLES_PER_SYMBOL, amplitude) * shift
     if noise:
         generator = np.random.default_rng(seed)
         total += noise * (generator.standard_normal(count) + 1j * generator.standard_normal(count))
     return quantise(total, 12)
 
 
-def band_samples(band, count, noise=0.0, seed=7):
+def band_samples(band, count, noise=0.0, seed=7, amplitude=BAND_AMPLITUDE):
     """Subband words of one band at two samples per symbol."""
     t = np.arange(count, dtype=float)
-    signal = band.baseband(t, BAND_SAMPLES_PER_SYMBOL, BAND_AMPLITUDE)
+    signal = band.baseband(t, BAND_SAMPLES_PER_SYMBOL, amplitude)
     if noise:
         generator = np.random.default_rng(seed)
         signal += noise * (generator.standard_normal(count) + 1j * generator.standard_normal(count))
@@ -254,7 +255,76 @@ def ppm_slip_top(out_dir):
                 frame_bytes // 4, False, len(entries), extra, slip_band, alternate)
 
 
-def demod_case(out_dir, name, ppm, frames, periodic, fraction, carrier_turns, seed):
+# Numerics run of the top: band 0 loud and fast with a carrier offset that turns its NCO, band 3 at a
+# level that puts its window sums near a power of two, register writes to every target, and
+# restarts and a gain change in mid-traffic. Telemetry is requested every REQUEST_SPACING cycles.
+NUMERICS_SAMPLES = 60000
+NUMERICS_AMPLITUDES = (850, 200, 200, 230)
+REQUEST_SPACING = 320
+REQUEST_ORDER = (1, 2, 3, 0, 4, 5)
+NUMERICS_LOOP_SETTINGS = (
+    (0x42, 0x63, 0x0000, 0x54, 200, 150),
+    (0x31, 0x84, 0xFFF0, 0x65, 230, 170),
+    (0x53, 0x72, 0x0008, 0x43, 210, 128),
+    (0x32, 0x73, 0x0000, 0x54, 224, 160),
+)
+
+
+def numerics_packets():
+    """Configuration packets of the top's numerics run as (stream cycle, words)."""
+    packets = [
+        (20, level.config_packet(level.TARGET_ALL_BANDS, level.BAND_FRAME_BYTES, [256])),
+        (40, level.config_packet(0, level.BAND_COMMAND, [1])),
+    ]
+    for k, settings in enumerate(NUMERICS_LOOP_SETTINGS):
+        packets.append((60 + 20 * k, level.config_packet(k, 0x10, list(settings))))
+    packets.append((160, level.config_packet(level.TARGET_ALL_BANDS, level.BAND_COMMAND, [1])))
+    changes = {
+        30000: level.config_packet(2, 0x11, [0x62]),
+        31500: level.config_packet(1, level.BAND_COMMAND, [1]),
+        33000: level.config_packet(3, level.BAND_COMMAND, [1]),
+        34500: level.config_packet(0, 0x10, [0x41]),
+    }
+    packets += sorted(changes.items())
+    busy = set(changes)
+    cycle = 400
+    number = 0
+    while cycle < NUMERICS_SAMPLES - 400:
+        if not any(abs(cycle - other) < 40 for other in busy):
+            address = REQUEST_ORDER[number % len(REQUEST_ORDER)]
+            if number in (40, 41, 42):
+                address = (6, 8, 9)[number - 40]
+            packets.append((cycle, level.config_packet(level.TARGET_TOP, level.TOP_COMMAND, [0x0004 | address << 8])))
+            number += 1
+        cycle += REQUEST_SPACING
+    return sorted(packets)
+
+
+def numerics_top(out_dir, taps):
+    """Stream, expected band words and telemetry trace of the top's numerics run."""
+    from . import top_trace
+    frame_bytes = 256
+    frames = 10
+    delays = [1, 0, 3, 2]
+    fractions = [0.40, 0.85, 0.15, 0.60]
+    ppms = [1500.0, -100.0, 100.0, 0.0]
+    carriers = [3.0e-3, -1.2e-4, 0.8e-4, -2.0e-4]
+    phases = [0.7, -1.9, 2.8, -0.3]
+    bands = []
+    for k in range(4):
+        stream = level.band_stream(k, frames, frame_bytes, seed=51)
+        bands.append(Band(k, stream, 16 * delays[k] + fractions[k] + 40, ppm=ppms[k], carrier=carriers[k],
+                          phase=phases[k], seed=500 + k))
+    samples = top_samples(bands, NUMERICS_SAMPLES, noise=1.5, seed=24, amplitudes=NUMERICS_AMPLITUDES)
+    entries, values, _ = top_trace.trace(samples, numerics_packets(), taps)
+    write_entries(out_dir / "top_numerics.smp.hex", "top_numerics", entries, 7)
+    extra = {PARAM_DELAY_WORDS + k: delays[k] + 3 for k in range(4)}
+    write_bands(out_dir / "top_numerics.band.hex", "top_numerics", [level.words_of(b.stream) for b in bands],
+                frame_bytes // 4, False, len(entries), extra)
+    top_trace.write_trace(out_dir / "top_numerics.tel.hex", "top_numerics", values)
+
+
+def demod_case(out_dir, name, ppm, frames, periodic, fraction, carrier_turns, seed, amplitude=BAND_AMPLITUDE):
     """One band at two samples per symbol for the partition bench."""
     frame_bytes = 256
     stream = level.band_stream(1, frames, frame_bytes, seed=seed)
@@ -263,7 +333,7 @@ def demod_case(out_dir, name, ppm, frames, periodic, fraction, carrier_turns, se
     carrier = carrier_turns / symbols if periodic else carrier_turns
     band = Band(1, stream, fraction if periodic else 24 + fraction, ppm=ppm, carrier=carrier, phase=0.9,
                 periodic=periodic, seed=seed)
-    samples = band_samples(band, count, noise=3.0, seed=seed)
+    samples = band_samples(band, count, noise=3.0, seed=seed, amplitude=amplitude)
     write_entries(out_dir / f"{name}.sb.hex", name, [int(v) for v in samples], 7)
     write_bands(out_dir / f"{name}.band.hex", name, [level.words_of(stream)], frame_bytes // 4, periodic, count)
     return samples
@@ -274,19 +344,47 @@ def signed(value, bits):
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
-def demod_trace(out_dir, name, samples, taps, cycles, car_freq_init=64):
+# Sections of the partition's numerics run: the sample case, the band register writes made
+# before the start, and whether the section starts with a restart or a reset.
+# The sweep case is loud enough to saturate the derotator, and its carrier offset, loaded
+# through CAR_FREQ, turns the NCO through every table entry in both half planes.
+NUMERICS_CASES = ("demod_nominal", "demod_sweep")
+SWEEP_CAR_FREQ = -393
+SECTION_RESTART = 0
+SECTION_RESET = 1
+NUMERICS_SECTIONS = (
+    (0, SECTION_RESTART, ((0x12, 64),)),
+    (0, SECTION_RESET, ()),
+    (1, SECTION_RESTART, ((0x12, SWEEP_CAR_FREQ & 0xFFFF), (0x11, 0xB4), (0x13, 0xAB),
+                          (0x14, 0x11F), (0x15, 0x15F))),
+    (1, SECTION_RESTART, ((0x10, 0xC0), (0x11, 0x28), (0x13, 0x00), (0x14, 0x000), (0x15, 0x000))),
+)
+TRACE_HEADER = PARAM_COUNT + 16 * len(NUMERICS_SECTIONS)
+
+
+def demod_trace(out_dir, name, cases, taps, cycles):
     """Lock bits and loop telemetry of the bit-exact demodulator model, one entry per clock from the first sample.
 
-    Section A starts from reset with a CAR_FREQ write and a restart well ahead of the samples, section B
-    from reset alone. Each entry is {car_lock, tim_lock, tim_freq, car_freq, car_phase}.
+    The header gives, for each section, its case, its start (restart or reset) and the register
+    writes that the bench makes before it. Each entry is {car_lock, tim_lock, tim_freq, car_freq, car_phase}.
+    Register writes stay in force from one section to the next until a reset.
     """
     from . import demod_dsp
     lead = 64
-    entries = [PARAM_MAGIC, taps, cycles, car_freq_init] + [0] * (PARAM_COUNT - 4)
-    for writes in ({0: (0x12, car_freq_init), 1: (0x1F, 1)}, {}):
+    entries = [PARAM_MAGIC, taps, cycles, len(NUMERICS_SECTIONS)] + [0] * (PARAM_COUNT - 4)
+    for case, start, writes in NUMERICS_SECTIONS:
+        block = [case, start, len(writes)] + [(address << 16) | value for address, value in writes]
+        entries += block + [0] * (16 - len(block))
+    standing = []
+    for case, start, writes in NUMERICS_SECTIONS:
+        if start == SECTION_RESET:
+            standing = []
+        standing += list(writes)
+        schedule = list(standing) + ([(0x1F, 1)] if start == SECTION_RESTART else [])
+        samples = cases[case]
         band = demod_dsp.DemodBand(taps)
         for clock in range(lead + cycles):
-            write = writes.get(clock)
+            write = schedule[clock] if clock < len(schedule) else None
             index = (clock - lead) // 4
             valid = clock >= lead and (clock - lead) % 4 == 0 and index < len(samples)
             value = int(samples[index]) if valid else 0
@@ -334,7 +432,9 @@ def main(argv=None):
         nominal_top(args.out)
         ppm_slip_top(args.out)
         nominal = demod_case(args.out, "demod_nominal", 0.0, 8, True, 0.35, 2, 41)
-        demod_trace(args.out, "demod_nominal", nominal, args.taps, 10000)
+        sweep = demod_case(args.out, "demod_sweep", 0.0, 2, False, 0.6, SWEEP_CAR_FREQ / 65536, 44, amplitude=2000)
+        demod_trace(args.out, "demod_nominal", (nominal, sweep), args.taps, 10000)
+        numerics_top(args.out, args.taps)
         demod_case(args.out, "demod_ppm_fast", 100.0, 16, False, 0.10, 2.0e-4, 42)
         demod_case(args.out, "demod_ppm_slow", -100.0, 16, False, 0.85, -1.5e-4, 43)
     for skew in args.long_skew:
