@@ -64,11 +64,11 @@
       "+test=backpressure",
       "+test=slip",
       "+test=bist_traffic",
-      "+test=bist_faults +expect_fail=204 +sram_stuck=*u_band1*u_bank0*u_sram*,200,31,0 +sram_couple=*g_sram?1?*u_sram*,17,16,9",
+      "+test=bist_faults +expect_fail=006 +sram_stuck=*u_band1*u_bank0*u_sram*,200,31,0 +sram_couple=*u_band0*u_bank1*u_sram*,17,16,9",
       "+test=bist_faults +expect_fail=3FF +sram_decoder=*u_sram*,A,100,99",
       "+test=bist_faults +expect_fail=3FF +sram_decoder=*u_sram*,B,200,201",
       "+test=bist_faults +expect_fail=3FF +sram_couple=*u_sram*,150,151,30",
-      "+test=status"
+      "+test=numerics"
     ]
   },
   "spec": "doc/specification.rst",

@@ -77,6 +77,7 @@ module tb_cdm_top;
   int          slip_band;
   int          bad_config_expected;
   int          stop_entry;
+  logic [3:0]  late_bands;
 
   // Report a failed check
   function automatic void fail(string message);
@@ -128,6 +129,7 @@ module tb_cdm_top;
     slip_band = band[5] == 32'hFFFFFFFF ? -1 : int'(band[5]);
     bad_config_expected = band[7];
     stop_entry = band[8];
+    late_bands = band[14][3:0];
     $display("case %s: %0d entries, %0d words per band, frames of %0d words%s", name, entry_count, word_count,
              frame_words, periodic ? ", looped" : "");
   endtask
@@ -142,6 +144,7 @@ module tb_cdm_top;
   int unsigned last_inject_edge = 0;
   int          bad_config_sent = 0;
   bit          manual = 0;
+  int unsigned first_entry_cycle = 0;
 
   initial begin
     forever begin
@@ -159,6 +162,7 @@ module tb_cdm_top;
         if (entry_index >= stream_limit && periodic) entry_index = 0;
         if (entry_index < stream_limit) begin
           logic [27:0] entry;
+          if (entry_index == 0 && first_entry_cycle == 0) first_entry_cycle = cycle;
           entry = entries[entry_index];
           entry_index++;
           case (int'(entry[27:24]))
@@ -242,8 +246,11 @@ module tb_cdm_top;
   logic [7:0]  last_dropped = 0;
   int          requested_seen = 0;
   logic [7:0]  last_lock [0:5];
+  logic [47:0] requested_lock = '0;
   int          telemetry_address = -1;
   logic [15:0] telemetry_value [4];
+  int unsigned telemetry_edges [$];
+  logic [67:0] telemetry_seen [$];
 
   // requests that the bench made, for the packet order at a boundary
   localparam int ORDER_MARGIN = 16;
@@ -352,8 +359,12 @@ module tb_cdm_top;
     end
     $display("cycle %0d: alignment %0d pairs frames %0d %0d %0d %0d of bands 0 to 3", cycle, alignments,
              frame[0], frame[1], frame[2], frame[3]);
-    if (frame[1] != frame[0] || frame[2] != frame[0] || frame[3] != frame[0]) begin
-      fail("the bands are paired across different transmitted frames");
+    // A band late by more than half a frame is paired with the frame before the others' own.
+    for (int k = 1; k < 4; k++) begin
+      if (frame[k] != frame[0] - late_bands[k]) begin
+        fail($sformatf("band %0d is paired with frame %0d, band 0 with frame %0d; the fresh rule gives %0d", k, frame[k], frame[0],
+                       frame[0] - late_bands[k]));
+      end
     end
     identified = 1;
     stream_position = 0;
@@ -414,6 +425,7 @@ module tb_cdm_top;
     if (packet[5] > bad_config_sent + bad_config_expected) fail($sformatf("dropped count %0d above the %0d bad words and packets sent", packet[5], bad_config_sent + bad_config_expected));
     last_dropped = packet[5];
     if (causes & CAUSE_REQUESTED) requested_seen++;
+    if (causes == CAUSE_REQUESTED && requested_seen == 1) requested_lock = {packet[0], packet[1], packet[2], packet[3], packet[4], packet[5]};
     if (causes == CAUSE_REQUESTED && packet[4][3:0] != 0) fail("requested lock status names bands");
     if ((causes & ~CAUSE_REQUESTED) == CAUSE_ALIGNED && packet[4][3:0] != 4'hF) fail("alignment reported without all four bands");
     if (causes & CAUSE_EVENTS) begin
@@ -451,6 +463,8 @@ module tb_cdm_top;
   function automatic void telemetry();
     telemetry_address = packet[1];
     for (int k = 0; k < 4; k++) telemetry_value[k] = {packet[2 + 2 * k], packet[3 + 2 * k]};
+    telemetry_edges.push_back(packet_start_edge);
+    telemetry_seen.push_back({4'(packet[1]), telemetry_value[0], telemetry_value[1], telemetry_value[2], telemetry_value[3]});
     $display("cycle %0d: telemetry of status register %0d: %h %h %h %h", cycle, telemetry_address,
              telemetry_value[0], telemetry_value[1], telemetry_value[2], telemetry_value[3]);
     if (packet[1] > 15) fail("telemetry of a status address above 15");
@@ -616,6 +630,50 @@ module tb_cdm_top;
     $display("cycle %0d: bist_done after %0d cycles from the command's check word, bist_fail %b", cycle, cycles, bist_fail);
   endtask
 
+  // Band status of the cycle-exact model, one entry per stream cycle: {status address, bands 0 to 3}
+  localparam int MAX_TRACE = 1 << 17;
+  logic [67:0] status_trace [0:MAX_TRACE-1];
+
+  // Compare every telemetry packet with the model at one fixed distance before its type byte
+  task automatic compare_status_trace(int minimum);
+    int best_lag;
+    int best_errors;
+    int length;
+    length = int'(status_trace[1]);
+    best_lag = 0;
+    best_errors = 1 << 30;
+    for (int lag = 0; lag <= 100; lag++) begin
+      int count;
+      count = 0;
+      foreach (telemetry_edges[i]) begin
+        longint index;
+        index = longint'(telemetry_edges[i]) - longint'(first_entry_cycle) - lag;
+        if (index < 0 || index >= length) count++;
+        else count += status_trace[PARAM_COUNT + int'(index)] !== telemetry_seen[i];
+      end
+      if (count < best_errors) begin
+        best_errors = count;
+        best_lag = lag;
+      end
+    end
+    foreach (telemetry_edges[i]) begin
+      longint      index;
+      logic [67:0] expected;
+      index = longint'(telemetry_edges[i]) - longint'(first_entry_cycle) - best_lag;
+      expected = (index < 0 || index >= length) ? 68'hx : status_trace[PARAM_COUNT + int'(index)];
+      if (expected !== telemetry_seen[i] && errors < 10) begin
+        fail($sformatf("telemetry at edge %0d: status register %0d of bands 0 to 3 reads %h %h %h %h, the model gives register %0d: %h %h %h %h",
+                       telemetry_edges[i], telemetry_seen[i][67:64], telemetry_seen[i][63:48], telemetry_seen[i][47:32],
+                       telemetry_seen[i][31:16], telemetry_seen[i][15:0], expected[67:64], expected[63:48], expected[47:32],
+                       expected[31:16], expected[15:0]));
+      end
+    end
+    $display("cycle %0d: %0d telemetry packets compared with the model %0d cycles before their type byte, %0d differ",
+             cycle, telemetry_edges.size(), best_lag, best_errors);
+    if (best_errors != 0) fail($sformatf("%0d of %0d telemetry packets differ from the model", best_errors, telemetry_edges.size()));
+    if (telemetry_edges.size() < minimum) fail($sformatf("%0d telemetry packets, at least %0d expected", telemetry_edges.size(), minimum));
+  endtask
+
   // Runs
   initial begin
     int unsigned mark;
@@ -626,6 +684,7 @@ module tb_cdm_top;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("case_dir=%s", case_dir));
     if (test == "gaps_ppm" || test == "slip") case_name = "top_ppm_slip";
+    if (test == "numerics") case_name = "top_numerics";
     void'($value$plusargs("case=%s", case_name));
     load_case(case_name);
     stream_limit = entry_count;
@@ -760,6 +819,18 @@ module tb_cdm_top;
           if (events_seen == events_before || event_bands != 4'b0010) fail($sformatf("restart of band 1 reported for bands %b", event_bands));
           wait_alignments(3, mark + 40000, "realignment after the restart of band 1");
           wait_payload(256, mark + 44000, "payload after the restart of band 1");
+        end
+
+        // a BIST command in the packet after a restart starts once the restart is over
+        begin
+          int bist_cycles;
+          send_packet(3, 8'h1F, '{1});
+          bist_by_command(cycle + 4300, bist_cycles);
+          if (bist_done !== 1'b1 || bist_fail !== 1'b0) fail("BIST commanded right after a restart did not pass");
+          if (bist_cycles < 2575 || bist_cycles >= 4000) fail($sformatf("BIST commanded right after a restart took %0d cycles", bist_cycles));
+          mark = cycle;
+          while (!bist_result_seen && cycle < mark + 2000) @(negedge clk);
+          if (!bist_result_seen) fail("no BIST result packet after the BIST that followed a restart");
         end
       end
 
@@ -933,6 +1004,19 @@ module tb_cdm_top;
         if (events_seen != 0) fail("realignment during the status run");
       end
 
+      "numerics": begin
+        cycle_limit = 70000;
+        causes_allowed = CAUSE_ALIGNED | CAUSE_REQUESTED | CAUSE_RESTART;
+        $readmemh({case_dir, "/top_numerics.tel.hex"}, status_trace);
+        if (status_trace[0] !== 68'hCD3A0002) fail("tests/cases/top_numerics.tel.hex is missing or not a status trace");
+        playing = 1;
+        while (!stream_done && cycle < 66000) @(negedge clk);
+        wait_cycles(300);
+        compare_status_trace(150);
+        if (requested_seen != 1) fail($sformatf("%0d requested lock status packets for one request", requested_seen));
+        else if (requested_lock !== 48'h02_1F_FF_20_00_00) fail($sformatf("requested lock status %h, expected four locked and merging bands", requested_lock));
+      end
+
       "long_skew": begin
         cycle_limit = 2400000;
         playing = 1;
@@ -952,11 +1036,25 @@ module tb_cdm_top;
       end
 
       "long_past": begin
+        // past the usable skew the bands are never fresh together: no alignment, no data and no event
         cycle_limit = 2400000;
-        causes_allowed = CAUSE_ALIGNED | CAUSE_REQUESTED | CAUSE_OVERFLOW | CAUSE_UNEQUAL;
+        causes_allowed = CAUSE_REQUESTED;
         playing = 1;
-        while (!(causes_seen & CAUSE_OVERFLOW) && cycle < 2390000) @(negedge clk);
-        if (!(causes_seen & CAUSE_OVERFLOW)) fail("no overflow reported with the skew past the FIFO's reach");
+        for (int request = 0; request < 3; request++) begin
+          wait_cycles(request == 0 ? 1500000 : 400000);
+          send_packet(8, 8'h00, '{16'h0002});
+          wait_sent();
+          mark = cycle;
+          while (requested_seen == request && cycle < mark + 2000) @(negedge clk);
+          if (requested_seen == request) fail("no lock status packet after a request");
+          else if (last_lock[1] !== 8'h0F || last_lock[3] !== CAUSE_REQUESTED || last_lock[4] !== 8'h00) begin
+            fail($sformatf("lock status past the usable skew: frame lock and merging %b, causes %b, bands %b; expected every band in frame lock and merging inactive",
+                           last_lock[1][4:0], last_lock[3][5:0], last_lock[4][3:0]));
+          end
+        end
+        if (alignments != 0 || packets_data != 0 || events_seen != 0) begin
+          fail($sformatf("past the usable skew: %0d alignments, %0d data packets, %0d events", alignments, packets_data, events_seen));
+        end
       end
 
       default: fail({"unknown test ", test});

@@ -160,6 +160,7 @@ PARAM_BAD_CONFIG = 7
 PARAM_STOP_ENTRY = 8
 PARAM_SLIP_ENTRY = 9
 PARAM_DELAY_WORDS = 10
+PARAM_LATE_BANDS = 14
 
 
 def nominal_top(out_dir):
@@ -255,8 +256,8 @@ def ppm_slip_top(out_dir):
                 frame_bytes // 4, False, len(entries), extra, slip_band, alternate)
 
 
-# Numerics run of the top: band 0 loud and fast with a carrier offset that turns its NCO, band 3 at a
-# level that puts its window sums near a power of two, register writes to every target, and
+# Numerics run of the top: band 0 loud and fast with a carrier offset that turns its NCO, a damaged
+# marker in band 1, band 2 late by more than half a frame, register writes to every target, and
 # restarts and a gain change in mid-traffic. Telemetry is requested every REQUEST_SPACING cycles.
 NUMERICS_SAMPLES = 60000
 NUMERICS_AMPLITUDES = (850, 200, 200, 230)
@@ -281,10 +282,11 @@ def numerics_packets():
     packets.append((160, level.config_packet(level.TARGET_ALL_BANDS, level.BAND_COMMAND, [1])))
     changes = {
         30000: level.config_packet(2, 0x11, [0x62]),
-        31500: level.config_packet(1, level.BAND_COMMAND, [1]),
-        33000: level.config_packet(3, level.BAND_COMMAND, [1]),
-        34500: level.config_packet(0, 0x10, [0x41]),
+        36000: level.config_packet(1, level.BAND_COMMAND, [1]),
+        37500: level.config_packet(3, level.BAND_COMMAND, [1]),
+        39000: level.config_packet(0, 0x10, [0x41]),
     }
+    changes[27000] = level.config_packet(level.TARGET_TOP, level.TOP_COMMAND, [0x0002])
     packets += sorted(changes.items())
     busy = set(changes)
     cycle = 400
@@ -292,8 +294,8 @@ def numerics_packets():
     while cycle < NUMERICS_SAMPLES - 400:
         if not any(abs(cycle - other) < 40 for other in busy):
             address = REQUEST_ORDER[number % len(REQUEST_ORDER)]
-            if number in (40, 41, 42):
-                address = (6, 8, 9)[number - 40]
+            if 40 <= number < 50:
+                address = number - 34
             packets.append((cycle, level.config_packet(level.TARGET_TOP, level.TOP_COMMAND, [0x0004 | address << 8])))
             number += 1
         cycle += REQUEST_SPACING
@@ -305,7 +307,7 @@ def numerics_top(out_dir, taps):
     from . import top_trace
     frame_bytes = 256
     frames = 10
-    delays = [1, 0, 3, 2]
+    delays = [1, 0, 43, 2]
     fractions = [0.40, 0.85, 0.15, 0.60]
     ppms = [1500.0, -100.0, 100.0, 0.0]
     carriers = [3.0e-3, -1.2e-4, 0.8e-4, -2.0e-4]
@@ -313,12 +315,19 @@ def numerics_top(out_dir, taps):
     bands = []
     for k in range(4):
         stream = level.band_stream(k, frames, frame_bytes, seed=51)
+        if k == 1:
+            # damage the marker of frame 4 in 3 bits, which the locked band passes over as a first miss
+            stream = bytearray(stream)
+            stream[4 * frame_bytes] ^= 0x07
+            stream = bytes(stream)
         bands.append(Band(k, stream, 16 * delays[k] + fractions[k] + 40, ppm=ppms[k], carrier=carriers[k],
                           phase=phases[k], seed=500 + k))
     samples = top_samples(bands, NUMERICS_SAMPLES, noise=1.5, seed=24, amplitudes=NUMERICS_AMPLITUDES)
     entries, values, _ = top_trace.trace(samples, numerics_packets(), taps)
     write_entries(out_dir / "top_numerics.smp.hex", "top_numerics", entries, 7)
+    # Band 2 is late by more than half a frame, so it is fresh together with the others' next frame.
     extra = {PARAM_DELAY_WORDS + k: delays[k] + 3 for k in range(4)}
+    extra[PARAM_LATE_BANDS] = 0b0100
     write_bands(out_dir / "top_numerics.band.hex", "top_numerics", [level.words_of(b.stream) for b in bands],
                 frame_bytes // 4, False, len(entries), extra)
     top_trace.write_trace(out_dir / "top_numerics.tel.hex", "top_numerics", values)

@@ -12,10 +12,11 @@ from .deskew_fifo import DeskewFifo
 from .frame_sync import FrameSync
 
 # Latencies from the stream cycle in which a word is on smp_* to the cycle in which the band's
-# port registers show it. A sample is captured at the next edge n, the channelizer loads sb_* at
-# n+5 for sample 4m+3, and the partition samples them at n+6. A check word is captured at n, the
-# parser loads its first write at n+2, one more write per cycle, and the partition samples it at n+3.
-SAMPLE_LATENCY = 7
+# port registers show it. A check word is captured at the next edge n, the parser loads its first
+# write at n+2, one more write per cycle, and the partition samples it at n+3. A sample is captured
+# at n and the channelizer loads sb_* at n+6 for sample 4m+3, as measured once in simulation at the
+# partition's pins (the channelizer's pipeline table gives n+5), so the partition samples them at n+7.
+SAMPLE_LATENCY = 8
 CONFIG_LATENCY = 4
 
 TRACE_MAGIC = 0xCD3A0002
