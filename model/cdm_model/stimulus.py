@@ -256,15 +256,15 @@ def ppm_slip_top(out_dir):
                 frame_bytes // 4, False, len(entries), extra, slip_band, alternate)
 
 
-# Numerics run of the top: band 0 loud and fast with a carrier offset that turns its NCO, a damaged
-# marker in band 1, band 2 late by more than half a frame, register writes to every target, and
-# restarts and a gain change in mid-traffic. Telemetry is requested every REQUEST_SPACING cycles.
-NUMERICS_SAMPLES = 60000
-NUMERICS_AMPLITUDES = (850, 200, 200, 230)
+# Numerics run of the top: band 0 loud, fast and ahead of the others by more than half a frame, with
+# a carrier offset that turns its NCO, a damaged marker in band 1, register writes to every target,
+# and restarts and a gain change in mid-traffic. Telemetry is requested every REQUEST_SPACING cycles.
+NUMERICS_SAMPLES = 64000
+NUMERICS_AMPLITUDES = (1000, 200, 200, 230)
 REQUEST_SPACING = 320
 REQUEST_ORDER = (1, 2, 3, 0, 4, 5)
 NUMERICS_LOOP_SETTINGS = (
-    (0x42, 0x63, 0x0000, 0x54, 200, 150),
+    (0x42, 0xFF, 0x0500, 0x54, 200, 150),
     (0x31, 0x84, 0xFFF0, 0x65, 230, 170),
     (0x53, 0x72, 0x0008, 0x43, 210, 128),
     (0x32, 0x73, 0x0000, 0x54, 224, 160),
@@ -280,11 +280,17 @@ def numerics_packets():
     for k, settings in enumerate(NUMERICS_LOOP_SETTINGS):
         packets.append((60 + 20 * k, level.config_packet(k, 0x10, list(settings))))
     packets.append((160, level.config_packet(level.TARGET_ALL_BANDS, level.BAND_COMMAND, [1])))
+    # Band 0 first holds its carrier loop nearly open while its NCO turns at 2% of the symbol rate,
+    # so its derotator saturates, then takes working gains and a restart. Band 2 restarts last, so
+    # it is the last band to lock before the realignment.
     changes = {
+        9000: level.config_packet(0, 0x11, [0x63, 197]),
+        9100: level.config_packet(0, level.BAND_COMMAND, [1]),
         30000: level.config_packet(2, 0x11, [0x62]),
         36000: level.config_packet(1, level.BAND_COMMAND, [1]),
         37500: level.config_packet(3, level.BAND_COMMAND, [1]),
-        39000: level.config_packet(0, 0x10, [0x41]),
+        43000: level.config_packet(2, level.BAND_COMMAND, [1]),
+        40500: level.config_packet(0, 0x10, [0x41]),
     }
     changes[27000] = level.config_packet(level.TARGET_TOP, level.TOP_COMMAND, [0x0002])
     packets += sorted(changes.items())
@@ -307,7 +313,7 @@ def numerics_top(out_dir, taps):
     from . import top_trace
     frame_bytes = 256
     frames = 10
-    delays = [1, 0, 43, 2]
+    delays = [1, 43, 46, 45]
     fractions = [0.40, 0.85, 0.15, 0.60]
     ppms = [1500.0, -100.0, 100.0, 0.0]
     carriers = [3.0e-3, -1.2e-4, 0.8e-4, -2.0e-4]
@@ -316,18 +322,18 @@ def numerics_top(out_dir, taps):
     for k in range(4):
         stream = level.band_stream(k, frames, frame_bytes, seed=51)
         if k == 1:
-            # damage the marker of frame 4 in 3 bits, which the locked band passes over as a first miss
+            # damage the marker of frame 3 in 3 bits, which the locked band passes over as a first miss
             stream = bytearray(stream)
-            stream[4 * frame_bytes] ^= 0x07
+            stream[3 * frame_bytes] ^= 0x07
             stream = bytes(stream)
         bands.append(Band(k, stream, 16 * delays[k] + fractions[k] + 40, ppm=ppms[k], carrier=carriers[k],
                           phase=phases[k], seed=500 + k))
     samples = top_samples(bands, NUMERICS_SAMPLES, noise=1.5, seed=24, amplitudes=NUMERICS_AMPLITUDES)
     entries, values, _ = top_trace.trace(samples, numerics_packets(), taps)
     write_entries(out_dir / "top_numerics.smp.hex", "top_numerics", entries, 7)
-    # Band 2 is late by more than half a frame, so it is fresh together with the others' next frame.
+    # Band 0 leads by more than half a frame, so it is fresh together with the others' previous frame.
     extra = {PARAM_DELAY_WORDS + k: delays[k] + 3 for k in range(4)}
-    extra[PARAM_LATE_BANDS] = 0b0100
+    extra[PARAM_LATE_BANDS] = 0b1110
     write_bands(out_dir / "top_numerics.band.hex", "top_numerics", [level.words_of(b.stream) for b in bands],
                 frame_bytes // 4, False, len(entries), extra)
     top_trace.write_trace(out_dir / "top_numerics.tel.hex", "top_numerics", values)

@@ -32,12 +32,18 @@ class BandModel:
         self.packer = BytePacker()
         self.fifo = DeskewFifo()
         self.markers = 0
+        self.restart_seen = 0
 
     def tick(self, write=None, sample=None):
         """Advance one clock with the write and the sample that the port registers hold in this cycle."""
         regs = self.band.regs
         restart = regs.band_restart
         frame_bytes = regs.frame_bytes
+
+        # drop a sample in the cycle after the restart, as the delayed copy at the port does
+        if self.restart_seen:
+            sample = None
+        self.restart_seen = restart
         sym_valid, dibit, _, _ = self.band.chain.outputs()
         marker_written = self.fifo.marker_written
         self.band.tick(1 if write else 0, write[0] if write else 0, write[1] if write else 0,
