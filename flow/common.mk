@@ -34,17 +34,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/scripts/scan_stitch.tcl
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/scripts/global_connect.tcl
 
-# Repair
-export HOLD_SLACK_MARGIN = 0.03
-export SETUP_SLACK_MARGIN = 0.0
-export TNS_END_PERCENT = 100
-
-# Clock tree: the fanout limit of 8 binds the tree too
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_ROOT)/scripts/post_cts.tcl
-
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

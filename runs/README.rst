@@ -24,6 +24,12 @@ Each run of the place-and-route flow that decided something has a record here, a
    * - demod-c1
      - ``cdm_demod``
      - Clock tree and repair after re-reading the constraints
+   * - demod-c2
+     - ``cdm_demod``
+     - Clock tree with early SRAM clocks and buffered early registers
    * - top-t1, top-t2
      - ``cdm_top``
      - Top through placement with the partition's abstract
+   * - top-t3
+     - ``cdm_top``
+     - Top placement with the pipelined channelizer, chains stitched after placement, channels blocked

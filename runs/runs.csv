@@ -6,3 +6,5 @@ demod-p4,cdm_demod,detailed place,-0.08,-2.01,-0.66,,,638462,13 taps; start 51.3
 top-t1,cdm_top,detailed place,-3.60,-6200.81,-1.66,,,5151131,partition abstract of demod-p3; flow SDC with test_mode free
 top-t2,cdm_top,detailed place,-2.32,-71.20,-1.66,,,5152619,test_mode held in the flow; test pins 1.5 ns outside
 demod-c1,cdm_demod,clock tree,0.088,0.000,0.026,,,683466,tree and repair after re-reading the SDC; 238 hold buffers; register latency 1.97 ns mean at slow
+demod-c2,cdm_demod,clock tree,0.130,0.000,0.060,,,681995,SRAMs clocked about 0.7 ns early from tree taps; early registers buffered; spread 0.269 ns at slow; 120 hold buffers
+top-t3,cdm_top,detailed place,-0.046,-0.080,-1.62,,,5189629,pipelined channelizer; chains stitched after global placement; reset synchroniser fixed at mid height; channels blocked; setup repair after legalization

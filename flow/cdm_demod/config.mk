@@ -37,3 +37,6 @@ export MODES = func scan_shift bist
 export SDC_func = $(CONSTRAINTS)/clock.sdc $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/interface.sdc
 export SDC_scan_shift = $(CONSTRAINTS)/scan_shift.sdc $(CONSTRAINTS)/interface.sdc
 export SDC_bist = $(CONSTRAINTS)/clock.sdc $(CONSTRAINTS)/bist.sdc $(CONSTRAINTS)/interface.sdc
+
+# Clock tree, routing and finishing
+include $(FLOW_ROOT)/cts.mk $(FLOW_ROOT)/route.mk

@@ -47,14 +47,19 @@ export MACRO_PIN_HALO = 10
 export MACRO_SIDE_HALO = 10
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
+export POST_TAPCELL_TCL = $(LEVEL_DIR)/reset_sync.tcl
+export RESET_SYNC_X = 80
 
 # Scan: four chains of the top's own flops; the synchroniser's first stage stays plain
 export SCAN_CHAINS = 4
 export SCAN_FLOP = sg13g2_sdfrbp_1
 export SCAN_SYNC_PATTERN = *u_rst_sync*
+export POST_GLOBAL_PLACE_SKIP_IO_TCL =
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
+export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/detail_place.tcl
 
 # Sign-off modes, each a list of constraint files read in order
 CONSTRAINTS = $(PROJECT_ROOT)/constraints/cdm_top
@@ -62,3 +67,6 @@ export MODES = func scan_shift bist
 export SDC_func = $(CONSTRAINTS)/clock.sdc $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/interface.sdc
 export SDC_scan_shift = $(CONSTRAINTS)/scan_shift.sdc $(CONSTRAINTS)/interface.sdc
 export SDC_bist = $(CONSTRAINTS)/clock.sdc $(CONSTRAINTS)/bist.sdc $(CONSTRAINTS)/interface.sdc
+
+# Clock tree, routing and finishing
+include $(FLOW_ROOT)/cts.mk $(FLOW_ROOT)/route.mk

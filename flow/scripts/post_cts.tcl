@@ -1,4 +1,184 @@
-# Timing repair after the clock tree
+# Clock adjustments and timing repair after the tree
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Return the registers' clock latencies at the slow corner, in ns
+proc ::slow_latencies {} {
+  set found {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      dict set found $pin [expr {[dict get $corners slow] * 1e9}]
+    }
+  }
+  return $found
+}
+
+# Return the rising clock arrival at the slow corner on a pin, in ns
+proc ::slow_arrival {pin} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise 1]
+  return [expr {[dict get [lindex [dict values $times] 0] slow] * 1e9}]
+}
+
+set latencies [::slow_latencies]
+set values [dict values $latencies]
+set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+puts [format "Clock: %d registers, mean %.3f, earliest %.3f, latest %.3f ns at slow" [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+
+# Clock each SRAM from the tap whose arrival, plus its own buffer, lies
+# SRAM_CLOCK_ADVANCE before the registers' mean. The early clock gives the
+# SRAMs' long input hold, and their read data reach the capture flops sooner.
+set target [expr {$mean - $::env(SRAM_CLOCK_ADVANCE)}]
+set buffer_delay 0.12
+set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set taps {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set net [$output getNet]
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  if {$loads >= 7} continue
+  lappend taps [list $net [::slow_arrival [get_pins [$inst getName]/X]]]
+}
+set index 0
+dict for {name pins} $::sram_clock_pins {
+  set sram [$block findInst $name]
+
+  # Find the clock pins' centre
+  set x 0
+  set y 0
+  foreach pin $pins {
+    set box [[$sram findITerm $pin] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [$box yMin]
+  }
+  set x [expr {$x / [llength $pins]}]
+  set y [expr {$y / [llength $pins]}]
+
+  # Rank the taps by arrival against the target and by distance, 100 um
+  # counting as 50 ps
+  set best ""
+  foreach tap $taps {
+    lassign $tap net arrival
+    set distance 1e12
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set d [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+      set distance [expr {min($distance, $d)}]
+    }
+    set cost [expr {abs($arrival + $buffer_delay - $target) + 0.5 * $distance / $dbu / 1000.0}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $net $arrival [expr {$distance / $dbu}]]
+    }
+  }
+  lassign $best cost tap arrival distance
+
+  # Drive the SRAM's clock pins from a buffer just below its pin halo
+  set driver [odb::dbInst_create $block $buffer_master "sram_clkbuf_$index"]
+  set clock_net [odb::dbNet_create $block "sram_clk_$index"]
+  $clock_net setSigType CLOCK
+  [$driver findITerm A] connect $tap
+  [$driver findITerm X] connect $clock_net
+  foreach pin $pins {
+    [$sram findITerm $pin] connect $clock_net
+  }
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set below [expr {$y - round($::env(MACRO_PIN_HALO) * $dbu) - 2 * $row_height}]
+  $driver setLocation $x $below
+  $driver setPlacementStatus PLACED
+  puts [format "SRAM clock: %s from %s (arrival %.3f ns, %.0f um away) through sram_clkbuf_%d" $name [$tap getName] $arrival $distance $index]
+  incr index
+}
+global_connect
+estimate_parasitics -placement
+foreach name [dict keys $::sram_clock_pins] {
+  foreach pin [dict get $::sram_clock_pins $name] {
+    puts [format "SRAM clock: %s/%s at %.3f ns" $name $pin [::slow_arrival [get_pins $name/$pin]]]
+  }
+}
+
+# Delay the leaves whose registers are more than CLOCK_SPREAD before the
+# latest, with one buffer ahead of those registers. The tree builder
+# balances the gated branches against the free ones only coarsely, and
+# hangs some registers on upper levels of the tree. Each buffer is resized
+# until its registers fall inside the window, or taken out where even the
+# strongest makes them later than the latest.
+set latencies [::slow_latencies]
+set latest [tcl::mathfunc::max {*}[dict values $latencies]]
+set floor [expr {$latest - $::env(CLOCK_SPREAD)}]
+set early {}
+dict for {pin latency} $latencies {
+  if {$latency < $floor} {
+    dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set strengths {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set pads {}
+set index 0
+dict for {net loads} $early {
+  set source [sta::sta_to_db_net [get_nets $net]]
+  set driver [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]]
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $strengths 1]] clkpad_$index]
+  set padded [odb::dbNet_create $block clkpad_net_$index]
+  $padded setSigType CLOCK
+  foreach pin $loads {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $padded
+  }
+  [$pad findITerm A] connect $source
+  [$pad findITerm X] connect $padded
+  $pad setLocation [[$driver getBBox] xMin] [[$driver getBBox] yMin]
+  $pad setPlacementStatus PLACED
+  dict set pads clkpad_$index [list 1 $loads]
+  incr index
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+  estimate_parasitics -placement
+  set latencies [::slow_latencies]
+  dict for {pad entry} $pads {
+    lassign $entry strength loads
+    set times {}
+    foreach pin $loads {
+      if {[dict exists $latencies $pin]} { lappend times [dict get $latencies $pin] }
+    }
+    set inst [$block findInst $pad]
+    if {[tcl::mathfunc::max {*}$times] > $latest} {
+      incr strength
+      if {$strength == [llength $strengths]} {
+        set source [[$inst findITerm A] getNet]
+        set padded [[$inst findITerm X] getNet]
+        foreach iterm [$padded getITerms] {
+          if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $source
+          }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $padded
+        dict unset pads $pad
+        continue
+      }
+    } elseif {[tcl::mathfunc::min {*}$times] < $floor && $strength > 0 && $pass < 2} {
+      incr strength -1
+    } else {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $strengths $strength]]
+    dict set pads $pad [list $strength $loads]
+  }
+}
+puts "Clock: [dict size $pads] early leaves delayed by one buffer"
+global_connect
+estimate_parasitics -placement
+set values [dict values [::slow_latencies]]
+puts [format "Clock: mean %.3f, earliest %.3f, latest %.3f ns at slow" [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 
 # Read the constraints again now that the tree is built, so that port
 # budgets count from the registers' mean clock arrival.
@@ -9,4 +189,5 @@ foreach part $::env(FLOW_SDC_PARTS) {
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+global_connect
 check_placement -verbose

@@ -1,0 +1,20 @@
+# Top after global placement
+
+# Return the scan flops that timing-driven placement upsized, so that the
+# stitch below takes every one of them; repair sizes them again later.
+set scan_master [[ord::get_db] findMaster $::env(SCAN_FLOP)]
+set family [regsub {_[0-9]+$} $::env(SCAN_FLOP) {}]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ${family}_* $master] && $master ne $::env(SCAN_FLOP)} {
+    $inst swapMaster $scan_master
+  }
+}
+
+# Stitch the scan chains on the final global placement. Placed without its
+# pins, the top's logic lands anywhere, and chains stitched on that pull
+# registers of the west column across the die to the east column.
+source $::env(FLOW_ROOT)/scripts/scan_stitch.tcl
+
+# Join the new buffers to the supplies
+global_connect

@@ -1,0 +1,7 @@
+# Routing and finishing settings
+
+# Fill with plain filler cells only, because the decap cells break M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Level hook ahead of global routing, where the level has one
+export PRE_GLOBAL_ROUTE_TCL = $(wildcard $(LEVEL_DIR)/pre_global_route.tcl)
