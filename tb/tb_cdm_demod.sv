@@ -89,6 +89,8 @@ module tb_cdm_demod;
   int          word_count;
   int          frame_words;
   bit          periodic;
+  int          first_frame = 0;
+  bit          first_frame_checked = 0;
 
   // Report a failed check
   function automatic void fail(string message);
@@ -294,6 +296,12 @@ module tb_cdm_demod;
             read_index = frame * frame_words + 2;
             words_checked++;
             $display("cycle %0d: reader on frame %0d of the band", cycle, frame);
+            // a case with a false marker before the first real one names the frame that frame sync locks on
+            if (first_frame > 0 && !first_frame_checked) begin
+              first_frame_checked = 1;
+              if (frame != first_frame - 1) fail($sformatf("the first word written is the marker of frame %0d, the frame sync rules give frame %0d",
+                                                           frame, first_frame - 1));
+            end
           end
         end
       end else if (rd_data !== held_data || rd_mark !== held_mark) begin
@@ -419,6 +427,7 @@ module tb_cdm_demod;
     frame_words = band[2];
     periodic = band[3][0];
     sample_count = band[4];
+    first_frame = int'(band[15]);
     $display("case %s: %0d samples, %0d words, frames of %0d words%s", name, sample_count, word_count,
              frame_words, periodic ? ", looped" : "");
   endtask

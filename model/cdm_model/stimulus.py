@@ -161,6 +161,7 @@ PARAM_STOP_ENTRY = 8
 PARAM_SLIP_ENTRY = 9
 PARAM_DELAY_WORDS = 10
 PARAM_LATE_BANDS = 14
+PARAM_FIRST_FRAME = 15
 
 
 def nominal_top(out_dir):
@@ -339,10 +340,22 @@ def numerics_top(out_dir, taps):
     top_trace.write_trace(out_dir / "top_numerics.tel.hex", "top_numerics", values)
 
 
-def demod_case(out_dir, name, ppm, frames, periodic, fraction, carrier_turns, seed, amplitude=BAND_AMPLITUDE):
-    """One band at two samples per symbol for the partition bench."""
+def demod_case(out_dir, name, ppm, frames, periodic, fraction, carrier_turns, seed, amplitude=BAND_AMPLITUDE,
+               false_marker=None):
+    """One band at two samples per symbol for the partition bench.
+
+    false_marker puts the marker's four bytes at that byte of the first frame's payload. Frame sync
+    takes it as a candidate once the loops have acquired, rejects it one frame later, and locks on
+    the real markers of frames 2 and 3, so the first word written is the marker of frame 3.
+    """
     frame_bytes = 256
     stream = level.band_stream(1, frames, frame_bytes, seed=seed)
+    extra = {}
+    if false_marker is not None:
+        stream = bytearray(stream)
+        stream[false_marker:false_marker + 4] = level.MARKER
+        stream = bytes(stream)
+        extra[PARAM_FIRST_FRAME] = 3 + 1
     symbols = frames * frame_bytes * 4
     count = symbols * BAND_SAMPLES_PER_SYMBOL
     carrier = carrier_turns / symbols if periodic else carrier_turns
@@ -350,7 +363,8 @@ def demod_case(out_dir, name, ppm, frames, periodic, fraction, carrier_turns, se
                 periodic=periodic, seed=seed)
     samples = band_samples(band, count, noise=3.0, seed=seed, amplitude=amplitude)
     write_entries(out_dir / f"{name}.sb.hex", name, [int(v) for v in samples], 7)
-    write_bands(out_dir / f"{name}.band.hex", name, [level.words_of(stream)], frame_bytes // 4, periodic, count)
+    write_bands(out_dir / f"{name}.band.hex", name, [level.words_of(stream)], frame_bytes // 4, periodic, count,
+                extra)
     return samples
 
 
@@ -450,7 +464,7 @@ def main(argv=None):
         sweep = demod_case(args.out, "demod_sweep", 0.0, 2, False, 0.6, SWEEP_CAR_FREQ / 65536, 44, amplitude=2000)
         demod_trace(args.out, "demod_nominal", (nominal, sweep), args.taps, 10000)
         numerics_top(args.out, args.taps)
-        demod_case(args.out, "demod_ppm_fast", 100.0, 16, False, 0.10, 2.0e-4, 42)
+        demod_case(args.out, "demod_ppm_fast", 100.0, 16, False, 0.10, 2.0e-4, 42, false_marker=225)
         demod_case(args.out, "demod_ppm_slow", -100.0, 16, False, 0.85, -1.5e-4, 43)
     for skew in args.long_skew:
         long_skew_top(args.out, skew, f"long_skew_{skew:g}us".replace(".", "p"))
