@@ -36,14 +36,13 @@ early: global_place
 	cd $(PROJECT) && signoff run signoff/$(LEVEL).toml --early $(LEVEL_RESULTS)/3_3_place_gp.odb $(SIGNOFF_ARGS)
 
 # Partition abstract for the top: LEF and one Liberty view per corner, each
-# written in a session of its own so that no view mixes corners. Each view
-# gets a library name of its own, so that the flow can load two corners.
-ABSTRACT_SOURCE ?= 3_place
+# written in a session of its own so that no view mixes corners, and each
+# with a library name of its own, so that the flow can load two corners.
+ABSTRACT_SOURCE ?= 6_final
 .PHONY: abstract
 abstract:
 	for corner in slow typ fast; do \
-	  $(ORFS) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$$corner || exit 1; \
-	  sed -i "1s/^library (cdm_demod)/library (cdm_demod_$$corner)/" $(LEVEL_RESULTS)/cdm_demod_$$corner.lib; \
+	  $(ORFS) partition_view ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$$corner || exit 1; \
 	done
 
 # Early sign-off of the constraints on the synthesized netlist, for a level

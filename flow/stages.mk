@@ -38,12 +38,14 @@ paths: $(CHECK_ODB)
 latency: $(CHECK_ODB)
 	CHECK_ODB=$(CHECK_ODB) CHECK_SDC="$(SDC_func)" $(OPENROAD_CMD) -no_splash $(FLOW_ROOT)/scripts/report_latency.tcl
 
-# Picture of the placed level for the run records
-PICTURE_ODB ?= $(RESULTS_DIR)/3_place.odb
+# Picture of the placed level for the run records, or of the routed one
+# with PICTURE_STAGE=routed
+PICTURE_STAGE ?= placed
+PICTURE_ODB ?= $(RESULTS_DIR)/$(if $(filter routed,$(PICTURE_STAGE)),6_final,3_place).odb
 PICTURE_RESOLUTION ?= 2.0
 .PHONY: picture
 picture: $(PICTURE_ODB)
-	PICTURE_ODB=$(PICTURE_ODB) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_PNG=$(PROJECT_ROOT)/runs/$(DESIGN_NAME)_placed.png \
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_PNG=$(PROJECT_ROOT)/runs/$(DESIGN_NAME)_$(PICTURE_STAGE).png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -no_init -no_splash -exit $(FLOW_ROOT)/scripts/save_layout.tcl
 
 # Without the partition's abstract, Yosys writes the black-box partition with

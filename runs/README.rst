@@ -27,6 +27,9 @@ Each run of the place-and-route flow that decided something has a record here, a
    * - demod-c2
      - ``cdm_demod``
      - Clock tree with early SRAM clocks and buffered early registers
+   * - demod-r1
+     - ``cdm_demod``
+     - Global and detailed routing, fill, extraction, GDS and the abstract for the top
    * - top-t1, top-t2
      - ``cdm_top``
      - Top through placement with the partition's abstract

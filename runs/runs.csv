@@ -8,3 +8,4 @@ top-t2,cdm_top,detailed place,-2.32,-71.20,-1.66,,,5152619,test_mode held in the
 demod-c1,cdm_demod,clock tree,0.088,0.000,0.026,,,683466,tree and repair after re-reading the SDC; 238 hold buffers; register latency 1.97 ns mean at slow
 demod-c2,cdm_demod,clock tree,0.130,0.000,0.060,,,681995,SRAMs clocked about 0.7 ns early from tree taps; early registers buffered; spread 0.269 ns at slow; 120 hold buffers
 top-t3,cdm_top,detailed place,-0.046,-0.080,-1.62,,,5189629,pipelined channelizer; chains stitched after global placement; reset synchroniser fixed at mid height; channels blocked; setup repair after legalization
+demod-r1,cdm_demod,GDS,0.415,0.000,-0.021,0,0,685112,routed and extracted with the flow's nominal rules; hold miss at west-edge input registers (fast); 0 antenna; fill cells only

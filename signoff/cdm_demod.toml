@@ -3,6 +3,9 @@
 include = "signoff/cdm_demod.limits.toml"
 design = "designs/cdm_demod.json"
 
+# DRC and LVS of the full partition run long
+patience = 3
+
 [files]
 synth = "build/flow/cdm_demod/results/ihp-sg13g2/cdm_demod/base/1_2_yosys.v"
 odb = "build/flow/cdm_demod/results/ihp-sg13g2/cdm_demod/base/6_final.odb"
