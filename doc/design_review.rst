@@ -36,7 +36,7 @@ The plan was reviewed twice before design work, each time by readers who had onl
      - Registered ``rst_n``, ``test_mode`` and ``scan_en`` ports put scan flops on the reset path, so shifting a 0 resets the band.
      - serious
      - These partition ports are not registered. ``rst_n`` is timed as recovery and removal.
-     - Scan shift simulation through every chain of both levels on the netlist
+     - Scan shift simulation through every chain of both levels on the netlist (open until the netlists are final)
    * - R6
      - A restart bit that ignores ``cfg_we`` cannot be cleared, or a write in the next cycle is lost.
      - minor
@@ -51,12 +51,12 @@ The plan was reviewed twice before design work, each time by readers who had onl
      - One interpolant per sample drops a dibit every 2.9 ms at 20 ppm fast.
      - serious
      - The interpolator gives two interpolants in one slot when needed, and later stages move one stage per clock behind a valid bit.
-     - ``tb_cdm_top`` ``gaps_ppm``, ``tb_cdm_demod`` ``ppm``
+     - ``tb_cdm_top`` ``gaps_ppm``, ``tb_cdm_demod`` ``ppm_fast`` and ``ppm_slow``
    * - R9
      - Carrier loop stages loaded once per sample give 28 to 56 clocks instead of 8.
      - serious
      - The loop advances one stage per clock behind a valid bit, and its latency is counted in clocks.
-     - Carrier loop latency assertion (at most 8 cycles)
+     - Demodulator unit bench, which times every symbol of its cases (7 cycles of 8)
    * - R10
      - Reading i+1 in the cycle that writes i misses a coupling fault between neighbours, and two passes take 5,120 cycles.
      - serious
@@ -91,7 +91,7 @@ The plan was reviewed twice before design work, each time by readers who had onl
      - A port A decoder fault that also selects a lower address passes a March C- in which port A writes only upwards.
      - serious
      - Port A writes in ⇑(r0,w1) and ⇓(r1,w0), port B in ⇑(r1,w0) and ⇓(r0,w1), so each port writes in both directions at the same cycle count.
-     - ``tb_cdm_top`` ``bist_faults`` with a decoder fault on each port
+     - ``tb_cdm_top`` ``bist_faults`` and ``tb_cdm_demod`` ``bist_fault`` with a decoder fault on each port
    * - S4
      - Merging on to the packet boundary after a restart or overflow sends old or overwritten words as good data.
      - serious
