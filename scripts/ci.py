@@ -12,9 +12,9 @@ OUT = os.path.join(ROOT, "build", "ci")
 # Steps in order: name, command, time-out in seconds
 STEPS = [
     ("function checks of cdm_demod",
-     "signoff run signoff/cdm_demod.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff-cdm_demod", 3600),
+     "signoff run signoff/cdm_demod.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff-cdm_demod", 3600),
     ("function checks of cdm_top",
-     "signoff run signoff/cdm_top.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff-cdm_top", 5400),
+     "signoff run signoff/cdm_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff-cdm_top", 5400),
     ("unit tests of the demodulator chain",
      "python3 tests/unit/demod_dsp/run.py", 1800),
     ("unit tests of the partition control units",

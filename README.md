@@ -39,7 +39,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, the unit tests of every unit against its bit-exact model, the partition's flow through global placement with the floorplan and scan check, and `signoff run --early` at both levels. Other targets:
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the unit tests of every unit against its bit-exact model, the partition's flow through global placement with the floorplan and scan check, and `signoff run --early` at both levels. Other targets:
 
 | Target | What it does |
 |---|---|
