@@ -4,7 +4,7 @@ LEVEL ?= cdm_demod
 PYTHON ?= python3
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci bench mutants unit long cases place early picture
+.PHONY: ci bench mutants unit long reset-x cases place early picture
 
 # CI: sign-off's function checks, unit tests, the partition through global placement, early sign-off
 ci:
@@ -23,6 +23,10 @@ unit:
 
 long:
 	$(PYTHON) tests/long/run_long.py
+
+# No control output of the top is unknown after reset, in Icarus with every register starting unknown
+reset-x:
+	$(PYTHON) tests/reset_x/run.py
 
 # Rebuild the generated cases from the models
 cases:

@@ -21,6 +21,8 @@ STEPS = [
      "python3 tests/unit/demod_ctrl/run.py", 1800),
     ("unit tests of the top units",
      "python3 tests/unit/top/run_tests.py", 1800),
+    ("four-state reset check of cdm_top",
+     "python3 tests/reset_x/run.py", 1800),
     ("level model self-check",
      "PYTHONPATH=model python3 -m cdm_model.level", 600),
     ("partition flow through global placement with its checks",

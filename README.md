@@ -45,6 +45,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, 
 |---|---|
 | `make bench LEVEL=cdm_top` | The level's testbench runs through `signoff` |
 | `make unit` | Unit tests of the demodulator chain, the partition control units and the top units |
+| `make reset-x` | The four-state reset check of the top in Icarus, on the RTL as Yosys reads it |
 | `make long` | The long runs at the default frame length (473 us and 476 us of skew, realignment, a skew past the FIFO's reach) |
 | `make cases` | Rebuilds every generated case in `tests/cases` from the models |
 | `make place LEVEL=cdm_demod` | The flow through global placement, one database per stage under `build/flow` |
@@ -74,7 +75,7 @@ Closed: the specification, interface and review table; bit-exact models of every
 Open, each also listed in `signoff/pending` where it is a check:
 
 - The full `signoff` run at both levels, and the top's clock tree, routing and GDS.
-- The project's own checks that need netlists or layouts: flat timing across both levels in every mode with the sample link launched from the clock pin, insertion delay and skew from that run, the scan shift simulation through every chain, the four-state reset simulation, and BIST on the netlist.
+- The project's own checks that need netlists or layouts: flat timing across both levels in every mode with the sample link launched from the clock pin, insertion delay and skew from that run, the scan shift simulation through every chain, the four-state reset simulation on the netlist (it runs on the RTL as Yosys reads it), and BIST on the netlist.
 - Hold at the partition's west-edge input registers at the fast corner (-0.021 ns after routing).
 - The deskew reach of 473 us against the plan's 476 us, because alignment costs three words of the FIFO.
 - The partition is about 1.5 times its planned cell count, and its outline and the top's die (2,040 x 3,280 um) grew from the plan's with it.
