@@ -63,3 +63,30 @@ The routed figures use the flow's one nominal extraction at both corners, so the
 The hold misses are the west-edge input registers, whose input delay of 0 ns counts from the registers' mean clock arrival; the margin of 0.06 ns at global route was used up by extraction. The flow's own static drop analysis read 19.6 mV on VDD (1.6%) and 13.4 mV on VSS at its default activity, against the partition's share of 1.5%.
 
 The abstract for the top was then written from this layout (``make -f flow/flow.mk abstract``), one corner per session, from the layout's constraints less the clock port's driving cell. Its clock-tree arcs are 0.762 to 1.694 ns at slow, 0.512 to 1.114 ns at typical and 0.373 to 0.799 ns at fast, so no view carries another corner's clock. The picture ``cdm_demod_routed.png`` is this layout.
+
+Sign-off
+--------
+
+``signoff run signoff/cdm_demod.toml`` ran in full on this layout on 4 threads in 30 minutes. Every check except the four below passed, or failed only because its pending row, written before the layout existed, no longer covered a failure (those rows are now removed). DRC (main rules) and LVS are clean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup +0.185 ns at slow; hold -0.014 ns at fast (``cfg_wdata[0]`` to ``cfg_wdata_q[0]``, 3 endpoints), +0.066 ns at slow
+   * - electrical
+     - two SRAM ``B_DOUT`` pins over their 64 fF limit (69.38 and 65.92 fF): their capture flops stand about 300 um from the pins
+   * - gatesim
+     - every run fails from three of the four starts on the SRAM model's check around the ``BIST_EN`` change that the reset makes
+   * - record
+     - no row in ``runs/signoff.csv`` yet
+   * - clocks, figures
+     - latency 1.817 ns, skew 0.289 ns, clock-pin slew 113 ps, port skew 0.178 ns
+   * - ir
+     - 0.82 mV (0.07%), fed over the 20 TopMetal1 pin shapes of each rail
+   * - power
+     - 35.3 mW on the workload
+
+Each miss is listed in ``signoff/pending`` with its figure and reason.
