@@ -4,7 +4,7 @@ LEVEL ?= cdm_demod
 PYTHON ?= python3
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci bench mutants unit long reset-x cases place early picture
+.PHONY: ci bench mutants unit long reset-x scan-shift bist-netlist cases place early picture
 
 # CI: sign-off's function checks, unit tests, the partition through global placement, early sign-off
 ci:
@@ -27,6 +27,10 @@ long:
 # No control output of the top is unknown after reset, in Icarus with every register starting unknown
 reset-x:
 	$(PYTHON) tests/reset_x/run.py
+
+# Shift a pattern through every scan chain of a level's latest netlist
+scan-shift:
+	$(PYTHON) tests/netlist/scan_shift.py $(LEVEL)
 
 # Rebuild the generated cases from the models
 cases:
