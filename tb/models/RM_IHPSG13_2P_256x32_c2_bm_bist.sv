@@ -248,7 +248,11 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       $error("sram model %s: port B enabled next to a B_BIST_EN change (MEN %b BIST_MEN %b now, %b at the edge before)",
              instance_name, B_MEN, B_BIST_MEN, b_enable_last);
     end
-    started = 1;
+    // Arm the rule at the first idle edge, because before reset the enables hold random values
+    if (A_MEN === 1'b0 && A_BIST_MEN === 1'b0 && B_MEN === 1'b0 && B_BIST_MEN === 1'b0 &&
+        A_BIST_EN === 1'b0 && B_BIST_EN === 1'b0) begin
+      started = 1;
+    end
     a_en_last = A_BIST_EN;
     b_en_last = B_BIST_EN;
     a_enable_last = a_enable;
