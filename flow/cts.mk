@@ -16,5 +16,17 @@ export POST_CTS_TCL = $(FLOW_ROOT)/scripts/post_cts.tcl
 export SRAM_CLOCK_ADVANCE = 0.8
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
 
-# Leaves more than this (ns, slow corner) before the latest register get a buffer
+# Registers more than this (ns, slow corner) before the latest get a buffer
+# ahead of them, in as many rounds
 export CLOCK_SPREAD = 0.25
+export CLOCK_PAD_ROUNDS = 1
+
+# A hardened partition whose registers, at its view's latency behind the
+# pin, miss this level's mean by more than the tolerance (ns) is clocked
+# again from a tap within reach (um), through a buffer beside the tap
+export BLOCK_CLOCK_TOLERANCE = 0.15
+export BLOCK_CLOCK_REACH = 400
+export BLOCK_CLOCK_BUFFER = sg13g2_buf_16
+
+# Settings of one level's tree
+-include $(LEVEL_DIR)/clock.mk

@@ -36,3 +36,6 @@ Each run of the place-and-route flow that decided something has a record here, a
    * - top-t3
      - ``cdm_top``
      - Top placement with the pipelined channelizer, chains stitched after placement, channels blocked
+   * - top-c1
+     - ``cdm_top``
+     - Top clock tree, partition balance and global route

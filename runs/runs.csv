@@ -9,3 +9,5 @@ demod-c1,cdm_demod,clock tree,0.088,0.000,0.026,,,683466,tree and repair after r
 demod-c2,cdm_demod,clock tree,0.130,0.000,0.060,,,681995,SRAMs clocked about 0.7 ns early from tree taps; early registers buffered; spread 0.269 ns at slow; 120 hold buffers
 top-t3,cdm_top,detailed place,-0.046,-0.080,-1.62,,,5189629,pipelined channelizer; chains stitched after global placement; reset synchroniser fixed at mid height; channels blocked; setup repair after legalization
 demod-r1,cdm_demod,GDS,0.415,0.000,-0.021,0,0,685112,routed and extracted with the flow's nominal rules; hold miss at west-edge input registers (fast); 0 antenna; fill cells only
+top-t3b,cdm_top,detailed place,-0.102,-0.195,-0.38,,,5188447,placed again with the routed partition's abstract
+top-c1,cdm_top,global route,-0.004,-0.004,-0.096,0,,5274406,tree spread 0.93 ns at slow after padding; Metal4 and Metal5 at full capacity; 620 diodes at the partitions' pins
