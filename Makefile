@@ -32,6 +32,10 @@ reset-x:
 scan-shift:
 	$(PYTHON) tests/netlist/scan_shift.py $(LEVEL)
 
+# Run memory BIST on the partition's latest netlist, with good SRAMs and with one fault in one SRAM
+bist-netlist:
+	$(PYTHON) tests/netlist/bist_netlist.py
+
 # Rebuild the generated cases from the models
 cases:
 	PYTHONPATH=model $(PYTHON) -m cdm_model.stimulus --all

@@ -15,7 +15,7 @@ CLOCK_GATE_MODEL = os.path.join(ROOT, "tests", "unit", "demod_dsp", "sg13g2_slgc
 RESULTS = os.path.join(ROOT, "build", "flow", "{level}", "results", "ihp-sg13g2", "{level}", "base")
 
 # Flow results in order of preference, latest stage first
-STAGES = ["6_final.v", "6_final.odb", "5_route.odb", "4_cts.odb", "3_place.odb"]
+STAGES = ["6_final.v", "6_final.odb", "5_route.odb", "5_1_grt.odb", "4_cts.odb", "3_place.odb"]
 
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbp_\d+$")
 BUFFER = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+|dlyb\w*)$")

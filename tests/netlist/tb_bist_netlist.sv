@@ -1,0 +1,77 @@
+// BIST bench on the partition netlist
+module tb_bist_netlist;
+
+  localparam int LIMIT = 4000;
+
+  logic       clk;
+  logic       rst_n;
+  logic       bist_start;
+  logic       bist_done;
+  logic [1:0] bist_fail;
+
+  cdm_demod dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .sb_i       (14'd0),
+    .sb_q       (14'd0),
+    .sb_valid   (1'b0),
+    .cfg_we     (1'b0),
+    .cfg_addr   (8'd0),
+    .cfg_wdata  (16'd0),
+    .rd_en      (1'b0),
+    .rd_addr    (9'd0),
+    .rd_data    (),
+    .rd_mark    (),
+    .wr_addr    (),
+    .mark_addr  (),
+    .mark_seen  (),
+    .tim_lock   (),
+    .car_lock   (),
+    .frm_lock   (),
+    .fifo_ovf   (),
+    .st_addr    (4'd0),
+    .st_data    (),
+    .test_mode  (1'b0),
+    .scan_en    (1'b0),
+    .scan_in    (4'd0),
+    .scan_out   (),
+    .bist_start (bist_start),
+    .bist_done  (bist_done),
+    .bist_fail  (bist_fail)
+  );
+
+  // Clock at 137 MHz
+  initial begin
+    clk = 0;
+    forever #3.65 clk = ~clk;
+  end
+
+  // Reset, start BIST once, count edges to bist_done
+  // Inputs change and outputs are read at the falling edge, so the value read
+  // after rising edge P+n is the one that edge loaded. Edge P samples bist_start.
+  initial begin
+    int edges;
+    rst_n = 0;
+    bist_start = 0;
+    repeat (4) @(negedge clk);
+    rst_n = 1;
+    repeat (8) @(negedge clk);
+    $display("bist_netlist: after reset done %b fail %b", bist_done, bist_fail);
+    bist_start = 1;
+    @(negedge clk);
+    bist_start = 0;
+    @(negedge clk);
+    $display("bist_netlist: edge P+1 done %b fail %b", bist_done, bist_fail);
+    edges = 1;
+    while (bist_done !== 1'b1 && edges < LIMIT) begin
+      @(negedge clk);
+      edges++;
+    end
+    $display("bist_netlist: done %b fail %b from edge P+%0d", bist_done, bist_fail, edges);
+    repeat (20) @(negedge clk);
+    $display("bist_netlist: 20 edges later done %b fail %b", bist_done, bist_fail);
+    $display("bist_netlist: end");
+    $finish;
+  end
+
+endmodule
