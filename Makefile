@@ -32,9 +32,9 @@ reset-x:
 scan-shift:
 	$(PYTHON) tests/netlist/scan_shift.py $(LEVEL)
 
-# Run memory BIST on the partition's latest netlist, with good SRAMs and with one fault in one SRAM
+# Run memory BIST on a level's latest netlist, with good SRAMs and with one fault in one SRAM
 bist-netlist:
-	$(PYTHON) tests/netlist/bist_netlist.py
+	$(PYTHON) tests/netlist/bist_netlist.py $(LEVEL)
 
 # Rebuild the generated cases from the models
 cases:

@@ -1,4 +1,4 @@
-// BIST bench on the partition netlist
+// BIST bench on a level's netlist
 module tb_bist_netlist;
 
   localparam int LIMIT = 4000;
@@ -7,6 +7,38 @@ module tb_bist_netlist;
   logic       rst_n;
   logic       bist_start;
   logic       bist_done;
+
+`ifdef TOP
+  logic       bist_fail;
+  logic [7:0] tdata;
+  logic       tvalid;
+  logic       tlast;
+
+  cdm_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .smp_i         (12'd0),
+    .smp_q         (12'd0),
+    .smp_valid     (1'b0),
+    .smp_cfg       (1'b0),
+    .m_axis_tdata  (tdata),
+    .m_axis_tvalid (tvalid),
+    .m_axis_tlast  (tlast),
+    .m_axis_tready (1'b1),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .bist_start    (bist_start),
+    .scan_in       (20'd0),
+    .scan_out      (),
+    .bist_done     (bist_done),
+    .bist_fail     (bist_fail)
+  );
+
+  // Print every byte taken from the output port
+  always @(posedge clk) begin
+    if (tvalid) $display("byte %02h last %b", tdata, tlast);
+  end
+`else
   logic [1:0] bist_fail;
 
   cdm_demod dut (
@@ -39,6 +71,7 @@ module tb_bist_netlist;
     .bist_done  (bist_done),
     .bist_fail  (bist_fail)
   );
+`endif
 
   // Clock at 137 MHz
   initial begin
@@ -68,8 +101,8 @@ module tb_bist_netlist;
       edges++;
     end
     $display("bist_netlist: done %b fail %b from edge P+%0d", bist_done, bist_fail, edges);
-    repeat (20) @(negedge clk);
-    $display("bist_netlist: 20 edges later done %b fail %b", bist_done, bist_fail);
+    repeat (200) @(negedge clk);
+    $display("bist_netlist: 200 edges later done %b fail %b", bist_done, bist_fail);
     $display("bist_netlist: end");
     $finish;
   end
