@@ -74,7 +74,7 @@ on both rails. The coefficients reset to a root-raised-cosine of rolloff 0.35 sa
    * - 21
      - 3, -4, 1, 3, -9, 9, 21, -49, -31, 220, 397
 
-The products are shared over the 4 clocks of a sample. There are M = (C + 2)/2 multipliers (5 for 17 taps), rounded down. In slot s (0 to 3) of a sample, multiplier m takes pair 2m + (s >> 1) of rail s & 1 (0 is I). Slots 0 and 2 therefore make the I output and slots 1 and 3 the Q output, and a pair index above C gives 0. Each multiplier is split in two, so that no stage holds a multiplier wider than 15 x 5 bits: the high part multiplies the pair by h[9:5] (signed) and the low part by h[4:0] (unsigned). The taps are selected in one stage and added in the next, because the slot select drives every multiplier's operand multiplexers.
+The products are shared over the 4 clocks of a sample. There are M = (C + 2)/2 multipliers (4 for the 13 taps in use, 5 for 17), rounded down. In slot s (0 to 3) of a sample, multiplier m takes pair 2m + (s >> 1) of rail s & 1 (0 is I). Slots 0 and 2 therefore make the I output and slots 1 and 3 the Q output, and a pair index above C gives 0. Each multiplier is split in two, so that no stage holds a multiplier wider than 15 x 5 bits: the high part multiplies the pair by h[9:5] (signed) and the low part by h[4:0] (unsigned). The taps are selected in one stage and added in the next, because the slot select drives every multiplier's operand multiplexers.
 
 .. list-table:: Matched-filter stages, for ``sb_valid`` in cycle t
    :header-rows: 1
