@@ -55,3 +55,6 @@ early-synth:
 # Any other ORFS target, e.g. make -f flow/flow.mk orfs-clean_place
 orfs-%:
 	$(ORFS) $*
+
+# Metal-only ECO of the routed level
+include $(PROJECT)/flow/eco.mk

@@ -6,10 +6,14 @@ design = "designs/cdm_demod.json"
 # DRC and LVS of the full partition run long
 patience = 3
 
+# Layout of the routed flow (base) or of its ECO (eco)
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/cdm_demod/results/ihp-sg13g2/cdm_demod/base/1_2_yosys.v"
-odb = "build/flow/cdm_demod/results/ihp-sg13g2/cdm_demod/base/6_final.odb"
-gds = "build/flow/cdm_demod/results/ihp-sg13g2/cdm_demod/base/6_final.gds"
+odb = "build/flow/cdm_demod/results/ihp-sg13g2/cdm_demod/$variant/6_final.odb"
+gds = "build/flow/cdm_demod/results/ihp-sg13g2/cdm_demod/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -1,0 +1,46 @@
+# Metal-only ECO of the routed partition
+
+# The ECO reads the routed database of FLOW_VARIANT and writes its own
+# variant beside it, which sign-off reads with variant = eco.
+ECO_VARIANT = eco
+ECO_RESULTS = $(LEVEL_WORK)/results/ihp-sg13g2/$(LEVEL)/$(ECO_VARIANT)
+ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_SCRIPT = $(PROJECT)/flow/scripts/eco_$(LEVEL).tcl
+
+# Sign-off's own parasitics of the routed database, one SPEF per corner
+ECO_PARASITICS = $(PROJECT)/build/eco/$(LEVEL)/signoff-$(FLOW_VARIANT)/parasitics
+
+# Endpoints below this hold slack at fast (ns) get a delay cell
+ECO_HOLD_MARGIN = 0.01
+ECO_HOLD_CELL = sg13g2_dlygate4sd1_1
+
+# SRAM read pins loaded above this at slow (fF) get a buffer by the pin.
+# The SRAM view's limit is 64 fF, and the rest is kept for the coupling that
+# rerouted neighbours can add.
+ECO_SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+ECO_DOUT_LOAD_FF = 60
+ECO_DOUT_BUFFER = sg13g2_buf_4
+
+.PHONY: eco
+eco: $(ECO_RESULTS)/6_final.gds
+
+# Route the level first where its database is missing
+$(LEVEL_RESULTS)/6_final.odb:
+	$(ORFS) finish
+
+$(ECO_PARASITICS)/slow_1p08V_125C.spef: $(LEVEL_RESULTS)/6_final.odb
+	cd $(PROJECT) && signoff run signoff/$(LEVEL).toml --only parasitics -D variant=$(FLOW_VARIANT) --out $(dir $(ECO_PARASITICS))
+
+# Edit, legalise and reroute, then fill; the constraints are the routed level's
+$(ECO_RESULTS)/6_1_fill.odb: $(LEVEL_RESULTS)/6_final.odb $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_SCRIPT) $(PROJECT)/flow/eco.mk
+	mkdir -p $(ECO_RESULTS)
+	cp $(LEVEL_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(LEVEL_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco \
+	  ECO_SOURCE=$(LEVEL_RESULTS)/6_final.odb ECO_PARASITICS=$(ECO_PARASITICS) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_CELL=$(ECO_HOLD_CELL) \
+	  ECO_SRAM=$(ECO_SRAM) ECO_DOUT_LOAD_FF=$(ECO_DOUT_LOAD_FF) ECO_DOUT_BUFFER=$(ECO_DOUT_BUFFER)
+
+# Final report, netlist, DEF and GDS of the ECO's database
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_report do-gds

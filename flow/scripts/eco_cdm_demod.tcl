@@ -1,0 +1,159 @@
+# Partition ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# Report the hold and capacitance figures that the ECO works on
+proc ::report_eco {stage} {
+  puts "ECO $stage: hold at fast"
+  report_checks -path_delay min -corner fast -group_path_count 8 -format end
+  puts "ECO $stage: capacitance at slow"
+  report_check_types -max_capacitance -corner slow -violators
+  foreach pin $::dout_pins {
+    set net [get_nets -of_objects $pin]
+    puts [format "ECO %s: %s load %.2f fF at slow" $stage [get_full_name $pin] [expr {[sta::Net_capacitance $net slow max] * 1e15}]]
+    report_checks -path_delay max -corner slow -through $pin -format end
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
+# Load both corners, the routed partition and the functional constraints
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE)
+set spef_slow $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
+set spef_fast $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
+read_spef -corner slow $spef_slow
+read_spef -corner fast $spef_fast
+set ::clock_tree_built 1
+foreach sdc $::env(SDC_func) {
+  source $sdc
+}
+set_propagated_clock [all_clocks]
+
+# Read the parasitics again, since the constraints asked for arrivals before
+# the port loads were set
+read_spef -corner slow $spef_slow
+read_spef -corner fast $spef_fast
+
+# Find the endpoints short of hold at fast, over the margin
+set hold_pins {}
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -slack_max $::env(ECO_HOLD_MARGIN)] {
+  set pin [get_property $path endpoint]
+  if {[$pin is_top_level_port] || [lsearch -exact $hold_pins $pin] >= 0} continue
+  lappend hold_pins $pin
+}
+
+# Find the SRAM read pins loaded over the ECO's share of their limit
+set dout_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::env(ECO_SRAM)" *] -filter "direction == output"] {
+  set load [sta::Net_capacitance [get_nets -of_objects $pin] slow max]
+  if {$load * 1e15 > $::env(ECO_DOUT_LOAD_FF)} {
+    lappend dout_pins $pin
+  }
+}
+set ::dout_pins $dout_pins
+puts "ECO: [llength $hold_pins] hold endpoints: [lmap pin $hold_pins {get_full_name $pin}]"
+puts "ECO: [llength $dout_pins] SRAM read pins: [lmap pin $dout_pins {get_full_name $pin}]"
+if {[llength $hold_pins] + [llength $dout_pins] == 0} {
+  error "nothing for the ECO to mend"
+}
+report_eco before
+
+# Open the routing for incremental changes, with the flow's layers and adjustments
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# Delay each short endpoint by a delay cell beside its register
+set block [ord::get_db_block]
+set old_cells {}
+foreach inst [$block getInsts] {
+  dict set old_cells $inst 1
+}
+foreach pin $hold_pins {
+  set register [sta::sta_to_db_inst [$pin instance]]
+  set location [lmap value [$register getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
+  insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin \
+    -location $location -buffer_name eco_hold -net_name eco_hold_net
+}
+
+# Buffer each overloaded read pin just below the SRAM's pin halo, so that
+# the SRAM drives only a short stub and the buffer drives the capture flop.
+foreach pin $dout_pins {
+  set pin_box [[sta::sta_to_db_pin $pin] getBBox]
+  set scale [expr {double([$block getDbUnitsPerMicron])}]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $scale}]
+  set y [expr {[$pin_box yMin] / $scale - $::env(MACRO_PIN_HALO) - 2.0}]
+  insert_buffer -buffer_cell $::env(ECO_DOUT_BUFFER) -net [get_nets -of_objects $pin] \
+    -location [list $x $y] -buffer_name eco_dout -net_name eco_dout_net
+}
+
+# Legalise the new cells alone: lock every placed cell around the placer
+set new_cells {}
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $old_cells $inst]} {
+    lappend new_cells $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {[llength $new_cells] != [llength $hold_pins] + [llength $dout_pins]} {
+  error "the ECO added [llength $new_cells] cells"
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $new_cells {
+  puts "ECO: [$inst getName] [[$inst getMaster] getName] at [lmap value [$inst getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]"
+}
+check_placement -verbose
+global_connect
+
+# Drop the wires of every net on a new cell, and route them again
+set touched {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets rerouted: [dict keys $touched]"
+global_route -end_incremental
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# Repair antennas on the new wires, rerouting after each round
+set round 0
+while {[check_antennas] && $round < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr round
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+if {![design_is_routed]} {
+  error "the ECO left unrouted nets"
+}
+
+# Fill the rows again and join the new cells to the supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# Write the database, then time it on the flow's own extraction
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_eco.spef
+read_spef -corner slow $::env(RESULTS_DIR)/6_eco.spef
+read_spef -corner fast $::env(RESULTS_DIR)/6_eco.spef
+report_eco after
