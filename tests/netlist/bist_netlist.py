@@ -27,7 +27,7 @@ RUNS = {
     "cdm_top": [
         ("good SRAMs", None, []),
         ("SRAM 5 (band 2 SRAM 1) bit 5 of address 37 stuck at 1", "+sram_stuck=*u_band2*u_bank1*,37,5,1", [5]),
-        ("SRAM 9 (output buffer upper) bit 9 of address 101 follows address 100", "+sram_couple=*g_sram?1?*,100,101,9", [9]),
+        ("SRAM 8 (output buffer lower) bit 9 of address 101 follows address 100", "+sram_couple=*g_sram?0?*,100,101,9", [8]),
         ("SRAM 0 (band 0 SRAM 0) port B write of address 20 also writes 21", "+sram_decoder=*u_band0*u_bank0*,B,20,21", [0]),
     ],
 }

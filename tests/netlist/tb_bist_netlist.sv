@@ -7,6 +7,7 @@ module tb_bist_netlist;
   logic       rst_n;
   logic       bist_start;
   logic       bist_done;
+  logic       test_mode;
 
 `ifdef TOP
   logic       bist_fail;
@@ -25,7 +26,7 @@ module tb_bist_netlist;
     .m_axis_tvalid (tvalid),
     .m_axis_tlast  (tlast),
     .m_axis_tready (1'b1),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_en       (1'b0),
     .bist_start    (bist_start),
     .scan_in       (20'd0),
@@ -63,7 +64,7 @@ module tb_bist_netlist;
     .fifo_ovf   (),
     .st_addr    (4'd0),
     .st_data    (),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_en    (1'b0),
     .scan_in    (4'd0),
     .scan_out   (),
@@ -84,8 +85,17 @@ module tb_bist_netlist;
   // after rising edge P+n is the one that edge loaded. Edge P samples bist_start.
   initial begin
     int edges;
-    rst_n = 0;
+    rst_n = 1;
+    test_mode = 1;
     bist_start = 0;
+
+    // Give every reset net a falling edge before the first clock edge, because
+    // flops start at random values and a closed clock gate passes no clock.
+    // Test mode takes the top's reset from the pin for this edge.
+    #1;
+    rst_n = 0;
+    #1;
+    test_mode = 0;
     repeat (4) @(negedge clk);
     rst_n = 1;
     repeat (8) @(negedge clk);
