@@ -39,3 +39,6 @@ Each run of the place-and-route flow that decided something has a record here, a
    * - top-c1
      - ``cdm_top``
      - Top clock tree, partition balance and global route
+   * - top-r1
+     - ``cdm_top``
+     - Top detailed routing, antenna repair, fill, extraction and GDS

@@ -3,6 +3,9 @@
 include = "signoff/cdm_top.limits.toml"
 design = "designs/cdm_top.json"
 
+# DRC and LVS of the 2 x 3.3 mm top run long
+patience = 3
+
 [vars]
 partition = "build/flow/cdm_demod/results/ihp-sg13g2/cdm_demod/base"
 
@@ -21,7 +24,7 @@ name = "cdm_demod"
 lef = "$partition/cdm_demod.lef"
 gds = "$partition/6_final.gds"
 lib = { slow = "$partition/cdm_demod_slow.lib", typical = "$partition/cdm_demod_typ.lib", fast = "$partition/cdm_demod_fast.lib" }
-report = "build/signoff/cdm_demod/report.json"
+report = "build/signoff/cdm_demod-base/report.json"
 
 # Modes, each read as clock, mode, then ports
 [[mode]]

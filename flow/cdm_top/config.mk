@@ -15,6 +15,7 @@ export ADDITIONAL_SLOW_LIBS += $(PARTITION)/cdm_demod_slow.lib
 export ADDITIONAL_FAST_LIBS += $(PARTITION)/cdm_demod_fast.lib
 export ADDITIONAL_TYP_LIBS += $(PARTITION)/cdm_demod_typ.lib
 export ADDITIONAL_LIBS += $(PARTITION)/cdm_demod_typ.lib
+export ADDITIONAL_GDS += $(PARTITION)/6_final.gds
 PARTITION_RTL =
 else
 PARTITION_RTL = $(PROJECT_ROOT)/rtl/demod/demod_pkg.sv $(filter-out %/demod_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/demod/*.sv)))
