@@ -1,7 +1,7 @@
 Scan shift and BIST on the netlists
 ===================================
 
-Two of the project's own checks run on gate netlists that the flow wrote. ``make scan-shift LEVEL=cdm_demod`` (or ``LEVEL=cdm_top``) shifts a pattern through every scan chain, and ``make bist-netlist`` (or ``LEVEL=cdm_top``) runs memory BIST. Both simulate in Verilator 5.046 without delays, with cell models that yosys ``read_liberty`` writes from the kit's typical Liberty, the clock-gate model of the unit tests for ``sg13g2_slgcp_1``, which the Liberty leaves out, and the project's SRAM model for BIST. Icarus with the kit's cell models was not used. Each script copies the netlist it uses into ``build/netlist/``, because the flow may rewrite its results, and writes a Verilog netlist from a database with OpenROAD's ``write_verilog``. Each ends with ``N passed, N failed`` and exits non-zero on any failure, a missing file or tool, or a crash.
+Two of the project's own checks run on gate netlists that the flow wrote. ``make scan-shift LEVEL=cdm_demod`` (or ``LEVEL=cdm_top``) shifts a pattern through every scan chain, and ``make bist-netlist`` (or ``LEVEL=cdm_top``) runs memory BIST. Both simulate in Verilator 5.046 without delays, with cell models that yosys ``read_liberty`` writes from the kit's typical Liberty, the clock-gate model of the unit tests for ``sg13g2_slgcp_1``, which the Liberty leaves out, and the project's SRAM model for BIST. Icarus with the kit's cell models was not used. Each script copies the netlist it uses into ``build/netlist/``, because the flow may rewrite its results, and writes a Verilog netlist from a database with OpenROAD's ``write_verilog``. Each ends with ``N passed, N failed`` and exits non-zero on any failure, a missing file or tool, or a crash. The figures below come from the scripts as of commit e4d0113, on the partition's layout of demod-r1 (ab4809c) and the top's of top-c1 (21dd8cc).
 
 Scan shift
 ----------
@@ -64,13 +64,13 @@ The top fails. On its global-route netlist ``bist_done`` rises at edge P+2584, b
     FAIL run 0: good SRAMs: bist_fail 1, expected 0; ... the BIST result packet reports SRAMs 1000000000, expected 0000000000
     FAIL run 1: SRAM 5 (band 2 SRAM 1) ...: the BIST result packet reports SRAMs 1000100000, expected 0000100000
 
-The same bench passes on the top's RTL (result packet ``03 00 80``), on its synthesized netlist and on its placed netlist (``3_place.odb``), each with the partition's RTL, and fails from the clock-tree database on. There SRAM 9's clock pins are driven by ``sram_clkbuf_1`` from ``clknet_0_u_merger.merge_clk``, the output of the merger's clock gate ``u_merger.u_merge_gate.u_cell``, so SRAM 9 is clocked only while the merger's enable is 1::
+All four top runs fail (0 passed, 4 failed), each with SRAM 9 added to the SRAM that was planted. The same bench passes on the top's RTL (result packet ``03 00 80``), on its synthesized netlist and on its placed netlist (``3_place.odb``), each with the partition's RTL, and fails from the clock-tree database on. There SRAM 9's clock pins are driven by ``sram_clkbuf_1`` from ``clknet_0_u_merger.merge_clk``, the output of the merger's clock gate ``u_merger.u_merge_gate.u_cell``, so SRAM 9 is clocked only while the merger's enable is 1::
 
     sram_clk_1 <- sg13g2_buf_8 sram_clkbuf_1 (A = clknet_0_u_merger.merge_clk)
     clknet_0_u_merger.merge_clk <- sg13g2_buf_16 clkbuf_0_u_merger.merge_clk
     u_merger.merge_clk <- sg13g2_slgcp_1 u_merger.u_merge_gate.u_cell (CLK = clknet_leaf_2_clk)
 
-The post-tree hook picks an SRAM's clock tap from every ``clkbuf_*`` output, gated tree nets included, by arrival and distance. In function SRAM 9 would also miss reads and writes whenever the merger is idle. The partition's two SRAMs are clocked from ungated tree nets (``clknet_leaf_12_clk`` and ``clknet_1_1_1_clk``), and SRAM 8 at the top from ``clknet_3_7_0_clk_regs``. ``python3 tests/netlist/bist_netlist.py cdm_top`` repeats it on the latest top database.
+The post-tree hook picks an SRAM's clock tap from every ``clkbuf_*`` output, gated tree nets included, by arrival and distance. In a copy of the global-route netlist with ``sram_clkbuf_1`` fed from ``clknet_3_7_0_clk_regs`` instead, the good run passes with ``03 00 80`` at edge P+2584. In function SRAM 9 would also miss reads and writes whenever the merger is idle. The partition's two SRAMs are clocked from ungated tree nets (``clknet_leaf_12_clk`` and ``clknet_1_1_1_clk``), and SRAM 8 at the top from ``clknet_3_7_0_clk_regs``. ``python3 tests/netlist/bist_netlist.py cdm_top`` repeats it on the latest top database.
 
 Bad inputs
 ----------
