@@ -2,34 +2,39 @@
 
 Aalborg-CDM is the four-band channelizer and demodulator of a split-band ground receiver, built on IHP SG13G2 for 137 MHz. It takes one complex 12-bit sample per clock, splits it into four QPSK subbands with a polyphase channelizer, demodulates each band in its own copy of the hardened partition `cdm_demod` (matched filter, Farrow interpolator with Gardner timing loop, derotator with carrier loop, frame sync and a deskew FIFO on two SRAMs), aligns the bands on their frame markers and sends the merged bytes on an 8-bit AXI4-Stream port. The top `cdm_top` holds the channelizer, the configuration parser, the deskew reader and merger, a two-SRAM output buffer, the packetizer and the BIST controller. Ten SRAMs carry March C- BIST engines, and both levels have four scan chains.
 
-![Routed partition cdm_demod](runs/cdm_demod_routed.png)
+![Routed top cdm_top with its four partitions](runs/cdm_top_routed.png)
 
-**Status: not signed off.** RTL, models and both level testbenches are complete and pass. The partition is routed to GDS, and the top is placed with the partition's abstract. The full `signoff` run at either level, the top's routing and GDS, and the project's flat timing and netlist checks are open. The RTL is not frozen.
+**Status: not signed off.** RTL, models and both level testbenches are complete and pass. Both levels are routed to GDS. The partition's full `signoff` run passes every check but two small misses (hold by 0.014 ns at the fast corner on three input registers, and the load on two SRAM read pins). The top's full `signoff` run, the flat timing across both levels and the top's hold at the slow corner are open. The RTL is not frozen.
 
 ## Targets and results
 
-Figures come from commit ab4809c and later benches on the same RTL. Flow figures are the flow's own reports at the slow corner (1.08 V, 125 C) with 5% derates and 0.22 ns setup uncertainty; the top's rest on the partition's abstract, and placement figures have an ideal clock, so both are estimates. Runs are recorded in `runs/`.
+Figures come from commits ab4809c (partition layout, run demod-r1), 8dda1eb (top layout, run top-r1) and the benches on the same RTL. "Sign-off" figures are from a full `signoff run signoff/cdm_demod.toml` on demod-r1, with its own extraction at each corner. "Flow" figures are the flow's own reports with its nominal extraction at the slow corner (1.08 V, 125 C), 5% derates and 0.22 ns setup uncertainty, so they are estimates. Runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, partition | 7.30 ns, setup at slow | WNS +0.415 ns, TNS 0, hold -0.021 ns (fast) after routing | run demod-r1 |
-| Clock, top | 7.30 ns, setup at slow | WNS -0.046 ns, TNS -0.080 ns after placement | run top-t3 |
-| Sign-off | SIGNOFF PASS at both levels | not run in full; `--only lock,design,bench,mutants` and `--early` pass | CI |
+| Sign-off | SIGNOFF PASS at both levels | partition: every check passes but hold and electrical (below); top: full run not made | sign-off on demod-r1 |
+| Setup, partition | 7.30 ns at slow, every mode | +0.185 ns | sign-off on demod-r1 |
+| Hold, partition | at slow and fast, every mode | -0.014 ns at fast on 3 input registers (open) | sign-off on demod-r1 |
+| Setup and hold, top | as above | setup +0.063 ns, hold -0.192 ns at slow (open) | flow, run top-r1 |
+| DRC, LVS, antennas, router | none | partition 0, clean, 0, 0; top 0 antenna and router violations, decks not run | sign-off on demod-r1; flow, top-r1 |
+| SRAM read-pin load | 64 fF | 69.4 fF and 65.9 fF on two pins (open) | sign-off on demod-r1 |
+| Insertion delay | at most 5.1 ns | partition 1.82 ns at slow; flat figure open | sign-off on demod-r1 |
+| Clock skew | at most 0.7 ns over both levels | partition 0.289 ns; top registers spread 0.93 ns at slow (open) | sign-off on demod-r1; flow, top-c1 |
+| Static IR drop | 1.5% per level | partition 0.07% (0.82 mV) at 35.3 mW; top not measured | sign-off on demod-r1 |
 | Output rate | at most 8.0 clocks per payload byte | 8.000 | top bench, run `workload` |
-| BIST | March C- on all ten SRAMs in under 4,000 cycles | 2,586 cycles at the top, 2,575 at a band; faults fail their SRAM alone | benches, `bist_traffic`, `bist_fault*` |
+| BIST | March C- on all ten SRAMs in under 4,000 cycles | 2,586 cycles at the top, 2,575 at a band; planted faults fail their SRAM alone, on RTL and on the partition's routed netlist | benches; `make bist-netlist` |
 | Carrier loop | at most 8 cycles | 7 cycles | demodulator unit bench |
 | Deskew read | at most 7 cycles | 6 cycles | assertion `read_latency`, top bench |
-| Deskew reach | 476 us of skew (plan) | 473 us (507 words) | `make long` (476 us is a listed miss) |
-| Partition size | 17,000 cells (plan) | 25,719 logic cells at `MF_TAPS` 13 | trial synthesis, run demod-p4 |
+| Deskew reach | 476 us of skew (plan) | 473 us (507 words) (open) | `make scan-shift LEVEL=cdm_demod` | Traces every scan chain in a level's netlist and shifts a pattern through all of them in Verilator |
+| `make bist-netlist LEVEL=cdm_demod` | Memory BIST on a level's netlist, with planted faults |
+| `make long` |
+| Scan chains | 4 per level, within 10% of the mean | partition 4 x 753-754, top 4 x 854; every chain shifts on the netlist | `make scan-shift` |
+| Partition size | 17,000 cells (plan) | 25,717 logic cells at `MF_TAPS` 13 | sign-off on demod-r1 |
 | Top size | 15,000 cells (plan) | 14,174 logic cells | trial synthesis, run top-t1 |
 | Starting utilization | 52% | 51.3% | run demod-p4 |
 | Channels between partitions | at most 50 um | 49.14 um | run top-t3 |
-| Scan chains | 4 per level, within 10% of the mean | partition 4 x 753-754, top 4 x 713-714 | floorplan check, runs demod-p4 and top-t1 |
-| Insertion delay | at most 5.1 ns | partition registers 1.97 ns mean at slow; flat figure open | run demod-c1 |
-| Clock skew | at most 0.7 ns over both levels | partition register spread 0.269 ns; flat figure open | run demod-c2 |
-| Static IR drop | 1.5% per level | not measured | open |
 | Mutants | 26 of 30, and 14 of 20 in control | partition 30 and 20, top 27 and 20 | `signoff --only mutants` |
-| Coverage | 90% of lines and branches | partition 98.8% and 96.6%, top 99.4% and 97.8% | `signoff --only coverage` |
+| Coverage | 90% of lines and branches | partition 98.9% and 96.8%, top 99.4% and 97.8% | `signoff --only coverage` |
 
 ## Using the repository
 
@@ -50,6 +55,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, 
 | `make cases` | Rebuilds every generated case in `tests/cases` from the models |
 | `make place LEVEL=cdm_demod` | The flow through global placement, one database per stage under `build/flow` |
 | `make picture LEVEL=cdm_demod` | The placed layout picture into `runs/` |
+| `make -f flow/flow.mk route LEVEL=cdm_demod` | Any stage of the flow, up to `finish` (GDS) and `abstract` (the partition's views for the top) |
+| `make -f flow/flow.mk eco LEVEL=cdm_demod` | The partition's scripted ECO on its routed database |
 
 `build/` is meant to be a link to a folder outside the checkout, for example under `/var/cache`. Without it, builds go into a plain `build/` folder.
 
@@ -70,13 +77,14 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, 
 
 ## Closed and open
 
-Closed: the specification, interface and review table; bit-exact models of every unit and the cycle-exact top model for the loop telemetry; the RTL of both levels; the level testbenches with their fault, reset, restart, back-pressure, slip and BIST runs; constraints for the three modes at both levels; the flow through placement at both levels and through routing and GDS at the partition; CI.
+Closed: the specification, interface and review table; bit-exact models of every unit and the cycle-exact top model for the loop telemetry; the RTL of both levels; the level testbenches with their fault, reset, restart, back-pressure, slip and BIST runs; constraints for the three modes at both levels; the flow to GDS at both levels; the partition's full sign-off run; the scan shift and BIST checks on netlists; the four-state reset check; CI.
 
 Open, each also listed in `signoff/pending` where it is a check:
 
-- The full `signoff` run at both levels, and the top's clock tree, routing and GDS.
-- The project's own checks that need netlists or layouts: flat timing across both levels in every mode with the sample link launched from the clock pin, insertion delay and skew from that run, the scan shift simulation through every chain, the four-state reset simulation on the netlist (it runs on the RTL as Yosys reads it), and BIST on the netlist.
-- Hold at the partition's west-edge input registers at the fast corner (-0.021 ns after routing).
+- The top's full `signoff` run on its routed layout (top-r1), and its hold at the slow corner, which follows from a register spread of 0.93 ns in its clock tree.
+- The partition's hold miss of 0.014 ns and the two SRAM read pins over 64 fF. The scripted ECO stage that fixes both (`make -f flow/flow.mk eco`) is written, but its result has not been signed off.
+- The project's flat timing across both levels in every mode, with the sample link launched from the clock pin, and the insertion delay and skew from that run.
+- BIST on the top's final netlist: it found SRAM 9 clocked behind the merger's clock gate after the tree, and the flow now taps an ungated net; the good run passes on a corrected netlist copy.
 - The deskew reach of 473 us against the plan's 476 us, because alignment costs three words of the FIFO.
 - The partition is about 1.5 times its planned cell count, and its outline and the top's die (2,040 x 3,280 um) grew from the plan's with it.
-- The static IR drop at both levels.
+- The static IR drop of the top.
