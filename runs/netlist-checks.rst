@@ -1,7 +1,7 @@
 Scan shift and BIST on the netlists
 ===================================
 
-Two of the project's own checks run on gate netlists that the flow wrote. ``make scan-shift LEVEL=cdm_demod`` (or ``LEVEL=cdm_top``) shifts a pattern through every scan chain, and ``make bist-netlist`` (or ``LEVEL=cdm_top``) runs memory BIST. Both simulate in Verilator 5.046 without delays, with cell models that yosys ``read_liberty`` writes from the kit's typical Liberty, the clock-gate model of the unit tests for ``sg13g2_slgcp_1``, which the Liberty leaves out, and the project's SRAM model for BIST. Icarus with the kit's cell models was not used. Each script copies the netlist it uses into ``build/netlist/``, because the flow may rewrite its results, and writes a Verilog netlist from a database with OpenROAD's ``write_verilog``. Each ends with ``N passed, N failed`` and exits non-zero on any failure, a missing file or tool, or a crash. The figures below come from the scripts as of commit e4d0113, on the partition's layout of demod-r1 (ab4809c) and the top's of top-c1 (21dd8cc).
+Two of the project's own checks run on gate netlists that the flow wrote. ``make scan-shift LEVEL=cdm_demod`` (or ``LEVEL=cdm_top``) shifts a pattern through every scan chain, and ``make bist-netlist`` (or ``LEVEL=cdm_top``) runs memory BIST. Both simulate in Verilator 5.046 without delays, with cell models that yosys ``read_liberty`` writes from the kit's typical Liberty, the clock-gate model of the unit tests for ``sg13g2_slgcp_1``, which the Liberty leaves out, and the project's SRAM model for BIST. Icarus with the kit's cell models was not used. Each script copies the netlist it uses into ``build/netlist/``, because the flow may rewrite its results, and writes a Verilog netlist from a database with OpenROAD's ``write_verilog``. Each ends with ``N passed, N failed`` and exits non-zero on any failure, a missing file or tool, or a crash. The figures below come from the scripts as of commit e4d0113, on the partition's routed layout of demod-r1 (ab4809c) and the top's routed layout of 8dda1eb, with the top's global-route layout of top-c1 (21dd8cc) before it.
 
 Scan shift
 ----------
@@ -21,7 +21,7 @@ The chains are read from the netlist by connectivity. From each ``scan_in`` bit 
      - 753, 754, 753, 754 (3,014 scan flops, none plain)
      - -0.07% to +0.07%
      - all 4 after exactly their length, 1,074 cycles
-   * - ``cdm_top``, global-route ``5_1_grt.odb`` (top-c1) with the partition's ``6_final.v``
+   * - ``cdm_top``, routed ``6_final.v`` with the partition's ``6_final.v``
      - 4 + 16
      - 854 each (3,416 scan flops), band chains 753 and 754
      - 0.00%
@@ -29,7 +29,7 @@ The chains are read from the netlist by connectivity. From each ``scan_in`` bit 
 
 The only plain flop at the top is ``u_rst_sync.stage1``, the synchroniser's first stage. No chain inverts. The partition run takes about 40 s and the top run about 2.5 minutes, most of it the Verilator build.
 
-The top is not routed yet. Its chains were checked on the global-route database (MD5 ``9c169ad8...``) and, with the same result, on the clock-tree database before it (``4_cts.odb``, MD5 ``87e3c24c...``). The partition's netlist is the routed one (MD5 ``add3b779...``). Without ``--netlist`` the script takes the latest of ``6_final.v``, ``6_final.odb``, ``5_route.odb``, ``5_1_grt.odb``, ``4_cts.odb`` and ``3_place.odb`` in the level's results and names it in its first line.
+The top's chains were checked on its routed netlist (MD5 ``df2edd02...``) and, with the same result, on its global-route and clock-tree databases before it (``5_1_grt.odb``, MD5 ``9c169ad8...``, and ``4_cts.odb``, MD5 ``87e3c24c...``). The partition's netlist is the routed one (MD5 ``add3b779...``). Without ``--netlist`` the script takes the latest of ``6_final.v``, ``6_final.odb``, ``5_route.odb``, ``5_1_grt.odb``, ``4_cts.odb`` and ``3_place.odb`` in the level's results and names it in its first line.
 
 Memory BIST
 -----------
@@ -59,12 +59,12 @@ The partition's routed netlist passes:
 
 BIST takes 2,575 cycles at the partition's pins, against the specification's limit of 4,000, and a fault in one SRAM fails that SRAM's bit alone. The SRAM model reported no access next to a ``BIST_EN`` change and no address on both ports.
 
-The top fails. On its global-route netlist ``bist_done`` rises at edge P+2584, but with good SRAMs the result packet reads ``03 00 82``, so SRAM 9 (``u_out_buffer.g_sram[1].u_sram.u_macro``) is reported failed, and it is reported in every run with a planted fault as well::
+The top fails. On its routed netlist, as on its global-route one, ``bist_done`` rises at edge P+2584, but with good SRAMs the result packet reads ``03 00 82``, so SRAM 9 (``u_out_buffer.g_sram[1].u_sram.u_macro``) is reported failed, and it is reported in every run with a planted fault as well::
 
     FAIL run 0: good SRAMs: bist_fail 1, expected 0; ... the BIST result packet reports SRAMs 1000000000, expected 0000000000
     FAIL run 1: SRAM 5 (band 2 SRAM 1) ...: the BIST result packet reports SRAMs 1000100000, expected 0000100000
 
-All four top runs fail (0 passed, 4 failed), each with SRAM 9 added to the SRAM that was planted. The same bench passes on the top's RTL (result packet ``03 00 80``), on its synthesized netlist and on its placed netlist (``3_place.odb``), each with the partition's RTL, and fails from the clock-tree database on. There SRAM 9's clock pins are driven by ``sram_clkbuf_1`` from ``clknet_0_u_merger.merge_clk``, the output of the merger's clock gate ``u_merger.u_merge_gate.u_cell``, so SRAM 9 is clocked only while the merger's enable is 1::
+All four top runs fail (0 passed, 4 failed), each with SRAM 9 added to the SRAM that was planted. The same bench passes on the top's RTL (result packet ``03 00 80``), on its synthesized netlist and on its placed netlist (``3_place.odb``), each with the partition's RTL, and fails from the clock-tree database on. In every one of those, the routed one included, SRAM 9's clock pins are driven by ``sram_clkbuf_1`` from ``clknet_0_u_merger.merge_clk``, the output of the merger's clock gate ``u_merger.u_merge_gate.u_cell``, so SRAM 9 is clocked only while the merger's enable is 1::
 
     sram_clk_1 <- sg13g2_buf_8 sram_clkbuf_1 (A = clknet_0_u_merger.merge_clk)
     clknet_0_u_merger.merge_clk <- sg13g2_buf_16 clkbuf_0_u_merger.merge_clk
@@ -94,4 +94,4 @@ In the second row the shifted zeros reset a flop of the chain, which is the fail
 Not run
 -------
 
-Neither simulation has delays, so the shift at 25 MHz and BIST at 137 MHz rest on the sign-off timing modes, not on these runs. Verilator has two states, so an unknown value would not show. No capture cycle and no test pattern was simulated. During shift the SRAMs are replaced by a model whose outputs stay at 0, since a shifting flop loads ``SCD`` and never ``DOUT``. The top's checks ran on its global-route database, not on a routed one, and its BIST does not pass.
+Neither simulation has delays, so the shift at 25 MHz and BIST at 137 MHz rest on the sign-off timing modes, not on these runs. Verilator has two states, so an unknown value would not show. No capture cycle and no test pattern was simulated. During shift the SRAMs are replaced by a model whose outputs stay at 0, since a shifting flop loads ``SCD`` and never ``DOUT``. The top's BIST does not pass.
