@@ -84,7 +84,7 @@ Open, each also listed in `signoff/pending` where it is a check:
 - The top's full `signoff` run on its routed layout (top-r1), and its hold at the slow corner, which follows from a register spread of 0.93 ns in its clock tree.
 - The partition's hold miss of 0.014 ns and the two SRAM read pins over 64 fF. The scripted ECO stage that fixes both (`make -f flow/flow.mk eco`) is written, but its result has not been signed off.
 - The project's flat timing across both levels in every mode, with the sample link launched from the clock pin, and the insertion delay and skew from that run.
-- BIST on the top's final netlist: it found SRAM 9 clocked behind the merger's clock gate after the tree, and the flow now taps an ungated net; the good run passes on a corrected netlist copy.
+- BIST on the top's routed netlist fails: the flow's clock-tree hook taps SRAM 9's early clock from the merger's gated clock net, so SRAM 9 is clocked only while the merger is enabled. The good run passes on a netlist copy with the tap moved to an ungated net. The hook must take only ungated nets, and the top must be rerouted.
 - The deskew reach of 473 us against the plan's 476 us, because alignment costs three words of the FIFO.
 - The partition is about 1.5 times its planned cell count, and its outline and the top's die (2,040 x 3,280 um) grew from the plan's with it.
 - The static IR drop of the top.
