@@ -20,6 +20,7 @@ export SRAM_CLOCK_BUFFER = sg13g2_buf_8
 # ahead of them, in as many rounds
 export CLOCK_SPREAD = 0.25
 export CLOCK_PAD_ROUNDS = 1
+export CLOCK_PAD_WEAKEST = sg13g2_buf_1
 
 # A hardened partition whose registers, at its view's latency behind the
 # pin, miss this level's mean by more than the tolerance (ns) is clocked

@@ -44,3 +44,28 @@ The worst paths on the extracted layout::
     u_channelizer.sb_valid[0]$_DFF_PN0_/D              hold, fast     -0.011 (VIOLATED)
 
 The hold misses at slow follow from the tree's spread of 0.93 ns over the top's registers (top-c1): the flow repairs hold with placement and global-route parasitics, and the extracted clock moved the early and late registers further apart. The flow's own static drop analysis read 87.7 mV on VDD at its default activity, which is far over the top's share of 1.5%; sign-off measures the drop on the workload. The picture ``cdm_top_routed.png`` is this layout.
+
+Sign-off
+--------
+
+``signoff run signoff/cdm_top.toml`` ran in full on this layout in 4 threads beside the partition's second run. Equivalence and the RTL comparison found that SRAM 1 of the output buffer (SRAM 9 of ten) takes its clock pins from a net behind the merger's clock gate: the tree hook had chosen ``clknet_0_u_merger.merge_clk`` as its early tap. Eight gate-level runs and the workload fail from it, so power and static drop have no activity. The hook now takes taps only where the path to the clock pin holds buffers alone. The partition's own taps were on ungated nets, and its equivalence and RTL comparison pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on top-r1
+   * - slack
+     - setup -0.154 ns at slow (``u_link_rx.sample_i[3]`` to ``u_cfg_parser.drop_count[7]``, 8 endpoints); hold -0.275 ns at slow, -0.053 ns at typical, -0.024 ns at fast
+   * - clocks
+     - latency 4.27 ns, skew 1.00 ns, port skew 0.288 ns; clock-pin slew 1,011 ps at typical on 1,445 pins (limit 150), from padding buffers of ``sg13g2_buf_1`` and ``_2``
+   * - electrical
+     - slew and load over on cross-die nets that detour around the partitions (worst 4.08 ns, 627 fF); one tree buffer with fanout 32; SRAM address slew 0.514 ns at typical
+   * - equiv, rtl, gatesim, power, ir
+     - SRAM 9 clocked behind a clock gate
+   * - drc, lvs, levels
+     - not run: the partition's report of the same GDS was still being written when the top's run read it; that partition run ended OPEN
+   * - routing, placement, antenna, grid, macros, structure, crossings, corners, parasitics, sdc, constrained, exceptions, bench, coverage
+     - pass
+
+The tree hook also pads with ``sg13g2_buf_4`` and stronger at the top now (``CLOCK_PAD_WEAKEST``), against the clock-pin slew. A rebuild from the tree with both changes (top-r2) was started on this placement.

@@ -46,8 +46,8 @@ proc ::block_latency {master} {
   error "no clock-tree arc in the slow view of $master"
 }
 
-# Clock each SRAM from the tap whose arrival, plus its own buffer, lies
-# SRAM_CLOCK_ADVANCE before the registers' mean. The early clock gives the
+# Clock each SRAM from the ungated tap whose arrival, plus its own buffer,
+# lies SRAM_CLOCK_ADVANCE before the registers' mean. The early clock gives the
 # SRAMs' long input hold, and their read data reach the capture flops sooner.
 # Clock each hardened partition so that its registers, at its view's
 # latency behind the pin, meet this level's mean.
@@ -74,10 +74,31 @@ foreach inst [$block getInsts] {
   }
   dict set macro_pins [$inst getName] clk
 }
+# Return 1 where a tree buffer is fed from the clock pin through buffers
+# alone, 0 where a clock gate stands on the way
+proc ::ungated {inst} {
+  for {set step 0} {$step < 100} {incr step} {
+    set net [[$inst findITerm A] getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set inst ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+      }
+    }
+    if {$inst eq "" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 0
+}
+
 set buffer_delay 0.12
 set taps {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} continue
+  if {![string match clkbuf_* [$inst getName]] || ![::ungated $inst]} continue
   set output [$inst findITerm X]
   if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
   set net [$output getNet]
@@ -184,11 +205,12 @@ for {set round 0} {$round < $::env(CLOCK_PAD_ROUNDS)} {incr round} {
       dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
     }
   }
-  set strengths {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set strengths [lrange {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} [lsearch {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} $::env(CLOCK_PAD_WEAKEST)] end]
   dict for {net loads} $early {
     set source [sta::sta_to_db_net [get_nets $net]]
     set driver [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]]
-    set pad [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $strengths 1]] clkpad_$index]
+    set start [expr {min(1, [llength $strengths] - 1)}]
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $strengths $start]] clkpad_$index]
     set padded [odb::dbNet_create $block clkpad_net_$index]
     $padded setSigType CLOCK
     foreach pin $loads {
@@ -200,7 +222,7 @@ for {set round 0} {$round < $::env(CLOCK_PAD_ROUNDS)} {incr round} {
     [$pad findITerm X] connect $padded
     $pad setLocation [[$driver getBBox] xMin] [[$driver getBBox] yMin]
     $pad setPlacementStatus PLACED
-    dict set pads clkpad_$index [list 1 $loads]
+    dict set pads clkpad_$index [list $start $loads]
     incr index
   }
   for {set pass 0} {$pass < 4} {incr pass} {
