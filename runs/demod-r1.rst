@@ -79,9 +79,9 @@ Sign-off
    * - electrical
      - two SRAM ``B_DOUT`` pins over their 64 fF limit (69.38 and 65.92 fF): their capture flops stand about 300 um from the pins
    * - gatesim
-     - every run fails from three of the four starts on the SRAM model's check around the ``BIST_EN`` change that the reset makes
+     - first run: every run failed from three of the four starts on the SRAM model's check around the ``BIST_EN`` change that the reset makes; passes on the same layout once the model was armed at its first idle edge
    * - record
-     - no row in ``runs/signoff.csv`` yet
+     - first run: no row in ``runs/signoff.csv``; a second run wrote it (``--record``)
    * - clocks, figures
      - latency 1.817 ns, skew 0.289 ns, clock-pin slew 113 ps, port skew 0.178 ns
    * - ir
@@ -90,3 +90,5 @@ Sign-off
      - 35.3 mW on the workload
 
 Each miss is listed in ``signoff/pending`` with its figure and reason.
+
+A third run on the same layout, into ``build/signoff/cdm_demod-base`` for the top's ``levels`` check, gave SIGNOFF OPEN: 27 checks passed, and slack and electrical stay open on the two rows of ``signoff/pending``.
