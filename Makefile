@@ -4,7 +4,7 @@ LEVEL ?= cdm_demod
 PYTHON ?= python3
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci bench mutants unit long reset-x scan-shift bist-netlist cases place early picture
+.PHONY: ci signoff bench mutants unit long reset-x scan-shift bist-netlist cases place early picture
 
 # CI: sign-off's function checks, unit tests, the partition through global placement, early sign-off
 ci:
@@ -44,3 +44,18 @@ cases:
 # Flow stages of one level, one database per stage under build/flow
 place early picture:
 	$(MAKE) -f flow/flow.mk $(subst place,global_place,$@) LEVEL=$(LEVEL)
+
+# Sign-off: both levels from a clean build to GDS, the partition's views for the top, then the command and the project's own checks
+signoff:
+	$(MAKE) -f flow/flow.mk finish LEVEL=cdm_demod
+	$(MAKE) -f flow/flow.mk eco LEVEL=cdm_demod CORES=4
+	$(MAKE) -f flow/flow.mk abstract LEVEL=cdm_demod
+	$(MAKE) -f flow/flow.mk finish LEVEL=cdm_top
+	signoff run signoff/cdm_demod.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/cdm_top.toml -j $(SIGNOFF_JOBS)
+	$(PYTHON) tests/netlist/scan_shift.py cdm_demod
+	$(PYTHON) tests/netlist/scan_shift.py cdm_top
+	$(PYTHON) tests/netlist/bist_netlist.py cdm_demod
+	$(PYTHON) tests/netlist/bist_netlist.py cdm_top
+	$(PYTHON) tests/reset_x/run.py
+	$(PYTHON) tests/long/run_long.py

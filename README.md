@@ -57,6 +57,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, 
 | `make picture LEVEL=cdm_demod` | The placed layout picture into `runs/` |
 | `make -f flow/flow.mk route LEVEL=cdm_demod` | Any stage of the flow, up to `finish` (GDS) and `abstract` (the partition's views for the top) |
 | `make -f flow/flow.mk eco LEVEL=cdm_demod` | The partition's scripted ECO on its routed database |
+| `make -k signoff` | Both levels from a clean build to GDS, the partition's ECO and views, then `signoff` at both levels and the project's own checks. It takes hours, and `-k` lets every step report |
 
 `build/` is meant to be a link to a folder outside the checkout, for example under `/var/cache`. Without it, builds go into a plain `build/` folder.
 
