@@ -30,6 +30,9 @@ Each run of the place-and-route flow that decided something has a record here, a
    * - demod-r1
      - ``cdm_demod``
      - Global and detailed routing, fill, extraction, GDS and the abstract for the top
+   * - demod-e1
+     - ``cdm_demod``
+     - Metal-only ECO for hold at the input registers and the SRAM read-pin load
    * - top-t1, top-t2
      - ``cdm_top``
      - Top through placement with the partition's abstract
@@ -42,3 +45,5 @@ Each run of the place-and-route flow that decided something has a record here, a
    * - top-r1
      - ``cdm_top``
      - Top detailed routing, antenna repair, fill, extraction and GDS
+
+The project's own checks on netlists (scan shift through every chain, memory BIST) are recorded in ``netlist-checks.rst``.
