@@ -46,4 +46,4 @@ Each run of the place-and-route flow that decided something has a record here, a
      - ``cdm_top``
      - Top detailed routing, antenna repair, fill, extraction and GDS
 
-The project's own checks on netlists (scan shift through every chain, memory BIST) are recorded in ``netlist-checks.rst``.
+The project's own checks on netlists (scan shift through every chain, memory BIST) have a record of their own, Scan shift and BIST on the netlists.
