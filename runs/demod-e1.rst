@@ -35,4 +35,4 @@ Nine cells were added and 18 nets rerouted. Sign-off was then run on the ``eco``
      - pass
      - pass
 
-In that run, slack and electrical failed only on the two pending rows that no longer cover a miss. DRC and LVS of the ECO's GDS were started on the same variant, and the sign-off configuration points at the ECO's layout only once they pass.
+In that run, slack and electrical failed only on the two pending rows that no longer cover a miss. DRC (3 of 3 items, 1,487 s) and LVS (10 of 10 items) of the ECO's GDS then passed on the same variant. The SRAMs are the kit's black boxes there, and density was not checked. The sign-off configuration still points at the routed layout of demod-r1, because the top's views and GDS are built from it. Adopting the ECO means rebuilding the partition's views from the ``eco`` variant and the top on them.

@@ -83,7 +83,7 @@ Closed: the specification, interface and review table; bit-exact models of every
 Open, each also listed in `signoff/pending` where it is a check:
 
 - The top's full `signoff` run on its routed layout (top-r1), and its hold at the slow corner, which follows from a register spread of 0.93 ns in its clock tree.
-- The partition's hold miss of 0.014 ns and the two SRAM read pins over 64 fF, on the layout that the sign-off configuration and the top use. The scripted ECO stage (`make -f flow/flow.mk eco`, run demod-e1) fixes both: on its layout sign-off gives hold +0.017 ns and setup +0.187 ns and passes electrical, routing, antenna, placement and LVS. Its DRC and its adoption at both levels are open.
+- The partition's hold miss of 0.014 ns and the two SRAM read pins over 64 fF, on the layout that the sign-off configuration and the top use. The scripted ECO stage (`make -f flow/flow.mk eco`, run demod-e1) fixes both: on its layout sign-off gives hold +0.017 ns and setup +0.187 ns and passes electrical, routing, antenna, placement, DRC and LVS. Its adoption at both levels, with the top rebuilt on it, is open.
 - The project's flat timing across both levels in every mode, with the sample link launched from the clock pin, and the insertion delay and skew from that run.
 - BIST on the top's routed netlist fails: the flow's clock-tree hook taps SRAM 9's early clock from the merger's gated clock net, so SRAM 9 is clocked only while the merger is enabled. The good run passes on a netlist copy with the tap moved to an ungated net. The hook must take only ungated nets, and the top must be rerouted.
 - The deskew reach of 473 us against the plan's 476 us, because alignment costs three words of the FIFO.
