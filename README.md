@@ -4,7 +4,7 @@ Aalborg-CDM is the four-band channelizer and demodulator of a split-band ground 
 
 ![Routed top cdm_top with its four partitions](runs/cdm_top_routed.png)
 
-**Status: not signed off.** RTL, models and both level testbenches are complete and pass. Both levels are routed to GDS. The partition's full `signoff` run passes every check but two small misses (hold by 0.014 ns at the fast corner on three input registers, and the load on two SRAM read pins). The top's full `signoff` run, the flat timing across both levels and the top's hold at the slow corner are open. The RTL is not frozen.
+**Status: not signed off.** RTL, models and both level testbenches are complete and pass. Both levels are routed to GDS. The partition's full `signoff` run passes every check but two small misses (hold by 0.014 ns at the fast corner on three input registers, and the load on two SRAM read pins). The top's full `signoff` run on its routed layout fails on hold, clock slew, electrical and an SRAM clocked behind a clock gate, and its fixes, the flat timing across both levels and the RTL freeze are open. The RTL is not frozen.
 
 ## Targets and results
 
@@ -12,7 +12,7 @@ Figures come from commits ab4809c (partition layout, run demod-r1), 8dda1eb (top
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | partition: every check passes but hold and electrical (below); top: full run not made | sign-off on demod-r1 |
+| Sign-off | SIGNOFF PASS at both levels | partition: OPEN, every check passes but hold and electrical (below); top: FAIL, misses listed in `signoff/pending` | sign-off on demod-r1 |
 | Setup, partition | 7.30 ns at slow, every mode | +0.185 ns | sign-off on demod-r1 |
 | Hold, partition | at slow and fast, every mode | -0.014 ns at fast on 3 input registers (open) | sign-off on demod-r1 |
 | Setup and hold, top | as above | setup +0.063 ns, hold -0.192 ns at slow (open) | flow, run top-r1 |
@@ -82,10 +82,10 @@ Closed: the specification, interface and review table; bit-exact models of every
 
 Open, each also listed in `signoff/pending` where it is a check:
 
-- The top's full `signoff` run on its routed layout (top-r1), and its hold at the slow corner, which follows from a register spread of 0.93 ns in its clock tree.
+- The top's sign-off on its routed layout (top-r1): hold at the slow corner, which follows from a register spread of 0.93 ns in its clock tree, clock slew of 1.0 ns on padding buffers, slew and load on nets from the west column, and the gated SRAM clock below. DRC and LVS of the top were not run.
 - The partition's hold miss of 0.014 ns and the two SRAM read pins over 64 fF, on the layout that the sign-off configuration and the top use. The scripted ECO stage (`make -f flow/flow.mk eco`, run demod-e1) fixes both: on its layout sign-off gives hold +0.017 ns and setup +0.187 ns and passes electrical, routing, antenna, placement, DRC and LVS. Its adoption at both levels, with the top rebuilt on it, is open.
 - The project's flat timing across both levels in every mode, with the sample link launched from the clock pin, and the insertion delay and skew from that run.
-- BIST on the top's routed netlist fails: the flow's clock-tree hook taps SRAM 9's early clock from the merger's gated clock net, so SRAM 9 is clocked only while the merger is enabled. The good run passes on a netlist copy with the tap moved to an ungated net. The hook must take only ungated nets, and the top must be rerouted.
+- BIST on the top's routed netlist fails: the flow's clock-tree hook taps SRAM 9's early clock from the merger's gated clock net, so SRAM 9 is clocked only while the merger is enabled. The good run passes on a netlist copy with the tap moved to an ungated net. The hook now takes only ungated nets, and the top must be rebuilt on it.
 - The deskew reach of 473 us against the plan's 476 us, because alignment costs three words of the FIFO.
 - The partition is about 1.5 times its planned cell count, and its outline and the top's die (2,040 x 3,280 um) grew from the plan's with it.
 - The static IR drop of the top.
