@@ -47,3 +47,6 @@ Each run of the place-and-route flow that decided something has a record here, a
      - Top detailed routing, antenna repair, fill, extraction and GDS
 
 The project's own checks on netlists (scan shift through every chain, memory BIST) have a record of their own, Scan shift and BIST on the netlists.
+   * - top-r2
+     - ``cdm_top``
+     - Top rebuilt from the tree with ungated SRAM taps and stronger padding, routed to GDS
