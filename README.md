@@ -85,7 +85,8 @@ Open, each also listed in `signoff/pending` where it is a check:
 - The top's sign-off on its routed layout (top-r1): hold at the slow corner, which follows from a register spread of 0.93 ns in its clock tree, clock slew of 1.0 ns on padding buffers, slew and load on nets from the west column, and the gated SRAM clock below. DRC and LVS of the top were not run.
 - The partition's hold miss of 0.014 ns and the two SRAM read pins over 64 fF, on the layout that the sign-off configuration and the top use. The scripted ECO stage (`make -f flow/flow.mk eco`, run demod-e1) fixes both: on its layout sign-off gives hold +0.017 ns and setup +0.187 ns and passes electrical, routing, antenna, placement, DRC and LVS. Its adoption at both levels, with the top rebuilt on it, is open.
 - The project's flat timing across both levels in every mode, with the sample link launched from the clock pin, and the insertion delay and skew from that run.
-- BIST on the top's routed netlist fails: the flow's clock-tree hook taps SRAM 9's early clock from the merger's gated clock net, so SRAM 9 is clocked only while the merger is enabled. The good run passes on a netlist copy with the tap moved to an ungated net. The hook now takes only ungated nets, and the top must be rebuilt on it.
+- BIST on the top's routed netlist fails: the flow's clock-tree hook taps SRAM 9's early clock from the merger's gated clock net, so SRAM 9 is clocked only while the merger is enabled. The good run passes on a netlist copy with the tap moved to an ungated net. The hook now takes only ungated nets, and the top was rebuilt from its tree on it (run top-r2: setup -0.213 ns, hold -0.059 ns with the flow's extraction, 0 router and antenna violations). Sign-off and the netlist BIST have not been run on top-r2.
 - The deskew reach of 473 us against the plan's 476 us, because alignment costs three words of the FIFO.
 - The partition is about 1.5 times its planned cell count, and its outline and the top's die (2,040 x 3,280 um) grew from the plan's with it.
 - The static IR drop of the top.
+- Two departures from the plan's clock and reset structure: the partitions' clock pins arrive at 2.65 to 2.74 ns at slow, over the 2.2 ns budget, and the reset synchroniser sits at mid height in the west column, because from the SW corner the reset of `u_band3` could not meet its 3.0 ns budget. The stock tree builder spreads the top's registers by about 0.9 ns, so the plan's own trunk with equal arms is still to be built.
