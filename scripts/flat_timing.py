@@ -1,0 +1,459 @@
+#!/usr/bin/env python3
+# Flat timing of both levels
+
+import argparse
+import concurrent.futures
+import glob
+import json
+import os
+import re
+import subprocess
+import sys
+import threading
+import tomllib
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SCRIPT = os.path.join(ROOT, "scripts", "flat_timing.tcl")
+
+# The SRAM library has no -40 C view, so the fast corner takes its -55 C one, as sign-off does
+SRAM_CORNERS = {
+    "slow_1p08V_125C": "slow_1p08V_125C",
+    "typ_1p20V_25C": "typ_1p20V_25C",
+    "fast_1p32V_m40C": "fast_1p32V_m55C",
+}
+SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Fields after the key of each line that the Tcl script writes
+FIELDS = {
+    "linked": 3, "cells": 1, "reference": 3, "bist_select": None, "annotation_found": 2,
+    "unannotated_loaded": 2, "annotation": 2, "scan_enable": 3, "bist_enable": 2, "setup_check": 1,
+    "total": 4, "kind": 9, "clock_pins": 2, "smp_pin_launch": 6, "smp_capture": 3, "done": 0,
+}
+
+print_lock = threading.Lock()
+
+
+class Failure(Exception):
+    pass
+
+
+def progress(text):
+    with print_lock:
+        print(text, flush=True)
+
+
+def parse_args():
+    parser = argparse.ArgumentParser(description="Flat timing of cdm_top with each partition copy's own netlist and parasitics")
+    parser.add_argument("--top-out", default="build/signoff/cdm_top")
+    parser.add_argument("--part-out", default="build/signoff/cdm_demod-base")
+    parser.add_argument("--config", default="signoff/cdm_top.toml")
+    parser.add_argument("--limits", default="signoff/cdm_top.limits.toml")
+    parser.add_argument("--out", default="build/flat")
+    parser.add_argument("--modes", nargs="*", help="default: every [[mode]] of the top's configuration")
+    parser.add_argument("--corners", nargs="*", default=["slow_1p08V_125C", "fast_1p32V_m40C"])
+    parser.add_argument("--typical", default="typ_1p20V_25C", help="corner timed in func for the clock figures alone; empty to skip")
+    parser.add_argument("--clock-corner", default="slow_1p08V_125C")
+    parser.add_argument("--clock-mode", default="func")
+    parser.add_argument("--insertion-limit", type=float, default=5.1)
+    parser.add_argument("--skew-limit", type=float, default=0.7)
+    parser.add_argument("--slack-limit", type=float, default=0.0)
+    parser.add_argument("--stdcell-lib", default="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_{corner}.lib")
+    parser.add_argument("--sram-lib", default="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/" + SRAM + "_{sram_corner}.lib")
+    parser.add_argument("--jobs", type=int, default=4, help="sta sessions at once, one thread each")
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds per sta session")
+    parser.add_argument("--judge-only", action="store_true", help="judge the sessions already in --out against the limits given")
+    return parser.parse_args()
+
+
+def absolute(path):
+    return path if os.path.isabs(path) else os.path.join(ROOT, path)
+
+
+def module_instances(netlist, module):
+    with open(netlist) as handle:
+        text = handle.read()
+    return re.findall(r"^\s*" + re.escape(module) + r"\s+(\S+)\s*\(", text, re.M)
+
+
+def first_module(netlist):
+    with open(netlist) as handle:
+        for line in handle:
+            found = re.match(r"\s*module\s+(\w+)", line)
+            if found:
+                return found.group(1)
+    raise Failure(f"{netlist} holds no module")
+
+
+def plan(args):
+    """Sessions, inputs and settings; every input must exist."""
+    config = tomllib.load(open(absolute(args.config), "rb"))
+    limits = tomllib.load(open(absolute(args.limits), "rb"))
+    top_out, part_out = absolute(args.top_out), absolute(args.part_out)
+    modes = {mode["name"]: [absolute(sdc) for sdc in mode["sdc"]] for mode in config["mode"]}
+    chosen = args.modes or list(modes)
+    unknown = [mode for mode in chosen if mode not in modes]
+    if unknown:
+        raise Failure(f"modes {unknown} are not in {args.config}")
+
+    sessions = [(mode, corner) for mode in chosen for corner in args.corners]
+    if args.typical and args.typical not in args.corners:
+        sessions.append((args.clock_mode, args.typical))
+    corners = sorted({corner for mode, corner in sessions})
+
+    missing = []
+    needed = [os.path.join(top_out, "layout/final.v"), os.path.join(part_out, "layout/final.v")]
+    libraries = {}
+    for corner in corners:
+        if corner not in SRAM_CORNERS:
+            raise Failure(f"no SRAM view is known for corner {corner}")
+        names = {"corner": corner, "sram_corner": SRAM_CORNERS[corner]}
+        libraries[corner] = [os.path.expandvars(pattern.format(**names)) for pattern in (args.stdcell_lib, args.sram_lib)]
+        needed += libraries[corner]
+        needed += [os.path.join(out, "parasitics", corner + ".spef") for out in (top_out, part_out)]
+    for mode, _ in sessions:
+        needed += modes[mode]
+    missing = [path for path in dict.fromkeys(needed) if not os.path.isfile(path) or "$" in path]
+    if missing:
+        raise Failure("missing input: " + ", ".join(missing))
+
+    top_module = first_module(os.path.join(top_out, "layout/final.v"))
+    part_module = first_module(os.path.join(part_out, "layout/final.v"))
+    instances = module_instances(os.path.join(top_out, "layout/final.v"), part_module)
+    if not instances:
+        raise Failure(f"the top's netlist holds no instance of {part_module}")
+
+    # Sample link budget and uncertainty as the limits give them
+    sample = next(port for port in limits["timing"]["port"] if port["name"] == "smp_*")
+    clock = next(entry for entry in limits["timing"]["clock"] if "func" in entry.get("modes", ["func"]))
+    settings = {
+        "top_module": top_module, "part_module": part_module, "instances": instances,
+        "sample_ports": sample["name"], "sample_modes": sample.get("modes", list(modes)),
+        "sample_min": sample["input_ns"][0], "sample_max": sample["input_ns"][1],
+        "hold_uncertainty": clock["uncertainty_ns"][0], "setup_uncertainty": clock["uncertainty_ns"][1],
+    }
+    return sessions, modes, libraries, settings, top_out, part_out
+
+
+def run_session(mode, corner, sdc, libraries, settings, top_out, part_out, out, timeout):
+    name = f"{mode}/{corner}"
+    reports = os.path.join(out, mode, corner)
+    os.makedirs(reports, exist_ok=True)
+    for stale in glob.glob(os.path.join(reports, "*")):
+        os.remove(stale)
+    environment = dict(os.environ)
+    environment.update({
+        "FLAT_ROOT": ROOT, "FLAT_TOP_OUT": top_out, "FLAT_PART_OUT": part_out,
+        "FLAT_TOP_MODULE": settings["top_module"], "FLAT_INSTANCES": " ".join(settings["instances"]),
+        "FLAT_CORNER": corner, "FLAT_MODE": mode, "FLAT_REPORTS": reports,
+        "FLAT_LIBS": " ".join(libraries), "FLAT_SDC": " ".join(sdc),
+        "FLAT_SAMPLE_PORTS": settings["sample_ports"], "FLAT_SAMPLE_MODES": " ".join(settings["sample_modes"]),
+        "FLAT_SAMPLE_MIN": str(settings["sample_min"]), "FLAT_SAMPLE_MAX": str(settings["sample_max"]),
+        "FLAT_SETUP_UNCERTAINTY": str(settings["setup_uncertainty"]),
+        "FLAT_HOLD_UNCERTAINTY": str(settings["hold_uncertainty"]),
+    })
+    progress(f"flat: [{name}] starting sta")
+    log_path = os.path.join(reports, "sta.log")
+    with open(log_path, "w") as log:
+        process = subprocess.Popen(["sta", "-no_splash", "-threads", "1", "-exit", SCRIPT], cwd=reports, env=environment,
+                                   stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        timer = threading.Timer(timeout, process.kill)
+        timer.start()
+        for line in process.stdout:
+            log.write(line)
+            if line.startswith("flat: "):
+                progress(f"flat: [{name}] {line[6:].rstrip()}")
+        code = process.wait()
+        timer.cancel()
+    progress(f"flat: [{name}] sta ended with code {code}")
+    return code
+
+
+def read_session(log_path):
+    """Every FLAT line of a session's log, checked against its field count; errors fail."""
+    if not os.path.isfile(log_path):
+        raise Failure(f"{log_path} does not exist")
+    lines = {}
+    problems = []
+    with open(log_path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            if re.match(r"(Error|Segmentation|Abort)", line) or re.search(r"\bError( \d+)?:", line):
+                problems.append(f"{log_path}:{number}: {line}")
+            if not line.startswith("FLAT\t"):
+                continue
+            fields = line.split("\t")[1:]
+            key = fields[0]
+            if key not in FIELDS or (FIELDS[key] is not None and len(fields) - 1 != FIELDS[key]):
+                problems.append(f"{log_path}:{number}: unparsed line: {line}")
+                continue
+            lines.setdefault(key, []).append(fields[1:])
+    if "done" not in lines:
+        problems.append(f"{log_path}: the session did not finish")
+    for key in ("linked", "annotation", "annotation_found", "scan_enable", "setup_check", "total", "kind", "clock_pins"):
+        if key not in lines:
+            problems.append(f"{log_path}: no '{key}' line")
+    if problems:
+        raise Failure("\n".join(problems))
+    return lines
+
+
+def clock_figures(path, instances):
+    """Clock arrival at every flop and SRAM clock pin, midway between early and late."""
+    pins = []
+    with open(path) as handle:
+        for line in handle:
+            kind, level, name, early, late = line.rstrip("\n").split("\t")
+            pins.append((kind, level, name, float(early), float(late)))
+    flops = [pin for pin in pins if pin[0] == "flop"]
+    srams = [pin for pin in pins if pin[0] == "sram"]
+    if not flops:
+        raise Failure(f"{path} lists no flop clock pin")
+
+    def middle(pin):
+        return (pin[3] + pin[4]) / 2
+
+    def pin_entry(pin):
+        return {"pin": pin[2], "level": pin[1], "arrival_ns": round(middle(pin), 4), "late_ns": pin[4], "early_ns": pin[3]}
+
+    latest = max(flops + srams, key=middle)
+    earliest_flop = min(flops, key=middle)
+    latest_flop = max(flops, key=middle)
+    levels = {}
+    for level in ["top"] + instances:
+        members = [middle(pin) for pin in flops if pin[1] == level]
+        memories = [middle(pin) for pin in srams if pin[1] == level]
+        levels[level] = {
+            "flops": len(members),
+            "flop_mean_ns": round(sum(members) / len(members), 4) if members else None,
+            "flop_min_ns": round(min(members), 4) if members else None,
+            "flop_max_ns": round(max(members), 4) if members else None,
+            "sram_pins": len(memories),
+            "sram_min_ns": round(min(memories), 4) if memories else None,
+            "sram_max_ns": round(max(memories), 4) if memories else None,
+        }
+    return {
+        "insertion_ns": round(middle(latest), 4),
+        "insertion_late_ns": max(pin[4] for pin in flops + srams),
+        "insertion_pin": pin_entry(latest),
+        "skew_ns": round(middle(latest_flop) - middle(earliest_flop), 4),
+        "skew_earliest": pin_entry(earliest_flop),
+        "skew_latest": pin_entry(latest_flop),
+        "flop_pins": len(flops),
+        "sram_pins": len(srams),
+        "levels": levels,
+        "latest_flops": [pin_entry(pin) for pin in sorted(flops, key=middle, reverse=True)[:5]],
+        "earliest_flops": [pin_entry(pin) for pin in sorted(flops, key=middle)[:5]],
+    }
+
+
+def summarize(mode, corner, lines, reports, settings):
+    instances = settings["instances"]
+    result = {"mode": mode, "corner": corner, "integrity": []}
+    problems = result["integrity"]
+
+    linked = {fields[0]: (fields[1], int(fields[2])) for fields in lines["linked"]}
+    sizes = {size for _, size in linked.values()}
+    if set(linked) != set(instances) or any(cell != settings["part_module"] for cell, _ in linked.values()) or 0 in sizes or len(sizes) != 1:
+        problems.append(f"partition copies not linked alike: {linked}")
+    result["linked"] = {name: size for name, (_, size) in linked.items()}
+    result["cells"] = int(lines["cells"][0][0])
+
+    found = {kind: int(count) for kind, count in lines["annotation_found"]}
+    loaded, floating = (int(value) for value in lines["annotation"][0])
+    result["annotation"] = {"unannotated_drivers": found.get("unannotated"), "partially_unannotated": found.get("partially_unannotated"),
+                            "unannotated_with_loads": loaded, "unannotated_floating": floating,
+                            "examples": [fields[0] for fields in lines.get("unannotated_loaded", [])]}
+    if loaded or found.get("partially_unannotated", 1) or "unannotated" not in found:
+        problems.append(f"parasitics missing: {loaded} loaded drivers unannotated, {found.get('partially_unannotated')} partially")
+
+    pins, expected, wrong = (int(value) for value in lines["scan_enable"][0])
+    result["scan_enable"] = {"pins": pins, "value": expected, "other": wrong}
+    if wrong or not pins:
+        problems.append(f"scan enable not held at {expected} on {wrong} of {pins} pins")
+    if mode == "bist":
+        if "bist_enable" not in lines:
+            problems.append("no BIST select check in bist mode")
+        else:
+            pins, wrong = (int(value) for value in lines["bist_enable"][0])
+            result["bist_enable"] = {"pins": pins, "other": wrong}
+            if wrong or not pins:
+                problems.append(f"BIST enable not held at 1 on {wrong} of {pins} pins")
+        result["bist_select"] = {fields[0]: fields[2:] for fields in lines.get("bist_select", [])}
+        if sorted(result["bist_select"]) != sorted(instances):
+            problems.append("the BIST select was not held in every partition copy")
+
+    issues = int(lines["setup_check"][0][0])
+    result["check_setup_lines"] = issues
+    if issues:
+        problems.append(f"check_setup reports {issues} lines (unconstrained endpoints, unclocked registers or loops)")
+
+    flops, unclocked = (int(value) for value in lines["clock_pins"][0])
+    if unclocked or not flops:
+        problems.append(f"{unclocked} register clock pins carry no clock")
+
+    for side, label in (("max", "setup"), ("min", "hold")):
+        row = next(fields for fields in lines["total"] if fields[0] == side)
+        result[label] = {"wns_ns": float(row[1]), "tns_ns": float(row[2]), "failing_endpoints": int(row[3])}
+        kinds = {}
+        for fields in lines["kind"]:
+            kind, kind_side, worst, start, end, role, count, failing, total = fields
+            if kind_side != side:
+                continue
+            kinds[kind] = {"worst_ns": float(worst), "startpoint": start, "endpoint": end, "check": role,
+                           "endpoints": int(count), "failing_endpoints": int(failing), "tns_ns": float(total)}
+        result[label]["kinds"] = kinds
+        worst_kind = min(kinds.values(), key=lambda entry: entry["worst_ns"])
+        result[label]["worst_path"] = {key: worst_kind[key] for key in ("startpoint", "endpoint", "check", "worst_ns")}
+        if abs(worst_kind["worst_ns"] - min(result[label]["wns_ns"], 0.0)) > 1e-3 and result[label]["wns_ns"] < 0:
+            problems.append(f"{label}: the worst sorted path ({worst_kind['worst_ns']}) differs from the design's WNS ({result[label]['wns_ns']})")
+
+    if lines.get("reference"):
+        pin, late, early = lines["reference"][0]
+        result["budget_reference"] = {"pin": pin, "arrival_ns": round((float(late) + float(early)) / 2, 4)}
+
+    if mode in settings["sample_modes"]:
+        if "smp_pin_launch" not in lines:
+            problems.append("the sample link was not timed from the pin")
+        else:
+            launch = {}
+            for side, worst, start, end, count, failing in lines["smp_pin_launch"]:
+                launch["setup" if side == "max" else "hold"] = {"slack_ns": float(worst), "startpoint": start, "endpoint": end,
+                                                               "endpoints": int(count), "failing_endpoints": int(failing)}
+            latencies = [(float(early) + float(late)) / 2 for _, early, late in lines.get("smp_capture", [])]
+            launch["capture_latency_ns"] = [round(min(latencies), 4), round(max(latencies), 4)] if latencies else None
+            result["smp_pin_launch"] = launch
+
+    result["clock"] = clock_figures(os.path.join(reports, "clock_pins.tsv"), instances)
+    return result
+
+
+def judge(results, args, settings):
+    checks = {"flat_timing": [], "smp_pin_launch": [], "flat_clock_tree": []}
+    judged = set(args.corners)
+    for result in results.values():
+        where = f"{result['mode']} {result['corner']}"
+        for problem in result["integrity"]:
+            checks["flat_timing"].append(f"{where}: {problem}")
+        if result["corner"] in judged:
+            for label in ("setup", "hold"):
+                if result[label]["wns_ns"] < args.slack_limit:
+                    path = result[label]["worst_path"]
+                    checks["flat_timing"].append(
+                        f"{where}: {label} {result[label]['wns_ns']:.3f} ns on {result[label]['failing_endpoints']} endpoints "
+                        f"({path['startpoint']} to {path['endpoint']}, {path['check']})")
+            launch = result.get("smp_pin_launch")
+            for label in ("setup", "hold"):
+                if launch and launch[label]["slack_ns"] < args.slack_limit:
+                    checks["smp_pin_launch"].append(
+                        f"{where}: {label} {launch[label]['slack_ns']:.3f} ns on {launch[label]['failing_endpoints']} "
+                        f"of {launch[label]['endpoints']} endpoints ({launch[label]['startpoint']} to {launch[label]['endpoint']}), "
+                        f"capture latency {launch['capture_latency_ns']} ns")
+    if not any(result.get("smp_pin_launch") for result in results.values() if result["corner"] in judged):
+        checks["smp_pin_launch"].append("the sample link was timed from the pin in no judged session")
+
+    key = f"{args.clock_mode}/{args.clock_corner}"
+    if key not in results:
+        checks["flat_clock_tree"].append(f"no session {key} for the clock figures")
+    else:
+        clock = results[key]["clock"]
+        if clock["insertion_ns"] > args.insertion_limit:
+            checks["flat_clock_tree"].append(f"insertion delay {clock['insertion_ns']:.3f} ns at {clock['insertion_pin']['pin']} over {args.insertion_limit} ns")
+        if clock["skew_ns"] > args.skew_limit:
+            checks["flat_clock_tree"].append(
+                f"skew {clock['skew_ns']:.3f} ns over {args.skew_limit} ns "
+                f"({clock['skew_earliest']['pin']} {clock['skew_earliest']['arrival_ns']:.3f} ns to "
+                f"{clock['skew_latest']['pin']} {clock['skew_latest']['arrival_ns']:.3f} ns)")
+    return {name: {"pass": not misses, "misses": misses} for name, misses in checks.items()}
+
+
+def table(results, checks, args):
+    lines = ["Flat timing of both levels", ""]
+    lines.append(f"{'mode':<11}{'corner':<17}{'setup WNS':>10}{'TNS':>10}{'fail':>6}{'hold WNS':>10}{'TNS':>10}{'fail':>6}"
+                 f"{'smp setup':>10}{'smp hold':>10}")
+    for key in sorted(results):
+        result = results[key]
+        launch = result.get("smp_pin_launch")
+        cells = [f"{result['mode']:<11}{result['corner']:<17}"]
+        for label in ("setup", "hold"):
+            cells.append(f"{result[label]['wns_ns']:>10.3f}{result[label]['tns_ns']:>10.3f}{result[label]['failing_endpoints']:>6}")
+        for label in ("setup", "hold"):
+            cells.append(f"{launch[label]['slack_ns']:>10.3f}" if launch else f"{'-':>10}")
+        lines.append("".join(cells))
+    lines.append("")
+    lines.append("Worst path per mode and corner")
+    for key in sorted(results):
+        for label in ("setup", "hold"):
+            path = results[key][label]["worst_path"]
+            lines.append(f"  {key} {label}: {path['worst_ns']:.3f} ns {path['startpoint']} -> {path['endpoint']} ({path['check']})")
+    lines.append("")
+    lines.append("Worst slack by level (startpoint level to endpoint level)")
+    for key in sorted(results):
+        for label in ("setup", "hold"):
+            kinds = results[key][label]["kinds"]
+            figures = ", ".join(f"{kind} {entry['worst_ns']:.3f}" for kind, entry in sorted(kinds.items()))
+            lines.append(f"  {key} {label}: {figures}")
+    lines.append("")
+    lines.append("Clock arrival (midway between early and late), flops and SRAM clock pins")
+    for key in sorted(results):
+        clock = results[key]["clock"]
+        lines.append(f"  {key}: insertion {clock['insertion_ns']:.3f} ns ({clock['insertion_pin']['pin']}), "
+                     f"late {clock['insertion_late_ns']:.3f} ns, flop skew {clock['skew_ns']:.3f} ns "
+                     f"({clock['skew_earliest']['pin']} {clock['skew_earliest']['arrival_ns']:.3f} to "
+                     f"{clock['skew_latest']['pin']} {clock['skew_latest']['arrival_ns']:.3f})")
+    lines.append("")
+    for name, check in checks.items():
+        lines.append(f"{name}: {'PASS' if check['pass'] else 'FAIL'}")
+        lines.extend(f"  {miss}" for miss in check["misses"])
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    args = parse_args()
+    out = absolute(args.out)
+    os.makedirs(out, exist_ok=True)
+    try:
+        sessions, modes, libraries, settings, top_out, part_out = plan(args)
+        progress(f"flat: {settings['top_module']} with {settings['part_module']} as {', '.join(settings['instances'])}; "
+                 f"{len(sessions)} sessions, {args.jobs} at a time")
+        if not args.judge_only:
+            with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+                futures = {pool.submit(run_session, mode, corner, modes[mode], libraries[corner], settings, top_out, part_out,
+                                       out, args.timeout): (mode, corner) for mode, corner in sessions}
+                codes = {futures[future]: future.result() for future in concurrent.futures.as_completed(futures)}
+            crashed = [f"{mode}/{corner} (code {code})" for (mode, corner), code in codes.items() if code != 0]
+            if crashed:
+                raise Failure("sta failed in " + ", ".join(crashed))
+        results = {}
+        for mode, corner in sessions:
+            reports = os.path.join(out, mode, corner)
+            results[f"{mode}/{corner}"] = summarize(mode, corner, read_session(os.path.join(reports, "sta.log")), reports, settings)
+    except (Failure, OSError, KeyError, StopIteration, ValueError) as error:
+        progress(f"flat: FAIL, the check could not run: {error}")
+        with open(os.path.join(out, "summary.json"), "w") as handle:
+            json.dump({"result": "FAIL", "error": str(error)}, handle, indent=1)
+        return 2
+
+    checks = judge(results, args, settings)
+    passed = all(check["pass"] for check in checks.values())
+    summary = {
+        "result": "PASS" if passed else "FAIL",
+        "checks": checks,
+        "limits": {"slack_ns": args.slack_limit, "insertion_ns": args.insertion_limit, "skew_ns": args.skew_limit,
+                   "judged_corners": args.corners, "clock_session": f"{args.clock_mode}/{args.clock_corner}"},
+        "inputs": {"top_out": top_out, "part_out": part_out, "libraries": libraries, "modes": modes,
+                   "instances": settings["instances"], "sample_link": {key: settings[key] for key in
+                   ("sample_ports", "sample_min", "sample_max", "setup_uncertainty", "hold_uncertainty")}},
+        "sessions": results,
+    }
+    with open(os.path.join(out, "summary.json"), "w") as handle:
+        json.dump(summary, handle, indent=1)
+    text = table(results, checks, args)
+    with open(os.path.join(out, "summary.txt"), "w") as handle:
+        handle.write(text)
+    progress(text)
+    progress(f"flat: {summary['result']} (summary in {os.path.relpath(out, ROOT)}/summary.json)")
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
