@@ -8,7 +8,7 @@ patience = 3
 
 # Layout of the routed flow (base) or of its ECO (eco)
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/cdm_demod/results/ihp-sg13g2/cdm_demod/base/1_2_yosys.v"

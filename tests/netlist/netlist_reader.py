@@ -12,7 +12,10 @@ KIT = os.path.join(os.environ.get("PDK_ROOT", "/nonexistent"), "ihp-sg13g2", "li
 LIBERTY = os.path.join(KIT, "sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")
 SRAM_MODEL = os.path.join(ROOT, "tb", "models", "RM_IHPSG13_2P_256x32_c2_bm_bist.sv")
 CLOCK_GATE_MODEL = os.path.join(ROOT, "tests", "unit", "demod_dsp", "sg13g2_slgcp_1.sv")
-RESULTS = os.path.join(ROOT, "build", "flow", "{level}", "results", "ihp-sg13g2", "{level}", "base")
+RESULTS = os.path.join(ROOT, "build", "flow", "{level}", "results", "ihp-sg13g2", "{level}", "{variant}")
+
+# Flow variants in order of preference: the partition's ECO layout is the one that the top uses
+VARIANTS = {"cdm_demod": ["eco", "base"], "cdm_top": ["base"]}
 
 # Flow results in order of preference, latest stage first
 STAGES = ["6_final.v", "6_final.odb", "5_route.odb", "5_1_grt.odb", "4_cts.odb", "3_place.odb"]
@@ -459,12 +462,13 @@ def cell_directions(models_path):
 
 def find_netlist(level):
     """The latest flow result of a level: a Verilog netlist or a database."""
-    folder = RESULTS.format(level=level)
-    for stage in STAGES:
-        path = os.path.join(folder, stage)
-        if os.path.isfile(path):
-            return path
-    fail(f"no final or placed result for {level} under {folder}")
+    for variant in VARIANTS[level]:
+        folder = RESULTS.format(level=level, variant=variant)
+        for stage in STAGES:
+            path = os.path.join(folder, stage)
+            if os.path.isfile(path):
+                return path
+    fail(f"no final or placed result for {level} under {RESULTS.format(level=level, variant='*')}")
 
 
 def fetch_netlist(source, level):
