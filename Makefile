@@ -4,7 +4,7 @@ LEVEL ?= cdm_demod
 PYTHON ?= python3
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci signoff bench mutants unit long reset-x scan-shift bist-netlist cases place early picture
+.PHONY: ci signoff bench mutants unit long reset-x scan-shift bist-netlist cases place early picture flat flat-test
 
 # CI: sign-off's function checks, unit tests, the partition through global placement, early sign-off
 ci:
@@ -59,3 +59,13 @@ signoff:
 	$(PYTHON) tests/netlist/bist_netlist.py cdm_top
 	$(PYTHON) tests/reset_x/run.py
 	$(PYTHON) tests/long/run_long.py
+
+# Flat timing of the top with each partition copy's own netlist and parasitics, from both levels' sign-off outputs
+TOP_OUT ?= build/signoff/cdm_top
+PART_OUT ?= build/signoff/cdm_demod-base
+
+flat:
+	$(PYTHON) scripts/flat_timing.py --top-out $(TOP_OUT) --part-out $(PART_OUT) --out build/flat
+
+flat-test:
+	$(PYTHON) tests/flat/run.py --top-out $(TOP_OUT) --part-out $(PART_OUT)

@@ -1,0 +1,110 @@
+#!/usr/bin/env python3
+# Flat timing check on bad inputs
+
+import argparse
+import json
+import os
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+CHECK = os.path.join(ROOT, "scripts", "flat_timing.py")
+CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
+
+
+def progress(text):
+    print(text, flush=True)
+
+
+def run(arguments, name):
+    progress(f"flat-test: {name}: python3 scripts/flat_timing.py {' '.join(arguments)}")
+    process = subprocess.Popen([sys.executable, CHECK] + arguments, cwd=ROOT, stdout=subprocess.PIPE,
+                               stderr=subprocess.STDOUT, text=True)
+    output = []
+    for line in process.stdout:
+        output.append(line)
+        if line.startswith("flat: ["):
+            progress(f"flat-test: {name}: {line.rstrip()}")
+    code = process.wait()
+    with open(os.path.join(WORK, name + ".log"), "w") as handle:
+        handle.writelines(output)
+    return code, "".join(output)
+
+
+def copy_out(source, target, drop=None, truncate=None):
+    """A sign-off output folder of links to the real files, less one SPEF or with one cut short."""
+    for folder in ("layout", "parasitics"):
+        os.makedirs(os.path.join(target, folder), exist_ok=True)
+    os.symlink(os.path.join(source, "layout", "final.v"), os.path.join(target, "layout", "final.v"))
+    for corner in CORNERS:
+        name = os.path.join("parasitics", corner + ".spef")
+        if corner == drop:
+            continue
+        if corner == truncate:
+            cut_spef(os.path.join(source, name), os.path.join(target, name))
+        else:
+            os.symlink(os.path.join(source, name), os.path.join(target, name))
+
+
+def cut_spef(source, target):
+    """Keep the header, the name map and the first half of the nets."""
+    with open(source) as handle:
+        text = handle.read()
+    nets = text.split("\n*D_NET ")
+    with open(target, "w") as handle:
+        handle.write("\n*D_NET ".join(nets[: len(nets) // 2]) + "\n")
+
+
+def expect(condition, text):
+    if not condition:
+        progress(f"flat-test: FAIL: {text}")
+        sys.exit(1)
+    progress(f"flat-test: ok: {text}")
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--top-out", default="build/signoff/cdm_top")
+parser.add_argument("--part-out", default="build/signoff/cdm_demod-base")
+parser.add_argument("--work", default="build/flat/selftest")
+args = parser.parse_args()
+WORK = os.path.join(ROOT, args.work)
+top_out = os.path.join(ROOT, args.top_out)
+part_out = os.path.join(ROOT, args.part_out)
+for path in (top_out, part_out):
+    expect(os.path.isdir(path), f"input folder {path} exists")
+subprocess.run(["rm", "-rf", WORK], check=True)
+os.makedirs(WORK)
+
+# Drop the partition's fast SPEF
+missing = os.path.join(WORK, "part_missing")
+copy_out(part_out, missing, drop="fast_1p32V_m40C")
+code, output = run(["--top-out", top_out, "--part-out", missing, "--out", os.path.join(WORK, "missing")], "missing")
+expect(code == 2 and "missing input" in output and "fast_1p32V_m40C.spef" in output,
+       f"a missing partition SPEF stops the check (exit {code})")
+
+# Cut the partition's slow SPEF in half and time one session
+cut = os.path.join(WORK, "part_cut")
+copy_out(part_out, cut, truncate="slow_1p08V_125C")
+session = ["--top-out", top_out, "--part-out", cut, "--out", os.path.join(WORK, "cut"),
+           "--modes", "func", "--corners", "slow_1p08V_125C", "--typical", ""]
+code, output = run(session, "cut")
+with open(os.path.join(WORK, "cut", "summary.json")) as handle:
+    summary = json.load(handle)
+annotation = summary["sessions"]["func/slow_1p08V_125C"]["annotation"] if "sessions" in summary else {}
+expect(code != 0 and annotation.get("unannotated_with_loads", 0) > 0 and not summary["checks"]["flat_timing"]["pass"],
+       f"a partition SPEF cut in half fails flat_timing ({annotation.get('unannotated_with_loads')} loaded drivers unannotated, exit {code})")
+
+# Judge the same session against a loose and a tight clock limit
+loose = session + ["--judge-only", "--skew-limit", "100", "--insertion-limit", "100"]
+code, output = run(loose, "loose")
+with open(os.path.join(WORK, "cut", "summary.json")) as handle:
+    summary = json.load(handle)
+expect(summary["checks"]["flat_clock_tree"]["pass"], "the clock tree passes limits of 100 ns")
+tight = session + ["--judge-only", "--skew-limit", "0.01", "--insertion-limit", "100"]
+code, output = run(tight, "tight")
+with open(os.path.join(WORK, "cut", "summary.json")) as handle:
+    summary = json.load(handle)
+expect(code == 1 and not summary["checks"]["flat_clock_tree"]["pass"] and "skew" in output,
+       f"a skew limit of 0.01 ns fails flat_clock_tree (exit {code})")
+
+progress("flat-test: PASS")
