@@ -16,7 +16,7 @@ From each folder the check reads ``layout/final.v`` and ``parasitics/CORNER.spef
 What is read
 ------------
 
-The partition's abstract Liberty is never read. Each corner takes the kit's standard cell and SRAM libraries.
+The partition's abstract Liberty is never read. Each corner takes the standard cell Liberty that the flow and sign-off read, from the ORFS platform (``$FLOW_HOME/platforms/ihp-sg13g2/lib``), and the SRAM Liberty from the kit (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib``).
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +34,7 @@ The partition's abstract Liberty is never read. Each corner takes the kit's stan
      - ``sg13g2_stdcell_typ_1p20V_25C``
      - ``RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C``
 
-The SRAM library has no view at -40 C, so the fast corner takes the one at -55 C, as sign-off does.
+The SRAM library has no view at -40 C, so the fast corner takes the one at -55 C, as sign-off does. The kit's own copy of the standard cell Liberty (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``) is a later revision with other pin capacitances. On the top-r1 layout in ``func`` at the slow corner it gave a worst setup slack 0.33 ns lower inside the partition copies and 0.18 ns lower at the top than the platform's copy, so pass it with ``--stdcell-lib`` only when you mean to.
 
 The top's SPEF is read first and each copy's SPEF after it with ``-path``. OpenSTA then joins the two parts of every net that crosses the boundary, such as the clock net into a partition. Read in the other order, the top's SPEF replaces the partition's share of those nets and their wire delay is lost. The SPEFs are read before the constraints and again after them, because the constraints set the port loads.
 
@@ -75,7 +75,7 @@ Any of the following fails the check, whatever the slack:
 - a scan enable pin (``SCE``) of a flop or clock gate is not held at the mode's value, or in ``bist`` an SRAM's ``A_BIST_EN`` or ``B_BIST_EN`` is not held at 1
 - ``check_setup`` reports an unconstrained endpoint, an unclocked register or a loop
 - a register clock pin carries no clock
-- ``sta`` stops with an error, crashes or runs past its time-out, or a line of its log cannot be read
+- ``sta`` gives a warning, stops with an error, crashes or runs past its time-out, or a line of its log cannot be read
 
 Results
 -------

@@ -57,7 +57,8 @@ def parse_args():
     parser.add_argument("--insertion-limit", type=float, default=5.1)
     parser.add_argument("--skew-limit", type=float, default=0.7)
     parser.add_argument("--slack-limit", type=float, default=0.0)
-    parser.add_argument("--stdcell-lib", default="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_{corner}.lib")
+    parser.add_argument("--stdcell-lib", default="$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_{corner}.lib",
+                        help="the flow's and sign-off's copy by default; the kit's own in $PDK_ROOT is a later revision")
     parser.add_argument("--sram-lib", default="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/" + SRAM + "_{sram_corner}.lib")
     parser.add_argument("--jobs", type=int, default=4, help="sta sessions at once, one thread each")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds per sta session")
@@ -172,11 +173,13 @@ def read_session(log_path):
     """Every FLAT line of a session's log, checked against its field count; errors fail."""
     if not os.path.isfile(log_path):
         raise Failure(f"{log_path} does not exist")
-    lines = {}
+    lines = {"warning": []}
     problems = []
     with open(log_path) as handle:
         for number, line in enumerate(handle, 1):
             line = line.rstrip("\n")
+            if line.startswith("Warning"):
+                lines["warning"].append(line)
             if re.match(r"(Error|Segmentation|Abort)", line) or re.search(r"\bError( \d+)?:", line):
                 problems.append(f"{log_path}:{number}: {line}")
             if not line.startswith("FLAT\t"):
@@ -250,6 +253,11 @@ def summarize(mode, corner, lines, reports, settings):
     instances = settings["instances"]
     result = {"mode": mode, "corner": corner, "integrity": []}
     problems = result["integrity"]
+
+    # A warning of the timer points at an input or a constraint that was not read as meant
+    result["warnings"] = lines["warning"][:20]
+    if lines["warning"]:
+        problems.append(f"{len(lines['warning'])} warnings from sta, the first: {lines['warning'][0]}")
 
     linked = {fields[0]: (fields[1], int(fields[2])) for fields in lines["linked"]}
     sizes = {size for _, size in linked.values()}
@@ -400,6 +408,13 @@ def table(results, checks, args):
                      f"late {clock['insertion_late_ns']:.3f} ns, flop skew {clock['skew_ns']:.3f} ns "
                      f"({clock['skew_earliest']['pin']} {clock['skew_earliest']['arrival_ns']:.3f} to "
                      f"{clock['skew_latest']['pin']} {clock['skew_latest']['arrival_ns']:.3f})")
+    lines.append("")
+    lines.append("Register that the top's port budgets count from, against the mean of the top's own flops")
+    for key in sorted(results):
+        reference = results[key].get("budget_reference")
+        top = results[key]["clock"]["levels"]["top"]["flop_mean_ns"]
+        if reference:
+            lines.append(f"  {key}: {reference['pin']} {reference['arrival_ns']:.3f} ns, top flops {top:.3f} ns")
     lines.append("")
     for name, check in checks.items():
         lines.append(f"{name}: {'PASS' if check['pass'] else 'FAIL'}")
