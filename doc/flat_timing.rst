@@ -11,7 +11,7 @@ Run it on the sign-off output folders of both levels::
     make flat
     make flat TOP_OUT=build/signoff/cdm_top PART_OUT=build/signoff/cdm_demod
 
-From each folder the check reads ``layout/final.v`` and ``parasitics/CORNER.spef``. ``PART_OUT`` must hold the partition layout that the top was built on, because nothing in the top's netlist tells the two apart. The check runs seven ``sta`` sessions (three modes at two corners, and ``func`` at typical for the clock figures), four at a time with one thread each, which takes about five minutes. Results go to ``build/flat``. The exit status is 0 when every check passes, 1 when a limit is missed and 2 when the check could not run.
+From each folder the check reads ``layout/final.v`` and ``parasitics/CORNER.spef``. ``PART_OUT`` must hold the partition layout that the top was built on, because nothing in the top's netlist tells the two apart. The check runs seven ``sta`` sessions (three modes at two corners, and ``func`` at typical for the clock figures), four at a time with one thread each, which takes about five minutes. Results go to ``build/flat``. ``scripts/flat_timing.py`` exits with 0 when every check passes, 1 when a limit is missed and 2 when the check could not run, and ``make`` fails on either.
 
 What is read
 ------------
