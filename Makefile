@@ -49,7 +49,7 @@ place early picture:
 signoff:
 	$(MAKE) -f flow/flow.mk finish LEVEL=cdm_demod
 	$(MAKE) -f flow/flow.mk eco LEVEL=cdm_demod CORES=4
-	$(MAKE) -f flow/flow.mk abstract LEVEL=cdm_demod
+	$(MAKE) -f flow/flow.mk abstract LEVEL=cdm_demod FLOW_VARIANT=eco
 	$(MAKE) -f flow/flow.mk finish LEVEL=cdm_top
 	signoff run signoff/cdm_demod.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/cdm_top.toml -j $(SIGNOFF_JOBS)
@@ -62,7 +62,7 @@ signoff:
 
 # Flat timing of the top with each partition copy's own netlist and parasitics, from both levels' sign-off outputs
 TOP_OUT ?= build/signoff/cdm_top
-PART_OUT ?= build/signoff/cdm_demod-base
+PART_OUT ?= build/signoff/cdm_demod
 
 flat:
 	$(PYTHON) scripts/flat_timing.py --top-out $(TOP_OUT) --part-out $(PART_OUT) --out build/flat

@@ -1,18 +1,20 @@
-# Metal-only ECO of the routed partition
+# Metal-only ECO of a routed level
 
 # The ECO reads the routed database of FLOW_VARIANT and writes its own
 # variant beside it, which sign-off reads with variant = eco.
 ECO_VARIANT = eco
 ECO_RESULTS = $(LEVEL_WORK)/results/ihp-sg13g2/$(LEVEL)/$(ECO_VARIANT)
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
-ECO_SCRIPT = $(PROJECT)/flow/scripts/eco_$(LEVEL).tcl
+ECO_SCRIPT = $(PROJECT)/flow/scripts/eco.tcl
 
 # Sign-off's own parasitics of the routed database, one SPEF per corner
 ECO_PARASITICS = $(PROJECT)/build/eco/$(LEVEL)/signoff-$(FLOW_VARIANT)/parasitics
 
-# Endpoints below this hold slack at fast (ns) get a delay cell
+# Endpoints below this hold slack (ns) get a delay cell, where their setup
+# slack at slow keeps at least ECO_SETUP_KEEP (ns) for it
 ECO_HOLD_MARGIN = 0.01
 ECO_HOLD_CELL = sg13g2_dlygate4sd1_1
+ECO_SETUP_KEEP = 0.6
 
 # SRAM read pins loaded above this at slow (fF) get a buffer by the pin.
 # The SRAM view's limit is 64 fF, and the rest is kept for the coupling that
@@ -38,7 +40,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(LEVEL_RESULTS)/6_final.odb $(ECO_PARASITICS)/slow
 	cp $(LEVEL_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SOURCE=$(LEVEL_RESULTS)/6_final.odb ECO_PARASITICS=$(ECO_PARASITICS) \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_CELL=$(ECO_HOLD_CELL) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_SETUP_KEEP=$(ECO_SETUP_KEEP) \
 	  ECO_SRAM=$(ECO_SRAM) ECO_DOUT_LOAD_FF=$(ECO_DOUT_LOAD_FF) ECO_DOUT_BUFFER=$(ECO_DOUT_BUFFER)
 
 # Final report, netlist, DEF and GDS of the ECO's database

@@ -6,13 +6,15 @@ design = "designs/cdm_top.json"
 # DRC and LVS of the 2 x 3.3 mm top run long
 patience = 3
 
+# Layout of the routed flow (base) or of its ECO (eco), on the partition's ECO layout
 [vars]
-partition = "build/flow/cdm_demod/results/ihp-sg13g2/cdm_demod/base"
+variant = "base"
+partition = "build/flow/cdm_demod/results/ihp-sg13g2/cdm_demod/eco"
 
 [files]
 synth = "build/flow/cdm_top/results/ihp-sg13g2/cdm_top/base/1_2_yosys.v"
-odb = "build/flow/cdm_top/results/ihp-sg13g2/cdm_top/base/6_final.odb"
-gds = "build/flow/cdm_top/results/ihp-sg13g2/cdm_top/base/6_final.gds"
+odb = "build/flow/cdm_top/results/ihp-sg13g2/cdm_top/$variant/6_final.odb"
+gds = "build/flow/cdm_top/results/ihp-sg13g2/cdm_top/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -24,7 +26,7 @@ name = "cdm_demod"
 lef = "$partition/cdm_demod.lef"
 gds = "$partition/6_final.gds"
 lib = { slow = "$partition/cdm_demod_slow.lib", typical = "$partition/cdm_demod_typ.lib", fast = "$partition/cdm_demod_fast.lib" }
-report = "build/signoff/cdm_demod-base/report.json"
+report = "build/signoff/cdm_demod/report.json"
 
 # Modes, each read as clock, mode, then ports
 [[mode]]

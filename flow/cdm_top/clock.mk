@@ -5,10 +5,20 @@
 # spread over 1.0 ns, against 2.2 ns and 0.3 ns in the plan.
 export CTS_BUF_DISTANCE = 300
 
-# Pad the early registers in up to three rounds: after the first, the east
-# column's registers by the AXI pins were still 0.9 ns before the latest.
-export CLOCK_PAD_ROUNDS = 3
+# Pad the early registers in up to five rounds: after the first, the east
+# column's registers by the AXI pins were still 0.9 ns before the latest,
+# and after three the earliest still 0.8 ns (top-r3).
+export CLOCK_PAD_ROUNDS = 5
 
-# Pad with sg13g2_buf_4 and stronger only: pads of sg13g2_buf_1 and _2 over
-# the top's long leaf nets gave clock pins 1.0 ns of slew at typical.
-export CLOCK_PAD_WEAKEST = sg13g2_buf_4
+# Pad with sg13g2_buf_8 and stronger only: pads of sg13g2_buf_1 and _2 over
+# the top's long leaf nets gave clock pins 1.0 ns of slew at typical, and
+# those of sg13g2_buf_4 still 0.36 ns on 38 pins (top-r2).
+export CLOCK_PAD_WEAKEST = sg13g2_buf_8
+
+# Hang the partitions and SRAMs on their taps after padding, so that they
+# meet the registers' final mean: padded first, the registers' mean moved
+# 0.4 ns past the partitions' registers (top-r3)
+export CLOCK_MACROS_LAST = 1
+
+# Delay early partitions through buffers of this kind in front of their pins
+export BLOCK_CLOCK_PAD = sg13g2_buf_16

@@ -8,7 +8,7 @@ LEVEL_DIR = $(FLOW_ROOT)/cdm_top
 # The partition comes in as its abstract: LEF and one Liberty view per corner.
 # Before the abstract exists (as in CI) synthesis reads the partition's RTL
 # and keeps the partition a black box.
-PARTITION ?= $(PROJECT_ROOT)/build/flow/cdm_demod/results/ihp-sg13g2/cdm_demod/base
+PARTITION ?= $(PROJECT_ROOT)/build/flow/cdm_demod/results/ihp-sg13g2/cdm_demod/eco
 ifneq ($(wildcard $(PARTITION)/cdm_demod_slow.lib),)
 export ADDITIONAL_LEFS += $(PARTITION)/cdm_demod.lef
 export ADDITIONAL_SLOW_LIBS += $(PARTITION)/cdm_demod_slow.lib
@@ -35,11 +35,13 @@ export FLOW_SDC_PARTS = $(PROJECT_ROOT)/constraints/cdm_top/clock.sdc \
                         $(PROJECT_ROOT)/constraints/cdm_top/interface.sdc
 
 # Floorplan: partitions stacked with 49.14 um channels (13 rows) between a
-# west column of about 160 um and an east column of about 340 um
+# west column of 250 um and an east column of about 240 um. With a west
+# column of 160 um, its units at 47% and the clock pads on top, global
+# routing overflowed at mid height beside the channelizer (top-r3).
 export DIE_AREA = 0 0 2040 3280
 export CORE_AREA = 10.08 7.56 2030.4 3269.7
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
-export PARTITION_X = 170.4
+export PARTITION_X = 260.16
 export PARTITION_Y = 52.92
 export PARTITION_CHANNEL = 49.14
 export SRAM_EAST_GAP = 5
@@ -55,11 +57,19 @@ export RESET_SYNC_X = 80
 export SCAN_CHAINS = 4
 export SCAN_FLOP = sg13g2_sdfrbp_1
 export SCAN_SYNC_PATTERN = *u_rst_sync*
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/regions.tcl
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL =
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 
-# Placement
-export PLACE_DENSITY = 0.55
+# Placement: the west column's region holds its units at about 50%, and
+# at a target of 0.55 global placement could not spread them and diverged
+export PLACE_DENSITY = 0.65
+
+# Place by wire length alone: the timing-driven mode keeps the buffers of
+# its trial repairs, which belong to no column's region, and with 3,900 of
+# them in the channels global placement diverged
+export GPL_TIMING_DRIVEN = 0
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/detail_place.tcl
 
 # Sign-off modes, each a list of constraint files read in order

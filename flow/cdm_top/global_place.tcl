@@ -1,5 +1,16 @@
 # Top after global placement
 
+# Drop the column regions and close the channels again
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+}
+source [file join [file dirname [info script]] channels.tcl]
+
 # Return the scan flops that timing-driven placement upsized, so that the
 # stitch below takes every one of them; repair sizes them again later.
 set scan_master [[ord::get_db] findMaster $::env(SCAN_FLOP)]

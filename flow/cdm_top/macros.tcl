@@ -58,22 +58,5 @@ foreach {entry y_of} [list $lower below $upper above] {
   puts "SRAM [$inst getName] at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) R270"
 }
 
-# Keep the placer out of the channels between, above and below the
-# partitions, which carry only test and BIST wires. Left open, they filled
-# with the channelizer's adders, 300 to 500 um east of its registers. The
-# blockages are soft, so that repair can still put buffers there.
-set boxes {}
-foreach entry $partitions {
-  lappend boxes [[lindex $entry 1] getBBox]
-}
-set bottom [$core yMin]
-foreach box [concat $boxes [list ""]] {
-  set top [expr {$box eq "" ? [$core yMax] : [$box yMin]}]
-  if {$top > $bottom} {
-    set blockage [odb::dbBlockage_create $block [[lindex $boxes 0] xMin] $bottom [[lindex $boxes 0] xMax] $top]
-    $blockage setSoft
-  }
-  if {$box ne ""} {
-    set bottom [$box yMax]
-  }
-}
+# Keep the placer out of the channels
+source [file join [file dirname [info script]] channels.tcl]

@@ -1,11 +1,13 @@
-# Partition ECO on the routed database
+# ECO on the routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # Report the hold and capacitance figures that the ECO works on
 proc ::report_eco {stage} {
-  puts "ECO $stage: hold at fast"
-  report_checks -path_delay min -corner fast -group_path_count 8 -format end
+  foreach corner {slow fast} {
+    puts "ECO $stage: hold at $corner"
+    report_checks -path_delay min -corner $corner -group_path_count 8 -format end
+  }
   puts "ECO $stage: capacitance at slow"
   report_check_types -max_capacitance -corner slow -violators
   foreach pin $::dout_pins {
@@ -35,12 +37,22 @@ set_propagated_clock [all_clocks]
 read_spef -corner slow $spef_slow
 read_spef -corner fast $spef_fast
 
-# Find the endpoints short of hold at fast, over the margin
+# Find the endpoints short of hold at either corner, over the margin, whose
+# setup slack at slow can take a delay cell
 set hold_pins {}
-foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -slack_max $::env(ECO_HOLD_MARGIN)] {
-  set pin [get_property $path endpoint]
-  if {[$pin is_top_level_port] || [lsearch -exact $hold_pins $pin] >= 0} continue
-  lappend hold_pins $pin
+set skipped {}
+foreach corner {slow fast} {
+  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -slack_max $::env(ECO_HOLD_MARGIN)] {
+    set pin [get_property $path endpoint]
+    if {[$pin is_top_level_port] || [lsearch -exact $hold_pins $pin] >= 0 || [lsearch -exact $skipped $pin] >= 0} continue
+    set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0] slack]
+    if {$setup < $::env(ECO_SETUP_KEEP)} {
+      puts [format "ECO: %s short of hold at %s, kept as it is: setup slack %.3f ns at slow" [get_full_name $pin] $corner $setup]
+      lappend skipped $pin
+      continue
+    }
+    lappend hold_pins $pin
+  }
 }
 
 # Find the SRAM read pins loaded over the ECO's share of their limit
@@ -77,13 +89,21 @@ foreach pin $hold_pins {
     -location $location -buffer_name eco_hold -net_name eco_hold_net
 }
 
-# Buffer each overloaded read pin just below the SRAM's pin halo, so that
+# Buffer each overloaded read pin just outside the SRAM's pin halo, so that
 # the SRAM drives only a short stub and the buffer drives the capture flop.
 foreach pin $dout_pins {
   set pin_box [[sta::sta_to_db_pin $pin] getBBox]
+  set outline [[sta::sta_to_db_inst [$pin instance]] getBBox]
   set scale [expr {double([$block getDbUnitsPerMicron])}]
+  set gap [expr {$::env(MACRO_PIN_HALO) + 2.0}]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $scale}]
-  set y [expr {[$pin_box yMin] / $scale - $::env(MACRO_PIN_HALO) - 2.0}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $scale}]
+  set edges [list \
+    [list [expr {$x - [$outline xMin] / $scale}] [expr {[$outline xMin] / $scale - $gap}] $y] \
+    [list [expr {[$outline xMax] / $scale - $x}] [expr {[$outline xMax] / $scale + $gap}] $y] \
+    [list [expr {$y - [$outline yMin] / $scale}] $x [expr {[$outline yMin] / $scale - $gap}]] \
+    [list [expr {[$outline yMax] / $scale - $y}] $x [expr {[$outline yMax] / $scale + $gap}]]]
+  lassign [lindex [lsort -real -index 0 $edges] 0] -> x y
   insert_buffer -buffer_cell $::env(ECO_DOUT_BUFFER) -net [get_nets -of_objects $pin] \
     -location [list $x $y] -buffer_name eco_dout -net_name eco_dout_net
 }
