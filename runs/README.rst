@@ -45,8 +45,17 @@ Each run of the place-and-route flow that decided something has a record here, a
    * - top-r1
      - ``cdm_top``
      - Top detailed routing, antenna repair, fill, extraction and GDS
-
-The project's own checks on netlists (scan shift through every chain, memory BIST) have a record of their own, Scan shift and BIST on the netlists.
    * - top-r2
      - ``cdm_top``
      - Top rebuilt from the tree with ungated SRAM taps and stronger padding, routed to GDS
+   * - demod-s1
+     - ``cdm_demod``
+     - Views from the ECO layout and the partition's whole sign-off run on it (SIGNOFF PASS)
+   * - top-r3
+     - ``cdm_top``
+     - Column regions in global placement, a trial of the tree with the macros hung last, global route overflow
+   * - top-r4
+     - ``cdm_top``
+     - West column widened on the same die, padding chains, global route overflow beside the SRAMs
+
+The project's own checks on netlists (scan shift through every chain, memory BIST) have a record of their own, Scan shift and BIST on the netlists.

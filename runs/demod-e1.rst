@@ -1,7 +1,7 @@
 Partition ECO for hold and read-pin load (demod-e1)
 ===================================================
 
-The full sign-off run on demod-r1 left two misses: hold at the fast corner on three west-edge input registers (-0.014 ns on ``cfg_wdata_q[0]``), and three SRAM read-data pins loaded near or over their 64 fF limit at the slow corner, because placement had put their capture flops about 300 um away. The ECO stage (``make -f flow/flow.mk eco LEVEL=cdm_demod``, script ``flow/scripts/eco_cdm_demod.tcl``) works on the routed database with sign-off's own parasitics. It puts a ``sg13g2_dlygate4sd1_1`` in front of every endpoint within 0.01 ns of hold at fast, and a ``sg13g2_buf_4`` just below the pin halo on every SRAM read pin loaded over 60 fF at slow. Only the new cells are legalised, and only the touched nets are rerouted. The result is written into the ``eco`` variant beside the routed one.
+The full sign-off run on demod-r1 left two misses: hold at the fast corner on three west-edge input registers (-0.014 ns on ``cfg_wdata_q[0]``), and three SRAM read-data pins loaded near or over their 64 fF limit at the slow corner, because placement had put their capture flops about 300 um away. The ECO stage (``make -f flow/flow.mk eco LEVEL=cdm_demod``, script ``flow/scripts/eco_cdm_demod.tcl``, since made common to both levels as ``flow/scripts/eco.tcl``) works on the routed database with sign-off's own parasitics. It puts a ``sg13g2_dlygate4sd1_1`` in front of every endpoint within 0.01 ns of hold at fast, and a ``sg13g2_buf_4`` just below the pin halo on every SRAM read pin loaded over 60 fF at slow. Only the new cells are legalised, and only the touched nets are rerouted. The result is written into the ``eco`` variant beside the routed one.
 
 The tool's own lines::
 
@@ -35,4 +35,4 @@ Nine cells were added and 18 nets rerouted. Sign-off was then run on the ``eco``
      - pass
      - pass
 
-In that run, slack and electrical failed only on the two pending rows that no longer cover a miss. DRC (3 of 3 items, 1,487 s) and LVS (10 of 10 items) of the ECO's GDS then passed on the same variant. The SRAMs are the kit's black boxes there, and density was not checked. The sign-off configuration still points at the routed layout of demod-r1, because the top's views and GDS are built from it. Adopting the ECO means rebuilding the partition's views from the ``eco`` variant and the top on them.
+In that run, slack and electrical failed only on the two pending rows that no longer cover a miss. DRC (3 of 3 items, 1,487 s) and LVS (10 of 10 items) of the ECO's GDS then passed on the same variant. The SRAMs are the kit's black boxes there, and density was not checked. At the time, the sign-off configuration still pointed at the routed layout of demod-r1. The ECO layout was adopted in demod-s1.

@@ -22,3 +22,7 @@ export CLOCK_MACROS_LAST = 1
 
 # Delay early partitions through buffers of this kind in front of their pins
 export BLOCK_CLOCK_PAD = sg13g2_buf_16
+
+# Pad a group early by more than one stage with a chain of buffers of about
+# this delay each (ns, slow corner), in one round
+export CLOCK_PAD_STAGE = 0.12

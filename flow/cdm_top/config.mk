@@ -35,11 +35,12 @@ export FLOW_SDC_PARTS = $(PROJECT_ROOT)/constraints/cdm_top/clock.sdc \
                         $(PROJECT_ROOT)/constraints/cdm_top/interface.sdc
 
 # Floorplan: partitions stacked with 49.14 um channels (13 rows) between a
-# west column of 250 um and an east column of about 240 um. With a west
-# column of 160 um, its units at 47% and the clock pads on top, global
-# routing overflowed at mid height beside the channelizer (top-r3).
-export DIE_AREA = 0 0 2040 3280
-export CORE_AREA = 10.08 7.56 2030.4 3269.7
+# west column of 250 um and an east column of 330 um. With a west column of
+# 160 um, its units at 47% and the clock pads on top, global routing
+# overflowed at mid height beside the channelizer (top-r3), and with the
+# east column cut to 240 um, it overflowed beside the SRAMs (top-r4).
+export DIE_AREA = 0 0 2130.24 3280
+export CORE_AREA = 10.08 7.56 2120.64 3269.7
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export PARTITION_X = 260.16
 export PARTITION_Y = 52.92
@@ -62,9 +63,10 @@ export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL =
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 
-# Placement: the west column's region holds its units at about 50%, and
-# at a target of 0.55 global placement could not spread them and diverged
-export PLACE_DENSITY = 0.65
+# Placement: the regions hold the west column's units at about 30% and the
+# east column's at 11%, and the target keeps the channelizer spread out, since
+# at 0.65 in the 160 um column global routing overflowed beside it (top-r3)
+export PLACE_DENSITY = 0.50
 
 # Place by wire length alone: the timing-driven mode keeps the buffers of
 # its trial repairs, which belong to no column's region, and with 3,900 of

@@ -33,8 +33,28 @@ for {set round 0} {$round < $::env(CLOCK_PAD_ROUNDS)} {incr round} {
       $iterm disconnect
       $iterm connect $padded
     }
-    [$pad findITerm A] connect $source
     [$pad findITerm X] connect $padded
+
+    # Put further buffers ahead of the pad where the group is early by more
+    # than one stage, so that it reaches the window in this round. One pad
+    # a round left the top's registers by the clock pin 1.0 ns early after
+    # five rounds (top-r4).
+    set feed $source
+    if {[info exists ::env(CLOCK_PAD_STAGE)]} {
+      set times [lmap pin $loads {dict get $latencies $pin}]
+      set stages [expr {min(8, int(($floor - [tcl::mathfunc::min {*}$times]) / $::env(CLOCK_PAD_STAGE)) - 1)}]
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        set chain [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_PAD_WEAKEST)] clkpad_chain_${index}_$stage]
+        set chain_net [odb::dbNet_create $block clkpad_chain_net_${index}_$stage]
+        $chain_net setSigType CLOCK
+        [$chain findITerm A] connect $feed
+        [$chain findITerm X] connect $chain_net
+        $chain setLocation [[$driver getBBox] xMin] [[$driver getBBox] yMin]
+        $chain setPlacementStatus PLACED
+        set feed $chain_net
+      }
+    }
+    [$pad findITerm A] connect $feed
     $pad setLocation [[$driver getBBox] xMin] [[$driver getBBox] yMin]
     $pad setPlacementStatus PLACED
     dict set pads clkpad_$index [list $start $loads]
