@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Aalborg-CDM sits between the converter and the decoder of the receiver ASIC. You place ``cdm_top`` as one hardened block, 2,040 x 3,280 um, with the sample link and the clock on its west edge near the SW corner, the AXI4-Stream port on the east edge at mid height and the test pins on the south edge. Signals use Metal1 to Metal5. The supply pins are on TopMetal2, and your grid joins them from above.
+Aalborg-CDM sits between the converter and the decoder of the receiver ASIC. You place ``cdm_top`` as one hardened block, 2,130.24 x 3,280 um, with the sample link and the clock on its west edge near the SW corner, the AXI4-Stream port on the east edge at mid height and the test pins on the south edge. Signals use Metal1 to Metal5. The supply pins are on TopMetal2, and your grid joins them from above.
 
 Clock and reset
 ---------------

@@ -85,6 +85,12 @@ foreach inst [$block getInsts] {
 foreach pin $hold_pins {
   set register [sta::sta_to_db_inst [$pin instance]]
   set location [lmap value [$register getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
+
+  # Put the cell by the pin of a partition, whose origin lies far from it
+  if {[[$register getMaster] isBlock]} {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]]
+  }
   insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin \
     -location $location -buffer_name eco_hold -net_name eco_hold_net
 }
