@@ -57,5 +57,8 @@ Each run of the place-and-route flow that decided something has a record here, a
    * - top-r4
      - ``cdm_top``
      - West column widened on the same die, padding chains, global route overflow beside the SRAMs
+   * - top-r5
+     - ``cdm_top``
+     - Wider die, placement without the routability mode, global route overflow beside the lower SRAM
 
 The project's own checks on netlists (scan shift through every chain, memory BIST) have a record of their own, Scan shift and BIST on the netlists.

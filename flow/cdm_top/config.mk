@@ -73,10 +73,6 @@ export PLACE_DENSITY = 0.50
 # them in the channels global placement diverged
 export GPL_TIMING_DRIVEN = 0
 
-# Leave out the routability mode too: its congestion estimate counts the
-# partitions' blocked layers, it inflated the cells by 240% and global
-# placement diverged in the east column (top-r5)
-export GPL_ROUTABILITY_DRIVEN = 0
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/detail_place.tcl
 
 # Sign-off modes, each a list of constraint files read in order

@@ -1,7 +1,9 @@
 # Column regions for global placement
 
-# Keep each unit in its column of the plan while the placer spreads the
-# cells. Without regions, the placer's straight-line wire model sees no cost
+# Keep each unit of the west column in its column while the placer spreads
+# the cells. The east column's units stay free: held in a region of their
+# own, they packed beside the SRAMs at full density and global routing
+# overflowed there (top-r5). Without regions, the placer's straight-line wire model sees no cost
 # in crossing a partition, and it put most of the configuration parser and
 # part of the channelizer in the east column, where their nets detour round
 # the partitions. The regions are removed again after global placement, so
@@ -114,7 +116,7 @@ set boxes [dict create -1 [list [$core xMin] $bottom [expr {$left - $halo}] $top
 set names [dict create -1 west_column 1 east_column]
 set area [dict create -1 0 1 0]
 set count [dict create -1 0 1 0]
-foreach key {-1 1} {
+foreach key {-1} {
   set region [odb::dbRegion_create $block [dict get $names $key]]
   odb::dbBox_create $region {*}[dict get $boxes $key]
   dict set groups $key [odb::dbGroup_create $region [dict get $names $key]]
@@ -128,11 +130,12 @@ foreach inst [$block getInsts] {
     dict set side $inst -1
   }
   set key [dict get $side $inst]
+  if {$key > 0} continue
   [dict get $groups $key] addInst $inst
   dict set area $key [expr {[dict get $area $key] + [$master getWidth] * double([$master getHeight])}]
   dict incr count $key
 }
-foreach key {-1 1} {
+foreach key {-1} {
   lassign [dict get $boxes $key] x0 y0 x1 y1
   puts [format "Regions: %s holds %d cells, %.0f um2 of %.0f um2 (%.1f%%)" [dict get $names $key] [dict get $count $key] \
     [expr {[dict get $area $key] / $dbu / $dbu}] [expr {($x1 - $x0) * double($y1 - $y0) / $dbu / $dbu}] \
