@@ -60,5 +60,8 @@ Each run of the place-and-route flow that decided something has a record here, a
    * - top-r5
      - ``cdm_top``
      - Wider die, placement without the routability mode, global route overflow beside the lower SRAM
+   * - top-r6
+     - ``cdm_top``
+     - West column's regions only, routed to GDS, the top's sign-off and the flat check on it
 
 The project's own checks on netlists (scan shift through every chain, memory BIST) have a record of their own, Scan shift and BIST on the netlists.

@@ -18,3 +18,4 @@ demod-s1,cdm_demod,sign-off,0.187,0.000,0.017,0,0,492709,ECO layout adopted; SIG
 top-r3,cdm_top,global route (stopped),,,,1307,,,column regions in global placement; wide nets 450 to 105; tree mean 3.51 ns; global route overflow beside the channelizer in the 160 um west column
 top-r4,cdm_top,global route (stopped),,,,13982,,,west column 250 um on the same die; registers 3.78 to 4.76 ns after five padding rounds; global route overflow beside the SRAMs in the narrowed east column
 top-r5,cdm_top,global route (stopped),,,,13178,,,die 2130.24 um; padding chains: registers 4.65 to 4.90 ns; east column units packed beside the lower SRAM at up to 105% of the bin area; vertical overflow
+top-r6,cdm_top,sign-off,-1.429,-9.78,-0.177,0,,528072,west-column regions only; routability mode on; padding chains; sign-off OPEN on setup (deskew reader) hold clock slew and electrical; DRC result not read; area is the standard cells'
