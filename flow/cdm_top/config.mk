@@ -75,6 +75,13 @@ export GPL_TIMING_DRIVEN = 0
 
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/detail_place.tcl
 
+# Repair slew and load to half their limits. The routed BIST result and
+# request nets from the west column round the partitions to the east column
+# carried 620.7 fF against 300 fF and slews to 4.03 ns at sign-off, over
+# twice what the repair's estimate allowed for (top-r6).
+export CAP_MARGIN = 50
+export SLEW_MARGIN = 50
+
 # Sign-off modes, each a list of constraint files read in order
 CONSTRAINTS = $(PROJECT_ROOT)/constraints/cdm_top
 export MODES = func scan_shift bist

@@ -4,35 +4,38 @@ Aalborg-CDM is the four-band channelizer and demodulator of a split-band ground 
 
 ![Routed top cdm_top with its four partitions](runs/cdm_top_routed.png)
 
-**Status: not signed off.** RTL, models and both level testbenches are complete and pass. Both levels are routed to GDS. The partition's full `signoff` run passes every check but two small misses (hold by 0.014 ns at the fast corner on three input registers, and the load on two SRAM read pins). The top's full `signoff` run on its routed layout fails on hold, clock slew, electrical and an SRAM clocked behind a clock gate, and its fixes, the flat timing across both levels and the RTL freeze are open. The RTL is not frozen.
+**Status: not signed off. RTL frozen.** RTL, models and both level testbenches are complete and pass, and the RTL has not changed since commit d675ba7. Both levels are routed to GDS. The partition `cdm_demod` is signed off: its full `signoff` run ends in SIGNOFF PASS (run demod-s1). The top `cdm_top` is not: its full `signoff` run on its routed layout (run top-r6) is open on setup in the deskew reader, hold, clock slew on seven pins and the load of the BIST result nets, and the project's flat check misses the skew limit by 0.07 ns and the sample link's pin launch. Every open item is listed below and, where it is a check, in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from commits ab4809c (partition layout, run demod-r1), 8dda1eb (top layout, run top-r1) and the benches on the same RTL. "Sign-off" figures are from a full `signoff run signoff/cdm_demod.toml` on demod-r1, with its own extraction at each corner. "Flow" figures are the flow's own reports with its nominal extraction at the slow corner (1.08 V, 125 C), 5% derates and 0.22 ns setup uncertainty, so they are estimates. Runs are recorded in `runs/`.
+Figures come from runs demod-s1 (partition, flow of commit 4690d1c, sign-off with its own extraction at each corner) and top-r6 (top, flow of commit fc65936 on the partition of demod-s1, the top's sign-off and the project's flat check), and from the benches on the frozen RTL. Runs are recorded in `runs/`, with their figures in `runs/runs.csv` and sign-off's own record in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | partition: OPEN, every check passes but hold and electrical (below); top: FAIL, misses listed in `signoff/pending` | sign-off on demod-r1 |
-| Setup, partition | 7.30 ns at slow, every mode | +0.185 ns | sign-off on demod-r1 |
-| Hold, partition | at slow and fast, every mode | -0.014 ns at fast on 3 input registers (open) | sign-off on demod-r1 |
-| Setup and hold, top | as above | setup +0.063 ns, hold -0.192 ns at slow (open) | flow, run top-r1 |
-| DRC, LVS, antennas, router | none | partition 0, clean, 0, 0; top 0 antenna and router violations, decks not run | sign-off on demod-r1; flow, top-r1 |
-| SRAM read-pin load | 64 fF | 69.4 fF and 65.9 fF on two pins (open) | sign-off on demod-r1 |
-| Insertion delay | at most 5.1 ns | partition 1.82 ns at slow; flat figure open | sign-off on demod-r1 |
-| Clock skew | at most 0.7 ns over both levels | partition 0.289 ns; top registers spread 0.93 ns at slow (open) | sign-off on demod-r1; flow, top-c1 |
-| Static IR drop | 1.5% per level | partition 0.07% (0.82 mV) at 35.3 mW; top not measured | sign-off on demod-r1 |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top: open on slack, clocks and electrical | sign-off, demod-s1 and top-r6 |
+| Setup, partition | 7.30 ns at slow, every mode | +0.187 ns | sign-off, demod-s1 |
+| Hold, partition | at slow and fast, every mode | +0.017 ns at fast, +0.122 ns at slow | sign-off, demod-s1 |
+| Setup, top | as above | -1.429 ns at slow, 34 endpoints in the deskew reader (open) | sign-off, top-r6 |
+| Hold, top | as above | -0.177 ns at slow, -0.103 ns at fast, 72 to 78 endpoints (open) | sign-off, top-r6 |
+| Flat timing, both levels | every mode at slow and fast | setup -1.429 ns, hold -0.177 ns at slow and -0.103 ns at fast, all on the top's own paths; inside the copies and across the boundary every mode passes (worst setup +0.187 ns, hold +0.034 ns) | `make flat`, top-r6 |
+| Sample link from the pin | slack of at least 0 at both corners | hold -2.650 ns at slow, -1.276 ns at fast; setup +5.361 ns (open) | `make flat`, top-r6 |
+| Insertion delay | at most 5.1 ns | 4.103 ns at slow over both levels; partition alone 1.82 ns | `make flat`, top-r6; sign-off, demod-s1 |
+| Clock skew | at most 0.7 ns over both levels | 0.770 ns at slow (open), 0.456 ns at typical, 0.303 ns at fast; partition alone 0.286 ns | `make flat`, top-r6; sign-off, demod-s1 |
+| Clock slew | 150 ps at typical | partition 112.9 ps; top 462.4 ps on 7 of 3,417 clock pins (open) | sign-off, demod-s1 and top-r6 |
+| DRC, LVS, antennas, router | none | partition 0, clean, 0, 0; top LVS clean, 0 antenna and router violations, DRC result not read (open) | sign-off, demod-s1 and top-r6 |
+| Static IR drop | 1.5% per level | partition 0.069% (0.82 mV) at 35.3 mW; top passes its limit at 234.7 mW, figure not kept | sign-off, demod-s1 and top-r6 |
+| SRAM read-pin load | 64 fF | 58.3 fF at most in the partition | sign-off, demod-s1 |
 | Output rate | at most 8.0 clocks per payload byte | 8.000 | top bench, run `workload` |
-| BIST | March C- on all ten SRAMs in under 4,000 cycles | 2,586 cycles at the top, 2,575 at a band; planted faults fail their SRAM alone, on RTL and on the partition's routed netlist | benches; `make bist-netlist` |
+| BIST | March C- on all ten SRAMs in under 4,000 cycles | 2,586 cycles at the top, 2,575 at a band; planted faults fail their SRAM alone, on RTL and on both levels' routed netlists | benches; `make bist-netlist`, demod-s1 and top-r6 |
 | Carrier loop | at most 8 cycles | 7 cycles | demodulator unit bench |
 | Deskew read | at most 7 cycles | 6 cycles | assertion `read_latency`, top bench |
-| Deskew reach | 476 us of skew (plan) | 473 us (507 words) (open) | `make scan-shift LEVEL=cdm_demod` | Traces every scan chain in a level's netlist and shifts a pattern through all of them in Verilator |
-| `make bist-netlist LEVEL=cdm_demod` | Memory BIST on a level's netlist, with planted faults |
-| `make long` |
-| Scan chains | 4 per level, within 10% of the mean | partition 4 x 753-754, top 4 x 854; every chain shifts on the netlist | `make scan-shift` |
-| Partition size | 17,000 cells (plan) | 25,717 logic cells at `MF_TAPS` 13 | sign-off on demod-r1 |
-| Top size | 15,000 cells (plan) | 14,174 logic cells | trial synthesis, run top-t1 |
+| Deskew reach | 476 us of skew (plan) | 473 us (507 words) (open) | `make long` |
+| Scan chains | 4 per level, within 10% of the mean | partition 4 x 753-754, top 4 x 854; every chain of both levels shifts on the routed netlist | `make scan-shift`, demod-s1 and top-r6 |
+| Partition size | 17,000 cells (plan) | 32,669 cells after synthesis, scan and repair included | sign-off, demod-s1 |
+| Top size | 15,000 cells (plan) | 15,927 cells after synthesis | sign-off, top-r6 |
 | Starting utilization | 52% | 51.3% | run demod-p4 |
-| Channels between partitions | at most 50 um | 49.14 um | run top-t3 |
+| Die and core | plan's outlines | partition die 1,530.72 x 756 um, core 1,490.4 x 725.76 um; top die 2,130.24 x 3,280 um, core (10.08, 7.56) to (2,120.64, 3,269.7) um | flow configuration |
+| Channels between partitions | at most 50 um | 49.14 um | flow configuration |
 | Mutants | 26 of 30, and 14 of 20 in control | partition 30 and 20, top 27 and 20 | `signoff --only mutants` |
 | Coverage | 90% of lines and branches | partition 98.9% and 96.8%, top 99.4% and 97.8% | `signoff --only coverage` |
 
@@ -57,6 +60,9 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, 
 | `make picture LEVEL=cdm_demod` | The placed layout picture into `runs/` |
 | `make -f flow/flow.mk route LEVEL=cdm_demod` | Any stage of the flow, up to `finish` (GDS) and `abstract` (the partition's views for the top) |
 | `make -f flow/flow.mk eco LEVEL=cdm_demod` | The partition's scripted ECO on its routed database |
+| `make flat` | Flat timing of both levels from their sign-off outputs in every mode at slow and fast, the sample link launched from the pin, insertion delay and skew (see the flat timing description in `doc/`) |
+| `make flat-test` | The flat check run on planted bad inputs, each of which must fail |
+| `make -f flow/flow.mk eco LEVEL=cdm_top` | The top's scripted ECO on its routed database |
 | `make -k signoff` | Both levels from a clean build to GDS, the partition's ECO and views, then `signoff` at both levels and the project's own checks. It takes hours, and `-k` lets every step report |
 
 `build/` is meant to be a link to a folder outside the checkout, for example under `/var/cache`. Without it, builds go into a plain `build/` folder.
@@ -78,15 +84,17 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, 
 
 ## Closed and open
 
-Closed: the specification, interface and review table; bit-exact models of every unit and the cycle-exact top model for the loop telemetry; the RTL of both levels; the level testbenches with their fault, reset, restart, back-pressure, slip and BIST runs; constraints for the three modes at both levels; the flow to GDS at both levels; the partition's full sign-off run; the scan shift and BIST checks on netlists; the four-state reset check; CI.
+Closed: the specification, interface and review table; bit-exact models of every unit and the cycle-exact top model for the loop telemetry; the RTL of both levels, frozen since commit d675ba7; the level testbenches with their fault, reset, restart, back-pressure, slip and BIST runs; constraints for the three modes at both levels; the flow to GDS at both levels; the partition's scripted ECO and its sign-off (SIGNOFF PASS, demod-s1); the top's full sign-off run (top-r6, open items below); the flat timing check across both levels; the scan shift and BIST checks on both levels' routed netlists; the four-state reset check; coverage and mutants in CI.
 
 Open, each also listed in `signoff/pending` where it is a check:
 
-- The top's sign-off on its routed layout (top-r1): hold at the slow corner, which follows from a register spread of 0.93 ns in its clock tree, clock slew of 1.0 ns on padding buffers, slew and load on nets from the west column, and the gated SRAM clock below. DRC and LVS of the top were not run.
-- The partition's hold miss of 0.014 ns and the two SRAM read pins over 64 fF, on the layout that the sign-off configuration and the top use. The scripted ECO stage (`make -f flow/flow.mk eco`, run demod-e1) fixes both: on its layout sign-off gives hold +0.017 ns and setup +0.187 ns and passes electrical, routing, antenna, placement, DRC and LVS. Its adoption at both levels, with the top rebuilt on it, is open.
-- The project's flat timing across both levels in every mode, with the sample link launched from the clock pin, and the insertion delay and skew from that run.
-- BIST on the top's routed netlist fails: the flow's clock-tree hook taps SRAM 9's early clock from the merger's gated clock net, so SRAM 9 is clocked only while the merger is enabled. The good run passes on a netlist copy with the tap moved to an ungated net. The hook now takes only ungated nets, and the top was rebuilt from its tree on it (run top-r2: setup -0.213 ns, hold -0.059 ns with the flow's extraction, 0 router and antenna violations). Sign-off and the netlist BIST have not been run on top-r2.
+- Setup at the top, -1.429 ns at slow on 34 endpoints in the deskew reader (`u_deskew_reader.mark_addr_q[10]` to `fresh[1]`): its registers spread over the east column's height beside the four bands, and the freshness compare crosses two long wires (top-r6).
+- Hold at the top, -0.177 ns at slow and -0.103 ns at fast on 72 to 78 endpoints, mostly scan inputs in the channelizer. It was repaired on estimated parasitics, and the top's ECO stage, which would mend it on sign-off's parasitics, stopped with a segmentation fault in OpenROAD before any edit.
+- Clock slew at the top, 462.4 ps at typical on 7 clock pins of the deskew reader, against 150 ps.
+- Slew and load of the BIST result and request nets, which run from the west column round the partitions to the east column (620.7 fF against 300 fF). The flow now repairs slew and load to half their limits at the top; the layout with that change is not yet built.
+- The top's DRC result on top-r6 was not read.
+- Clock skew over both levels, 0.770 ns at slow against 0.7 ns, from an SRAM BIST engine's register at 3.333 ns to a parser register at 4.103 ns.
+- The sample link launched from the `clk` pin misses hold by 2.650 ns at slow and 1.276 ns at fast: neither the plan's early tap nor the delay line on the sample inputs is built, and the tree as built leaves too little room for a delay line (specification, Clock structure).
+- The plan's clock structure: no placed trunk or equal-arm tree; the top's stock tree is balanced after the fact by padding chains, and the partition pins lie at 4.20 to 4.28 ns against the 2.2 ns budget.
 - The deskew reach of 473 us against the plan's 476 us, because alignment costs three words of the FIFO.
-- The partition is about 1.5 times its planned cell count, and its outline and the top's die (2,040 x 3,280 um) grew from the plan's with it.
-- The static IR drop of the top.
-- Two departures from the plan's clock and reset structure: the partitions' clock pins arrive at 2.65 to 2.74 ns at slow, over the 2.2 ns budget, and the reset synchroniser sits at mid height in the west column, because from the SW corner the reset of `u_band3` could not meet its 3.0 ns budget. The stock tree builder spreads the top's registers by about 0.9 ns, so the plan's own trunk with equal arms is still to be built.
+- The partition is about 1.9 times its planned cell count after scan and repair, and its outline and the top's die grew from the plan's with it.
