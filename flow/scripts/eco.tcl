@@ -42,8 +42,11 @@ read_spef -corner fast $spef_fast
 set hold_pins {}
 set skipped {}
 foreach corner {slow fast} {
-  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -slack_max $::env(ECO_HOLD_MARGIN)] {
-    set pin [get_property $path endpoint]
+  # Read every endpoint before the next search, which frees these paths
+  set ends [lmap path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -slack_max $::env(ECO_HOLD_MARGIN)] {
+    get_property $path endpoint
+  }]
+  foreach pin $ends {
     if {[$pin is_top_level_port] || [lsearch -exact $hold_pins $pin] >= 0 || [lsearch -exact $skipped $pin] >= 0} continue
     set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0] slack]
     if {$setup < $::env(ECO_SETUP_KEEP)} {
