@@ -26,3 +26,11 @@ export BLOCK_CLOCK_PAD = sg13g2_buf_16
 # Pad a group early by more than one stage with a chain of buffers of about
 # this delay each (ns, slow corner), in one round
 export CLOCK_PAD_STAGE = 0.12
+
+# Estimate the clock's wires with Metal4's resistance and capacitance. The
+# platform's clock wire (2.49 ohm and 0.145 fF a micron) put the partition's
+# registers 0.13 ns late on average against sign-off's extraction, with a
+# spread of 0.036 ns, and Metal4's 0.05 ns with 0.013 ns; at the top, whose
+# clock nets are longer, the hook's estimate of 4.215 to 4.492 ns became
+# 3.333 to 4.103 ns in the flat check, and the skew 0.770 ns (top-r6).
+export CLOCK_WIRE_LAYER = Metal4

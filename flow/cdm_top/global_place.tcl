@@ -9,6 +9,25 @@ foreach group [$block getGroups] {
     odb::dbRegion_destroy $region
   }
 }
+
+# Bring the east column's cells back into that column. Free in global
+# placement, the deskew reader's frame length registers and their compare
+# followed the configuration parser's bus into the west column, and the
+# freshness path crossed the die twice, 1.3 ns short at placement (top-r7).
+# Each such cell goes to the column's west edge at its height, spread over
+# 40 um, for detailed placement to legalize.
+if {[info exists ::regions_side]} {
+  set moved 0
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {inst side} $::regions_side {
+    if {$side <= 0 || [$inst isFixed]} continue
+    lassign [$inst getLocation] x y
+    if {$x >= $::regions_east_edge} continue
+    $inst setLocation [expr {$::regions_east_edge + ($moved % 8) * 5 * $dbu}] $y
+    incr moved
+  }
+  puts "Regions: $moved cells of the east column's units moved back into it"
+}
 source [file join [file dirname [info script]] channels.tcl]
 
 # Return the scan flops that timing-driven placement upsized, so that the

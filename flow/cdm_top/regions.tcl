@@ -101,6 +101,11 @@ for {set pass 0} {$pass < 30} {incr pass} {
   if {$added == 0} break
 }
 
+# Keep the sides and the east column's edge for the step after global
+# placement, which brings the east column's cells back into that column
+set ::regions_side $side
+set ::regions_east_edge [expr {$right + $halo}]
+
 # Take out the channels' soft blockages while the regions hold the cells,
 # since the placer counts them against every region's area
 foreach blockage [$block getBlockages] {

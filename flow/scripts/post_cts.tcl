@@ -4,6 +4,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
+if {[info exists ::env(CLOCK_WIRE_LAYER)]} {
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+}
 estimate_parasitics -placement
 
 # Return the registers' clock latencies at the slow corner, in ns

@@ -15,3 +15,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "SRAM clock: [dict size $::sram_clock_pins] SRAMs taken off the tree"
+
+# Clock wire estimates from the level's chosen layer, for the tree builder,
+# the post-tree hook and the repairs after it
+if {[info exists ::env(CLOCK_WIRE_LAYER)]} {
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+  puts "Clock wires estimated on $::env(CLOCK_WIRE_LAYER)"
+}
