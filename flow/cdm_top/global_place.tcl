@@ -16,68 +16,92 @@ foreach group [$block getGroups] {
 # twice, 1.3 ns short at placement (top-r7). Moving every cell that the
 # regions' vote gave to the east column broke chains of logic whose votes
 # alternate, such as the parser's word count into the packetizer (-10.8 ns),
-# and so did moving the unnamed logic that the deskew reader's registers
-# reach (-6.8 and -5.7 ns). So only the deskew reader's own registers move,
-# and then each unnamed cell beside them that lies west of the column and
-# has more neighbours in or bound for the column than elsewhere, on nets of
-# up to 40 pins, until none is left. At placement the deskew reader then
-# missed by 0.26 ns on three endpoints. Each cell goes to the column's west
-# edge at its height, spread over 40 um, for detailed placement to legalize.
+# and so did moving all unnamed logic that the deskew reader's registers
+# reach (-6.8 and -5.7 ns); moving its registers alone left the compare in
+# the west (-1.18 ns at sign-off). So the deskew reader's registers move with
+# the logic between its own registers alone: each unnamed cell whose fan-in
+# and fan-out cones, up to the nearest registers, ports, SRAMs and
+# partitions, end only on the deskew reader's registers. Each cell west of
+# the column goes to the column's west edge at its height, spread over
+# 40 um, for detailed placement to legalize.
 if {[info exists ::regions_east_edge]} {
   set edge $::regions_east_edge
-  set bound {}
+  set own 1
+  set other 2
+  set unit_of {}
+  set logic {}
   foreach inst [$block getInsts] {
-    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
-    if {[regexp {^\\?u_deskew_reader[.\\]} [$inst getName]] && [lindex [$inst getLocation] 0] < $edge} {
-      dict set bound $inst 1
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match RM_IHPSG13_* [$master getName]]} {
+      dict set unit_of $inst $other
+    } elseif {[$master isSequential]} {
+      dict set unit_of $inst [expr {[regexp {^\\?u_deskew_reader[.\\]} [$inst getName]] ? $own : $other}]
+    } elseif {![$inst isFixed] && [string match CORE* [$master getType]]} {
+      dict set logic $inst [list 0 0]
     }
   }
-  set seeds [dict size $bound]
-  set fresh [dict keys $bound]
-  for {set pass 0} {$pass < 50} {incr pass} {
-    # The candidates are the neighbours of the cells bound in the last pass
-    set candidates {}
-    foreach inst $fresh {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} continue
-        foreach other [$net getITerms] { dict set candidates [$other getInst] 1 }
+
+  # The end masks of a pin's net, looking back to its driver (side 0) or
+  # forward to its loads (side 1)
+  proc ::cone_mask {net inst side unit_of logic} {
+    set mask 0
+    if {[llength [$net getBTerms]] > 0} { set mask 2 }
+    foreach iterm [$net getITerms] {
+      set cell [$iterm getInst]
+      if {$cell eq $inst} continue
+      if {$side == 0 && ![$iterm isOutputSignal]} continue
+      if {$side == 1 && ![$iterm isInputSignal]} continue
+      if {[dict exists $unit_of $cell]} {
+        set mask [expr {$mask | [dict get $unit_of $cell]}]
+      } elseif {[dict exists $logic $cell]} {
+        set mask [expr {$mask | [lindex [dict get $logic $cell] $side]}]
       }
     }
-    set added {}
-    foreach inst [dict keys $candidates] {
-      if {[dict exists $bound $inst] || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
-      if {[regexp {^\\?u_[a-z_]+[.\\]} [$inst getName]]} continue
-      if {[lindex [$inst getLocation] 0] >= $edge} continue
-      set east 0
-      set west 0
+    return $mask
+  }
+  for {set pass 0} {$pass < 200} {incr pass} {
+    set changed 0
+    dict for {inst masks} $logic {
+      lassign $masks back ahead
+      set new_back $back
+      set new_ahead $ahead
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} continue
-        foreach other [$net getITerms] {
-          set cell [$other getInst]
-          if {$cell eq $inst} continue
-          if {[[$cell getMaster] isBlock]} {
-            set x [[$other getBBox] xMin]
-          } else {
-            set x [lindex [$cell getLocation] 0]
-          }
-          if {$x >= $edge || [dict exists $bound $cell]} { incr east } else { incr west }
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$iterm isInputSignal]} {
+          set new_back [expr {$new_back | [::cone_mask $net $inst 0 $unit_of $logic]}]
+        } elseif {[$iterm isOutputSignal]} {
+          set new_ahead [expr {$new_ahead | [::cone_mask $net $inst 1 $unit_of $logic]}]
         }
       }
-      if {$east > $west} { lappend added $inst }
+      if {$new_back != $back || $new_ahead != $ahead} {
+        dict set logic $inst [list $new_back $new_ahead]
+        incr changed
+      }
     }
-    if {[llength $added] == 0} break
-    foreach inst $added { dict set bound $inst 1 }
-    set fresh $added
+    if {$changed == 0} break
+  }
+  if {$changed != 0} {
+    error "the deskew reader's cones did not settle in $pass passes"
   }
   set moved 0
-  dict for {inst flag} $bound {
+  set registers 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $unit_of $inst]} {
+      if {[dict get $unit_of $inst] != $own} continue
+      incr registers
+    } elseif {[dict exists $logic $inst]} {
+      lassign [dict get $logic $inst] back ahead
+      if {($back | $ahead) != $own} continue
+    } else {
+      continue
+    }
     lassign [$inst getLocation] x y
+    if {$x >= $edge} continue
     $inst setLocation [expr {$edge + ($moved % 8) * 5 * [$block getDbUnitsPerMicron]}] $y
     incr moved
   }
-  puts "Regions: $moved cells moved into the east column, $seeds of them the deskew reader's registers"
+  puts "Regions: $moved cells of the deskew reader's $registers registers and their own logic moved into the east column, cones settled in $pass passes"
 }
 source [file join [file dirname [info script]] channels.tcl]
 
