@@ -14,6 +14,15 @@ ECO_PARASITICS = $(PROJECT)/build/eco/$(LEVEL)/signoff-$(FLOW_VARIANT)/parasitic
 # slack at slow keeps at least ECO_SETUP_KEEP (ns) for it
 ECO_HOLD_MARGIN = 0.01
 ECO_HOLD_CELL = sg13g2_dlygate4sd1_1
+# A miss deeper than ECO_HOLD_STEP (ns, about the short cell's delay at
+# fast) takes a chain of long delay cells instead, each good for about
+# ECO_HOLD_LONG_STEP at fast and costing ECO_HOLD_LONG_SLOW of setup at slow
+# (the kit's fast and slow Liberty at small load). One short cell left a
+# scan input of the top 0.23 ns short (top-r7).
+ECO_HOLD_STEP = 0.10
+ECO_HOLD_LONG_CELL = sg13g2_dlygate4sd3_1
+ECO_HOLD_LONG_STEP = 0.25
+ECO_HOLD_LONG_SLOW = 0.75
 ECO_SETUP_KEEP = 0.6
 
 # SRAM read pins loaded above this at slow (fF) get a buffer by the pin.
@@ -22,6 +31,11 @@ ECO_SETUP_KEEP = 0.6
 ECO_SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
 ECO_DOUT_LOAD_FF = 60
 ECO_DOUT_BUFFER = sg13g2_buf_4
+
+# Other cell outputs over their capacitance limit at slow get this buffer
+# beside them. At the top the frame length registers and the BIST result
+# registers drove long nets at up to 638.5 fF against 600 fF (top-r7).
+ECO_LOAD_BUFFER = sg13g2_buf_8
 
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
@@ -41,7 +55,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(LEVEL_RESULTS)/6_final.odb $(ECO_PARASITICS)/slow
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SOURCE=$(LEVEL_RESULTS)/6_final.odb ECO_PARASITICS=$(ECO_PARASITICS) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_SETUP_KEEP=$(ECO_SETUP_KEEP) \
-	  ECO_SRAM=$(ECO_SRAM) ECO_DOUT_LOAD_FF=$(ECO_DOUT_LOAD_FF) ECO_DOUT_BUFFER=$(ECO_DOUT_BUFFER)
+	  ECO_HOLD_STEP=$(ECO_HOLD_STEP) ECO_HOLD_LONG_CELL=$(ECO_HOLD_LONG_CELL) ECO_HOLD_LONG_STEP=$(ECO_HOLD_LONG_STEP) ECO_HOLD_LONG_SLOW=$(ECO_HOLD_LONG_SLOW) \
+	  ECO_SRAM=$(ECO_SRAM) ECO_DOUT_LOAD_FF=$(ECO_DOUT_LOAD_FF) ECO_DOUT_BUFFER=$(ECO_DOUT_BUFFER) ECO_LOAD_BUFFER=$(ECO_LOAD_BUFFER)
 
 # Final report, netlist, DEF and GDS of the ECO's database
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb

@@ -41,13 +41,20 @@ read_spef -corner fast $spef_fast
 # setup slack at slow can take a delay cell
 set hold_pins {}
 set skipped {}
+set hold_slack {}
+set setup_slack {}
 foreach corner {slow fast} {
-  # Read every endpoint before the next search, which frees these paths
+  # Read every endpoint and slack before the next search, which frees these paths
   set ends [lmap path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -slack_max $::env(ECO_HOLD_MARGIN)] {
-    get_property $path endpoint
+    list [get_property $path endpoint] [get_property $path slack]
   }]
-  foreach pin $ends {
-    if {[$pin is_top_level_port] || [lsearch -exact $hold_pins $pin] >= 0 || [lsearch -exact $skipped $pin] >= 0} continue
+  foreach end $ends {
+    lassign $end pin slack
+    if {[$pin is_top_level_port] || [lsearch -exact $skipped $pin] >= 0} continue
+    if {[lsearch -exact $hold_pins $pin] >= 0} {
+      dict set hold_slack $pin [expr {min($slack, [dict get $hold_slack $pin])}]
+      continue
+    }
     set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0] slack]
     if {$setup < $::env(ECO_SETUP_KEEP)} {
       puts [format "ECO: %s short of hold at %s, kept as it is: setup slack %.3f ns at slow" [get_full_name $pin] $corner $setup]
@@ -55,6 +62,8 @@ foreach corner {slow fast} {
       continue
     }
     lappend hold_pins $pin
+    dict set hold_slack $pin $slack
+    dict set setup_slack $pin $setup
   }
 }
 
@@ -67,9 +76,24 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::env(ECO_SRA
   }
 }
 set ::dout_pins $dout_pins
+
+# Find the cell outputs over their capacitance limit at slow, which get a
+# strong buffer beside them; the SRAMs' read pins are handled above
+sta::redirect_string_begin
+report_check_types -max_capacitance -corner slow -violators
+set text [sta::redirect_string_end]
+set load_pins {}
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins $name]
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock] || [lsearch -exact $dout_pins $pin] >= 0} continue
+  lappend load_pins $pin
+}
 puts "ECO: [llength $hold_pins] hold endpoints: [lmap pin $hold_pins {get_full_name $pin}]"
 puts "ECO: [llength $dout_pins] SRAM read pins: [lmap pin $dout_pins {get_full_name $pin}]"
-if {[llength $hold_pins] + [llength $dout_pins] == 0} {
+puts "ECO: [llength $load_pins] outputs over their load limit: [lmap pin $load_pins {get_full_name $pin}]"
+if {[llength $hold_pins] + [llength $dout_pins] + [llength $load_pins] == 0} {
   error "nothing for the ECO to mend"
 }
 report_eco before
@@ -85,6 +109,7 @@ set old_cells {}
 foreach inst [$block getInsts] {
   dict set old_cells $inst 1
 }
+set ::eco_added 0
 foreach pin $hold_pins {
   set register [sta::sta_to_db_inst [$pin instance]]
   set location [lmap value [$register getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
@@ -94,8 +119,23 @@ foreach pin $hold_pins {
     set box [[sta::sta_to_db_pin $pin] getBBox]
     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]]
   }
-  insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin \
-    -location $location -buffer_name eco_hold -net_name eco_hold_net
+  # One short delay cell where it covers the miss, else a chain of long
+  # ones, as many as the miss needs and the setup slack at slow allows
+  set need [expr {$::env(ECO_HOLD_MARGIN) - [dict get $hold_slack $pin]}]
+  set cells [list $::env(ECO_HOLD_CELL)]
+  if {$need > $::env(ECO_HOLD_STEP)} {
+    set count [expr {int(ceil($need / $::env(ECO_HOLD_LONG_STEP)))}]
+    set room [expr {int(([dict get $setup_slack $pin] - $::env(ECO_SETUP_KEEP)) / $::env(ECO_HOLD_LONG_SLOW))}]
+    if {$room >= 1} {
+      set cells [lrepeat [expr {min($count, $room)}] $::env(ECO_HOLD_LONG_CELL)]
+    }
+  }
+  puts [format "ECO: %s hold slack %.3f ns, setup slack %.3f ns: %s" [get_full_name $pin] [dict get $hold_slack $pin] [dict get $setup_slack $pin] $cells]
+  foreach cell $cells {
+    insert_buffer -buffer_cell $cell -load_pins $pin \
+      -location $location -buffer_name eco_hold -net_name eco_hold_net
+    incr ::eco_added
+  }
 }
 
 # Buffer each overloaded read pin just outside the SRAM's pin halo, so that
@@ -117,6 +157,15 @@ foreach pin $dout_pins {
     -location [list $x $y] -buffer_name eco_dout -net_name eco_dout_net
 }
 
+# Buffer each overloaded output beside its cell, so that it drives a stub
+# and the buffer drives the net
+foreach pin $load_pins {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set location [lmap value [$inst getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
+  insert_buffer -buffer_cell $::env(ECO_LOAD_BUFFER) -net [get_nets -of_objects $pin] \
+    -location $location -buffer_name eco_load -net_name eco_load_net
+}
+
 # Legalise the new cells alone: lock every placed cell around the placer
 set new_cells {}
 set locked {}
@@ -128,7 +177,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-if {[llength $new_cells] != [llength $hold_pins] + [llength $dout_pins]} {
+if {[llength $new_cells] != $::eco_added + [llength $dout_pins] + [llength $load_pins]} {
   error "the ECO added [llength $new_cells] cells"
 }
 detailed_placement
