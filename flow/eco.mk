@@ -37,6 +37,13 @@ ECO_DOUT_BUFFER = sg13g2_buf_4
 # registers drove long nets at up to 638.5 fF against 600 fF (top-r7).
 ECO_LOAD_BUFFER = sg13g2_buf_8
 
+# Setup repair on sign-off's parasitics, at the top only: its deskew
+# reader's stop term left a sg13g2_nand2_2 driving 275 fF with 1.34 ns of
+# slew, 0.44 ns short at sign-off (top-r8), where the flow's estimate saw
+# less wire. The partition meets setup with 0.187 ns and is left as it is.
+ECO_SETUP_REPAIR = $(if $(filter cdm_top,$(LEVEL)),1,0)
+ECO_SETUP_MARGIN = 0.05
+
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -56,7 +63,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(LEVEL_RESULTS)/6_final.odb $(ECO_PARASITICS)/slow
 	  ECO_SOURCE=$(LEVEL_RESULTS)/6_final.odb ECO_PARASITICS=$(ECO_PARASITICS) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_SETUP_KEEP=$(ECO_SETUP_KEEP) \
 	  ECO_HOLD_STEP=$(ECO_HOLD_STEP) ECO_HOLD_LONG_CELL=$(ECO_HOLD_LONG_CELL) ECO_HOLD_LONG_STEP=$(ECO_HOLD_LONG_STEP) ECO_HOLD_LONG_SLOW=$(ECO_HOLD_LONG_SLOW) \
-	  ECO_SRAM=$(ECO_SRAM) ECO_DOUT_LOAD_FF=$(ECO_DOUT_LOAD_FF) ECO_DOUT_BUFFER=$(ECO_DOUT_BUFFER) ECO_LOAD_BUFFER=$(ECO_LOAD_BUFFER)
+	  ECO_SRAM=$(ECO_SRAM) ECO_DOUT_LOAD_FF=$(ECO_DOUT_LOAD_FF) ECO_DOUT_BUFFER=$(ECO_DOUT_BUFFER) ECO_LOAD_BUFFER=$(ECO_LOAD_BUFFER) \
+	  ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 
 # Final report, netlist, DEF and GDS of the ECO's database
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb

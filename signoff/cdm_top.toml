@@ -8,7 +8,7 @@ patience = 3
 
 # Layout of the routed flow (base) or of its ECO (eco), on the partition's ECO layout
 [vars]
-variant = "base"
+variant = "eco"
 partition = "build/flow/cdm_demod/results/ihp-sg13g2/cdm_demod/eco"
 
 [files]

@@ -166,19 +166,42 @@ foreach pin $load_pins {
     -location $location -buffer_name eco_load -net_name eco_load_net
 }
 
-# Legalise the new cells alone: lock every placed cell around the placer
+set own_cells [expr {[llength [$block getInsts]] - [dict size $old_cells]}]
+if {$own_cells != $::eco_added + [llength $dout_pins] + [llength $load_pins]} {
+  error "the ECO added $own_cells cells"
+}
+
+# Repair setup on sign-off's parasitics where the level asks for it: sizing
+# and buffers on the failing paths. New nets are estimated from the
+# platform's layer resistance and capacitance.
+set resized {}
+if {$::env(ECO_SETUP_REPAIR)} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters $inst [[$inst getMaster] getName]
+  }
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+  foreach inst [$block getInsts] {
+    if {[dict exists $masters $inst] && [dict get $masters $inst] ne [[$inst getMaster] getName]} {
+      lappend resized $inst
+    }
+  }
+  puts "ECO: setup repair added [expr {[llength [$block getInsts]] - [dict size $masters]}] cells and resized [llength $resized]"
+}
+
+# Legalise the new and resized cells alone: lock every other placed cell
+# around the placer
 set new_cells {}
 set locked {}
 foreach inst [$block getInsts] {
   if {![dict exists $old_cells $inst]} {
     lappend new_cells $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  } elseif {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized $inst] < 0} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
-}
-if {[llength $new_cells] != $::eco_added + [llength $dout_pins] + [llength $load_pins]} {
-  error "the ECO added [llength $new_cells] cells"
 }
 detailed_placement
 foreach inst $locked {
@@ -190,9 +213,9 @@ foreach inst $new_cells {
 check_placement -verbose
 global_connect
 
-# Drop the wires of every net on a new cell, and route them again
+# Drop the wires of every net on a new or resized cell, and route them again
 set touched {}
-foreach inst $new_cells {
+foreach inst [concat $new_cells $resized] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
