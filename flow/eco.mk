@@ -44,6 +44,12 @@ ECO_LOAD_BUFFER = sg13g2_buf_8
 ECO_SETUP_REPAIR = $(if $(filter cdm_top,$(LEVEL)),1,0)
 ECO_SETUP_MARGIN = 0.05
 
+# Clock buffers that give a register clock pin more slew than this at slow
+# (ns) move to the middle of their loads, at the top only: a padding buffer
+# stood by the tree buffer that fed it, across a partition from its register
+# in a channel, 309 ps at typical against 150 ps (top-r8)
+ECO_CLOCK_SLEW = $(if $(filter cdm_top,$(LEVEL)),0.18,0)
+
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -64,7 +70,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(LEVEL_RESULTS)/6_final.odb $(ECO_PARASITICS)/slow
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_SETUP_KEEP=$(ECO_SETUP_KEEP) \
 	  ECO_HOLD_STEP=$(ECO_HOLD_STEP) ECO_HOLD_LONG_CELL=$(ECO_HOLD_LONG_CELL) ECO_HOLD_LONG_STEP=$(ECO_HOLD_LONG_STEP) ECO_HOLD_LONG_SLOW=$(ECO_HOLD_LONG_SLOW) \
 	  ECO_SRAM=$(ECO_SRAM) ECO_DOUT_LOAD_FF=$(ECO_DOUT_LOAD_FF) ECO_DOUT_BUFFER=$(ECO_DOUT_BUFFER) ECO_LOAD_BUFFER=$(ECO_LOAD_BUFFER) \
-	  ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+	  ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)
 
 # Final report, netlist, DEF and GDS of the ECO's database
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb

@@ -91,9 +91,26 @@ foreach line [split $text "\n"] {
   lappend load_pins $pin
 }
 puts "ECO: [llength $hold_pins] hold endpoints: [lmap pin $hold_pins {get_full_name $pin}]"
+
+# Find the clock buffers that drive a register clock pin with more slew at
+# slow than ECO_CLOCK_SLEW (ns), where the level asks for it; each moves to
+# the middle of its loads
+set clock_drivers {}
+if {$::env(ECO_CLOCK_SLEW) > 0} {
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW)} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [lsearch -exact $clock_drivers $inst] >= 0} continue
+    puts [format "ECO: %s slew %.3f ns at slow, from %s" [get_full_name $pin] [get_property $pin slew_max] [$inst getName]]
+    lappend clock_drivers $inst
+  }
+}
 puts "ECO: [llength $dout_pins] SRAM read pins: [lmap pin $dout_pins {get_full_name $pin}]"
+puts "ECO: [llength $clock_drivers] clock buffers to move to their loads"
 puts "ECO: [llength $load_pins] outputs over their load limit: [lmap pin $load_pins {get_full_name $pin}]"
-if {[llength $hold_pins] + [llength $dout_pins] + [llength $load_pins] == 0} {
+if {[llength $hold_pins] + [llength $dout_pins] + [llength $load_pins] + [llength $clock_drivers] == 0} {
   error "nothing for the ECO to mend"
 }
 report_eco before
@@ -189,6 +206,24 @@ if {$::env(ECO_SETUP_REPAIR)} {
     }
   }
   puts "ECO: setup repair added [expr {[llength [$block getInsts]] - [dict size $masters]}] cells and resized [llength $resized]"
+}
+
+# Move each slow clock buffer to the middle of its loads
+foreach inst $clock_drivers {
+  set net [[$inst findITerm X] getNet]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  lappend resized $inst
+  puts "ECO: [$inst getName] moved to the middle of its $count loads"
 }
 
 # Legalise the new and resized cells alone: lock every other placed cell
