@@ -45,12 +45,13 @@ cases:
 place early picture:
 	$(MAKE) -f flow/flow.mk $(subst place,global_place,$@) LEVEL=$(LEVEL)
 
-# Sign-off: both levels from a clean build to GDS, the partition's views for the top, then the command and the project's own checks
+# Sign-off: both levels from a clean build to GDS and their ECOs, the partition's views for the top, then the command and the project's own checks
 signoff:
 	$(MAKE) -f flow/flow.mk finish LEVEL=cdm_demod
 	$(MAKE) -f flow/flow.mk eco LEVEL=cdm_demod CORES=4
 	$(MAKE) -f flow/flow.mk abstract LEVEL=cdm_demod FLOW_VARIANT=eco
 	$(MAKE) -f flow/flow.mk finish LEVEL=cdm_top
+	$(MAKE) -f flow/flow.mk eco LEVEL=cdm_top
 	signoff run signoff/cdm_demod.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/cdm_top.toml -j $(SIGNOFF_JOBS)
 	$(PYTHON) tests/netlist/scan_shift.py cdm_demod

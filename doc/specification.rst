@@ -142,7 +142,7 @@ Floorplan
 
 The partition is a rectangle with a core of 1,490.4 x 725.76 um (192 rows) inside a die of 1,530.72 x 756.0 um. Its height follows from trial synthesis at 52% starting utilization, counted as standard cells and SRAMs over core area without the synthesis buffers: 25,719 logic cells and the two SRAMs give 51.3%. The plan's 650 um of core height assumed 17,000 cells. The two SRAMs sit side by side along the north edge, unrotated, with their pins facing south into the logic. They stand 22 um from the west and east core edges and 40 um apart (22 + 702.83 + 40 + 702.83 + 22 = 1,490 um). A halo of 10 um on the pin edge lets the capture flops sit next to the pins. Below them, 725.76 - 136.97 - 10 = 579 um of height is left for logic. The datapath runs west to east in that band: matched filter and interpolator in the west third, loops and frame sync in the middle, packer and FIFO control under the SRAMs' address pins, and the ``DOUT`` capture rows along both pin edges. Read data are collected east to the output registers. The BIST engines sit at the middle of each pin edge, and the scan and BIST pins at the west end of the south edge.
 
-The top is a rectangle of 2,130.24 x 3,280 um, taller than the plan's 2,870 um because each partition is 756 um high (4 x 756 + 3 x 49.14 channels + the south and north margins). The four partitions are stacked north to south with channels of 49.14 um (13 rows), ``u_band0`` at the south. A west column 250 um wide holds ``link_rx`` and ``rst_sync`` at the SW corner, the channelizer at mid height, the configuration parser and the BIST controller. Its width leaves the column's units at about 30% of its area, because at 160 um global routing overflowed beside the channelizer. An east column 330 um wide holds the deskew reader, the merger, the packetizer and the AXI stage at mid height. The two output-buffer SRAMs stand along the east edge, turned so that their pins face west, with the AXI pins in the gap between them. Every band's samples enter its west edge from the west column, and its read port faces the east column, so the channels carry only test and BIST wires. During global placement the west column's units are held in that column's region, since the placer's straight-line wire model does not see the detour round a partition. The east column's units are left free: held in a region at a target density of 0.50 they packed beside the lower SRAM, and global routing overflowed there (top-r5). Test pins lie along the south edge.
+The top is a rectangle of 2,130.24 x 3,280 um, taller than the plan's 2,870 um because each partition is 756 um high (4 x 756 + 3 x 49.14 channels + the south and north margins). The four partitions are stacked north to south with channels of 49.14 um (13 rows), ``u_band0`` at the south. A west column 250 um wide holds ``link_rx`` and ``rst_sync`` at the SW corner, the channelizer at mid height, the configuration parser and the BIST controller. Its width leaves the column's units at about 30% of its area, because at 160 um global routing overflowed beside the channelizer. An east column 330 um wide holds the deskew reader, the merger, the packetizer and the AXI stage at mid height. The two output-buffer SRAMs stand along the east edge, turned so that their pins face west, with the AXI pins in the gap between them. Every band's samples enter its west edge from the west column, and its read port faces the east column, so the channels carry only test and BIST wires. During global placement the west column's units are held in that column's region, since the placer's straight-line wire model does not see the detour round a partition. The east column's units are left free: held in a region at a target density of 0.50 they packed beside the lower SRAM, and global routing overflowed there (top-r5). After global placement the deskew reader's registers, and the logic whose cones end on them alone, are moved into the east column, since free they followed the parser's bus into the west column (top-r7, top-r8). Test pins lie along the south edge.
 
 Signals use Metal1 to Metal5 at both levels. The partition's grid has Metal5 stripes over the SRAMs, where they cross the SRAMs' Metal4 supply pins, and TopMetal1 stripes that carry its supply pins. Over the rows the cell rails join TopMetal1 directly, because Metal5 stripes across the rows blocked the rails' via stacks. At the top, TopMetal1 straps cross the turned SRAMs' Metal4 pins, since Metal5 would run parallel to them. The top's grid is Metal5, TopMetal1 and TopMetal2, with TopMetal2 joining each partition's TopMetal1 pins. The static IR drop limit of 3% per rail is shared out as 1.5% in each partition and 1.5% at the top, because the drops of the two levels add.
 
@@ -169,7 +169,7 @@ The clock enters at the SW corner. A placed trunk runs north in the west column 
 
 The top's tree balances its own registers and SRAMs to the partition pin latency plus the partition's internal latency, taken from the partition's timing views.
 
-The tree as built differs from this plan. The stock tree builder, with its buffers 300 um apart, builds the top's tree from the ``clk`` pin, and a post-tree step then balances it. The top's early registers are delayed by chains of ``sg13g2_buf_8`` and stronger buffers, each stage about 0.12 ns at slow, in up to five rounds. The partitions' ``clk`` pins and the SRAMs are hung on tree nets after that padding, each partition pin behind a chain of ``sg13g2_buf_16`` sized to the registers' mean less the partition's internal latency, and each SRAM from a tap by its pin edge that arrives before its capture flops. In top-r6 the project's flat check measured 4.103 ns of insertion delay at slow, within the 5.1 ns limit, and 0.770 ns of skew over both levels, over the 0.7 ns limit. No placed trunk and no equal-arm tree was built, so the budget of 2.2 ns from the top pin to a partition pin is not met: the partition pins lie at 4.20 to 4.28 ns.
+The tree as built differs from this plan. The stock tree builder, with its buffers 300 um apart, builds the top's tree from the ``clk`` pin, and a post-tree step then balances it on estimated parasitics, with the clock's wires taken at Metal4's resistance and capacitance. The top's early registers are delayed by chains of ``sg13g2_buf_8`` and stronger buffers, each stage about 0.12 ns at slow, in up to five rounds. The partitions' ``clk`` pins and the SRAMs are hung on tree nets after that padding, each partition pin behind a chain of ``sg13g2_buf_16`` sized to the registers' mean less the partition's internal latency, and each SRAM from a tap by its pin edge that arrives before its capture flops. No placed trunk and no equal-arm tree was built. In top-r8 the post-tree step put the partitions' pins at 1.95 to 2.04 ns at slow, within the 2.2 ns budget, and the project's flat check measured 4.403 ns of insertion delay at slow, within the 5.1 ns limit, and 1.022 ns of skew over both levels, over the 0.7 ns limit: the merger's gated branch is fed through about 3 mm of wire that the estimate puts 0.54 ns early.
 
 With the capture flops at the registers' mean, as the port budget asks, the sample inputs launched from the ``clk`` pin need an input delay of about 1.6 ns at fast, which is about 3.5 ns at slow, and leave 0.5 ns of the 4.0 ns that the mean-based budget allows. This needs a tree about 0.5 ns shorter, or a delay line whose slow-to-fast ratio is under 2.4. Neither the early tap nor the delay line is built.
 

@@ -63,5 +63,11 @@ Each run of the place-and-route flow that decided something has a record here, a
    * - top-r6
      - ``cdm_top``
      - West column's regions only, routed to GDS, the top's sign-off and the flat check on it
+   * - top-r7
+     - ``cdm_top``
+     - Clean build, clock wires estimated on Metal4, the deskew reader's registers moved east, the ECO running again at the top
+   * - top-r8
+     - ``cdm_top``
+     - The deskew reader's own logic moved east, the ECO's setup repair and clock buffer moves, SIGNOFF PASS
 
 The project's own checks on netlists (scan shift through every chain, memory BIST) have a record of their own, Scan shift and BIST on the netlists.

@@ -45,4 +45,4 @@ Project checks on this layout
 
 The figures of the flat run were read from ``build/flat/summary.txt`` of that run; the run's output, like the sign-off run's, is not kept.
 
-Layout pictures: ``cdm_top_placed.png`` and ``cdm_top_routed.png``.
+The layout pictures in this folder are now those of top-r8.

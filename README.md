@@ -4,35 +4,36 @@ Aalborg-CDM is the four-band channelizer and demodulator of a split-band ground 
 
 ![Routed top cdm_top with its four partitions](runs/cdm_top_routed.png)
 
-**Status: not signed off. RTL frozen.** RTL, models and both level testbenches are complete and pass, and the RTL has not changed since commit d675ba7. Both levels are routed to GDS. The partition `cdm_demod` is signed off: its full `signoff` run ends in SIGNOFF PASS (run demod-s1). The top `cdm_top` is not: its full `signoff` run on its routed layout (run top-r6) is open on setup in the deskew reader, hold, clock slew on seven pins and the load of the BIST result nets, and the project's flat check misses the skew limit by 0.07 ns and the sample link's pin launch. Every open item is listed below and, where it is a check, in `signoff/pending`.
+**Status: both levels signed off by `signoff`; the project's own flat clock and sample-link checks are open. RTL frozen.** RTL, models and both level testbenches are complete and pass, and the RTL has not changed since commit d675ba7. The partition `cdm_demod` ends in SIGNOFF PASS (run demod-s1, rebuilt from a clean build with the same figures) and the top `cdm_top` with its four copies ends in SIGNOFF PASS on its ECO layout (run top-r8, commit 955bd2a). The project's flat check across both levels passes setup and hold in every mode and corner, but misses the skew limit (1.022 ns against 0.7 ns at slow) and the sample link launched from the `clk` pin (hold). Every open item is listed below and, where it is a check, in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from runs demod-s1 (partition, flow of commit 4690d1c, sign-off with its own extraction at each corner) and top-r6 (top, flow of commit fc65936 on the partition of demod-s1, the top's sign-off and the project's flat check), and from the benches on the frozen RTL. Runs are recorded in `runs/`, with their figures in `runs/runs.csv` and sign-off's own record in `runs/signoff.csv`.
+Figures come from runs demod-s1 (partition, sign-off with its own extraction at each corner, rebuilt on commit b12b8a2) and top-r8 (top, flow and ECO of commit 955bd2a on the partition of demod-s1, the top's sign-off and the project's flat check), and from the benches on the frozen RTL. Runs are recorded in `runs/`, with their figures in `runs/runs.csv` and sign-off's own record in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top: open on slack, clocks and electrical | sign-off, demod-s1 and top-r6 |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks; top: SIGNOFF PASS, 30 checks | sign-off, demod-s1 and top-r8 |
 | Setup, partition | 7.30 ns at slow, every mode | +0.187 ns | sign-off, demod-s1 |
 | Hold, partition | at slow and fast, every mode | +0.017 ns at fast, +0.122 ns at slow | sign-off, demod-s1 |
-| Setup, top | as above | -1.429 ns at slow, 34 endpoints in the deskew reader (open) | sign-off, top-r6 |
-| Hold, top | as above | -0.177 ns at slow, -0.103 ns at fast, 72 to 78 endpoints (open) | sign-off, top-r6 |
-| Flat timing, both levels | every mode at slow and fast | setup -1.429 ns, hold -0.177 ns at slow and -0.103 ns at fast, all on the top's own paths; inside the copies and across the boundary every mode passes (worst setup +0.187 ns, hold +0.034 ns) | `make flat`, top-r6 |
-| Sample link from the pin | slack of at least 0 at both corners | hold -2.650 ns at slow, -1.276 ns at fast; setup +5.361 ns (open) | `make flat`, top-r6 |
-| Insertion delay | at most 5.1 ns | 4.103 ns at slow over both levels; partition alone 1.82 ns | `make flat`, top-r6; sign-off, demod-s1 |
-| Clock skew | at most 0.7 ns over both levels | 0.770 ns at slow (open), 0.456 ns at typical, 0.303 ns at fast; partition alone 0.286 ns | `make flat`, top-r6; sign-off, demod-s1 |
-| Clock slew | 150 ps at typical | partition 112.9 ps; top 462.4 ps on 7 of 3,417 clock pins (open) | sign-off, demod-s1 and top-r6 |
-| DRC, LVS, antennas, router | none | partition 0, clean, 0, 0; top LVS clean, 0 antenna and router violations, DRC result not read (open) | sign-off, demod-s1 and top-r6 |
-| Static IR drop | 1.5% per level | partition 0.069% (0.82 mV) at 35.3 mW; top passes its limit at 234.7 mW, figure not kept | sign-off, demod-s1 and top-r6 |
+| Setup, top | as above | +0.031 ns at slow | sign-off, top-r8 |
+| Hold, top | as above | +0.004 ns at fast, +0.037 ns at slow | sign-off, top-r8 |
+| Flat timing, both levels | every mode at slow and fast | setup +0.031 ns at slow, hold +0.004 ns at fast and +0.037 ns at slow, TNS 0 everywhere | `make flat`, top-r8 |
+| Sample link from the pin | slack of at least 0 at both corners | hold -2.819 ns at slow, -1.368 ns at fast; setup +5.635 ns (open) | `make flat`, top-r8 |
+| Insertion delay | at most 5.1 ns | 4.403 ns at slow over both levels; partition alone 1.82 ns | `make flat`, top-r8; sign-off, demod-s1 |
+| Clock skew | at most 0.7 ns over both levels | 1.022 ns at slow (open), 0.743 ns at typical, 0.570 ns at fast; partition alone 0.286 ns | `make flat`, top-r8; sign-off, demod-s1 |
+| Partition clock pins | 2.2 ns from the top's pin (plan) | 1.95 to 2.04 ns at slow, by the tree stage's estimate | flow, top-r8 |
+| Clock slew | 150 ps at typical | partition 112.9 ps; top 114.0 ps | sign-off, demod-s1 and top-r8 |
+| DRC, LVS, antennas, router | none | 0, clean, 0, 0 at both levels | sign-off, demod-s1 and top-r8 |
+| Static IR drop | 1.5% per level | partition 0.069% (0.82 mV) at 35.3 mW; top 0.240% (2.87 mV) at 227.9 mW | sign-off, demod-s1 and top-r8 |
 | SRAM read-pin load | 64 fF | 58.3 fF at most in the partition | sign-off, demod-s1 |
 | Output rate | at most 8.0 clocks per payload byte | 8.000 | top bench, run `workload` |
-| BIST | March C- on all ten SRAMs in under 4,000 cycles | 2,586 cycles at the top, 2,575 at a band; planted faults fail their SRAM alone, on RTL and on both levels' routed netlists | benches; `make bist-netlist`, demod-s1 and top-r6 |
+| BIST | March C- on all ten SRAMs in under 4,000 cycles | 2,586 cycles at the top, 2,575 at a band; planted faults fail their SRAM alone, on RTL and on both levels' routed netlists | benches; `make bist-netlist`, demod-s1 and top-r8 |
 | Carrier loop | at most 8 cycles | 7 cycles | demodulator unit bench |
 | Deskew read | at most 7 cycles | 6 cycles | assertion `read_latency`, top bench |
 | Deskew reach | 476 us of skew (plan) | 473 us (507 words) (open) | `make long` |
-| Scan chains | 4 per level, within 10% of the mean | partition 4 x 753-754, top 4 x 854; every chain of both levels shifts on the routed netlist | `make scan-shift`, demod-s1 and top-r6 |
+| Scan chains | 4 per level, within 10% of the mean | partition 4 x 753-754, top 4 x 854; every chain of both levels shifts on the routed netlist | `make scan-shift`, demod-s1 and top-r8 |
 | Partition size | 17,000 cells (plan) | 32,669 cells after synthesis, scan and repair included | sign-off, demod-s1 |
-| Top size | 15,000 cells (plan) | 15,927 cells after synthesis | sign-off, top-r6 |
+| Top size | 15,000 cells (plan) | 15,927 cells after synthesis | sign-off, top-r8 |
 | Starting utilization | 52% | 51.3% | run demod-p4 |
 | Die and core | plan's outlines | partition die 1,530.72 x 756 um, core 1,490.4 x 725.76 um; top die 2,130.24 x 3,280 um, core (10.08, 7.56) to (2,120.64, 3,269.7) um | flow configuration |
 | Channels between partitions | at most 50 um | 49.14 um | flow configuration |
@@ -63,7 +64,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, 
 | `make flat` | Flat timing of both levels from their sign-off outputs in every mode at slow and fast, the sample link launched from the pin, insertion delay and skew (see the flat timing description in `doc/`) |
 | `make flat-test` | The flat check run on planted bad inputs, each of which must fail |
 | `make -f flow/flow.mk eco LEVEL=cdm_top` | The top's scripted ECO on its routed database |
-| `make -k signoff` | Both levels from a clean build to GDS, the partition's ECO and views, then `signoff` at both levels and the project's own checks. It takes hours, and `-k` lets every step report |
+| `make -k signoff` | Both levels from a clean build to GDS, both levels' ECOs and the partition's views, then `signoff` at both levels and the project's own checks. It took about two hours on 8 to 12 threads here, and `-k` lets every step report |
 
 `build/` is meant to be a link to a folder outside the checkout, for example under `/var/cache`. Without it, builds go into a plain `build/` folder.
 
@@ -84,17 +85,13 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, 
 
 ## Closed and open
 
-Closed: the specification, interface and review table; bit-exact models of every unit and the cycle-exact top model for the loop telemetry; the RTL of both levels, frozen since commit d675ba7; the level testbenches with their fault, reset, restart, back-pressure, slip and BIST runs; constraints for the three modes at both levels; the flow to GDS at both levels; the partition's scripted ECO and its sign-off (SIGNOFF PASS, demod-s1); the top's full sign-off run (top-r6, open items below); the flat timing check across both levels; the scan shift and BIST checks on both levels' routed netlists; the four-state reset check; coverage and mutants in CI.
+Closed: the specification, interface and review table; bit-exact models of every unit and the cycle-exact top model for the loop telemetry; the RTL of both levels, frozen since commit d675ba7; the level testbenches with their fault, reset, restart, back-pressure, slip and BIST runs; constraints for the three modes at both levels; the flow to GDS at both levels, rebuilt from a clean build; the scripted ECO at both levels (hold, SRAM read-pin and output load, and at the top setup repair and clock buffer moves on sign-off's parasitics); the sign-off of both levels (SIGNOFF PASS, demod-s1 and top-r8); flat setup and hold across both levels in every mode and corner; the scan shift and BIST checks on both levels' routed netlists; the four-state reset check; coverage and mutants in CI.
 
 Open, each also listed in `signoff/pending` where it is a check:
 
-- Setup at the top, -1.429 ns at slow on 34 endpoints in the deskew reader (`u_deskew_reader.mark_addr_q[10]` to `fresh[1]`): its registers spread over the east column's height beside the four bands, and the freshness compare crosses two long wires (top-r6).
-- Hold at the top, -0.177 ns at slow and -0.103 ns at fast on 72 to 78 endpoints, mostly scan inputs in the channelizer. It was repaired on estimated parasitics, and the top's ECO stage, which would mend it on sign-off's parasitics, stopped with a segmentation fault in OpenROAD before any edit.
-- Clock slew at the top, 462.4 ps at typical on 7 clock pins of the deskew reader, against 150 ps.
-- Slew and load of the BIST result and request nets, which run from the west column round the partitions to the east column (620.7 fF against 300 fF). The flow now repairs slew and load to half their limits at the top; the layout with that change is not yet built.
-- The top's DRC result on top-r6 was not read.
-- Clock skew over both levels, 0.770 ns at slow against 0.7 ns, from an SRAM BIST engine's register at 3.333 ns to a parser register at 4.103 ns.
-- The sample link launched from the `clk` pin misses hold by 2.650 ns at slow and 1.276 ns at fast: neither the plan's early tap nor the delay line on the sample inputs is built, and the tree as built leaves too little room for a delay line (specification, Clock structure).
-- The plan's clock structure: no placed trunk or equal-arm tree; the top's stock tree is balanced after the fact by padding chains, and the partition pins lie at 4.20 to 4.28 ns against the 2.2 ns budget.
+- Clock skew over both levels, 1.022 ns at slow against 0.7 ns, from a register in `u_band3` at 3.381 ns to the merger's registers at 4.403 ns. The merger's gated branch is fed from the tree's root through six delay buffers and about 3 mm of repaired wire, which the tree stage's estimate puts 0.54 ns earlier than extraction does, and the post-tree step padded its registers as early. It needs the estimate of that feed mended, or a clock ECO on the routed layout.
+- The sample link launched from the `clk` pin misses hold by 2.819 ns at slow and 1.368 ns at fast: neither the plan's early tap nor the delay line on the sample inputs is built, and the tree as built leaves too little room for a delay line (specification, Clock structure).
+- The plan's clock structure: no placed trunk or equal-arm tree; the top's stock tree is balanced after the fact by padding chains.
 - The deskew reach of 473 us against the plan's 476 us, because alignment costs three words of the FIFO.
 - The partition is about 1.9 times its planned cell count after scan and repair, and its outline and the top's die grew from the plan's with it.
+- `signoff` does not see antennas across the partitions' edges, whose abstract has no antenna values; the stricter antenna deck that would show them was not run.
