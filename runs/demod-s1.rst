@@ -45,3 +45,4 @@ On a new machine, with ``build/`` empty, the partition was built again from the 
     figures: bench_bist_cycles=2575 synth_cells=32669 die_area_um2=1.1572e+06 core_area_um2=1.0817e+06 cell_area_um2=4.9271e+05 wire_length_um=1.1785e+06 power_mw=35.287 period_ns=7.3 setup_slack_ns=0.18675 hold_slack_ns=0.016526 timed_endpoints=28330 exceptions=4 excepted_endpoints=0
 
 The flow's own report of the rebuilt routed layout before the ECO gives a worst setup slack of +0.42 ns, as demod-r1 did.
+Worst-path excerpts of the rebuilt layout: ``demod-s1-paths.txt``.

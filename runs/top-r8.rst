@@ -111,3 +111,4 @@ TNS is 0 in every mode and corner, and ``flat_timing`` passes. The insertion del
 The skew comes from the merger's gated branch. Its clock gate is fed from the tree's root through six delay buffers that the tree builder added and about 3 mm of repaired wire, and the post-tree hook padded its registers as early. A comparison of each register's clock latency at slow on the top-r7 layout, the hook's estimate with Metal4 wires against sign-off's extraction, put the merger's registers 0.54 ns later in the extraction, and the deskew reader's and output buffer's earliest registers 0.23 to 0.28 ns earlier. This was not mended: it needs the hook's estimate for the gated branch's feed, or a clock ECO on the routed layout.
 
 Layout pictures: ``cdm_top_placed.png`` (after placement) and ``cdm_top_routed.png`` (the final ECO layout), made by ``make picture LEVEL=cdm_top`` and ``make -f flow/flow.mk picture LEVEL=cdm_top PICTURE_STAGE=routed PICTURE_ODB=...eco/6_final.odb``.
+Worst-path excerpts of the final layout: ``top-r8-paths.txt``.
