@@ -50,6 +50,14 @@ ECO_SETUP_MARGIN = 0.05
 # in a channel, 309 ps at typical against 150 ps (top-r8)
 ECO_CLOCK_SLEW = $(if $(filter cdm_top,$(LEVEL)),0.18,0)
 
+# A clock gate whose registers arrive later than the level's mean by more
+# than ECO_GATE_LATE at slow (ns) takes its feed from ahead of the tree
+# builder's delay buffers, about ECO_DELAYBUF_NS each, at the top only: the
+# merger's gated branch came 0.54 ns later at sign-off than the tree stage's
+# estimate, and the flat skew was 1.022 ns against 0.7 ns (top-r8)
+ECO_GATE_LATE = $(if $(filter cdm_top,$(LEVEL)),0.3,0)
+ECO_DELAYBUF_NS = 0.09
+
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -70,7 +78,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(LEVEL_RESULTS)/6_final.odb $(ECO_PARASITICS)/slow
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_SETUP_KEEP=$(ECO_SETUP_KEEP) \
 	  ECO_HOLD_STEP=$(ECO_HOLD_STEP) ECO_HOLD_LONG_CELL=$(ECO_HOLD_LONG_CELL) ECO_HOLD_LONG_STEP=$(ECO_HOLD_LONG_STEP) ECO_HOLD_LONG_SLOW=$(ECO_HOLD_LONG_SLOW) \
 	  ECO_SRAM=$(ECO_SRAM) ECO_DOUT_LOAD_FF=$(ECO_DOUT_LOAD_FF) ECO_DOUT_BUFFER=$(ECO_DOUT_BUFFER) ECO_LOAD_BUFFER=$(ECO_LOAD_BUFFER) \
-	  ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)
+	  ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_GATE_LATE=$(ECO_GATE_LATE) ECO_DELAYBUF_NS=$(ECO_DELAYBUF_NS)
 
 # Final report, netlist, DEF and GDS of the ECO's database
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb

@@ -107,10 +107,78 @@ if {$::env(ECO_CLOCK_SLEW) > 0} {
     lappend clock_drivers $inst
   }
 }
+
+# Find the clock gates whose registers arrive later than the level's
+# registers on average by more than ECO_GATE_LATE (ns) at slow, where the
+# level asks for it, and the tree builder's delay buffers (delaybuf_*) on
+# the gate's feed that make up that lateness, at ECO_DELAYBUF_NS each. The
+# feed is taken from ahead of them.
+set gate_feeds {}
+if {$::env(ECO_GATE_LATE) > 0} {
+  set arrival {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      dict set arrival [get_full_name $pin] [expr {[dict get $corners slow] * 1e9}]
+    }
+  }
+  set values [dict values $arrival]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  foreach gate [[ord::get_db_block] getInsts] {
+    if {![string match *lgcp* [[$gate getMaster] getName]]} continue
+    # The registers behind the gate, through buffers
+    set times {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+      set next {}
+      foreach net $nets {
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set cell [$iterm getInst]
+          if {[string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+            lappend next [[$cell findITerm X] getNet]
+          } else {
+            set name "[string map {\\ {}} [$cell getName]]/[[$iterm getMTerm] getName]"
+            if {[dict exists $arrival $name]} {
+              lappend times [dict get $arrival $name]
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+    if {[llength $times] == 0} continue
+    set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+    if {$late <= $::env(ECO_GATE_LATE)} continue
+    # Up the feed over buffers with one load, to the delay buffers' chain
+    set entry [$gate findITerm CLK]
+    while {1} {
+      set driver [[$entry getNet] getFirstOutput]
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      if {[string match delaybuf_* [$cell getName]]} break
+      if {![string match sg13g2_buf_* [[$cell getMaster] getName]] || [llength [[$driver getNet] getITerms]] != 2} break
+      set entry [$cell findITerm A]
+    }
+    set target "NULL"
+    set count 0
+    set driver [[$entry getNet] getFirstOutput]
+    while {$driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]] && ($count + 1) * $::env(ECO_DELAYBUF_NS) <= $late} {
+      set target [[[$driver getInst] findITerm A] getNet]
+      incr count
+      set driver [$target getFirstOutput]
+    }
+    puts [format "ECO: gate %s, %d registers %.3f ns after the mean at slow; %d delay buffers ahead of %s/%s" [$gate getName] [llength $times] $late $count [[$entry getInst] getName] [[$entry getMTerm] getName]]
+    if {$count > 0} {
+      lappend gate_feeds [list $entry $target]
+    }
+  }
+}
 puts "ECO: [llength $dout_pins] SRAM read pins: [lmap pin $dout_pins {get_full_name $pin}]"
+puts "ECO: [llength $gate_feeds] gated clock feeds to take from ahead of delay buffers"
 puts "ECO: [llength $clock_drivers] clock buffers to move to their loads"
 puts "ECO: [llength $load_pins] outputs over their load limit: [lmap pin $load_pins {get_full_name $pin}]"
-if {[llength $hold_pins] + [llength $dout_pins] + [llength $load_pins] + [llength $clock_drivers] == 0} {
+if {[llength $hold_pins] + [llength $dout_pins] + [llength $load_pins] + [llength $clock_drivers] + [llength $gate_feeds] == 0} {
   error "nothing for the ECO to mend"
 }
 report_eco before
@@ -226,6 +294,16 @@ foreach inst $clock_drivers {
   puts "ECO: [$inst getName] moved to the middle of its $count loads"
 }
 
+# Take each late gate's feed from ahead of its delay buffers
+set rewired {}
+foreach feed $gate_feeds {
+  lassign $feed entry target
+  lappend rewired [$entry getNet] $target
+  $entry disconnect
+  $entry connect $target
+  puts "ECO: [[$entry getInst] getName]/[[$entry getMTerm] getName] now fed from [$target getName]"
+}
+
 # Legalise the new and resized cells alone: lock every other placed cell
 # around the placer
 set new_cells {}
@@ -250,6 +328,9 @@ global_connect
 
 # Drop the wires of every net on a new or resized cell, and route them again
 set touched {}
+foreach net $rewired {
+  dict set touched [$net getName] $net
+}
 foreach inst [concat $new_cells $resized] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
