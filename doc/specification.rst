@@ -169,7 +169,7 @@ The clock enters at the SW corner. A placed trunk runs north in the west column 
 
 The top's tree balances its own registers and SRAMs to the partition pin latency plus the partition's internal latency, taken from the partition's timing views.
 
-The tree as built differs from this plan. The stock tree builder, with its buffers 300 um apart, builds the top's tree from the ``clk`` pin, and a post-tree step then balances it on estimated parasitics, with the clock's wires taken at Metal4's resistance and capacitance. The top's early registers are delayed by chains of ``sg13g2_buf_8`` and stronger buffers, each stage about 0.12 ns at slow, in up to five rounds. The partitions' ``clk`` pins and the SRAMs are hung on tree nets after that padding, each partition pin behind a chain of ``sg13g2_buf_16`` sized to the registers' mean less the partition's internal latency, and each SRAM from a tap by its pin edge that arrives before its capture flops. No placed trunk and no equal-arm tree was built. In top-r8 the post-tree step put the partitions' pins at 1.95 to 2.04 ns at slow, within the 2.2 ns budget, and the project's flat check measured 4.403 ns of insertion delay at slow, within the 5.1 ns limit, and 1.022 ns of skew over both levels, over the 0.7 ns limit: the merger's gated branch is fed through about 3 mm of wire that the estimate puts 0.54 ns early.
+The tree as built differs from this plan. The stock tree builder, with its buffers 300 um apart, builds the top's tree from the ``clk`` pin, and a post-tree step then balances it on estimated parasitics, with the clock's wires taken at Metal4's resistance and capacitance. The top's early registers are delayed by chains of ``sg13g2_buf_8`` and stronger buffers, each stage about 0.12 ns at slow, in up to five rounds. The partitions' ``clk`` pins and the SRAMs are hung on tree nets after that padding, each partition pin behind a chain of ``sg13g2_buf_16`` sized to the registers' mean less the partition's internal latency, and each SRAM from a tap by its pin edge that arrives before its capture flops. No placed trunk and no equal-arm tree was built. In top-r8 the post-tree step put the partitions' pins at 1.95 to 2.04 ns at slow, within the 2.2 ns budget. The estimate put the merger's gated branch, fed through about 2 mm of wire, 0.54 ns early, and the ECO on the routed layout takes that gate's feed from ahead of six of the tree builder's delay buffers. The project's flat check then measured 3.953 ns of insertion delay at slow, within the 5.1 ns limit, and 0.573 ns of skew over both levels, within the 0.7 ns limit.
 
 With the capture flops at the registers' mean, as the port budget asks, the sample inputs launched from the ``clk`` pin need an input delay of about 1.6 ns at fast, which is about 3.5 ns at slow, and leave 0.5 ns of the 4.0 ns that the mean-based budget allows. This needs a tree about 0.5 ns shorter, or a delay line whose slow-to-fast ratio is under 2.4. Neither the early tap nor the delay line is built.
 

@@ -68,6 +68,6 @@ Each run of the place-and-route flow that decided something has a record here, a
      - Clean build, clock wires estimated on Metal4, the deskew reader's registers moved east, the ECO running again at the top
    * - top-r8
      - ``cdm_top``
-     - The deskew reader's own logic moved east, the ECO's setup repair and clock buffer moves, SIGNOFF PASS
+     - The deskew reader's own logic moved east, the ECO's setup repair, clock buffer moves and gate feed, SIGNOFF PASS and the flat check's skew met
 
 The project's own checks on netlists (scan shift through every chain, memory BIST) have a record of their own, Scan shift and BIST on the netlists.

@@ -59,7 +59,7 @@ The partition's routed netlist passes:
 
 BIST takes 2,575 cycles at the partition's pins, against the specification's limit of 4,000, and a fault in one SRAM fails that SRAM's bit alone. The SRAM model reported no access next to a ``BIST_EN`` change and no address on both ports.
 
-On the final ECO netlist of top-r8 (commit 955bd2a, MD5 ``0f4a2c57...``) with the partition's rebuilt ECO netlist (MD5 ``c488cc91...``), the four top runs pass (4 passed, 0 failed) with ``bist_done`` at edge P+2584, and the scan shift check passes its 25 checks (25 passed, 0 failed); the partition's own runs pass too (scan shift 9 passed, BIST 4 passed). On the top's routed netlist of top-r6 (commit fc65936), the four top runs passed (4 passed, 0 failed), with ``bist_done`` at edge P+2584, and the scan shift check passed its 25 checks (25 passed, 0 failed). The rest of this section is the failure that the top's earlier layouts showed, and its cause.
+On the final ECO netlist of top-r8 (commit f2a7910, MD5 ``fe6af8ef...``) with the partition's rebuilt ECO netlist (MD5 ``c488cc91...``), the four top runs pass (4 passed, 0 failed) with ``bist_done`` at edge P+2584, and the scan shift check passes its 25 checks (25 passed, 0 failed); the partition's own runs pass too (scan shift 9 passed, BIST 4 passed). On the top's routed netlist of top-r6 (commit fc65936), the four top runs passed (4 passed, 0 failed), with ``bist_done`` at edge P+2584, and the scan shift check passed its 25 checks (25 passed, 0 failed). The rest of this section is the failure that the top's earlier layouts showed, and its cause.
 
 The top failed on the layout of top-r1. On its routed netlist, as on its global-route one, ``bist_done`` rises at edge P+2584, but with good SRAMs the result packet reads ``03 00 82``, so SRAM 9 (``u_out_buffer.g_sram[1].u_sram.u_macro``) is reported failed, and it is reported in every run with a planted fault as well::
 

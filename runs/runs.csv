@@ -20,4 +20,4 @@ top-r4,cdm_top,global route (stopped),,,,13982,,,west column 250 um on the same 
 top-r5,cdm_top,global route (stopped),,,,13178,,,die 2130.24 um; padding chains: registers 4.65 to 4.90 ns; east column units packed beside the lower SRAM at up to 105% of the bin area; vertical overflow
 top-r6,cdm_top,sign-off,-1.429,-9.78,-0.177,0,,528072,west-column regions only; routability mode on; padding chains; sign-off OPEN on setup (deskew reader) hold clock slew and electrical; DRC result not read; area is the standard cells'
 top-r7,cdm_top,sign-off (ECO),-1.181,-4.138,-0.185,0,0,511040,clean build; clock wires estimated on Metal4; deskew reader's registers moved east after global placement; ECO for hold; sign-off open on setup (deskew reader) hold (1 endpoint) clock slew (4 pins) and load (3 pins); area is the standard cells'
-top-r8,cdm_top,sign-off (ECO),0.031,0.000,0.004,0,0,509050,deskew reader's own logic moved east; ECO for hold load setup (17 cells resized) and clock slew (4 clock buffers moved); SIGNOFF PASS; area is the standard cells'
+top-r8,cdm_top,sign-off (ECO),0.031,0.000,0.004,0,0,509050,deskew reader's own logic moved east; ECO for hold load setup (17 cells resized) clock slew (4 clock buffers moved) and the merger's gate feed (6 delay buffers skipped); SIGNOFF PASS; flat skew 0.573 ns; area is the standard cells'

@@ -22,8 +22,8 @@ cdm_top,exceptions,10
 cdm_top,hold_slack_ns,0.004155
 cdm_top,max_delays_ns,7.3
 cdm_top,period_ns,7.3
-cdm_top,power_mw,227.9
+cdm_top,power_mw,227.892
 cdm_top,setup_slack_ns,0.031262
 cdm_top,synth_cells,15927
 cdm_top,timed_endpoints,29185
-cdm_top,wire_length_um,2.02232e+06
+cdm_top,wire_length_um,2.02223e+06

@@ -33,15 +33,20 @@ Sign-off on that layout passed every check but the clock slew of two register cl
     ECO: u_out_buffer.read_select[0]$_DFF_PN0_/CLK slew 0.298 ns at slow, from clkpad_559
     ECO: u_packetizer.result_sent$_DFF_PN0_/CLK slew 0.376 ns at slow, from clkpad_1148
 
-The final ECO layout holds 18 hold delay cells, 3 load buffers, 17 resized cells and 4 moved clock buffers, with no router or antenna violation. The whole ECO stage takes about 10 minutes on 8 threads.
+Sign-off on that layout ended in SIGNOFF PASS (commit 955bd2a), but the project's flat check measured 1.022 ns of skew over both levels at slow, against 0.7 ns, from a register of ``u_band3`` at 3.381 ns to the merger's registers at 4.403 ns. The merger's clock gate ``u_merger.u_merge_gate`` is fed from ``clknet_leaf_4_clk`` through the tree builder's delay buffers ``delaybuf_29_clk`` to ``delaybuf_34_clk`` in the channel at (729, 835) um, each about 0.09 ns at slow, and then through about 2 mm of repaired wire (``max_length3111``, ``wire3110``) to the gate at (1,852, 1,810) um. On the top-r7 layout a comparison of each register's latency at slow, the tree stage's estimate with Metal4 wires against sign-off's extraction, had put the merger's registers 0.54 ns later in the extraction. The ECO now takes the feed of a clock gate whose registers arrive more than 0.3 ns after the level's mean at slow from ahead of as many delay buffers as make up that lateness::
+
+    ECO: gate u_merger.u_merge_gate.u_cell, 128 registers 0.657 ns after the mean at slow; 6 delay buffers ahead of max_length3111/A
+    ECO: max_length3111/A now fed from clknet_leaf_4_clk
+
+The final ECO layout (commit f2a7910) holds 18 hold delay cells, 3 load buffers, 17 resized cells, 4 moved clock buffers and the rewired gate feed, with no router or antenna violation. The whole ECO stage takes about 10 minutes on 8 threads.
 
 Sign-off
 --------
 
-``signoff run signoff/cdm_top.toml -j 12 --record`` on the final ECO layout, commit 955bd2a, ends::
+``signoff run signoff/cdm_top.toml -j 12 --record`` on the final ECO layout, commit f2a7910, ends::
 
     SIGNOFF PASS cdm_top: 30 passed; not applicable: frozen, rebuilt, faults, record
-    figures: bench_clocks_per_byte=8 bench_bist_cycles=2586 synth_cells=15927 die_area_um2=6.9872e+06 core_area_um2=6.8849e+06 cell_area_um2=5.0905e+05 wire_length_um=2.0223e+06 power_mw=227.9 period_ns=7.3 setup_slack_ns=0.031262 hold_slack_ns=0.004155 timed_endpoints=29185 exceptions=10 excepted_endpoints=16 max_delays_ns=7.3
+    figures: bench_clocks_per_byte=8 bench_bist_cycles=2586 synth_cells=15927 die_area_um2=6.9872e+06 core_area_um2=6.8849e+06 cell_area_um2=5.0905e+05 wire_length_um=2.0222e+06 power_mw=227.89 period_ns=7.3 setup_slack_ns=0.031262 hold_slack_ns=0.004155 timed_endpoints=29185 exceptions=10 excepted_endpoints=16 max_delays_ns=7.3
 
 .. list-table::
    :header-rows: 1
@@ -51,9 +56,9 @@ Sign-off
    * - Setup WNS, every mode
      - +0.031 ns at slow (``u_channelizer.product_i[3]`` to ``branch_i[20]``)
    * - Hold WNS, every mode
-     - +0.037 ns at slow, +0.024 ns at typical, +0.004 ns at fast
+     - +0.037 ns at slow, +0.024 ns at typical, +0.004 ns at fast (``u_channelizer.branch_i[2]`` to ``stored_i[2]``)
    * - Clock latency at slow
-     - 3.635 ns mean over the top's registers; port registers within 0.114 ns of it
+     - 3.613 ns mean over the top's registers, 0.482 ns spread; port registers within 0.115 ns of the mean
    * - Clock slew at typical
      - 114.0 ps (limit 150 ps)
    * - Static IR drop
@@ -63,16 +68,16 @@ Sign-off
    * - DRC, LVS, antennas, router
      - 0, clean, 0, 0
    * - Wire
-     - 2.02 m, 163,413 vias
+     - 2.02 m, 163,427 vias
 
-The four sign-off runs on this run's layouts were, in order: the first ECO layout (FAIL on slack, electrical and clocks, since three pending rows no longer applied, and setup -0.443 ns), the ECO layout with setup repair (setup met, so the run failed on the setup row that no longer applied; clocks open), the same with the clock moves and the old clock slew row still listed (FAIL on that row alone, stopped during DRC), and the run above, after the rows that no longer applied were removed.
+The sign-off runs on this run's layouts were, in order: the first ECO layout (FAIL on slack, electrical and clocks, since three pending rows no longer applied, and setup -0.443 ns), the ECO layout with setup repair (setup met, so the run failed on the setup row that no longer applied; clocks open), the same with the clock moves and the old clock slew row still listed (FAIL on that row alone, stopped during DRC), the same after the rows that no longer applied were removed (SIGNOFF PASS, commit 955bd2a, setup +0.031 ns, hold +0.004 ns), and the run above with the gate feed rewired.
 
-The project's netlist checks on the final ECO netlist: ``make scan-shift LEVEL=cdm_top`` 25 passed, 0 failed (four top chains of 854, sixteen band chains of 753 and 754); ``make bist-netlist LEVEL=cdm_top`` 4 passed, 0 failed, ``bist_done`` at edge P+2584.
+The project's netlist checks on the final ECO netlist (MD5 ``fe6af8ef...``): ``make scan-shift LEVEL=cdm_top`` 25 passed, 0 failed (four top chains of 854, sixteen band chains of 753 and 754); ``make bist-netlist LEVEL=cdm_top`` 4 passed, 0 failed, ``bist_done`` at edge P+2584.
 
 Flat check
 ----------
 
-``make flat`` on the sign-off outputs of this run and of the partition (demod-s1, rebuilt):
+``make flat`` on the sign-off outputs of the final ECO layout and of the partition (demod-s1, rebuilt):
 
 .. list-table::
    :header-rows: 1
@@ -86,13 +91,13 @@ Flat check
      - +0.037 ns
      - +5.635 ns, -2.819 ns
    * - func, typical
-     - +1.400 ns
+     - +1.407 ns
      - +0.024 ns
-     - +5.186 ns, -1.885 ns
+     - +5.186 ns, -1.882 ns
    * - func, fast
-     - +2.156 ns
+     - +2.162 ns
      - +0.004 ns
-     - +4.941 ns, -1.368 ns
+     - +4.941 ns, -1.367 ns
    * - bist, slow and fast
      - as func
      - as func
@@ -102,13 +107,11 @@ Flat check
      - +0.037 ns
      - not timed
    * - scan_shift, fast
-     - +34.856 ns
+     - +34.862 ns
      - +0.004 ns
      - not timed
 
-TNS is 0 in every mode and corner, and ``flat_timing`` passes. The insertion delay is 4.403 ns at slow (limit 5.1 ns), 2.920 ns at typical and 2.054 ns at fast. The skew over both levels' flops is 1.022 ns at slow, against 0.7 ns (a register of ``u_band3`` at 3.381 ns to ``u_merger.merged[54]`` at 4.403 ns), 0.743 ns at typical and 0.570 ns at fast, so ``flat_clock_tree`` fails on skew. ``smp_pin_launch`` fails on hold, as in top-r6.
-
-The skew comes from the merger's gated branch. Its clock gate is fed from the tree's root through six delay buffers that the tree builder added and about 3 mm of repaired wire, and the post-tree hook padded its registers as early. A comparison of each register's clock latency at slow on the top-r7 layout, the hook's estimate with Metal4 wires against sign-off's extraction, put the merger's registers 0.54 ns later in the extraction, and the deskew reader's and output buffer's earliest registers 0.23 to 0.28 ns earlier. This was not mended: it needs the hook's estimate for the gated branch's feed, or a clock ECO on the routed layout.
+TNS is 0 in every mode and corner, and ``flat_timing`` passes. The insertion delay is 3.953 ns at slow (limit 5.1 ns), 2.561 ns at typical and 1.807 ns at fast. The skew over both levels' flops is 0.573 ns at slow (a register of ``u_band3`` at 3.381 ns to ``u_packetizer.result_sent`` at 3.953 ns), 0.385 ns at typical and 0.323 ns at fast, so ``flat_clock_tree`` passes; before the gate feed was rewired it was 1.022 ns at slow, with the merger's registers at 4.403 ns. ``smp_pin_launch`` fails on hold, as in top-r6: neither the early tap nor the delay line is built.
 
 Layout pictures: ``cdm_top_placed.png`` (after placement) and ``cdm_top_routed.png`` (the final ECO layout), made by ``make picture LEVEL=cdm_top`` and ``make -f flow/flow.mk picture LEVEL=cdm_top PICTURE_STAGE=routed PICTURE_ODB=...eco/6_final.odb``.
 Worst-path excerpts of the final layout: ``top-r8-paths.txt``.

@@ -4,11 +4,11 @@ Aalborg-CDM is the four-band channelizer and demodulator of a split-band ground 
 
 ![Routed top cdm_top with its four partitions](runs/cdm_top_routed.png)
 
-**Status: both levels signed off by `signoff`; the project's own flat clock and sample-link checks are open. RTL frozen.** RTL, models and both level testbenches are complete and pass, and the RTL has not changed since commit d675ba7. The partition `cdm_demod` ends in SIGNOFF PASS (run demod-s1, rebuilt from a clean build with the same figures) and the top `cdm_top` with its four copies ends in SIGNOFF PASS on its ECO layout (run top-r8, commit 955bd2a). The project's flat check across both levels passes setup and hold in every mode and corner, but misses the skew limit (1.022 ns against 0.7 ns at slow) and the sample link launched from the `clk` pin (hold). Every open item is listed below and, where it is a check, in `signoff/pending`.
+**Status: both levels signed off by `signoff`; the project's sample-link check is open. RTL frozen.** RTL, models and both level testbenches are complete and pass, and the RTL has not changed since commit d675ba7. The partition `cdm_demod` ends in SIGNOFF PASS (run demod-s1, rebuilt from a clean build with the same figures) and the top `cdm_top` with its four copies ends in SIGNOFF PASS on its ECO layout (run top-r8, commit f2a7910). The project's flat check across both levels passes setup and hold in every mode and corner and the insertion delay and skew limits, and misses hold on the sample link launched from the `clk` pin. Every open item is listed below and, where it is a check, in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from runs demod-s1 (partition, sign-off with its own extraction at each corner, rebuilt on commit b12b8a2) and top-r8 (top, flow and ECO of commit 955bd2a on the partition of demod-s1, the top's sign-off and the project's flat check), and from the benches on the frozen RTL. Runs are recorded in `runs/`, with their figures in `runs/runs.csv` and sign-off's own record in `runs/signoff.csv`.
+Figures come from runs demod-s1 (partition, sign-off with its own extraction at each corner, rebuilt on commit b12b8a2) and top-r8 (top, flow and ECO of commit f2a7910 on the partition of demod-s1, the top's sign-off and the project's flat check), and from the benches on the frozen RTL. Runs are recorded in `runs/`, with their figures in `runs/runs.csv` and sign-off's own record in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -18,9 +18,9 @@ Figures come from runs demod-s1 (partition, sign-off with its own extraction at 
 | Setup, top | as above | +0.031 ns at slow | sign-off, top-r8 |
 | Hold, top | as above | +0.004 ns at fast, +0.037 ns at slow | sign-off, top-r8 |
 | Flat timing, both levels | every mode at slow and fast | setup +0.031 ns at slow, hold +0.004 ns at fast and +0.037 ns at slow, TNS 0 everywhere | `make flat`, top-r8 |
-| Sample link from the pin | slack of at least 0 at both corners | hold -2.819 ns at slow, -1.368 ns at fast; setup +5.635 ns (open) | `make flat`, top-r8 |
-| Insertion delay | at most 5.1 ns | 4.403 ns at slow over both levels; partition alone 1.82 ns | `make flat`, top-r8; sign-off, demod-s1 |
-| Clock skew | at most 0.7 ns over both levels | 1.022 ns at slow (open), 0.743 ns at typical, 0.570 ns at fast; partition alone 0.286 ns | `make flat`, top-r8; sign-off, demod-s1 |
+| Sample link from the pin | slack of at least 0 at both corners | hold -2.819 ns at slow, -1.367 ns at fast; setup +5.635 ns (open) | `make flat`, top-r8 |
+| Insertion delay | at most 5.1 ns | 3.953 ns at slow over both levels; partition alone 1.82 ns | `make flat`, top-r8; sign-off, demod-s1 |
+| Clock skew | at most 0.7 ns over both levels | 0.573 ns at slow, 0.385 ns at typical, 0.323 ns at fast; partition alone 0.286 ns | `make flat`, top-r8; sign-off, demod-s1 |
 | Partition clock pins | 2.2 ns from the top's pin (plan) | 1.95 to 2.04 ns at slow, by the tree stage's estimate | flow, top-r8 |
 | Clock slew | 150 ps at typical | partition 112.9 ps; top 114.0 ps | sign-off, demod-s1 and top-r8 |
 | DRC, LVS, antennas, router | none | 0, clean, 0, 0 at both levels | sign-off, demod-s1 and top-r8 |
@@ -85,13 +85,12 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, 
 
 ## Closed and open
 
-Closed: the specification, interface and review table; bit-exact models of every unit and the cycle-exact top model for the loop telemetry; the RTL of both levels, frozen since commit d675ba7; the level testbenches with their fault, reset, restart, back-pressure, slip and BIST runs; constraints for the three modes at both levels; the flow to GDS at both levels, rebuilt from a clean build; the scripted ECO at both levels (hold, SRAM read-pin and output load, and at the top setup repair and clock buffer moves on sign-off's parasitics); the sign-off of both levels (SIGNOFF PASS, demod-s1 and top-r8); flat setup and hold across both levels in every mode and corner; the scan shift and BIST checks on both levels' routed netlists; the four-state reset check; coverage and mutants in CI.
+Closed: the specification, interface and review table; bit-exact models of every unit and the cycle-exact top model for the loop telemetry; the RTL of both levels, frozen since commit d675ba7; the level testbenches with their fault, reset, restart, back-pressure, slip and BIST runs; constraints for the three modes at both levels; the flow to GDS at both levels, rebuilt from a clean build; the scripted ECO at both levels (hold, SRAM read-pin and output load, and at the top setup repair, clock buffer moves and a late gate's feed on sign-off's parasitics); the sign-off of both levels (SIGNOFF PASS, demod-s1 and top-r8); flat setup and hold across both levels in every mode and corner, and the insertion delay and skew limits over both levels; the scan shift and BIST checks on both levels' routed netlists; the four-state reset check; coverage and mutants in CI.
 
 Open, each also listed in `signoff/pending` where it is a check:
 
-- Clock skew over both levels, 1.022 ns at slow against 0.7 ns, from a register in `u_band3` at 3.381 ns to the merger's registers at 4.403 ns. The merger's gated branch is fed from the tree's root through six delay buffers and about 3 mm of repaired wire, which the tree stage's estimate puts 0.54 ns earlier than extraction does, and the post-tree step padded its registers as early. It needs the estimate of that feed mended, or a clock ECO on the routed layout.
-- The sample link launched from the `clk` pin misses hold by 2.819 ns at slow and 1.368 ns at fast: neither the plan's early tap nor the delay line on the sample inputs is built, and the tree as built leaves too little room for a delay line (specification, Clock structure).
-- The plan's clock structure: no placed trunk or equal-arm tree; the top's stock tree is balanced after the fact by padding chains.
+- The sample link launched from the `clk` pin misses hold by 2.819 ns at slow and 1.367 ns at fast: neither the plan's early tap nor the delay line on the sample inputs is built, and the tree as built leaves too little room for a delay line (specification, Clock structure).
+- The plan's clock structure: no placed trunk or equal-arm tree; the top's stock tree is balanced after the fact by padding chains, and its estimate of long clock wires is mended on the routed layout by the ECO.
 - The deskew reach of 473 us against the plan's 476 us, because alignment costs three words of the FIFO.
 - The partition is about 1.9 times its planned cell count after scan and repair, and its outline and the top's die grew from the plan's with it.
 - `signoff` does not see antennas across the partitions' edges, whose abstract has no antenna values; the stricter antenna deck that would show them was not run.
