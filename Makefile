@@ -60,6 +60,7 @@ signoff:
 	$(PYTHON) tests/netlist/bist_netlist.py cdm_top
 	$(PYTHON) tests/reset_x/run.py
 	$(PYTHON) tests/long/run_long.py
+	$(PYTHON) scripts/flat_timing.py --top-out build/signoff/cdm_top --part-out build/signoff/cdm_demod --out build/flat
 
 # Flat timing of the top with each partition copy's own netlist and parasitics, from both levels' sign-off outputs
 TOP_OUT ?= build/signoff/cdm_top
