@@ -25,3 +25,8 @@ name = "clk"
 modes = ["scan_shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# Outline at RTL freeze: 1,530.72 x 756.0 um, core at 51.3% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1157230

@@ -26,12 +26,14 @@ modes = ["scan_shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
 
-# Sample link, capture logic beside the pins
+# Sample link, capture logic beside the pins. The converter launches on its
+# own clock edge, which is the edge at the clk pin.
 [[timing.port]]
 name = "smp_*"
 modes = ["func", "bist"]
 input_ns = [0.0, 2.9]
 driver = "sg13g2_buf_2"
+against = "pin"
 
 # AXI4-Stream output to the decoder across the die
 [[timing.port]]
@@ -46,3 +48,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_clocks_per_byte"
 max = 8.0
+
+# Outline at RTL freeze: 2,130.24 x 3,280 um
+[[goal]]
+figure = "die_area_um2"
+max = 6987200
