@@ -1,4 +1,4 @@
-# Metal-only ECO of a routed level
+# Post-route ECO of a routed level
 
 # The ECO reads the routed database of FLOW_VARIANT and writes its own
 # variant beside it, which sign-off reads with variant = eco.

@@ -56,5 +56,5 @@ early-synth:
 orfs-%:
 	$(ORFS) $*
 
-# Metal-only ECO of the routed level
+# Post-route ECO of the routed level
 include $(PROJECT)/flow/eco.mk

@@ -32,7 +32,7 @@ Each run of the place-and-route flow that decided something has a record here, a
      - Global and detailed routing, fill, extraction, GDS and the abstract for the top
    * - demod-e1
      - ``cdm_demod``
-     - Metal-only ECO for hold at the input registers and the SRAM read-pin load
+     - Post-route ECO for hold at the input registers and the SRAM read-pin load
    * - top-t1, top-t2
      - ``cdm_top``
      - Top through placement with the partition's abstract

@@ -12,7 +12,7 @@ demod-r1,cdm_demod,GDS,0.415,0.000,-0.021,0,0,685112,routed and extracted with t
 top-t3b,cdm_top,detailed place,-0.102,-0.195,-0.38,,,5188447,placed again with the routed partition's abstract
 top-c1,cdm_top,global route,-0.004,-0.004,-0.096,0,,5274406,tree spread 0.93 ns at slow after padding; Metal4 and Metal5 at full capacity; 620 diodes at the partitions' pins
 top-r1,cdm_top,GDS,0.063,0.000,-0.192,0,0,5275032,routed and extracted with the flow's nominal rules; hold misses at slow from the tree's spread; partition layout merged into the GDS
-demod-e1,cdm_demod,GDS (ECO),0.187,0.000,0.017,0,0,,metal-only ECO: 6 hold delay cells and 3 read-pin buffers; slack and electrical from sign-off; area not read
+demod-e1,cdm_demod,GDS (ECO),0.187,0.000,0.017,0,0,,post-route ECO: 6 hold delay cells and 3 read-pin buffers; slack and electrical from sign-off; area not read
 top-r2,cdm_top,GDS,-0.213,-0.416,-0.059,0,0,,rebuilt from the tree with ungated SRAM taps and pads of sg13g2_buf_4 and up; flow's nominal extraction; sign-off not run
 demod-s1,cdm_demod,sign-off,0.187,0.000,0.017,0,0,492709,ECO layout adopted; SIGNOFF PASS at every check; figures from sign-off at every corner; area is the standard cells'
 top-r3,cdm_top,global route (stopped),,,,1307,,,column regions in global placement; wide nets 450 to 105; tree mean 3.51 ns; global route overflow beside the channelizer in the 160 um west column
