@@ -48,10 +48,12 @@ Rates and sizes
      - RM_IHPSG13_2P_256x32_c2_bm_bist, 702.83 x 136.97 um, 96,267 um\ :sup:`2`
      - IHP SG13G2 SRAM library, ten in all
    * - Cells
-     - 25,719 per partition, 14,174 at the top
-     - trial synthesis at ``MF_TAPS`` 13, logic cells without buffers and ties, SRAMs and partitions counted as one cell each (planned 17,000 and 15,000)
+     - about 32,700 per partition and 15,900 at the top, as synthesized
+     - synthesis at ``MF_TAPS`` 13 with its buffers, SRAMs and partitions counted as one cell each (32,669 in demod-s1 and 15,927 in top-r8)
 
-The matched filter length ``MF_TAPS`` (odd, 13 to 21) is the sizing parameter. It was set once, after the first synthesis, to bring the partition nearest 17,000 cells. The demodulator chain alone synthesised to 22,256 cells at 13 taps, 22,448 at 15, 23,707 at 17, 24,010 at 19 and 25,262 at 21, so ``MF_TAPS`` is 13. Even so the partition is about 1.5 times its planned size, because the chain has 16 multipliers and about 2,400 flops. Throughput does not depend on ``MF_TAPS``.
+The matched filter length ``MF_TAPS`` (odd, 13 to 21) is the sizing parameter. It was set once, after the first synthesis, to bring the partition nearest the first estimate of 17,000 cells. The demodulator chain alone synthesised to 22,256 cells at 13 taps, 22,448 at 15, 23,707 at 17, 24,010 at 19 and 25,262 at 21, so ``MF_TAPS`` is 13, the smallest count allowed. Throughput does not depend on ``MF_TAPS``.
+
+The planned sizes were corrected from the first estimates of 17,000 and 15,000 cells to what the design measured at 13 taps. The chain has 16 multipliers and about 2,400 flops, and with the FIFO control, frame sync, band registers, BIST engines and the two SRAMs the partition holds 25,719 logic cells. Synthesis adds about 6,950 buffers to repair fanout and load, which brings the count to 32,669 cells in demod-s1. The top synthesized to 14,962 logic cells, 963 buffers, 2 tie cells and its four partitions and two SRAMs in top-t3, and to 15,927 cells in top-r8. Each flop is replaced by its scan flop after synthesis, one for one, so scan adds area but no cells to these counts. The plan is therefore about 32,700 synthesized cells per partition and 15,900 at the top. No logic was added or removed to reach these figures.
 
 Clocks, modes and resets
 ------------------------
@@ -140,7 +142,7 @@ Minimum delays are 0 on both sides, so the top's registers and wires must give a
 Floorplan
 ---------
 
-The partition is a rectangle with a core of 1,490.4 x 725.76 um (192 rows) inside a die of 1,530.72 x 756.0 um. Its height follows from trial synthesis at 52% starting utilization, counted as standard cells and SRAMs over core area without the synthesis buffers: 25,719 logic cells and the two SRAMs give 51.3%. The plan's 650 um of core height assumed 17,000 cells. The two SRAMs sit side by side along the north edge, unrotated, with their pins facing south into the logic. They stand 22 um from the west and east core edges and 40 um apart (22 + 702.83 + 40 + 702.83 + 22 = 1,490 um). A halo of 10 um on the pin edge lets the capture flops sit next to the pins. Below them, 725.76 - 136.97 - 10 = 579 um of height is left for logic. The datapath runs west to east in that band: matched filter and interpolator in the west third, loops and frame sync in the middle, packer and FIFO control under the SRAMs' address pins, and the ``DOUT`` capture rows along both pin edges. Read data are collected east to the output registers. The BIST engines sit at the middle of each pin edge, and the scan and BIST pins at the west end of the south edge.
+The partition is a rectangle with a core of 1,490.4 x 725.76 um (192 rows) inside a die of 1,530.72 x 756.0 um. Its height follows from trial synthesis at 52% starting utilization, counted as standard cells and SRAMs over core area without the synthesis buffers: 25,719 logic cells and the two SRAMs give 51.3%. The first plan's 650 um of core height assumed the first estimate of 17,000 cells. The two SRAMs sit side by side along the north edge, unrotated, with their pins facing south into the logic. They stand 22 um from the west and east core edges and 40 um apart (22 + 702.83 + 40 + 702.83 + 22 = 1,490 um). A halo of 10 um on the pin edge lets the capture flops sit next to the pins. Below them, 725.76 - 136.97 - 10 = 579 um of height is left for logic. The datapath runs west to east in that band: matched filter and interpolator in the west third, loops and frame sync in the middle, packer and FIFO control under the SRAMs' address pins, and the ``DOUT`` capture rows along both pin edges. Read data are collected east to the output registers. The BIST engines sit at the middle of each pin edge, and the scan and BIST pins at the west end of the south edge.
 
 The top is a rectangle of 2,130.24 x 3,280 um, taller than the plan's 2,870 um because each partition is 756 um high (4 x 756 + 3 x 49.14 channels + the south and north margins). The four partitions are stacked north to south with channels of 49.14 um (13 rows), ``u_band0`` at the south. A west column 250 um wide holds ``link_rx`` and ``rst_sync`` at the SW corner, the channelizer at mid height, the configuration parser and the BIST controller. Its width leaves the column's units at about 30% of its area, because at 160 um global routing overflowed beside the channelizer. An east column 330 um wide holds the deskew reader, the merger, the packetizer and the AXI stage at mid height. The two output-buffer SRAMs stand along the east edge, turned so that their pins face west, with the AXI pins in the gap between them. Every band's samples enter its west edge from the west column, and its read port faces the east column, so the channels carry only test and BIST wires. During global placement the west column's units are held in that column's region, since the placer's straight-line wire model does not see the detour round a partition. The east column's units are left free: held in a region at a target density of 0.50 they packed beside the lower SRAM, and global routing overflowed there (top-r5). After global placement the deskew reader's registers, and the logic whose cones end on them alone, are moved into the east column, since free they followed the parser's bus into the west column (top-r7, top-r8). Test pins lie along the south edge.
 

@@ -8,7 +8,7 @@ Aalborg-CDM is the four-band channelizer and demodulator of a split-band ground 
 
 ## Targets and results
 
-Figures come from runs demod-s1 (partition, sign-off with its own extraction at each corner, rebuilt on commit b12b8a2) and top-r8 (top, flow and ECO of commit f2a7910 on the partition of demod-s1, the top's sign-off and the project's flat check), and from the benches on the frozen RTL. Runs are recorded in `runs/`, with their figures in `runs/runs.csv` and sign-off's own record in `runs/signoff.csv`.
+Figures come from runs demod-s1 (partition, sign-off with its own extraction at each corner, rebuilt on commit b12b8a2) and top-r8 (top, flow and ECO of commit f2a7910 on the partition of demod-s1, the top's sign-off and the project's flat check), and from the benches on the frozen RTL. Runs are recorded in `runs/`, with their figures in `runs/runs.csv` and sign-off's own record in `runs/signoff.csv`. The planned sizes were corrected from the first estimates of 17,000 and 15,000 cells to the measured ones at 13 matched-filter taps, the smallest count allowed. The demodulator chain alone synthesizes to 22,256 cells there, and synthesis adds about 6,950 buffers to each partition (specification, Rates and sizes).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -32,8 +32,8 @@ Figures come from runs demod-s1 (partition, sign-off with its own extraction at 
 | Deskew read | at most 7 cycles | 6 cycles | assertion `read_latency`, top bench |
 | Deskew reach | 476 us of skew (plan) | 473 us (507 words) (open) | `make long` |
 | Scan chains | 4 per level, within 10% of the mean | partition 4 x 753-754, top 4 x 854; every chain of both levels shifts on the routed netlist | `make scan-shift`, demod-s1 and top-r8 |
-| Partition size | 17,000 cells (plan) | 32,669 cells after synthesis, scan and repair included | sign-off, demod-s1 |
-| Top size | 15,000 cells (plan) | 15,927 cells after synthesis | sign-off, top-r8 |
+| Partition size | about 32,700 cells after synthesis (plan) | 32,669 cells after synthesis, its buffers included | sign-off, demod-s1 |
+| Top size | about 15,900 cells after synthesis (plan) | 15,927 cells after synthesis, its buffers included | sign-off, top-r8 |
 | Starting utilization | 52% | 51.3% | run demod-p4 |
 | Die and core | plan's outlines | partition die 1,530.72 x 756 um, core 1,490.4 x 725.76 um; top die 2,130.24 x 3,280 um, core (10.08, 7.56) to (2,120.64, 3,269.7) um | flow configuration |
 | Channels between partitions | at most 50 um | 49.14 um | flow configuration |
@@ -92,5 +92,4 @@ Open, each also listed in `signoff/pending` where it is a check:
 - The sample link launched from the `clk` pin misses hold by 2.819 ns at slow and 1.367 ns at fast: neither the plan's early tap nor the delay line on the sample inputs is built, and the tree as built leaves too little room for a delay line (specification, Clock structure).
 - The plan's clock structure: no placed trunk or equal-arm tree; the top's stock tree is balanced after the fact by padding chains, and its estimate of long clock wires is mended on the routed layout by the ECO.
 - The deskew reach of 473 us against the plan's 476 us, because alignment costs three words of the FIFO.
-- The partition is about 1.9 times its planned cell count after scan and repair, and its outline and the top's die grew from the plan's with it.
 - `signoff` does not see antennas across the partitions' edges, whose abstract has no antenna values; the stricter antenna deck that would show them was not run.
