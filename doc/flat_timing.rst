@@ -1,7 +1,7 @@
 Flat timing
 ===========
 
-The top ``cdm_top`` is signed off with the partition's abstract, so its slack leaves out the paths inside each copy of ``cdm_demod`` and sees the boundary only through the abstract's arcs. The flat timing check links the top's final netlist with the partition's final netlist under ``u_band0`` to ``u_band3``, annotates each level's extracted parasitics and times the result in OpenSTA in every mode at the slow and fast corners. It also launches the sample link from the ``clk`` pin and measures the insertion delay and the skew over both levels.
+The top ``cdm_top`` is signed off with the partition's abstract, so its slack leaves out the paths inside each copy of ``cdm_demod`` and sees the boundary only through the abstract's arcs. The flat timing check links the top's final netlist with the partition's final netlist under ``u_band0`` to ``u_band3``, annotates each level's extracted parasitics and times the result in OpenSTA in every mode at the slow, typical and fast corners. It also measures the insertion delay and the skew over both levels, and the worst paths across the boundary in each direction with and without common path pessimism removal. The sample link is timed from the ``clk`` pin by the top's own constraints, as in its sign-off.
 
 Running the check
 -----------------
@@ -11,7 +11,7 @@ Run it on the sign-off output folders of both levels::
     make flat
     make flat TOP_OUT=build/signoff/cdm_top PART_OUT=build/signoff/cdm_demod
 
-From each folder the check reads ``layout/final.v`` and ``parasitics/CORNER.spef``. ``PART_OUT`` must hold the partition layout that the top was built on, because nothing in the top's netlist tells the two apart. The check runs seven ``sta`` sessions (three modes at two corners, and ``func`` at typical for the clock figures), four at a time with one thread each, which takes about five minutes. Results go to ``build/flat``. ``scripts/flat_timing.py`` exits with 0 when every check passes, 1 when a limit is missed and 2 when the check could not run, and ``make`` fails on either.
+From each folder the check reads ``layout/final.v`` and ``parasitics/CORNER.spef``. ``PART_OUT`` must hold the partition layout that the top was built on, because nothing in the top's netlist tells the two apart. The check runs nine ``sta`` sessions (three modes at three corners), four at a time with one thread each. Results go to ``build/flat``. ``scripts/flat_timing.py`` exits with 0 when every check passes, 1 when a limit is missed and 2 when the check could not run, and ``make`` fails on either.
 
 What is read
 ------------
@@ -55,15 +55,10 @@ Checks
      - Sessions
    * - ``flat_timing``
      - setup and hold slack over the whole design are at least 0, recovery and removal included
-     - every mode, slow and fast
-   * - ``smp_pin_launch``
-     - setup and hold slack of ``smp_*`` are at least 0, launched from the ``clk`` pin edge
-     - ``func`` and ``bist``, slow and fast
+     - every mode, slow, typical and fast
    * - ``flat_clock_tree``
      - the insertion delay and the skew are within the specification's limits
      - ``func``, slow
-
-For ``smp_pin_launch`` a virtual clock ``clk_pin`` with the period of ``clk`` launches ``smp_*`` with the input delays of the top's limits (2.9 ns late, 0 early) and no latency, and the ``link_rx`` flops capture with their propagated latency. The uncertainties between the two clocks are those of ``clk``. This follows the specification's paragraph on the sample link (Aalborg-CDM specification, Port budgets), which asks for both corners. The paths launched from the mean arrival stay in ``flat_timing``.
 
 The clock figures take the arrival midway between early and late at each flop clock pin and at each SRAM clock pin (``A_CLK``, ``B_CLK``, ``A_BIST_CLK``, ``B_BIST_CLK``). The insertion delay is the latest of them all. The skew is the spread over the flop clock pins alone. The SRAM clock pins are left out of the skew, because both levels clock their SRAMs from an early tap about 0.8 ns ahead of the registers on purpose, so that the SRAM's clock never arrives after its ``DOUT`` capture flops. Clock gates are left out too. You can change the limits with ``--insertion-limit`` and ``--skew-limit`` and the slack limit with ``--slack-limit``.
 
@@ -73,6 +68,7 @@ Any of the following fails the check, whatever the slack:
 - a partition copy is not linked to the partition's netlist, or the copies differ in size
 - a driver has no parasitics while its net has loads, or a net is partly annotated (an unused ``Q_N`` or a tree's dummy load has no net and is allowed)
 - a scan enable pin (``SCE``) of a flop or clock gate is not held at the mode's value, or in ``bist`` an SRAM's ``A_BIST_EN`` or ``B_BIST_EN`` is not held at 1
+- a session's log lacks the boundary path lines (exit status 2)
 - ``check_setup`` reports an unconstrained endpoint, an unclocked register or a loop
 - a register clock pin carries no clock
 - ``sta`` gives a warning, stops with an error, crashes or runs past its time-out, or a line of its log cannot be read
@@ -91,8 +87,8 @@ Results
      - the same, with the register that the budgets count from and the clock figures of each level
    * - ``MODE/CORNER/setup.rpt``, ``hold.rpt``
      - the ten worst paths of each path group, with the clock paths
-   * - ``MODE/CORNER/smp_pin_setup.rpt``, ``smp_pin_hold.rpt``
-     - the worst sample link paths launched from the pin
+   * - ``MODE/CORNER/crossing_setup.rpt``, ``crossing_hold.rpt``
+     - the worst register-to-register path across the boundary in each direction
    * - ``MODE/CORNER/clock_pins.tsv``
      - early and late clock arrival at every flop and SRAM clock pin
    * - ``MODE/CORNER/annotation.rpt``, ``check_setup.rpt``, ``sta.log``
@@ -103,4 +99,6 @@ The worst slack by level sorts each endpoint's worst path by the levels of its s
 Self-test
 ---------
 
-``make flat-test`` shows the check failing on bad inputs in about two minutes. It removes the partition's fast SPEF, which stops the check with exit status 2. It cuts the partition's slow SPEF in half and times ``func`` at slow, which fails ``flat_timing`` on the unannotated drivers. It then judges that session again with a skew limit of 0.01 ns, which fails ``flat_clock_tree``, and with limits of 100 ns, which pass it.
+``make flat-test`` shows the check failing on bad inputs in about two minutes. It removes the partition's fast SPEF, which stops the check with exit status 2. It cuts the partition's slow SPEF in half and times ``func`` at slow, which fails ``flat_timing`` on the unannotated drivers. It then judges that session again with a skew limit of 0.01 ns, which fails ``flat_clock_tree``, and with limits of 100 ns, which pass it. A copy of that session's log without its boundary path lines stops the check with exit status 2, and so does a request for the note from that one session.
+
+The flat timing note, with the figures of the final run, replaces this page when you run ``python3 scripts/flat_timing.py --judge-only --note doc/flat_timing.rst --run NAME`` after ``make flat``.

@@ -4,6 +4,7 @@
 import argparse
 import concurrent.futures
 import glob
+import hashlib
 import json
 import os
 import re
@@ -24,10 +25,11 @@ SRAM_CORNERS = {
 SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # Fields after the key of each line that the Tcl script writes
+DIRECTIONS = ("top_to_partition", "partition_to_top")
 FIELDS = {
     "linked": 3, "cells": 1, "reference": 3, "bist_select": None, "annotation_found": 2,
     "unannotated_loaded": 2, "annotation": 2, "scan_enable": 3, "bist_enable": 2, "setup_check": 1,
-    "total": 4, "kind": 9, "clock_pins": 2, "smp_pin_launch": 6, "smp_capture": 3, "done": 0,
+    "total": 4, "kind": 9, "clock_pins": 2, "crossing": 11, "crossing_none": 2, "done": 0,
 }
 
 print_lock = threading.Lock()
@@ -45,13 +47,12 @@ def progress(text):
 def parse_args():
     parser = argparse.ArgumentParser(description="Flat timing of cdm_top with each partition copy's own netlist and parasitics")
     parser.add_argument("--top-out", default="build/signoff/cdm_top")
-    parser.add_argument("--part-out", default="build/signoff/cdm_demod-base")
+    parser.add_argument("--part-out", default="build/signoff/cdm_demod")
     parser.add_argument("--config", default="signoff/cdm_top.toml")
     parser.add_argument("--limits", default="signoff/cdm_top.limits.toml")
     parser.add_argument("--out", default="build/flat")
     parser.add_argument("--modes", nargs="*", help="default: every [[mode]] of the top's configuration")
-    parser.add_argument("--corners", nargs="*", default=["slow_1p08V_125C", "fast_1p32V_m40C"])
-    parser.add_argument("--typical", default="typ_1p20V_25C", help="corner timed in func for the clock figures alone; empty to skip")
+    parser.add_argument("--corners", nargs="*", default=["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"])
     parser.add_argument("--clock-corner", default="slow_1p08V_125C")
     parser.add_argument("--clock-mode", default="func")
     parser.add_argument("--insertion-limit", type=float, default=5.1)
@@ -63,6 +64,8 @@ def parse_args():
     parser.add_argument("--jobs", type=int, default=4, help="sta sessions at once, one thread each")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds per sta session")
     parser.add_argument("--judge-only", action="store_true", help="judge the sessions already in --out against the limits given")
+    parser.add_argument("--note", help="also write the flat timing note here, for example doc/flat_timing.rst")
+    parser.add_argument("--run", help="name of the run that the note's figures come from, for example top-r9")
     return parser.parse_args()
 
 
@@ -97,9 +100,7 @@ def plan(args):
         raise Failure(f"modes {unknown} are not in {args.config}")
 
     sessions = [(mode, corner) for mode in chosen for corner in args.corners]
-    if args.typical and args.typical not in args.corners:
-        sessions.append((args.clock_mode, args.typical))
-    corners = sorted({corner for mode, corner in sessions})
+    corners = sorted(set(args.corners))
 
     missing = []
     needed = [os.path.join(top_out, "layout/final.v"), os.path.join(part_out, "layout/final.v")]
@@ -123,15 +124,9 @@ def plan(args):
     if not instances:
         raise Failure(f"the top's netlist holds no instance of {part_module}")
 
-    # Sample link budget and uncertainty as the limits give them
-    sample = next(port for port in limits["timing"]["port"] if port["name"] == "smp_*")
-    clock = next(entry for entry in limits["timing"]["clock"] if "func" in entry.get("modes", ["func"]))
-    settings = {
-        "top_module": top_module, "part_module": part_module, "instances": instances,
-        "sample_ports": sample["name"], "sample_modes": sample.get("modes", list(modes)),
-        "sample_min": sample["input_ns"][0], "sample_max": sample["input_ns"][1],
-        "hold_uncertainty": clock["uncertainty_ns"][0], "setup_uncertainty": clock["uncertainty_ns"][1],
-    }
+    # Ports that the top's sign-off counts from the clk pin, which the flat run does not time that way
+    pin_ports = [port["name"] for port in limits["timing"].get("port", []) if port.get("against") == "pin"]
+    settings = {"top_module": top_module, "part_module": part_module, "instances": instances, "pin_ports": pin_ports}
     return sessions, modes, libraries, settings, top_out, part_out
 
 
@@ -147,10 +142,6 @@ def run_session(mode, corner, sdc, libraries, settings, top_out, part_out, out, 
         "FLAT_TOP_MODULE": settings["top_module"], "FLAT_INSTANCES": " ".join(settings["instances"]),
         "FLAT_CORNER": corner, "FLAT_MODE": mode, "FLAT_REPORTS": reports,
         "FLAT_LIBS": " ".join(libraries), "FLAT_SDC": " ".join(sdc),
-        "FLAT_SAMPLE_PORTS": settings["sample_ports"], "FLAT_SAMPLE_MODES": " ".join(settings["sample_modes"]),
-        "FLAT_SAMPLE_MIN": str(settings["sample_min"]), "FLAT_SAMPLE_MAX": str(settings["sample_max"]),
-        "FLAT_SETUP_UNCERTAINTY": str(settings["setup_uncertainty"]),
-        "FLAT_HOLD_UNCERTAINTY": str(settings["hold_uncertainty"]),
     })
     progress(f"flat: [{name}] starting sta")
     log_path = os.path.join(reports, "sta.log")
@@ -319,24 +310,30 @@ def summarize(mode, corner, lines, reports, settings):
         pin, late, early = lines["reference"][0]
         result["budget_reference"] = {"pin": pin, "arrival_ns": round((float(late) + float(early)) / 2, 4)}
 
-    if mode in settings["sample_modes"]:
-        if "smp_pin_launch" not in lines:
-            problems.append("the sample link was not timed from the pin")
-        else:
-            launch = {}
-            for side, worst, start, end, count, failing in lines["smp_pin_launch"]:
-                launch["setup" if side == "max" else "hold"] = {"slack_ns": float(worst), "startpoint": start, "endpoint": end,
-                                                               "endpoints": int(count), "failing_endpoints": int(failing)}
-            latencies = [(float(early) + float(late)) / 2 for _, early, late in lines.get("smp_capture", [])]
-            launch["capture_latency_ns"] = [round(min(latencies), 4), round(max(latencies), 4)] if latencies else None
-            result["smp_pin_launch"] = launch
+    # Worst register-to-register path across the boundary in each direction; a session without the lines cannot be judged
+    crossing = {}
+    for fields in lines.get("crossing", []):
+        direction, side, slack, plain, start, end, launch, launch_ns, capture, capture_ns, role = fields
+        crossing.setdefault(direction, {})["setup" if side == "max" else "hold"] = {
+            "slack_ns": float(slack), "slack_without_crpr_ns": float(plain), "crpr_ns": round(float(slack) - float(plain), 4),
+            "startpoint": start, "endpoint": end, "launch_clock_pin": launch, "launch_latency_ns": float(launch_ns),
+            "capture_clock_pin": capture, "capture_latency_ns": float(capture_ns), "check": role}
+    for direction, side in lines.get("crossing_none", []):
+        crossing.setdefault(direction, {})["setup" if side == "max" else "hold"] = None
+    for direction in DIRECTIONS:
+        for label in ("setup", "hold"):
+            if label not in crossing.get(direction, {}):
+                raise Failure(f"{reports}: no boundary path line for {direction} {label}")
+            if crossing[direction][label] is None and mode in ("func", "bist"):
+                problems.append(f"no register-to-register path crosses the boundary {direction} ({label})")
+    result["crossing"] = crossing
 
     result["clock"] = clock_figures(os.path.join(reports, "clock_pins.tsv"), instances)
     return result
 
 
-def judge(results, args, settings):
-    checks = {"flat_timing": [], "smp_pin_launch": [], "flat_clock_tree": []}
+def judge(results, args):
+    checks = {"flat_timing": [], "flat_clock_tree": []}
     judged = set(args.corners)
     for result in results.values():
         where = f"{result['mode']} {result['corner']}"
@@ -349,15 +346,6 @@ def judge(results, args, settings):
                     checks["flat_timing"].append(
                         f"{where}: {label} {result[label]['wns_ns']:.3f} ns on {result[label]['failing_endpoints']} endpoints "
                         f"({path['startpoint']} to {path['endpoint']}, {path['check']})")
-            launch = result.get("smp_pin_launch")
-            for label in ("setup", "hold"):
-                if launch and launch[label]["slack_ns"] < args.slack_limit:
-                    checks["smp_pin_launch"].append(
-                        f"{where}: {label} {launch[label]['slack_ns']:.3f} ns on {launch[label]['failing_endpoints']} "
-                        f"of {launch[label]['endpoints']} endpoints ({launch[label]['startpoint']} to {launch[label]['endpoint']}), "
-                        f"capture latency {launch['capture_latency_ns']} ns")
-    if not any(result.get("smp_pin_launch") for result in results.values() if result["corner"] in judged):
-        checks["smp_pin_launch"].append("the sample link was timed from the pin in no judged session")
 
     key = f"{args.clock_mode}/{args.clock_corner}"
     if key not in results:
@@ -376,16 +364,12 @@ def judge(results, args, settings):
 
 def table(results, checks, args):
     lines = ["Flat timing of both levels", ""]
-    lines.append(f"{'mode':<11}{'corner':<17}{'setup WNS':>10}{'TNS':>10}{'fail':>6}{'hold WNS':>10}{'TNS':>10}{'fail':>6}"
-                 f"{'smp setup':>10}{'smp hold':>10}")
+    lines.append(f"{'mode':<11}{'corner':<17}{'setup WNS':>10}{'TNS':>10}{'fail':>6}{'hold WNS':>10}{'TNS':>10}{'fail':>6}")
     for key in sorted(results):
         result = results[key]
-        launch = result.get("smp_pin_launch")
         cells = [f"{result['mode']:<11}{result['corner']:<17}"]
         for label in ("setup", "hold"):
             cells.append(f"{result[label]['wns_ns']:>10.3f}{result[label]['tns_ns']:>10.3f}{result[label]['failing_endpoints']:>6}")
-        for label in ("setup", "hold"):
-            cells.append(f"{launch[label]['slack_ns']:>10.3f}" if launch else f"{'-':>10}")
         lines.append("".join(cells))
     lines.append("")
     lines.append("Worst path per mode and corner")
@@ -400,6 +384,18 @@ def table(results, checks, args):
             kinds = results[key][label]["kinds"]
             figures = ", ".join(f"{kind} {entry['worst_ns']:.3f}" for kind, entry in sorted(kinds.items()))
             lines.append(f"  {key} {label}: {figures}")
+    lines.append("")
+    lines.append("Worst register-to-register path across the boundary: slack, without CRPR, launch and capture clock latency")
+    for key in sorted(results):
+        for direction in DIRECTIONS:
+            for label in ("setup", "hold"):
+                path = results[key]["crossing"][direction][label]
+                if path is None:
+                    lines.append(f"  {key} {direction} {label}: none")
+                    continue
+                lines.append(f"  {key} {direction} {label}: {path['slack_ns']:.3f} ns, {path['slack_without_crpr_ns']:.3f} ns, "
+                             f"{path['launch_latency_ns']:.3f} ns, {path['capture_latency_ns']:.3f} ns "
+                             f"({path['startpoint']} -> {path['endpoint']}, {path['check']})")
     lines.append("")
     lines.append("Clock arrival (midway between early and late), flops and SRAM clock pins")
     for key in sorted(results):
@@ -419,6 +415,147 @@ def table(results, checks, args):
     for name, check in checks.items():
         lines.append(f"{name}: {'PASS' if check['pass'] else 'FAIL'}")
         lines.extend(f"  {miss}" for miss in check["misses"])
+    return "\n".join(lines) + "\n"
+
+
+def digest(path):
+    with open(path, "rb") as handle:
+        return hashlib.md5(handle.read()).hexdigest()
+
+
+CORNER_NAMES = {"slow_1p08V_125C": "slow", "typ_1p20V_25C": "typical", "fast_1p32V_m40C": "fast"}
+DIRECTION_NAMES = {"top_to_partition": "top to partition", "partition_to_top": "partition to top"}
+
+
+def rst_table(header, rows):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}" for cell in row[1:]]
+    return lines + [""]
+
+
+def note(summary, args):
+    """The one-page flat timing note, from a judged summary that holds every mode at slow, typical and fast."""
+    sessions = summary["sessions"]
+    modes = list(summary["inputs"]["modes"])
+    corners = [corner for corner in CORNER_NAMES if any(key.endswith("/" + corner) for key in sessions)]
+    if corners != list(CORNER_NAMES) or any(f"{mode}/{corner}" not in sessions for mode in modes for corner in corners):
+        raise KeyError("the note needs every mode at the slow, typical and fast corners")
+    run = f" The figures come from run {args.run}." if args.run else ""
+    top_md5 = summary["inputs"]["netlist_md5"]["top"]
+    part_md5 = summary["inputs"]["netlist_md5"]["partition"]
+    verdict = ", ".join(f"``{name}`` {'passes' if check['pass'] else 'fails'}" for name, check in summary["checks"].items())
+    lines = ["Flat timing", "===========", ""]
+    lines.append("The top ``cdm_top`` is signed off with the partition's abstract, so its sign-off sees the boundary only through the "
+                 "abstract's arcs. The flat run links the top's final netlist with the partition's final netlist under ``u_band0`` to "
+                 "``u_band3``, annotates each level's extracted parasitics, and times the whole design in OpenSTA with propagated "
+                 "clocks, 5% on-chip variation and the top's constraints of each mode, at the slow, typical and fast corners. "
+                 "Recovery, removal and clock gating checks are included.")
+    lines.append("")
+    lines.append(f"This note is generated by ``python3 scripts/flat_timing.py --judge-only --note doc/flat_timing.rst`` from the "
+                 f"sessions that ``make flat`` left in ``build/flat``. Do not edit it by hand.{run} The run read the sign-off "
+                 f"outputs ``{os.path.relpath(summary['inputs']['top_out'], ROOT)}`` (netlist MD5 ``{top_md5}``) and "
+                 f"``{os.path.relpath(summary['inputs']['part_out'], ROOT)}`` (netlist MD5 ``{part_md5}``), and in it {verdict}.")
+    lines.append("")
+
+    # Slack per mode and corner
+    lines += ["Setup and hold", "--------------", ""]
+    lines.append(f"Each cell gives the worst slack and, in parentheses, the total negative slack over the whole design. The check "
+                 f"requires a worst slack of at least {args.slack_limit:g} ns at every corner shown, which covers the specification's "
+                 "setup at slow and hold at slow and fast.")
+    lines.append("")
+    rows = []
+    for mode in modes:
+        for label in ("setup", "hold"):
+            cells = []
+            for corner in corners:
+                figures = sessions[f"{mode}/{corner}"][label]
+                cells.append(f"{figures['wns_ns']:+.3f} ns ({figures['tns_ns']:.3f})")
+            rows.append([f"``{mode}``", label] + cells)
+    lines += rst_table(["Mode", "Check"] + [CORNER_NAMES[corner] for corner in corners], rows)
+    for label in ("setup", "hold"):
+        key = min(sessions, key=lambda name: sessions[name][label]["wns_ns"])
+        path = sessions[key][label]["worst_path"]
+        mode, corner = key.split("/")
+        lines.append(f"The worst {label} path of all, {path['worst_ns']:+.3f} ns in ``{mode}`` at {CORNER_NAMES[corner]}, runs from "
+                     f"``{path['startpoint']}`` to ``{path['endpoint']}``.")
+    lines.append("")
+
+    # Clock tree over both levels
+    lines += ["Clock tree", "----------", ""]
+    lines.append(f"The insertion delay is the latest clock arrival at any flop or SRAM clock pin, and the skew is the spread of the "
+                 f"arrival over every flop of both levels, each taken midway between the early and the late arrival in ``func``. "
+                 f"The specification's limits of {args.insertion_limit} ns and {args.skew_limit} ns are judged at the slow corner. "
+                 "The SRAM clock pins are left out of the skew, because both levels clock their SRAMs ahead of the capture flops "
+                 "on purpose.")
+    lines.append("")
+    rows = []
+    for corner in corners:
+        clock = sessions[f"func/{corner}"]["clock"]
+        levels = clock["levels"]
+        copies = [levels[name]["flop_mean_ns"] for name in levels if name != "top" and levels[name]["flop_mean_ns"] is not None]
+        rows.append([CORNER_NAMES[corner], f"{clock['insertion_ns']:.3f} ns", f"{clock['skew_ns']:.3f} ns",
+                     f"{levels['top']['flop_mean_ns']:.3f} ns", f"{min(copies):.3f} to {max(copies):.3f} ns"])
+    lines += rst_table(["Corner", "Insertion delay", "Skew", "Mean, top flops", "Mean, each copy's flops"], rows)
+    slow = sessions[f"func/{corners[0]}"]["clock"]
+    lines.append(f"At slow the earliest flop is ``{slow['skew_earliest']['pin']}`` ({slow['skew_earliest']['arrival_ns']:.3f} ns) "
+                 f"and the latest ``{slow['skew_latest']['pin']}`` ({slow['skew_latest']['arrival_ns']:.3f} ns).")
+    lines.append("")
+
+    # Worst paths across the boundary
+    lines += ["Paths across the boundary", "-------------------------", ""]
+    lines.append("The table gives the worst path between a register of the top and a register of a partition copy in each "
+                 "direction, over every mode. The clock latencies are the arrivals at the two registers' clock pins as the check "
+                 "takes them (the launch late and the capture early for setup, the reverse for hold). The same path is then timed "
+                 "again without common path pessimism removal, and the difference is the credit for the clock path that the two "
+                 "ends share, which reaches only as far as the branch that splits the top's tree from the copy's pin.")
+    lines.append("")
+    rows = []
+    for direction in DIRECTIONS:
+        for label, corner in (("setup", "slow_1p08V_125C"), ("hold", "fast_1p32V_m40C"), ("hold", "slow_1p08V_125C")):
+            found = [(mode, sessions[f"{mode}/{corner}"]["crossing"][direction][label]) for mode in modes]
+            found = [(mode, path) for mode, path in found if path is not None]
+            if not found:
+                rows.append([DIRECTION_NAMES[direction], f"{label}, {CORNER_NAMES[corner]}", "none", "", "", "", ""])
+                continue
+            mode, path = min(found, key=lambda entry: entry[1]["slack_ns"])
+            role = f" ({path['check']})" if path["check"] != label else ""
+            rows.append([DIRECTION_NAMES[direction], f"{label}{role}, {CORNER_NAMES[corner]}, ``{mode}``",
+                         f"{path['slack_ns']:+.3f} ns", f"{path['slack_without_crpr_ns']:+.3f} ns",
+                         f"{path['launch_latency_ns']:.3f} ns", f"{path['capture_latency_ns']:.3f} ns",
+                         f"``{path['startpoint']}`` to ``{path['endpoint']}``"])
+    lines += rst_table(["Direction", "Check", "Slack", "Without CRPR", "Launch clock", "Capture clock", "Path"], rows)
+
+    # What the run leaves to others
+    lines += ["What the flat run does not cover", "--------------------------------", ""]
+    pin_ports = ", ".join(f"``{name}``" for name in summary["inputs"]["pin_ports"]) or "none"
+    lines.append("The flat run leaves these to other checks or does not model them:")
+    lines.append("")
+    lines += [
+        f"* Port budgets. The ports are timed with the top's constraints, which count the ports that the top's limits tie to "
+        f"the ``clk`` pin ({pin_ports}) from the pin and every other port from the register nearest the mean clock arrival. "
+        "In the flat run that mean takes in the copies' registers too, so those port paths are timed from another register "
+        "than in the top's sign-off, which stays the judge of the port budgets.",
+        "* Crosstalk. Coupling capacitance is taken as grounded and no crosstalk delay is computed. Each level was extracted "
+        "alone, so no coupling between a top wire and a partition wire is seen.",
+        "* Differences between the copies. Every copy takes the same partition netlist and parasitics, so the copies differ only "
+        "in their clock arrival and the top's wires, and variation across the die is covered by the 5% derate alone.",
+        "* Electrical and layout checks. Slew, capacitance and fanout limits, clock slew, IR drop, power, DRC and LVS are "
+        "each level's own sign-off.",
+        "* The SRAM at -40 C. The SRAM library has no view at -40 C, so the fast corner takes the SRAM at -55 C, as sign-off does.",
+        "",
+    ]
+
+    # How to run it
+    lines += ["Running the check", "-----------------", ""]
+    lines.append("``make flat`` runs the check on ``build/signoff/cdm_top`` and ``build/signoff/cdm_demod`` (set ``TOP_OUT`` and "
+                 "``PART_OUT`` for other folders), one OpenSTA session per mode and corner, four at a time with one thread each. "
+                 "The partition folder must hold the layout that the top was built on. A copy that is not linked to the partition's "
+                 "netlist, a loaded driver without parasitics, a test control that is not held at the mode's value or a warning "
+                 "of the timer fails ``flat_timing``, and a missing input or a log without one of its sections stops the check. It exits with 0 when every check passes, 1 when a limit "
+                 "is missed and 2 when it could not run. ``make flat-test`` shows it failing on a missing SPEF, a partition SPEF cut "
+                 "in half, a tight skew limit, a log without its boundary paths and a note asked of one session alone.")
     return "\n".join(lines) + "\n"
 
 
@@ -448,7 +585,7 @@ def main():
             json.dump({"result": "FAIL", "error": str(error)}, handle, indent=1)
         return 2
 
-    checks = judge(results, args, settings)
+    checks = judge(results, args)
     passed = all(check["pass"] for check in checks.values())
     summary = {
         "result": "PASS" if passed else "FAIL",
@@ -456,8 +593,9 @@ def main():
         "limits": {"slack_ns": args.slack_limit, "insertion_ns": args.insertion_limit, "skew_ns": args.skew_limit,
                    "judged_corners": args.corners, "clock_session": f"{args.clock_mode}/{args.clock_corner}"},
         "inputs": {"top_out": top_out, "part_out": part_out, "libraries": libraries, "modes": modes,
-                   "instances": settings["instances"], "sample_link": {key: settings[key] for key in
-                   ("sample_ports", "sample_min", "sample_max", "setup_uncertainty", "hold_uncertainty")}},
+                   "instances": settings["instances"], "pin_ports": settings["pin_ports"],
+                   "netlist_md5": {level: digest(os.path.join(folder, "layout/final.v"))
+                                   for level, folder in (("top", top_out), ("partition", part_out))}},
         "sessions": results,
     }
     with open(os.path.join(out, "summary.json"), "w") as handle:
@@ -467,6 +605,15 @@ def main():
         handle.write(text)
     progress(text)
     progress(f"flat: {summary['result']} (summary in {os.path.relpath(out, ROOT)}/summary.json)")
+    if args.note:
+        try:
+            text = note(summary, args)
+        except (KeyError, TypeError) as error:
+            progress(f"flat: FAIL, the note could not be written: {type(error).__name__} {error}")
+            return 2
+        with open(absolute(args.note), "w") as handle:
+            handle.write(text)
+        progress(f"flat: note written to {args.note}")
     return 0 if passed else 1
 
 

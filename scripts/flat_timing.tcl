@@ -150,6 +150,7 @@ proc level {name} {
   }
   return top
 }
+set crossings {}
 foreach side {max min} {
   set kinds {}
   foreach end [find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1] {
@@ -157,7 +158,16 @@ foreach side {max min} {
     set from [get_full_name [get_property $end startpoint]]
     set to [get_full_name [get_property $end endpoint]]
     set kind [level $from]
-    if {[level $to] ne $kind} { set kind [level $from]_to_[level $to] }
+    if {[level $to] ne $kind} {
+      set kind [level $from]_to_[level $to]
+      set direction [expr {[level $from] eq "top" ? "top_to_partition" : ([level $to] eq "top" ? "partition_to_top" : "partition_to_partition")}]
+      set start_pin [get_property $end startpoint]
+      set capture [get_property $end endpoint_clock_pin]
+      set registers [expr {[get_cells -quiet -of_objects $start_pin] ne "" && $capture ni {"" NULL}}]
+      if {$registers && (![dict exists $crossings $direction,$side] || $slack < [lindex [dict get $crossings $direction,$side] 0])} {
+        dict set crossings $direction,$side [list $slack $start_pin [get_property $end endpoint] $capture [$end check_role]]
+      }
+    }
     if {![dict exists $kinds $kind]} { dict set kinds $kind [list 1e9 {} {} {} 0 0 0] }
     lassign [dict get $kinds $kind] worst start finish role count failing total
     incr count
@@ -171,6 +181,49 @@ foreach side {max min} {
   dict for {kind fields} $kinds {
     lassign $fields worst start finish role count failing total
     emit kind $kind $side [format %.4f $worst] $start $finish $role $count $failing [format %.4f $total]
+  }
+}
+
+# Time the worst path between registers across the boundary in each
+# direction again without common path pessimism removal. The path ends of a search are freed by the
+# next one, so keep only pins between searches.
+step "timing the worst boundary paths without CRPR"
+proc register_clock {pin} {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell eq ""} { return "" }
+  foreach candidate [get_pins -of_objects $cell] {
+    if {[get_property $candidate is_register_clock]} { return $candidate }
+  }
+  return ""
+}
+proc arrival {pin edge} {
+  if {$pin in {"" NULL}} { return 0.0 }
+  return [format %.4f [get_property $pin arrival_${edge}_rise]]
+}
+foreach direction {top_to_partition partition_to_top} {
+  foreach side {max min} {
+    if {![dict exists $crossings $direction,$side]} {
+      emit crossing_none $direction $side
+      continue
+    }
+    lassign [dict get $crossings $direction,$side] slack start finish capture role
+    set launch [register_clock $start]
+    set from [expr {$launch eq "" ? $start : [get_cells -of_objects $start]}]
+    set ::sta_crpr_enabled 0
+    set plain [get_property [lindex [find_timing_paths -from $from -to $finish -path_delay $side] 0] slack]
+    set ::sta_crpr_enabled 1
+    set again [get_property [lindex [find_timing_paths -from $from -to $finish -path_delay $side] 0] slack]
+    if {abs($again - $slack) > 1e-3} { error "boundary path $direction $side reads $again on its own against $slack" }
+    set launch_edge [expr {$side eq "max" ? "max" : "min"}]
+    set capture_edge [expr {$side eq "max" ? "min" : "max"}]
+    emit crossing $direction $side [format %.4f $slack] [format %.4f $plain] [get_full_name $start] [get_full_name $finish] \
+      [expr {$launch eq "" ? "port" : [get_full_name $launch]}] [arrival $launch $launch_edge] \
+      [get_full_name $capture] [arrival $capture $capture_edge] $role
+    set report [expr {$side eq "max" ? "crossing_setup.rpt" : "crossing_hold.rpt"}]
+    set channel [open $report a]
+    puts $channel "$direction, common path pessimism removed"
+    close $channel
+    report_checks -from $from -to $finish -path_delay $side -format full_clock_expanded -fields {slew cap input_pin} -digits 3 >> $report
   }
 }
 
@@ -205,47 +258,6 @@ foreach sram [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*" *] {
 }
 close $clock_file
 emit clock_pins $flops $unclocked
-
-# Launch the sample link from the clk pin edge with no tree latency
-if {$mode in $env(FLAT_SAMPLE_MODES)} {
-  step "timing the sample link from the pin"
-  set samples [get_ports $env(FLAT_SAMPLE_PORTS)]
-  set period [get_property [get_clocks clk] period]
-  create_clock -name clk_pin -period $period
-  set_clock_uncertainty -from [get_clocks clk_pin] -to [get_clocks clk] -setup $env(FLAT_SETUP_UNCERTAINTY)
-  set_clock_uncertainty -from [get_clocks clk_pin] -to [get_clocks clk] -hold $env(FLAT_HOLD_UNCERTAINTY)
-  set_input_delay -clock clk_pin -add_delay -max $env(FLAT_SAMPLE_MAX) $samples
-  set_input_delay -clock clk_pin -add_delay -min $env(FLAT_SAMPLE_MIN) $samples
-  foreach side {max min} {
-    set count 0
-    set failing 0
-    set worst 1e9
-    foreach end [find_timing_paths -from [get_clocks clk_pin] -path_delay $side -group_path_count 1000 -endpoint_path_count 1] {
-      set slack [get_property $end slack]
-      incr count
-      if {$slack < 0} { incr failing }
-      if {$slack < $worst} {
-        set worst $slack
-        set start [get_full_name [get_property $end startpoint]]
-        set finish [get_full_name [get_property $end endpoint]]
-      }
-    }
-    if {!$count} { error "no path from the sample link ports" }
-    emit smp_pin_launch $side [format %.4f $worst] $start $finish $count $failing
-  }
-  report_checks -from [get_clocks clk_pin] -path_delay max -format full_clock_expanded -fields {slew cap input_pin} -digits 3 > smp_pin_setup.rpt
-  report_checks -from [get_clocks clk_pin] -path_delay min -format full_clock_expanded -fields {slew cap input_pin} -digits 3 > smp_pin_hold.rpt
-
-  # List the capture flops' clock latency
-  set captures {}
-  foreach end [find_timing_paths -from [get_clocks clk_pin] -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
-    lappend captures [get_full_name [get_property $end endpoint]]
-  }
-  foreach name [lsort -unique $captures] {
-    set clock_pin [get_pins -of_objects [get_cells -of_objects [get_pins $name]] -filter "name == CLK"]
-    emit smp_capture $name [format %.4f [get_property $clock_pin arrival_min_rise]] [format %.4f [get_property $clock_pin arrival_max_rise]]
-  }
-}
 
 emit done
 step "done"

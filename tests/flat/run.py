@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import shutil
 import subprocess
 import sys
 
@@ -64,7 +65,7 @@ def expect(condition, text):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--top-out", default="build/signoff/cdm_top")
-parser.add_argument("--part-out", default="build/signoff/cdm_demod-base")
+parser.add_argument("--part-out", default="build/signoff/cdm_demod")
 parser.add_argument("--work", default="build/flat/selftest")
 args = parser.parse_args()
 WORK = os.path.join(ROOT, args.work)
@@ -86,7 +87,7 @@ expect(code == 2 and "missing input" in output and "fast_1p32V_m40C.spef" in out
 cut = os.path.join(WORK, "part_cut")
 copy_out(part_out, cut, truncate="slow_1p08V_125C")
 session = ["--top-out", top_out, "--part-out", cut, "--out", os.path.join(WORK, "cut"),
-           "--modes", "func", "--corners", "slow_1p08V_125C", "--typical", ""]
+           "--modes", "func", "--corners", "slow_1p08V_125C"]
 code, output = run(session, "cut")
 with open(os.path.join(WORK, "cut", "summary.json")) as handle:
     summary = json.load(handle)
@@ -106,5 +107,21 @@ with open(os.path.join(WORK, "cut", "summary.json")) as handle:
     summary = json.load(handle)
 expect(code == 1 and not summary["checks"]["flat_clock_tree"]["pass"] and "skew" in output,
        f"a skew limit of 0.01 ns fails flat_clock_tree (exit {code})")
+
+# Drop the boundary path lines from the session's log and judge it again
+shutil.copytree(os.path.join(WORK, "cut"), os.path.join(WORK, "section"))
+log = os.path.join(WORK, "section", "func", "slow_1p08V_125C", "sta.log")
+with open(log) as handle:
+    kept = [line for line in handle if not line.startswith("FLAT\tcrossing")]
+with open(log, "w") as handle:
+    handle.writelines(kept)
+section = [argument if argument != os.path.join(WORK, "cut") else os.path.join(WORK, "section") for argument in session]
+code, output = run(section + ["--judge-only"], "section")
+expect(code == 2 and "no boundary path line" in output, f"a session log without its boundary path lines stops the check (exit {code})")
+
+# Ask for the note from one session alone
+code, output = run(session + ["--judge-only", "--note", os.path.join(WORK, "note.rst")], "note")
+expect(code == 2 and "note could not be written" in output and not os.path.exists(os.path.join(WORK, "note.rst")),
+       f"the note is not written from a run without every mode at slow, typical and fast (exit {code})")
 
 progress("flat-test: PASS")
