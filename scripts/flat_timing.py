@@ -24,8 +24,9 @@ SRAM_CORNERS = {
 }
 SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# Fields after the key of each line that the Tcl script writes
 DIRECTIONS = ("top_to_partition", "partition_to_top")
+
+# Fields after the key of each line that the Tcl script writes
 FIELDS = {
     "linked": 3, "cells": 1, "reference": 3, "bist_select": None, "annotation_found": 2,
     "unannotated_loaded": 2, "annotation": 2, "scan_enable": 3, "bist_enable": 2, "setup_check": 1,
@@ -124,7 +125,7 @@ def plan(args):
     if not instances:
         raise Failure(f"the top's netlist holds no instance of {part_module}")
 
-    # Ports that the top's sign-off counts from the clk pin, which the flat run does not time that way
+    # Ports that the top's limits count from the clk pin, for the note
     pin_ports = [port["name"] for port in limits["timing"].get("port", []) if port.get("against") == "pin"]
     settings = {"top_module": top_module, "part_module": part_module, "instances": instances, "pin_ports": pin_ports}
     return sessions, modes, libraries, settings, top_out, part_out

@@ -236,7 +236,7 @@ def top_sections(own, bands, mean):
     lines += ["Partition chains at the top's pins", "----------------------------------", ""]
     lines.append("Bits 4 to 19 of ``scan_in`` and ``scan_out`` each run through exactly one partition chain and hold no register "
                  "of the top. Bit 4k+4+j is chain j of ``u_bandk``, whose first and last registers are those of the partition "
-                 "table under the copy's name. The repeater column counts the buffers and inverters that the top's flow placed "
+                 "table under the copy's name. The repeater column counts the buffers, delay cells and inverters that the top's flow placed "
                  "between the top's pin and the partition's pin, in and out.")
     lines.append("")
     table = []
