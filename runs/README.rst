@@ -71,3 +71,26 @@ Each run of the place-and-route flow that decided something has a record here, a
      - The deskew reader's own logic moved east, the ECO's setup repair, clock buffer moves and gate feed, SIGNOFF PASS and the flat check's skew met
 
 The project's own checks on netlists (scan shift through every chain, memory BIST) have a record of their own, Scan shift and BIST on the netlists.
+
+Layout pictures
+---------------
+
+The pictures are drawn by the flow's ``picture`` stage, which saves a database as the OpenROAD viewer shows it by default, at ``PICTURE_RESOLUTION`` um per pixel (2.0 unless set).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Picture
+     - Layout
+     - Size
+   * - ``cdm_demod_placed.png``
+     - demod-p4's placement
+     - 802 x 407 pixels
+   * - ``cdm_demod_routed.png``
+     - The partition's final ECO layout (``eco`` variant) from the clean rebuild on commit 0a11306, with the same 6 hold delay cells and 3 SRAM read-pin buffers as demod-s1
+     - 1,604 x 815 pixels, at 1.0 um per pixel
+   * - ``cdm_top_placed.png``, ``cdm_top_routed.png``
+     - top-r8's placement and final ECO layout
+     - 1,171 x 1,741 pixels
+
+The partition's routed picture is made with ``make -f flow/flow.mk picture LEVEL=cdm_demod FLOW_VARIANT=eco PICTURE_STAGE=routed PICTURE_RESOLUTION=1.0``. It was drawn here with the ORFS command that this target wraps, on a copy of ``eco/6_final.odb`` in a work folder of its own, because the build folder belonged to a running flow. At the default resolution the partition's picture is too small to read.

@@ -62,7 +62,7 @@ The routed figures use the flow's one nominal extraction at both corners, so the
 
 The hold misses are the west-edge input registers, whose input delay of 0 ns counts from the registers' mean clock arrival; the margin of 0.06 ns at global route was used up by extraction. The flow's own static drop analysis read 19.6 mV on VDD (1.6%) and 13.4 mV on VSS at its default activity, against the partition's share of 1.5%.
 
-The abstract for the top was then written from this layout (``make -f flow/flow.mk abstract``), one corner per session, from the layout's constraints less the clock port's driving cell. Its clock-tree arcs are 0.762 to 1.694 ns at slow, 0.512 to 1.114 ns at typical and 0.373 to 0.799 ns at fast, so no view carries another corner's clock. The picture ``cdm_demod_routed.png`` is this layout.
+The abstract for the top was then written from this layout (``make -f flow/flow.mk abstract``), one corner per session, from the layout's constraints less the clock port's driving cell. Its clock-tree arcs are 0.762 to 1.694 ns at slow, 0.512 to 1.114 ns at typical and 0.373 to 0.799 ns at fast, so no view carries another corner's clock. The picture ``cdm_demod_routed.png`` showed this layout until the final ECO layout replaced it (Flow runs, Layout pictures).
 
 Sign-off
 --------
