@@ -4,7 +4,7 @@ LEVEL ?= cdm_demod
 PYTHON ?= python3
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci signoff bench mutants unit long reset-x scan-shift bist-netlist cases place early picture flat flat-test
+.PHONY: ci signoff bench mutants unit long reset-x scan-shift bist-netlist cases place early picture flat flat-test views
 
 # CI: sign-off's function checks, unit tests, the partition through global placement, early sign-off
 ci:
@@ -71,3 +71,8 @@ flat:
 
 flat-test:
 	$(PYTHON) tests/flat/run.py --top-out $(TOP_OUT) --part-out $(PART_OUT)
+
+# Hand-off views of both levels into build/views, from the flow's layout and each level's whole sign-off run
+views:
+	$(PYTHON) scripts/views.py cdm_demod
+	$(PYTHON) scripts/views.py cdm_top

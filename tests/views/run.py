@@ -1,0 +1,99 @@
+#!/usr/bin/env python3
+# Hand-off views on bad inputs
+
+import os
+import shutil
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+SCRIPT = os.path.join(ROOT, "scripts", "views.py")
+LEVEL = "cdm_demod"
+
+# Smallest text that each kind of view check accepts
+CONTENT = {
+    ".gds": "not read in a check-only run",
+    ".lef": f"MACRO {LEVEL}\nEND {LEVEL}\nEND LIBRARY\n",
+    ".lib": f"library ({LEVEL}_slow) {{\n  cell ({LEVEL}) {{\n  }}\n}}\n",
+    ".v": f"module {LEVEL} (clk);\n  input clk;\nendmodule\n",
+    ".spef": f'*SPEF "IEEE 1481-1998"\n*DESIGN "{LEVEL}"\n*D_NET clk 0.001\n*END\n',
+    ".sdc": "create_clock -name clk -period 7.30 [get_ports clk]\n",
+}
+VIEWS = [f"{LEVEL}.gds", f"{LEVEL}.lef", f"{LEVEL}.v", f"{LEVEL}.full.v"] + \
+        [f"{LEVEL}_{corner}.{kind}" for corner in ("slow", "typ", "fast") for kind in ("lib", "spef")] + \
+        [f"{LEVEL}_{mode}.sdc" for mode in ("func", "scan_shift", "bist")]
+
+failures = []
+
+
+def progress(text):
+    print(f"views-test: {text}", flush=True)
+
+
+def run(name, arguments):
+    progress(f"{name}: python3 scripts/views.py {' '.join(arguments)}")
+    result = subprocess.run([sys.executable, SCRIPT] + arguments, cwd=ROOT, capture_output=True, text=True, timeout=120)
+    for line in (result.stdout + result.stderr).splitlines():
+        progress(f"{name}:   {line}")
+    return result.returncode, result.stderr
+
+
+def expect(name, condition, text):
+    progress(f"{name}: {'ok' if condition else 'FAIL'}: {text}")
+    if not condition:
+        failures.append(f"{name}: {text}")
+
+
+def plant(folder, leave_out=(), empty=(), replace=None):
+    os.makedirs(folder)
+    for view in VIEWS:
+        if view in leave_out:
+            continue
+        with open(os.path.join(folder, view), "w") as handle:
+            if view not in empty:
+                handle.write((replace or {}).get(view) or CONTENT[os.path.splitext(view)[1]])
+
+
+def main():
+    work = tempfile.mkdtemp(prefix="views-test-")
+    try:
+        # Stop on empty input folders, before any view is written
+        empty = os.path.join(work, "empty")
+        os.makedirs(empty)
+        out = os.path.join(work, "out")
+        code, errors = run("no inputs", [LEVEL, "--flow-results", empty, "--signoff-out", empty, "--out", out])
+        expect("no inputs", code == 1, f"exit status {code}, expected 1")
+        for label in ("missing GDS:", "missing abstract:", "missing slow timing view:", "missing fast parasitics:",
+                      "missing bist constraints at typ:", "missing sign-off report:"):
+            expect("no inputs", label in errors, f"names '{label}'")
+        expect("no inputs", not os.path.exists(out), "writes no view")
+
+        # Accept a complete set of views
+        good = os.path.join(work, "good")
+        plant(good)
+        code, errors = run("complete", [LEVEL, "--check-only", "--out", good])
+        expect("complete", code == 0, f"exit status {code}, expected 0")
+
+        # Name a missing view, an empty one and one of the wrong kind
+        bad = os.path.join(work, "bad")
+        plant(bad, leave_out=[f"{LEVEL}_bist.sdc"], empty=[f"{LEVEL}_fast.spef"],
+              replace={f"{LEVEL}.lef": "MACRO sg13g2_buf_4\nEND LIBRARY\n"})
+        code, errors = run("bad views", [LEVEL, "--check-only", "--out", bad])
+        expect("bad views", code == 1, f"exit status {code}, expected 1")
+        expect("bad views", f"missing view {LEVEL}_bist.sdc" in errors, "names the missing SDC")
+        expect("bad views", f"empty view {LEVEL}_fast.spef" in errors, "names the empty SPEF")
+        expect("bad views", f"view {LEVEL}.lef is no lef view" in errors, "names the LEF of another cell")
+        expect("bad views", len(errors.strip().splitlines()) == 3, "names nothing else")
+    finally:
+        shutil.rmtree(work)
+
+    if failures:
+        progress(f"FAILED: {len(failures)} expectations")
+        return 1
+    progress("PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
