@@ -185,8 +185,8 @@ foreach side {max min} {
 }
 
 # Time the worst path between registers across the boundary in each
-# direction again without common path pessimism removal. The path ends of a search are freed by the
-# next one, so keep only pins between searches.
+# direction again without common path pessimism removal. The path ends of
+# a search are freed by the next one, so keep only pins between searches.
 step "timing the worst boundary paths without CRPR"
 proc register_clock {pin} {
   set cell [get_cells -quiet -of_objects $pin]
@@ -200,31 +200,45 @@ proc arrival {pin edge} {
   if {$pin in {"" NULL}} { return 0.0 }
   return [format %.4f [get_property $pin arrival_${edge}_rise]]
 }
+
+# Collect the worst path of each direction and check
+set worst {}
 foreach direction {top_to_partition partition_to_top} {
   foreach side {max min} {
-    if {![dict exists $crossings $direction,$side]} {
+    if {[dict exists $crossings $direction,$side]} {
+      lappend worst [list $direction $side {*}[dict get $crossings $direction,$side]]
+    } else {
       emit crossing_none $direction $side
-      continue
     }
-    lassign [dict get $crossings $direction,$side] slack start finish capture role
-    set launch [register_clock $start]
-    set from [expr {$launch eq "" ? $start : [get_cells -of_objects $start]}]
-    set ::sta_crpr_enabled 0
-    set plain [get_property [lindex [find_timing_paths -from $from -to $finish -path_delay $side] 0] slack]
-    set ::sta_crpr_enabled 1
-    set again [get_property [lindex [find_timing_paths -from $from -to $finish -path_delay $side] 0] slack]
-    if {abs($again - $slack) > 1e-3} { error "boundary path $direction $side reads $again on its own against $slack" }
-    set launch_edge [expr {$side eq "max" ? "max" : "min"}]
-    set capture_edge [expr {$side eq "max" ? "min" : "max"}]
-    emit crossing $direction $side [format %.4f $slack] [format %.4f $plain] [get_full_name $start] [get_full_name $finish] \
-      [expr {$launch eq "" ? "port" : [get_full_name $launch]}] [arrival $launch $launch_edge] \
-      [get_full_name $capture] [arrival $capture $capture_edge] $role
-    set report [expr {$side eq "max" ? "crossing_setup.rpt" : "crossing_hold.rpt"}]
-    set channel [open $report a]
-    puts $channel "$direction, common path pessimism removed"
-    close $channel
-    report_checks -from $from -to $finish -path_delay $side -format full_clock_expanded -fields {slew cap input_pin} -digits 3 >> $report
   }
+}
+
+# Switch the removal off once for all of them, since each switch retimes the design
+set plain {}
+set ::sta_crpr_enabled 0
+foreach entry $worst {
+  lassign $entry direction side slack start finish capture role
+  set launch [register_clock $start]
+  set from [expr {$launch eq "" ? $start : [get_cells -of_objects $start]}]
+  lappend plain [get_property [lindex [find_timing_paths -from $from -to $finish -path_delay $side] 0] slack]
+}
+set ::sta_crpr_enabled 1
+foreach entry $worst figure $plain {
+  lassign $entry direction side slack start finish capture role
+  set launch [register_clock $start]
+  set from [expr {$launch eq "" ? $start : [get_cells -of_objects $start]}]
+  set again [get_property [lindex [find_timing_paths -from $from -to $finish -path_delay $side] 0] slack]
+  if {abs($again - $slack) > 1e-3} { error "boundary path $direction $side reads $again on its own against $slack" }
+  set launch_edge [expr {$side eq "max" ? "max" : "min"}]
+  set capture_edge [expr {$side eq "max" ? "min" : "max"}]
+  emit crossing $direction $side [format %.4f $slack] [format %.4f $figure] [get_full_name $start] [get_full_name $finish] \
+    [expr {$launch eq "" ? "port" : [get_full_name $launch]}] [arrival $launch $launch_edge] \
+    [get_full_name $capture] [arrival $capture $capture_edge] $role
+  set report [expr {$side eq "max" ? "crossing_setup.rpt" : "crossing_hold.rpt"}]
+  set channel [open $report a]
+  puts $channel "$direction, common path pessimism removed"
+  close $channel
+  report_checks -from $from -to $finish -path_delay $side -format full_clock_expanded -fields {slew cap input_pin} -digits 3 >> $report
 }
 
 # Measure the clock arrival at every flop and SRAM clock pin, midway between early and late
