@@ -8,10 +8,19 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# West, SW corner: sample link, captured beside the pins
+# West, SW corner: sample link, captured beside the pins. The converter
+# launches on the edge at the clk pin, so the budget counts from the pin. In
+# shift the capture registers take their neighbours' bits and the pins are
+# not timed, so that mode keeps the mean like every other port.
 set samples [get_ports {smp_i[*] smp_q[*] smp_valid smp_cfg}]
-set_input_delay {*}$outside -max 2.9 $samples
-set_input_delay {*}$outside -min 0.0 $samples
+if {[info exists samples_from_mean]} {
+  set_input_delay {*}$outside -max 2.9 $samples
+  set_input_delay {*}$outside -min 0.0 $samples
+  unset samples_from_mean
+} else {
+  set_input_delay -clock clk -max 2.9 $samples
+  set_input_delay -clock clk -min 0.0 $samples
+}
 
 # East: AXI4-Stream to the decoder across the die
 set_input_delay {*}$outside -max 3.6 [get_ports m_axis_tready]

@@ -17,3 +17,6 @@ set_case_analysis 1 [get_ports scan_en]
 # Hold the reset released during shift, because a reset from the pin
 # would clear the chains; capture cycles that use it are not timed here.
 set_case_analysis 1 [get_ports rst_n]
+
+# Count the sample pins from the mean, like the other ports in shift
+set samples_from_mean 1

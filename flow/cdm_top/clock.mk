@@ -34,3 +34,27 @@ export CLOCK_PAD_STAGE = 0.12
 # clock nets are longer, the hook's estimate of 4.215 to 4.492 ns became
 # 3.333 to 4.103 ns in the flat check, and the skew 0.770 ns (top-r6).
 export CLOCK_WIRE_LAYER = Metal4
+
+# Delay line on the sample inputs: long cells for the bulk and up to two
+# short ones to trim it, sized after a trial of six long cells. A short cell
+# is about 0.41 of a long one at slow and at fast in the kit's Liberty.
+export SAMPLE_DELAY_PORTS = smp_i[*] smp_q[*] smp_valid smp_cfg
+export SAMPLE_DELAY_CELL = sg13g2_dlygate4sd3_1
+export SAMPLE_TRIM_CELL = sg13g2_dlygate4sd1_1
+export SAMPLE_TRIM_RATIO = 0.41
+export SAMPLE_DELAY_TRIAL = 6
+
+# Placed trunk from the SW clk pin north in the west column to a split at
+# the partitions' mean pin height, equal arms to their clk pins, and a
+# shared segment with a route and trim chain to each of the top's tap
+# groups. Off by default: the stock tree with padding is the signed-off one.
+CLOCK_TRUNK ?= 0
+export CLOCK_TRUNK
+export CLOCK_PORT = clk
+export CLOCK_TAP_BUFFER = sg13g2_buf_16
+export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
+export CLOCK_TRIM_BUFFER = sg13g2_buf_8
+export CLOCK_TRUNK_STEP = 300
+export CLOCK_TRUNK_X = 230
+export CLOCK_SW_TOP = 500
+export CLOCK_EAST_CHANNEL_Y = 1638.6

@@ -1,21 +1,5 @@
 # Macro clock taps after the tree
 
-# Return the latest clock-tree arc of a hardened block's view at the slow
-# corner, in ns: the arrival at its registers, where the earliest arc is
-# that of its early SRAMs and clock gates.
-proc ::block_latency {master} {
-  foreach file $::env(SLOW_LIB_FILES) {
-    if {![string match ${master}_* [file tail $file]]} continue
-    set handle [open $file]
-    set text [read $handle]
-    close $handle
-    if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> latency]} {
-      return $latency
-    }
-  }
-  error "no clock-tree arc in the slow view of $master"
-}
-
 # Clock each SRAM from the ungated tap whose arrival, plus its own buffer,
 # lies SRAM_CLOCK_ADVANCE before the registers' mean. The early clock gives the
 # SRAMs' long input hold, and their read data reach the capture flops sooner.
@@ -24,6 +8,7 @@ proc ::block_latency {master} {
 set macro_pins $::sram_clock_pins
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || [string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  if {[info exists ::trunk_blocks] && [$inst getName] in $::trunk_blocks} continue
   set iterm [$inst findITerm clk]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
   set pin_arrival [::slow_arrival [get_pins [$inst getName]/clk]]

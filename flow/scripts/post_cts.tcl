@@ -28,6 +28,22 @@ proc ::slow_arrival {pin} {
   return [expr {[dict get [lindex [dict values $times] 0] slow] * 1e9}]
 }
 
+# Return the latest clock-tree arc of a hardened block's view at the slow
+# corner, in ns: the arrival at its registers, where the earliest arc is
+# that of its early SRAMs and clock gates.
+proc ::block_latency {master} {
+  foreach file $::env(SLOW_LIB_FILES) {
+    if {![string match ${master}_* [file tail $file]]} continue
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> latency]} {
+      return $latency
+    }
+  }
+  error "no clock-tree arc in the slow view of $master"
+}
+
 # Split the loads of any tree buffer that drives more than CTS_CLUSTER_SIZE,
 # in groups by position, each behind a copy of that buffer. The tree builder
 # leaves out a level where the H-tree's segment is shorter than its unit,
@@ -82,11 +98,16 @@ set values [dict values $latencies]
 set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 puts [format "Clock: %d registers, mean %.3f, earliest %.3f, latest %.3f ns at slow" [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 
+# Build the trunk above the taps that the pre-tree hook set up
+set here [file dirname [info script]]
+if {[info exists ::trunk_blocks]} {
+  source $here/clock_trunk.tcl
+}
+
 # Hang the SRAMs and partitions on their taps, and pad the early registers,
 # in the order that CLOCK_MACROS_LAST gives. With the macros last, their
 # taps aim at the registers' mean after padding, which the partitions'
 # registers missed by 0.4 ns when the top's macros came first.
-set here [file dirname [info script]]
 if {[info exists ::env(CLOCK_MACROS_LAST)] && $::env(CLOCK_MACROS_LAST)} {
   source $here/clock_pads.tcl
   set values [dict values [::slow_latencies]]
@@ -104,6 +125,11 @@ foreach part $::env(FLOW_SDC_PARTS) {
   source $part
 }
 estimate_parasitics -placement
+
+# Delay the sample inputs, now that the tree's latencies are known
+if {[info exists ::env(SAMPLE_DELAY_PORTS)]} {
+  source $here/sample_delay.tcl
+}
 repair_timing_helper
 detailed_placement
 global_connect

@@ -22,3 +22,8 @@ if {[info exists ::env(CLOCK_WIRE_LAYER)]} {
   set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
   puts "Clock wires estimated on $::env(CLOCK_WIRE_LAYER)"
 }
+
+# Gather the sinks into tap groups where the level has a placed trunk
+if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK)} {
+  source [file join [file dirname [info script]] clock_taps.tcl]
+}
