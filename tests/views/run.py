@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Hand-off views on bad inputs
 
+import json
 import os
 import shutil
 import subprocess
@@ -10,6 +11,7 @@ import tempfile
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 SCRIPT = os.path.join(ROOT, "scripts", "views.py")
 LEVEL = "cdm_demod"
+CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
 
 # Smallest text that each kind of view check accepts
 CONTENT = {
@@ -22,7 +24,7 @@ CONTENT = {
 }
 VIEWS = [f"{LEVEL}.gds", f"{LEVEL}.lef", f"{LEVEL}.v", f"{LEVEL}.full.v"] + \
         [f"{LEVEL}_{corner}.{kind}" for corner in ("slow", "typ", "fast") for kind in ("lib", "spef")] + \
-        [f"{LEVEL}_{mode}.sdc" for mode in ("func", "scan_shift", "bist")]
+        [f"{LEVEL}_{mode}_{corner}.sdc" for mode in ("func", "scan_shift", "bist") for corner in ("slow", "typ", "fast")]
 
 failures = []
 
@@ -69,6 +71,26 @@ def main():
             expect("no inputs", label in errors, f"names '{label}'")
         expect("no inputs", not os.path.exists(out), "writes no view")
 
+        # Stop when sign-off judged another database than the flow's
+        flow, signoff = os.path.join(work, "flow"), os.path.join(work, "signoff")
+        inputs = [os.path.join(flow, name) for name in ("6_final.gds", "6_final.odb", f"{LEVEL}.lef")] + \
+                 [os.path.join(flow, f"{LEVEL}_{corner}.lib") for corner in ("slow", "typ", "fast")] + \
+                 [os.path.join(signoff, "layout", "final.odb")] + \
+                 [os.path.join(signoff, "parasitics", f"{corner}.spef") for corner in CORNERS] + \
+                 [os.path.join(signoff, "timing", mode, corner, name) for mode in ("func", "scan_shift", "bist")
+                  for corner in CORNERS for name in ("sta.tcl", "effective.sdc")]
+        for path in inputs:
+            os.makedirs(os.path.dirname(path), exist_ok=True)
+            with open(path, "w") as handle:
+                handle.write("planted\n")
+        odb = os.path.relpath(os.path.join(flow, "6_final.odb"), ROOT)
+        with open(os.path.join(signoff, "report.json"), "w") as handle:
+            json.dump({"verdict": "PASS", "inputs": {odb: "0" * 64}}, handle)
+        code, errors = run("other layout", [LEVEL, "--flow-results", flow, "--signoff-out", signoff, "--out", out])
+        expect("other layout", code == 1, f"exit status {code}, expected 1")
+        expect("other layout", "is not the database that sign-off judged" in errors, "names the database")
+        expect("other layout", not os.path.exists(out), "writes no view")
+
         # Accept a complete set of views
         good = os.path.join(work, "good")
         plant(good)
@@ -77,11 +99,11 @@ def main():
 
         # Name a missing view, an empty one and one of the wrong kind
         bad = os.path.join(work, "bad")
-        plant(bad, leave_out=[f"{LEVEL}_bist.sdc"], empty=[f"{LEVEL}_fast.spef"],
+        plant(bad, leave_out=[f"{LEVEL}_bist_typ.sdc"], empty=[f"{LEVEL}_fast.spef"],
               replace={f"{LEVEL}.lef": "MACRO sg13g2_buf_4\nEND LIBRARY\n"})
         code, errors = run("bad views", [LEVEL, "--check-only", "--out", bad])
         expect("bad views", code == 1, f"exit status {code}, expected 1")
-        expect("bad views", f"missing view {LEVEL}_bist.sdc" in errors, "names the missing SDC")
+        expect("bad views", f"missing view {LEVEL}_bist_typ.sdc" in errors, "names the missing SDC")
         expect("bad views", f"empty view {LEVEL}_fast.spef" in errors, "names the empty SPEF")
         expect("bad views", f"view {LEVEL}.lef is no lef view" in errors, "names the LEF of another cell")
         expect("bad views", len(errors.strip().splitlines()) == 3, "names nothing else")
