@@ -674,6 +674,10 @@ module tb_cdm_top;
     if (telemetry_edges.size() < minimum) fail($sformatf("%0d telemetry packets, at least %0d expected", telemetry_edges.size(), minimum));
   endtask
 
+  // Packets of 8 words start 14 cycles after the second of their two reads, and the nominal case
+  // reads every 128 cycles, so this delay drops the reset pulse 2 cycles after the next read.
+  localparam int READ_AFTER_PACKET = 116;
+
   // Runs
   initial begin
     int unsigned mark;
@@ -762,6 +766,23 @@ module tb_cdm_top;
         mark = cycle;
         wait_payload(1024, 185000, "payload after the reset");
         if (last_dropped != 0) fail($sformatf("dropped count %0d after the reset, the word at the second edge was taken", last_dropped));
+
+        // a reset pulse between two edges while a lockstep read is in flight
+        wait_data_packet_start();
+        wait_cycles(READ_AFTER_PACKET);
+        rst_n = 1'b0;
+        #(period_ns * 3.0 / 8.0);
+        rst_n = 1'b1;
+        aligned_seen = 0;
+        data_allowed = 0;
+        identified = 0;
+        last_dropped = 0;
+        data_words = 16;
+        wait_cycles(4);
+        configure_short_frames();
+        mark = cycle;
+        wait_alignments(3, mark + 30000, "realignment after the reset pulse");
+        wait_payload(512, mark + 36000, "payload after the reset pulse");
       end
 
       "restart": begin

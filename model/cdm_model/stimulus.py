@@ -258,12 +258,14 @@ def ppm_slip_top(out_dir):
 
 
 # Numerics run of the top: band 0 loud, fast and ahead of the others by more than half a frame, with
-# a carrier offset that turns its NCO, a damaged marker in band 1, register writes to every target,
-# and restarts and a gain change in mid-traffic. Telemetry is requested every REQUEST_SPACING cycles.
+# a carrier offset that turns its NCO, damaged markers in bands 1 and 2, register writes to every
+# target, restarts and a gain change in mid-traffic, and a loss of frame lock in band 2 by a shorter
+# frame length written in mid-frame. Telemetry is requested every REQUEST_SPACING cycles.
 NUMERICS_SAMPLES = 64000
 NUMERICS_AMPLITUDES = (1000, 200, 200, 230)
 REQUEST_SPACING = 320
 REQUEST_ORDER = (1, 2, 3, 0, 4, 5)
+LOSS_WRITE = 40090
 NUMERICS_LOOP_SETTINGS = (
     (0x42, 0xFF, 0x0500, 0x54, 200, 150),
     (0x31, 0x84, 0xFFF0, 0x65, 230, 170),
@@ -282,17 +284,25 @@ def numerics_packets():
         packets.append((60 + 20 * k, level.config_packet(k, 0x10, list(settings))))
     packets.append((160, level.config_packet(level.TARGET_ALL_BANDS, level.BAND_COMMAND, [1])))
     # Band 0 first holds its carrier loop nearly open while its NCO turns at 2% of the symbol rate,
-    # so its derotator saturates, then takes working gains and a restart. Band 2 restarts last, so
-    # it is the last band to lock before the realignment.
+    # so its derotator saturates, then takes working gains and a restart. Band 2 loses frame lock
+    # after the restarts of bands 1 and 3, so it is the last band to lock before the realignment.
     changes = {
         9000: level.config_packet(0, 0x11, [0x63, 197]),
         9100: level.config_packet(0, level.BAND_COMMAND, [1]),
         30000: level.config_packet(2, 0x11, [0x62]),
         36000: level.config_packet(1, level.BAND_COMMAND, [1]),
         37500: level.config_packet(3, level.BAND_COMMAND, [1]),
-        43000: level.config_packet(2, level.BAND_COMMAND, [1]),
         40500: level.config_packet(0, 0x10, [0x41]),
     }
+    # Band 2 passes over its damaged marker of frame 3 as a first miss and is given a longer frame, so
+    # it also passes the marker of frame 4. The stream's own 256 bytes, written back at LOSS_WRITE,
+    # then end the frame at once at a count that leaves one dibit to a full word, and lock is lost
+    # with that dibit held back. The wr_addr telemetry that follows shows that no word was written, and
+    # the marker count goes on past 4 when the band locks again.
+    # Each of these packets takes the place of one telemetry request, so the samples keep their cycles.
+    changes[33040] = level.config_packet(2, level.BAND_FRAME_BYTES, [512])
+    changes[LOSS_WRITE] = level.config_packet(2, level.BAND_FRAME_BYTES, [256])
+    changes[40400] = level.config_packet(level.TARGET_TOP, level.TOP_COMMAND, [0x0504])
     changes[27000] = level.config_packet(level.TARGET_TOP, level.TOP_COMMAND, [0x0002])
     packets += sorted(changes.items())
     busy = set(changes)
@@ -322,7 +332,7 @@ def numerics_top(out_dir, taps):
     bands = []
     for k in range(4):
         stream = level.band_stream(k, frames, frame_bytes, seed=51)
-        if k == 1:
+        if k in (1, 2):
             # damage the marker of frame 3 in 3 bits, which the locked band passes over as a first miss
             stream = bytearray(stream)
             stream[3 * frame_bytes] ^= 0x07
@@ -330,7 +340,10 @@ def numerics_top(out_dir, taps):
         bands.append(Band(k, stream, 16 * delays[k] + fractions[k] + 40, ppm=ppms[k], carrier=carriers[k],
                           phase=phases[k], seed=500 + k))
     samples = top_samples(bands, NUMERICS_SAMPLES, noise=1.5, seed=24, amplitudes=NUMERICS_AMPLITUDES)
-    entries, values, _ = top_trace.trace(samples, numerics_packets(), taps)
+    entries, values, models = top_trace.trace(samples, numerics_packets(), taps)
+    if models[2].lock_losses != [15]:
+        raise SystemExit(f"band 2 lost lock with its packer at slots {models[2].lock_losses}, not once at slot 15; "
+                         "move LOSS_WRITE into the symbol before a count of 15 modulo 16")
     write_entries(out_dir / "top_numerics.smp.hex", "top_numerics", entries, 7)
     # Band 0 leads by more than half a frame, so it is fresh together with the others' previous frame.
     extra = {PARAM_DELAY_WORDS + k: delays[k] + 3 for k in range(4)}

@@ -33,6 +33,7 @@ class BandModel:
         self.fifo = DeskewFifo()
         self.markers = 0
         self.restart_seen = 0
+        self.lock_losses = []
 
     def tick(self, write=None, sample=None):
         """Advance one clock with the write and the sample that the port registers hold in this cycle."""
@@ -50,7 +51,12 @@ class BandModel:
                        1 if sample else 0, sample[0] if sample else 0, sample[1] if sample else 0)
         self.fifo.step(restart, self.packer.word_valid, self.packer.word, self.packer.word_mark)
         self.packer.step(self.sync.dibit_valid, self.sync.dibit, self.sync.marker, restart)
+        locked = self.sync.frm_lock
         self.sync.step(sym_valid, dibit, restart, frame_bytes)
+
+        # note the packer slot that the dropped dibit of a lost lock would have taken
+        if locked and not self.sync.frm_lock and not restart:
+            self.lock_losses.append(self.packer.position)
         if restart:
             self.markers = 0
         elif marker_written:
