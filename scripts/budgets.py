@@ -200,12 +200,12 @@ def plan(args):
                 lines = []
                 for name, way, members in GROUPS[level]:
                     objects = " ".join(f"{member}[*]" if ports[member][1] != [member] else member for member in members)
-                    lines.append(f"{level}:{name}\t{'from' if way == 'in' else 'to'}\t{objects}")
+                    lines.append(f"{level}:{name}\t{'from' if way == 'in' else 'to'}\tports\t{objects}")
                 if level == TOP:
                     for name, way, members in GROUPS[PARTITION]:
                         bits = [f"{instance}/{member}" + ("[*]" if part_ports[member][1] != [member] else "")
                                 for instance in instances for member in members]
-                        lines.append(f"{PARTITION}@{TOP}:{name}\t{'to' if way == 'in' else 'through'}\t{' '.join(bits)}")
+                        lines.append(f"{PARTITION}@{TOP}:{name}\t{'to' if way == 'in' else 'through'}\tpins\t{' '.join(bits)}")
                 references = sorted({budget["reference"] for budget in budgets.values() if budget["reference"]})
                 sessions.append({
                     "level": level, "mode": mode, "corner": short, "name": f"{level}/{mode}/{short}",

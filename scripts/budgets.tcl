@@ -59,12 +59,8 @@ step "timing the port groups"
 set groups [open $env(BUDGET_GROUPS)]
 foreach line [split [read $groups] \n] {
   if {$line eq ""} continue
-  lassign [split $line \t] name how objects
-  if {$how in {from to}} {
-    set targets [get_ports $objects]
-  } else {
-    set targets [get_pins $objects]
-  }
+  lassign [split $line \t] name how kind objects
+  set targets [get_$kind $objects]
   foreach {side word} {max setup min hold} {
     # Read the path before the report, since the next search frees it
     set paths [find_timing_paths -$how $targets -path_delay $side -group_path_count 1 -endpoint_path_count 1]
