@@ -1,7 +1,7 @@
 Hand-off views
 ==============
 
-Aalborg-CDM is handed over as two hardened levels. The top ``cdm_top`` is one block of 2,130.24 x 3,280 um that holds four copies of the partition ``cdm_demod`` (``u_band0`` to ``u_band3``), and the partition is handed over too, so that you can time the top flat or check a copy alone. Each level has the same set of views: its layout, an abstract and timing models for placing and timing it as a block, its final netlists, the parasitics and the constraints that sign-off used. This page says where each view comes from, what it leaves out, and which port budgets the top must honour at every partition.
+Aalborg-CDM is handed over as two hardened levels. The top ``cdm_top`` is one block of 2,130.24 x 3,280 um that holds four copies of the partition ``cdm_demod`` (``u_band0`` to ``u_band3``), and the partition is handed over too, so that you can time the top flat or check a copy alone. Each level has the same set of views: its layout, an abstract and timing models for placing and timing it as a block, its final netlists, the parasitics and the constraints that sign-off used.
 
 Building the views
 ------------------
@@ -18,7 +18,7 @@ You can check a folder of views that you received without building anything::
 
     python3 scripts/views.py cdm_top --check-only --out path/to/views
 
-``python3 tests/views/run.py`` shows the script failing on bad inputs in under a second. It runs it on empty input folders, which must stop it with each missing input named and no view written, and on planted inputs whose database has another hash than the one in sign-off's report, which must stop it in the same way. It then checks a complete set of small planted views, which must pass, and a set with one view missing, one empty and a LEF of another cell, which must name exactly those three.
+``python3 tests/views/run.py`` shows the script failing on bad inputs in under a second. It runs it on empty input folders, which must stop it with each missing input named and no view written, and on planted inputs whose database has another hash than the one in sign-off's report, which must stop it in the same way. It runs the GDS check on three small generated tops with four placements of a block, which must pass when the block's layout is merged, and fail when the block's cell is empty or differs from the block's own GDS. It then checks a complete set of small planted views, which must pass, and a set with one view missing, one empty and a LEF of another cell, which must name exactly those three.
 
 Views
 -----
@@ -53,7 +53,7 @@ Every file is in ``build/views/LEVEL/``, where LEVEL is ``cdm_demod`` or ``cdm_t
      - the constraints of each mode (``func``, ``scan_shift``, ``bist``) at each corner as sign-off read them, with the port budgets resolved to the register that they count from
      - sign-off's ``timing/MODE/CORNER/effective.sdc``, written back by its timer after it sourced the files in ``constraints/LEVEL``, with the loads converted to pF
 
-The partition's Liberty and LEF come from the flow, which writes them for the top's own flow and sign-off, so the top was built and signed off on exactly these files. The flow times that model on its own extraction of the ECO layout (``6_final.spef``), with the kit's nominal RC at every corner, and with the constraints of the flow (clock and ports, without case analysis, so ``scan_en`` has arcs). The top's Liberty is made by the same commands on sign-off's parasitics and libraries of each corner and on its ``func`` constraints, in which ``test_mode`` and ``scan_en`` are held at 0. ``scripts/views.py cdm_demod --write-models`` makes the partition's models in this way too. On the rebuilt partition's ECO layout its arcs were up to 0.15 ns slower than the flow's at slow and up to 0.055 ns faster at fast, which is the difference between sign-off's maximum and minimum RC and the flow's nominal RC.
+The partition's Liberty and LEF come from the flow, which writes them for the top's own flow and sign-off, so the top was built and signed off on exactly these files. The flow times that model on its own extraction of the ECO layout (``6_final.spef``), with the kit's nominal RC at every corner, and with the constraints of the flow (clock and ports, without case analysis, so ``scan_en`` has arcs). The top's Liberty is made by the same commands on sign-off's parasitics and libraries of each corner and on its ``func`` constraints, in which ``test_mode`` and ``scan_en`` are held at 0. ``scripts/views.py cdm_demod --write-models`` makes the partition's models in this way too. On the rebuilt partition's ECO layout the arcs made so were up to 0.15 ns slower than the flow's at slow and up to 0.055 ns faster at fast, because sign-off's maximum and minimum RC replace the flow's nominal RC. For the top, the script also checks the partition's LEF, Liberty and GDS in the flow against the hashes that the top's sign-off recorded for them.
 
 Sign-off's SDC depends on the netlist and the corner, because each port delay names the register clock pin nearest the mean clock arrival at that corner (``-reference_pin``). Use it with ``LEVEL.v`` or ``LEVEL.full.v`` and the SPEF of the same corner. Sign-off's timer writes the file in its own command units, with capacitance in fF, and the file does not say so. The script therefore divides every load by 1,000 to give the library's pF, stops on any other capacitance that it finds, and names the source in the file's first line. The comments that give the reason for each exception are in ``constraints/LEVEL``, not in the written-back file.
 
@@ -73,18 +73,412 @@ What the views do not cover
 Port budgets
 ------------
 
-Each partition port except ``clk``, ``rst_n``, ``test_mode`` and ``scan_en`` is registered inside the partition within about 50 um of its pin, and the top registers the other end. Both levels count their port delays from the mean clock arrival at their own registers, and the two means may differ by 0.3 ns. The partition keeps 2.2 ns of the 7.30 ns cycle at every registered port, and its SDC gives the outside 4.88 ns. The reset and the test controls reach many registers without a port register, so the partition keeps 4.08 ns for them and gives the outside 3.0 ns. Every minimum delay is 0. The top must deliver each input to the partition pins within these figures of its own mean arrival, and take each output from them in the same way. The derivation of the shares is in the specification (section Port budgets).
+Each partition port except ``clk``, ``rst_n``, ``test_mode`` and ``scan_en`` is registered inside the partition within about 50 um of its pin, and the top registers the other end. Both levels count their port delays from the mean clock arrival at their own registers, and the two means may differ by 0.3 ns. The partition keeps 2.2 ns of the 7.30 ns cycle at every registered port, and its SDC gives the outside 4.88 ns. The reset and the test controls reach many registers without a port register, so the partition keeps 4.08 ns for them and gives the outside 3.0 ns. Every minimum delay is 0. The top must bring each input to the partition's pin within the input delay of the partition's mean clock arrival, and take each output from the pin within the output delay. Because the two means may differ by 0.3 ns, the top keeps its side of a registered port within 4.58 ns of its own mean arrival. The derivation of the shares is in the specification (section Port budgets).
 
 At the top, the converter launches the sample link on its own clock edge, which is the edge at the ``clk`` pin, so ``smp_*`` counts from the pin with 2.9 ns late and 0 early. The AXI4-Stream port counts from the mean arrival with 3.6 ns in both directions, and the test pins on the south edge keep 1.5 ns outside. ``rst_n`` is asynchronous and released by the synchroniser, so it has no input delay. Its assertion is bounded to 7.30 ns by a delay limit.
 
-The slack below is measured by ``scripts/budgets.py`` with OpenSTA on each level's sign-off output, in every mode at slow and fast. Each session reads the libraries, the final netlist, the written-back constraints and the parasitics that sign-off used for that mode and corner, and times the worst setup and hold path from each group of input ports and to each group of output ports. For each partition group it also gives the top's side, the worst path that the top's sign-off times to (inputs) or through (outputs) that group's pins on the four copies. That side is timed on the partition's Liberty model and is therefore an estimate. To make the tables again, for example after the release run, type::
+The slack below is measured by ``scripts/budgets.py`` with OpenSTA on each level's sign-off output, in every mode at slow and fast. Each session reads the libraries, the final netlist, the written-back constraints and the parasitics that sign-off used for that mode and corner, and times the worst setup and hold path from each group of input ports and to each group of output ports. For each partition group it also gives the top's side, the worst path that the top's sign-off times to (inputs) or through (outputs) that group's pins on the four copies. That side is timed on the partition's Liberty model and is therefore an estimate. A group reads ``held`` when case analysis holds all its ports, and ``no path`` when no timed path starts or ends at them, as for the partition's ``test_mode``, which it does not read, beside ``scan_en``, which every mode holds. To make the tables again, for example after the release run, type::
 
     python3 scripts/budgets.py --run cdm_demod=NAME --run cdm_top=NAME
 
-The script stops without touching this page when a sign-off output is missing, a port is in no group, a group's ports have different budgets, or a session warns or fails. With ``--levels cdm_demod`` it measures the partition alone and marks the top's figures as not measured. Reports and logs go to ``build/budgets/LEVEL/MODE/CORNER``.
+The script stops without touching this page when a sign-off output is missing, a port is in no group, a group's ports have different budgets, a driver of a loaded net has no parasitics, or a session warns or fails. With ``--levels cdm_demod`` it measures the partition alone and marks the top's figures as not measured. Reports and logs go to ``build/budgets/LEVEL/MODE/CORNER``.
 
 .. Start of the generated budget tables
 
-Not yet generated.
+The two tables below are generated by ``scripts/budgets.py`` from the sign-off output of ``cdm_demod`` (output ``build/signoff/cdm_demod``, SIGNOFF PASS, layout ``6_final.odb`` with SHA-256 5314f8e342b6). Each slack (ns) is the worst over the level's modes, and a mode other than ``func`` is named beside it. ``held`` means that case analysis holds every port of the group in every mode. ``cdm_top`` had no sign-off output when they were generated, so its figures read not measured.
+
+At ``cdm_demod`` the port delays of ``func`` count from ``u_cfg.car_freq[1]$_DFFE_PN0P_/CLK``, whose clock arrives at 1.908 ns at slow, and from ``u_chain.u_derotator.q_cos[7]$_DFF_PN0_/CLK``, whose clock arrives at 0.822 ns at fast.
+
+Ports of the partition ``cdm_demod``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Dir
+     - Delay max / min (ns)
+     - Counted from
+     - Side
+     - Setup slow
+     - Hold slow
+     - Setup fast
+     - Hold fast
+   * - Subband samples
+     - ``sb_i``, ``sb_q``, ``sb_valid``
+     - in
+     - 4.88 / 0.00
+     - mean arrival
+     - partition
+     - +0.869
+     - +0.124
+     - +1.660
+     - +0.017
+   * -
+     -
+     -
+     -
+     -
+     - top (estimate)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - Configuration writes
+     - ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 4.88 / 0.00
+     - mean arrival
+     - partition
+     - +0.805
+     - +0.122
+     - +1.653
+     - +0.020
+   * -
+     -
+     -
+     -
+     -
+     - top (estimate)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - FIFO read request
+     - ``rd_en``, ``rd_addr``
+     - in
+     - 4.88 / 0.00
+     - mean arrival
+     - partition
+     - +0.596
+     - +0.295
+     - +1.643
+     - +0.056
+   * -
+     -
+     -
+     -
+     -
+     - top (estimate)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - FIFO read data
+     - ``rd_data``, ``rd_mark``
+     - out
+     - 4.88 / 0.00
+     - mean arrival
+     - partition
+     - +0.708
+     - +0.520
+     - +1.671
+     - +0.175
+   * -
+     -
+     -
+     -
+     -
+     - top (estimate)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - Writer state
+     - ``wr_addr``, ``mark_addr``, ``mark_seen``
+     - out
+     - 4.88 / 0.00
+     - mean arrival
+     - partition
+     - +0.762
+     - +0.598
+     - +1.668
+     - +0.214
+   * -
+     -
+     -
+     -
+     -
+     - top (estimate)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - Locks and overflow
+     - ``tim_lock``, ``car_lock``, ``frm_lock``, ``fifo_ovf``
+     - out
+     - 4.88 / 0.00
+     - mean arrival
+     - partition
+     - +1.224
+     - +0.570
+     - +1.822
+     - +0.198
+   * -
+     -
+     -
+     -
+     -
+     - top (estimate)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - Status address
+     - ``st_addr``
+     - in
+     - 4.88 / 0.00
+     - mean arrival
+     - partition
+     - +0.846
+     - +0.434
+     - +1.725
+     - +0.099
+   * -
+     -
+     -
+     -
+     -
+     - top (estimate)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - Status data
+     - ``st_data``
+     - out
+     - 4.88 / 0.00
+     - mean arrival
+     - partition
+     - +0.955
+     - +0.558
+     - +1.733
+     - +0.193
+   * -
+     -
+     -
+     -
+     -
+     - top (estimate)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - BIST start
+     - ``bist_start``
+     - in
+     - 4.88 / 0.00
+     - mean arrival
+     - partition
+     - +1.313
+     - +0.249
+     - +1.846
+     - +0.066
+   * -
+     -
+     -
+     -
+     -
+     - top (estimate)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - BIST result
+     - ``bist_done``, ``bist_fail``
+     - out
+     - 4.88 / 0.00
+     - mean arrival
+     - partition
+     - +0.899
+     - +0.765
+     - +1.714
+     - +0.273
+   * -
+     -
+     -
+     -
+     -
+     - top (estimate)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - Scan input
+     - ``scan_in``
+     - in
+     - 4.88 / 0.00
+     - mean arrival
+     - partition
+     - +1.032
+     - +0.300
+     - +1.726
+     - +0.077
+   * -
+     -
+     -
+     -
+     -
+     - top (estimate)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - Scan output
+     - ``scan_out``
+     - out
+     - 4.88 / 0.00
+     - mean arrival
+     - partition
+     - +1.055
+     - +0.585
+     - +1.752
+     - +0.203
+   * -
+     -
+     -
+     -
+     -
+     - top (estimate)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - Reset
+     - ``rst_n``
+     - in
+     - 3.00 / 0.00
+     - mean arrival
+     - partition
+     - +0.329
+     - +0.557
+     - +2.712
+     - +0.153
+   * -
+     -
+     -
+     -
+     -
+     - top (estimate)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - Test controls
+     - ``test_mode``, ``scan_en``
+     - in
+     - 3.00 / 0.00
+     - mean arrival
+     - partition
+     - no path
+     - no path
+     - no path
+     - no path
+   * -
+     -
+     -
+     -
+     -
+     - top (estimate)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+
+Ports of the top ``cdm_top``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Dir
+     - Delay max / min (ns)
+     - Counted from
+     - Side
+     - Setup slow
+     - Hold slow
+     - Setup fast
+     - Hold fast
+   * - Sample link
+     - ``smp_i``, ``smp_q``, ``smp_valid``, ``smp_cfg``
+     - in
+     - not measured
+     - not measured
+     - top
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - AXI4-Stream ready
+     - ``m_axis_tready``
+     - in
+     - not measured
+     - not measured
+     - top
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - AXI4-Stream data
+     - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
+     - out
+     - not measured
+     - not measured
+     - top
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - Test controls
+     - ``test_mode``, ``scan_en``
+     - in
+     - not measured
+     - not measured
+     - top
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - BIST start
+     - ``bist_start``
+     - in
+     - not measured
+     - not measured
+     - top
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - BIST result
+     - ``bist_done``, ``bist_fail``
+     - out
+     - not measured
+     - not measured
+     - top
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - Scan input
+     - ``scan_in``
+     - in
+     - not measured
+     - not measured
+     - top
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - Scan output
+     - ``scan_out``
+     - out
+     - not measured
+     - not measured
+     - top
+     - not measured
+     - not measured
+     - not measured
+     - not measured
 
 .. End of the generated budget tables

@@ -65,7 +65,9 @@ def read_config(path):
     if "odb" not in files or "gds" not in files or not modes:
         raise Failure(f"{path} names no files.odb, files.gds or [[mode]]")
     blocks = {macro["name"]: expand(macro["gds"], variables) for macro in config.get("macro", []) if "gds" in macro}
-    return variables, files, modes, blocks
+    views = [expand(path, variables) for macro in config.get("macro", [])
+             for path in [macro.get("lef"), macro.get("gds"), *macro.get("lib", {}).values()] if path]
+    return variables, files, modes, blocks, views
 
 
 def views_of(level, modes):
@@ -156,7 +158,7 @@ def copy(source, target):
     shutil.copyfile(source, target)
 
 
-def build(args, level, files, modes, flow_results, signoff_out, out):
+def build(args, level, files, modes, block_views, flow_results, signoff_out, out):
     """Every view into out, from the flow's results and sign-off's output."""
     own_models = level != PARTITION or args.write_models
     layout = os.path.join(signoff_out, "layout")
@@ -181,6 +183,15 @@ def build(args, level, files, modes, flow_results, signoff_out, out):
     verdict = judged.get("verdict", "no verdict")
     progress(f"sign-off of {level} in {show(signoff_out)}: {verdict}")
     notes = []
+    for path in block_views:
+        digest = judged.get("inputs", {}).get(path)
+        if digest is None:
+            notes.append(f"sign-off's report holds no hash of {path}, so that block view was not compared")
+            progress(notes[-1])
+        elif not os.path.isfile(absolute(path)) or sha256(absolute(path)) != digest:
+            raise Failure(f"{path} is not the block view that sign-off read in {signoff_out}")
+        else:
+            progress(f"{path} is the block view that sign-off read")
     for label, path in (("database", odb), ("GDS", gds)):
         digest = judged.get("inputs", {}).get(os.path.relpath(path, ROOT))
         if digest is None and label == "GDS":
@@ -351,7 +362,7 @@ def main():
     config = absolute(args.config or f"signoff/{level}.toml")
     out = absolute(args.out or f"build/views/{level}")
     try:
-        variables, files, modes, blocks = read_config(config)
+        variables, files, modes, blocks, block_views = read_config(config)
         if args.check_only:
             progress(f"checking the views of {level} in {out}")
             problems = check_views(out, level, modes)
@@ -360,7 +371,7 @@ def main():
             signoff_out = absolute(args.signoff_out or f"build/signoff/{level}")
             progress(f"{level}: layout variant {variables.get('variant', '(none)')} from {show(flow_results)}, "
                      f"sign-off output {show(signoff_out)}")
-            macros, physical = build(args, level, files, modes, flow_results, signoff_out, out)
+            macros, physical = build(args, level, files, modes, block_views, flow_results, signoff_out, out)
             problems = check_views(out, level, modes, macros, physical, blocks)
     except Failure as failure:
         problems = str(failure).splitlines()

@@ -27,6 +27,8 @@ VIEWS = [f"{LEVEL}.gds", f"{LEVEL}.lef", f"{LEVEL}.v", f"{LEVEL}.full.v"] + \
         [f"{LEVEL}_{mode}_{corner}.sdc" for mode in ("func", "scan_shift", "bist") for corner in ("slow", "typ", "fast")]
 
 failures = []
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+import views  # noqa: E402
 
 
 def progress(text):
@@ -55,6 +57,27 @@ def plant(folder, leave_out=(), empty=(), replace=None):
         with open(os.path.join(folder, view), "w") as handle:
             if view not in empty:
                 handle.write((replace or {}).get(view) or CONTENT[os.path.splitext(view)[1]])
+
+
+def write_gds(path, cells, placements):
+    """A layout with a box of the given size (in nm) in each cell, or none, and each top's placements of a cell."""
+    import klayout.db as db
+    layout = db.Layout()
+    layout.dbu = 0.001
+    layer = layout.layer(8, 0)
+    made = {}
+    for name, size in cells.items():
+        made[name] = layout.create_cell(name)
+        if size:
+            leaf = layout.create_cell(f"{name}_leaf")
+            leaf.shapes(layer).insert(db.Box(0, 0, 10, 10))
+            made[name].shapes(layer).insert(db.Box(0, 0, *size))
+            made[name].insert(db.CellInstArray(leaf.cell_index(), db.Trans()))
+    for top, child, count in placements:
+        parent = layout.create_cell(top)
+        for index in range(count):
+            parent.insert(db.CellInstArray(made[child].cell_index(), db.Trans(0, index * 1000)))
+    layout.write(path)
 
 
 def main():
@@ -90,6 +113,22 @@ def main():
         expect("other layout", code == 1, f"exit status {code}, expected 1")
         expect("other layout", "is not the database that sign-off judged" in errors, "names the database")
         expect("other layout", not os.path.exists(out), "writes no view")
+
+        # Find the partition unmerged, or other than its own layout, in the top's GDS
+        block_gds = os.path.join(work, "block.gds")
+        write_gds(block_gds, {"cdm_demod": (1000, 500)}, [])
+        cases = {"merged": {"cdm_demod": (1000, 500)}, "unmerged": {"cdm_demod": None}, "other": {"cdm_demod": (900, 500)}}
+        found = {}
+        for name, cells in cases.items():
+            path = os.path.join(work, f"top_{name}.gds")
+            write_gds(path, cells, [("cdm_top", "cdm_demod", 4)])
+            progress(f"GDS {name}: checking {os.path.basename(path)} with 4 placements of cdm_demod")
+            found[name] = views.check_gds(path, "cdm_top", {"cdm_demod": (4, 1.0, 0.5)}, {"cdm_demod": block_gds})
+            for problem in found[name]:
+                progress(f"GDS {name}:   {problem}")
+        expect("GDS merged", found["merged"] == [], "passes")
+        expect("GDS unmerged", any("is empty, so its GDS was not merged" in problem for problem in found["unmerged"]), "names the empty cell")
+        expect("GDS other", any("differs from" in problem for problem in found["other"]), "names the other layout")
 
         # Accept a complete set of views
         good = os.path.join(work, "good")
