@@ -18,7 +18,7 @@ You can check a folder of views that you received without building anything::
 
     python3 scripts/views.py cdm_top --check-only --out path/to/views
 
-``python3 tests/views/run.py`` shows the script failing on bad inputs in under a second. It runs it on empty input folders, which must stop it with each missing input named and no view written, and on planted inputs whose database has another hash than the one in sign-off's report, which must stop it in the same way. It runs the GDS check on three small generated tops with four placements of a block, which must pass when the block's layout is merged, and fail when the block's cell is empty or differs from the block's own GDS. It then checks a complete set of small planted views, which must pass, and a set with one view missing, one empty and a LEF of another cell, which must name exactly those three.
+``python3 tests/views/run.py`` shows the script failing on bad inputs in under a second. It runs it on empty input folders, which must stop it with each missing input named and no view written, and on planted inputs whose database has another hash than the one in sign-off's report, which must stop it in the same way. It runs the GDS check on three small generated tops with four placements of a block, which must pass when the block's layout is merged, and fail when the block's cell is empty or differs from the block's own GDS. It then checks a complete set of small planted views, which must pass, and a set with one view missing, one empty and a LEF of another cell, which must name exactly those three. Last, it runs ``scripts/budgets.py`` (see Port budgets below) on an empty sign-off folder, which must stop it and leave a copy of this page unchanged, and has its reader refuse a port delay written in a form that it does not know.
 
 Views
 -----

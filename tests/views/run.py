@@ -28,6 +28,7 @@ VIEWS = [f"{LEVEL}.gds", f"{LEVEL}.lef", f"{LEVEL}.v", f"{LEVEL}.full.v"] + \
 
 failures = []
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
+import budgets  # noqa: E402
 import views  # noqa: E402
 
 
@@ -129,6 +130,28 @@ def main():
         expect("GDS merged", found["merged"] == [], "passes")
         expect("GDS unmerged", any("is empty, so its GDS was not merged" in problem for problem in found["unmerged"]), "names the empty cell")
         expect("GDS other", any("differs from" in problem for problem in found["other"]), "names the other layout")
+
+        # Stop the budget tables on a missing sign-off output, leaving the page alone
+        page = os.path.join(work, "handoff.rst")
+        shutil.copyfile(os.path.join(ROOT, "doc", "handoff.rst"), page)
+        progress(f"budgets: python3 scripts/budgets.py --levels {LEVEL} --part-out {empty} --document {page}")
+        result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "budgets.py"), "--levels", LEVEL, "--part-out", empty,
+                                 "--out", os.path.join(work, "budgets"), "--document", page], cwd=ROOT, capture_output=True, text=True, timeout=60)
+        progress(f"budgets:   {result.stderr.strip()}")
+        expect("budgets", result.returncode == 2, f"exit status {result.returncode}, expected 2")
+        expect("budgets", "missing input" in result.stderr and "final.v" in result.stderr, "names the missing netlist")
+        expect("budgets", open(page).read() == open(os.path.join(ROOT, "doc", "handoff.rst")).read(), "leaves the page unchanged")
+
+        # Refuse a port delay written in a form that the budget reader does not know
+        sdc = os.path.join(work, "effective.sdc")
+        with open(sdc, "w") as handle:
+            handle.write("set_input_delay -clock [get_clocks {clk}] 4.88 [get_ports {sb_valid}]\n")
+        try:
+            budgets.port_delays(sdc)
+            expect("budgets", False, "refuses an unknown form of set_input_delay")
+        except budgets.Failure as failure:
+            progress(f"budgets:   {failure}")
+            expect("budgets", "unparsed line" in str(failure), "refuses an unknown form of set_input_delay")
 
         # Accept a complete set of views
         good = os.path.join(work, "good")
