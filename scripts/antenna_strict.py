@@ -368,7 +368,8 @@ def main():
 
     print()
     if over:
-        print(f"antenna: FAIL: {over} antennas over the allowed ratio or on other rules, {standing} within "
+        noun = "antenna" if over == 1 else "antennas"
+        print(f"antenna: FAIL: {over} {noun} over the allowed ratio or on other rules, {standing} within "
               f"{ALLOWED:.0f} (report {report})", flush=True)
         return 1
     print(f"antenna: PASS: no antenna over {ALLOWED:.0f}, {standing} between {LIMIT:.0f} and {ALLOWED:.0f} "

@@ -1,0 +1,70 @@
+Strict antenna check across the partitions' edges
+=================================================
+
+The top's sign-off judges antennas from OpenROAD's view of the top, in which each partition is its abstract. The abstract carries no antenna values, so a net that crosses a partition's edge (a top wire joined to a partition pin, with its gate inside the partition) is never judged as a whole. The kit's own antenna deck on the merged GDS passes most such nets too, because it takes a driver that only a higher metal joins as protection from the first metal up. The IHP notes on closing give a stricter copy of that deck for the merged GDS, and let an antenna ratio of up to 220 stand against the limit of 200.
+
+``scripts/antenna_strict.py`` builds that stricter deck at run time from the kit's ``antenna.drc`` with the notes' ``sed`` recipe, runs it in KLayout in batch with 4 threads, and judges the report. A cumulative metal ratio (rules ``Ant.b_*``) up to 220 stands. Every other marker, a ratio over 220, a missing input, a crash, a time-out or a report that cannot be read fails the check::
+
+    python3 scripts/antenna_strict.py --gds GDS --top CELL [--out FOLDER] [--timeout SECONDS]
+
+The run folder (by default ``build/antenna/CELL``) holds the generated deck, KLayout's log, the report and ``antenna_strict.tsv`` with one row for each antenna: its verdict, ratio, gates, first rule broken, place, instance path, pin, net and the metals that make up the ratio. The check is not part of CI. It took about 6 minutes on the partition.
+
+Test on small layouts
+---------------------
+
+``python3 tests/antenna/run.py`` generates four layouts at run time from the kit's ``sg13g2_inv_1`` and ``sg13g2_antennanp`` and runs the check on them and on broken inputs. Its run on commit 25e1351 gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Layout or input
+     - Result
+     - Exit
+   * - ``floating``
+     - inverter input on a long Metal2 wire, no driver
+     - violation at 399.6 from ``Ant.b_Metal2``
+     - 1
+   * - ``driver_above``
+     - inverter input on a long Metal1 wire, driver joined on Metal2
+     - violation at 299.2 from ``Ant.b_Metal1``
+     - 1
+   * - ``within``
+     - inverter input on a Metal2 wire at about 210
+     - stands at 209.6
+     - 0
+   * - ``protected``
+     - the ``floating`` wire with a diode joined on Metal1
+     - no marker
+     - 0
+   * - ``no_gds``, ``wrong_top``
+     - a GDS that does not exist, a top cell that does not exist
+     - not checked
+     - 2
+   * - ``time_out``
+     - a limit of 0.5 s
+     - not checked
+     - 2
+   * - ``cut_report``, ``rule_missing``
+     - the ``floating`` report cut in half, and with one rule renamed
+     - not checked
+     - 2
+
+The kit's unchanged deck finds no marker in ``driver_above``, which is the case that crosses a partition's edge.
+
+Partition
+---------
+
+The partition's rebuild from a clean build started at 20:28 UTC on commit 0a11306, with edits to the shared clock-tree scripts in the working tree that were committed later. Its ECO layout ``build/flow/cdm_demod/results/ihp-sg13g2/cdm_demod/eco/6_final.gds`` (20:56 UTC, SHA-1 ``840147ce9a10``) was copied and checked with top cell ``cdm_demod``::
+
+    antenna: [      6 s] Total no. of polygons in the design is 7973960
+    antenna: deck done in 333 s
+    antenna: report .../antenna_strict.lyrdb: 0 markers in 31 rules
+    antenna: PASS: no antenna over 220, 0 between 200 and 220
+
+The routed layout before the ECO (``base/6_final.gds``, SHA-1 ``9084726a091f``) also gave no marker, in 302 s. The partition holds 10 ``sg13g2_antennanp`` diodes from the flow's own repair. Nets from its input pins have no driver inside the partition, so this run already counts all of the partition's own metal on them. The deck reports only ratios of 200 and more, so no lower worst ratio is known.
+
+Top
+---
+
+Not run yet: the top's merged ECO layout ``build/flow/cdm_top/results/ihp-sg13g2/cdm_top/eco/6_final.gds`` did not exist.
