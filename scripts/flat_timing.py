@@ -30,7 +30,8 @@ DIRECTIONS = ("top_to_partition", "partition_to_top")
 FIELDS = {
     "linked": 3, "cells": 1, "reference": 3, "bist_select": None, "annotation_found": 2,
     "unannotated_loaded": 2, "annotation": 2, "scan_enable": 3, "bist_enable": 2, "setup_check": 1,
-    "total": 4, "kind": 9, "clock_pins": 2, "crossing": 11, "crossing_none": 2, "done": 0,
+    "total": 4, "kind": 9, "clock_pins": 2, "crossing": 11, "crossing_none": 2,
+    "pin_port": 5, "pin_port_none": 2, "done": 0,
 }
 
 print_lock = threading.Lock()
@@ -142,7 +143,7 @@ def run_session(mode, corner, sdc, libraries, settings, top_out, part_out, out, 
         "FLAT_ROOT": ROOT, "FLAT_TOP_OUT": top_out, "FLAT_PART_OUT": part_out,
         "FLAT_TOP_MODULE": settings["top_module"], "FLAT_INSTANCES": " ".join(settings["instances"]),
         "FLAT_CORNER": corner, "FLAT_MODE": mode, "FLAT_REPORTS": reports,
-        "FLAT_LIBS": " ".join(libraries), "FLAT_SDC": " ".join(sdc),
+        "FLAT_LIBS": " ".join(libraries), "FLAT_SDC": " ".join(sdc), "FLAT_PIN_PORTS": " ".join(settings["pin_ports"]),
     })
     progress(f"flat: [{name}] starting sta")
     log_path = os.path.join(reports, "sta.log")
@@ -329,6 +330,18 @@ def summarize(mode, corner, lines, reports, settings):
                 problems.append(f"no register-to-register path crosses the boundary {direction} ({label})")
     result["crossing"] = crossing
 
+    # Worst paths from the ports counted from the clk pin
+    pin_ports = {}
+    for pattern, side, slack, start, end in lines.get("pin_port", []):
+        pin_ports.setdefault(pattern, {})["setup" if side == "max" else "hold"] = {
+            "slack_ns": float(slack), "startpoint": start, "endpoint": end}
+    for pattern, side in lines.get("pin_port_none", []):
+        pin_ports.setdefault(pattern, {})["setup" if side == "max" else "hold"] = None
+    for pattern in settings["pin_ports"]:
+        if sorted(pin_ports.get(pattern, {})) != ["hold", "setup"]:
+            raise Failure(f"{reports}: no line for the paths from {pattern}")
+    result["pin_ports"] = pin_ports
+
     result["clock"] = clock_figures(os.path.join(reports, "clock_pins.tsv"), instances)
     return result
 
@@ -481,6 +494,17 @@ def note(summary, args):
         mode, corner = key.split("/")
         lines.append(f"The worst {label} path of all, {path['worst_ns']:+.3f} ns in ``{mode}`` at {CORNER_NAMES[corner]}, runs from "
                      f"``{path['startpoint']}`` to ``{path['endpoint']}``.")
+    for pattern in summary["inputs"]["pin_ports"]:
+        figures = []
+        for label, corner in (("setup", "slow_1p08V_125C"), ("hold", "fast_1p32V_m40C"), ("hold", "slow_1p08V_125C")):
+            found = [sessions[f"{mode}/{corner}"]["pin_ports"][pattern][label] for mode in modes]
+            found = [path for path in found if path is not None]
+            if found:
+                worst = min(path["slack_ns"] for path in found)
+                figures.append(f"{worst:+.3f} ns for {label} at {CORNER_NAMES[corner]}")
+        listed = ", ".join(figures[:-1]) + f" and {figures[-1]}" if len(figures) > 1 else "".join(figures)
+        lines.append(f"The paths from ``{pattern}``, which the top's constraints count from the ``clk`` pin, have a worst slack of "
+                     f"{listed}." if figures else f"No path from ``{pattern}`` is timed.")
     lines.append("")
 
     # Clock tree over both levels

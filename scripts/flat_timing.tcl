@@ -273,5 +273,20 @@ foreach sram [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*" *] {
 close $clock_file
 emit clock_pins $flops $unclocked
 
+# Report the worst paths from the ports that the top's limits count from the clk pin
+foreach pattern $env(FLAT_PIN_PORTS) {
+  set ports [get_ports -quiet $pattern]
+  if {$ports eq ""} { error "no port matches $pattern" }
+  foreach side {max min} {
+    set found [lindex [find_timing_paths -from $ports -path_delay $side] 0]
+    if {$found eq ""} {
+      emit pin_port_none $pattern $side
+      continue
+    }
+    emit pin_port $pattern $side [format %.4f [get_property $found slack]] [get_full_name [get_property $found startpoint]] \
+      [get_full_name [get_property $found endpoint]]
+  }
+}
+
 emit done
 step "done"
