@@ -33,6 +33,8 @@ SIDES = {
 START_UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 1.5
 SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+EAST_CLOCK_BRANCH = "clkroute_east"
+PHYSICAL = re.compile(r"sg13g2_(fill|decap|antennanp)|TAP|FILL")
 
 failures = []
 
@@ -324,7 +326,32 @@ def check_macros_top(design, values):
         if core[2] - sram["box"][2] > 20.0:
             fail("%s stands %.1f um from the east core edge" % (sram["name"], core[2] - sram["box"][2]))
     passed("partitions stacked from u_band0 at the south, SRAMs along the east edge")
+    if values.get("CLOCK_TRUNK") == "1":
+        check_clock_channel(design, partitions)
+    else:
+        print("  the clock channel is not checked: CLOCK_TRUNK is not 1, so the stock tree has no east branch")
     return macros
+
+
+def check_clock_channel(design, partitions):
+    # the channel between u_band1 and u_band2 keeps its rows for the east clock branch
+    named = {p["name"]: p["box"] for p in partitions}
+    if "u_band1" not in named or "u_band2" not in named:
+        fail("u_band1 or u_band2 is missing, so the east clock branch's channel can't be found")
+        return
+    lower, upper = named["u_band1"], named["u_band2"]
+    channel = (lower[0], lower[3], lower[2], upper[1])
+    inside = [inst for inst in design["insts"] if inst["kind"] == "cell" and overlaps(inst["box"], channel)
+              and not PHYSICAL.match(inst["master"])]
+    branch = [inst for inst in inside if inst["name"].startswith(EAST_CLOCK_BRANCH)]
+    others = [inst for inst in inside if not inst["name"].startswith(EAST_CLOCK_BRANCH)]
+    print("  channel between u_band1 and u_band2: %d east clock branch cells, %d others" % (len(branch), len(others)))
+    for inst in others[:10]:
+        print("    %s (%s) at %.1f, %.1f" % (inst["name"], inst["master"], inst["box"][0], inst["box"][1]))
+    if others:
+        fail("%d cells other than the east clock branch's in the channel between u_band1 and u_band2" % len(others))
+    else:
+        passed("channel between u_band1 and u_band2 kept for the east clock branch")
 
 
 def check_chains(design, values):
@@ -399,6 +426,8 @@ def main():
     names = ["MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "SCAN_CHAINS", "SCAN_FLOP", "MACRO_PIN_HALO", "PRE_IO_PLACEMENT_TCL"]
     if LEVEL == "cdm_demod":
         names += ["MACRO_EDGE_GAP", "MACRO_SPACING"]
+    else:
+        names += ["CLOCK_TRUNK"]
     values = settings(names)
     pin_settings = os.environ.get("PIN_SETTINGS", values["PRE_IO_PLACEMENT_TCL"])
     check_pin_settings(pin_settings, LEVEL)

@@ -13,13 +13,29 @@ foreach inst [$block getInsts] {
   }
 }
 set boxes [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $boxes]
+# With the placed clock trunk, the channel between u_band1 and u_band2 is
+# closed to every cell but the east clock branch's, which the trunk script
+# puts on its rows itself.
+set clock_channel [expr {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK)}]
 set bottom [$core yMin]
+set index 0
 foreach box [concat $boxes [list ""]] {
   set top [expr {$box eq "" ? [$core yMax] : [$box yMin]}]
-  if {$top > $bottom} {
-    set blockage [odb::dbBlockage_create $block [[lindex $boxes 0] xMin] $bottom [[lindex $boxes 0] xMax] $top]
-    $blockage setSoft
+  set area [list [[lindex $boxes 0] xMin] $bottom [[lindex $boxes 0] xMax] $top]
+  set hard [expr {$clock_channel && $index == 2}]
+  foreach blockage [$block getBlockages] {
+    set old [$blockage getBBox]
+    if {$hard && ![$blockage isSoft] && [list [$old xMin] [$old yMin] [$old xMax] [$old yMax]] eq $area} {
+      set hard -1
+    }
   }
+  if {$top > $bottom && $hard >= 0} {
+    set blockage [odb::dbBlockage_create $block {*}$area]
+    if {!$hard} {
+      $blockage setSoft
+    }
+  }
+  incr index
   if {$box ne ""} {
     set bottom [$box yMax]
   }

@@ -35,7 +35,7 @@ export CLOCK_PAD_STAGE = 0.12
 # 3.333 to 4.103 ns in the flat check, and the skew 0.770 ns (top-r6).
 export CLOCK_WIRE_LAYER = Metal4
 
-# Delay line on the sample inputs: long cells for the bulk and up to two
+# Delay line on the sample inputs: long cells for the bulk and up to four
 # short ones to trim it, sized after a trial of six long cells. A short cell
 # is about 0.41 of a long one at slow and at fast in the kit's Liberty.
 export SAMPLE_DELAY_PORTS = smp_i[*] smp_q[*] smp_valid smp_cfg
@@ -58,3 +58,5 @@ export CLOCK_TRUNK_STEP = 300
 export CLOCK_TRUNK_X = 230
 export CLOCK_SW_TOP = 500
 export CLOCK_EAST_CHANNEL_Y = 1638.6
+# The partition's registers spread over 0.286 ns at slow (demod-s1)
+export CLOCK_BLOCK_SPREAD = 0.29

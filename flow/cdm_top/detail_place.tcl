@@ -6,6 +6,15 @@
 # stage would start far behind.
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
+
+# Buffer nets longer than 800 um. The channelizer's registers sit by the
+# many loads of their outputs in the narrow west column, up to 1.1 mm from
+# the adders that feed them, and a sg13g2_nand2_2 driving such a net at
+# 264 fF was the top's worst path at sign-off (top-r8).
+set max_wire_length 800
+repair_design -max_wire_length $max_wire_length -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+detailed_placement
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
 check_placement -verbose

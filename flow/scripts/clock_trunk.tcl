@@ -9,7 +9,7 @@ set ::trunk_index 0
 # Put buffers in series from a net through a list of points, one every
 # step along the way and one at each point, and return the last net
 proc ::repeat {net start points name {master ""}} {
-  upvar #0 block block strong strong step step
+  upvar 1 block block strong strong step step
   if {$master eq ""} {
     set master $strong
   }
@@ -67,22 +67,28 @@ proc ::tap_of {iterm} {
 # Take out what the tree builder put between the pin and the taps
 set taps {}
 proc ::trunk_loads {net} {
-  upvar #0 taps taps
+  upvar 1 taps taps
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {[string match clktap_* [$inst getName]]} {
       dict set taps [string range [$inst getName] 7 end] $inst
       $iterm disconnect
+    } elseif {[$inst findITerm X] eq "NULL"} {
+      error "Clock trunk: [$inst getName] ([[$inst getMaster] getName]) hangs on the clock root"
     } else {
+      # Dummy loads of the tree builder have no output net
       set output [[$inst findITerm X] getNet]
-      ::trunk_loads $output
+      if {$output ne "NULL"} {
+        ::trunk_loads $output
+        odb::dbNet_destroy $output
+      }
       odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
     }
   }
 }
 ::trunk_loads $root
+puts "Clock trunk: root cleared, taps [dict keys $taps]"
 
 # Run the trunk north from the pin in the west column to the split point,
 # at the mean height of the partitions' clk pins
@@ -96,6 +102,7 @@ set trunk_x [expr {round($::env(CLOCK_TRUNK_X) * $dbu)}]
 set pin_box [[$block findBTerm $::env(CLOCK_PORT)] getBBox]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 set split_y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 2}]] / [llength $pins]}]
+puts [format "Clock trunk: split at (%.1f, %.1f) um" [expr {$trunk_x / double($dbu)}] [expr {$split_y / double($dbu)}]]
 set split [::repeat $root [list [$pin_box xMax] $pin_y] [list [list $trunk_x $pin_y] [list $trunk_x $split_y]] clktrunk]
 
 # Feed the partitions through equal arms: to a sub-split between each pair,
@@ -133,6 +140,28 @@ dict for {group tap} $taps {
   set net [::repeat $split [list $trunk_x $split_y] $route clkroute_$group]
   [$tap findITerm A] connect $net
 }
+
+# Fix the east route's buffers on the rows of the channel that is kept for
+# them, since the legalizer keeps every movable cell out of it
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set area [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    if {![string match clkroute_east_* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    if {$x < [$area xMin] || $x >= [$area xMax] || $y < [$area yMin] || $y >= [$area yMax]} continue
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x >= [$box xMax]} continue
+      set site [[$row getSite] getWidth]
+      $inst setOrient [$row getOrient]
+      $inst setLocation [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}] [$box yMin]
+      $inst setPlacementStatus FIRM
+      puts "Clock trunk: [$inst getName] fixed in the clock channel at [$inst getLocation]"
+      break
+    }
+  }
+}
 global_connect
 estimate_parasitics -placement
 
@@ -151,13 +180,14 @@ proc ::group_means {} {
   return $means
 }
 
-# Return the partitions' registers' slow latency: pin arrival and the view's
+# Return the partitions' registers' middle slow latency: the pin arrival and
+# the view's latest arc, less half the partition's own spread
 proc ::block_target {} {
-  upvar #0 block block
+  upvar 1 block block
   set values {}
   foreach name $::trunk_blocks {
     set master [[[$block findInst $name] getMaster] getName]
-    lappend values [expr {[::slow_arrival [get_pins $name/clk]] + [::block_latency $master]}]
+    lappend values [expr {[::slow_arrival [get_pins $name/clk]] + [::block_latency $master] - $::env(CLOCK_BLOCK_SPREAD) / 2}]
   }
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
@@ -174,6 +204,34 @@ dict for {group mean} $means {
   puts [format "Clock trunk: %s group at %.3f ns before trimming, partitions' registers at %.3f ns" $group $mean $target]
 }
 set stage_delay $::env(CLOCK_PAD_STAGE)
+
+# Delay both arms alike where a tap group, such as the east column behind
+# its long route, lands later than the partitions' registers
+set late [expr {int(round(([tcl::mathfunc::max {*}[dict values $means]] - $target) / $stage_delay))}]
+if {$late > 0} {
+  foreach iterm [$split getITerms] {
+    if {![$iterm isInputSignal] || ![string match clkarm_* [[$iterm getInst] getName]]} continue
+    set arm [[$iterm getInst] getName]
+    set feed $split
+    for {set index 0} {$index < $late} {incr index} {
+      set inst [odb::dbInst_create $block $stage_master clkarm_delay_${arm}_$index]
+      set output [odb::dbNet_create $block clkarm_delay_net_${arm}_$index]
+      $output setSigType CLOCK
+      [$inst findITerm A] connect $feed
+      [$inst findITerm X] connect $output
+      $inst setLocation $trunk_x $split_y
+      $inst setPlacementStatus PLACED
+      set feed $output
+    }
+    $iterm disconnect
+    $iterm connect $feed
+  }
+  global_connect
+  estimate_parasitics -placement
+  set target [::block_target]
+  puts [format "Clock trunk: %d stages on each arm, partitions' registers at %.3f ns" $late $target]
+}
+
 set common [expr {max(0, int(($target - [tcl::mathfunc::max {*}[dict values $means]]) / $stage_delay) - 1)}]
 for {set index 0} {$index < $common} {incr index} {
   set inst [odb::dbInst_create $block $stage_master clkshared_$index]

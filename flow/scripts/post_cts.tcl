@@ -101,7 +101,10 @@ puts [format "Clock: %d registers, mean %.3f, earliest %.3f, latest %.3f ns at s
 # Build the trunk above the taps that the pre-tree hook set up
 set here [file dirname [info script]]
 if {[info exists ::trunk_blocks]} {
-  source $here/clock_trunk.tcl
+  if {[catch {source $here/clock_trunk.tcl} message]} {
+    puts $::errorInfo
+    error $message
+  }
 }
 
 # Hang the SRAMs and partitions on their taps, and pad the early registers,

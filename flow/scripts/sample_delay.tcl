@@ -45,7 +45,7 @@ proc ::net_loads {net} {
 # Find the net after each input's port buffer and its loads
 set lines {}
 foreach port $ports {
-  set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $port]]]
+  set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
   set loads [::net_loads $net]
   if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
@@ -60,7 +60,7 @@ foreach port $ports {
 # Put a chain of long cells and trim cells ahead of each line's loads,
 # spread from the driver towards the loads
 proc ::build_chains {count trims} {
-  upvar #0 lines lines long_cell long_cell trim_cell trim_cell
+  upvar 1 lines lines long_cell long_cell trim_cell trim_cell
   set block [ord::get_db_block]
   dict for {port line} $lines {
     lassign $line net loads cells
@@ -134,7 +134,7 @@ puts [format "Sample delay: %d long cells, setup %.3f ns at slow, hold %.3f ns a
 # cell is taken as SAMPLE_TRIM_RATIO of a long cell at both corners.
 set best {}
 for {set count 0} {$count <= 2 * $trial + 4} {incr count} {
-  for {set trims 0} {$trims <= 2} {incr trims} {
+  for {set trims 0} {$trims <= 4} {incr trims} {
     set cells [expr {$count + $trim_ratio * $trims}]
     set margin [expr {min($setup_bare - $cells * $long_slow, $hold_bare + $cells * $long_fast)}]
     if {![llength $best] || $margin > [lindex $best 0]} {
