@@ -39,6 +39,10 @@ STEPS = [
      "python3 tests/reset_x/run.py", 1, 1800, ()),
     ("level model self-check",
      "PYTHONPATH=model python3 -m cdm_model.level", 1, 600, ()),
+    ("hand-off views and budget tables on planted inputs",
+     "python3 tests/views/run.py", 1, 600, ()),
+    ("scan and BIST maps on planted netlists",
+     "python3 tests/maps/run.py", 1, 600, ()),
 ]
 
 
