@@ -292,12 +292,10 @@ def main():
     work = absolute(args.work)
     os.makedirs(work, exist_ok=True)
     levels = [level for level in (PARTITION, TOP) if level in args.levels or level == PARTITION]
-    odbs = {PARTITION: absolute(args.partition_odb) if args.partition_odb else final_result(PARTITION, "6_final.odb")}
     netlists = {PARTITION: absolute(args.partition_netlist) if args.partition_netlist else final_result(PARTITION, "6_final.v")}
     if TOP in levels:
-        odbs[TOP] = absolute(args.top_odb) if args.top_odb else final_result(TOP, "6_final.odb")
         netlists[TOP] = absolute(args.top_netlist) if args.top_netlist else final_result(TOP, "6_final.v")
-    for path in list(odbs.values()) + list(netlists.values()):
+    for path in netlists.values():
         if not os.path.isfile(path):
             raise Failure(f"missing input {path}")
 
@@ -325,6 +323,12 @@ def main():
             engines[name] = engine
 
     # Read the placement of each level
+    odbs = {PARTITION: absolute(args.partition_odb) if args.partition_odb else final_result(PARTITION, "6_final.odb")}
+    if TOP in levels:
+        odbs[TOP] = absolute(args.top_odb) if args.top_odb else final_result(TOP, "6_final.odb")
+    for path in odbs.values():
+        if not os.path.isfile(path):
+            raise Failure(f"missing input {path}")
     placed = {level: placement(odbs[level], [engines[name] for name in memories[level]], work, args.timeout)
               for level in levels}
     for level in levels:

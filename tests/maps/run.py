@@ -9,8 +9,6 @@ import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-sys.path.insert(0, os.path.join(ROOT, "scripts"))
-import scan_map
 
 
 def progress(text):
@@ -34,20 +32,20 @@ def run(script, arguments, name):
 
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--partition", help="partition netlist; default: its final netlist")
+parser.add_argument("--partition", default="tests/cases/maps_partition.v", help="partition netlist with four chains and two SRAMs")
 parser.add_argument("--work", default="build/maps/selftest")
 args = parser.parse_args()
 WORK = os.path.join(ROOT, args.work)
 shutil.rmtree(WORK, ignore_errors=True)
 os.makedirs(WORK)
-source = os.path.abspath(args.partition) if args.partition else scan_map.final_netlist(scan_map.PARTITION)
+source = args.partition if os.path.isabs(args.partition) else os.path.join(ROOT, args.partition)
 with open(source) as handle:
     text = handle.read()
 
 # Map the good netlist
 good = os.path.join(WORK, "good.rst")
 code, output = run("scan_map.py", ["--levels", "cdm_demod", "--partition", source, "--work", WORK, "--out", good], "good")
-expect(code == 0 and os.path.isfile(good), f"the partition's netlist maps (exit {code})")
+expect(code == 0 and os.path.isfile(good) and output.count(" chain ") == 4, f"the partition's netlist maps with four chains (exit {code})")
 
 # Tie the scan input of one flop to 0, which breaks a chain
 first = re.search(r"\.SCD\(([^)]*)\)", text[len(text) // 2:])
