@@ -24,6 +24,11 @@ ECO_HOLD_LONG_CELL = sg13g2_dlygate4sd3_1
 ECO_HOLD_LONG_STEP = 0.25
 ECO_HOLD_LONG_SLOW = 0.75
 ECO_SETUP_KEEP = 0.6
+# One short cell costs about 0.25 ns at slow with derate, so an endpoint
+# with this much setup slack still takes one. At 0.6 ns for every cell, 13
+# of the 17 endpoints that the trunk's first layout left short of hold at
+# fast would have had room for it (top-r10).
+ECO_SETUP_KEEP_SHORT = 0.35
 
 # SRAM read pins loaded above this at slow (fF) get a buffer by the pin.
 # The SRAM view's limit is 64 fF, and the rest is kept for the coupling that
@@ -76,7 +81,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(LEVEL_RESULTS)/6_final.odb $(ECO_PARASITICS)/slow
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SOURCE=$(LEVEL_RESULTS)/6_final.odb ECO_PARASITICS=$(ECO_PARASITICS) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_SETUP_KEEP=$(ECO_SETUP_KEEP) \
-	  ECO_HOLD_STEP=$(ECO_HOLD_STEP) ECO_HOLD_LONG_CELL=$(ECO_HOLD_LONG_CELL) ECO_HOLD_LONG_STEP=$(ECO_HOLD_LONG_STEP) ECO_HOLD_LONG_SLOW=$(ECO_HOLD_LONG_SLOW) \
+	  ECO_HOLD_STEP=$(ECO_HOLD_STEP) ECO_SETUP_KEEP_SHORT=$(ECO_SETUP_KEEP_SHORT) ECO_HOLD_LONG_CELL=$(ECO_HOLD_LONG_CELL) ECO_HOLD_LONG_STEP=$(ECO_HOLD_LONG_STEP) ECO_HOLD_LONG_SLOW=$(ECO_HOLD_LONG_SLOW) \
 	  ECO_SRAM=$(ECO_SRAM) ECO_DOUT_LOAD_FF=$(ECO_DOUT_LOAD_FF) ECO_DOUT_BUFFER=$(ECO_DOUT_BUFFER) ECO_LOAD_BUFFER=$(ECO_LOAD_BUFFER) \
 	  ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_GATE_LATE=$(ECO_GATE_LATE) ECO_DELAYBUF_NS=$(ECO_DELAYBUF_NS)
 

@@ -120,7 +120,12 @@ set items {}
 foreach row [$block getRows] {
   lappend items [box [$row getBBox]]
 }
-puts $out "\"rows\": \[[join $items ,]\]\}"
+puts $out "\"rows\": \[[join $items ,]\],"
+set items {}
+foreach blockage [$block getBlockages] {
+  lappend items [format {{"soft": %d, "box": %s}} [$blockage isSoft] [box [$blockage getBBox]]]
+}
+puts $out "\"blockages\": \[[join $items ,]\]\}"
 close $out
 """
 
@@ -334,24 +339,32 @@ def check_macros_top(design, values):
 
 
 def check_clock_channel(design, partitions):
-    # the channel between u_band1 and u_band2 keeps its rows for the east clock branch
+    # rows kept in the channel between u_band1 and u_band2 for the east clock branch
     named = {p["name"]: p["box"] for p in partitions}
     if "u_band1" not in named or "u_band2" not in named:
         fail("u_band1 or u_band2 is missing, so the east clock branch's channel can't be found")
         return
     lower, upper = named["u_band1"], named["u_band2"]
     channel = (lower[0], lower[3], lower[2], upper[1])
-    inside = [inst for inst in design["insts"] if inst["kind"] == "cell" and overlaps(inst["box"], channel)
-              and not PHYSICAL.match(inst["master"])]
+    kept = [b["box"] for b in design["blockages"] if not b["soft"] and overlaps(b["box"], channel)]
+    if not kept:
+        fail("no rows are kept for the east clock branch in the channel between u_band1 and u_band2")
+        return
+    # the trunk opens the blockage under each of its own buffers, so take the kept rows whole
+    kept = [(min(b[0] for b in kept), min(b[1] for b in kept), max(b[2] for b in kept), max(b[3] for b in kept))]
+    inside = [inst for inst in design["insts"] if inst["kind"] == "cell" and not PHYSICAL.match(inst["master"])
+              and any(overlaps(inst["box"], box) for box in kept)]
     branch = [inst for inst in inside if inst["name"].startswith(EAST_CLOCK_BRANCH)]
     others = [inst for inst in inside if not inst["name"].startswith(EAST_CLOCK_BRANCH)]
-    print("  channel between u_band1 and u_band2: %d east clock branch cells, %d others" % (len(branch), len(others)))
+    for box in kept:
+        print("  rows kept for the east clock branch: %.2f to %.2f um high, %.2f to %.2f um wide" % (box[1], box[3], box[0], box[2]))
+    print("  on them: %d east clock branch cells, %d others" % (len(branch), len(others)))
     for inst in others[:10]:
         print("    %s (%s) at %.1f, %.1f" % (inst["name"], inst["master"], inst["box"][0], inst["box"][1]))
     if others:
-        fail("%d cells other than the east clock branch's in the channel between u_band1 and u_band2" % len(others))
+        fail("%d cells other than the east clock branch's on its rows between u_band1 and u_band2" % len(others))
     else:
-        passed("channel between u_band1 and u_band2 kept for the east clock branch")
+        passed("rows between u_band1 and u_band2 kept for the east clock branch")
 
 
 def check_chains(design, values):

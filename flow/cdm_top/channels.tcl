@@ -13,30 +13,39 @@ foreach inst [$block getInsts] {
   }
 }
 set boxes [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $boxes]
-# With the placed clock trunk, the channel between u_band1 and u_band2 is
-# closed to every cell but the east clock branch's, which the trunk script
-# puts on its rows itself.
-set clock_channel [expr {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK)}]
 set bottom [$core yMin]
-set index 0
 foreach box [concat $boxes [list ""]] {
   set top [expr {$box eq "" ? [$core yMax] : [$box yMin]}]
-  set area [list [[lindex $boxes 0] xMin] $bottom [[lindex $boxes 0] xMax] $top]
-  set hard [expr {$clock_channel && $index == 2}]
-  foreach blockage [$block getBlockages] {
-    set old [$blockage getBBox]
-    if {$hard && ![$blockage isSoft] && [list [$old xMin] [$old yMin] [$old xMax] [$old yMax]] eq $area} {
-      set hard -1
-    }
+  if {$top > $bottom} {
+    set blockage [odb::dbBlockage_create $block [[lindex $boxes 0] xMin] $bottom [[lindex $boxes 0] xMax] $top]
+    $blockage setSoft
   }
-  if {$top > $bottom && $hard >= 0} {
-    set blockage [odb::dbBlockage_create $block {*}$area]
-    if {!$hard} {
-      $blockage setSoft
-    }
-  }
-  incr index
   if {$box ne ""} {
     set bottom [$box yMax]
+  }
+}
+
+# Keep the three rows at the middle of the channel between u_band1 and u_band2
+# for the east clock branch, where the trunk runs. Other cells keep out of
+# them, and the trunk script puts its buffers on them itself.
+if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK)} {
+  set middle [expr {round($::env(CLOCK_EAST_CHANNEL_Y) * [$block getDbUnitsPerMicron])}]
+  set kept {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] > $middle - [$box dy] && [$box yMin] < $middle + [$box dy]} {
+      lappend kept [$box yMin] [$box yMax]
+    }
+  }
+  set area [list [[lindex $boxes 1] xMin] [tcl::mathfunc::min {*}$kept] [[lindex $boxes 1] xMax] [tcl::mathfunc::max {*}$kept]]
+  set found 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $area} {
+      set found 1
+    }
+  }
+  if {!$found} {
+    odb::dbBlockage_create $block {*}$area
   }
 }

@@ -60,3 +60,10 @@ export CLOCK_SW_TOP = 500
 export CLOCK_EAST_CHANNEL_Y = 1638.6
 # The partition's registers spread over 0.286 ns at slow (demod-s1)
 export CLOCK_BLOCK_SPREAD = 0.29
+
+# Pad the trunk's registers to within 0.15 ns of the latest. Left at 0.25 ns
+# they spread over 0.248 ns at slow, and on sign-off's parasitics 242 endpoints were short
+# of hold at fast (top-r10), against 11 with the stock tree padded to 0.12 ns.
+ifeq ($(CLOCK_TRUNK),1)
+export CLOCK_SPREAD = 0.15
+endif

@@ -141,27 +141,49 @@ dict for {group tap} $taps {
   [$tap findITerm A] connect $net
 }
 
-# Fix the east route's buffers on the rows of the channel that is kept for
-# them, since the legalizer keeps every movable cell out of it
+# Fix the east route's buffers on the rows of the channel that are kept
+# for them, and open the kept rows' blockage under each of them alone, so
+# that they stand on legal sites and every other cell keeps out
+set fixed {}
+set kept {}
 foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} continue
-  set area [$blockage getBBox]
-  foreach inst [$block getInsts] {
-    if {![string match clkroute_east_* [$inst getName]]} continue
-    lassign [$inst getLocation] x y
-    if {$x < [$area xMin] || $x >= [$area xMax] || $y < [$area yMin] || $y >= [$area yMax]} continue
-    foreach row [$block getRows] {
-      set box [$row getBBox]
-      if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x >= [$box xMax]} continue
-      set site [[$row getSite] getWidth]
-      $inst setOrient [$row getOrient]
-      $inst setLocation [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}] [$box yMin]
-      $inst setPlacementStatus FIRM
-      puts "Clock trunk: [$inst getName] fixed in the clock channel at [$inst getLocation]"
-      break
-    }
+  if {![$blockage isSoft]} {
+    lappend kept $blockage
   }
 }
+foreach blockage $kept {
+  set area [$blockage getBBox]
+  set pieces {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < [$area yMin] || [$box yMax] > [$area yMax]} continue
+    set start [$area xMin]
+    foreach inst [$block getInsts] {
+      if {![string match clkroute_east_* [$inst getName]]} continue
+      lassign [$inst getLocation] x y
+      if {$x < [$area xMin] || $x >= [$area xMax] || $y < [$area yMin] || $y >= [$area yMax]} continue
+      if {$y < [$box yMin] || $y >= [$box yMax]} continue
+      set site [[$row getSite] getWidth]
+      set x [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [$box yMin]
+      $inst setPlacementStatus FIRM
+      lappend fixed [list $x [$inst getName]]
+    }
+    foreach entry [lsort -integer -index 0 $fixed] {
+      lassign $entry x name
+      if {[[[$block findInst $name] getBBox] yMin] != [$box yMin]} continue
+      lappend pieces [list $start [$box yMin] $x [$box yMax]]
+      set start [[[$block findInst $name] getBBox] xMax]
+    }
+    lappend pieces [list $start [$box yMin] [$area xMax] [$box yMax]]
+  }
+  odb::dbBlockage_destroy $blockage
+  foreach piece $pieces {
+    odb::dbBlockage_create $block {*}$piece
+  }
+}
+puts "Clock trunk: [llength $fixed] east route buffers fixed on the rows kept for them"
 global_connect
 estimate_parasitics -placement
 

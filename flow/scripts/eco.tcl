@@ -56,7 +56,7 @@ foreach corner {slow fast} {
       continue
     }
     set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0] slack]
-    if {$setup < $::env(ECO_SETUP_KEEP)} {
+    if {$setup < $::env(ECO_SETUP_KEEP_SHORT)} {
       puts [format "ECO: %s short of hold at %s, kept as it is: setup slack %.3f ns at slow" [get_full_name $pin] $corner $setup]
       lappend skipped $pin
       continue
