@@ -150,6 +150,17 @@ proc level {name} {
   }
   return top
 }
+
+# Return the clock pin of the register that drives or owns a pin, or nothing
+proc register_clock {pin} {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell eq ""} { return "" }
+  foreach candidate [get_pins -of_objects $cell] {
+    if {[get_property $candidate is_register_clock]} { return $candidate }
+  }
+  return ""
+}
+
 set crossings {}
 foreach side {max min} {
   set kinds {}
@@ -163,7 +174,7 @@ foreach side {max min} {
       set direction [expr {[level $from] eq "top" ? "top_to_partition" : ([level $to] eq "top" ? "partition_to_top" : "partition_to_partition")}]
       set start_pin [get_property $end startpoint]
       set capture [get_property $end endpoint_clock_pin]
-      set registers [expr {[get_cells -quiet -of_objects $start_pin] ne "" && $capture ni {"" NULL}}]
+      set registers [expr {[$end is_check] && $capture ni {"" NULL} && [register_clock $start_pin] ne ""}]
       if {$registers && (![dict exists $crossings $direction,$side] || $slack < [lindex [dict get $crossings $direction,$side] 0])} {
         dict set crossings $direction,$side [list $slack $start_pin [get_property $end endpoint] $capture [$end check_role]]
       }
@@ -188,14 +199,6 @@ foreach side {max min} {
 # direction again without common path pessimism removal. The path ends of
 # a search are freed by the next one, so keep only pins between searches.
 step "timing the worst boundary paths without CRPR"
-proc register_clock {pin} {
-  set cell [get_cells -quiet -of_objects $pin]
-  if {$cell eq ""} { return "" }
-  foreach candidate [get_pins -of_objects $cell] {
-    if {[get_property $candidate is_register_clock]} { return $candidate }
-  }
-  return ""
-}
 proc arrival {pin edge} {
   if {$pin in {"" NULL}} { return 0.0 }
   return [format %.4f [get_property $pin arrival_${edge}_rise]]
