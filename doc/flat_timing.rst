@@ -1,7 +1,7 @@
 Flat timing
 ===========
 
-The top ``cdm_top`` is signed off with the partition's abstract, so its slack leaves out the paths inside each copy of ``cdm_demod`` and sees the boundary only through the abstract's arcs. The flat timing check links the top's final netlist with the partition's final netlist under ``u_band0`` to ``u_band3``, annotates each level's extracted parasitics and times the result in OpenSTA in every mode at the slow, typical and fast corners. It also measures the insertion delay and the skew over both levels, and the worst paths across the boundary in each direction with and without common path pessimism removal. The sample link is timed from the ``clk`` pin by the top's own constraints, as in its sign-off.
+The top ``cdm_top`` is signed off with the partition's abstract, so its slack leaves out the paths inside each copy of ``cdm_demod`` and sees the boundary only through the abstract's arcs. The flat timing check links the top's final netlist with the partition's final netlist under ``u_band0`` to ``u_band3``, annotates each level's extracted parasitics and times the result in OpenSTA in every mode at the slow, typical and fast corners. It also measures the insertion delay and the skew over both levels, and the worst paths across the boundary in each direction with and without common path pessimism removal. The sample link is timed from the ``clk`` pin by the top's own constraints, as in its sign-off, and its worst paths are reported apart.
 
 Running the check
 -----------------
