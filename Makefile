@@ -4,7 +4,7 @@ LEVEL ?= cdm_demod
 PYTHON ?= python3
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci signoff bench mutants unit long reset-x scan-shift bist-netlist cases place early picture flat flat-test views
+.PHONY: ci signoff bench mutants unit long reset-x scan-shift bist-netlist cases place early picture flat flat-test views flat-note maps maps-test budgets antenna antenna-test
 
 # CI: sign-off's function checks, unit tests, the partition through global placement, early sign-off
 ci:
@@ -61,6 +61,8 @@ signoff:
 	$(PYTHON) tests/reset_x/run.py
 	$(PYTHON) tests/long/run_long.py
 	$(PYTHON) scripts/flat_timing.py --top-out build/signoff/cdm_top --part-out build/signoff/cdm_demod --out build/flat
+	LEVEL=cdm_top CHECK_ODB=build/flow/cdm_top/results/ihp-sg13g2/cdm_top/eco/6_final.odb $(PYTHON) scripts/check_floorplan.py
+	$(MAKE) views
 
 # Flat timing of the top with each partition copy's own netlist and parasitics, from both levels' sign-off outputs
 TOP_OUT ?= build/signoff/cdm_top
@@ -76,3 +78,26 @@ flat-test:
 views:
 	$(PYTHON) scripts/views.py cdm_demod
 	$(PYTHON) scripts/views.py cdm_top
+
+# Flat timing note in doc/ from the last flat run, naming the run in RUN
+flat-note:
+	$(PYTHON) scripts/flat_timing.py --top-out $(TOP_OUT) --part-out $(PART_OUT) --out build/flat --judge-only --note doc/flat_timing.rst $(if $(RUN),--run $(RUN))
+
+# Scan and BIST maps in doc/ from both levels' final netlists and databases, after make bist-netlist at both levels
+maps:
+	$(PYTHON) scripts/scan_map.py
+	$(PYTHON) scripts/bist_map.py
+
+maps-test:
+	$(PYTHON) tests/maps/run.py
+
+# Budget tables of the hand-off page from both levels' sign-off outputs
+budgets:
+	$(PYTHON) scripts/budgets.py --part-out $(PART_OUT) --top-out $(TOP_OUT) $(foreach run,$(RUNS),--run $(run))
+
+# Stricter antenna deck on a level's ECO GDS, the top's with its partitions merged; outside CI
+antenna:
+	$(PYTHON) scripts/antenna_strict.py --gds build/flow/$(LEVEL)/results/ihp-sg13g2/$(LEVEL)/eco/6_final.gds --top $(LEVEL) --out build/antenna/$(LEVEL)
+
+antenna-test:
+	$(PYTHON) tests/antenna/run.py

@@ -43,6 +43,8 @@ STEPS = [
      "python3 tests/views/run.py", 1, 600, ()),
     ("scan and BIST maps on planted netlists",
      "python3 tests/maps/run.py", 1, 600, ()),
+    ("strict antenna check on generated layouts",
+     "python3 tests/antenna/run.py", 1, 900, ()),
 ]
 
 
