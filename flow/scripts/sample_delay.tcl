@@ -144,11 +144,27 @@ for {set count 0} {$count <= 2 * $trial + 4} {incr count} {
 }
 lassign $best margin count trims
 ::build_chains $count $trims
+
+# Keep the resizer from sizing or taking out any cell of the lines
 dict for {port line} $lines {
-  foreach inst [lindex $line 2] {
-    set_dont_touch [get_cells [$inst getName]]
+  lassign $line net loads cells
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+  foreach inst $cells {
+    $inst setDoNotTouch 1
   }
 }
+
 lassign [::sample_slacks $ports] setup_final hold_final
 puts [format "Sample delay: %d long and %d trim cells on each of %d inputs, setup %.3f ns at slow, hold %.3f ns at fast (expected %.3f)" \
   $count $trims [dict size $lines] $setup_final $hold_final $margin]
+
+# Keep the stock hold repair off the sample link in the flow's own
+# constraints, since the chain sets its hold. After global routing the
+# repair's estimate had these inputs 0.03 ns short of hold at fast, where
+# sign-off found 0.58 ns of slack, and it put a long delay cell ahead of
+# one input's port buffer alone (top-r9). Sign-off times this hold in full.
+set_false_path -hold -from $ports
