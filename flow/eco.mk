@@ -46,8 +46,10 @@ ECO_LOAD_BUFFER = sg13g2_buf_8
 # reader's stop term left a sg13g2_nand2_2 driving 275 fF with 1.34 ns of
 # slew, 0.44 ns short at sign-off (top-r8), where the flow's estimate saw
 # less wire. The partition meets setup with 0.187 ns and is left as it is.
+# A margin of 0.05 ns left u_bist_ctrl.state[0] to the deskew reader 0.001 ns
+# short after the reroute (top-r11), so the repair aims at 0.1 ns.
 ECO_SETUP_REPAIR = $(if $(filter cdm_top,$(LEVEL)),1,0)
-ECO_SETUP_MARGIN = 0.05
+ECO_SETUP_MARGIN = 0.1
 
 # Clock buffers that give a register clock pin more slew than this at slow
 # (ns) move to the middle of their loads, at the top only: a padding buffer
