@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by readers who had only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. The table keeps each failing case, its severity, the change made and the test or run that covers it. Rows R1 to R13 come from the first review and S1 to S5 from the second. Test names are bench runs (``tb_cdm_top`` or ``tb_cdm_demod`` with ``+test=NAME``) or project scripts.
+The plan was reviewed twice before design work, each time by readers who had only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. The table keeps each failing case, its severity, the change made and the test or run that covers it. Rows R1 to R13 come from the first review and S1 to S5 from the second. Rows C0 to C4 come from a review of the sample link and the clock structure against the first routed top. Test names are bench runs (``tb_cdm_top`` or ``tb_cdm_demod`` with ``+test=NAME``) or project scripts.
 
 .. list-table::
    :header-rows: 1
@@ -70,8 +70,8 @@ The plan was reviewed twice before design work, each time by readers who had onl
    * - R12
      - The AXI output budget counted against zero clock latency gives -1.9 ns, and the sample link's hold fails alike.
      - serious as reported
-     - No change to the budgets. Port budgets count from the mean clock arrival at the level's registers, and every port register's clock stays within 300 ps of it.
-     - Sign-off timing of the top in every mode (sdc and clocks checks)
+     - Port budgets count from the mean clock arrival at the level's registers, and every port register's clock stays within 300 ps of it. This was reversed for the sample link after the first routed top (C0): the converter launches at the ``clk`` pin, so ``smp_*`` counts from the pin. The AXI4-Stream port stays at the mean.
+     - Sign-off timing of the top in every mode (sdc and clocks checks), with the pin count for ``smp_*`` (release run top-s1)
    * - R13
      - A 40 um halo keeps the ``DOUT`` capture flops over 30 um from their pins, and two SRAMs with 40 um halos on every side do not fit 1,490 um.
      - minor
@@ -80,8 +80,8 @@ The plan was reviewed twice before design work, each time by readers who had onl
    * - S1
      - The converter launches ``smp_*`` at the pin edge, but sign-off launches them at the mean arrival. At the fast corner the ``link_rx`` flops sample while the bits change, which sign-off does not show.
      - serious
-     - The flat timing check also launches ``smp_*`` from the pin without tree latency at both corners. The ``link_rx`` flops take an early tap of the trunk, and the inputs carry a delay that tracks the tree.
-     - Flat timing check with the pin-launched sample link (open until the clock tree is built)
+     - Sign-off counts ``smp_*`` from the pin at both corners (C0). The ``link_rx`` flops stay on the balanced tree, and each input carries the same delay line, sized after the tree (C2).
+     - The top's sign-off at slow and fast (release run top-s1)
    * - S2
      - With 2,048-word frames the FIFO wraps four times between markers, so an overflow-driven discard repeats forever, or an overwritten marker is paired.
      - serious
@@ -102,5 +102,30 @@ The plan was reviewed twice before design work, each time by readers who had onl
      - serious
      - Reads are at least 4 cycles apart, and the words of reads in flight count as occupied buffer space.
      - ``tb_cdm_top`` ``backpressure``
+   * - C0
+     - Counted from the ``clk`` pin, where the converter launches, the sample inputs miss hold by 2.82 ns at slow and 1.37 ns at fast on the first routed top, because the capture registers see the edge about 3.6 ns (slow) later. The mean-based count hid this.
+     - serious
+     - The top's limits count ``smp_*`` from the pin, and its constraints give ``-clock clk`` with no reference in ``func`` and ``bist``. A delay line of the same chain on each of the 26 inputs, beside the pins, puts the data eye around the late capture edge.
+     - The top's sign-off at slow and fast with the pin count (release run top-s1), and the sample link's slack on both sides in its run record
+   * - C1
+     - One shared segment gives every top tap the same delay, but the SW tap is about 1.4 mm and the east tap about 2.8 mm from the split. The taps then differ by 0.42 to 1.05 ns at slow, over the 0.3 ns allowed between the levels.
+     - serious
+     - The shared segment carries only the common delay, and each tap has its own trim chain sized from its measured local latency.
+     - Tap latencies and the flat check's insertion delay and skew at slow, typical and fast in top-r10 and top-r11. Both attempts missed (hold at fast, then setup by 0.001 ns and the flat check by 0.013 ns), so the release keeps the stock tree and this row is open
+   * - C2
+     - Sizing the chain from the latency alone ignores the 0.9 ns (slow) of path already between pin and register. A 7.0 ns chain fails slow setup by 1.1 ns.
+     - minor
+     - The chain is sized after the tree from the inputs' own slacks with no chain and with a trial chain, so that slow setup and fast hold keep about equal margins.
+     - The top's sign-off slack on ``smp_*`` at slow and fast, both sides (release run top-s1)
+   * - C3
+     - The common-path credit was claimed for crossing paths, but a path between a partition and the top shares the clock only up to the split, and about 2.8 ns on each side is derated.
+     - minor
+     - The credit is counted for paths between top registers only, and the port budgets carry the full derate on crossing paths.
+     - The worst crossing paths with and without the credit in the flat timing note (release run top-s1)
+   * - C4
+     - The east branch's clock buffers stand in the channel between ``u_band1`` and ``u_band2``, which the floorplan kept for test and BIST wires only.
+     - minor
+     - With the trunk, the three rows at the middle of that channel are kept for the east branch's buffers. Other cells keep out of them, and the trunk script fixes its buffers on them.
+     - The floorplan check of the kept rows on top-r11's routed layout, which found the five east branch buffers and no other cell. The release's stock tree has no east branch, and the check says so
 
 The reviews found the rate chain, the port widths against the edge lengths, the SRAM size and read delay, the deskew read at 6 of its 7 cycles, the output buffer's 120 us, the channel track count, the IR-drop split and the cell totals sound.

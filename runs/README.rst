@@ -69,6 +69,15 @@ Each run of the place-and-route flow that decided something has a record here, a
    * - top-r8
      - ``cdm_top``
      - The deskew reader's own logic moved east, the ECO's setup repair, clock buffer moves and gate feed, SIGNOFF PASS and the flat check's skew met
+   * - top-r9
+     - ``cdm_top``
+     - The sample link counted from the ``clk`` pin with its delay line, long nets buffered at placement, sign-off passed but for the record
+   * - top-r10
+     - ``cdm_top``
+     - Placed clock trunk, first attempt: hold at fast missed after the ECO
+   * - top-r11
+     - ``cdm_top``
+     - Placed clock trunk, second attempt with kept channel rows: setup 0.001 ns short and the flat check missed, not adopted
 
 The project's own checks on netlists (scan shift through every chain, memory BIST) have a record of their own, Scan shift and BIST on the netlists.
 

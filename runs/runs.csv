@@ -21,3 +21,6 @@ top-r5,cdm_top,global route (stopped),,,,13178,,,die 2130.24 um; padding chains:
 top-r6,cdm_top,sign-off,-1.429,-9.78,-0.177,0,,528072,west-column regions only; routability mode on; padding chains; sign-off OPEN on setup (deskew reader) hold clock slew and electrical; DRC result not read; area is the standard cells'
 top-r7,cdm_top,sign-off (ECO),-1.181,-4.138,-0.185,0,0,511040,clean build; clock wires estimated on Metal4; deskew reader's registers moved east after global placement; ECO for hold; sign-off open on setup (deskew reader) hold (1 endpoint) clock slew (4 pins) and load (3 pins); area is the standard cells'
 top-r8,cdm_top,sign-off (ECO),0.031,0.000,0.004,0,0,509050,deskew reader's own logic moved east; ECO for hold load setup (17 cells resized) clock slew (4 clock buffers moved) and the merger's gate feed (6 delay buffers skipped); SIGNOFF PASS; flat skew 0.573 ns; area is the standard cells'
+top-r9,cdm_top,sign-off (ECO),0.013,0.000,0.001,0,0,522368,sample link counted from the clk pin with a delay line of 8 long and 4 short delay cells per input; nets over 800 um buffered at placement; sign-off passed but record (cell area 2.6% over top-r8); smp setup +0.162 ns slow (a stray repair cell on one input) and hold +0.579 ns fast; flat skew 0.632 ns; area is the standard cells'
+top-r10,cdm_top,sign-off (timing only),0.029,,-0.064,0,0,,placed clock trunk with equal arms and three tap groups; 9 padding buffers; registers within 0.248 ns; 242 ECO hold endpoints and 20 left short at fast; 195.55 mW; not adopted
+top-r11,cdm_top,sign-off (ECO),-0.001,-0.001,0.002,0,0,449490,placed clock trunk with kept channel rows and padding to 0.15 ns; 212 padding buffers; 128 ECO hold cells; setup -0.001 ns on one endpoint; flat setup -0.013 and hold -0.010 ns; flat skew 0.635 ns and insertion 4.510 ns; top clock network 22.0 mW against 50.1 mW; 197.87 mW; DRC and LVS clean; not adopted; area is the standard cells'
