@@ -56,7 +56,7 @@ Sample link
 
 The converter launches ``smp_i``, ``smp_q``, ``smp_valid`` and ``smp_cfg`` on the edge of ``clk`` at the block's ``clk`` pin, and its data must change only between 0 and 2.9 ns after that edge, measured at the block's pins. The capture registers beside the pins see the same edge a whole clock tree later, so each of the 26 sample inputs passes a delay line at the SW corner before its register. All 26 chains are built of the same cells, so the word is captured together, and their delay places the data eye around the late capture edge. Seen from the pins, the timing is that of an ordinary single-cycle path, and the word that the converter launches at one edge is taken at the next.
 
-Measured delay of the sample input chains: *to be filled in from the final top run.*
+In release 1.0 each chain is eight ``sg13g2_dlygate4sd3_1`` and four ``sg13g2_dlygate4sd1_1``, about 6.1 ns at slow, 3.8 ns at typical and 2.5 ns at fast on sign-off's extraction. With the window above, the link keeps 0.68 ns of setup at slow and 0.53 ns of hold at fast (run top-s1). That is the room left for skew between the converter's clock and the ``clk`` pin and for board wire.
 
 Keep the wires from the converter's register to the pins short and the converter's clock at the edge of the ``clk`` pin. Any clock skew between the two or any extra wire delay is taken out of the 0 to 2.9 ns window.
 

@@ -112,9 +112,42 @@ At the slow corner the SRAM's read data appear 5.2 to 5.5 ns after its clock. Wi
 Port budgets
 ------------
 
-At the top, the limits give the sample link an input delay of 2.9 ns and the AXI4-Stream port 3.6 ns in both directions, with a ``sg13g2_buf_2`` driver and 20 fF of load. Budgets at both levels count from the mean clock arrival at that level's registers, which is how the sign-off command takes them, and each port register's clock lies within 300 ps of that mean. The decoder and the converter are taken to be clocked at that mean arrival.
+At the top, the limits give the sample link an input delay of 2.9 ns and the AXI4-Stream port 3.6 ns in both directions, with a ``sg13g2_buf_2`` driver and 20 fF of load. The AXI4-Stream port counts from the mean clock arrival at the top's registers, which is how the sign-off command takes port budgets, and each port register's clock lies within 300 ps of that mean. The decoder is taken to be clocked at that mean arrival.
 
-The converter launches ``smp_*`` from its own edge of ``clk``, which is the pin edge and not the mean arrival inside. The project's flat timing check therefore also launches ``smp_*`` from the ``clk`` pin without tree latency, at both corners. To close both checks, the ``link_rx`` capture flops are clocked from an early tap of the trunk at the SW corner, and the sample inputs carry a delay that tracks the tree. With a capture latency L, the inputs need at least L plus the hold margin at the fast corner and at most 4.0 ns plus L at the slow corner (7.30 - 0.22 - 2.9 less the flop's setup).
+Sample link capture
+~~~~~~~~~~~~~~~~~~~
+
+The converter launches ``smp_*`` on its own edge of ``clk``, which is the edge at the ``clk`` pin, so the sample link counts from the pin. In ``func`` and ``bist`` its input delay is ``-clock clk`` with no reference, 2.9 ns late and 0 early. In ``scan_shift`` the capture registers take their neighbours' bits and the pins are not timed, so that mode keeps the mean-based count of the other ports.
+
+The ``link_rx`` capture registers stay on the balanced tree beside the SW pins, so they see the edge a whole tree after the pin, about 3.5 ns at slow and 1.7 ns at fast. The converter's data change between 0 and 2.9 ns after each pin edge, which leaves an eye of 4.4 ns. Each of the 26 inputs therefore passes the same delay line d between its port buffer and its register, which takes the word launched one edge earlier. Hold needs d, derated early, to exceed L, derated late, plus the 50 ps hold uncertainty. Setup needs 2.9 ns plus d, derated late, within the 7.30 ns period plus L, less the 0.22 ns uncertainty and the register's setup time. The path from the pin to the register already holds about 0.9 ns at slow, so the chain is sized from the inputs' own slacks and not from L alone.
+
+The flow sizes the chain after the clock tree is built. It measures the worst setup slack at slow and hold slack at fast over the 26 inputs with no chain and again with six long cells, and from these takes the delay of one cell at each corner. It then chooses the number of long cells (``sg13g2_dlygate4sd3_1``) and of short trim cells (``sg13g2_dlygate4sd1_1``, up to four) that leaves the larger of the two smaller margins. Every input gets the same chain, so that one word is captured together, and the cells are placed on a line from the port buffer to the register and kept from later sizing. The chain's slow-to-fast delay ratio (about 2.5 with wire) is higher than the tree's (about 2.2), which limits the margin that can be had on both sides to about 0.5 ns at the flow's estimate.
+
+In the release run (top-s1) each input carries eight ``sg13g2_dlygate4sd3_1`` and four ``sg13g2_dlygate4sd1_1``. The delays below are those of the chain alone on sign-off's extraction, late for setup and early for hold, read on ``smp_q[2]`` and ``smp_i[11]``. The slacks are the worst over the 26 inputs in the project's flat check, on the same parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Chain delay, late / early
+     - Setup slack
+     - Hold slack
+   * - slow
+     - 6.05 to 6.10 / 5.14 to 5.19 ns
+     - +0.679 ns
+     - +1.570 ns
+   * - typical
+     - 3.76 to 3.79 / 3.22 to 3.25 ns
+     - +2.109 ns
+     - +0.871 ns
+   * - fast
+     - 2.51 to 2.52 / 2.19 to 2.20 ns
+     - +2.893 ns
+     - +0.527 ns
+
+At the tree stage the flow's estimate gave 0.767 ns of setup at slow and 0.427 ns of hold at fast. The plan aimed at 0.6 to 0.8 ns on both sides, so fast hold falls 0.07 ns short of that aim, and the typical corner keeps over 0.8 ns on both sides.
+
+The stock hold repair is kept off the sample link in the flow's own constraints, since the chain sets its hold and the repair would add a cell to single inputs. Sign-off times the link's hold in full.
 
 Every partition port except ``clk``, ``rst_n``, ``test_mode`` and ``scan_en`` is registered on the partition side within about 50 um of its pin, and the top registers the other end. Each such path runs from a register in one level to a register in the other. Each level counts its budgets from the mean clock arrival at its own registers, and the two means may differ by the 0.3 ns skew budget between the levels. Of the 7.30 ns cycle, 0.22 ns is setup uncertainty and 0.3 ns that skew, which leaves 6.78 ns for the two halves.
 
@@ -171,9 +204,9 @@ The clock enters at the SW corner. A placed trunk runs north in the west column 
 
 The top's tree balances its own registers and SRAMs to the partition pin latency plus the partition's internal latency, taken from the partition's timing views.
 
-The tree as built differs from this plan. The stock tree builder, with its buffers 300 um apart, builds the top's tree from the ``clk`` pin, and a post-tree step then balances it on estimated parasitics, with the clock's wires taken at Metal4's resistance and capacitance. The top's early registers are delayed by chains of ``sg13g2_buf_8`` and stronger buffers, each stage about 0.12 ns at slow, in up to five rounds. The partitions' ``clk`` pins and the SRAMs are hung on tree nets after that padding, each partition pin behind a chain of ``sg13g2_buf_16`` sized to the registers' mean less the partition's internal latency, and each SRAM from a tap by its pin edge that arrives before its capture flops. No placed trunk and no equal-arm tree was built. In top-r8 the post-tree step put the partitions' pins at 1.95 to 2.04 ns at slow, within the 2.2 ns budget. The estimate put the merger's gated branch, fed through about 2 mm of wire, 0.54 ns early, and the ECO on the routed layout takes that gate's feed from ahead of six of the tree builder's delay buffers. The project's flat check then measured 3.953 ns of insertion delay at slow, within the 5.1 ns limit, and 0.573 ns of skew over both levels, within the 0.7 ns limit.
+The tree as built differs from this plan. The stock tree builder, with its buffers 300 um apart, builds the top's tree from the ``clk`` pin, and a post-tree step then balances it on estimated parasitics, with the clock's wires taken at Metal4's resistance and capacitance. The top's early registers are delayed by chains of ``sg13g2_buf_8`` and stronger buffers, each stage about 0.12 ns at slow, in up to five rounds. The partitions' ``clk`` pins and the SRAMs are hung on tree nets after that padding, each partition pin behind a chain of ``sg13g2_buf_16`` sized to the registers' mean less the partition's internal latency, and each SRAM from a tap by its pin edge that arrives before its capture flops. The post-route ECO then moves padding buffers that give a clock pin too much slew and takes a late clock gate's feed from ahead of the tree builder's delay buffers. In the release run (top-s1) the tree stage put the partitions' pins at 1.95 to 2.04 ns at slow, within the 2.2 ns budget, and the project's flat check measured 4.033 ns of insertion delay at slow, within the 5.1 ns limit, and 0.625 ns of skew over both levels, within the 0.7 ns limit. The top's clock network draws 50.1 mW of its own 87.2 mW, 30.6 mW of it in 2,232 padding buffers.
 
-With the capture flops at the registers' mean, as the port budget asks, the sample inputs launched from the ``clk`` pin need an input delay of about 1.6 ns at fast, which is about 3.5 ns at slow, and leave 0.5 ns of the 4.0 ns that the mean-based budget allows. This needs a tree about 0.5 ns shorter, or a delay line whose slow-to-fast ratio is under 2.4. Neither the early tap nor the delay line is built.
+The plan's structure was built twice as an option of the tree stage (``CLOCK_TRUNK=1``). The project's script places a trunk of ``sg13g2_buf_16`` from the SW pin north in the west column to a split at the partitions' mean pin height, equal arms through a sub-split between each pair to the four ``clk`` pins, and a route of repeaters from the split to a tap for each of the top's three groups (SW corner, west column, east column), the east one on three rows kept for it in the channel between ``u_band1`` and ``u_band2``. The stock builder makes only the local trees below the taps, and the script sizes a shared segment and one trim chain per tap from the measured latencies. The arms put the four pins within 8 ps of each other, and the top's clock network drew 22.0 mW against 50.1 mW with the stock tree. The east group behind its 1.7 mm route was the latest, so the shared segment came out empty and eight stages went on each arm, which put the pins at about 2.5 ns against the 2.2 ns budget and the insertion delay at 4.510 ns. The flat skew stayed at 0.635 ns, since the partitions' own spread sets it. Because the trims and arm stages are cells and the long routes are wire, the tree balanced at slow was off at fast: the hold repair added 318 cells, and the second attempt missed sign-off setup by 0.001 ns and the flat check by 0.013 ns (setup) and 0.010 ns (hold). The first attempt missed hold at fast by 0.064 ns. Both attempts are recorded in top-r10 and top-r11, and the trunk stays open.
 
 Memory BIST and scan
 --------------------
