@@ -121,4 +121,4 @@ TNS is 0 everywhere. The worst register path from the top into a partition keeps
 
 The layout pictures ``cdm_top_placed.png`` and ``cdm_top_routed.png`` are of this run, drawn by ``make -f flow/flow.mk picture LEVEL=cdm_top`` in the release checkout.
 
-Not run in the release: CI (``.ci/run``), which was run on a fresh clone of the final commit instead ({{CI}}).
+Not run in the release: CI (``.ci/run``), which was run on a fresh clone of the final commit instead (``.ci/run`` with an empty HOME on a fresh clone of commit 28587e1: 13 passed, 0 failed, in 326 s, with the top's function checks, 321 s, as the longest step).

@@ -1,72 +1,91 @@
 # Aalborg-CDM
 
-Aalborg-CDM is the four-band channelizer and demodulator of a split-band ground receiver, built on IHP SG13G2 for 137 MHz. It takes one complex 12-bit sample per clock, splits it into four QPSK subbands with a polyphase channelizer, demodulates each band in its own copy of the hardened partition `cdm_demod` (matched filter, Farrow interpolator with Gardner timing loop, derotator with carrier loop, frame sync and a deskew FIFO on two SRAMs), aligns the bands on their frame markers and sends the merged bytes on an 8-bit AXI4-Stream port. The top `cdm_top` holds the channelizer, the configuration parser, the deskew reader and merger, a two-SRAM output buffer, the packetizer and the BIST controller. Ten SRAMs carry March C- BIST engines, and both levels have four scan chains.
+Aalborg-CDM is the four-band channelizer and demodulator of a split-band ground receiver, built on IHP SG13G2 for 137 MHz. It takes one complex 12-bit sample per clock, splits it into four QPSK subbands with a polyphase channelizer, demodulates each band in its own copy of the hardened partition `cdm_demod` (matched filter, Farrow interpolator with Gardner timing loop, derotator with carrier loop, frame sync and a deskew FIFO on two SRAMs), aligns the bands on their frame markers and sends the merged bytes on an 8-bit AXI4-Stream port. The top `cdm_top` holds the sample link, the channelizer, the configuration parser, the deskew reader and merger, a two-SRAM output buffer, the packetizer and the BIST controller. Ten SRAMs carry March C- BIST engines, and both levels have four scan chains.
 
-![Routed top cdm_top with its four partitions](runs/cdm_top_routed.png)
+<img src="runs/cdm_top_routed.png" alt="Routed top cdm_top with its four partitions" width="320">
 
-**Status: both levels signed off by `signoff`; the project's sample-link check is open. RTL frozen.** RTL, models and both level testbenches are complete and pass, and the RTL has not changed since commit d675ba7. The partition `cdm_demod` ends in SIGNOFF PASS (run demod-s1, rebuilt from a clean build with the same figures) and the top `cdm_top` with its four copies ends in SIGNOFF PASS on its ECO layout (run top-r8, commit f2a7910). The project's flat check across both levels passes setup and hold in every mode and corner and the insertion delay and skew limits, and misses hold on the sample link launched from the `clk` pin. Every open item is listed below and, where it is a check, in `signoff/pending`.
+**Release 1.0, commit 779058a: both levels signed off.** A clean checkout of that commit ran `make signoff` and `make views` to the end. `signoff` gave SIGNOFF PASS for the partition `cdm_demod` (run demod-s2) and for the top `cdm_top` with its four copies (run top-s1), and the project's own checks passed: the scan shift and memory BIST on both levels' final netlists, the four-state reset check, the flat timing check in every mode at slow, typical and fast with its insertion delay and skew, the top's floorplan check and the hand-off views. The RTL has not changed since commit d675ba7. Open items are listed under Closed and open, and `signoff/pending` holds the one that is a check.
 
 ## Targets and results
 
-Figures come from runs demod-s1 (partition, sign-off with its own extraction at each corner, rebuilt on commit b12b8a2) and top-r8 (top, flow and ECO of commit f2a7910 on the partition of demod-s1, the top's sign-off and the project's flat check), and from the benches on the frozen RTL. Runs are recorded in `runs/`, with their figures in `runs/runs.csv` and sign-off's own record in `runs/signoff.csv`. The planned sizes were corrected from the first estimates of 17,000 and 15,000 cells to the measured ones at 13 matched-filter taps, the smallest count allowed. The demodulator chain alone synthesizes to 22,256 cells there, and synthesis adds about 6,950 buffers to each partition (specification, Rates and sizes).
+Figures come from the release run of commit 779058a: `make signoff` and `make views` from a clean checkout, which built the partition (run demod-s2) and the top (run top-s1) from the RTL, signed off both and ran the project's own checks (record `runs/release-1.0.rst`). Bench figures come from the frozen RTL, whose benches run in `signoff` at both levels. Runs are recorded in `runs/`, with their figures in `runs/runs.csv` and sign-off's own record in `runs/signoff.csv`. The planned sizes were corrected from the first estimates of 17,000 and 15,000 cells to the measured ones at 13 matched-filter taps, the smallest count allowed (specification, Rates and sizes).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks; top: SIGNOFF PASS, 30 checks | sign-off, demod-s1 and top-r8 |
-| Setup, partition | 7.30 ns at slow, every mode | +0.187 ns | sign-off, demod-s1 |
-| Hold, partition | at slow and fast, every mode | +0.017 ns at fast, +0.122 ns at slow | sign-off, demod-s1 |
-| Setup, top | as above | +0.031 ns at slow | sign-off, top-r8 |
-| Hold, top | as above | +0.004 ns at fast, +0.037 ns at slow | sign-off, top-r8 |
-| Flat timing, both levels | every mode at slow and fast | setup +0.031 ns at slow, hold +0.004 ns at fast and +0.037 ns at slow, TNS 0 everywhere | `make flat`, top-r8 |
-| Sample link from the pin | slack of at least 0 at both corners | hold -2.819 ns at slow, -1.367 ns at fast; setup +5.635 ns (open) | `make flat`, top-r8 |
-| Insertion delay | at most 5.1 ns | 3.953 ns at slow over both levels; partition alone 1.82 ns | `make flat`, top-r8; sign-off, demod-s1 |
-| Clock skew | at most 0.7 ns over both levels | 0.573 ns at slow, 0.385 ns at typical, 0.323 ns at fast; partition alone 0.286 ns | `make flat`, top-r8; sign-off, demod-s1 |
-| Partition clock pins | 2.2 ns from the top's pin (plan) | 1.95 to 2.04 ns at slow, by the tree stage's estimate | flow, top-r8 |
-| Clock slew | 150 ps at typical | partition 112.9 ps; top 114.0 ps | sign-off, demod-s1 and top-r8 |
-| DRC, LVS, antennas, router | none | 0, clean, 0, 0 at both levels | sign-off, demod-s1 and top-r8 |
-| Static IR drop | 1.5% per level | partition 0.069% (0.82 mV) at 35.3 mW; top 0.240% (2.87 mV) at 227.9 mW | sign-off, demod-s1 and top-r8 |
-| SRAM read-pin load | 64 fF | 58.3 fF at most in the partition | sign-off, demod-s1 |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 30 checks (lock not applicable in the release folder, and passed there alone) | sign-off, demod-s2 and top-s1 |
+| Setup, partition | 7.30 ns at slow, every mode | +0.187 ns | sign-off, demod-s2 |
+| Hold, partition | at slow, typical and fast, every mode | +0.017 ns at fast, +0.069 ns at typical, +0.122 ns at slow | sign-off, demod-s2 |
+| Setup, top | as above | +0.114 ns at slow | sign-off, top-s1 |
+| Hold, top | as above | +0.005 ns at fast, +0.026 ns at typical, +0.033 ns at slow | sign-off, top-s1 |
+| Sample link | 2.9 ns late, 0 early, from the `clk` pin | setup +0.679 ns at slow, hold +0.527 ns at fast; +2.109 ns and +0.871 ns at typical (worst of the 26 inputs) | `make flat` and sign-off, top-s1 |
+| Flat timing, both levels | every mode at slow, typical and fast | setup +0.114 ns at slow, hold +0.005 ns at fast, TNS 0 everywhere | `make flat`, top-s1 |
+| Insertion delay | at most 5.1 ns | 4.033 ns at slow, 2.663 ns at typical, 1.886 ns at fast over both levels; partition alone 1.82 ns | `make flat`, top-s1; sign-off, demod-s2 |
+| Clock skew | at most 0.7 ns over both levels | 0.625 ns at slow, 0.455 ns at typical, 0.377 ns at fast; partition alone 0.286 ns | `make flat`, top-s1; sign-off, demod-s2 |
+| Partition clock pins | 2.2 ns from the top's pin (plan) | 1.95 to 2.04 ns at slow, by the tree stage's estimate | flow, top-s1 |
+| Clock slew | 150 ps at typical | partition 112.9 ps; top 120.6 ps | sign-off, demod-s2 and top-s1 |
+| DRC, LVS, antennas, router | none | 0, clean, 0, 0 at both levels | sign-off, demod-s2 and top-s1 |
+| Antennas across the partitions' edges | ratio up to 220 with the stricter deck | worst 214.6 (`u_band2` `cfg_addr[5]`), none over 220 | `make antenna LEVEL=cdm_top`, top-s1 |
+| Static IR drop | 1.5% per level | partition 0.069% (0.82 mV) at 35.3 mW; top 0.235% (2.82 mV) at 228.3 mW | sign-off, demod-s2 and top-s1 |
+| Clock network power | (none) | 50.1 mW of the top's own 87.2 mW, in 1,128 tree and 2,232 padding buffers | `scripts/clock_census.py`, top-s1 |
 | Output rate | at most 8.0 clocks per payload byte | 8.000 | top bench, run `workload` |
-| BIST | March C- on all ten SRAMs in under 4,000 cycles | 2,586 cycles at the top, 2,575 at a band; planted faults fail their SRAM alone, on RTL and on both levels' routed netlists | benches; `make bist-netlist`, demod-s1 and top-r8 |
+| BIST | March C- on all ten SRAMs in under 4,000 cycles | 2,586 cycles at the top and 2,575 at a band in the benches, 2,584 and 2,575 on the final netlists; planted faults fail their SRAM alone | benches; `make bist-netlist`, top-s1 and demod-s2 |
 | Carrier loop | at most 8 cycles | 7 cycles | demodulator unit bench |
 | Deskew read | at most 7 cycles | 6 cycles | assertion `read_latency`, top bench |
 | Deskew reach | 476 us of skew (plan) | 473 us (507 words) (open) | `make long` |
-| Scan chains | 4 per level, within 10% of the mean | partition 4 x 753-754, top 4 x 854; every chain of both levels shifts on the routed netlist | `make scan-shift`, demod-s1 and top-r8 |
-| Partition size | about 32,700 cells after synthesis (plan) | 32,669 cells after synthesis, its buffers included | sign-off, demod-s1 |
-| Top size | about 15,900 cells after synthesis (plan) | 15,927 cells after synthesis, its buffers included | sign-off, top-r8 |
+| Scan chains | 4 per level, within 10% of the mean | partition 4 x 753-754, top 4 x 854; every chain of both levels shifts on the final netlist | `make scan-shift`, demod-s2 and top-s1 |
+| Partition size | about 32,700 cells after synthesis (plan) | 32,669 cells, synthesis buffers included | sign-off, demod-s2 |
+| Top size | about 15,900 cells after synthesis (plan) | 15,927 cells, synthesis buffers included | sign-off, top-s1 |
+| Die area | partition at most 1,157,230 um2, top at most 6,987,200 um2 | 1,157,224 um2 (1,530.72 x 756 um) and 6,987,187 um2 (2,130.24 x 3,280 um) | sign-off goals, demod-s2 and top-s1 |
 | Starting utilization | 52% | 51.3% | run demod-p4 |
-| Die and core | plan's outlines | partition die 1,530.72 x 756 um, core 1,490.4 x 725.76 um; top die 2,130.24 x 3,280 um, core (10.08, 7.56) to (2,120.64, 3,269.7) um | flow configuration |
 | Channels between partitions | at most 50 um | 49.14 um | flow configuration |
-| Mutants | 26 of 30, and 14 of 20 in control | partition 30 and 20, top 27 and 20 | `signoff --only mutants` |
-| Coverage | 90% of lines and branches | partition 98.9% and 96.8%, top 99.4% and 97.8% | `signoff --only coverage` |
+| Mutants | 26 of 30, and 14 of 20 in control | partition 30 and 20, top 29 and 20 (the survivor is equivalent) | sign-off, demod-s2 and top-s1 |
+| Coverage | 90% of lines and branches | partition 98.9% and 96.8%, top 99.4% and 97.8% | sign-off, demod-s2 and top-s1 |
+| CI | 20 minutes (aim) | 5 min 26 s, 13 passed and 0 failed, on a fresh clone of commit 28587e1 with an empty HOME (about 27 minutes before the steps ran side by side) | `.ci/run` on a fresh clone |
+
+## Closed and open
+
+Closed: the specification, interface and review table, with rows C0 to C4 on the sample link and the clock structure; bit-exact models of every unit and the cycle-exact top model for the loop telemetry; the RTL of both levels, frozen since commit d675ba7; the level testbenches, which kill 30 of 30 mutants at the partition and 29 of 30 at the top; constraints for the three modes at both levels, with the sample link counted from the `clk` pin; the sample link's delay line; the flow to GDS at both levels with their post-route ECOs; SIGNOFF PASS at both levels from a clean checkout (release 1.0); flat setup and hold across both levels in every mode at slow, typical and fast, with the insertion delay and skew limits; the scan shift and BIST checks on both levels' final netlists; the four-state reset check; the stricter antenna deck on the top's merged GDS; the hand-off views, budget tables, scan-chain and BIST maps and the flat timing note; CI.
+
+Open:
+
+- The plan's placed clock trunk. Two attempts (top-r10 and top-r11) balanced the partition pins to within 8 ps and halved the top's clock power, but missed hold at fast, then sign-off setup by 0.001 ns and the flat check by 0.013 ns. The cells that trim the tree at slow lose more delay at fast than the long routes' wire. The release keeps the stock tree with its padding, and the trunk stays in the flow as an option (`CLOCK_TRUNK=1`) that is off (specification, Clock structure).
+- The deskew reach of 473 us against the plan's 476 us, because alignment costs three words of the FIFO (`signoff/pending` row `deskew_skew`, listed miss in `tests/long`).
+- One top mutant survives: `u_band0.u_sync.count` never reset. It is equivalent, since the count is loaded on the only exit from the search state before it is read.
+- The sample link keeps 0.527 ns of hold at fast, below the plan's 0.6 to 0.8 ns, because the delay cells' slow-to-fast ratio is higher than the tree's.
+- The flat skew of 0.625 ns at slow is within 0.7 ns, with 0.075 ns to spare.
+- The strict antenna deck reports ratios of 200 and above only, so the margin of the partition-edge nets below 200 is not known.
 
 ## Using the repository
 
-You need the tools of the IHP SG13G2 flow machine on your path: `signoff` (the project's sign-off command, required), OpenROAD-flow-scripts in `$FLOW_HOME` with the `ihp-sg13g2` platform, the kit in `$PDK_ROOT`, Yosys with `read_slang`, Verilator 5, Icarus Verilog and Python 3 with NumPy.
+You need the tools of the IHP SG13G2 flow machine on your path: `signoff` (the project's sign-off command, required), OpenROAD-flow-scripts in `$FLOW_HOME` with the `ihp-sg13g2` platform, the kit in `$PDK_ROOT`, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and Python 3 with NumPy.
 
 The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the unit tests of every unit against its bit-exact model, the partition's flow through global placement with the floorplan and scan check, and `signoff run --early` at both levels. Other targets:
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the unit tests of every unit against its bit-exact model, the four-state reset check, the partition's flow through global placement with the floorplan and scan check, `signoff run --early` at both levels, and the tests of the hand-off views, the maps and the strict antenna check on planted inputs. The steps run side by side within the machine's cores. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make bench LEVEL=cdm_top` | The level's testbench runs through `signoff` |
-| `make unit` | Unit tests of the demodulator chain, the partition control units and the top units |
-| `make reset-x` | The four-state reset check of the top in Icarus, on the RTL as Yosys reads it |
-| `make long` | The long runs at the default frame length (473 us and 476 us of skew, realignment, a skew past the FIFO's reach) |
+| `make -k signoff` | Both levels from a clean build to GDS, both post-route ECOs and the partition's views, then `signoff` at both levels, the project's own checks, the top's floorplan check and the hand-off views. It took 2 hours 1 minute here on 8 threads |
+| `make views` | Hand-off views of both levels into `build/views/LEVEL/` (see the hand-off page in `doc/`) |
+| `make flat` | Flat timing of both levels from their sign-off outputs in every mode at slow, typical and fast, insertion delay and skew, and the worst paths across the boundary |
+| `make flat-note RUN=NAME` | The flat timing note in `doc/` from the last flat run |
+| `make budgets RUNS="cdm_demod=NAME cdm_top=NAME"` | The budget tables of the hand-off page from both levels' sign-off outputs |
+| `make maps` | The scan-chain and BIST maps in `doc/` from both levels' final netlists, after `make bist-netlist` at both levels |
+| `make scan-shift LEVEL=cdm_top`, `make bist-netlist LEVEL=cdm_top` | A shift through every scan chain, and memory BIST with good SRAMs and with one planted fault, on a level's final netlist |
+| `make antenna LEVEL=cdm_top` | The stricter antenna deck on a level's final GDS, the top's with its partitions merged (outside CI) |
+| `make bench LEVEL=cdm_top` | The level's testbench through `signoff` |
+| `make unit`, `make reset-x`, `make long` | Unit tests, the four-state reset check, the long deskew runs |
 | `make cases` | Rebuilds every generated case in `tests/cases` from the models |
 | `make place LEVEL=cdm_demod` | The flow through global placement, one database per stage under `build/flow` |
-| `make picture LEVEL=cdm_demod` | The placed layout picture into `runs/` |
-| `make -f flow/flow.mk route LEVEL=cdm_demod` | Any stage of the flow, up to `finish` (GDS) and `abstract` (the partition's views for the top) |
-| `make -f flow/flow.mk eco LEVEL=cdm_demod` | The partition's scripted ECO on its routed database |
-| `make flat` | Flat timing of both levels from their sign-off outputs in every mode at slow and fast, the sample link launched from the pin, insertion delay and skew (see the flat timing description in `doc/`) |
-| `make flat-test` | The flat check run on planted bad inputs, each of which must fail |
-| `make -f flow/flow.mk eco LEVEL=cdm_top` | The top's scripted ECO on its routed database |
-| `make -k signoff` | Both levels from a clean build to GDS, both levels' ECOs and the partition's views, then `signoff` at both levels and the project's own checks. It took about two hours on 8 to 12 threads here, and `-k` lets every step report |
+| `make -f flow/flow.mk route LEVEL=cdm_top` | Any stage of the flow, up to `finish` (GDS), `eco` (the post-route ECO) and `abstract` (the partition's views for the top) |
 
 `build/` is meant to be a link to a folder outside the checkout, for example under `/var/cache`. Without it, builds go into a plain `build/` folder.
+
+## Hand-off
+
+The hand-off page in `doc/` lists every view, the run it comes from and what it does not cover, with the budget tables of both levels. The integration notes give the outline, pins, supplies, clock and reset entry, the sample link's conditions at the pins and the test sequences. The scan-chain map, the BIST map and the flat timing note are generated from the release run.
 
 ## Layout of the repository
 
@@ -75,21 +94,10 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, 
 | `rtl/` | SystemVerilog, one module per file: `common/` (SRAM, clock gate and reset wrappers, BIST engine), `demod/` (partition), `top/` |
 | `tb/` | Level testbenches and the project's SRAM simulation model |
 | `model/cdm_model/` | Bit-exact Python models of every unit, the level model and the stimulus generator |
-| `tests/` | `cases/` (generated inputs), `unit/` (unit tests), `long/` (long runs) |
+| `tests/` | `cases/` (generated inputs), unit tests, long runs, netlist checks, and the tests of the project's scripts |
 | `constraints/` | SDC per level and mode |
 | `flow/` | OpenROAD-flow-scripts settings and the project's hook scripts |
-| `designs/`, `signoff/` | Design descriptions and sign-off configurations with the locked limits |
-| `doc/` | Specification, interface, unit documents, design review |
+| `designs/`, `signoff/` | Design descriptions, sign-off configurations with the locked limits, and the pending list |
+| `doc/` | Specification, interface, unit documents, design review, integration notes, hand-off page, maps and flat timing note |
 | `runs/` | Table of runs, run records, layout pictures |
-| `scripts/` | CI driver and the project's own checks |
-
-## Closed and open
-
-Closed: the specification, interface and review table; bit-exact models of every unit and the cycle-exact top model for the loop telemetry; the RTL of both levels, frozen since commit d675ba7; the level testbenches with their fault, reset, restart, back-pressure, slip and BIST runs; constraints for the three modes at both levels; the flow to GDS at both levels, rebuilt from a clean build; the scripted ECO at both levels (hold, SRAM read-pin and output load, and at the top setup repair, clock buffer moves and a late gate's feed on sign-off's parasitics); the sign-off of both levels (SIGNOFF PASS, demod-s1 and top-r8); flat setup and hold across both levels in every mode and corner, and the insertion delay and skew limits over both levels; the scan shift and BIST checks on both levels' routed netlists; the four-state reset check; coverage and mutants in CI.
-
-Open, each also listed in `signoff/pending` where it is a check:
-
-- The sample link launched from the `clk` pin misses hold by 2.819 ns at slow and 1.367 ns at fast: neither the plan's early tap nor the delay line on the sample inputs is built, and the tree as built leaves too little room for a delay line (specification, Clock structure).
-- The plan's clock structure: no placed trunk or equal-arm tree; the top's stock tree is balanced after the fact by padding chains, and its estimate of long clock wires is mended on the routed layout by the ECO.
-- The deskew reach of 473 us against the plan's 476 us, because alignment costs three words of the FIFO.
-- `signoff` does not see antennas across the partitions' edges, whose abstract has no antenna values; the stricter antenna deck that would show them was not run.
+| `scripts/` | CI driver and the project's own checks and generators |
