@@ -115,6 +115,18 @@ No net that crosses a partition's edge reaches a ratio of 200, with the 620 diod
 
 Should a later route take this net over 220, the tie cell can be placed beside the SRAM's pin edge, or a diode added on the net beside the pin. Both belong in the top's hook before global routing (``flow/cdm_top/pre_global_route.tcl``), which already places the partitions' diodes.
 
+Release layout (top-s1)
+-----------------------
+
+``make antenna LEVEL=cdm_top`` in the release checkout of commit 779058a, on the top's ECO GDS with its four partitions merged, took 853 s for the deck and passed::
+
+    Ant.b_Metal3              2      2      0     214.6
+    stands       214.6     2  Ant.b_Metal3    281.00, 1915.44       u_band2/hold8278/A                          cfg_addr[5]                 Metal3 209 Metal1 4 Metal2 1
+    stands       209.9     2  Ant.b_Metal4    1988.69, 2354.07      u_out_buffer.g_sram[1].u_sram.u_macro/...                               Metal4 184 Metal2 17 Metal3 7
+    antenna: PASS: no antenna over 220, 2 between 200 and 220
+
+On this layout one net does cross a partition's edge at a ratio over 200: ``cfg_addr[5]`` into ``u_band2``, whose gate is the partition's own hold cell at its input pin, at 214.6 with 209 of it on Metal3. It lies within the 220 that the notes let stand. The other is again a net at the upper output-buffer SRAM's pins.
+
 Not checked
 -----------
 
