@@ -48,7 +48,7 @@ The release folder had no copy of the locked limits beside it, so sign-off found
      - 0, clean, 0, 0
      - 0, clean, 0, 0
 
-The top's post-route ECO added 18 hold cells, resized 24 cells for setup at a margin of 0.1 ns, moved 5 clock buffers and took 2 gated clock feeds from ahead of delay buffers. The path of top-r8's worst setup now reads +0.540 ns (``_13663_`` drives 143 fF, against 264 fF in top-r8).
+The top's post-route ECO added 18 hold cells, resized 24 cells for setup at a margin of 0.1 ns, moved 5 clock buffers and took 2 gated clock feeds from ahead of delay buffers. The path of top-r8's worst setup now reads +0.540 ns (``_13663_`` drives 143 fF, against 264 fF in top-r8). Another bit of the same adders, ``u_channelizer.product_i[4]`` to ``branch_i[18]``, is the fourth worst at +0.154 ns, after ``u_cfg_parser.head[0]`` (+0.114 ns) and two of the packetizer's state paths (+0.129 and +0.132 ns). The deskew reader's stop term is not among the five worst.
 
 Sample link
 -----------
