@@ -119,7 +119,7 @@ Sample link capture
 
 The converter launches ``smp_*`` on its own edge of ``clk``, which is the edge at the ``clk`` pin, so the sample link counts from the pin. In ``func`` and ``bist`` its input delay is ``-clock clk`` with no reference, 2.9 ns late and 0 early. In ``scan_shift`` the capture registers take their neighbours' bits and the pins are not timed, so that mode keeps the mean-based count of the other ports.
 
-The ``link_rx`` capture registers stay on the balanced tree beside the SW pins, so they see the edge a whole tree after the pin, about 3.5 ns at slow and 1.7 ns at fast. The converter's data change between 0 and 2.9 ns after each pin edge, which leaves an eye of 4.4 ns. Each of the 26 inputs therefore passes the same delay line d between its port buffer and its register, which takes the word launched one edge earlier. Hold needs d, derated early, to exceed L, derated late, plus the 50 ps hold uncertainty. Setup needs 2.9 ns plus d, derated late, within the 7.30 ns period plus L, less the 0.22 ns uncertainty and the register's setup time. The path from the pin to the register already holds about 0.9 ns at slow, so the chain is sized from the inputs' own slacks and not from L alone.
+The ``link_rx`` capture registers stay on the balanced tree beside the SW pins, so they see the edge a whole tree after the pin, a latency L of about 3.5 ns at slow and 1.7 ns at fast. The converter's data change between 0 and 2.9 ns after each pin edge, which leaves an eye of 4.4 ns. Each of the 26 inputs therefore passes the same delay line d between its port buffer and its register, which takes the word launched one edge earlier. Hold needs d, derated early, to exceed L, derated late, plus the 50 ps hold uncertainty. Setup needs 2.9 ns plus d, derated late, within the 7.30 ns period plus L, less the 0.22 ns uncertainty and the register's setup time. The path from the pin to the register already holds about 0.9 ns at slow, so the chain is sized from the inputs' own slacks and not from L alone.
 
 The flow sizes the chain after the clock tree is built. It measures the worst setup slack at slow and hold slack at fast over the 26 inputs with no chain and again with six long cells, and from these takes the delay of one cell at each corner. It then chooses the number of long cells (``sg13g2_dlygate4sd3_1``) and of short trim cells (``sg13g2_dlygate4sd1_1``, up to four) that leaves the larger of the two smaller margins. Every input gets the same chain, so that one word is captured together, and the cells are placed on a line from the port buffer to the register and kept from later sizing. The chain's slow-to-fast delay ratio (about 2.5 with wire) is higher than the tree's (about 2.2), which limits the margin that can be had on both sides to about 0.5 ns at the flow's estimate.
 
@@ -145,7 +145,7 @@ In the release run (top-s1) each input carries eight ``sg13g2_dlygate4sd3_1`` an
      - +2.893 ns
      - +0.527 ns
 
-At the tree stage the flow's estimate gave 0.767 ns of setup at slow and 0.427 ns of hold at fast. The plan aimed at 0.6 to 0.8 ns on both sides, so fast hold falls 0.07 ns short of that aim, and the typical corner keeps over 0.8 ns on both sides.
+At the tree stage the flow's estimate gave 0.767 ns of setup at slow and 0.427 ns of hold at fast. The aim was 0.6 to 0.8 ns on both sides, so fast hold falls 0.07 ns short of it, and the typical corner keeps over 0.8 ns on both sides.
 
 The stock hold repair is kept off the sample link in the flow's own constraints, since the chain sets its hold and the repair would add a cell to single inputs. Sign-off times the link's hold in full.
 
