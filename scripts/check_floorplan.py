@@ -339,17 +339,19 @@ def check_macros_top(design, values):
 
 
 def check_clock_channel(design, partitions):
-    # rows kept in the channel between u_band1 and u_band2 for the east clock branch
-    named = {p["name"]: p["box"] for p in partitions}
-    if "u_band1" not in named or "u_band2" not in named:
-        fail("u_band1 or u_band2 is missing, so the east clock branch's channel can't be found")
+    # rows kept in one channel between two partitions for the east clock branch
+    rows = sorted(partitions, key=lambda p: p["box"][1])
+    found = []
+    for lower, upper in zip(rows, rows[1:]):
+        channel = (lower["box"][0], lower["box"][3], lower["box"][2], upper["box"][1])
+        kept = [b["box"] for b in design["blockages"] if not b["soft"] and overlaps(b["box"], channel)]
+        if kept:
+            found.append((lower["name"], upper["name"], kept))
+    if len(found) != 1:
+        fail("rows for the east clock branch are kept in %d channels between partitions, not in one" % len(found))
         return
-    lower, upper = named["u_band1"], named["u_band2"]
-    channel = (lower[0], lower[3], lower[2], upper[1])
-    kept = [b["box"] for b in design["blockages"] if not b["soft"] and overlaps(b["box"], channel)]
-    if not kept:
-        fail("no rows are kept for the east clock branch in the channel between u_band1 and u_band2")
-        return
+    lower_name, upper_name, kept = found[0]
+    where = "between %s and %s" % (lower_name, upper_name)
     # the trunk opens the blockage under each of its own buffers, so take the kept rows whole
     kept = [(min(b[0] for b in kept), min(b[1] for b in kept), max(b[2] for b in kept), max(b[3] for b in kept))]
     inside = [inst for inst in design["insts"] if inst["kind"] == "cell" and not PHYSICAL.match(inst["master"])
@@ -362,9 +364,9 @@ def check_clock_channel(design, partitions):
     for inst in others[:10]:
         print("    %s (%s) at %.1f, %.1f" % (inst["name"], inst["master"], inst["box"][0], inst["box"][1]))
     if others:
-        fail("%d cells other than the east clock branch's on its rows between u_band1 and u_band2" % len(others))
+        fail("%d cells other than the east clock branch's on its rows %s" % (len(others), where))
     else:
-        passed("rows between u_band1 and u_band2 kept for the east clock branch")
+        passed("rows %s kept for the east clock branch" % where)
 
 
 def check_chains(design, values):

@@ -25,9 +25,9 @@ foreach box [concat $boxes [list ""]] {
   }
 }
 
-# Keep the three rows at the middle of the channel between u_band1 and u_band2
-# for the east clock branch, where the trunk runs. Other cells keep out of
-# them, and the trunk script puts its buffers on them itself.
+# Keep the three rows at CLOCK_EAST_CHANNEL_Y, the middle of a channel
+# between two partitions, for the east clock branch. Other cells keep out
+# of them, and the trunk script puts its buffers on them itself.
 if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK)} {
   set middle [expr {round($::env(CLOCK_EAST_CHANNEL_Y) * [$block getDbUnitsPerMicron])}]
   set kept {}

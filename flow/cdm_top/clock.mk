@@ -45,9 +45,10 @@ export SAMPLE_TRIM_RATIO = 0.41
 export SAMPLE_DELAY_TRIAL = 6
 
 # Placed trunk from the SW clk pin north in the west column to a split at
-# the partitions' mean pin height, equal arms to their clk pins, and a
-# shared segment with a route and trim chain to each of the top's tap
-# groups. Off by default: the stock tree with padding is the signed-off one.
+# the partitions' mean pin height, and equal arms to their clk pins. The
+# west column's tap is fed from the split, the east column's from the trunk
+# through a kept channel, and each through a trim chain. Off by default:
+# the stock tree with padding is the signed-off one.
 CLOCK_TRUNK ?= 0
 export CLOCK_TRUNK
 export CLOCK_PORT = clk
@@ -56,8 +57,14 @@ export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
 export CLOCK_TRIM_BUFFER = sg13g2_buf_8
 export CLOCK_TRUNK_STEP = 300
 export CLOCK_TRUNK_X = 230
-export CLOCK_SW_TOP = 500
-export CLOCK_EAST_CHANNEL_Y = 1638.6
+# The east route leaves the trunk at the middle of the channel between
+# u_band0 and u_band1, whose rows there are kept for its buffers
+export CLOCK_EAST_CHANNEL_Y = 833.49
+# Delay of one sg13g2_buf_8 stage of an arm delay or a trim chain, at slow
+# and at fast (ns), as the trims and arm stages of top-r11 measured on the
+# flow's extraction: the trims are sized from the shortfall at both corners
+export CLOCK_TRIM_STAGE = 0.096
+export CLOCK_TRIM_STAGE_FAST = 0.043
 # The partition's registers spread over 0.286 ns at slow (demod-s1)
 export CLOCK_BLOCK_SPREAD = 0.29
 

@@ -1,10 +1,9 @@
 # Clock taps ahead of the tree
 
-# Gather the top's own clock sinks into tap groups (SW corner, west column,
-# east column), each behind a tap buffer of its own, and take the partitions'
-# clk pins off the tree. The tree builder then makes only the local trees
-# below the taps, and the post-tree hook builds the trunk, the equal arms to
-# the partitions, the shared segment and the trim chains above them.
+# Gather the top's own clock sinks into tap groups, each behind a tap buffer
+# of its own, and take the partitions' clk pins off the tree. The tree
+# builder then makes only the local trees below the taps, and the post-tree
+# hook builds the trunk, the equal arms and the trim chains above them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set root [[$block findBTerm $::env(CLOCK_PORT)] getNet]
@@ -31,7 +30,11 @@ foreach iterm $sinks {
   $iterm disconnect
 }
 
-# Set the partitions' clk pins aside for the trunk
+# Set the partitions' clk pins aside for the trunk, and group the top's own
+# sinks by column, west or east of the partitions. The SW corner's few
+# registers join the west column's tree: behind a tap of their own they had
+# a local tree of 0.2 ns against the columns' 2.1 ns, and took 23 trim
+# stages to meet the partitions' registers (top-r11).
 set ::trunk_blocks {}
 set groups {}
 set west_edge [expr {round($::env(PARTITION_X) * $dbu)}]
@@ -41,7 +44,6 @@ foreach inst [$block getInsts] {
     set east_edge [expr {max($east_edge, [[$inst getBBox] xMax])}]
   }
 }
-set sw_top [expr {round($::env(CLOCK_SW_TOP) * $dbu)}]
 foreach iterm $sinks {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
@@ -51,8 +53,6 @@ foreach iterm $sinks {
   lassign [$inst getLocation] x y
   if {$x >= $east_edge || ($x >= $west_edge && $x - $west_edge > $east_edge - $x)} {
     dict lappend groups east $iterm
-  } elseif {$y < $sw_top} {
-    dict lappend groups sw $iterm
   } else {
     dict lappend groups west $iterm
   }

@@ -91,7 +91,8 @@ proc ::trunk_loads {net} {
 puts "Clock trunk: root cleared, taps [dict keys $taps]"
 
 # Run the trunk north from the pin in the west column to the split point,
-# at the mean height of the partitions' clk pins
+# at the mean height of the partitions' clk pins, with a buffer where it
+# passes the channel kept for the east route
 set pins {}
 foreach name $::trunk_blocks {
   set box [[[$block findInst $name] findITerm clk] getBBox]
@@ -102,42 +103,67 @@ set trunk_x [expr {round($::env(CLOCK_TRUNK_X) * $dbu)}]
 set pin_box [[$block findBTerm $::env(CLOCK_PORT)] getBBox]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 set split_y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 2}]] / [llength $pins]}]
-puts [format "Clock trunk: split at (%.1f, %.1f) um" [expr {$trunk_x / double($dbu)}] [expr {$split_y / double($dbu)}]]
-set split [::repeat $root [list [$pin_box xMax] $pin_y] [list [list $trunk_x $pin_y] [list $trunk_x $split_y]] clktrunk]
+set channel_y [expr {round($::env(CLOCK_EAST_CHANNEL_Y) * $dbu)}]
+if {$channel_y <= $pin_y || $channel_y >= $split_y} {
+  error "Clock trunk: the east route's channel must lie between the pin and the split"
+}
+puts [format "Clock trunk: split at (%.1f, %.1f) um, east route from (%.1f, %.1f) um" \
+  [expr {$trunk_x / double($dbu)}] [expr {$split_y / double($dbu)}] [expr {$trunk_x / double($dbu)}] [expr {$channel_y / double($dbu)}]]
+set branch [::repeat $root [list [$pin_box xMax] $pin_y] [list [list $trunk_x $pin_y] [list $trunk_x $channel_y]] clktrunk]
+set split [::repeat $branch [list $trunk_x $channel_y] [list [list $trunk_x $split_y]] clktrunk]
 
-# Feed the partitions through equal arms: to a sub-split between each pair,
-# then to each pin, with as many buffers on every arm
-set pairs [list [lrange $pins 0 1] [lrange $pins 2 3]]
-set half [tcl::mathfunc::max {*}[lmap pair $pairs {expr {abs(([lindex $pair 0 2] + [lindex $pair 1 2]) / 2 - $split_y)}}]]
-set leg [tcl::mathfunc::max {*}[lmap pin $pins {expr {abs([lindex $pin 2] - $split_y) - $half + ([lindex $pin 1] - $trunk_x)}}]]
-foreach pair $pairs {
-  set sub_y [expr {([lindex $pair 0 2] + [lindex $pair 1 2]) / 2}]
-  set direction [expr {$sub_y > $split_y ? 1 : -1}]
-  set sub [::repeat $split [list $trunk_x $split_y] [list [list $trunk_x [expr {$split_y + $direction * $half}]]] clkarm]
-  foreach pin $pair {
-    lassign $pin name pin_x y
-    set start_y [expr {$split_y + $direction * $half}]
-    set points [list [list $trunk_x $y] [list [expr {$pin_x - round(15 * $dbu)}] $y]]
-    set own [expr {abs($y - $start_y) + $pin_x - $trunk_x}]
-    set net [::repeat $sub [list $trunk_x $start_y] $points clkarm]
-    for {set extra $own} {$extra + $step / 2 < $leg} {incr extra $step} {
-      set net [::repeat $net [list [expr {$pin_x - round(15 * $dbu)}] $y] [list [list [expr {$pin_x - round(15 * $dbu)}] $y]] clkarm]
+# Feed four loads through equal arms from a net at (x, y): to a sub-split
+# between each pair, then to each load's point, with as many buffers of the
+# same kind and spacing on every arm. Targets are {key x y}, sorted by
+# height; return each key's end net.
+proc ::equal_arms {feed start_x start_y targets} {
+  upvar 1 block block strong strong step step
+  set pairs [list [lrange $targets 0 1] [lrange $targets 2 3]]
+  set half [tcl::mathfunc::max {*}[lmap pair $pairs {expr {abs(([lindex $pair 0 2] + [lindex $pair 1 2]) / 2 - $start_y)}}]]
+  set leg [tcl::mathfunc::max {*}[lmap target $targets {expr {abs([lindex $target 2] - $start_y) - $half + abs([lindex $target 1] - $start_x)}}]]
+  set ends {}
+  foreach pair $pairs {
+    set sub_y [expr {([lindex $pair 0 2] + [lindex $pair 1 2]) / 2}]
+    set direction [expr {$sub_y > $start_y ? 1 : -1}]
+    set sub_start [expr {$start_y + $direction * $half}]
+    set sub [::repeat $feed [list $start_x $start_y] [list [list $start_x $sub_start]] clkarm]
+    foreach target $pair {
+      lassign $target key end_x y
+      set points [list [list $start_x $y] [list $end_x $y]]
+      set own [expr {abs($y - $sub_start) + abs($end_x - $start_x)}]
+      set net [::repeat $sub [list $start_x $sub_start] $points clkarm]
+      for {set extra $own} {$extra + $step / 2 < $leg} {incr extra $step} {
+        set net [::repeat $net [list $end_x $y] [list [list $end_x $y]] clkarm]
+      }
+      dict set ends $key $net
     }
-    [[$block findInst $name] findITerm clk] connect $net
   }
+  return $ends
 }
 
-# Feed the top's taps from one shared segment after the split, and from a
-# route of repeaters and a trim chain each
-set channel_y [expr {round($::env(CLOCK_EAST_CHANNEL_Y) * $dbu)}]
+# Feed the partitions through equal arms, ending 15 um west of their pins
+if {[llength $pins] != 4} {
+  error "Clock trunk: equal arms need four partitions, found [llength $pins]"
+}
+set targets [lmap pin $pins {list [lindex $pin 0] [expr {[lindex $pin 1] - round(15 * $dbu)}] [lindex $pin 2]}]
+dict for {name net} [::equal_arms $split $trunk_x $split_y $targets] {
+  [[$block findInst $name] findITerm clk] connect $net
+}
+
+# Feed the west tap from the split, and the east tap from the trunk where
+# it passes the kept channel, along that channel and up or down the east
+# column. From the split, 1.7 mm from the east tap, the east column's
+# registers came out 0.9 ns after the partitions', and every arm took eight
+# stages to wait for them (top-r11).
 dict for {group tap} $taps {
   lassign [$tap getLocation] tap_x tap_y
   if {$group eq "east"} {
-    set route [list [list $trunk_x $channel_y] [list $tap_x $channel_y] [list $tap_x $tap_y]]
+    set net [::repeat $branch [list $trunk_x $channel_y] [list [list $tap_x $channel_y] [list $tap_x $tap_y]] clkroute_east]
+  } elseif {$group eq "west"} {
+    set net [::repeat $split [list $trunk_x $split_y] [list [list $trunk_x $tap_y] [list $tap_x $tap_y]] clkroute_west]
   } else {
-    set route [list [list $trunk_x $tap_y] [list $tap_x $tap_y]]
+    error "Clock trunk: tap group $group has no branch"
   }
-  set net [::repeat $split [list $trunk_x $split_y] $route clkroute_$group]
   [$tap findITerm A] connect $net
 }
 
@@ -187,49 +213,107 @@ puts "Clock trunk: [llength $fixed] east route buffers fixed on the rows kept fo
 global_connect
 estimate_parasitics -placement
 
-# Return the mean slow latency of each tap group's registers
+# Return the latencies of the registers at both corners, in ns
+proc ::corner_latencies {} {
+  set found {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      dict set found $pin [dict create slow [expr {[dict get $corners slow] * 1e9}] fast [expr {[dict get $corners fast] * 1e9}]]
+    }
+  }
+  return $found
+}
+
+# Return the rising clock arrival on a pin at a corner, in ns
+proc ::arrival_at {pin corner} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise 1]
+  return [expr {[dict get [lindex [dict values $times] 0] $corner] * 1e9}]
+}
+
+# Return the latest clock-tree arc of a hardened block's view at a corner
+proc ::block_latency_at {master corner} {
+  foreach file $::env([string toupper $corner]_LIB_FILES) {
+    if {![string match ${master}_* [file tail $file]]} continue
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> latency]} {
+      return $latency
+    }
+  }
+  error "no clock-tree arc in the $corner view of $master"
+}
+
+# Return each tap group's mean register latency at both corners
 proc ::group_means {} {
   set sums {}
-  dict for {pin latency} [::slow_latencies] {
+  dict for {pin corners} [::corner_latencies] {
     set group [::tap_of [sta::sta_to_db_pin $pin]]
     if {$group eq ""} continue
-    dict lappend sums $group $latency
+    dict lappend sums $group $corners
   }
   set means {}
   dict for {group values} $sums {
-    dict set means $group [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    foreach corner {slow fast} {
+      set total 0.0
+      foreach entry $values { set total [expr {$total + [dict get $entry $corner]}] }
+      dict set means $group $corner [expr {$total / [llength $values]}]
+    }
   }
   return $means
 }
 
-# Return the partitions' registers' middle slow latency: the pin arrival and
-# the view's latest arc, less half the partition's own spread
+# Return the partitions' registers' middle latency at both corners: the pin
+# arrival and the view's latest arc, less half the partition's own spread,
+# which scales with the tree from slow to fast
 proc ::block_target {} {
   upvar 1 block block
-  set values {}
-  foreach name $::trunk_blocks {
-    set master [[[$block findInst $name] getMaster] getName]
-    lappend values [expr {[::slow_arrival [get_pins $name/clk]] + [::block_latency $master] - $::env(CLOCK_BLOCK_SPREAD) / 2}]
+  set target {}
+  foreach corner {slow fast} {
+    set values {}
+    foreach name $::trunk_blocks {
+      set master [[[$block findInst $name] getMaster] getName]
+      set latency [::block_latency_at $master $corner]
+      set spread [expr {$::env(CLOCK_BLOCK_SPREAD) * $latency / [::block_latency_at $master slow]}]
+      lappend values [expr {[::arrival_at [get_pins $name/clk] $corner] + $latency - $spread / 2}]
+    }
+    dict set target $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   }
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return $target
 }
 foreach name $::trunk_blocks {
-  puts [format "Clock trunk: %s pin at %.3f ns" $name [::slow_arrival [get_pins $name/clk]]]
+  puts [format "Clock trunk: %s pin at %.3f ns slow, %.3f ns fast" $name \
+    [::arrival_at [get_pins $name/clk] slow] [::arrival_at [get_pins $name/clk] fast]]
 }
 
-# Size the shared segment from the latest group's shortfall, less a stage,
-# then trim each group with stages ahead of its tap until it reaches the
-# partitions' registers. The taps stand far apart, so each needs its own.
+# The stages that delay an arm or trim a tap, sized at both corners: the
+# number of stages is the mean of the slow and the fast shortfall, each in
+# stages of that corner's delay, so that a group balanced at slow is not
+# left off at fast by the cells' larger fall in delay
+set stage_slow $::env(CLOCK_TRIM_STAGE)
+set stage_fast $::env(CLOCK_TRIM_STAGE_FAST)
+proc ::stages_for {ahead} {
+  upvar 1 stage_slow stage_slow stage_fast stage_fast
+  return [expr {int(round(([dict get $ahead slow] / $stage_slow + [dict get $ahead fast] / $stage_fast) / 2))}]
+}
+proc ::shortfall {target mean} {
+  return [dict create slow [expr {[dict get $target slow] - [dict get $mean slow]}] fast [expr {[dict get $target fast] - [dict get $mean fast]}]]
+}
 set target [::block_target]
 set means [::group_means]
 dict for {group mean} $means {
-  puts [format "Clock trunk: %s group at %.3f ns before trimming, partitions' registers at %.3f ns" $group $mean $target]
+  puts [format "Clock trunk: %s group at %.3f ns slow, %.3f ns fast before trimming, partitions' registers at %.3f / %.3f ns" \
+    $group [dict get $mean slow] [dict get $mean fast] [dict get $target slow] [dict get $target fast]]
 }
-set stage_delay $::env(CLOCK_PAD_STAGE)
 
-# Delay both arms alike where a tap group, such as the east column behind
-# its long route, lands later than the partitions' registers
-set late [expr {int(round(([tcl::mathfunc::max {*}[dict values $means]] - $target) / $stage_delay))}]
+# Delay all four arms alike where a tap group lands later than the
+# partitions' registers
+set late 0
+dict for {group mean} $means {
+  set late [expr {max($late, -[::stages_for [::shortfall $target $mean]])}]
+}
 if {$late > 0} {
   foreach iterm [$split getITerms] {
     if {![$iterm isInputSignal] || ![string match clkarm_* [[$iterm getInst] getName]]} continue
@@ -251,29 +335,8 @@ if {$late > 0} {
   global_connect
   estimate_parasitics -placement
   set target [::block_target]
-  puts [format "Clock trunk: %d stages on each arm, partitions' registers at %.3f ns" $late $target]
+  puts [format "Clock trunk: %d stages on each arm, partitions' registers at %.3f / %.3f ns" $late [dict get $target slow] [dict get $target fast]]
 }
-
-set common [expr {max(0, int(($target - [tcl::mathfunc::max {*}[dict values $means]]) / $stage_delay) - 1)}]
-for {set index 0} {$index < $common} {incr index} {
-  set inst [odb::dbInst_create $block $stage_master clkshared_$index]
-  set output [odb::dbNet_create $block clkshared_net_$index]
-  $output setSigType CLOCK
-  foreach iterm [$split getITerms] {
-    if {[$iterm isInputSignal] && [string match clkroute_* [[$iterm getInst] getName]]} {
-      $iterm disconnect
-      $iterm connect $output
-    }
-  }
-  [$inst findITerm A] connect $split
-  [$inst findITerm X] connect $output
-  $inst setLocation $trunk_x $split_y
-  $inst setPlacementStatus PLACED
-  set split $output
-}
-puts "Clock trunk: shared segment of $common stages"
-global_connect
-estimate_parasitics -placement
 
 # Trim in up to three passes, adding or taking out stages by the shortfall
 set trims {}
@@ -281,7 +344,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set means [::group_means]
   set changed 0
   dict for {group mean} $means {
-    set need [expr {int(round(($target - $mean) / $stage_delay))}]
+    set need [::stages_for [::shortfall $target $mean]]
     set tap [dict get $taps $group]
     lassign [$tap getLocation] tap_x tap_y
     set stages [expr {[dict exists $trims $group] ? [dict get $trims $group] : {}}]
@@ -320,6 +383,13 @@ for {set pass 0} {$pass < 3} {incr pass} {
   estimate_parasitics -placement
 }
 dict for {group mean} [::group_means] {
-  puts [format "Clock trunk: %s group at %.3f ns after %d trim stages, partitions' registers at %.3f ns" \
-    $group $mean [llength [dict get $trims $group]] $target]
+  puts [format "Clock trunk: %s group at %.3f ns slow, %.3f ns fast after %d trim stages, partitions' registers at %.3f / %.3f ns" \
+    $group [dict get $mean slow] [dict get $mean fast] [llength [dict get $trims $group]] [dict get $target slow] [dict get $target fast]]
+}
+
+# The spread of the top's registers at both corners, against the partitions
+foreach corner {slow fast} {
+  set values [lmap entry [dict values [::corner_latencies]] {dict get $entry $corner}]
+  puts [format "Clock trunk: %s registers from %.3f to %.3f ns, mean %.3f, partitions' registers at %.3f ns" $corner \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [dict get $target $corner]]
 }
