@@ -47,9 +47,9 @@ export SAMPLE_DELAY_TRIAL = 6
 # Placed trunk from the SW clk pin north in the west column to a split at
 # the partitions' mean pin height, and equal arms to their clk pins. The
 # west column's tap is fed from the split, the east column's from the trunk
-# through a kept channel, and each through a trim chain. Off by default:
-# the stock tree with padding is the signed-off one.
-CLOCK_TRUNK ?= 0
+# through a kept channel, and each through a trim chain. On by default
+# since top-r12; CLOCK_TRUNK=0 gives release 1.0's stock tree with padding.
+CLOCK_TRUNK ?= 1
 export CLOCK_TRUNK
 export CLOCK_PORT = clk
 export CLOCK_TAP_BUFFER = sg13g2_buf_16
