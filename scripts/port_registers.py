@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Port registers' clock offset from the mean arrival, from a level's sign-off run.
+"""Port registers' clock offset from the mean arrival, and the partitions' clk pins, from a level's sign-off run.
 
 For each corner, reads sign-off's layout, parasitics and effective constraints
 of one mode in an OpenROAD session of its own, finds the registers that each
 port reaches through logic alone, and prints each one's clock latency less the
-mean latency of the level's registers, the reference of the port budgets. It
+mean latency of the level's registers, the reference of the port budgets, and
+the clock's arrival at each hardened partition's clk pin. It
 reports against the specification's 300 ps (section Port budgets); a register
 beyond it, or a port that reaches no register, is listed in the summary. This
 is a report: it exits 1 only where it could not run or read its input.
@@ -51,18 +52,21 @@ def run(out, mode, corner, timeout):
     mean = None
     registers = []
     none = []
+    partitions = {}
     for fields in lines[:-1]:
         if fields[1] == "mean" and len(fields) == 4:
             mean = float(fields[2])
         elif fields[1] == "register" and len(fields) == 6:
             registers.append((fields[2], fields[3], fields[4], float(fields[5])))
+        elif fields[1] == "partition" and len(fields) == 4:
+            partitions[fields[2]] = float(fields[3])
         elif fields[1] == "none" and len(fields) == 5:
             none.append((fields[2], int(fields[4])))
         else:
             raise views.Failure(f"unparsed line from openroad: {fields}")
     if mean is None:
         raise views.Failure("openroad gave no mean arrival")
-    return mean, registers, none
+    return mean, registers, none, partitions
 
 
 def main():
@@ -79,7 +83,7 @@ def main():
         return 1
     print(f"Port registers of {args.out}, mode {args.mode}: clock latency less the mean of the level's registers (ns)")
     beyond = []
-    for corner, (mean, registers, none) in results.items():
+    for corner, (mean, registers, none, partitions) in results.items():
         ports = sorted({r[0] for r in registers if not r[0].startswith(SAMPLE_PREFIX)})
         print(f"\n{corner}: mean {mean:.3f} ns over the level's registers; {len(ports)} ports with port registers")
         print(f"{'port':24} {'dir':6} {'registers':>9} {'earliest':>9} {'latest':>9}")
@@ -91,12 +95,14 @@ def main():
         samples = [r[3] for r in registers if r[0].startswith(SAMPLE_PREFIX)]
         if samples:
             print(f"{'smp_* (from the pin)':24} {'input':6} {len(samples):9d} {min(samples):+9.3f} {max(samples):+9.3f}")
-        to_partitions = sorted(port for port, partitions in none if partitions)
+        to_partitions = sorted(port for port, count in none if count)
         if to_partitions:
             print(f"reach a partition's pins and no top register: {', '.join(to_partitions)}")
-        for port in sorted(port for port, partitions in none if not partitions):
+        for port in sorted(port for port, count in none if not count):
             print(f"{port:24} reaches no register through logic in this mode")
-    worst = max((abs(r[3]) for _, (m, regs, n) in results.items() for r in regs if not r[0].startswith(SAMPLE_PREFIX)), default=0.0)
+        if partitions:
+            print("clock at the partitions' clk pins: " + ", ".join(f"{name} {arrival:.3f} ns" for name, arrival in sorted(partitions.items())))
+    worst = max((abs(r[3]) for _, (m, regs, n, p) in results.items() for r in regs if not r[0].startswith(SAMPLE_PREFIX)), default=0.0)
     print(f"\nLargest offset of a port register (sample link left out): {worst:.3f} ns against {LIMIT:.3f} ns")
     for corner, register in beyond:
         print(f"  beyond at {corner}: {register[0]} {register[2]} {register[3]:+.3f} ns")

@@ -79,4 +79,15 @@ foreach port [get_ports *] {
     puts "PORTS\tnone\t$port_name\t$direction\t$partitions"
   }
 }
+# The clock's arrival at each hardened partition's clk pin
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [string match RM_IHPSG13_* [$master getName]]} continue
+  if {[$inst findITerm clk] eq "NULL"} continue
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::get_port_pin_error pin [$inst getName]/clk] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise 1]
+  if {![dict exists $times clk]} { error "no clock arrival at [$inst getName]/clk" }
+  puts [format "PORTS\tpartition\t%s\t%.4f" [$inst getName] [expr {[lindex [dict values [dict get $times clk]] 0] * 1e9}]]
+}
 puts "PORTS\tdone"
