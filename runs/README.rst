@@ -78,6 +78,9 @@ Each run of the place-and-route flow that decided something has a record here, a
    * - top-r11
      - ``cdm_top``
      - Placed clock trunk, second attempt with kept channel rows: setup 0.001 ns short and the flat check missed, not adopted
+   * - top-r12
+     - ``cdm_top``
+     - Placed clock trunk, third attempt: east tap fed from the trunk through the channel between ``u_band0`` and ``u_band1``, trims sized at both corners, registers back to their logic at placement; sign-off passed but for the record, the flat check passed, made the default tree
    * - demod-s2, top-s1
      - both
      - Release 1.0: ``make signoff`` and ``make views`` from a clean checkout, SIGNOFF PASS at both levels and every project check passed (record ``release-1.0.rst``)

@@ -24,5 +24,6 @@ top-r8,cdm_top,sign-off (ECO),0.031,0.000,0.004,0,0,509050,deskew reader's own l
 top-r9,cdm_top,sign-off (ECO),0.013,0.000,0.001,0,0,522368,sample link counted from the clk pin with a delay line of 8 long and 4 short delay cells per input; nets over 800 um buffered at placement; sign-off passed but record (cell area 2.6% over top-r8); smp setup +0.162 ns slow (a stray repair cell on one input) and hold +0.579 ns fast; flat skew 0.632 ns; area is the standard cells'
 top-r10,cdm_top,sign-off (timing only),0.029,,-0.064,0,0,,placed clock trunk with equal arms and three tap groups; 9 padding buffers; registers within 0.248 ns; 242 ECO hold endpoints and 20 left short at fast; 195.55 mW; not adopted
 top-r11,cdm_top,sign-off (ECO),-0.001,-0.001,0.002,0,0,449490,placed clock trunk with kept channel rows and padding to 0.15 ns; 212 padding buffers; 128 ECO hold cells; setup -0.001 ns on one endpoint; flat setup -0.013 and hold -0.010 ns; flat skew 0.635 ns and insertion 4.510 ns; top clock network 22.0 mW against 50.1 mW; 197.87 mW; DRC and LVS clean; not adopted; area is the standard cells'
+top-r12,cdm_top,sign-off (ECO),0.042,0.000,0.003,0,0,444960,third trunk attempt: east tap fed from the trunk through kept rows between u_band0 and u_band1; SW registers on the west tap; trims and 5 arm stages sized at slow and fast; registers moved back to their logic at placement; 116 padding buffers; 77 ECO hold cells; SIGNOFF passed but for the record; flat setup +0.042 and hold +0.003 ns; flat skew 0.464 ns and insertion 4.176 ns; top clock network 20.8 mW; 196.74 mW; smp setup +0.809 ns slow and hold +0.508 ns fast; area is the standard cells'
 demod-s2,cdm_demod,sign-off (release),0.187,0.000,0.017,0,0,492709,release 1.0 from a clean checkout of 779058a; SIGNOFF PASS; figures equal demod-s1's; area is the standard cells'
 top-s1,cdm_top,sign-off (release),0.114,0.000,0.005,0,0,522310,release 1.0 from a clean checkout of 779058a; stock tree with the sample link's delay line (8 long and 4 short cells); SIGNOFF PASS; smp setup +0.679 ns slow and hold +0.527 ns fast; flat skew 0.625 ns and insertion 4.033 ns; area is the standard cells'
