@@ -39,7 +39,7 @@ The east column still lands last, 0.047 ns after the partitions' registers at sl
 Global route, ECO and sign-off
 ------------------------------
 
-Global routing had no overflow. Setup at its repair started at -0.272 ns (``u_band2/rst_n``) with 21 endpoints and ended at -0.042 ns, as in release 1.0 (-0.047 ns, reset to the partitions, which the tree and extraction then cover). The hold repair put 251 cells in at the tree stage and 237 at global routing, and the ECO found 77 endpoints short of hold on sign-off's parasitics (almost all the channelizer's scan inputs) and fixed them all, and resized 16 cells for setup, which stood at -0.34 ns before it. ``signoff run signoff/cdm_top.toml -j 12`` then passed every check but ``record``, whose figures move with the tree::
+The tree was judged before detailed routing on the tree stage's estimates at slow and fast above, and at global routing on its overflow, setup and the hold repair's cell count; the flat check's insertion delay, skew and crossing paths were measured only after routing, on sign-off's parasitics. Global routing had no overflow. Setup at its repair started at -0.272 ns (``u_band2/rst_n``) with 21 endpoints and ended at -0.042 ns, as in release 1.0 (-0.047 ns, reset to the partitions, which the tree and extraction then cover). The hold repair put 251 cells in at the tree stage and 237 at global routing, and the ECO found 77 endpoints short of hold on sign-off's parasitics (almost all the channelizer's scan inputs) and fixed them all, and resized 16 cells for setup, which stood at -0.34 ns before it. ``signoff run signoff/cdm_top.toml -j 12`` then passed every check but ``record``, whose figures move with the tree::
 
     FAIL  record       13 of 17 items passed, 0 s
             fail cell_area_um2: 4.4496e+05, recorded as 5.2237e+05 (within 1.04e+04)
