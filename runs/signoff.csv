@@ -14,16 +14,16 @@ cdm_demod,timed_endpoints,28330
 cdm_demod,wire_length_um,1.17847e+06
 cdm_top,bench_bist_cycles,2586
 cdm_top,bench_clocks_per_byte,8
-cdm_top,cell_area_um2,522368
+cdm_top,cell_area_um2,444956
 cdm_top,core_area_um2,6.88494e+06
 cdm_top,die_area_um2,6.98719e+06
-cdm_top,excepted_endpoints,16
+cdm_top,excepted_endpoints,12
 cdm_top,exceptions,10
-cdm_top,hold_slack_ns,0.001349
+cdm_top,hold_slack_ns,0.003053
 cdm_top,max_delays_ns,7.3
 cdm_top,period_ns,7.3
-cdm_top,power_mw,228.345
-cdm_top,setup_slack_ns,0.012717
+cdm_top,power_mw,196.745
+cdm_top,setup_slack_ns,0.042006
 cdm_top,synth_cells,15927
 cdm_top,timed_endpoints,29185
-cdm_top,wire_length_um,2.04796e+06
+cdm_top,wire_length_um,1.99468e+06
