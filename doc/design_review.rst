@@ -71,7 +71,7 @@ The plan was reviewed twice before design work, each time by readers who had onl
      - The AXI output budget counted against zero clock latency gives -1.9 ns, and the sample link's hold fails alike.
      - serious as reported
      - Port budgets count from the mean clock arrival at the level's registers, and every port register's clock stays within 300 ps of it. This was reversed for the sample link after the first routed top (C0): the converter launches at the ``clk`` pin, so ``smp_*`` counts from the pin. The AXI4-Stream port stays at the mean.
-     - Sign-off timing of the top in every mode (sdc and clocks checks), with the pin count for ``smp_*`` (release run top-s1)
+     - Sign-off timing of the top in every mode (sdc and clocks checks), with the pin count for ``smp_*`` (release runs top-s1 and top-s2)
    * - R13
      - A 40 um halo keeps the ``DOUT`` capture flops over 30 um from their pins, and two SRAMs with 40 um halos on every side do not fit 1,490 um.
      - minor
@@ -81,7 +81,7 @@ The plan was reviewed twice before design work, each time by readers who had onl
      - The converter launches ``smp_*`` at the pin edge, but sign-off launches them at the mean arrival. At the fast corner the ``link_rx`` flops sample while the bits change, which sign-off does not show.
      - serious
      - Sign-off counts ``smp_*`` from the pin at both corners (C0). The ``link_rx`` flops stay on the balanced tree, and each input carries the same delay line, sized after the tree (C2).
-     - The top's sign-off at slow and fast (release run top-s1)
+     - The top's sign-off at slow and fast (release runs top-s1 and top-s2)
    * - S2
      - With 2,048-word frames the FIFO wraps four times between markers, so an overflow-driven discard repeats forever, or an overwritten marker is paired.
      - serious
@@ -106,26 +106,26 @@ The plan was reviewed twice before design work, each time by readers who had onl
      - Counted from the ``clk`` pin, where the converter launches, the sample inputs miss hold by 2.82 ns at slow and 1.37 ns at fast on the first routed top, because the capture registers see the edge about 3.6 ns (slow) later. The mean-based count hid this.
      - serious
      - The top's limits count ``smp_*`` from the pin, and its constraints give ``-clock clk`` with no reference in ``func`` and ``bist``. A delay line of the same chain on each of the 26 inputs, beside the pins, puts the data eye around the late capture edge.
-     - The top's sign-off at slow and fast with the pin count (release run top-s1), and the sample link's slack on both sides in its run record
+     - The top's sign-off at slow and fast with the pin count (release runs top-s1 and top-s2), and the sample link's slack on both sides in their run records
    * - C1
      - One shared segment gives every top tap the same delay, but the SW tap is about 1.4 mm and the east tap about 2.8 mm from the split. The taps then differ by 0.42 to 1.05 ns at slow, over the 0.3 ns allowed between the levels.
      - serious
-     - The shared segment carries only the common delay, and each tap has its own trim chain sized from its measured local latency.
-     - Tap latencies and the flat check's insertion delay and skew at slow, typical and fast in top-r10 and top-r11. Both attempts missed (hold at fast, then setup by 0.001 ns and the flat check by 0.013 ns), so the release keeps the stock tree and this row is open
+     - The shared segment carries only the common delay, and each tap has its own trim chain sized from its measured local latency. As built, the SW corner's registers share the west tap, the east tap is fed from the trunk before the split through the channel between ``u_band0`` and ``u_band1``, and the trims and arm delays are sized from the shortfall at both slow and fast.
+     - Tap latencies at the tree stage, and the flat check's insertion delay and skew at slow, typical and fast, in top-r12 and in release 1.1 (run top-s2): skew 0.464 ns at slow, insertion 4.176 ns. The attempts top-r10 and top-r11 had missed hold at fast, then setup by 0.001 ns and the flat check by 0.013 ns. Closed with release 1.1
    * - C2
      - Sizing the chain from the latency alone ignores the 0.9 ns (slow) of path already between pin and register. A 7.0 ns chain fails slow setup by 1.1 ns.
      - minor
      - The chain is sized after the tree from the inputs' own slacks with no chain and with a trial chain, so that slow setup and fast hold keep about equal margins.
-     - The top's sign-off slack on ``smp_*`` at slow and fast, both sides (release run top-s1)
+     - The top's sign-off slack on ``smp_*`` at slow and fast, both sides (release runs top-s1 and top-s2)
    * - C3
      - The common-path credit was claimed for crossing paths, but a path between a partition and the top shares the clock only up to the split, and about 2.8 ns on each side is derated.
      - minor
      - The credit is counted for paths between top registers only, and the port budgets carry the full derate on crossing paths.
-     - The worst crossing paths with and without the credit in the flat timing note (release run top-s1)
+     - The worst crossing paths with and without the credit in the flat timing note (release run top-s2; release 1.0's in its run record)
    * - C4
      - The east branch's clock buffers stand in the channel between ``u_band1`` and ``u_band2``, which the floorplan kept for test and BIST wires only.
      - minor
-     - With the trunk, the three rows at the middle of that channel are kept for the east branch's buffers. Other cells keep out of them, and the trunk script fixes its buffers on them.
-     - The floorplan check of the kept rows on top-r11's routed layout, which found the five east branch buffers and no other cell. The release's stock tree has no east branch, and the check says so
+     - The three rows at the middle of the channel that the east branch takes are kept for its buffers. Other cells keep out of them, and the trunk script fixes its buffers on them. Since top-r12 the branch takes the channel between ``u_band0`` and ``u_band1``.
+     - The floorplan check of the kept rows on the routed layouts of top-r11 and top-r12 and of release 1.1 (run top-s2), which found the five east branch buffers and no other cell there; on top-r10's soft channel it had failed
 
 The reviews found the rate chain, the port widths against the edge lengths, the SRAM size and read delay, the deskew read at 6 of its 7 cycles, the output buffer's 120 us, the channel track count, the IR-drop split and the cell totals sound.

@@ -123,7 +123,7 @@ The ``link_rx`` capture registers stay on the balanced tree beside the SW pins, 
 
 The flow sizes the chain after the clock tree is built. It measures the worst setup slack at slow and hold slack at fast over the 26 inputs with no chain and again with six long cells, and from these takes the delay of one cell at each corner. It then chooses the number of long cells (``sg13g2_dlygate4sd3_1``) and of short trim cells (``sg13g2_dlygate4sd1_1``, up to four) that leaves the larger of the two smaller margins. Every input gets the same chain, so that one word is captured together, and the cells are placed on a line from the port buffer to the register and kept from later sizing. The chain's slow-to-fast delay ratio (about 2.5 with wire) is higher than the tree's (about 2.2), which limits the margin that can be had on both sides to about 0.5 ns at the flow's estimate.
 
-In the release run (top-s1) each input carries eight ``sg13g2_dlygate4sd3_1`` and four ``sg13g2_dlygate4sd1_1``. The delays below are those of the chain alone on sign-off's extraction, late for setup and early for hold, read on ``smp_q[2]`` and ``smp_i[11]``. The slacks are the worst over the 26 inputs in the project's flat check, on the same parasitics.
+In release 1.1 (run top-s2, on the placed trunk) each input carries nine ``sg13g2_dlygate4sd3_1`` and two ``sg13g2_dlygate4sd1_1``; release 1.0 (run top-s1, on the stock tree) had eight and four. The delays below are those of the chain alone on sign-off's extraction, late for setup and early for hold, read on ``smp_q[2]`` and ``smp_i[11]``. The slacks are the worst over the 26 inputs in the project's flat check, on the same parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -133,19 +133,19 @@ In the release run (top-s1) each input carries eight ``sg13g2_dlygate4sd3_1`` an
      - Setup slack
      - Hold slack
    * - slow
-     - 6.05 to 6.10 / 5.14 to 5.19 ns
-     - +0.679 ns
-     - +1.570 ns
+     - 6.20 to 6.21 / 5.29 to 5.30 ns
+     - +0.809 ns
+     - +1.399 ns
    * - typical
-     - 3.76 to 3.79 / 3.22 to 3.25 ns
-     - +2.109 ns
-     - +0.871 ns
+     - 3.86 / 3.32 to 3.33 ns
+     - +2.175 ns
+     - +0.814 ns
    * - fast
-     - 2.51 to 2.52 / 2.19 to 2.20 ns
-     - +2.893 ns
-     - +0.527 ns
+     - 2.58 / 2.27 ns
+     - +2.937 ns
+     - +0.508 ns
 
-At the tree stage the flow's estimate gave 0.767 ns of setup at slow and 0.427 ns of hold at fast. The aim was 0.6 to 0.8 ns on both sides, so fast hold falls 0.07 ns short of it, and the typical corner keeps over 0.8 ns on both sides.
+At the tree stage the flow's estimate gave 0.739 ns of setup at slow and 0.550 ns of hold at fast. The aim was 0.6 to 0.8 ns on both sides, so fast hold falls 0.09 ns short of it (release 1.0: +0.679 ns and +0.527 ns), and the typical corner keeps over 0.8 ns on both sides.
 
 The stock hold repair is kept off the sample link in the flow's own constraints, since the chain sets its hold and the repair would add a cell to single inputs. Sign-off times the link's hold in full.
 
@@ -177,14 +177,14 @@ Floorplan
 
 The partition is a rectangle with a core of 1,490.4 x 725.76 um (192 rows) inside a die of 1,530.72 x 756.0 um. Its height follows from trial synthesis at 52% starting utilization, counted as standard cells and SRAMs over core area without the synthesis buffers: 25,719 logic cells and the two SRAMs give 51.3%. The first plan's 650 um of core height assumed the first estimate of 17,000 cells. The two SRAMs sit side by side along the north edge, unrotated, with their pins facing south into the logic. They stand 22 um from the west and east core edges and 40 um apart (22 + 702.83 + 40 + 702.83 + 22 = 1,490 um). A halo of 10 um on the pin edge lets the capture flops sit next to the pins. Below them, 725.76 - 136.97 - 10 = 579 um of height is left for logic. The datapath runs west to east in that band: matched filter and interpolator in the west third, loops and frame sync in the middle, packer and FIFO control under the SRAMs' address pins, and the ``DOUT`` capture rows along both pin edges. Read data are collected east to the output registers. The BIST engines sit at the middle of each pin edge, and the scan and BIST pins at the west end of the south edge.
 
-The top is a rectangle of 2,130.24 x 3,280 um, taller than the plan's 2,870 um because each partition is 756 um high (4 x 756 + 3 x 49.14 channels + the south and north margins). The four partitions are stacked north to south with channels of 49.14 um (13 rows), ``u_band0`` at the south. A west column 250 um wide holds ``link_rx`` and ``rst_sync`` at the SW corner, the channelizer at mid height, the configuration parser and the BIST controller. Its width leaves the column's units at about 30% of its area, because at 160 um global routing overflowed beside the channelizer. An east column 330 um wide holds the deskew reader, the merger, the packetizer and the AXI stage at mid height. The two output-buffer SRAMs stand along the east edge, turned so that their pins face west, with the AXI pins in the gap between them. Every band's samples enter its west edge from the west column, and its read port faces the east column, so the channels carry only test and BIST wires. During global placement the west column's units are held in that column's region, since the placer's straight-line wire model does not see the detour round a partition. The east column's units are left free: held in a region at a target density of 0.50 they packed beside the lower SRAM, and global routing overflowed there (top-r5). After global placement the deskew reader's registers, and the logic whose cones end on them alone, are moved into the east column, since free they followed the parser's bus into the west column (top-r7, top-r8). Test pins lie along the south edge.
+The top is a rectangle of 2,130.24 x 3,280 um, taller than the plan's 2,870 um because each partition is 756 um high (4 x 756 + 3 x 49.14 channels + the south and north margins). The four partitions are stacked north to south with channels of 49.14 um (13 rows), ``u_band0`` at the south. A west column 250 um wide holds ``link_rx`` and ``rst_sync`` at the SW corner, the channelizer at mid height, the configuration parser and the BIST controller. Its width leaves the column's units at about 30% of its area, because at 160 um global routing overflowed beside the channelizer. An east column 330 um wide holds the deskew reader, the merger, the packetizer and the AXI stage at mid height. The two output-buffer SRAMs stand along the east edge, turned so that their pins face west, with the AXI pins in the gap between them. Every band's samples enter its west edge from the west column, and its read port faces the east column, so the channels carry only test and BIST wires, and the channel between ``u_band0`` and ``u_band1`` also the east clock branch on three rows kept for it. During global placement the west column's units are held in that column's region, since the placer's straight-line wire model does not see the detour round a partition. The east column's units are left free: held in a region at a target density of 0.50 they packed beside the lower SRAM, and global routing overflowed there (top-r5). After global placement the deskew reader's registers, and the logic whose cones end on them alone, are moved into the east column, since free they followed the parser's bus into the west column (top-r7, top-r8). A register whose input gate lies more than 300 um away, with less than 1 ns of input slack on that placement and at least 2 ns more (and at least 1 ns) at its output, then moves with that gate to the gate's own drivers, so that the long net is its output: placed by wire length alone, ``u_cfg_parser.frame_write[3]`` had sat by ``u_band3``'s pins, 1.7 mm from its logic, and was release 1.0's worst setup path (top-s1, top-r12). Test pins lie along the south edge.
 
 Signals use Metal1 to Metal5 at both levels. The partition's grid has Metal5 stripes over the SRAMs, where they cross the SRAMs' Metal4 supply pins, and TopMetal1 stripes that carry its supply pins. Over the rows the cell rails join TopMetal1 directly, because Metal5 stripes across the rows blocked the rails' via stacks. At the top, TopMetal1 straps cross the turned SRAMs' Metal4 pins, since Metal5 would run parallel to them. The top's grid is Metal5, TopMetal1 and TopMetal2, with TopMetal2 joining each partition's TopMetal1 pins. The static IR drop limit of 3% per rail is shared out as 1.5% in each partition and 1.5% at the top, because the drops of the two levels add.
 
 Clock structure
 ---------------
 
-The clock enters at the SW corner. A placed trunk runs north in the west column to mid height. From there a balanced tree of equal arms feeds the four partition ``clk`` pins at the middle of their west edges, a branch runs east through the channel between ``u_band1`` and ``u_band2`` to the east column, and a branch serves the west column. Each partition builds its own tree from its west pin.
+The clock enters at the SW corner. A placed trunk runs north in the west column to mid height. From there a balanced tree of equal arms feeds the four partition ``clk`` pins at the middle of their west edges, a branch runs east through a channel between two partitions to the east column, and a branch serves the west column. Each partition builds its own tree from its west pin.
 
 .. list-table::
    :header-rows: 1
@@ -204,9 +204,13 @@ The clock enters at the SW corner. A placed trunk runs north in the west column 
 
 The top's tree balances its own registers and SRAMs to the partition pin latency plus the partition's internal latency, taken from the partition's timing views.
 
-The tree as built differs from this plan. The stock tree builder, with its buffers 300 um apart, builds the top's tree from the ``clk`` pin, and a post-tree step then balances it on estimated parasitics, with the clock's wires taken at Metal4's resistance and capacitance. The top's early registers are delayed by chains of ``sg13g2_buf_8`` and stronger buffers, each stage about 0.12 ns at slow, in up to five rounds. The partitions' ``clk`` pins and the SRAMs are hung on tree nets after that padding, each partition pin behind a chain of ``sg13g2_buf_16`` sized to the registers' mean less the partition's internal latency, and each SRAM from a tap by its pin edge that arrives before its capture flops. The post-route ECO then moves padding buffers that give a clock pin too much slew and takes a late clock gate's feed from ahead of the tree builder's delay buffers. In the release run (top-s1) the tree stage put the partitions' pins at 1.95 to 2.04 ns at slow, within the 2.2 ns budget, and the project's flat check measured 4.033 ns of insertion delay at slow, within the 5.1 ns limit, and 0.625 ns of skew over both levels, within the 0.7 ns limit. The top's clock network draws 50.1 mW of its own 87.2 mW, 30.6 mW of it in 2,232 padding buffers.
+The tree as built (release 1.1, run top-s2) follows this plan with three changes: the SW corner shares the west column's tap, the east branch leaves the trunk before the split through the channel between ``u_band0`` and ``u_band1``, and delay stages on the arms, not a shared segment, make up the difference between the partitions and the taps. The project's script places the trunk of ``sg13g2_buf_16``, 300 um apart, from the SW pin north in the west column to the split at the partitions' mean pin height, and equal arms through a sub-split between each pair to the four ``clk`` pins, with the same buffer and spacing on every arm. The top's registers hang on two taps, one for each column, and the stock tree builder, with its buffers 300 um apart and the clock's wires taken at Metal4's resistance and capacitance, makes only the local trees below them. The SW corner's registers join the west column's tap, since behind a tap of their own they needed 23 trim stages. The west tap is fed from the split. The east tap is fed from the trunk where it passes the channel between ``u_band0`` and ``u_band1``, about 0.5 ns from the pin at slow, along three rows at the middle of that channel that are kept for its buffers, and then north in the east column; from the split it was 1.7 mm away and came out last. No shared segment is built, since the two taps have no common path after the trunk.
 
-The plan's structure was built twice as an option of the tree stage (``CLOCK_TRUNK=1``). The project's script places a trunk of ``sg13g2_buf_16`` from the SW pin north in the west column to a split at the partitions' mean pin height, equal arms through a sub-split between each pair to the four ``clk`` pins, and a route of repeaters from the split to a tap for each of the top's three groups (SW corner, west column, east column), the east one on three rows kept for it in the channel between ``u_band1`` and ``u_band2``. The stock builder makes only the local trees below the taps, and the script sizes a shared segment and one trim chain per tap from the measured latencies. The arms put the four pins within 8 ps of each other, and the top's clock network drew 22.0 mW against 50.1 mW with the stock tree. The east group behind its 1.7 mm route was the latest, so the shared segment came out empty and eight stages went on each arm, which put the pins at about 2.5 ns against the 2.2 ns budget and the insertion delay at 4.510 ns. The flat skew stayed at 0.635 ns, since the partitions' own spread sets it. Because the trims and arm stages are cells and the long routes are wire, the tree balanced at slow was off at fast: the hold repair added 318 cells, and the second attempt missed sign-off setup by 0.001 ns and the flat check by 0.013 ns (setup) and 0.010 ns (hold). The first attempt missed hold at fast by 0.064 ns. Both attempts are recorded in top-r10 and top-r11, and the trunk stays open.
+The local trees below the two taps took about 2.1 ns at slow in top-r11, as the columns are 2.4 mm tall and hold large gated branches, so even the earlier feed leaves the east column's registers a little after the partitions' registers. The script therefore delays all four arms alike by five ``sg13g2_buf_8`` stages at the split and trims the west tap by three. Each count is the mean of the slow and the fast shortfall, each in stages of that corner's delay (0.096 and 0.043 ns), so that a group balanced at slow is not left off at fast. At the tree stage the top's registers then lie 3.704 to 3.907 ns after the pin at slow and 1.610 to 1.788 ns at fast, against 3.784 and 1.722 ns for the partitions' registers, and 116 padding buffers bring the earliest to within 0.15 ns of the latest. The SRAMs hang on taps about 0.8 ns before the registers' mean. The post-route ECO's clock steps, which move a padding buffer that gives a clock pin too much slew and take a late clock gate's feed from ahead of delay buffers, found nothing to do on this tree.
+
+In the release run the partitions' pins arrive at 2.363 to 2.423 ns at slow on sign-off's extraction, over the plan's 2.2 ns because of the five arm stages, and 1.026 to 1.051 ns at fast. The project's flat check measured 4.176 ns of insertion delay at slow, within the 5.1 ns limit, and 0.464 ns of skew over both levels (0.330 ns at typical, 0.282 ns at fast), within the 0.7 ns limit. Every port register's clock lies within 0.115 ns of the top's mean. The top's clock network draws 20.8 mW of the top's own 55.6 mW, and the whole block 196.7 mW.
+
+Release 1.0 (run top-s1) used the stock tree builder from the ``clk`` pin instead, with the early registers delayed by 2,232 padding buffers and each partition pin behind a chain of ``sg13g2_buf_16``: 4.033 ns of insertion, 0.625 ns of skew, and 50.1 mW in the top's clock network of 228.3 mW in all. ``CLOCK_TRUNK=0`` still builds that tree. Two earlier trunk attempts (top-r10 and top-r11) fed the east column from the split and the SW corner from a tap of its own; the east column came out 0.9 ns late, eight stages went on each arm, and they missed hold at fast, then sign-off setup by 0.001 ns and the flat check by 0.013 ns. The third attempt is recorded in top-r12 and was rebuilt unchanged as release 1.1.
 
 Memory BIST and scan
 --------------------

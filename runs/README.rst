@@ -84,6 +84,9 @@ Each run of the place-and-route flow that decided something has a record here, a
    * - demod-s2, top-s1
      - both
      - Release 1.0: ``make signoff`` and ``make views`` from a clean checkout, SIGNOFF PASS at both levels and every project check passed (record ``release-1.0.rst``)
+   * - demod-s3, top-s2
+     - both
+     - Release 1.1: ``make signoff`` from a clean checkout with the placed clock trunk, the top's record renewed from its first pass, SIGNOFF PASS at both levels and every project check passed (record ``release-1.1.rst``)
 
 The project's own checks on netlists (scan shift through every chain, memory BIST) have a record of their own, Scan shift and BIST on the netlists.
 
@@ -105,7 +108,7 @@ The pictures are drawn by the flow's ``picture`` stage, which saves a database a
      - The partition's final ECO layout (``eco`` variant) from the clean rebuild on commit 0a11306, with the same 6 hold delay cells and 3 SRAM read-pin buffers as demod-s1
      - 1,604 x 815 pixels, at 1.0 um per pixel
    * - ``cdm_top_placed.png``, ``cdm_top_routed.png``
-     - top-s1's placement and final ECO layout (release 1.0, commit 779058a)
+     - top-s2's placement and final ECO layout (release 1.1)
      - 1,171 x 1,741 pixels
 
 The partition's routed picture is made with ``make -f flow/flow.mk picture LEVEL=cdm_demod FLOW_VARIANT=eco PICTURE_STAGE=routed PICTURE_RESOLUTION=1.0``. It was drawn here with the ORFS command that this target wraps, on a copy of ``eco/6_final.odb`` in a work folder of its own, because the build folder belonged to a running flow. At the default resolution the partition's picture is too small to read.

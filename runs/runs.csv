@@ -27,3 +27,5 @@ top-r11,cdm_top,sign-off (ECO),-0.001,-0.001,0.002,0,0,449490,placed clock trunk
 top-r12,cdm_top,sign-off (ECO),0.042,0.000,0.003,0,0,444960,third trunk attempt: east tap fed from the trunk through kept rows between u_band0 and u_band1; SW registers on the west tap; trims and 5 arm stages sized at slow and fast; registers moved back to their logic at placement; 116 padding buffers; 77 ECO hold cells; SIGNOFF passed but for the record; flat setup +0.042 and hold +0.003 ns; flat skew 0.464 ns and insertion 4.176 ns; top clock network 20.8 mW; 196.74 mW; smp setup +0.809 ns slow and hold +0.508 ns fast; area is the standard cells'
 demod-s2,cdm_demod,sign-off (release),0.187,0.000,0.017,0,0,492709,release 1.0 from a clean checkout of 779058a; SIGNOFF PASS; figures equal demod-s1's; area is the standard cells'
 top-s1,cdm_top,sign-off (release),0.114,0.000,0.005,0,0,522310,release 1.0 from a clean checkout of 779058a; stock tree with the sample link's delay line (8 long and 4 short cells); SIGNOFF PASS; smp setup +0.679 ns slow and hold +0.527 ns fast; flat skew 0.625 ns and insertion 4.033 ns; area is the standard cells'
+demod-s3,cdm_demod,sign-off (release),0.187,0.000,0.017,0,0,492709,release 1.1 from a clean checkout; SIGNOFF PASS with the lock check; final database equal to demod-s2's; area is the standard cells'
+top-s2,cdm_top,sign-off (release),0.042,0.000,0.003,0,0,444956,release 1.1 from a clean checkout; placed clock trunk of top-r12 with equal databases; SIGNOFF PASS after the record was renewed from the first pass; smp setup +0.809 ns slow and hold +0.508 ns fast; flat skew 0.464 ns and insertion 4.176 ns; top clock network 20.8 mW; 196.74 mW; area is the standard cells'
