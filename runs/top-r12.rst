@@ -153,7 +153,7 @@ Weaknesses
 ----------
 
 - Setup keeps +0.042 ns and hold +0.003 ns at the top, against +0.114 and +0.005 ns in release 1.0.
-- The sample link keeps +0.508 ns of hold at fast, against the job's 0.5 ns and the plan's 0.6 to 0.8 ns.
+- The sample link keeps +0.508 ns of hold at fast, against release 1.1's target of 0.5 ns and the plan's 0.6 to 0.8 ns.
 - The partitions' pins arrive at up to 2.42 ns at slow, over the plan's 2.2 ns budget, since five arm stages wait for the east column; the insertion delay over both levels is 4.176 ns, within the 5.1 ns limit but above the stock tree's 4.035 ns.
 - The arm delays are cells at the split, and the west tap's three trims are cells; the fast corner's balance is set by sizing them at both corners, not by matched wire.
 - The top-to-partition hold at fast is -0.011 ns without the common-path credit; with the credit for the trunk that both ends share, which sign-off and the flat check take, it is +0.033 ns.

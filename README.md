@@ -8,7 +8,7 @@ Aalborg-CDM is the four-band channelizer and demodulator of a split-band ground 
 
 ## Targets and results
 
-Figures come from the release run of release 1.1 at commit 208ce59 (record `runs/release-1.1.rst`): `make -k signoff` from a clean checkout, which built the partition (run demod-s3) and the top (run top-s2) from the RTL, signed off both and ran the project's own checks; the top's databases are those of run top-r12. Bench figures come from the frozen RTL, whose benches run in `signoff` at both levels. Runs are recorded in `runs/`, with their figures in `runs/runs.csv` and sign-off's own record in `runs/signoff.csv`. The planned sizes were corrected from the first estimates of 17,000 and 15,000 cells to the measured ones at 13 matched-filter taps, the smallest count allowed (specification, Rates and sizes). The rows marked (job) are targets of the release 1.1 work, not limits.
+Figures come from the release run of release 1.1 at commit 208ce59 (record `runs/release-1.1.rst`): `make -k signoff` from a clean checkout, which built the partition (run demod-s3) and the top (run top-s2) from the RTL, signed off both and ran the project's own checks; the top's databases are those of run top-r12. Bench figures come from the frozen RTL, whose benches run in `signoff` at both levels. Runs are recorded in `runs/`, with their figures in `runs/runs.csv` and sign-off's own record in `runs/signoff.csv`. The planned sizes were corrected from the first estimates of 17,000 and 15,000 cells to the measured ones at 13 matched-filter taps, the smallest count allowed (specification, Rates and sizes). The rows marked (1.1 target) are targets that release 1.1 set itself, not limits.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -17,7 +17,7 @@ Figures come from the release run of release 1.1 at commit 208ce59 (record `runs
 | Hold, partition | at slow, typical and fast, every mode | +0.017 ns at fast, +0.069 ns at typical, +0.122 ns at slow | sign-off, demod-s3 |
 | Setup, top | as above | +0.042 ns at slow (release 1.0: +0.114 ns) | sign-off, top-s2 |
 | Hold, top | as above | +0.003 ns at fast, +0.111 ns at typical, +0.201 ns at slow (release 1.0: +0.005 ns at fast) | sign-off, top-s2 |
-| Sample link | 2.9 ns late, 0 early, from the `clk` pin; 0.5 ns on both sides (job) | setup +0.809 ns at slow, hold +0.508 ns at fast; +2.175 ns and +0.814 ns at typical (worst of the 26 inputs) | `make flat`, top-s2 |
+| Sample link | 2.9 ns late, 0 early, from the `clk` pin; 0.5 ns on both sides (1.1 target) | setup +0.809 ns at slow, hold +0.508 ns at fast; +2.175 ns and +0.814 ns at typical (worst of the 26 inputs) | `make flat`, top-s2 |
 | Flat timing, both levels | every mode at slow, typical and fast | setup +0.042 ns at slow, hold +0.003 ns at fast, TNS 0 everywhere | `make flat`, top-s2 |
 | Insertion delay | at most 5.1 ns | 4.176 ns at slow, 2.665 ns at typical, 1.839 ns at fast over both levels (release 1.0: 4.033 ns at slow); partition alone 1.82 ns | `make flat`, top-s2; sign-off, demod-s3 |
 | Clock skew | at most 0.7 ns over both levels | 0.464 ns at slow, 0.330 ns at typical, 0.282 ns at fast (release 1.0: 0.625 ns at slow); partition alone 0.286 ns | `make flat`, top-s2; sign-off, demod-s3 |
@@ -27,8 +27,8 @@ Figures come from the release run of release 1.1 at commit 208ce59 (record `runs
 | DRC, LVS, antennas, router | none | 0, clean, 0, 0 at both levels | sign-off, demod-s3 and top-s2 |
 | Antennas across the partitions' edges | ratio up to 220 with the stricter deck | 3 between 200 and 220, worst 204.9 (SRAM pin nets of the output buffer), none over 220 | `make antenna LEVEL=cdm_top`, top-s2 |
 | Static IR drop | 1.5% per level | partition 0.069% (0.82 mV) at 35.3 mW; top 0.125% (1.50 mV) at 196.7 mW | sign-off, demod-s3 and top-s2 |
-| Clock network power | 25 mW at most (job) | 20.8 mW of the top's own 55.6 mW, in 827 tree, 116 padding and 51 trunk, arm, route, tap and trim buffers (release 1.0: 50.1 mW, 2,232 padding buffers) | `scripts/clock_census.py`, top-s2 |
-| Power of the block | 205 mW at most (job) | 196.7 mW, each partition at its own 35.29 mW (release 1.0: 228.3 mW) | sign-off, top-s2 |
+| Clock network power | 25 mW at most (1.1 target) | 20.8 mW of the top's own 55.6 mW, in 827 tree, 116 padding and 51 trunk, arm, route, tap and trim buffers (release 1.0: 50.1 mW, 2,232 padding buffers) | `scripts/clock_census.py`, top-s2 |
+| Power of the block | 205 mW at most (1.1 target) | 196.7 mW, each partition at its own 35.29 mW (release 1.0: 228.3 mW) | sign-off, top-s2 |
 | Output rate | at most 8.0 clocks per payload byte | 8.000 | top bench, run `workload` |
 | BIST | March C- on all ten SRAMs in under 4,000 cycles | 2,586 cycles at the top and 2,575 at a band in the benches, 2,584 and 2,575 on the final netlists; planted faults fail their SRAM alone | benches; `make bist-netlist`, top-s2 and demod-s3 |
 | Carrier loop | at most 8 cycles | 7 cycles | demodulator unit bench |
