@@ -167,4 +167,4 @@ TNS is 0 everywhere. The worst register path from the top into a partition keeps
 
 The layout pictures ``cdm_top_placed.png`` and ``cdm_top_routed.png`` are of this run, drawn by ``make -f flow/flow.mk picture LEVEL=cdm_top`` (with ``PICTURE_STAGE=routed`` and the ECO database for the routed one) in the release checkout.
 
-Not run in the release: CI (``.ci/run``), which was run on a fresh clone instead (``.ci/run`` with an empty HOME on a fresh clone of commit 14842fe: 13 passed, 0 failed, in 5 min 22 s).
+Not run in the release: CI (``.ci/run``), which was run on a fresh clone instead (``.ci/run`` with an empty HOME on a fresh clone of commit 14842fe: 13 passed, 0 failed, in 5 min 22 s beside the release run; on commit 0f81aab, the release record and documents included: 13 passed, 0 failed, in 3 min 39 s).

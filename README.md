@@ -42,7 +42,7 @@ Figures come from the release run of release 1.1 at commit 208ce59 (record `runs
 | Channels between partitions | at most 50 um | 49.14 um | flow configuration |
 | Mutants | 26 of 30, and 14 of 20 in control | partition 30 and 20, top 29 and 20 (the survivor is equivalent) | sign-off, demod-s3 and top-s2 |
 | Coverage | 90% of lines and branches | partition 98.9% and 96.8%, top 99.4% and 97.8% | sign-off, demod-s3 and top-s2 |
-| CI | 20 minutes (aim) | 5 min 22 s, 13 passed and 0 failed, on a fresh clone of commit 14842fe with an empty HOME | `.ci/run` on a fresh clone |
+| CI | 20 minutes (aim) | 3 min 39 s, 13 passed and 0 failed, on a fresh clone of commit 0f81aab with an empty HOME (5 min 22 s on 14842fe beside the release run) | `.ci/run` on a fresh clone |
 
 ## Closed and open
 
