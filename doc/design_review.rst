@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by readers who had only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. The table keeps each failing case, its severity, the change made and the test or run that covers it. Rows R1 to R13 come from the first review and S1 to S5 from the second. Rows C0 to C4 come from a review of the sample link and the clock structure against the first routed top. Test names are bench runs (``tb_cdm_top`` or ``tb_cdm_demod`` with ``+test=NAME``) or project scripts.
+The plan was reviewed twice before design work, each time by readers who had only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. The table keeps each failing case, its severity, the change made and the test or run that covers it. Rows R1 to R13 come from the first review and S1 to S5 from the second. Rows C0 to C4 come from a review of the sample link and the clock structure against the first routed top. Rows D1 to D3 come from a review of the deskew-reach change (the deskew ECO), whose reader had the requirements, the specification's deskew sections and the proposed change. Test names are bench runs (``tb_cdm_top`` or ``tb_cdm_demod`` with ``+test=NAME``) or project scripts.
 
 .. list-table::
    :header-rows: 1
@@ -20,8 +20,8 @@ The plan was reviewed twice before design work, each time by readers who had onl
    * - R2
      - Pairing each band's latest marker merges frame n with frame n+1 at short frames and 300 us of skew. 480 us is 514 words, more than the FIFO holds.
      - serious
-     - The band frame length is a register (8,192 bytes by default). Pairing holds below half a frame. The usable skew is 473 us (507 words), 3 words short of the plan's 476 us, which stays open.
-     - ``tests/long`` runs at 473 us and 470 us with realignment (pass), at 476 us (listed miss), and one past the reach
+     - The band frame length is a register (8,192 bytes by default). Pairing holds below half a frame. The usable skew is 473 us (507 words) in release 1.1 and 476.5 us (510 words) with the deskew ECO (patches in ``eco/``, not yet released).
+     - ``tests/long`` runs at 473 us and 470 us with realignment and one past the reach; at 476 us a listed miss in release 1.1 and a pass with the deskew ECO, with runs at 476.5 us (510 words), with a decoder stall at that skew, and one word past it
    * - R3
      - After a slip, frame sync relocks one word away, and every fourth byte is wrong while all lock bits read 1.
      - serious
@@ -127,5 +127,20 @@ The plan was reviewed twice before design work, each time by readers who had onl
      - minor
      - The three rows at the middle of the channel that the east branch takes are kept for its buffers. Other cells keep out of them, and the trunk script fixes its buffers on them. Since top-r12 the branch takes the channel between ``u_band0`` and ``u_band1``.
      - The floorplan check of the kept rows on the routed layouts of top-r11 and top-r12 and of release 1.1 (run top-s2), which found the five east branch buffers and no other cell there; on top-r10's soft channel it had failed
+   * - D1
+     - With 510.97 to 510.99 words of skew (65,404 to 65,407 clocks) the top aligns on its copy of the writer state in the cycle in which the earliest band's marker distance wraps to 0. The read condition then holds the first read until that band's next word, which overwrites the marker, so the first read returns unequal marker flags (cause 3, bands 1110) once per frame, where the specification stated no event.
+     - medium
+     - The first read after alignment takes the four marker words without the read condition. Between 510.95 and 511 words the top now merges the marker words and reports the earliest band's overflow (cause 2) once per frame, and the specification states both this and no alignment from 511 words on.
+     - ``tests/long`` runs ``edge_477p45us``, ``edge_477p46us`` and ``edge_477p47us`` (``tb_cdm_top`` ``+test=long_edge``), which fail with cause 3 on the change without the fix and pass with it
+   * - D2
+     - A restart notice that reaches the reader in the cycle in which it aligns is not held off. The reader reports the alignment, and the restart then shows as a frame lock loss (cause 1) instead of a restart (cause 0). Release 1.1 has the same race, but its 2-word read condition kept its first read further from the alignment.
+     - minor
+     - None in the deskew ECO. No word of the restarted band reaches the merger and the event is still reported with its band. Holding the alignment off while a restart notice is seen would change the alignment logic of the released layout for a race that release 1.1 already has.
+     - Unit test ``restart_at_align`` of the top datapath (``tests/unit/top``) for band 0 and band 3, which passes on release 1.1 and on the ECO with the stated outcome
+   * - D3
+     - Two statements of the first draft of the new deskew text were wrong: that every skew above the reach gives no alignment, and that an overflowing write reaches the SRAM three edges after the read of its address (it is two).
+     - minor
+     - Both statements were corrected in the interface and partition descriptions.
+     - The reviewer's cycle counts of both cases, and the ``edge_477p4*`` long runs for the first
 
 The reviews found the rate chain, the port widths against the edge lengths, the SRAM size and read delay, the deskew read at 6 of its 7 cycles, the output buffer's 120 us, the channel track count, the IR-drop split and the cell totals sound.

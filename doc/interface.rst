@@ -273,11 +273,11 @@ Deskew FIFO
 
 The FIFO holds 512 words in two SRAMs. ``wr_addr`` bit 8 selects the SRAM. While ``frm_lock`` is 1, every packed word is written at ``wr_addr``, and ``wr_addr`` then advances by one modulo 512. A word that starts on a marker is a marker word, and its address becomes ``mark_addr``.
 
-``mark_seen`` is set when a marker word is written. It is cleared when (``wr_addr`` - ``mark_addr``) modulo 512 reaches 510, before the writer can overwrite that marker word, and by a restart or a BIST start. The top can therefore tell that the latest written word is a marker when ``mark_seen`` is 1 and ``wr_addr`` equals ``mark_addr`` + 1.
+``mark_seen`` is set when a marker word is written. It is cleared by the write that makes ``wr_addr`` equal to ``mark_addr`` again, because the next word would overwrite that marker word, and by a restart or a BIST start. Release 1.1 clears it two words earlier, when (``wr_addr`` - ``mark_addr``) modulo 512 reaches 510. The top can therefore tell that the latest written word is a marker when ``mark_seen`` is 1 and ``wr_addr`` equals ``mark_addr`` + 1.
 
 A read of address a returns the word at a and ``rd_mark``, which is 1 when the word at a was written as a marker word and has not been overwritten since. The FIFO keeps this flag for up to 8 marker words, which covers 512 words at the shortest frame.
 
-The FIFO is armed by every accepted read and remembers the address after the last read. A word written while the FIFO is armed and (``wr_addr`` - that address) modulo 512 is already 510 is still written, but raises ``fifo_ovf`` for one cycle and disarms the FIFO. A read accepted at the same edge as an overflowing write leaves the FIFO armed, and ``fifo_ovf`` is still raised. A restart and a BIST start also disarm it, and a read sampled at the same edge as an accepted ``bist_start`` is ignored.
+The FIFO is armed by every accepted read and remembers the address after the last read. A word written while the FIFO is armed and (``wr_addr`` - that address) modulo 512 is already 511 is still written, but raises ``fifo_ovf`` for one cycle and disarms the FIFO. That word lands on the address read last, so at most 511 words are unread and no unread word is overwritten. Release 1.1 raises ``fifo_ovf`` one word earlier, at 510. A read accepted at the same edge as an overflowing write leaves the FIFO armed, and ``fifo_ovf`` is still raised. A restart and a BIST start also disarm it, and a read sampled at the same edge as an accepted ``bist_start`` is ignored.
 
 Deskew reader and merger
 ------------------------
@@ -289,14 +289,14 @@ Alignment
 
 Band k is fresh once ``mark_seen`` is 1 and ``wr_addr`` equals ``mark_addr`` + 1, so that the top has seen that marker word written. It stays fresh while ``mark_seen`` is 1 and (``wr_addr`` - ``mark_addr``) modulo 512 is at most ``FRAME_BYTES``/8 (and at most 512), until the contents are discarded, so that bands fresh on different frames are never paired. The top takes each band's ``FRAME_BYTES`` from the configuration writes that it passes on. When all four bands are fresh and in frame lock, every merged word written before the last event has been sent, and no BIST or BIST result packet is pending, each band's read address is set to its ``mark_addr``, merging starts and a lock status packet reports it. A FIFO wraps freely while the top is not aligned, and neither ``fifo_ovf`` nor a wrap counts as an event then. Pairing the bands on their markers is unambiguous while the differential delay is less than half a band frame.
 
-The usable skew is 507 words (473 us). At alignment the latest band holds 1 word past its marker, and the first lockstep read waits for 2 more. The earliest band then holds its skew plus 3 words, and the overflow rule allows 509 beyond the address after the last read. With a larger skew the bands are never fresh together, so the top does not align. No data packet and no event follow, and a lock status packet on request shows every band in frame lock with merging inactive.
+This section gives the rules of the deskew ECO (patches in ``eco/``), with release 1.1's rules where they differ. Release 1.1 is the released design until the ECO's layouts sign off. With the ECO the usable skew is 510 words (510 x 128 x 7.30 ns = 476.5 us). At alignment the latest band holds its marker word, which the first lockstep read takes at once. Until each lockstep read reaches the earliest band, that band holds its skew plus the word being read, and the overflow rule allows 511 unread words. The data are exact up to 510.95 words of skew. The first lockstep read after alignment takes the four marker words without the words condition below, because every band has written its marker word. Between 510.95 and 511 words (a few clocks of skew) the top aligns, merges the four marker words and then sees the earliest band overflow, which is an event, so this repeats once per frame. From 511 words (477.5 us) on, the earliest band's ``mark_seen`` has fallen when the latest band's marker is written, so the bands are never fresh together and the top does not align. Release 1.1 reaches 507 words (473 us), because its first read waits for 2 more words of the latest band and its overflow rule and ``mark_seen`` keep 2 words in hand. No data packet and no event follow, and a lock status packet on request shows every band in frame lock with merging inactive.
 
 Lockstep reads
 ~~~~~~~~~~~~~~
 
 While aligned, a lockstep read is issued when all of these hold:
 
-* every band holds at least 2 words beyond its read address, that is (``wr_addr`` - read address) modulo 512 is at least 3,
+* every band has written the word at its read address, that is (``wr_addr`` - read address) modulo 512 is at least 1 (release 1.1: at least 3), except for the first read after alignment, which takes the marker words,
 * the output buffer has room for 4 words after the words of every read in flight,
 * the last lockstep read was issued at least 4 cycles before.
 
@@ -309,7 +309,7 @@ Events and realignment
 
 While aligned, each of these is an event: a band restart command, ``frm_lock`` falling in any band, ``fifo_ovf`` from any band after the first read since alignment has returned, unequal ``rd_mark`` flags, and a BIST start. On an event the top stops issuing reads at once and drops the reads in flight. It discards the contents of all four FIFOs by forgetting its read addresses and clearing every band's fresh state, and it waits for a new alignment. Merged words that reached the output buffer before the event are sent. The data packet that is open then ends after the last of them with the incomplete trailer (if no data packet is open, those words are sent as one data packet with the incomplete trailer), and the lock status packet that reports the event follows before any later data.
 
-A stall of the decoder of up to 120 us, plus the FIFO's reach of 473 us less the present skew, loses nothing. A longer stall overflows a FIFO, which is reported and realigned. After a stall the decoder must take more than one byte per 8 clocks on average to drain the buffer.
+A stall of the decoder of up to 120 us, plus the FIFO's reach of 476.5 us with the deskew ECO (473 us in release 1.1) less the present skew, loses nothing. A longer stall overflows a FIFO, which is reported and realigned. After a stall the decoder must take more than one byte per 8 clocks on average to drain the buffer.
 
 Output stream
 -------------
@@ -360,7 +360,7 @@ Shared resources
    * - Requests that meet
      - Outcome
    * - FIFO write and read at one address
-     - Cannot occur. The reader stays at least 2 words behind the writer, and the top stops reading on an overflow.
+     - Cannot occur. A word is read only after the top has seen it written, at least 5 cycles after the SRAM wrote it (release 1.1: at least 2 words behind the writer). An overflowing write lands on the address read last, whose read has reached the SRAM, and the top stops reading on an overflow.
    * - Output buffer write and read at one address
      - Cannot occur. The buffer's full and empty counts include the reads in flight.
    * - Configuration write and band restart

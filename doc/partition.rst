@@ -123,7 +123,7 @@ A word from the packer at edge p is accepted unless a restart or BIST is in prog
      - w+1
      - w
      - 1
-   * - other word, (w+1 - ``mark_addr``) modulo 512 = 510
+   * - other word, (w+1 - ``mark_addr``) modulo 512 = 0 (release 1.1: 510)
      - w+1
      - unchanged
      - 0
@@ -137,7 +137,7 @@ The marker table keeps the addresses of the last 8 marker words with a valid bit
 Overflow
 ~~~~~~~~
 
-Every accepted read arms the FIFO and keeps the address after the one read. A word accepted at address w while the FIFO is armed and (w - that address) modulo 512 = 510 is still written, but raises ``fifo_ovf`` for one cycle and disarms the FIFO. A read and such a write at the same edge leave the FIFO armed by the read, and the overflow is still reported.
+Every accepted read arms the FIFO and keeps the address after the one read. A word accepted at address w while the FIFO is armed and (w - that address) modulo 512 = 511 (release 1.1: 510) is still written, but raises ``fifo_ovf`` for one cycle and disarms the FIFO. Such a word lands on the address read last. The read of that address was accepted at least one edge before the write is accepted, so the SRAM has read it at least two edges before the write reaches it. A read and such a write at the same edge leave the FIFO armed by the read, and the overflow is still reported.
 
 Restart and BIST start
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -197,12 +197,12 @@ Lockstep reads
 
 While aligned, a read is issued when
 
-* (``wr_addr`` - read pointer) modulo 512 is at least 3 in every band, evaluated one cycle ahead into a register,
+* (``wr_addr`` - read pointer) modulo 512 is at least 1 in every band (release 1.1: at least 3), evaluated one cycle ahead into a register, except for the first read after alignment, which takes the marker words that every band has written and is known as the read issued while the overflow arming is still clear and no read is in flight (release 1.1 has no exception),
 * the output buffer reports room for 4 words after the reserved words of all reads in flight,
 * at least 4 cycles have passed since the last read or since alignment, and
 * no event is seen in this cycle.
 
-Issuing loads ``rd_en`` and ``rd_addr`` of all four bands at one edge and advances the four read pointers. The reads are at least 4 cycles apart, which also makes the one-cycle-old conditions safe.
+Issuing loads ``rd_en`` and ``rd_addr`` of all four bands at one edge and advances the four read pointers. The reads are at least 4 cycles apart, which also makes the one-cycle-old conditions safe. A read of the word just written reaches the SRAM at least 5 edges after the SRAM wrote it: the partition shows the new ``wr_addr`` at the edge of the SRAM write, and the top's copy of ``wr_addr``, the condition register, ``rd_en``, the partition's port register and the SRAM's address capture take one edge each.
 
 .. list-table::
    :header-rows: 1

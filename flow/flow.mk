@@ -58,3 +58,4 @@ orfs-%:
 
 # Post-route ECO of the routed level
 include $(PROJECT)/flow/eco.mk
+include $(PROJECT)/flow/deskew.mk

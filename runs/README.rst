@@ -87,6 +87,12 @@ Each run of the place-and-route flow that decided something has a record here, a
    * - demod-s3, top-s2
      - both
      - Release 1.1: ``make signoff`` from a clean checkout with the placed clock trunk, the top's record renewed from its first pass, SIGNOFF PASS at both levels and every project check passed (record ``release-1.1.rst``)
+   * - demod-s4, top-s3
+     - both
+     - Release 1.1 rebuilt from a clean checkout, with databases of release 1.1's SHA-256 (``runs/deskew-eco.rst``, last section)
+   * - demod-d1, top-d1
+     - both
+     - Deskew ECO on release 1.1's layouts: partition closed on a development build, top not closed (``runs/deskew-eco.rst``)
 
 The project's own checks on netlists (scan shift through every chain, memory BIST) have a record of their own, Scan shift and BIST on the netlists.
 

@@ -29,3 +29,7 @@ demod-s2,cdm_demod,sign-off (release),0.187,0.000,0.017,0,0,492709,release 1.0 f
 top-s1,cdm_top,sign-off (release),0.114,0.000,0.005,0,0,522310,release 1.0 from a clean checkout of 779058a; stock tree with the sample link's delay line (8 long and 4 short cells); SIGNOFF PASS; smp setup +0.679 ns slow and hold +0.527 ns fast; flat skew 0.625 ns and insertion 4.033 ns; area is the standard cells'
 demod-s3,cdm_demod,sign-off (release),0.187,0.000,0.017,0,0,492709,release 1.1 from a clean checkout; SIGNOFF PASS with the lock check; final database equal to demod-s2's; area is the standard cells'
 top-s2,cdm_top,sign-off (release),0.042,0.000,0.003,0,0,444956,release 1.1 from a clean checkout; placed clock trunk of top-r12 with equal databases; SIGNOFF PASS after the record was renewed from the first pass; smp setup +0.809 ns slow and hold +0.508 ns fast; flat skew 0.464 ns and insertion 4.176 ns; top clock network 20.8 mW; 196.74 mW; area is the standard cells'
+demod-s4,cdm_demod,sign-off (rebuild),0.187,0.000,0.017,0,0,492709,release 1.1 rebuilt from a clean checkout of 1ac1e1d; SIGNOFF PASS; final database SHA-256 equal to demod-s3's; area is the standard cells'
+top-s3,cdm_top,sign-off (rebuild),0.042,0.000,0.003,0,0,444956,release 1.1 rebuilt from a clean checkout of 1ac1e1d; SIGNOFF PASS; final database SHA-256 equal to top-s2's; every project check passed
+demod-d1,cdm_demod,deskew ECO (development build),0.186,0.000,0.017,0,0,492800,79 cells added and 71 removed on demod-s3's database; layout and timing checks of sign-off passed; not a release
+top-d1,cdm_top,deskew ECO (development build),-0.190,,,,,,attempt 3: setup miss on read-pointer paths and 66 registers failing equiv; attempt 4 failed detailed placement with 723 new cells; not closed

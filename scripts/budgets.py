@@ -10,7 +10,7 @@ import re
 import subprocess
 import sys
 import threading
-import tomllib
+import signoff_config
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPT = os.path.join(ROOT, "scripts", "budgets.tcl")
@@ -102,7 +102,7 @@ def need(path):
 
 
 def modes_of(level):
-    config = tomllib.load(open(os.path.join(ROOT, "signoff", f"{level}.toml"), "rb"))
+    config = signoff_config.load(os.path.join(ROOT, "signoff", f"{level}.toml"))
     return [mode["name"] for mode in config["mode"]]
 
 

@@ -13,6 +13,8 @@ import sys
 import threading
 import tomllib
 
+import signoff_config
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPT = os.path.join(ROOT, "scripts", "flat_timing.tcl")
 
@@ -92,7 +94,7 @@ def first_module(netlist):
 
 def plan(args):
     """Sessions, inputs and settings; every input must exist."""
-    config = tomllib.load(open(absolute(args.config), "rb"))
+    config = signoff_config.load(absolute(args.config))
     limits = tomllib.load(open(absolute(args.limits), "rb"))
     top_out, part_out = absolute(args.top_out), absolute(args.part_out)
     modes = {mode["name"]: [absolute(sdc) for sdc in mode["sdc"]] for mode in config["mode"]}

@@ -11,7 +11,7 @@ import re
 import shutil
 import subprocess
 import sys
-import tomllib
+import signoff_config
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPT = os.path.join(ROOT, "scripts", "views.tcl")
@@ -58,7 +58,7 @@ def expand(text, variables):
 
 
 def read_config(path):
-    config = tomllib.load(open(path, "rb"))
+    config = signoff_config.load(path)
     variables = {name: str(value) for name, value in config.get("vars", {}).items()}
     files = {key: expand(value, variables) for key, value in config.get("files", {}).items()}
     modes = [mode["name"] for mode in config.get("mode", [])]

@@ -14,8 +14,11 @@ SRAM_MODEL = os.path.join(ROOT, "tb", "models", "RM_IHPSG13_2P_256x32_c2_bm_bist
 CLOCK_GATE_MODEL = os.path.join(ROOT, "tests", "unit", "demod_dsp", "sg13g2_slgcp_1.sv")
 RESULTS = os.path.join(ROOT, "build", "flow", "{level}", "results", "ihp-sg13g2", "{level}", "{variant}")
 
-# Flow variants in order of preference: the ECO layout where a level has one
+# Flow variants in order of preference: the ECO layout where a level has one,
+# or only the variant that NETLIST_VARIANT names (deskew for the deskew ECO)
 VARIANTS = {"cdm_demod": ["eco", "base"], "cdm_top": ["eco", "base"]}
+if os.environ.get("NETLIST_VARIANT"):
+    VARIANTS = {level: [os.environ["NETLIST_VARIANT"]] for level in VARIANTS}
 
 # Flow results in order of preference, latest stage first
 STAGES = ["6_final.v", "6_final.odb", "5_route.odb", "5_1_grt.odb", "4_cts.odb", "3_place.odb"]

@@ -1,0 +1,641 @@
+# Deskew-reach ECO on the released layout
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+source [file join [file dirname [info script]] eco_touched.tcl]
+
+# Load both corners, the released layout, its parasitics and the functional constraints
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(DESKEW_START_ODB)
+source $::env(DESKEW_CONES)
+source $::env(DESKEW_CONES_START)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Take the buffers out of both cones, since the flow removes synthesis
+# buffers and adds its own: a net behind a buffer is the buffer's input
+proc ::unbuffer {cone} {
+  set cells [dict get $cone cells]
+  set alias {}
+  dict for {name cell} $cells {
+    lassign $cell master pins
+    if {[string match sg13g2_buf_* $master]} {
+      dict set alias [dict get $pins X] [dict get $pins A]
+      dict unset cells $name
+    }
+  }
+  set root {}
+  foreach net [dict keys $alias] {
+    set source $net
+    while {[dict exists $alias $source]} {
+      set source [dict get $alias $source]
+    }
+    dict set root $net $source
+  }
+  set rewritten {}
+  dict for {name cell} $cells {
+    lassign $cell master pins
+    set mapped {}
+    foreach {pin net} $pins {
+      lappend mapped $pin [expr {[dict exists $root $net] ? [dict get $root $net] : $net}]
+    }
+    dict set rewritten $name [list $master $mapped]
+  }
+  set targets {}
+  foreach target [dict get $cone targets] {
+    lassign $target kind name net
+    lappend targets [list $kind $name [expr {[dict exists $root $net] ? [dict get $root $net] : $net}]]
+  }
+  return [dict create targets $targets leaves [dict get $cone leaves] cells $rewritten]
+}
+set ::cones_patched [::unbuffer $::cones_patched]
+set ::cones_start [::unbuffer $::cones_start]
+set scale [expr {double([$block getDbUnitsPerMicron])}]
+set ::clock_tree_built 1
+foreach sdc $::env(SDC_func) {
+  source $sdc
+}
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(DESKEW_START_SPEF)
+read_spef -corner fast $::env(DESKEW_START_SPEF)
+
+# Pin directions of a master
+proc ::outputs_of {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name"
+  }
+  set outputs {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      lappend outputs [$mterm getName]
+    }
+  }
+  return $outputs
+}
+
+# Index release 1.1's cone cells by master and inputs, for those still in
+# the layout with a master of the same function
+proc ::same_function {a b} {
+  regsub {_[0-9]+$} $a {} a
+  regsub {_[0-9]+$} $b {} b
+  return [expr {$a eq $b}]
+}
+
+set start_index {}
+set ::start_drivers {}
+dict for {name cell} [dict get $::cones_start cells] {
+  lassign $cell master pins
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![::same_function $master [[$inst getMaster] getName]]} continue
+  set outputs [::outputs_of $master]
+  set inputs {}
+  set driven {}
+  foreach {pin net} $pins {
+    if {$pin in $outputs} {
+      lappend driven $pin $net
+    } else {
+      lappend inputs [list $pin $net]
+    }
+  }
+  dict set start_index "$master [lsort $inputs]" [list $name $driven]
+  foreach {pin net} $driven {
+    dict set ::start_drivers $net [list pin $name $pin]
+  }
+}
+
+# Find each patched net in the layout by the cell that drives it in
+# release 1.1's netlist, which keeps its name in the layout
+set ::target_nets {}
+set start_targets {}
+foreach target [dict get $::cones_start targets] {
+  dict set start_targets [lrange $target 0 1] [lindex $target 2]
+}
+foreach target [dict get $::cones_patched targets] {
+  lassign $target kind name net
+  if {$kind ne "net"} continue
+  set start_net [dict get $start_targets [list net $name]]
+  if {![dict exists $::start_drivers $start_net]} {
+    error "net $name has no driver in release 1.1's netlist that the layout keeps"
+  }
+  lassign [dict get $::start_drivers $start_net] -> driver pin
+  set layout [[[$block findInst $driver] findITerm $pin] getNet]
+  dict set ::target_nets $name [list $layout $driver $pin]
+}
+
+# Time the patched registers' data pins and the paths through the patched nets
+set ::touched_checks {}
+foreach target [dict get $::cones_patched targets] {
+  lassign $target kind name net
+  if {$kind eq "register"} {
+    lappend ::touched_checks [list pin "$name/D"]
+  } else {
+    lappend ::touched_checks [list net [[lindex [dict get $::target_nets $name] 0] getName]]
+  }
+}
+report_touched before
+
+# Match the patched cones to release 1.1's from their inputs up: a patched
+# cell equals a start cell of the same master on equal inputs
+set equal {}
+set start_leaf_nets {}
+dict for {net leaf} [dict get $::cones_start leaves] {
+  dict set start_leaf_nets $leaf $net
+}
+dict for {net leaf} [dict get $::cones_patched leaves] {
+  if {[dict exists $start_leaf_nets $leaf]} {
+    dict set equal $net [dict get $start_leaf_nets $leaf]
+  }
+}
+foreach target [dict get $::cones_patched targets] {
+  lassign $target kind name net
+  if {$kind eq "net"} {
+    dict set equal $net [dict get $start_targets [list net $name]]
+  }
+}
+set matched {}
+set progress 1
+while {$progress} {
+  set progress 0
+  dict for {name cell} [dict get $::cones_patched cells] {
+    if {[dict exists $matched $name]} continue
+    lassign $cell master pins
+    set outputs [::outputs_of $master]
+    set inputs {}
+    set driven {}
+    set known 1
+    foreach {pin net} $pins {
+      if {$pin in $outputs} {
+        lappend driven $pin $net
+      } elseif {[dict exists $equal $net]} {
+        lappend inputs [list $pin [dict get $equal $net]]
+      } else {
+        set known 0
+      }
+    }
+    if {!$known || ![dict exists $start_index "$master [lsort $inputs]"]} continue
+    lassign [dict get $start_index "$master [lsort $inputs]"] start start_driven
+    dict set matched $name $start
+    foreach {pin net} $driven {
+      dict set equal $net [dict get $start_driven $pin]
+    }
+    set progress 1
+  }
+}
+puts "ECO deskew: [dict size $matched] of [dict size [dict get $::cones_patched cells]] patched cone cells are in the layout already"
+
+# Find the layout's net for a patched net that the layout has already
+proc ::layout_net {block net} {
+  if {[dict exists $::cones_patched leaves $net]} {
+    set leaf [dict get $::cones_patched leaves $net]
+  } elseif {[dict exists $::equal $net] && [dict exists $::start_drivers [dict get $::equal $net]]} {
+    set leaf [dict get $::start_drivers [dict get $::equal $net]]
+  } else {
+    return ""
+  }
+  if {[lindex $leaf 0] eq "port"} {
+    set bterm [$block findBTerm [lindex $leaf 1]]
+    if {$bterm eq "NULL"} {
+      error "port [lindex $leaf 1] is not in the layout"
+    }
+    return [$bterm getNet]
+  }
+  set inst [$block findInst [lindex $leaf 1]]
+  if {$inst eq "NULL"} {
+    error "cone input [lindex $leaf 1] is not in the layout"
+  }
+  set layout [[$inst findITerm [lindex $leaf 2]] getNet]
+  if {$layout eq "NULL"} {
+    error "cone input [lindex $leaf 1]/[lindex $leaf 2] has no net in the layout"
+  }
+  return $layout
+}
+set ::equal $equal
+
+# Open the routing for incremental changes, with the flow's layers and adjustments
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# Add the patched cells that the layout lacks, with nets of their own
+set start_names {}
+foreach inst [$block getInsts] {
+  dict set start_names [$inst getName] 1
+}
+set added {}
+set new_nets {}
+set index 0
+dict for {name cell} [dict get $::cones_patched cells] {
+  if {[dict exists $matched $name]} continue
+  lassign $cell master pins
+  set inst [odb::dbInst_create $block [$db findMaster $master] "eco_deskew_$index"]
+  incr index
+  dict set added $name $inst
+}
+proc ::net_for {block net} {
+  if {[dict exists $::new_nets $net]} {
+    return [dict get $::new_nets $net]
+  }
+  set layout [::layout_net $block $net]
+  if {$layout eq ""} {
+    set layout [odb::dbNet_create $block "eco_deskew_net_[dict size $::new_nets]"]
+    dict set ::new_nets $net $layout
+  }
+  return $layout
+}
+set ::new_nets {}
+
+# Drive each patched net from its new cone: its old driver moves to a net
+# of its own, which the sweep below then removes with what only it fed
+set old_nets {}
+foreach target [dict get $::cones_patched targets] {
+  lassign $target kind name net
+  if {$kind ne "net"} continue
+  lassign [dict get $::target_nets $name] layout driver pin
+  set output [[$block findInst $driver] findITerm $pin]
+  $output disconnect
+  set dead [odb::dbNet_create $block "eco_deskew_dead_[llength $old_nets]"]
+  $output connect $dead
+  lappend old_nets $dead
+  dict set ::new_nets $net $layout
+  puts "ECO deskew: net $name ([$layout getName]) now driven by its patched cone, no longer by $driver/$pin"
+}
+dict for {name inst} $added {
+  foreach {pin net} [lindex [dict get $::cones_patched cells $name] 1] {
+    [$inst findITerm $pin] connect [::net_for $block $net]
+  }
+}
+
+# Give the new cells their own buffer on any start net that they take
+# over its fanout limit: the partition's write address bit 0 drove 10 pins
+# in the first layout, against 8
+set buffered 0
+foreach net [$block getNets] {
+  if {[string match eco_deskew_net_* [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set new_loads {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    if {[string match eco_deskew_* [[$iterm getInst] getName]]} {
+      lappend new_loads $iterm
+    }
+  }
+  if {$loads <= $::env(DESKEW_MAX_FANOUT) || [llength $new_loads] < 2} continue
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(DESKEW_FANOUT_BUFFER)] "eco_deskew_fanout_$buffered"]
+  set output [odb::dbNet_create $block "eco_deskew_net_fanout_$buffered"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  dict set added "fanout_$buffered" $buffer
+  puts "ECO deskew: [$net getName] drove $loads pins: [llength $new_loads] new ones moved behind [$buffer getName]"
+  incr buffered
+}
+
+# Feed each patched register from its new cone
+set rewired [lmap name [dict keys $::target_nets] {lindex [dict get $::target_nets $name] 0}]
+foreach target [dict get $::cones_patched targets] {
+  lassign $target kind name net
+  if {$kind ne "register"} continue
+  set register [$block findInst $name]
+  if {$register eq "NULL"} {
+    error "patched register $name is not in the layout"
+  }
+  set data [$register findITerm D]
+  set old [$data getNet]
+  set new [::net_for $block $net]
+  if {$old eq $new} {
+    error "the patch leaves $name as it is"
+  }
+  $data disconnect
+  $data connect $new
+  lappend old_nets $old
+  lappend rewired $new
+  puts "ECO deskew: $name/D from [$old getName] to [$new getName]"
+}
+
+# Remove the gates that no longer drive anything, with the antenna diodes
+# on their nets, back from the registers' old data nets
+proc ::net_loads {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antennanp* [[[$iterm getInst] getMaster] getName]]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+set removed {}
+set lost_loads {}
+# Nets go by name on the stack, since one net can be reached twice and its
+# handle is gone once it is destroyed
+set stack [lmap net $old_nets {$net getName}]
+while {[llength $stack] > 0} {
+  set net [$block findNet [lindex $stack end]]
+  set stack [lrange $stack 0 end-1]
+  if {$net eq "NULL" || [::net_loads $net] > 0} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "" && ([[$driver getMaster] isBlock] || [regexp {^sg13g2_(s?dfrbp|dfrbpq|dllrq|s?lgcp)_} [[$driver getMaster] getName]])} {
+    error "[$driver getName] would be left driving nothing"
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_antennanp* [[$inst getMaster] getName]]} {
+      lappend removed [list [$inst getName] [[$inst getMaster] getName]]
+      odb::dbInst_destroy $inst
+    }
+  }
+  if {$driver ne ""} {
+    foreach iterm [$driver getITerms] {
+      set input [$iterm getNet]
+      if {[$iterm isInputSignal] && $input ne "NULL" && [$input getSigType] ni {POWER GROUND}} {
+        lappend stack [$input getName]
+        dict set lost_loads [$input getName] 1
+      }
+    }
+    lappend removed [list [$driver getName] [[$driver getMaster] getName]]
+    odb::dbInst_destroy $driver
+  }
+  dict unset lost_loads [$net getName]
+  odb::dbNet_destroy $net
+}
+puts "ECO deskew: [dict size $added] cells added, [llength $removed] removed"
+foreach cell $removed {
+  puts "ECO deskew: removed [lindex $cell 0] [lindex $cell 1]"
+}
+
+# Place each new cell at the mean of the cells that it connects to, new
+# cells taking their neighbours' places in turn
+proc ::centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+set place {}
+for {set round 0} {$round < 30} {incr round} {
+  dict for {name inst} $added {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} continue
+        if {[dict exists $place $neighbour]} {
+          lassign [dict get $place $neighbour] x y
+        } elseif {[$neighbour getPlacementStatus] ne "NONE" && ![string match eco_deskew_* [$neighbour getName]]} {
+          lassign [::centre $neighbour] x y
+        } else {
+          continue
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count > 0} {
+      dict set place $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+  }
+}
+
+# Put the new cells there before legalising
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+dict for {name inst} $added {
+  if {![dict exists $place $inst]} {
+    error "new cell [$inst getName] is connected to nothing placed"
+  }
+  lassign [dict get $place $inst] x y
+  $inst setLocation [expr {int($x - [[$inst getMaster] getWidth] / 2)}] [expr {int($y - $row_height / 2)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Size and buffer the new logic alone on the placement's estimate: every
+# start cell and net is held, so the repair can change only the new cells
+# and the nets between them
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+set free {}
+foreach target [dict get $::cones_patched targets] {
+  lassign $target kind name net
+  if {$kind ne "register"} continue
+  set register [$block findInst $name]
+  dict set free $register [[$register getMaster] getName]
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_names [$inst getName]] && ![dict exists $free $inst]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {![string match eco_deskew_net_* [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+set margins {}
+foreach {option name} {-slew_margin SLEW_MARGIN -cap_margin CAP_MARGIN} {
+  if {[info exists ::env($name)]} {
+    lappend margins $option $::env($name)
+  }
+}
+repair_design -max_wire_length $::env(DESKEW_WIRE_LENGTH) {*}$margins -verbose
+repair_timing -setup -setup_margin $::env(DESKEW_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin $::env(DESKEW_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning
+
+# Size up the new cells on the touched paths that still miss the margin,
+# one drive step a round: the repair above stops at the worst endpoints,
+# which lie in held logic, and leaves the new cells at their synthesis size
+proc ::next_size {master_name} {
+  if {![regexp {^(.*_)([0-9]+)$} $master_name -> family size]} {
+    return ""
+  }
+  set best ""
+  set best_size 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      set other [string range $name [string length $family] end]
+      if {[string first $family $name] != 0 || ![string is digit -strict $other]} continue
+      if {$other <= $size || [lsearch -exact $::dont_use $name] >= 0} continue
+      if {$best eq "" || $other < $best_size} {
+        set best $name
+        set best_size $other
+      }
+    }
+  }
+  return $best
+}
+set ::dont_use $::env(DONT_USE_CELLS)
+set sized 0
+for {set round 0} {$round < $::env(DESKEW_SIZE_ROUNDS)} {incr round} {
+  set candidates {}
+  foreach check $::touched_checks {
+    lassign $check kind name
+    set where [expr {$kind eq "pin" ? [list -to [get_pins $name]] : [list -through [get_nets $name]]}]
+    foreach path [find_timing_paths -path_delay max -corner slow {*}$where -group_path_count 50 -endpoint_path_count 1 -slack_max $::env(DESKEW_SETUP_MARGIN)] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[dict exists $start_names [$inst getName]] || [dict exists $candidates $inst]} continue
+        dict set candidates $inst 1
+      }
+    }
+  }
+  set changed 0
+  foreach inst [dict keys $candidates] {
+    set bigger [::next_size [[$inst getMaster] getName]]
+    if {$bigger eq ""} continue
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$bigger] 0]
+    incr changed
+  }
+  puts "ECO deskew: size round $round: [dict size $candidates] new cells on short paths, $changed sized up"
+  incr sized $changed
+  if {$changed == 0} break
+  estimate_parasitics -placement
+}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+
+# The patched registers are left free so that their data pins can take a
+# buffer, but they keep their masters: a resized one is set back
+dict for {register master} $free {
+  if {[[$register getMaster] getName] ne $master} {
+    puts "ECO deskew: [$register getName] set back from [[$register getMaster] getName] to $master"
+    replace_cell [get_cells [$register getName]] [lindex [get_lib_cells */$master] 0]
+  }
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_names [$inst getName]]} {
+    lappend new_cells $inst
+  }
+}
+puts "ECO deskew: [llength $new_cells] new cells after the repair of the new logic"
+
+# Clear the fill where the new cells go, four cell widths each side and
+# one row above and below
+set fill_rows {}
+foreach fill [$block getInsts] {
+  if {![string match FILLER_* [$fill getName]]} continue
+  dict lappend fill_rows [[$fill getBBox] yMin] $fill
+}
+set fill_removed {}
+foreach inst $new_cells {
+  lassign [::centre $inst] x y
+  set width [[$inst getMaster] getWidth]
+  set x_low [expr {$x - 4 * $width}]
+  set x_high [expr {$x + 4 * $width}]
+  set y_low [expr {$y - 1.5 * $row_height}]
+  set y_high [expr {$y + 1.5 * $row_height}]
+  dict for {row fills} $fill_rows {
+    if {$row + $row_height < $y_low || $row > $y_high} continue
+    set kept {}
+    foreach fill $fills {
+      set box [$fill getBBox]
+      if {[$box xMax] < $x_low || [$box xMin] > $x_high} {
+        lappend kept $fill
+        continue
+      }
+      lappend fill_removed [$fill getName]
+      odb::dbInst_destroy $fill
+    }
+    dict set fill_rows $row $kept
+  }
+}
+puts "ECO deskew: [llength $fill_removed] fill cells cleared"
+
+# Legalise the new cells alone: lock every other placed cell around the placer
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $new_cells {
+  puts "ECO deskew: [$inst getName] [[$inst getMaster] getName] at [lmap value [$inst getLocation] {expr {$value / $scale}}]"
+}
+check_placement -verbose
+global_connect
+
+# Drop the wires of every net on a new cell and of every net that lost a
+# load, and route them again
+set touched {}
+foreach net $rewired {
+  dict set touched [$net getName] $net
+}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name flag} $lost_loads {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO deskew: [dict size $touched] nets rerouted: [dict keys $touched]"
+global_route -end_incremental
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_deskew_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# Repair antennas on the new wires, rerouting after each round
+set round 0
+while {[check_antennas] && $round < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr round
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_deskew_antennas.log
+if {![design_is_routed]} {
+  error "the ECO left unrouted nets"
+}
+
+# Write the routed database: the fill goes in in a session of its own,
+# since filler_placement crashed once after the incremental global route
+write_db $::env(RESULTS_DIR)/6_deskew_routed.odb
+
+# Name the checks of the touched logic for the fill session
+set handle [open $::env(RESULTS_DIR)/6_deskew_checks.tcl w]
+puts $handle "# Generated by flow/scripts/eco_deskew.tcl"
+puts $handle [list set ::touched_checks $::touched_checks]
+close $handle
+
+# List the start cells that the ECO removed, for the sign-off's frozen check
+set handle [open $::env(RESULTS_DIR)/6_deskew_removed.txt w]
+foreach cell $removed {
+  puts $handle "gate [lindex $cell 0] [lindex $cell 1]"
+}
+foreach fill $fill_removed {
+  puts $handle "fill $fill"
+}
+close $handle
+puts "ECO deskew: summary: [llength $new_cells] cells added ([dict size $added] from the patched cones), [llength $removed] removed, 0 resized, 0 moved, [dict size $touched] nets rerouted, [llength $fill_removed] fill cells cleared"
+exit

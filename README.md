@@ -4,7 +4,7 @@ Aalborg-CDM is the four-band channelizer and demodulator of a split-band ground 
 
 <img src="runs/cdm_top_routed.png" alt="Routed top cdm_top with its four partitions" width="320">
 
-**Release 1.1, commit 208ce59: both levels signed off, with the placed clock trunk.** A clean checkout ran `make -k signoff`, the top's sign-off record, whose figures the new tree moves, was renewed from that run (commit 208ce59), and `make -k signoff` in the same checkout then ran to the end with exit 0, views included (record `runs/release-1.1.rst`). `signoff` gave SIGNOFF PASS for the partition `cdm_demod` (run demod-s3) and for the top `cdm_top` with its four copies (run top-s2), and the project's own checks passed: the scan shift and memory BIST on both levels' final netlists, the four-state reset check, the flat timing check in every mode at slow, typical and fast with its insertion delay and skew, the top's floorplan check, the strict antenna deck on the top's merged GDS and the hand-off views. Against release 1.0 the top's clock network draws 20.8 mW instead of 50.1 mW and the block 196.7 mW instead of 228.3 mW. The RTL has not changed since commit d675ba7, and the partition's layout is release 1.0's. Release 1.0 (commit 779058a, runs demod-s2 and top-s1, record `runs/release-1.0.rst`) used the stock clock tree and stays as recorded. Open items are listed under Closed and open, and `signoff/pending` holds the one that is a check.
+**Release 1.1, commit 208ce59: both levels signed off, with the placed clock trunk.** A clean checkout ran `make -k signoff`, the top's sign-off record, whose figures the new tree moves, was renewed from that run (commit 208ce59), and `make -k signoff` in the same checkout then ran to the end with exit 0, views included (record `runs/release-1.1.rst`). `signoff` gave SIGNOFF PASS for the partition `cdm_demod` (run demod-s3) and for the top `cdm_top` with its four copies (run top-s2), and the project's own checks passed: the scan shift and memory BIST on both levels' final netlists, the four-state reset check, the flat timing check in every mode at slow, typical and fast with its insertion delay and skew, the top's floorplan check, the strict antenna deck on the top's merged GDS and the hand-off views. Against release 1.0 the top's clock network draws 20.8 mW instead of 50.1 mW and the block 196.7 mW instead of 228.3 mW. The RTL has not changed since commit d675ba7, and the partition's layout is release 1.0's. Release 1.0 (commit 779058a, runs demod-s2 and top-s1, record `runs/release-1.0.rst`) used the stock clock tree and stays as recorded. Open items are listed under Closed and open, and `signoff/pending` holds the one that is a check. A functional ECO that brings the deskew reach to the plan's 510 words (the deskew ECO, `eco/`, record `runs/deskew-eco.rst`) passes its function checks on the patched RTL and closed on the partition's layout, but not on the top's, so it is not part of a release. Release 1.1 was rebuilt from a clean checkout of commit 1ac1e1d in the same session with databases of the same SHA-256 (`runs/release-1.1.sha256`) and SIGNOFF PASS at both levels.
 
 ## Targets and results
 
@@ -33,7 +33,7 @@ Figures come from the release run of release 1.1 at commit 208ce59 (record `runs
 | BIST | March C- on all ten SRAMs in under 4,000 cycles | 2,586 cycles at the top and 2,575 at a band in the benches, 2,584 and 2,575 on the final netlists; planted faults fail their SRAM alone | benches; `make bist-netlist`, top-s2 and demod-s3 |
 | Carrier loop | at most 8 cycles | 7 cycles | demodulator unit bench |
 | Deskew read | at most 7 cycles | 6 cycles | assertion `read_latency`, top bench |
-| Deskew reach | 476 us of skew (plan) | 473 us (507 words) (open) | `make long` |
+| Deskew reach | 476 us of skew (plan) | 473 us (507 words) (open); the deskew ECO's patched RTL reaches 510 words (476.5 us), not yet on a signed-off layout | `make long`; `tests/long` of `build/eco/src` |
 | Scan chains | 4 per level, within 10% of the mean | partition 4 x 753-754, top 4 x 854; every chain of both levels shifts on the final netlist | `make scan-shift`, demod-s3 and top-s2 |
 | Partition size | about 32,700 cells after synthesis (plan) | 32,669 cells, synthesis buffers included | sign-off, demod-s3 |
 | Top size | about 15,900 cells after synthesis (plan) | 15,927 cells, synthesis buffers included | sign-off, top-s2 |
@@ -50,7 +50,7 @@ Closed: the specification, interface and review table, with rows C0 to C4 on the
 
 Open:
 
-- The deskew reach of 473 us against the plan's 476 us, because alignment costs three words of the FIFO (`signoff/pending` row `deskew_skew`, listed miss in `tests/long`).
+- The deskew reach of 473 us against the plan's 476 us, because alignment costs three words of the FIFO (`signoff/pending` row `deskew_skew`, listed miss in `tests/long`). The deskew ECO removes them: its RTL patch (three constants and a first-read term) and bench patch pass `signoff`'s function checks at both levels and the long runs at 476 us and 476.5 us, and the partition's ECO layout passed sign-off's layout and timing checks on a development build. The top's ECO layout has not closed: with the read-issue term patched, three read-pointer paths missed setup by 0.19 ns and 66 registers failed `equiv`, and with those registers patched too the 723 new cells could not be placed (`runs/deskew-eco.rst`). No clean-checkout run of the ECO was made. The review of the change found three faults (design review rows D1 to D3); D2, a restart notice in the alignment cycle reported as a frame lock loss, is not fixed and is present in release 1.1 as well.
 - One top mutant survives: `u_band0.u_sync.count` never reset. It is equivalent, since the count is loaded on the only exit from the search state before it is read.
 - The sample link keeps 0.508 ns of hold at fast, within the 0.5 ns target of release 1.1 but below the plan's 0.6 to 0.8 ns, because the delay cells' slow-to-fast ratio is higher than the tree's.
 - The trunk's margins are smaller than release 1.0's: the top's setup +0.042 ns and hold +0.003 ns, and the partitions' pins at up to 2.42 ns against the plan's 2.2 ns, because five arm stages wait for the east column. The arm delays and the west tap's trims are cells, balanced at both corners by their count, not by matched wire.
@@ -64,11 +64,13 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the unit tests of every unit against its bit-exact model, the four-state reset check, the partition's flow through global placement with the floorplan and scan check, `signoff run --early` at both levels, and the tests of the hand-off views, the maps and the strict antenna check on planted inputs. The steps run side by side within the machine's cores. Other targets:
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the unit tests of every unit against its bit-exact model, the four-state reset check, the partition's flow through global placement with the floorplan and scan check, `signoff run --early` at both levels, the tests of the hand-off views, the maps and the strict antenna check on planted inputs, and, on the deskew ECO's patched copy, `signoff run --only lock,design,bench,coverage,mutants` at both levels and the long deskew runs. The steps run side by side within the machine's cores. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make -k signoff` | Both levels from a clean build to GDS, both post-route ECOs and the partition's views, then `signoff` at both levels, the project's own checks, the top's floorplan check and the hand-off views. Release 1.1's first pass took 1 hour 36 minutes here on 8 threads up to the top's sign-off, and its second pass, which built the top again, 1 hour 10 minutes |
+| `make -k signoff-1.1` | Release 1.1 (what `make signoff` ran before the deskew ECO). Its clean-checkout rebuild at commit 1ac1e1d took 1 hour 31 minutes here |
+| `make eco-src`, `make signoff-deskew` | The patched copy under `build/eco/src`, and the deskew ECO of both levels (flow variant `deskew`) with `signoff` on `signoff/LEVEL_deskew.toml` and the project's checks on the ECO layouts; `make signoff` runs `signoff-1.1` and then `signoff-deskew`. The top's ECO does not close yet |
+| `make -k signoff` | `signoff-1.1`, then `signoff-deskew`. The first builds both levels from a clean build to GDS, both post-route ECOs and the partition's views, then runs `signoff` at both levels, the project's own checks, the top's floorplan check and the hand-off views. Release 1.1's first pass took 1 hour 36 minutes here on 8 threads up to the top's sign-off, and its second pass, which built the top again, 1 hour 10 minutes |
 | `make views` | Hand-off views of both levels into `build/views/LEVEL/` (see the hand-off page in `doc/`) |
 | `make flat` | Flat timing of both levels from their sign-off outputs in every mode at slow, typical and fast, insertion delay and skew, and the worst paths across the boundary |
 | `make flat-note RUN=NAME` | The flat timing note in `doc/` from the last flat run |
@@ -100,6 +102,7 @@ The hand-off page in `doc/` lists every view, the run it comes from and what it 
 | `tests/` | `cases/` (generated inputs), unit tests, long runs, netlist checks, and the tests of the project's scripts |
 | `constraints/` | SDC per level and mode |
 | `flow/` | OpenROAD-flow-scripts settings and the project's hook scripts |
+| `eco/` | The deskew ECO: RTL and bench patches, the registers and nets that it patches, and the frozen check's exceptions (generated by `scripts/eco_frozen.py`) |
 | `designs/`, `signoff/` | Design descriptions, sign-off configurations with the locked limits, and the pending list |
 | `doc/` | Specification, interface, unit documents, design review, integration notes, hand-off page, maps and flat timing note |
 | `runs/` | Table of runs, run records, layout pictures |
