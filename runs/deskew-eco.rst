@@ -44,8 +44,8 @@ The patched cones of ``u_fifo.armed``, ``u_fifo.mark_seen`` and ``u_fifo.overflo
      - 150, 361
    * - Touched logic, flow extraction
      - setup 2.862 ns before and 2.288 ns after at slow; hold 0.246 ns before and 0.286 ns after at fast
-   * - Sign-off, layout and timing checks (``--only`` all but the function checks and ``record``)
-     - 25 passed, ``levels`` not applicable; setup +0.186 ns, hold +0.017 ns (release 1.1: +0.187 ns, +0.017 ns); ``equiv`` against the patched synthesis and ``frozen`` against release 1.1's database passed
+   * - Sign-off on ``signoff/cdm_demod_deskew.toml``, development build, with ``--record``
+     - SIGNOFF PASS, 30 checks (a first full run failed only ``record``, for want of a row); setup +0.186 ns, hold +0.017 ns (release 1.1: +0.187 ns, +0.017 ns); ``equiv`` against the patched synthesis and ``frozen`` against release 1.1's database passed
 
 Top, run top-d1
 ---------------
@@ -77,4 +77,4 @@ Each attempt started from release 1.1's final top database with the partition's 
 What stays open
 ---------------
 
-The top ECO has not signed off, so release 1.1 stays the released design and ``deskew_skew`` stays in ``signoff/pending`` with 507 words. The partition's sign-off was run on a development build, not from a clean checkout, and its ``record`` has no entry yet. The top's ``frozen`` exceptions in ``eco/cdm_top.frozen.toml`` come from attempt 3. The sign-off configurations of both levels now read their common settings from ``signoff/LEVEL.common.toml``. Release 1.1's sign-off was not run again on the split files in full (its ``lock`` and ``macros`` checks were). The same session rebuilt release 1.1 from a clean checkout of commit 1ac1e1d (``make -k signoff``, 1 hour 31 minutes, exit 0): SIGNOFF PASS at both levels with release 1.1's figures, every project check passed, and both final databases have the SHA-256 in ``runs/release-1.1.sha256``.
+The top ECO has not signed off, so release 1.1 stays the released design and ``deskew_skew`` stays in ``signoff/pending`` with 507 words. The partition's sign-off was run on a development build, not from a clean checkout, and its record row in ``runs/signoff.csv`` comes from that build. CI on a fresh clone of commit 2a3af81 with an empty HOME: 17 passed, 0 failed, 11 min 46 s. The top's ``frozen`` exceptions in ``eco/cdm_top.frozen.toml`` come from attempt 3. The sign-off configurations of both levels now read their common settings from ``signoff/LEVEL.common.toml``. Release 1.1's sign-off was not run again on the split files in full (its ``lock`` and ``macros`` checks were). The same session rebuilt release 1.1 from a clean checkout of commit 1ac1e1d (``make -k signoff``, 1 hour 31 minutes, exit 0): SIGNOFF PASS at both levels with release 1.1's figures, every project check passed, and both final databases have the SHA-256 in ``runs/release-1.1.sha256``.

@@ -12,6 +12,19 @@ cdm_demod,setup_slack_ns,0.186752
 cdm_demod,synth_cells,32669
 cdm_demod,timed_endpoints,28330
 cdm_demod,wire_length_um,1.17847e+06
+cdm_demod-deskew,bench_bist_cycles,2575
+cdm_demod-deskew,cell_area_um2,492798
+cdm_demod-deskew,core_area_um2,1.08167e+06
+cdm_demod-deskew,die_area_um2,1.15722e+06
+cdm_demod-deskew,excepted_endpoints,0
+cdm_demod-deskew,exceptions,4
+cdm_demod-deskew,hold_slack_ns,0.016536
+cdm_demod-deskew,period_ns,7.3
+cdm_demod-deskew,power_mw,35.3355
+cdm_demod-deskew,setup_slack_ns,0.18602
+cdm_demod-deskew,synth_cells,32305
+cdm_demod-deskew,timed_endpoints,28330
+cdm_demod-deskew,wire_length_um,1.18086e+06
 cdm_top,bench_bist_cycles,2586
 cdm_top,bench_clocks_per_byte,8
 cdm_top,cell_area_um2,444956

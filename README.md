@@ -4,7 +4,7 @@ Aalborg-CDM is the four-band channelizer and demodulator of a split-band ground 
 
 <img src="runs/cdm_top_routed.png" alt="Routed top cdm_top with its four partitions" width="320">
 
-**Release 1.1, commit 208ce59: both levels signed off, with the placed clock trunk.** A clean checkout ran `make -k signoff`, the top's sign-off record, whose figures the new tree moves, was renewed from that run (commit 208ce59), and `make -k signoff` in the same checkout then ran to the end with exit 0, views included (record `runs/release-1.1.rst`). `signoff` gave SIGNOFF PASS for the partition `cdm_demod` (run demod-s3) and for the top `cdm_top` with its four copies (run top-s2), and the project's own checks passed: the scan shift and memory BIST on both levels' final netlists, the four-state reset check, the flat timing check in every mode at slow, typical and fast with its insertion delay and skew, the top's floorplan check, the strict antenna deck on the top's merged GDS and the hand-off views. Against release 1.0 the top's clock network draws 20.8 mW instead of 50.1 mW and the block 196.7 mW instead of 228.3 mW. The RTL has not changed since commit d675ba7, and the partition's layout is release 1.0's. Release 1.0 (commit 779058a, runs demod-s2 and top-s1, record `runs/release-1.0.rst`) used the stock clock tree and stays as recorded. Open items are listed under Closed and open, and `signoff/pending` holds the one that is a check. A functional ECO that brings the deskew reach to the plan's 510 words (the deskew ECO, `eco/`, record `runs/deskew-eco.rst`) passes its function checks on the patched RTL and closed on the partition's layout, but not on the top's, so it is not part of a release. Release 1.1 was rebuilt from a clean checkout of commit 1ac1e1d in the same session with databases of the same SHA-256 (`runs/release-1.1.sha256`) and SIGNOFF PASS at both levels.
+**Release 1.1, commit 208ce59: both levels signed off, with the placed clock trunk.** A clean checkout ran `make -k signoff`, the top's sign-off record, whose figures the new tree moves, was renewed from that run (commit 208ce59), and `make -k signoff` in the same checkout then ran to the end with exit 0, views included (record `runs/release-1.1.rst`). `signoff` gave SIGNOFF PASS for the partition `cdm_demod` (run demod-s3) and for the top `cdm_top` with its four copies (run top-s2), and the project's own checks passed: the scan shift and memory BIST on both levels' final netlists, the four-state reset check, the flat timing check in every mode at slow, typical and fast with its insertion delay and skew, the top's floorplan check, the strict antenna deck on the top's merged GDS and the hand-off views. Against release 1.0 the top's clock network draws 20.8 mW instead of 50.1 mW and the block 196.7 mW instead of 228.3 mW. The RTL has not changed since commit d675ba7, and the partition's layout is release 1.0's. Release 1.0 (commit 779058a, runs demod-s2 and top-s1, record `runs/release-1.0.rst`) used the stock clock tree and stays as recorded. Open items are listed under Closed and open, and `signoff/pending` holds the one that is a check. A functional ECO that brings the deskew reach to the plan's 510 words (the deskew ECO, `eco/`, record `runs/deskew-eco.rst`) passes its function checks on the patched RTL and gives SIGNOFF PASS on the partition's ECO layout (development build, run demod-d1), but has not closed on the top's, so it is not part of a release. Release 1.1 was rebuilt from a clean checkout of commit 1ac1e1d in the same session with databases of the same SHA-256 (`runs/release-1.1.sha256`) and SIGNOFF PASS at both levels.
 
 ## Targets and results
 
@@ -42,7 +42,7 @@ Figures come from the release run of release 1.1 at commit 208ce59 (record `runs
 | Channels between partitions | at most 50 um | 49.14 um | flow configuration |
 | Mutants | 26 of 30, and 14 of 20 in control | partition 30 and 20, top 29 and 20 (the survivor is equivalent) | sign-off, demod-s3 and top-s2 |
 | Coverage | 90% of lines and branches | partition 98.9% and 96.8%, top 99.4% and 97.8% | sign-off, demod-s3 and top-s2 |
-| CI | 20 minutes (aim) | 3 min 39 s, 13 passed and 0 failed, on a fresh clone of commit 0f81aab with an empty HOME (5 min 22 s on 14842fe beside the release run) | `.ci/run` on a fresh clone |
+| CI | 20 minutes (aim) | 11 min 46 s, 17 passed and 0 failed, on a fresh clone of commit 2a3af81 with an empty HOME, the deskew ECO's function checks included (release 1.1: 3 min 39 s, 13 passed) | `.ci/run` on a fresh clone |
 
 ## Closed and open
 
