@@ -19,7 +19,7 @@ DESKEW_RTL_cdm_top = $(addprefix $(DESKEW_SRC)/rtl/common/,bist_engine.sv clk_ga
                      $(sort $(wildcard $(DESKEW_SRC)/rtl/top/*.sv))
 
 # Registers whose next state the patch changes and nets whose function it
-# changes, one a line
+# changes, one a line, and hand-written gates with the loads that move to them
 DESKEW_TARGETS = $(PROJECT)/eco/$(LEVEL).targets
 
 .PHONY: deskew-synth deskew
@@ -75,12 +75,12 @@ DESKEW_FANOUT_BUFFER = sg13g2_buf_2
 # Carry the patched cones into the released layout, sweep the dead gates,
 # place the new cells with every other cell fixed, route incrementally,
 # repair antennas and fill
-$(DESKEW_RESULTS)/6_deskew_routed.odb: $(DESKEW_START)/6_final.odb $(DESKEW_RESULTS)/cones.tcl $(DESKEW_RESULTS)/cones_start.tcl $(DESKEW_SCRIPT) $(PROJECT)/flow/scripts/eco_touched.tcl $(PROJECT)/flow/deskew.mk
+$(DESKEW_RESULTS)/6_deskew_routed.odb: $(DESKEW_START)/6_final.odb $(DESKEW_RESULTS)/cones.tcl $(DESKEW_RESULTS)/cones_start.tcl $(DESKEW_TARGETS) $(DESKEW_SCRIPT) $(PROJECT)/flow/scripts/eco_touched.tcl $(PROJECT)/flow/deskew.mk
 	cp $(DESKEW_START)/6_final.sdc $(DESKEW_RESULTS)/6_1_fill.sdc
 	cp $(DESKEW_START)/6_final.sdc $(DESKEW_RESULTS)/6_final.sdc
 	$(DESKEW_ORFS) run RUN_SCRIPT=$(DESKEW_SCRIPT) RUN_LOG_NAME_STEM=6_deskew \
 	  DESKEW_START_ODB=$(DESKEW_START)/6_final.odb DESKEW_START_SPEF=$(DESKEW_START)/6_final.spef \
-	  DESKEW_CONES=$(DESKEW_RESULTS)/cones.tcl DESKEW_CONES_START=$(DESKEW_RESULTS)/cones_start.tcl \
+	  DESKEW_CONES=$(DESKEW_RESULTS)/cones.tcl DESKEW_CONES_START=$(DESKEW_RESULTS)/cones_start.tcl DESKEW_TARGETS=$(DESKEW_TARGETS) \
 	  DESKEW_SETUP_MARGIN=$(DESKEW_SETUP_MARGIN) DESKEW_HOLD_MARGIN=$(DESKEW_HOLD_MARGIN) DESKEW_WIRE_LENGTH=$(DESKEW_WIRE_LENGTH) \
 	  DESKEW_MAX_FANOUT=$(DESKEW_MAX_FANOUT) DESKEW_FANOUT_BUFFER=$(DESKEW_FANOUT_BUFFER) DESKEW_SIZE_ROUNDS=$(DESKEW_SIZE_ROUNDS) < /dev/null
 

@@ -16,6 +16,8 @@ set handle [open $::env(DESKEW_TARGETS)]
 foreach line [split [read $handle] "\n"] {
   set line [string trim $line]
   if {$line eq "" || [string index $line 0] eq "#"} continue
+  # Hand-written gates and load moves are the ECO session's, not the cones'
+  if {[lindex $line 0] in {gate loads}} continue
   if {[llength $line] != 2 || [lindex $line 0] ni {register net}} {
     error "unreadable line in $::env(DESKEW_TARGETS): $line"
   }

@@ -123,6 +123,64 @@ foreach target [dict get $::cones_patched targets] {
   dict set ::target_nets $name [list $layout $driver $pin]
 }
 
+# Hand-written gates and load moves of the targets file. A gate line names
+# a new cell, its master and each pin's net; a net is a register's RTL name
+# (its Q output in the layout) or a new net of the patch. A loads line moves
+# every load of a register's Q output to a new net.
+proc ::find_register {block name} {
+  set found {}
+  foreach inst [$block getInsts] {
+    # the layout writes a bus bit's brackets with backslashes
+    if {[string map {\\ {}} [lindex [split [$inst getName] "\$"] 0]] eq $name} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "register $name matches [llength $found] instances"
+  }
+  return [lindex $found 0]
+}
+set ::gates {}
+set ::load_moves {}
+set handle [open $::env(DESKEW_TARGETS)]
+foreach line [split [read $handle] "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  switch -- [lindex $line 0] {
+    register - net {}
+    gate {
+      if {[llength $line] < 4} {
+        error "unreadable gate line in $::env(DESKEW_TARGETS): $line"
+      }
+      set pins {}
+      foreach pair [lrange $line 3 end] {
+        if {![regexp {^([A-Z_0-9]+)=(.+)$} $pair -> pin net]} {
+          error "unreadable pin $pair in $::env(DESKEW_TARGETS): $line"
+        }
+        lappend pins $pin $net
+      }
+      if {[$db findMaster [lindex $line 2]] eq "NULL"} {
+        error "no master [lindex $line 2] for gate [lindex $line 1]"
+      }
+      lappend ::gates [list [lindex $line 1] [lindex $line 2] $pins]
+    }
+    loads {
+      if {[llength $line] != 3} {
+        error "unreadable loads line in $::env(DESKEW_TARGETS): $line"
+      }
+      set register [::find_register $block [lindex $line 1]]
+      if {[[$register findITerm Q_N] getNet] ne "NULL"} {
+        error "register [lindex $line 1] drives Q_N, which a loads line does not move"
+      }
+      lappend ::load_moves [list $register [lindex $line 2]]
+    }
+    default {
+      error "unreadable line in $::env(DESKEW_TARGETS): $line"
+    }
+  }
+}
+close $handle
+
 # Time the patched registers' data pins and the paths through the patched nets
 set ::touched_checks {}
 foreach target [dict get $::cones_patched targets] {
@@ -132,6 +190,9 @@ foreach target [dict get $::cones_patched targets] {
   } else {
     lappend ::touched_checks [list net [[lindex [dict get $::target_nets $name] 0] getName]]
   }
+}
+foreach move $::load_moves {
+  lappend ::touched_checks [list net [[[[lindex $move 0] findITerm Q] getNet] getName]]
 }
 report_touched before
 
@@ -265,6 +326,78 @@ dict for {name inst} $added {
   }
 }
 
+# Add the hand-written gates on nets of their own, and move the named
+# registers' loads to their new nets
+set ::gate_nets {}
+set ::gate_outputs {}
+foreach gate $::gates {
+  lassign $gate name master pins
+  set outputs [::outputs_of $master]
+  foreach {pin net} $pins {
+    if {$pin in $outputs} {
+      if {[dict exists $::gate_outputs $net]} {
+        error "net $net of the targets file has two drivers"
+      }
+      dict set ::gate_outputs $net $name
+    }
+  }
+}
+foreach move $::load_moves {
+  if {![dict exists $::gate_outputs [lindex $move 1]]} {
+    error "loads go to net [lindex $move 1], which no gate of the targets file drives"
+  }
+}
+proc ::gate_net {block net} {
+  if {[dict exists $::gate_nets $net]} {
+    return [dict get $::gate_nets $net]
+  }
+  if {[dict exists $::gate_outputs $net]} {
+    set layout [odb::dbNet_create $block "eco_deskew_net_$net"]
+  } else {
+    set layout [[[::find_register $block $net] findITerm Q] getNet]
+    if {$layout eq "NULL"} {
+      error "register $net drives no net"
+    }
+  }
+  dict set ::gate_nets $net $layout
+  return $layout
+}
+foreach gate $::gates {
+  lassign $gate name master pins
+  set inst [odb::dbInst_create $block [$db findMaster $master] "eco_deskew_gate_$name"]
+  foreach {pin net} $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "$master has no pin $pin"
+    }
+    $iterm connect [::gate_net $block $net]
+  }
+  dict set added "gate_$name" $inst
+  puts "ECO deskew: gate $name $master $pins"
+}
+set moved_loads 0
+foreach move $::load_moves {
+  lassign $move register net
+  set old [[$register findITerm Q] getNet]
+  set new [::gate_net $block $net]
+  foreach iterm [$old getITerms] {
+    set inst [$iterm getInst]
+    # The scan path keeps the register's own output
+    if {![$iterm isInputSignal] || [string match eco_deskew_* [$inst getName]]
+        || [string match sg13g2_antennanp* [[$inst getMaster] getName]]
+        || [[$iterm getMTerm] getName] eq "SCD"} continue
+    $iterm disconnect
+    $iterm connect $new
+    puts "ECO deskew: [$inst getName]/[[$iterm getMTerm] getName] from [$old getName] to [$new getName]"
+    incr moved_loads
+  }
+  if {$moved_loads == 0} {
+    error "register [$register getName] has no load for the loads line to move"
+  }
+  lappend ::touched_checks [list net [$new getName]]
+}
+set ::moved_nets [lmap move $::load_moves {[[lindex $move 0] findITerm Q] getNet}]
+
 # Give the new cells their own buffer on any start net that they take
 # over its fanout limit: the partition's write address bit 0 drove 10 pins
 # in the first layout, against 8
@@ -295,7 +428,7 @@ foreach net [$block getNets] {
 }
 
 # Feed each patched register from its new cone
-set rewired [lmap name [dict keys $::target_nets] {lindex [dict get $::target_nets $name] 0}]
+set rewired [concat [lmap name [dict keys $::target_nets] {lindex [dict get $::target_nets $name] 0}] $::moved_nets]
 foreach target [dict get $::cones_patched targets] {
   lassign $target kind name net
   if {$kind ne "register"} continue
