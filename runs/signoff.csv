@@ -40,3 +40,18 @@ cdm_top,setup_slack_ns,0.042006
 cdm_top,synth_cells,15927
 cdm_top,timed_endpoints,29185
 cdm_top,wire_length_um,1.99468e+06
+cdm_top-deskew,bench_bist_cycles,2586
+cdm_top-deskew,bench_clocks_per_byte,8
+cdm_top-deskew,cell_area_um2,444283
+cdm_top-deskew,core_area_um2,6.88494e+06
+cdm_top-deskew,die_area_um2,6.98719e+06
+cdm_top-deskew,excepted_endpoints,12
+cdm_top-deskew,exceptions,10
+cdm_top-deskew,hold_slack_ns,0.002956
+cdm_top-deskew,max_delays_ns,7.3
+cdm_top-deskew,period_ns,7.3
+cdm_top-deskew,power_mw,196.935
+cdm_top-deskew,setup_slack_ns,0.054568
+cdm_top-deskew,synth_cells,15819
+cdm_top-deskew,timed_endpoints,29183
+cdm_top-deskew,wire_length_um,1.99927e+06
