@@ -20,8 +20,8 @@ The plan was reviewed twice before design work, each time by readers who had onl
    * - R2
      - Pairing each band's latest marker merges frame n with frame n+1 at short frames and 300 us of skew. 480 us is 514 words, more than the FIFO holds.
      - serious
-     - The band frame length is a register (8,192 bytes by default). Pairing holds below half a frame. The usable skew is 473 us (507 words) in release 1.1 and 476.5 us (510 words) with the deskew ECO (patches in ``eco/``, not yet released).
-     - ``tests/long`` runs at 473 us and 470 us with realignment and one past the reach; at 476 us a listed miss in release 1.1 and a pass with the deskew ECO, with runs at 476.5 us (510 words), with a decoder stall at that skew, and one word past it
+     - The band frame length is a register (8,192 bytes by default). Pairing holds below half a frame. The usable skew is 476.5 us (510 words) in release 1.2, the deskew ECO (patches in ``eco/``), and 473 us (507 words) in release 1.1.
+     - ``tests/long`` runs at 473 us and 470 us with realignment and one past the reach; at 476 us a listed miss in release 1.1 and a pass in release 1.2, with runs at 476.5 us (510 words), with a decoder stall at that skew, and one word past it
    * - R3
      - After a slip, frame sync relocks one word away, and every fourth byte is wrong while all lock bits read 1.
      - serious

@@ -90,9 +90,12 @@ Each run of the place-and-route flow that decided something has a record here, a
    * - demod-s4, top-s3
      - both
      - Release 1.1 rebuilt from a clean checkout, with databases of release 1.1's SHA-256 (``runs/deskew-eco.rst``, last section)
-   * - demod-d1, top-d1
+   * - demod-d1, top-d1, top-d2
      - both
-     - Deskew ECO on release 1.1's layouts: partition closed on a development build, top not closed (``runs/deskew-eco.rst``)
+     - Deskew ECO on release 1.1's layouts on a development build: partition closed (demod-d1), top not closed in four attempts (top-d1), closed at the fifth with three hand-written gates (top-d2) (``runs/deskew-eco.rst``)
+   * - demod-s5, top-s4
+     - both
+     - Release 1.2: ``make signoff`` from a clean checkout, release 1.1 rebuilt and signed off, then the deskew ECO at both levels, SIGNOFF PASS on both ECO configurations and every project check passed on the ECO layouts (record ``release-1.2.rst``)
 
 The project's own checks on netlists (scan shift through every chain, memory BIST) have a record of their own, Scan shift and BIST on the netlists.
 
@@ -116,5 +119,8 @@ The pictures are drawn by the flow's ``picture`` stage, which saves a database a
    * - ``cdm_top_placed.png``, ``cdm_top_routed.png``
      - top-s2's placement and final ECO layout (release 1.1)
      - 1,171 x 1,741 pixels
+   * - ``cdm_demod_deskew.png``, ``cdm_top_deskew.png``
+     - The deskew ECO's final layouts of release 1.2 (``deskew`` variant, runs demod-s5 and top-s4), drawn from the development build's databases, which have the release run's SHA-256 (``runs/release-1.2.sha256``), with ``make -f flow/flow.mk picture LEVEL=LEVEL PICTURE_STAGE=deskew PICTURE_ODB=build/flow/LEVEL/results/ihp-sg13g2/LEVEL/deskew/6_final.odb`` (the partition's with ``PICTURE_RESOLUTION=1.0``). The ECO's 173 new cells are too few to see at this scale
+     - 1,604 x 815 and 1,171 x 1,741 pixels
 
 The partition's routed picture is made with ``make -f flow/flow.mk picture LEVEL=cdm_demod FLOW_VARIANT=eco PICTURE_STAGE=routed PICTURE_RESOLUTION=1.0``. It was drawn here with the ORFS command that this target wraps, on a copy of ``eco/6_final.odb`` in a work folder of its own, because the build folder belonged to a running flow. At the default resolution the partition's picture is too small to read.

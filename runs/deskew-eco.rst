@@ -1,7 +1,7 @@
 Deskew ECO, runs demod-d1 and top-d1
 =====================================
 
-The deskew ECO takes the usable skew from release 1.1's 507 words (473 us) to the plan's 510 words (476.5 us) by a functional ECO on release 1.1's final layouts. Its RTL and bench changes are patches in ``eco/``, which ``make eco-src`` applies to a copy under ``build/eco/src``. The flow variant ``deskew`` (``flow/deskew.mk``) synthesises the patched copy, carries the changed logic into the released database, removes the gates that no longer drive anything, places the new cells with every other cell held, routes incrementally, repairs antennas and fills. The partition's ECO closed on a development build. The top's did not, so the release stays 1.1 and the pending row ``deskew_skew`` stays open. No clean-checkout run of the ECO was made.
+The deskew ECO takes the usable skew from release 1.1's 507 words (473 us) to the plan's 510 words (476.5 us) by a functional ECO on release 1.1's final layouts. Its RTL and bench changes are patches in ``eco/``, which ``make eco-src`` applies to a copy under ``build/eco/src``. The flow variant ``deskew`` (``flow/deskew.mk``) synthesises the patched copy, carries the changed logic into the released database, removes the gates that no longer drive anything, places the new cells with every other cell held, routes incrementally, repairs antennas and fills. Both levels closed on a development build (runs demod-d1 and top-d2, the latter at the fifth attempt), and a clean checkout then made release 1.2 (runs demod-s5 and top-s4, record ``runs/release-1.2.rst``).
 
 Change
 ------
@@ -47,8 +47,8 @@ The patched cones of ``u_fifo.armed``, ``u_fifo.mark_seen`` and ``u_fifo.overflo
    * - Sign-off on ``signoff/cdm_demod_deskew.toml``, development build, with ``--record``
      - SIGNOFF PASS, 30 checks (a first full run failed only ``record``, for want of a row); setup +0.186 ns, hold +0.017 ns (release 1.1: +0.187 ns, +0.017 ns); ``equiv`` against the patched synthesis and ``frozen`` against release 1.1's database passed
 
-Top, run top-d1
----------------
+Top, runs top-d1 and top-d2
+---------------------------
 
 Each attempt started from release 1.1's final top database with the partition's ECO views.
 
@@ -70,11 +70,29 @@ Each attempt started from release 1.1's final top database with the partition's 
    * - 4
      - The registers of the failed ``equiv`` items patched as well, new cells sized up on short paths
      - 421 cells from the cones and about 300 repair buffers, 504 start cells removed; detailed placement failed (DPL-0036): the east column has no room for 723 new cells around the reader with every start cell held
-   * - 5
-     - Not run
-     - The next attempt would keep the read pointers' and addresses' start logic and feed them from the patched ``issue`` net, by finding every copy of the old term in the layout (functional matching, not by name), so that the patch stays near the 108 cells of attempt 3, and size the new issue logic like the cells that it replaces
+   * - 5 (run top-d2)
+     - The read-issue change as three hand-written gates in front of the one load of ``words_ok``, in place of any cone of ``issue`` or of the read registers
+     - 94 cells added, 162 removed; SIGNOFF PASS on ``signoff/cdm_top_deskew.toml`` (below)
+
+In release 1.1's layout ``words_ok`` has one load, the ``sg13g2_nand4_1`` ``_14949_`` that combines it with ``spacing`` and ``room_ok``, and every copy of the issue term that synthesis and the flow's repair made (``issue`` itself, the read addresses, the read pointers and the output buffer's reservations) is fed from that gate. In the patched RTL ``words_ok`` enters the logic only as ``words_ok || first_read``, with ``first_read = !ovf_armed && (returning == 0)``. Attempt 5 therefore moves that one load to ``words_ok || first_read``, built from two ``sg13g2_nor3_1`` over ``ovf_armed`` and ``returning[1:5]`` and one ``sg13g2_a21o_1``, and patches the cone of ``words_ok`` itself for the new read condition (``>= 1``). The gates and the load move are written in ``eco/cdm_top.targets`` (``gate`` and ``loads`` lines), which ``flow/scripts/eco_deskew.tcl`` reads; the scan path keeps the register's own output. Sign-off's ``equiv`` and ``rtl`` checks prove the result against the patched synthesis and RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run top-d2, development build; commit d00e46b adds to its scripts only a guard against a loads line that moves nothing)
+     - Value
+   * - Cells added
+     - 94: 84 from the cone of ``words_ok`` (39 of its 123 cells are in the layout already), the 3 gates, 7 from the repair of the new logic
+   * - Start cells removed, resized, moved
+     - 162, 0, 0 (``eco/cdm_top.frozen.toml`` lists the 162)
+   * - Nets rerouted, fill cells cleared
+     - 215, 801
+   * - Touched logic, flow extraction
+     - setup 1.337 ns before and 0.497 ns after at slow (``returning[5]`` through the new gates to ``rd_ptr[31]``); hold 0.240 ns before and 0.217 ns after at fast
+   * - Sign-off on ``signoff/cdm_top_deskew.toml``, with ``--record``
+     - SIGNOFF PASS, 31 checks; setup +0.055 ns (``u_out_buffer.held[3]`` to ``u_packetizer.words_left[3]``, the path of release 1.1's +0.042 ns), hold +0.003 ns; ``equiv``, ``rtl`` and ``frozen`` passed
 
 What stays open
 ---------------
 
-The top ECO has not signed off, so release 1.1 stays the released design and ``deskew_skew`` stays in ``signoff/pending`` with 507 words. The partition's sign-off was run on a development build, not from a clean checkout, and its record row in ``runs/signoff.csv`` comes from that build. CI on a fresh clone of commit 2a3af81 with an empty HOME: 17 passed, 0 failed, 11 min 46 s. The top's ``frozen`` exceptions in ``eco/cdm_top.frozen.toml`` come from attempt 3. The sign-off configurations of both levels now read their common settings from ``signoff/LEVEL.common.toml``. Release 1.1's sign-off was not run again on the split files in full (its ``lock`` and ``macros`` checks were). The same session rebuilt release 1.1 from a clean checkout of commit 1ac1e1d (``make -k signoff``, 1 hour 31 minutes, exit 0): SIGNOFF PASS at both levels with release 1.1's figures, every project check passed, and both final databases have the SHA-256 in ``runs/release-1.1.sha256``.
+Release 1.2's run is recorded in ``runs/release-1.2.rst``. D2 of the design review (a restart notice in the alignment cycle reported as a frame lock loss) is not fixed, and is present in release 1.1 too. ``duplicates`` lists the ECO's route-and-antenna tail in ``flow/scripts/eco_deskew.tcl``, which repeats the timing ECO's in ``flow/scripts/eco.tcl``; the latter is not changed, so that release 1.1 rebuilds with its SHA-256. Attempts 1 to 4 at the top are kept above with their causes; their databases were not kept.

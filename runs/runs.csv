@@ -31,5 +31,8 @@ demod-s3,cdm_demod,sign-off (release),0.187,0.000,0.017,0,0,492709,release 1.1 f
 top-s2,cdm_top,sign-off (release),0.042,0.000,0.003,0,0,444956,release 1.1 from a clean checkout; placed clock trunk of top-r12 with equal databases; SIGNOFF PASS after the record was renewed from the first pass; smp setup +0.809 ns slow and hold +0.508 ns fast; flat skew 0.464 ns and insertion 4.176 ns; top clock network 20.8 mW; 196.74 mW; area is the standard cells'
 demod-s4,cdm_demod,sign-off (rebuild),0.187,0.000,0.017,0,0,492709,release 1.1 rebuilt from a clean checkout of 1ac1e1d; SIGNOFF PASS; final database SHA-256 equal to demod-s3's; area is the standard cells'
 top-s3,cdm_top,sign-off (rebuild),0.042,0.000,0.003,0,0,444956,release 1.1 rebuilt from a clean checkout of 1ac1e1d; SIGNOFF PASS; final database SHA-256 equal to top-s2's; every project check passed
-demod-d1,cdm_demod,deskew ECO (development build),0.186,0.000,0.017,0,0,492800,79 cells added and 71 removed on demod-s3's database; layout and timing checks of sign-off passed; not a release
+demod-d1,cdm_demod,deskew ECO (development build),0.186,0.000,0.017,0,0,492798,79 cells added and 71 removed on demod-s3's database; SIGNOFF PASS on the ECO configuration with --record; area is the standard cells'
 top-d1,cdm_top,deskew ECO (development build),-0.190,,,,,,attempt 3: setup miss on read-pointer paths and 66 registers failing equiv; attempt 4 failed detailed placement with 723 new cells; not closed
+top-d2,cdm_top,deskew ECO (development build),0.055,0.000,0.003,0,0,444283,attempt 5: words_ok's one load behind three hand-written gates; 94 cells added and 162 removed on top-s2's database; SIGNOFF PASS on the ECO configuration with --record; area is the standard cells'
+demod-s5,cdm_demod,sign-off (release),0.186,0.000,0.017,0,0,492798,release 1.2 from a clean checkout of be78a73: release 1.1 rebuilt with its SHA-256 then the deskew ECO (79 added; 71 removed); SIGNOFF PASS on the ECO configuration; database equal to demod-d1's; area is the standard cells'
+top-s4,cdm_top,sign-off (release),0.055,0.000,0.003,0,0,444283,release 1.2 from a clean checkout of be78a73: deskew ECO with three hand-written gates (94 added; 162 removed); SIGNOFF PASS on the ECO configuration; database equal to top-d2's; every project check passed; flat skew 0.467 ns and insertion 4.176 ns; 196.94 mW

@@ -4,56 +4,57 @@ Aalborg-CDM is the four-band channelizer and demodulator of a split-band ground 
 
 <img src="runs/cdm_top_routed.png" alt="Routed top cdm_top with its four partitions" width="320">
 
-**Release 1.1, commit 208ce59: both levels signed off, with the placed clock trunk.** A clean checkout ran `make -k signoff`, the top's sign-off record, whose figures the new tree moves, was renewed from that run (commit 208ce59), and `make -k signoff` in the same checkout then ran to the end with exit 0, views included (record `runs/release-1.1.rst`). `signoff` gave SIGNOFF PASS for the partition `cdm_demod` (run demod-s3) and for the top `cdm_top` with its four copies (run top-s2), and the project's own checks passed: the scan shift and memory BIST on both levels' final netlists, the four-state reset check, the flat timing check in every mode at slow, typical and fast with its insertion delay and skew, the top's floorplan check, the strict antenna deck on the top's merged GDS and the hand-off views. Against release 1.0 the top's clock network draws 20.8 mW instead of 50.1 mW and the block 196.7 mW instead of 228.3 mW. The RTL has not changed since commit d675ba7, and the partition's layout is release 1.0's. Release 1.0 (commit 779058a, runs demod-s2 and top-s1, record `runs/release-1.0.rst`) used the stock clock tree and stays as recorded. Open items are listed under Closed and open, and `signoff/pending` holds the one that is a check. A functional ECO that brings the deskew reach to the plan's 510 words (the deskew ECO, `eco/`, record `runs/deskew-eco.rst`) passes its function checks on the patched RTL and gives SIGNOFF PASS on the partition's ECO layout (development build, run demod-d1), but has not closed on the top's, so it is not part of a release. Release 1.1 was rebuilt from a clean checkout of commit 1ac1e1d in the same session with databases of the same SHA-256 (`runs/release-1.1.sha256`) and SIGNOFF PASS at both levels.
+**Release 1.2, commit be78a73: the deskew ECO on release 1.1's layouts, both levels signed off.** The usable skew between the bands goes from 507 words (473 us) to the plan's 510 words (476.5 us). The change is a patch to release 1.1's RTL and benches (`eco/`), carried into release 1.1's final databases by a scripted functional ECO (flow variant `deskew`): 79 cells added and 71 removed in the partition, 94 added and 162 removed at the top, no start cell moved. A clean checkout of commit be78a73 ran `make -k signoff` (record `runs/release-1.2.rst`), which rebuilt release 1.1 with release 1.1's database SHA-256 and signed it off, then ran the ECO and gave SIGNOFF PASS for the partition's ECO configuration `signoff/cdm_demod_deskew.toml` (run demod-s5) and the top's `signoff/cdm_top_deskew.toml` (run top-s4), with `equiv` against the patched RTL's synthesis and `frozen` against release 1.1's databases, and the project's own checks passed on the ECO layouts: the scan shift and memory BIST on both levels' final netlists, the four-state reset check, the long deskew runs, the flat timing check in every mode at slow, typical and fast with its insertion delay and skew, the top's floorplan check, the strict antenna deck on the top's merged GDS and the hand-off views. Release 1.1 (commit 208ce59, runs demod-s3 and top-s2, record `runs/release-1.1.rst`) used the same RTL less the patch and stays as recorded; release 1.0 (commit 779058a) used the stock clock tree. Open items are listed under Closed and open.
 
 ## Targets and results
 
-Figures come from the release run of release 1.1 at commit 208ce59 (record `runs/release-1.1.rst`): `make -k signoff` from a clean checkout, which built the partition (run demod-s3) and the top (run top-s2) from the RTL, signed off both and ran the project's own checks; the top's databases are those of run top-r12. Bench figures come from the frozen RTL, whose benches run in `signoff` at both levels. Runs are recorded in `runs/`, with their figures in `runs/runs.csv` and sign-off's own record in `runs/signoff.csv`. The planned sizes were corrected from the first estimates of 17,000 and 15,000 cells to the measured ones at 13 matched-filter taps, the smallest count allowed (specification, Rates and sizes). The rows marked (1.1 target) are targets that release 1.1 set itself, not limits.
+Figures come from the release run of release 1.2 at commit be78a73 (record `runs/release-1.2.rst`): `make -k signoff` from a clean checkout, which rebuilt release 1.1, ran the deskew ECO on both levels' final databases (runs demod-s5 and top-s4), signed off both ECO configurations and ran the project's own checks on the ECO layouts. Release 1.1's figures, where they differ, are in brackets. Bench figures come from the patched copy's benches, which run in `signoff` at both levels through the ECO configurations. Runs are recorded in `runs/`, with their figures in `runs/runs.csv` and sign-off's own record in `runs/signoff.csv`. The planned sizes were corrected from the first estimates of 17,000 and 15,000 cells to the measured ones at 13 matched-filter taps, the smallest count allowed (specification, Rates and sizes). The rows marked (1.1 target) are targets that release 1.1 set itself, not limits.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 30 checks; top: SIGNOFF PASS, 31 checks, the lock check included | sign-off, demod-s3 and top-s2 |
-| Setup, partition | 7.30 ns at slow, every mode | +0.187 ns | sign-off, demod-s3 |
-| Hold, partition | at slow, typical and fast, every mode | +0.017 ns at fast, +0.069 ns at typical, +0.122 ns at slow | sign-off, demod-s3 |
-| Setup, top | as above | +0.042 ns at slow (release 1.0: +0.114 ns) | sign-off, top-s2 |
-| Hold, top | as above | +0.003 ns at fast, +0.111 ns at typical, +0.201 ns at slow (release 1.0: +0.005 ns at fast) | sign-off, top-s2 |
-| Sample link | 2.9 ns late, 0 early, from the `clk` pin; 0.5 ns on both sides (1.1 target) | setup +0.809 ns at slow, hold +0.508 ns at fast; +2.175 ns and +0.814 ns at typical (worst of the 26 inputs) | `make flat`, top-s2 |
-| Flat timing, both levels | every mode at slow, typical and fast | setup +0.042 ns at slow, hold +0.003 ns at fast, TNS 0 everywhere | `make flat`, top-s2 |
-| Insertion delay | at most 5.1 ns | 4.176 ns at slow, 2.665 ns at typical, 1.839 ns at fast over both levels (release 1.0: 4.033 ns at slow); partition alone 1.82 ns | `make flat`, top-s2; sign-off, demod-s3 |
-| Clock skew | at most 0.7 ns over both levels | 0.464 ns at slow, 0.330 ns at typical, 0.282 ns at fast (release 1.0: 0.625 ns at slow); partition alone 0.286 ns | `make flat`, top-s2; sign-off, demod-s3 |
-| Partition clock pins | 2.2 ns from the top's pin (plan) | 2.363 to 2.423 ns at slow on sign-off's extraction, over the plan's budget (release 1.0: 1.934 to 2.279 ns) | `scripts/port_registers.py`, top-s2 |
-| Port registers' clock | within 300 ps of the mean | 0.115 ns at most | `scripts/port_registers.py` and sign-off, top-s2 |
-| Clock slew | 150 ps at typical | partition 112.9 ps; top 96.3 ps | sign-off, demod-s3 and top-s2 |
-| DRC, LVS, antennas, router | none | 0, clean, 0, 0 at both levels | sign-off, demod-s3 and top-s2 |
-| Antennas across the partitions' edges | ratio up to 220 with the stricter deck | 3 between 200 and 220, worst 204.9 (SRAM pin nets of the output buffer), none over 220 | `make antenna LEVEL=cdm_top`, top-s2 |
-| Static IR drop | 1.5% per level | partition 0.069% (0.82 mV) at 35.3 mW; top 0.125% (1.50 mV) at 196.7 mW | sign-off, demod-s3 and top-s2 |
-| Clock network power | 25 mW at most (1.1 target) | 20.8 mW of the top's own 55.6 mW, in 827 tree, 116 padding and 51 trunk, arm, route, tap and trim buffers (release 1.0: 50.1 mW, 2,232 padding buffers) | `scripts/clock_census.py`, top-s2 |
-| Power of the block | 205 mW at most (1.1 target) | 196.7 mW, each partition at its own 35.29 mW (release 1.0: 228.3 mW) | sign-off, top-s2 |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 30 checks; top: SIGNOFF PASS, 31 checks, the lock check, `equiv` against the patched synthesis and `frozen` against release 1.1's database included (release 1.1's configurations: SIGNOFF PASS in the same run) | sign-off, demod-s5 and top-s4 |
+| Setup, partition | 7.30 ns at slow, every mode | +0.186 ns (+0.187 ns) | sign-off, demod-s5 |
+| Hold, partition | at slow, typical and fast, every mode | +0.017 ns at fast, +0.069 ns at typical, +0.122 ns at slow | sign-off, demod-s5 |
+| Setup, top | as above | +0.055 ns at slow (+0.042 ns; release 1.0: +0.114 ns) | sign-off, top-s4 |
+| Hold, top | as above | +0.003 ns at fast, +0.110 ns at typical, +0.200 ns at slow | sign-off, top-s4 |
+| Sample link | 2.9 ns late, 0 early, from the `clk` pin; 0.5 ns on both sides (1.1 target) | setup +0.809 ns at slow, hold +0.508 ns at fast; +2.176 ns and +0.813 ns at typical (worst of the 26 inputs) | `make flat`, top-s4 |
+| Flat timing, both levels | every mode at slow, typical and fast | setup +0.055 ns at slow, hold +0.003 ns at fast, TNS 0 everywhere | `make flat`, top-s4 |
+| Insertion delay | at most 5.1 ns | 4.176 ns at slow, 2.665 ns at typical, 1.841 ns at fast over both levels (1.839 ns at fast; release 1.0: 4.033 ns at slow); partition alone 1.82 ns | `make flat`, top-s4; sign-off, demod-s5 |
+| Clock skew | at most 0.7 ns over both levels | 0.467 ns at slow, 0.330 ns at typical, 0.282 ns at fast (0.464 ns at slow; release 1.0: 0.625 ns at slow); partition alone 0.286 ns | `make flat`, top-s4; sign-off, demod-s5 |
+| Partition clock pins | 2.2 ns from the top's pin (plan) | 2.363 to 2.423 ns at slow on sign-off's extraction, over the plan's budget (release 1.0: 1.934 to 2.279 ns) | `scripts/port_registers.py`, top-s4 |
+| Port registers' clock | within 300 ps of the mean | 0.117 ns at most (0.115 ns) | `scripts/port_registers.py` and sign-off, top-s4 |
+| Clock slew | 150 ps at typical | partition 112.9 ps; top 94.2 ps (96.3 ps) | sign-off, demod-s5 and top-s4 |
+| DRC, LVS, antennas, router | none | 0, clean, 0, 0 at both levels | sign-off, demod-s5 and top-s4 |
+| Antennas across the partitions' edges | ratio up to 220 with the stricter deck | 3 between 200 and 220, worst 204.9 (SRAM pin nets of the output buffer, as in release 1.1), none over 220 | `make antenna LEVEL=cdm_top ANTENNA_VARIANT=deskew`, top-s4 |
+| Static IR drop | 1.5% per level | partition 0.069% (0.82 mV) at 35.3 mW; top 0.125% (1.50 mV) at 196.9 mW | sign-off, demod-s5 and top-s4 |
+| Clock network power | 25 mW at most (1.1 target) | 20.8 mW of the top's own 55.6 mW, in 827 tree, 116 padding and 51 trunk, arm, route, tap and trim buffers (release 1.0: 50.1 mW, 2,232 padding buffers) | `scripts/clock_census.py`, top-s4 |
+| Power of the block | 205 mW at most (1.1 target) | 196.9 mW, each partition at its own 35.34 mW (196.7 mW; release 1.0: 228.3 mW) | sign-off, top-s4 |
 | Output rate | at most 8.0 clocks per payload byte | 8.000 | top bench, run `workload` |
-| BIST | March C- on all ten SRAMs in under 4,000 cycles | 2,586 cycles at the top and 2,575 at a band in the benches, 2,584 and 2,575 on the final netlists; planted faults fail their SRAM alone | benches; `make bist-netlist`, top-s2 and demod-s3 |
+| BIST | March C- on all ten SRAMs in under 4,000 cycles | 2,586 cycles at the top and 2,575 at a band in the benches, 2,584 and 2,575 on the final ECO netlists; planted faults fail their SRAM alone | benches; `tests/netlist/bist_netlist.py` with `NETLIST_VARIANT=deskew`, top-s4 and demod-s5 |
 | Carrier loop | at most 8 cycles | 7 cycles | demodulator unit bench |
 | Deskew read | at most 7 cycles | 6 cycles | assertion `read_latency`, top bench |
-| Deskew reach | 476 us of skew (plan) | 473 us (507 words) (open); the deskew ECO's patched RTL reaches 510 words (476.5 us), not yet on a signed-off layout | `make long`; `tests/long` of `build/eco/src` |
-| Scan chains | 4 per level, within 10% of the mean | partition 4 x 753-754, top 4 x 854; every chain of both levels shifts on the final netlist | `make scan-shift`, demod-s3 and top-s2 |
-| Partition size | about 32,700 cells after synthesis (plan) | 32,669 cells, synthesis buffers included | sign-off, demod-s3 |
-| Top size | about 15,900 cells after synthesis (plan) | 15,927 cells, synthesis buffers included | sign-off, top-s2 |
-| Die area | partition at most 1,157,230 um2, top at most 6,987,200 um2 | 1,157,224 um2 (1,530.72 x 756 um) and 6,987,187 um2 (2,130.24 x 3,280 um) | sign-off goals, demod-s3 and top-s2 |
+| Deskew reach | 476 us of skew (plan) | 476.5 us (510 words) with exact data and a clean realignment after a stall; at 477.45 to 477.47 us an overflow event once per frame, from 477.5 us no alignment (release 1.1: 473 us, 507 words) | `tests/long` of `build/eco/src`, release run |
+| Scan chains | 4 per level, within 10% of the mean | partition 4 x 753-754, top 4 x 854; every chain of both levels shifts on the final ECO netlist | `tests/netlist/scan_shift.py` with `NETLIST_VARIANT=deskew`, demod-s5 and top-s4 |
+| Partition size | about 32,700 cells after synthesis (plan) | 32,669 cells in release 1.1's synthesis, synthesis buffers included; the patched copy's synthesis, whose cones the ECO carries in, has 32,305 | sign-off, demod-s3 and demod-s5 |
+| Top size | about 15,900 cells after synthesis (plan) | 15,927 cells in release 1.1's synthesis, synthesis buffers included; the patched copy's 15,819 | sign-off, top-s2 and top-s4 |
+| Die area | partition at most 1,157,230 um2, top at most 6,987,200 um2 | 1,157,224 um2 (1,530.72 x 756 um) and 6,987,187 um2 (2,130.24 x 3,280 um) | sign-off goals, demod-s5 and top-s4 |
 | Starting utilization | 52% | 51.3% | run demod-p4 |
 | Channels between partitions | at most 50 um | 49.14 um | flow configuration |
-| Mutants | 26 of 30, and 14 of 20 in control | partition 30 and 20, top 29 and 20 (the survivor is equivalent) | sign-off, demod-s3 and top-s2 |
-| Coverage | 90% of lines and branches | partition 98.9% and 96.8%, top 99.4% and 97.8% | sign-off, demod-s3 and top-s2 |
+| Mutants | 26 of 30, and 14 of 20 in control | partition 30 and 20, top 29 and 20 (the survivor is equivalent) | sign-off, demod-s5 and top-s4 |
+| Coverage | 90% of lines and branches | partition 99.1% and 97.1% (98.9% and 96.8%), top 99.4% and 97.8% | sign-off, demod-s5 and top-s4 |
 | CI | 20 minutes (aim) | 11 min 46 s, 17 passed and 0 failed, on a fresh clone of commit 2a3af81 with an empty HOME, the deskew ECO's function checks included (release 1.1: 3 min 39 s, 13 passed) | `.ci/run` on a fresh clone |
 
 ## Closed and open
 
-Closed: the specification, interface and review table, with rows C0 to C4 on the sample link and the clock structure; bit-exact models of every unit and the cycle-exact top model for the loop telemetry; the RTL of both levels, frozen since commit d675ba7; the level testbenches, which kill 30 of 30 mutants at the partition and 29 of 30 at the top; constraints for the three modes at both levels, with the sample link counted from the `clk` pin; the sample link's delay line; the flow to GDS at both levels with their post-route ECOs; the plan's placed clock trunk, the default tree since release 1.1 after three attempts (top-r10, top-r11, top-r12), with the top's clock network at 20.8 mW; registers brought back to their logic at placement, which took release 1.0's worst setup path from +0.114 to +0.711 ns; SIGNOFF PASS at both levels from a clean checkout (releases 1.0 and 1.1); flat setup and hold across both levels in every mode at slow, typical and fast, with the insertion delay and skew limits; the scan shift and BIST checks on both levels' final netlists; the four-state reset check; the stricter antenna deck on the top's merged GDS; the hand-off views, budget tables, scan-chain and BIST maps and the flat timing note; CI.
+Closed: the specification, interface and review table, with rows C0 to C4 on the sample link and the clock structure; bit-exact models of every unit and the cycle-exact top model for the loop telemetry; the RTL of both levels, frozen since commit d675ba7; the level testbenches, which kill 30 of 30 mutants at the partition and 29 of 30 at the top; constraints for the three modes at both levels, with the sample link counted from the `clk` pin; the sample link's delay line; the flow to GDS at both levels with their post-route ECOs; the plan's placed clock trunk, the default tree since release 1.1 after three attempts (top-r10, top-r11, top-r12), with the top's clock network at 20.8 mW; registers brought back to their logic at placement, which took release 1.0's worst setup path from +0.114 to +0.711 ns; SIGNOFF PASS at both levels from a clean checkout (releases 1.0, 1.1 and 1.2); the deskew reach of 510 words (476.5 us) as a functional ECO on release 1.1's layouts (release 1.2), its first read after alignment carried in at the top as three hand-written gates (`eco/cdm_top.targets`) that sign-off's `equiv` and `rtl` prove against the patched synthesis and RTL, an independent review of the change (design review rows D1 to D3), and bench cases written from the specification apart from the change; flat setup and hold across both levels in every mode at slow, typical and fast, with the insertion delay and skew limits; the scan shift and BIST checks on both levels' final netlists; the four-state reset check; the stricter antenna deck on the top's merged GDS; the hand-off views, budget tables, scan-chain and BIST maps and the flat timing note; CI.
 
 Open:
 
-- The deskew reach of 473 us against the plan's 476 us, because alignment costs three words of the FIFO (`signoff/pending` row `deskew_skew`, listed miss in `tests/long`). The deskew ECO removes them: its RTL patch (three constants and a first-read term) and bench patch pass `signoff`'s function checks at both levels and the long runs at 476 us and 476.5 us, and the partition's ECO layout passed sign-off's layout and timing checks on a development build. The top's ECO layout has not closed: with the read-issue term patched, three read-pointer paths missed setup by 0.19 ns and 66 registers failed `equiv`, and with those registers patched too the 723 new cells could not be placed (`runs/deskew-eco.rst`). No clean-checkout run of the ECO was made. The review of the change found three faults (design review rows D1 to D3); D2, a restart notice in the alignment cycle reported as a frame lock loss, is not fixed and is present in release 1.1 as well.
+- D2 of the design review: a restart notice that reaches the reader in the cycle in which it aligns is reported as a frame lock loss (cause 1) instead of a restart (cause 0). It is present in release 1.1 too, and release 1.2 does not fix it, since the fix would change the alignment logic of the released layout for a report of the cause alone (no word of the restarted band is merged).
+- `duplicates` lists the deskew ECO's route-and-antenna tail (`flow/scripts/eco_deskew.tcl`), which repeats the timing ECO's (`flow/scripts/eco.tcl`); the latter is not changed, so that release 1.1 rebuilds with its SHA-256.
 - One top mutant survives: `u_band0.u_sync.count` never reset. It is equivalent, since the count is loaded on the only exit from the search state before it is read.
 - The sample link keeps 0.508 ns of hold at fast, within the 0.5 ns target of release 1.1 but below the plan's 0.6 to 0.8 ns, because the delay cells' slow-to-fast ratio is higher than the tree's.
-- The trunk's margins are smaller than release 1.0's: the top's setup +0.042 ns and hold +0.003 ns, and the partitions' pins at up to 2.42 ns against the plan's 2.2 ns, because five arm stages wait for the east column. The arm delays and the west tap's trims are cells, balanced at both corners by their count, not by matched wire.
+- The trunk's margins are smaller than release 1.0's: the top's setup +0.055 ns (release 1.1: +0.042 ns) and hold +0.003 ns, and the partitions' pins at up to 2.42 ns against the plan's 2.2 ns, because five arm stages wait for the east column. The arm delays and the west tap's trims are cells, balanced at both corners by their count, not by matched wire.
 - The strict antenna deck reports ratios of 200 and above only, so the margin of the partition-edge nets below 200 is not known.
 
 ## Using the repository
@@ -68,9 +69,9 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, 
 
 | Target | What it does |
 |---|---|
-| `make -k signoff-1.1` | Release 1.1 (what `make signoff` ran before the deskew ECO). Its clean-checkout rebuild at commit 1ac1e1d took 1 hour 31 minutes here |
-| `make eco-src`, `make signoff-deskew` | The patched copy under `build/eco/src`, and the deskew ECO of both levels (flow variant `deskew`) with `signoff` on `signoff/LEVEL_deskew.toml` and the project's checks on the ECO layouts; `make signoff` runs `signoff-1.1` and then `signoff-deskew`. The top's ECO does not close yet |
-| `make -k signoff` | `signoff-1.1`, then `signoff-deskew`. The first builds both levels from a clean build to GDS, both post-route ECOs and the partition's views, then runs `signoff` at both levels, the project's own checks, the top's floorplan check and the hand-off views. Release 1.1's first pass took 1 hour 36 minutes here on 8 threads up to the top's sign-off, and its second pass, which built the top again, 1 hour 10 minutes |
+| `make -k signoff-1.1` | Release 1.1: both levels from a clean build to GDS, both post-route ECOs and the partition's views, `signoff` on `signoff/LEVEL.toml` at both levels, the project's own checks, the top's floorplan check and the hand-off views. Its clean-checkout rebuild at commit 1ac1e1d took 1 hour 31 minutes here |
+| `make eco-src`, `make signoff-deskew` | The patched copy under `build/eco/src`, and the deskew ECO of both levels (flow variant `deskew`, after a check of release 1.1's database SHA-256) with `signoff` on `signoff/LEVEL_deskew.toml`, the project's checks on the ECO layouts, the strict antenna deck and the hand-off views from the ECO layouts |
+| `make -k signoff` | Release 1.2: `signoff-1.1`, then `signoff-deskew`. The release run took 2 hours 45 minutes here on 8 threads |
 | `make views` | Hand-off views of both levels into `build/views/LEVEL/` (see the hand-off page in `doc/`) |
 | `make flat` | Flat timing of both levels from their sign-off outputs in every mode at slow, typical and fast, insertion delay and skew, and the worst paths across the boundary |
 | `make flat-note RUN=NAME` | The flat timing note in `doc/` from the last flat run |
@@ -90,7 +91,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, 
 
 ## Hand-off
 
-The hand-off page in `doc/` lists every view, the run it comes from and what it does not cover, with the budget tables of both levels. The integration notes give the outline, pins, supplies, clock and reset entry, the sample link's conditions at the pins and the test sequences. The scan-chain map, the BIST map and the flat timing note are generated from the release 1.1 run.
+The hand-off page in `doc/` lists every view, the run it comes from and what it does not cover, with the budget tables of both levels. The integration notes give the outline, pins, supplies, clock and reset entry, the sample link's conditions at the pins and the test sequences. The views, the budget tables, the scan-chain map, the BIST map and the flat timing note are generated from the release 1.2 run, on the ECO layouts.
 
 ## Layout of the repository
 
@@ -102,8 +103,8 @@ The hand-off page in `doc/` lists every view, the run it comes from and what it 
 | `tests/` | `cases/` (generated inputs), unit tests, long runs, netlist checks, and the tests of the project's scripts |
 | `constraints/` | SDC per level and mode |
 | `flow/` | OpenROAD-flow-scripts settings and the project's hook scripts |
-| `eco/` | The deskew ECO: RTL and bench patches, the registers and nets that it patches, and the frozen check's exceptions (generated by `scripts/eco_frozen.py`) |
-| `designs/`, `signoff/` | Design descriptions, sign-off configurations with the locked limits, and the pending list |
+| `eco/` | The deskew ECO (release 1.2): RTL and bench patches, the registers, nets and hand-written gates that it patches (`LEVEL.targets`), and the frozen check's exceptions (generated by `scripts/eco_frozen.py`) |
+| `designs/`, `signoff/` | Design descriptions and sign-off configurations with the locked limits (no pending list: nothing is open in sign-off) |
 | `doc/` | Specification, interface, unit documents, design review, integration notes, hand-off page, maps and flat timing note |
 | `runs/` | Table of runs, run records, layout pictures |
 | `scripts/` | CI driver and the project's own checks and generators |
