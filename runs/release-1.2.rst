@@ -146,4 +146,4 @@ TNS is 0 everywhere. The worst paths are release 1.1's: setup ``u_out_buffer.hel
 
 The pictures ``cdm_demod_deskew.png`` and ``cdm_top_deskew.png`` show the ECO's final layouts (``runs/README.rst``).
 
-Not run in the release: CI (``.ci/run``), which was run on a fresh clone instead (@CI@).
+Not run in the release: CI (``.ci/run``), which was run on a fresh clone instead (``.ci/run`` with an empty HOME on a fresh clone of commit 666bd03, the release record and documents included: 17 passed, 0 failed, in 10 min 7 s).

@@ -42,7 +42,7 @@ Figures come from the release run of release 1.2 at commit be78a73 (record `runs
 | Channels between partitions | at most 50 um | 49.14 um | flow configuration |
 | Mutants | 26 of 30, and 14 of 20 in control | partition 30 and 20, top 29 and 20 (the survivor is equivalent) | sign-off, demod-s5 and top-s4 |
 | Coverage | 90% of lines and branches | partition 99.1% and 97.1% (98.9% and 96.8%), top 99.4% and 97.8% | sign-off, demod-s5 and top-s4 |
-| CI | 20 minutes (aim) | 11 min 46 s, 17 passed and 0 failed, on a fresh clone of commit 2a3af81 with an empty HOME, the deskew ECO's function checks included (release 1.1: 3 min 39 s, 13 passed) | `.ci/run` on a fresh clone |
+| CI | 20 minutes (aim) | 10 min 7 s, 17 passed and 0 failed, on a fresh clone of commit 666bd03 with an empty HOME, the deskew ECO's function checks and long runs included (release 1.1: 3 min 39 s, 13 passed) | `.ci/run` on a fresh clone |
 
 ## Closed and open
 
