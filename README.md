@@ -52,6 +52,7 @@ Open:
 
 - D2 of the design review: a restart notice that reaches the reader in the cycle in which it aligns is reported as a frame lock loss (cause 1) instead of a restart (cause 0). It is present in release 1.1 too, and release 1.2 does not fix it, since the fix would change the alignment logic of the released layout for a report of the cause alone (no word of the restarted band is merged).
 - `duplicates` lists the deskew ECO's route-and-antenna tail (`flow/scripts/eco_deskew.tcl`), which repeats the timing ECO's (`flow/scripts/eco.tcl`); the latter is not changed, so that release 1.1 rebuilds with its SHA-256.
+- The deskew ECO's touched logic has no slack figure of sign-off's own: sign-off reports each mode and corner's worst path, which lies outside it (+0.055 ns at the top), and the flow's extraction gives the new first-read path at the top 0.497 ns of setup at slow. The sign-off record rows of both ECO configurations were written by `--record` on the development build, whose final databases have the release run's SHA-256.
 - One top mutant survives: `u_band0.u_sync.count` never reset. It is equivalent, since the count is loaded on the only exit from the search state before it is read.
 - The sample link keeps 0.508 ns of hold at fast, within the 0.5 ns target of release 1.1 but below the plan's 0.6 to 0.8 ns, because the delay cells' slow-to-fast ratio is higher than the tree's.
 - The trunk's margins are smaller than release 1.0's: the top's setup +0.055 ns (release 1.1: +0.042 ns) and hold +0.003 ns, and the partitions' pins at up to 2.42 ns against the plan's 2.2 ns, because five arm stages wait for the east column. The arm delays and the west tap's trims are cells, balanced at both corners by their count, not by matched wire.
