@@ -17,6 +17,7 @@ module tb_cdm_demod;
   int          errors = 0;
   string       test = "fifo";
   string       case_name = "demod_nominal";
+  string       case_dir;
 
   // Ports
   logic [13:0] sb_i = '0;
@@ -91,6 +92,19 @@ module tb_cdm_demod;
   bit          periodic;
   int          first_frame = 0;
   bit          first_frame_checked = 0;
+
+  // Read the cases of the tree that holds this bench, so that a patched copy reads its own
+  function automatic string tree_cases();
+    string file;
+    int    slashes;
+    file = `__FILE__;
+    slashes = 0;
+    for (int i = file.len() - 1; i >= 0; i--) begin
+      if (file[i] == "/") slashes++;
+      if (slashes == 2) return {file.substr(0, i), "tests/cases"};
+    end
+    return "tests/cases";
+  endfunction
 
   // Report a failed check
   function automatic void fail(string message);
@@ -200,6 +214,7 @@ module tb_cdm_demod;
   localparam int READ_HEAD = 2;
   localparam int READ_RUN = 3;
   bit          reader_on = 0;
+  bit          reader_paused = 0;
   int          reader_state = 0;
   logic [8:0]  read_address;
   longint      read_index;
@@ -221,6 +236,8 @@ module tb_cdm_demod;
   // armed state of the FIFO, as the contract gives it
   bit          armed = 0;
   logic [8:0]  armed_address;
+  int unsigned arm_edges [$];
+  logic [8:0]  arm_addresses [$];
   int          overflows_expected = 0;
   int          overflows_seen = 0;
   int unsigned overflow_due = 0;
@@ -229,6 +246,11 @@ module tb_cdm_demod;
   // clear events that the bench causes
   bit          clear_pending = 0;
   bit          inputs_blocked = 0;
+
+  // marker words of the band, every mark_words words from the word with index mark_base
+  bit          marks_known = 1;
+  int          mark_words;
+  longint      mark_base = 0;
 
   // Find the frame whose first payload word follows the marker
   function automatic longint find_frame(logic [31:0] word);
@@ -258,11 +280,23 @@ module tb_cdm_demod;
       pending_mark = mark;
       pending_data_known = data_known;
       pending_mark_known = mark_known;
-      armed = 1;
-      armed_address = next_address(address, 1);
+      // the FIFO is armed at the edge after the one that samples the read
+      arm_edges.push_back(cycle + 2);
+      arm_addresses.push_back(next_address(address, 1));
       last_read_address = address;
     end
   endtask
+
+  // Forget the arming, as a reset, restart or BIST start does
+  task automatic disarm();
+    armed = 0;
+    arm_edges.delete();
+    arm_addresses.delete();
+  endtask
+
+  function automatic bit expected_mark(longint index);
+    return ((index - mark_base) % mark_words) == 0;
+  endfunction
 
   // Check read data at edge n+3 and held data before it
   initial begin
@@ -294,6 +328,7 @@ module tb_cdm_demod;
           end else begin
             reader_state = READ_RUN;
             read_index = frame * frame_words + 2;
+            mark_base = frame * frame_words;
             words_checked++;
             $display("cycle %0d: reader on frame %0d of the band", cycle, frame);
             // a case with a false marker before the first real one names the frame that frame sync locks on
@@ -324,7 +359,7 @@ module tb_cdm_demod;
           read_address = mark_addr;
           $display("cycle %0d: reader aligned on the marker word at address %0d", cycle, mark_addr);
         end
-      end else if (!pending && cycle + 1 >= last_issue + 4 && distance(wr_addr, read_address) >= 3) begin
+      end else if (!reader_paused && !pending && cycle + 1 >= last_issue + 4 && distance(wr_addr, read_address) >= 1) begin
         if (reader_state == READ_MARK) begin
           issue_read(read_address, READ_MARK, 1, MARKER, 1, 1);
           read_address = next_address(read_address, 1);
@@ -334,7 +369,7 @@ module tb_cdm_demod;
           read_address = next_address(read_address, 1);
           reader_state = -1;
         end else if (reader_state == READ_RUN) begin
-          issue_read(read_address, READ_RUN, 1, expected_word(read_index), 1, (read_index % frame_words) == 0);
+          issue_read(read_address, READ_RUN, 1, expected_word(read_index), marks_known, expected_mark(read_index));
           read_address = next_address(read_address, 1);
           read_index++;
         end
@@ -350,6 +385,9 @@ module tb_cdm_demod;
   bit         writer_checked = 0;
   int         marker_writes = 0;
   int         frm_lock_falls = 0;
+  int         mark_expiries = 0;
+  int         oldest_mark = 0;
+  int         same_address_marks = 0;
 
   initial begin
     forever begin
@@ -359,6 +397,14 @@ module tb_cdm_demod;
       end else if (writer_checked) begin
         bit wrote;
         wrote = wr_addr != last_wr_addr;
+
+        // apply the arming of reads taken before the edge that judged the write shown now
+        while (arm_edges.size() > 0 && arm_edges[0] + 2 <= cycle) begin
+          armed = 1;
+          armed_address = arm_addresses.pop_front();
+          void'(arm_edges.pop_front());
+        end
+
         if (wrote && !(clear_pending && wr_addr == 0) && wr_addr != next_address(last_wr_addr, 1)) begin
           fail($sformatf("wr_addr stepped from %0d to %0d", last_wr_addr, wr_addr));
         end
@@ -373,23 +419,26 @@ module tb_cdm_demod;
         end
         if (wrote && mark_seen && mark_addr == last_wr_addr && (mark_addr != last_mark_addr || !last_mark_seen)) begin
           marker_writes++;
+          if (mark_addr == last_mark_addr) same_address_marks++;
         end
         if (mark_seen && !last_mark_seen && !clear_pending && !(wrote && mark_addr == last_wr_addr)) begin
           fail("mark_seen rose with no marker word written");
         end
-        if (!mark_seen && last_mark_seen && !clear_pending && distance(wr_addr, mark_addr) != 510) begin
-          fail($sformatf("mark_seen fell with wr_addr %0d and mark_addr %0d", wr_addr, mark_addr));
+        if (!mark_seen && last_mark_seen && !clear_pending) begin
+          mark_expiries++;
+          if (distance(wr_addr, mark_addr) != 0) fail($sformatf("mark_seen fell with wr_addr %0d and mark_addr %0d", wr_addr, mark_addr));
         end
-        if (mark_seen && distance(wr_addr, mark_addr) >= 510) begin
-          fail($sformatf("mark_seen still 1 with wr_addr %0d and mark_addr %0d", wr_addr, mark_addr));
+        if (mark_seen && wr_addr == mark_addr) begin
+          fail($sformatf("mark_seen still 1 with wr_addr and mark_addr both %0d", wr_addr));
         end
+        if (mark_seen && distance(wr_addr, mark_addr) > oldest_mark) oldest_mark = distance(wr_addr, mark_addr);
         if (last_frm_lock && !frm_lock) frm_lock_falls++;
-        if (wrote && armed && distance(last_wr_addr, armed_address) >= 510) begin
+        if (wrote && armed && distance(last_wr_addr, armed_address) == 511) begin
           armed = 0;
           overflows_expected++;
           overflow_pending = 1;
           overflow_due = cycle;
-          $display("cycle %0d: write at %0d is 510 words past the armed address %0d, overflow expected",
+          $display("cycle %0d: write at %0d is 511 words past the armed address %0d, overflow expected",
                    cycle, last_wr_addr, armed_address);
         end
       end
@@ -415,9 +464,9 @@ module tb_cdm_demod;
   // Load a case
   task automatic load_case(string name);
     string path;
-    path = {"tests/cases/", name, ".sb.hex"};
+    path = {case_dir, "/", name, ".sb.hex"};
     $readmemh(path, samples);
-    path = {"tests/cases/", name, ".band.hex"};
+    path = {case_dir, "/", name, ".band.hex"};
     $readmemh(path, band);
     if (band[0] !== 32'hCD3A0001) begin
       $display("BENCH FAIL: %s is missing or not a band file", path);
@@ -425,6 +474,7 @@ module tb_cdm_demod;
     end
     word_count = band[1];
     frame_words = band[2];
+    mark_words = frame_words;
     periodic = band[3][0];
     sample_count = band[4];
     first_frame = int'(band[15]);
@@ -438,7 +488,7 @@ module tb_cdm_demod;
     #(period_ns / 4.0);
     rst_n = 1'b0;
     clear_pending = 1;
-    armed = 0;
+    disarm();
     repeat (length) @(negedge clk);
     check_reset_outputs();
     rst_n = 1'b1;
@@ -483,7 +533,7 @@ module tb_cdm_demod;
     @(negedge clk);
     bist_start = 1'b0;
     clear_pending = 1;
-    armed = 0;
+    disarm();
     @(negedge clk);
     if (bist_done !== 1'b0 || bist_fail !== 2'b00) fail("bist_done or bist_fail not 0 at the edge after bist_start is sampled");
     first_fail = 0;
@@ -596,7 +646,7 @@ module tb_cdm_demod;
     #(period_ns / 4.0);
     rst_n = 1'b0;
     clear_pending = 1;
-    armed = 0;
+    disarm();
     playing = 0;
     #(period_ns / 8.0);
     check_reset_outputs();
@@ -686,6 +736,102 @@ module tb_cdm_demod;
     while (pending || cycle + 1 < last_issue + 4) @(negedge clk);
   endtask
 
+  // Pause the reader at its place, once its last read has returned
+  task automatic pause_reader();
+    reader_paused = 1;
+    @(negedge clk);
+    wait_read_slot();
+  endtask
+
+  // Change the frame length in traffic, with the marker flags unchecked until the new spacing starts
+  // Frame sync compares its count with the new length at once, so a longer frame ends at the first
+  // marker word after the write, one new frame after the marker before it.
+  task automatic set_frame_length(int bytes, int unsigned limit);
+    int writes;
+    int ahead;
+    marks_known = 0;
+    write_register(8'h1C, 16'(bytes));
+    writes = marker_writes;
+    while (marker_writes == writes && cycle < limit) @(negedge clk);
+    if (marker_writes == writes) begin
+      fail($sformatf("no marker word in frames of %0d bytes by cycle %0d", bytes, limit));
+      return;
+    end
+    ahead = distance(mark_addr, read_address);
+    mark_base = ahead < 256 ? read_index + ahead : read_index - (512 - ahead);
+    mark_words = bytes / 4;
+    marks_known = 1;
+    $display("cycle %0d: frames of %0d bytes from the marker word at address %0d", cycle, bytes, mark_addr);
+  endtask
+
+  // Age a marker word past 511 words, then let the next marker return to the same address
+  task automatic mark_expiry_case(int unsigned limit);
+    int expiries;
+    int returns;
+
+    // a frame of 576 words leaves 64 words between the expiry and the next marker
+    expiries = mark_expiries;
+    oldest_mark = 0;
+    set_frame_length(2304, limit);
+    if (mark_expiries != expiries + 1) fail($sformatf("mark_seen fell %0d times in a frame of 576 words", mark_expiries - expiries));
+    if (oldest_mark != 511) fail($sformatf("mark_seen was last 1 at %0d words past its marker, not 511", oldest_mark));
+
+    // a frame of exactly the FIFO's length writes the next marker over the one before
+    returns = same_address_marks;
+    set_frame_length(2048, limit);
+    if (same_address_marks != returns + 1) fail("the marker word after a frame of 512 words was not written at the address of the one before");
+    if (mark_expiries != expiries + 2) fail($sformatf("mark_seen fell %0d times in frames of 576 and 512 words", mark_expiries - expiries));
+    wait_words(40, limit, "words in frames of 512 words");
+  endtask
+
+  // Hold the reader back until the writer reaches the FIFO's limit, with a read at the overflowing edge
+  task automatic overflow_limit_case(int unsigned limit);
+    logic [8:0]  last;
+    logic [15:0] count;
+    logic [15:0] count_before;
+    int unsigned shown;
+    int          overflows;
+
+    read_status(4'd6, count_before);
+    pause_reader();
+    last = last_read_address;
+    overflows = overflows_seen;
+    $display("cycle %0d: reader paused after address %0d", cycle, last);
+
+    // the write at the address before the last one read is 510 words past the armed address
+    while (wr_addr != last && cycle < limit) @(negedge clk);
+    shown = cycle;
+    wait_cycles(3);
+    if (overflows_seen != overflows) fail($sformatf("fifo_ovf for the write at %0d, 510 words past the armed address", next_address(last, -1)));
+
+    // read the oldest word at the edge that accepts the write at the last read address
+    // Words are written 128 cycles apart in this case, and a read sampled at edge n is accepted at n+1.
+    while (cycle + 3 < shown + 128) @(negedge clk);
+    issue_read(read_address, READ_RUN, 1, expected_word(read_index), marks_known, expected_mark(read_index));
+    read_address = next_address(read_address, 1);
+    read_index++;
+    while (wr_addr != next_address(last, 1) && cycle < limit) @(negedge clk);
+    if (cycle != shown + 128) fail($sformatf("the write at %0d was shown at edge %0d, not at edge %0d beside the read", last, cycle, shown + 128));
+    wait_cycles(3);
+    if (overflows_seen != overflows + 1) fail($sformatf("no fifo_ovf for the write at %0d, 511 words past the armed address", last));
+
+    // that read leaves the FIFO armed, so the next write is 511 words past it
+    while (wr_addr != next_address(last, 2) && cycle < limit) @(negedge clk);
+    wait_cycles(3);
+    if (overflows_seen != overflows + 2) fail("no fifo_ovf for the write after the read at the overflowing edge");
+
+    // The FIFO now holds 511 unread words but wr_addr equals the read address, so the next one is read by hand.
+    wait_read_slot();
+    issue_read(read_address, READ_RUN, 1, expected_word(read_index), marks_known, expected_mark(read_index));
+    read_address = next_address(read_address, 1);
+    read_index++;
+    reader_paused = 0;
+    wait_words(520, limit, "the 511 words left at the limit");
+    if (overflows_seen != overflows + 2) fail($sformatf("%0d fifo_ovf pulses at the limit, 2 expected", overflows_seen - overflows));
+    read_status(4'd6, count);
+    if (count !== count_before + 2) fail($sformatf("overflow count %0d after two more overflows, %0d before", count, count_before));
+  endtask
+
   // Runs
   initial begin
     int          bist_cycles;
@@ -697,8 +843,11 @@ module tb_cdm_demod;
     int          expect_mask;
 
     void'($value$plusargs("test=%s", test));
+    case_dir = tree_cases();
+    void'($value$plusargs("case_dir=%s", case_dir));
     if (test == "ppm_fast") case_name = "demod_ppm_fast";
     if (test == "ppm_slow") case_name = "demod_ppm_slow";
+    if (test == "overflow" || test == "overflow_limit") case_name = "demod_wrap";
     load_case(case_name);
     expect_mask = 0;
     void'($value$plusargs("expect_fail=%d", expect_mask));
@@ -709,7 +858,7 @@ module tb_cdm_demod;
 
     case (test)
       "fifo": begin
-        cycle_limit = 120000;
+        cycle_limit = 310000;
         start_traffic();
         wait_words(40, 70000, "first words after lock");
         check_status_port();
@@ -720,12 +869,21 @@ module tb_cdm_demod;
           wait_words(200, 110000, "steady reading");
           check_marker_count(base_writes, value);
         end
+        mark_expiry_case(300000);
         if (frm_lock_falls != 0) fail("frm_lock fell during steady traffic");
         if (overflows_seen != 0) fail("fifo_ovf during steady traffic");
       end
 
+      "mark_expiry": begin
+        cycle_limit = 240000;
+        start_traffic();
+        wait_words(20, 70000, "first words after lock");
+        mark_expiry_case(230000);
+        if (overflows_seen != 0) fail("fifo_ovf during steady traffic");
+      end
+
       "overflow": begin
-        cycle_limit = 200000;
+        cycle_limit = 300000;
         start_traffic();
         wait_words(20, 70000, "first words after lock");
         read_status(4'd6, value);
@@ -740,6 +898,14 @@ module tb_cdm_demod;
         if (value !== 1) fail($sformatf("overflow count %0d after one overflow", value));
         reader_on = 1;
         wait_words(60, 195000, "reading again after the overflow");
+        overflow_limit_case(290000);
+      end
+
+      "overflow_limit": begin
+        cycle_limit = 160000;
+        start_traffic();
+        wait_words(20, 70000, "first words after lock");
+        overflow_limit_case(150000);
       end
 
       "restart": begin
@@ -761,7 +927,7 @@ module tb_cdm_demod;
         cfg_wdata = 16'h0001;
         restart_edge = cycle + 1;
         clear_pending = 1;
-        armed = 0;
+        disarm();
         @(negedge clk);
         cfg_addr = 8'h1C;
         cfg_wdata = 16'd512;
@@ -812,7 +978,7 @@ module tb_cdm_demod;
         #(period_ns / 4.0);
         rst_n = 1'b0;
         clear_pending = 1;
-        armed = 0;
+        disarm();
         if (wr_addr === 0) fail("wr_addr is 0 before the reset, the reset check proves nothing");
         #(period_ns / 8.0);
         check_reset_outputs();
@@ -896,7 +1062,7 @@ module tb_cdm_demod;
         cfg_wdata = 16'h0001;
         restart_edge = cycle + 1;
         clear_pending = 1;
-        armed = 0;
+        disarm();
         @(negedge clk);
         cfg_we = 1'b0;
         @(negedge clk);
@@ -924,8 +1090,8 @@ module tb_cdm_demod;
         int          sections;
         int          loaded;
         cycle_limit = 150000;
-        $readmemh("tests/cases/demod_nominal.tel.hex", trace);
-        if (trace[0] !== 52'hCD3A0001) fail("tests/cases/demod_nominal.tel.hex is missing or not a trace");
+        $readmemh({case_dir, "/demod_nominal.tel.hex"}, trace);
+        if (trace[0] !== 52'hCD3A0001) fail({case_dir, "/demod_nominal.tel.hex is missing or not a trace"});
         taps = int'(trace[1]);
         length = int'(trace[2]);
         sections = int'(trace[3]);

@@ -27,7 +27,7 @@ module tb_cdm_top;
   int          errors = 0;
   string       test = "workload";
   string       case_name = "top_nominal";
-  string       case_dir = "tests/cases";
+  string       case_dir;
   int          seed = 1;
 
   // Ports
@@ -78,6 +78,19 @@ module tb_cdm_top;
   int          bad_config_expected;
   int          stop_entry;
   logic [3:0]  late_bands;
+
+  // Read the cases of the tree that holds this bench, so that a patched copy reads its own
+  function automatic string tree_cases();
+    string file;
+    int    slashes;
+    file = `__FILE__;
+    slashes = 0;
+    for (int i = file.len() - 1; i >= 0; i--) begin
+      if (file[i] == "/") slashes++;
+      if (slashes == 2) return {file.substr(0, i), "tests/cases"};
+    end
+    return "tests/cases";
+  endfunction
 
   // Report a failed check
   function automatic void fail(string message);
@@ -240,6 +253,7 @@ module tb_cdm_top;
   longint      payload_checked = 0;
   int          alignments = 0;
   int          events_seen = 0;
+  int          short_epochs [$];
   logic [7:0]  causes_seen = 0;
   logic [7:0]  causes_allowed = CAUSE_ALIGNED | CAUSE_REQUESTED;
   logic [3:0]  event_bands = 0;
@@ -339,6 +353,16 @@ module tb_cdm_top;
     stream_position++;
   endfunction
 
+  // Check an epoch that ended before its bands were paired
+  function automatic void short_epoch();
+    for (int i = 0; i < 16 && i < first_bytes.size(); i++) begin
+      if (first_bytes[i] !== 8'(32'h1ACFFC1D >> (24 - 8 * (i / 4)))) begin
+        fail($sformatf("merged byte %0d of a short epoch is %h, not the marker", i, first_bytes[i]));
+      end
+    end
+    short_epochs.push_back(first_bytes.size());
+  endfunction
+
   // Pair the bands on the first merged read after the markers
   function automatic void identify();
     longint frame [4];
@@ -433,6 +457,7 @@ module tb_cdm_top;
       events_seen++;
       event_bands |= packet[4][3:0];
       if (packet[4][3:0] == 0) fail("event reported with no band involved");
+      if (data_allowed && !identified) short_epoch();
       data_allowed = 0;
       identified = 0;
       first_bytes.delete();
@@ -686,6 +711,7 @@ module tb_cdm_top;
 
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    case_dir = tree_cases();
     void'($value$plusargs("case_dir=%s", case_dir));
     if (test == "gaps_ppm" || test == "slip") case_name = "top_ppm_slip";
     if (test == "numerics") case_name = "top_numerics";
@@ -954,7 +980,7 @@ module tb_cdm_top;
         cycle_limit = 70000;
         causes_allowed = CAUSE_ALIGNED | CAUSE_REQUESTED | CAUSE_RESTART;
         $readmemh({case_dir, "/top_numerics.tel.hex"}, status_trace);
-        if (status_trace[0] !== 68'hCD3A0002) fail("tests/cases/top_numerics.tel.hex is missing or not a status trace");
+        if (status_trace[0] !== 68'hCD3A0002) fail({case_dir, "/top_numerics.tel.hex is missing or not a status trace"});
         playing = 1;
         while (!stream_done && cycle < 66000) @(negedge clk);
         wait_cycles(300);
@@ -981,6 +1007,35 @@ module tb_cdm_top;
         wait_payload(8192, 3590000, "payload after the realignment");
       end
 
+      "long_overflow": begin
+        // At the reach the earliest band holds 511 unread words, so only the output buffer absorbs a stall.
+        cycle_limit = 1500000;
+        causes_allowed = CAUSE_ALIGNED | CAUSE_REQUESTED | CAUSE_OVERFLOW;
+        playing = 1;
+        wait_payload(8192, 600000, "payload at the reach");
+
+        // a stall within the output buffer's reach loses nothing
+        ready_mode = READY_LOW;
+        wait_cycles(14000);
+        ready_mode = READY_HIGH;
+        wait_payload(8192, cycle + 90000, "payload after a 14,000-cycle stall");
+        if (events_seen != 0) fail("event after a stall within the output buffer's reach");
+
+        // a longer stall holds the reads back by more than one word, and the earliest band overflows
+        ready_mode = READY_LOW;
+        wait_cycles(24000);
+        ready_mode = READY_HIGH;
+        mark = cycle;
+        while (events_seen == 0 && cycle < mark + 5000) @(negedge clk);
+        if (events_seen == 0) fail("no lock status packet after a 24,000-cycle stall at the reach");
+        else if (!(causes_seen & CAUSE_OVERFLOW) || event_bands != 4'b0001) begin
+          fail($sformatf("stall at the reach reported as causes %b for bands %b, expected an overflow of band 0", causes_seen[5:0], event_bands));
+        end
+        wait_alignments(2, mark + 600000, "realignment after the overflow at the reach");
+        wait_payload(8192, mark + 700000, "payload after the realignment");
+        if (events_seen != 1) fail($sformatf("%0d events, one overflow expected", events_seen));
+      end
+
       "long_past": begin
         // past the usable skew the bands are never fresh together: no alignment, no data and no event
         cycle_limit = 2400000;
@@ -1000,6 +1055,25 @@ module tb_cdm_top;
         end
         if (alignments != 0 || packets_data != 0 || events_seen != 0) begin
           fail($sformatf("past the usable skew: %0d alignments, %0d data packets, %0d events", alignments, packets_data, events_seen));
+        end
+      end
+
+      "long_edge": begin
+        // Within the last 0.05 word below 511 words of skew the bands still align, and the earliest band
+        // overflows before its second word is read. This repeats once per frame.
+        cycle_limit = 1000000;
+        causes_allowed = CAUSE_ALIGNED | CAUSE_REQUESTED | CAUSE_OVERFLOW;
+        playing = 1;
+        wait_alignments(3, 900000, "third alignment just below 511 words");
+        mark = cycle;
+        while (events_seen < 3 && cycle < mark + 5000) @(negedge clk);
+        if (events_seen != 3) fail($sformatf("%0d events after 3 alignments, one overflow each expected", events_seen));
+        else if (causes_seen[3:0] != CAUSE_OVERFLOW || event_bands != 4'b0001) begin
+          fail($sformatf("events just below 511 words reported as causes %b for bands %b, expected overflows of band 0",
+                         causes_seen[5:0], event_bands));
+        end
+        if (short_epochs.size() != 3 || short_epochs[0] != 16 || short_epochs[1] != 16 || short_epochs[2] != 16) begin
+          fail($sformatf("payload bytes per alignment %p, expected the 16 marker bytes each", short_epochs));
         end
       end
 

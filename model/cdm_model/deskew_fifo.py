@@ -74,8 +74,10 @@ class DeskewFifo:
         read_accept = rd_en and not self.restart_seen and not function_idle
         write_accept = word_valid and not restart and not function_idle
         mark_hit = any(v and a == rd_addr for a, v in zip(self.mark_table, self.mark_valid))
-        overrun = self.armed and ((self.wr_addr - self.read_after) & MASK9) == 510
-        mark_expires = ((self.wr_addr + 1 - self.mark_addr) & MASK9) == 510
+        # An overflowing write lands on the address last read, and mark_seen falls when the next
+        # write would overwrite the marker word.
+        overrun = self.armed and ((self.wr_addr - self.read_after) & MASK9) == 511
+        mark_expires = ((self.wr_addr + 1 - self.mark_addr) & MASK9) == 0
 
         # SRAMs and their engines see the pins as they are before the edge
         for index, bank in enumerate(self.banks):

@@ -1,7 +1,7 @@
 # Deskew reader model, at the level of lockstep reads
 
 FIFO_WORDS = 512
-MIN_WORDS_AHEAD = 3
+MIN_WORDS_AHEAD = 1
 READ_SPACING = 4
 READ_LATENCY = 6
 

@@ -474,6 +474,8 @@ def main(argv=None):
         nominal_top(args.out)
         ppm_slip_top(args.out)
         nominal = demod_case(args.out, "demod_nominal", 0.0, 8, True, 0.35, 2, 41)
+        # a period of 768 words, so that a word written over one FIFO length later differs from the old one
+        demod_case(args.out, "demod_wrap", 0.0, 12, True, 0.35, 2, 45)
         sweep = demod_case(args.out, "demod_sweep", 0.0, 2, False, 0.6, SWEEP_CAR_FREQ / 65536, 44, amplitude=2000)
         demod_trace(args.out, "demod_nominal", (nominal, sweep), args.taps, 10000)
         numerics_top(args.out, args.taps)

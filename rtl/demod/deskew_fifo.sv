@@ -85,8 +85,8 @@ module deskew_fifo (
 
   // writer state
   assign wr_addr_ahead = wr_addr + 9'd1;
-  assign mark_expires  = (wr_addr_ahead - mark_addr) == 9'd510;
-  assign overrun       = armed && ((wr_addr - read_after) == 9'd510);
+  assign mark_expires  = (wr_addr_ahead - mark_addr) == 9'd0;
+  assign overrun       = armed && ((wr_addr - read_after) == 9'd511);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -14,11 +14,19 @@ BUILD = ROOT / "build" / "tb" / "long"
 CASES = BUILD / "cases"
 
 # Each run: name, bench test, case, and the reason when its failure is a listed miss.
-# The plan asks for exact data at 476 us of skew, past the interface's usable skew of 473 us.
+# Band 3 is late by the skew. The reach is 510 words of 128 clocks (476.544 us), and 477.5 us is one
+# word past it. From 477.45 to 477.47 us the earliest band's marker distance wraps to 0 in the cycle of
+# alignment, so the top aligns, merges the markers and reports an overflow of band 0 once per frame.
 RUNS = [
-    ("skew_476us", "long_skew", "long_skew_476us", "the plan's 476 us lies past the usable skew of 473 us"),
+    ("skew_476us", "long_skew", "long_skew_476us", None),
     ("skew_473us", "long_skew", "long_skew_473us", None),
+    ("reach_476p544us", "long_skew", "long_skew_476p544us", None),
     ("realign_470us", "long_realign", "long_skew_470us", None),
+    ("stall_476p544us", "long_overflow", "long_skew_476p544us", None),
+    ("edge_477p45us", "long_edge", "long_skew_477p45us", None),
+    ("edge_477p46us", "long_edge", "long_skew_477p46us", None),
+    ("edge_477p47us", "long_edge", "long_skew_477p47us", None),
+    ("past_477p5us", "long_past", "long_skew_477p5us", None),
     ("past_480us", "long_past", "long_skew_480us", None),
 ]
 
@@ -54,8 +62,8 @@ def build():
     return BUILD / "obj" / "tb_cdm_top"
 
 
-def generate():
-    needed = [case for _, _, case, _ in RUNS if not (CASES / f"{case}.smp.hex").exists()]
+def generate(runs=RUNS):
+    needed = sorted({case for _, _, case, _ in runs if not (CASES / f"{case}.smp.hex").exists()})
     if not needed:
         return True
     print("generating the long cases", flush=True)
@@ -94,22 +102,27 @@ def run(binary, name, test, case, limit):
 
 def main():
     parser = argparse.ArgumentParser(description="Long top-level runs at the default frame length.")
+    parser.add_argument("names", nargs="*", help="runs to make (default: all)")
     parser.add_argument("--time-limit", type=float, default=900.0, help="seconds per run")
     args = parser.parse_args()
+    runs = [entry for entry in RUNS if not args.names or entry[0] in args.names]
+    if args.names and len(runs) != len(set(args.names)):
+        print("unknown run name; the runs are " + ", ".join(entry[0] for entry in RUNS))
+        return 2
     BUILD.mkdir(parents=True, exist_ok=True)
     passed = 0
     failed = 0
     missed = []
-    if not generate():
+    if not generate(runs):
         print("case generation failed")
-        failed = len(RUNS)
+        failed = len(runs)
     else:
         binary = build()
         if binary is None:
             print("bench build failed")
-            failed = len(RUNS)
+            failed = len(runs)
         else:
-            for name, test, case, miss in RUNS:
+            for name, test, case, miss in runs:
                 if run(binary, name, test, case, args.time_limit):
                     passed += 1
                     if miss:

@@ -301,7 +301,8 @@ def pin_rules(pin_rows):
     return errors
 
 
-def run_fifo_scenario(vvp, name, scenario, fault=None, expect_fail=None, ignore_fail=False, extra_check=None):
+def run_fifo_scenario(vvp, name, scenario, fault=None, expect_fail=None, ignore_fail=False, extra_check=None,
+                      contract=None):
     expected, model_pins = fifo_model(scenario)
     stimulus = BUILD / ("fifo_%s.hex" % name)
     trace_file = BUILD / ("fifo_%s.trace" % name)
@@ -317,6 +318,11 @@ def run_fifo_scenario(vvp, name, scenario, fault=None, expect_fail=None, ignore_
     problems = pin_rules(pin_lines)
     if problems:
         return "SRAM rule: " + problems[0]
+    if contract:
+        for what, trace in (("rtl", actual), ("model", expected)):
+            problem = contract(trace)
+            if problem:
+                return "%s: %s" % (what, problem)
     if pin_lines != [list(p) for p in model_pins]:
         for index, (got, want) in enumerate(zip(pin_lines, model_pins)):
             if got != list(want):
@@ -423,6 +429,124 @@ def scenario_bist_only():
     return s
 
 
+class DirectedFifo(FifoScenario):
+    """Writes and reads placed by hand, with the outcome that the contract gives at chosen lines.
+
+    A write on line k shows in the trace line k, and a read on line k returns its word and
+    marker flag in line k+1. Overflow pulses are expected on the listed lines only.
+    """
+
+    FIELDS = {"wr_addr": 1, "mark_addr": 2, "mark_seen": 3, "overflow": 4, "read_valid": 6, "read_word": 7,
+              "read_mark": 8}
+
+    def __init__(self, seed):
+        super().__init__(seed)
+        self.memory = {}
+        self.marked = {}
+        self.pulses = set()
+        self.expected = []
+
+    def expect(self, line, **values):
+        self.expected.append((line, values))
+
+    def step(self, write=False, mark=0, read=None, overflow=0, **values):
+        """One line: an optional write at the writer's address and an optional read of a given address."""
+        line = len(self.lines)
+        word = self.rng.getrandbits(32)
+        if read is not None:
+            self.expect(line + 1, read_valid=1, read_word=self.memory.get(read, 0), read_mark=self.marked.get(read, 0))
+        if write:
+            self.memory[self.writer_address] = word
+            self.marked[self.writer_address] = mark
+            self.writer_address = (self.writer_address + 1) % 512
+        if overflow:
+            self.pulses.add(line)
+        if values:
+            self.expect(line, **values)
+        self.cycle(word_valid=int(write), word=word, word_mark=mark, rd_en=int(read is not None),
+                   rd_addr=read or 0)
+        return line
+
+    def write_until(self, address, gap=1):
+        """Write one word every gap + 1 lines until the writer's address is the one given."""
+        while self.writer_address != address:
+            self.step(write=True)
+            for _ in range(gap):
+                self.step()
+
+    def check(self, trace):
+        for line, values in self.expected:
+            fields = trace[line].split()
+            for name, value in values.items():
+                got = int(fields[self.FIELDS[name]], 16)
+                if got != value:
+                    return "line %d: %s is %x, the contract gives %x" % (line, name, got, value)
+        for line, text in enumerate(trace):
+            pulse = text.split()[self.FIELDS["overflow"]] == "1"
+            if pulse != (line in self.pulses):
+                return "line %d: fifo_ovf %d, expected on lines %s only" % (line, pulse, sorted(self.pulses))
+        return None
+
+
+def scenario_overflow_limit():
+    """Reads armed at address 31: no overflow 510 words past, overflow 511 past, then a read at that edge."""
+    s = DirectedFifo(36)
+    s.step(write=True, mark=1)
+    s.write_until(40)
+    s.step(read=30)
+    s.write_until(29)
+
+    # address 29 is 510 past the armed address, address 30 is 511 past it
+    s.step(write=True, overflow=0, wr_addr=30)
+    s.step()
+    s.step(write=True, overflow=1, read=31, wr_addr=31)
+
+    # the read at the overflowing edge keeps the FIFO armed at 32
+    s.step()
+    s.step()
+    s.step(write=True, overflow=1, wr_addr=32)
+    s.step()
+
+    # every word that was not read is still there, and both overflowing writes were made
+    for address in range(32, 32 + 512):
+        s.step(read=address % 512)
+    s.step()
+    s.step(write=True)
+    for _ in range(4):
+        s.step()
+    return s
+
+
+def scenario_mark_expiry():
+    """A marker word ages to 511 words with mark_seen 1, then mark_seen falls as wr_addr reaches mark_addr."""
+    s = DirectedFifo(37)
+    s.step(write=True, mark=1, mark_seen=1, mark_addr=0)
+    s.step()
+    s.write_until(510)
+    s.step(write=True, mark_seen=1, wr_addr=511)
+    s.step()
+    s.step(write=True, mark_seen=0, wr_addr=0, mark_addr=0)
+    s.step()
+
+    # the marker word itself is still in the FIFO with its flag
+    s.step(read=0)
+    s.step()
+
+    # a marker at the same address one FIFO length later, which overflows against the read of address 0
+    s.step(write=True, mark=1, overflow=1, mark_seen=1, mark_addr=0, wr_addr=1)
+    s.step()
+    s.step(read=0)
+    s.step()
+
+    # a plain word over the marker clears its flag
+    s.write_until(0)
+    s.step(write=True, overflow=1, mark_seen=0, wr_addr=1)
+    s.step()
+    s.step(read=0)
+    s.step()
+    return s
+
+
 # ----------------------------------------------------------------------------
 # checker self-tests: each check must fail on a bad input
 
@@ -449,6 +573,16 @@ def self_tests():
     segment = [(word_of(sent[starts[1] + 16 * i:starts[1] + 16 * i + 16]), int(i == 0)) for i in range(70)]
     segment[69] = (segment[69][0] ^ 4, 0)
     results.append(("word check catches a wrong word", check_segments([segment], sent, starts, 256) is not None))
+
+    scenario = scenario_overflow_limit()
+    trace, _ = fifo_model(scenario)
+    early = sorted(scenario.pulses)[0] - 2
+    moved = list(trace)
+    fields = moved[early].split()
+    fields[DirectedFifo.FIELDS["overflow"]] = "1"
+    moved[early] = " ".join(fields)
+    results.append(("directed check passes the model's overflow limit", scenario.check(trace) is None))
+    results.append(("directed check catches an overflow 510 words past", scenario.check(moved) is not None))
     return results
 
 
@@ -494,6 +628,8 @@ def main():
         ("overflow", scenario_overflow(), {"extra_check": check_overflow}),
         ("restart", scenario_restart(), {}),
         ("bist_in_traffic", scenario_bist(), {"extra_check": check_bist}),
+        ("overflow_limit", scenario_overflow_limit(), {}),
+        ("mark_expiry", scenario_mark_expiry(), {}),
         ("bist_clean", scenario_bist_only(), {}),
         ("bist_stuck_bank0", scenario_bist_only(),
          {"fault": {"bank": 0, "kind": 1, "address": 77, "other": 5, "value": 1}, "expect_fail": 1, "ignore_fail": True}),
@@ -505,6 +641,8 @@ def main():
          {"fault": {"bank": 0, "kind": 2, "address": 12, "other": 13, "value": 0}, "expect_fail": 1, "ignore_fail": True}),
     ]
     for name, scenario, options in fifo_cases:
+        if isinstance(scenario, DirectedFifo):
+            options = dict(options, contract=scenario.check)
         try:
             report("fifo " + name, run_fifo_scenario(fifo_vvp, name, scenario, **options))
         except (RuntimeError, OSError, subprocess.TimeoutExpired) as error:

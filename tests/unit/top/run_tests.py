@@ -183,8 +183,8 @@ PERIOD = 24
 MARKER_WORD = 0x1ACFFC1D
 
 
-def band_word(band, index):
-    if index % FRAME_WORDS == 0:
+def band_word(band, index, frame_words=FRAME_WORDS):
+    if index % frame_words == 0:
         return MARKER_WORD
     value = (index * 2654435761 + band * 0x9E3779B9 + 0x3C6EF372) & 0xFFFFFFFF
     return value ^ 1 if value == MARKER_WORD else value
@@ -193,15 +193,16 @@ def band_word(band, index):
 class Schedule:
     """Band writes and events of one datapath run."""
 
-    def __init__(self, delays, cycles):
+    def __init__(self, delays, cycles, frame_words=FRAME_WORDS):
         self.delays = delays
         self.cycles = cycles
+        self.frame_words = frame_words
         self.pauses = {band: [] for band in range(4)}
         self.skips = {band: set() for band in range(4)}
         self.events = []
 
-    def pause(self, band, start, end, relock):
-        self.pauses[band].append((start, end, relock))
+    def pause(self, band, start, end, relock, fall=None):
+        self.pauses[band].append((start, end, relock, start if fall is None else fall))
 
     def event(self, cycle, kind, argument=0):
         self.events.append((cycle, kind, argument))
@@ -227,7 +228,7 @@ def build_schedule(schedule):
                 index += 1
                 continue
             if waiting_marker:
-                if index % FRAME_WORDS != 0:
+                if index % schedule.frame_words != 0:
                     index += 1
                     continue
                 waiting_marker = False
@@ -235,9 +236,9 @@ def build_schedule(schedule):
             if index not in schedule.skips[band]:
                 writes.append((cycle, index))
             index += 1
-        for start, end, relock in pauses:
+        for start, end, relock, fall in pauses:
             if relock:
-                lock_events.append((start, band, 0))
+                lock_events.append((fall, band, 0))
         band_writes.append(writes)
     return band_writes, sorted(lock_events)
 
@@ -250,10 +251,10 @@ def datapath_run(name, schedule, seed):
     values = []
     for band in range(4):
         lines = []
-        values.append([(band_word(band, index), index) for _, index in band_writes[band]])
+        values.append([(band_word(band, index, schedule.frame_words), index) for _, index in band_writes[band]])
         for cycle, index in band_writes[band]:
-            marker = 1 if index % FRAME_WORDS == 0 else 0
-            lines.append(f"{cycle:06x}{marker:02x}{band_word(band, index):08x}")
+            marker = 1 if index % schedule.frame_words == 0 else 0
+            lines.append(f"{cycle:06x}{marker:02x}{band_word(band, index, schedule.frame_words):08x}")
         (work / f"band{band}.hex").write_text("\n".join(lines) + "\n")
         args.append(f"+band{band}={work / f'band{band}.hex'}")
     events = list(schedule.events)
@@ -282,7 +283,7 @@ def datapath_run(name, schedule, seed):
             stream.append(("reset", int(fields[1])))
             notes.append(fields)
             continue
-        if fields[0] in ("bist_done", "end"):
+        if fields[0] in ("bist_done", "end", "align", "merge"):
             notes.append(fields)
             continue
         stream.append((int(fields[1], 16), int(fields[2])))
@@ -422,7 +423,8 @@ def datapath_stall(seed):
 
 
 def datapath_bist(seed):
-    starts = (20030, 45000)
+    # both starts fall inside a data packet that is being sent
+    starts = (19982, 44952)
     schedule = Schedule([5, 0, 12, 2], 75000)
     schedule.event(5, 8, 256)
     schedule.event(3, 9, 0b00100000)
@@ -472,10 +474,92 @@ def datapath_reset(seed):
     return True, f"{len(packets)} packets, realigned after the reset, {checked} merged bytes exact"
 
 
+# Skew at the FIFO's reach: the latest band is late by 510 words, one word is 24 cycles, and frames
+# of 1,024 words keep the pairing unambiguous.
+REACH_FRAME_WORDS = 1024
+REACH_DELAYS = [0, 170, 340, 510]
+
+
+def datapath_reach(seed):
+    schedule = Schedule(REACH_DELAYS, 40000, REACH_FRAME_WORDS)
+    schedule.event(5, 8, 4 * REACH_FRAME_WORDS)
+    stream, notes, values = datapath_run("reach", schedule, seed)
+    packets, tail = split_stream(stream)
+    causes, segments, checked = check_segments(packets, values, lambda number, words: words)
+    if causes != [0x10] or len(segments) != 1 or checked < 16000:
+        return False, f"causes {[hex(c) for c in causes]}, {len(segments)} segments, {checked} bytes"
+    return True, f"{len(packets)} packets, {checked} merged bytes exact at 510 words of skew"
+
+
+def datapath_past(seed):
+    schedule = Schedule(REACH_DELAYS[:3] + [511], 60000, REACH_FRAME_WORDS)
+    schedule.event(5, 8, 4 * REACH_FRAME_WORDS)
+    schedule.event(30000, 5)
+    schedule.event(59000, 5)
+    stream, notes, values = datapath_run("past", schedule, seed)
+    packets, tail = split_stream(stream)
+    causes, segments, checked = check_segments(packets, values, lambda number, words: words)
+    locks = [packet for packet in packets if packet[0] == 2]
+    if causes != [0x20, 0x20] or segments or any(packet[1] != 0x0F for packet in locks):
+        return False, f"causes {[hex(c) for c in causes]}, {len(segments)} segments, lock status {[p.hex() for p in locks]}"
+    return True, f"no alignment at 511 words of skew, lock status {locks[-1].hex()}"
+
+
+def datapath_reach_stall(seed):
+    schedule = Schedule(REACH_DELAYS, 62000, REACH_FRAME_WORDS)
+    schedule.event(5, 8, 4 * REACH_FRAME_WORDS)
+    schedule.event(16000, 4, 0)
+    schedule.event(22000, 4, 100)
+    stream, notes, values = datapath_run("reach_stall", schedule, seed)
+    packets, tail = split_stream(stream)
+    causes, segments, checked = check_segments(packets, values, lambda number, words: words)
+    locks = [packet for packet in packets if packet[0] == 2]
+    events = [packet for packet in locks if packet[3] & 0x0F]
+    if causes != [0x10, 0x04, 0x10] or events[0][4] != 0x01 or len(segments) != 2 or not all(segments):
+        return False, f"causes {[hex(c) for c in causes]}, lock status {[p.hex() for p in locks]}, {len(segments)} segments"
+    return True, f"{len(packets)} packets, overflow of band 0 then realigned, {checked} merged bytes exact"
+
+
+# A restart notice that reaches the reader in the cycle of alignment: the notice at 701 is registered by
+# the reader at 703, the cycle in which band 3's marker makes every band fresh. The band's frame lock
+# falls four cycles after the notice, in the first cycle that could issue a read.
+RESTART_AT_ALIGN = 701
+
+
+def datapath_restart_at_align(seed):
+    results = []
+    for band in (0, 3):
+        schedule = Schedule([0, 7, 15, 25], 12000)
+        schedule.event(5, 8, 256)
+        schedule.event(RESTART_AT_ALIGN, 2, 1 << band)
+        schedule.pause(band, RESTART_AT_ALIGN, RESTART_AT_ALIGN + 2000, True, RESTART_AT_ALIGN + 4)
+        stream, notes, values = datapath_run(f"restart_at_align_{band}", schedule, seed)
+        packets, tail = split_stream(stream)
+        causes, segments, checked = check_segments(packets, values, lambda number, words: words)
+        aligns = [(int(note[1]), int(note[2], 2)) for note in notes if note[0] == "align"]
+        merges = [int(note[1]) for note in notes if note[0] == "merge"]
+        events = [packet for packet in packets if packet[0] == 2 and packet[3] & 0x0F]
+
+        # check that the notice was seen in the cycle of the first alignment
+        if len(aligns) != 2 or aligns[0][1] != 1 << band:
+            return False, f"band {band}: alignments and restart notices {aligns}, expected the notice at the first"
+
+        # the restart shows as a frame lock loss, with nothing merged before the realignment
+        if causes != [0x10, 0x02, 0x10] or events[0][4] != 1 << band:
+            return False, f"band {band}: causes {[hex(c) for c in causes]}, lock status {[p.hex() for p in events]}"
+        early = [cycle for cycle in merges if cycle < aligns[1][0]]
+        if early or segments[0] or not segments[1]:
+            return False, f"band {band}: merged sets at {early[:4]} before the realignment, {len(segments[1])} bytes after it"
+        results.append(f"band {band}: lock loss at alignment, realigned at {aligns[1][0]}, {checked} bytes exact")
+    return True, "; ".join(results)
+
+
 def test_datapath(seed):
     results = []
     for name, function in (("nominal", datapath_nominal), ("events", datapath_events),
-                           ("stall", datapath_stall), ("bist", datapath_bist), ("reset", datapath_reset)):
+                           ("stall", datapath_stall), ("bist", datapath_bist), ("reset", datapath_reset),
+                           ("reach", datapath_reach), ("past", datapath_past), ("reach_stall", datapath_reach_stall),
+                           ("restart_at_align", datapath_restart_at_align)):
         print(f"    datapath {name} ...", flush=True)
         ok, message = function(seed)
         print(f"    datapath {name}: {message}", flush=True)

@@ -157,8 +157,11 @@ module tb_datapath;
     logic [31:0] memory [512];
     logic        marked [512];
     logic [2:0]  read_en;
-    logic [8:0]  read_addr [3];
+    logic [8:0]  read_addr;
+    logic [31:0] read_word [1:2];
+    logic        read_flag [1:2];
     logic        armed;
+    logic        overrun;
     logic [8:0]  after_read;
     int          bist_count;
 
@@ -171,6 +174,10 @@ module tb_datapath;
         rd_data[band]   <= '0;
         rd_mark[band]   <= 1'b0;
         read_en         <= '0;
+        read_word[1]    <= '0;
+        read_word[2]    <= '0;
+        read_flag[1]    <= 1'b0;
+        read_flag[2]    <= 1'b0;
         armed           <= 1'b0;
         after_read      <= '0;
         st_data[band]   <= '0;
@@ -183,37 +190,50 @@ module tb_datapath;
         fifo_ovf[band] <= 1'b0;
         st_data[band]  <= 16'hA000 | (16'(band) << 8) | 16'(st_addr[band]);
 
-        // Read: input register, SRAM address, DOUT capture, output register
-        read_en      <= {read_en[1:0], rd_en[band] && bist_count == 0};
-        read_addr[0] <= rd_addr[band];
-        read_addr[1] <= read_addr[0];
-        read_addr[2] <= read_addr[1];
+        // Read: input register, SRAM address capture, DOUT capture, output register
+        // The array is read before this edge's write, and a write shows on wr_addr at the edge that
+        // the SRAM takes it, as at the partition's ports.
+        read_en   <= {read_en[1:0], rd_en[band] && bist_count == 0};
+        read_addr <= rd_addr[band];
         if (read_en[0]) begin
-          armed      <= 1'b1;
-          after_read <= read_addr[0] + 9'd1;
+          read_word[1] <= memory[read_addr];
+          read_flag[1] <= marked[read_addr];
         end
+        read_word[2] <= read_word[1];
+        read_flag[2] <= read_flag[1];
         if (read_en[2]) begin
-          rd_data[band] <= memory[read_addr[2]];
-          rd_mark[band] <= marked[read_addr[2]];
+          rd_data[band] <= read_word[2];
+          rd_mark[band] <= read_flag[2];
         end
 
         // Write from the schedule
+        overrun = 1'b0;
         if (write_index[band] < WRITES && writes[band][write_index[band]] !== 64'bx
             && int'(writes[band][write_index[band]][63:40]) == cycle) begin
+          if (read_en[0] && read_addr == wr_addr[band]) begin
+            $fdisplay(out_file, "ERROR band %0d reads and writes address %0d in one cycle at cycle %0d", band, read_addr, cycle);
+          end
           memory[wr_addr[band]] = writes[band][write_index[band]][31:0];
           marked[wr_addr[band]] = writes[band][write_index[band]][32];
           wr_addr[band] <= wr_addr[band] + 9'd1;
           if (writes[band][write_index[band]][32]) begin
             mark_addr[band] <= wr_addr[band];
             mark_seen[band] <= 1'b1;
-          end else if (wr_addr[band] + 9'd1 - mark_addr[band] == 9'd510) begin
+          end else if (wr_addr[band] + 9'd1 == mark_addr[band]) begin
             mark_seen[band] <= 1'b0;
           end
-          if (armed && wr_addr[band] - after_read == 9'd510) begin
-            fifo_ovf[band] <= 1'b1;
-            armed          <= 1'b0;
-          end
+          overrun = armed && (wr_addr[band] - after_read == 9'd511);
           write_index[band] = write_index[band] + 1;
+        end
+
+        // Arm on reads, disarm on overflow, and a read at the overflowing edge keeps the arming
+        if (overrun) begin
+          fifo_ovf[band] <= 1'b1;
+          armed          <= 1'b0;
+        end
+        if (read_en[0]) begin
+          armed      <= 1'b1;
+          after_read <= read_addr + 9'd1;
         end
 
         // Restart and BIST clear the pointers
@@ -304,6 +324,16 @@ module tb_datapath;
         $fdisplay(out_file, "bist_done %0d %0d", cycle, bist_fail);
       end
       tb_bist_done_last = bist_done;
+    end
+  end
+
+  // Log each alignment with the restart notices of its cycle, and each merged set
+  always @(posedge clk) begin
+    if (rst_n && align_request) begin
+      $fdisplay(out_file, "align %0d %b", cycle, u_deskew_reader.restart_q);
+    end
+    if (rst_n && merge_load) begin
+      $fdisplay(out_file, "merge %0d", cycle);
     end
   end
 
