@@ -52,10 +52,12 @@ ECO_SETUP_REPAIR = $(if $(filter cdm_top,$(LEVEL)),1,0)
 ECO_SETUP_MARGIN = 0.1
 
 # Clock buffers that give a register clock pin more slew than this at slow
-# (ns) move to the middle of their loads, at the top only: a padding buffer
-# stood by the tree buffer that fed it, across a partition from its register
-# in a channel, 309 ps at typical against 150 ps (top-r8)
-ECO_CLOCK_SLEW = $(if $(filter cdm_top,$(LEVEL)),0.18,0)
+# (ns) move to the middle of their loads: a padding buffer stood by the tree
+# buffer that fed it, across a partition from its register in a channel,
+# 309 ps at typical against 150 ps (top-r8). In the partition rebuilt from
+# the folded sources, a sg13g2_buf_2 pad beside its feed drove three
+# registers up to 350 um away, 166.9 ps at typical (demod-s6).
+ECO_CLOCK_SLEW = 0.18
 
 # A clock gate whose registers arrive later than the level's mean by more
 # than ECO_GATE_LATE at slow (ns) takes its feed from ahead of the tree

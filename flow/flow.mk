@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -C $(PROJECT) -f $(FLOW_HOME)/Makefile -f $(
 	WORK_HOME=$(LEVEL_WORK) NUM_CORES=$(CORES)
 
 # Stages of ORFS, each restarting from the first one whose inputs changed
-STAGES = synth floorplan global_place place cts grt route finish generate_abstract paths latency picture
+STAGES = synth floorplan global_place place cts grt route finish generate_abstract paths worst-paths latency picture
 .PHONY: $(STAGES) ci-checks
 $(STAGES) ci-checks:
 	$(ORFS) $@

@@ -33,6 +33,17 @@ ci-checks: $(CHECK_ODB)
 paths: $(CHECK_ODB)
 	CHECK_ODB=$(CHECK_ODB) CHECK_SDC="$(SDC_func)" $(OPENROAD_CMD) -no_splash $(FLOW_ROOT)/scripts/report_paths.tcl
 
+# Worst setup paths at slow in the functional mode, in full, on sign-off's
+# parasitics where CHECK_SPEF_DIR names them
+CHECK_SPEF_DIR ?=
+PATH_COUNT ?= 5
+PATHS_REPORT ?= $(REPORTS_DIR)/worst_paths.rpt
+.PHONY: worst-paths
+worst-paths: $(CHECK_ODB)
+	CHECK_ODB=$(CHECK_ODB) CHECK_SDC="$(SDC_func)" CHECK_SPEF_DIR=$(CHECK_SPEF_DIR) PATH_COUNT=$(PATH_COUNT) PATHS_REPORT=$(PATHS_REPORT) \
+	  $(OPENROAD_CMD) -no_splash $(FLOW_ROOT)/scripts/worst_paths.tcl
+	python3 $(PROJECT_ROOT)/scripts/worst_paths.py $(PATHS_REPORT)
+
 # Register clock latencies at each corner
 .PHONY: latency
 latency: $(CHECK_ODB)
