@@ -4,7 +4,7 @@ LEVEL ?= cdm_demod
 PYTHON ?= python3
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci signoff signoff-1.1 signoff-deskew bench mutants unit long reset-x scan-shift bist-netlist cases place early picture flat flat-test views flat-note maps maps-test budgets antenna antenna-test
+.PHONY: ci signoff bench mutants unit long reset-x scan-shift bist-netlist cases place early picture flat flat-test views flat-note maps maps-test budgets antenna antenna-test
 
 # CI: sign-off's function checks, unit tests, the partition through global placement, early sign-off
 ci:
@@ -45,11 +45,9 @@ cases:
 place early picture:
 	$(MAKE) -f flow/flow.mk $(subst place,global_place,$@) LEVEL=$(LEVEL)
 
-# Sign-off of release 1.1, then of its deskew ECO
-signoff: signoff-1.1 signoff-deskew
-
-# Release 1.1: both levels from a clean build to GDS and their ECOs, the partition's views for the top, then the command and the project's own checks
-signoff-1.1:
+# Both levels from a clean build to GDS with their post-route ECOs and the partition's views for
+# the top, then the command and the project's own checks
+signoff:
 	$(MAKE) -f flow/flow.mk finish LEVEL=cdm_demod
 	$(MAKE) -f flow/flow.mk eco LEVEL=cdm_demod CORES=4
 	$(MAKE) -f flow/flow.mk abstract LEVEL=cdm_demod FLOW_VARIANT=eco
@@ -65,6 +63,7 @@ signoff-1.1:
 	$(PYTHON) tests/long/run_long.py
 	$(PYTHON) scripts/flat_timing.py --top-out build/signoff/cdm_top --part-out build/signoff/cdm_demod --out build/flat
 	LEVEL=cdm_top CHECK_ODB=build/flow/cdm_top/results/ihp-sg13g2/cdm_top/eco/6_final.odb $(PYTHON) scripts/check_floorplan.py
+	$(MAKE) antenna LEVEL=cdm_top
 	$(MAKE) views
 
 # Flat timing of the top with each partition copy's own netlist and parasitics, from both levels' sign-off outputs
@@ -107,48 +106,3 @@ antenna:
 
 antenna-test:
 	$(PYTHON) tests/antenna/run.py
-
-# Deskew-reach ECO: eco/*.patch applied to a copy of the RTL, benches, tests and model under
-# build/eco/src, with design files that name the copy. Files of the copy change only where their
-# content does, so that the ECO's synthesis is redone only after a change of the patch.
-ECO_SRC = build/eco/src
-ECO_PATCHES = eco/rtl.patch eco/bench.patch
-
-.PHONY: eco-src
-eco-src:
-	rm -rf build/eco/stage && mkdir -p build/eco/stage/designs $(ECO_SRC)
-	cp -r rtl tb tests model designs build/eco/stage/
-	set -e; for patch in $(ECO_PATCHES); do patch -d build/eco/stage -p1 --quiet --no-backup-if-mismatch < $$patch; done
-	set -e; for level in cdm_demod cdm_top; do \
-	  sed -E 's#"(rtl|tb|tests)/#"$(ECO_SRC)/\1/#' build/eco/stage/designs/$$level.json > build/eco/stage/designs/$$level.eco.json; \
-	done
-	rsync -rc --delete build/eco/stage/ $(ECO_SRC)/
-
-# The deskew ECO: release 1.1's final databases as its start, the patched copy synthesised and
-# carried into both levels' layouts, the partition's ECO views for the top, then the command on
-# the ECO configurations and the project's checks and views on the ECO layouts
-DESKEW_RESULTS = build/flow/$(1)/results/ihp-sg13g2/$(1)/deskew
-DESKEW_SIGNOFF = build/signoff/$(1)-deskew
-
-signoff-deskew:
-	sha256sum -c runs/release-1.1.sha256
-	$(MAKE) eco-src
-	$(MAKE) -f flow/flow.mk deskew-synth deskew-cones LEVEL=cdm_demod CORES=4
-	$(MAKE) -f flow/flow.mk deskew LEVEL=cdm_demod CORES=4
-	$(MAKE) -f flow/flow.mk abstract LEVEL=cdm_demod FLOW_VARIANT=deskew
-	$(MAKE) -f flow/flow.mk deskew-synth deskew-cones LEVEL=cdm_top CORES=4
-	$(MAKE) -f flow/flow.mk deskew LEVEL=cdm_top
-	signoff run signoff/cdm_demod_deskew.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/cdm_top_deskew.toml -j $(SIGNOFF_JOBS)
-	NETLIST_VARIANT=deskew $(PYTHON) tests/netlist/scan_shift.py cdm_demod
-	NETLIST_VARIANT=deskew $(PYTHON) tests/netlist/scan_shift.py cdm_top
-	NETLIST_VARIANT=deskew $(PYTHON) tests/netlist/bist_netlist.py cdm_demod
-	NETLIST_VARIANT=deskew $(PYTHON) tests/netlist/bist_netlist.py cdm_top
-	$(PYTHON) $(ECO_SRC)/tests/reset_x/run.py
-	$(PYTHON) $(ECO_SRC)/tests/long/run_long.py
-	$(PYTHON) scripts/flat_timing.py --config signoff/cdm_top_deskew.toml --top-out $(call DESKEW_SIGNOFF,cdm_top) --part-out $(call DESKEW_SIGNOFF,cdm_demod) --out build/flat
-	LEVEL=cdm_top CHECK_ODB=$(call DESKEW_RESULTS,cdm_top)/6_final.odb $(PYTHON) scripts/check_floorplan.py
-	$(MAKE) antenna LEVEL=cdm_top ANTENNA_VARIANT=deskew
-	$(MAKE) views \
-	  VIEWS_ARGS_cdm_demod="--config signoff/cdm_demod_deskew.toml --signoff-out $(call DESKEW_SIGNOFF,cdm_demod)" \
-	  VIEWS_ARGS_cdm_top="--config signoff/cdm_top_deskew.toml --signoff-out $(call DESKEW_SIGNOFF,cdm_top)"

@@ -16,7 +16,6 @@ CORES = int(os.environ.get("CI_CORES", os.cpu_count() or 1))
 # running steps. The top's mutants are the longest step, so it comes first with the most jobs,
 # and the partition's function checks and placement share the other cores with it.
 PLACE = "partition flow through global placement with its checks"
-DESKEW = "copy of the design with the deskew ECO's patches"
 STEPS = [
     ("function checks of cdm_top",
      "signoff run signoff/cdm_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff-cdm_top",
@@ -46,15 +45,8 @@ STEPS = [
      "python3 tests/maps/run.py", 1, 600, ()),
     ("strict antenna check on generated layouts",
      "python3 tests/antenna/run.py", 1, 900, ()),
-    (DESKEW, "make eco-src", 1, 600, ()),
-    ("function checks of cdm_demod with the deskew ECO",
-     "signoff run signoff/cdm_demod_deskew.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-cdm_demod-deskew",
-     4, 3600, (DESKEW,)),
-    ("function checks of cdm_top with the deskew ECO",
-     "signoff run signoff/cdm_top_deskew.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-cdm_top-deskew",
-     4, 5400, (DESKEW,)),
-    ("long deskew runs with the deskew ECO",
-     "python3 build/eco/src/tests/long/run_long.py", 1, 1800, (DESKEW,)),
+    ("long deskew runs",
+     "python3 tests/long/run_long.py", 1, 1800, ()),
 ]
 
 

@@ -1,4 +1,4 @@
-# Partition sign-off settings of release 1.1 and its deskew ECO
+# Partition sign-off settings shared by its configurations
 
 # DRC and LVS of the full partition run long
 patience = 3

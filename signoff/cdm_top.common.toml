@@ -1,4 +1,4 @@
-# Top-level sign-off settings of release 1.1 and its deskew ECO
+# Top-level sign-off settings shared by its configurations
 
 # DRC and LVS of the 2 x 3.3 mm top run long
 patience = 3
