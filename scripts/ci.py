@@ -15,22 +15,24 @@ CORES = int(os.environ.get("CI_CORES", os.cpu_count() or 1))
 # A step starts once its predecessors have passed and its threads fit beside those of the
 # running steps. The top's mutants are the longest step, so it comes first with the most jobs,
 # and the partition's function checks and placement share the other cores with it.
+# CI_CORES caps every step's threads ({jobs} in its command). A step held below its own count
+# gets its time-out stretched by the same ratio, so that a smaller machine does not fail it.
 PLACE = "partition flow through global placement with its checks"
 STEPS = [
     ("function checks of cdm_top",
-     "signoff run signoff/cdm_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff-cdm_top",
+     "signoff run signoff/cdm_top.toml --only lock,design,bench,coverage,mutants -j {jobs} --out build/ci/signoff-cdm_top",
      8, 5400, ()),
     (PLACE,
-     "make -f flow/flow.mk ci-place LEVEL=cdm_demod CORES=3", 3, 3600, ()),
+     "make -f flow/flow.mk ci-place LEVEL=cdm_demod CORES={jobs}", 3, 3600, ()),
     ("function checks of cdm_demod",
-     "signoff run signoff/cdm_demod.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-cdm_demod",
+     "signoff run signoff/cdm_demod.toml --only lock,design,bench,coverage,mutants -j {jobs} --out build/ci/signoff-cdm_demod",
      4, 3600, ()),
     ("early sign-off of cdm_demod on its placed database",
-     "make -f flow/flow.mk early LEVEL=cdm_demod CORES=3", 1, 1800, (PLACE,)),
+     "make -f flow/flow.mk early LEVEL=cdm_demod CORES={jobs} SIGNOFF_ARGS='-j {jobs}'", 1, 1800, (PLACE,)),
     ("early sign-off of cdm_top on its synthesised netlist",
-     "make -f flow/flow.mk early-synth LEVEL=cdm_top CORES=1", 1, 3600, ()),
+     "make -f flow/flow.mk early-synth LEVEL=cdm_top CORES={jobs} SIGNOFF_ARGS='-j {jobs}'", 1, 3600, ()),
     ("unit tests of the demodulator chain",
-     "python3 tests/unit/demod_dsp/run.py --workers 2", 2, 1800, ()),
+     "python3 tests/unit/demod_dsp/run.py --workers {jobs}", 2, 1800, ()),
     ("unit tests of the partition control units",
      "python3 tests/unit/demod_ctrl/run.py", 1, 1800, ()),
     ("unit tests of the top units",
@@ -53,9 +55,9 @@ STEPS = [
 class Step:
     def __init__(self, name, command, threads, limit, after):
         self.name = name
-        self.command = command
-        self.threads = threads
-        self.limit = limit
+        self.threads = min(threads, CORES)
+        self.command = command.format(jobs=self.threads)
+        self.limit = limit * threads / self.threads
         self.after = after
         self.log = os.path.join(OUT, name.replace(" ", "_").replace(",", "") + ".log")
         self.process = None
