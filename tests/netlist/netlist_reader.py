@@ -15,7 +15,7 @@ CLOCK_GATE_MODEL = os.path.join(ROOT, "tests", "unit", "demod_dsp", "sg13g2_slgc
 RESULTS = os.path.join(ROOT, "build", "flow", "{level}", "results", "ihp-sg13g2", "{level}", "{variant}")
 
 # Flow variants in order of preference: the ECO layout where a level has one,
-# or only the variant that NETLIST_VARIANT names (deskew for the deskew ECO)
+# or only the variant that NETLIST_VARIANT names, such as a functional ECO's
 VARIANTS = {"cdm_demod": ["eco", "base"], "cdm_top": ["eco", "base"]}
 if os.environ.get("NETLIST_VARIANT"):
     VARIANTS = {level: [os.environ["NETLIST_VARIANT"]] for level in VARIANTS}
