@@ -58,4 +58,6 @@ orfs-%:
 
 # Post-route ECO of the routed level
 include $(PROJECT)/flow/eco.mk
-include $(PROJECT)/flow/deskew.mk
+
+# Functional ECO on a level's final layout, for a change of function after a release
+include $(PROJECT)/flow/functional_eco.mk

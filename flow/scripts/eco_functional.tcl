@@ -1,14 +1,14 @@
-# Deskew-reach ECO on the released layout
+# Functional ECO on a routed layout
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
 source [file join [file dirname [info script]] eco_touched.tcl]
 
-# Load both corners, the released layout, its parasitics and the functional constraints
+# Load both corners, the start layout, its parasitics and the functional constraints
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(DESKEW_START_ODB)
-source $::env(DESKEW_CONES)
-source $::env(DESKEW_CONES_START)
+read_db $::env(FUNCTIONAL_ECO_START_ODB)
+source $::env(FUNCTIONAL_ECO_CONES)
+source $::env(FUNCTIONAL_ECO_CONES_START)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -56,8 +56,8 @@ foreach sdc $::env(SDC_func) {
   source $sdc
 }
 set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(DESKEW_START_SPEF)
-read_spef -corner fast $::env(DESKEW_START_SPEF)
+read_spef -corner slow $::env(FUNCTIONAL_ECO_START_SPEF)
+read_spef -corner fast $::env(FUNCTIONAL_ECO_START_SPEF)
 
 # Pin directions of a master
 proc ::outputs_of {master_name} {
@@ -74,8 +74,8 @@ proc ::outputs_of {master_name} {
   return $outputs
 }
 
-# Index release 1.1's cone cells by master and inputs, for those still in
-# the layout with a master of the same function
+# Index the start netlist's cone cells by master and inputs, for those
+# still in the layout with a master of the same function
 proc ::same_function {a b} {
   regsub {_[0-9]+$} $a {} a
   regsub {_[0-9]+$} $b {} b
@@ -105,7 +105,7 @@ dict for {name cell} [dict get $::cones_start cells] {
 }
 
 # Find each patched net in the layout by the cell that drives it in
-# release 1.1's netlist, which keeps its name in the layout
+# the start netlist, which keeps its name in the layout
 set ::target_nets {}
 set start_targets {}
 foreach target [dict get $::cones_start targets] {
@@ -116,7 +116,7 @@ foreach target [dict get $::cones_patched targets] {
   if {$kind ne "net"} continue
   set start_net [dict get $start_targets [list net $name]]
   if {![dict exists $::start_drivers $start_net]} {
-    error "net $name has no driver in release 1.1's netlist that the layout keeps"
+    error "net $name has no driver in the start netlist that the layout keeps"
   }
   lassign [dict get $::start_drivers $start_net] -> driver pin
   set layout [[[$block findInst $driver] findITerm $pin] getNet]
@@ -142,7 +142,7 @@ proc ::find_register {block name} {
 }
 set ::gates {}
 set ::load_moves {}
-set handle [open $::env(DESKEW_TARGETS)]
+set handle [open $::env(FUNCTIONAL_ECO_TARGETS)]
 foreach line [split [read $handle] "\n"] {
   set line [string trim $line]
   if {$line eq "" || [string index $line 0] eq "#"} continue
@@ -150,12 +150,12 @@ foreach line [split [read $handle] "\n"] {
     register - net {}
     gate {
       if {[llength $line] < 4} {
-        error "unreadable gate line in $::env(DESKEW_TARGETS): $line"
+        error "unreadable gate line in $::env(FUNCTIONAL_ECO_TARGETS): $line"
       }
       set pins {}
       foreach pair [lrange $line 3 end] {
         if {![regexp {^([A-Z_0-9]+)=(.+)$} $pair -> pin net]} {
-          error "unreadable pin $pair in $::env(DESKEW_TARGETS): $line"
+          error "unreadable pin $pair in $::env(FUNCTIONAL_ECO_TARGETS): $line"
         }
         lappend pins $pin $net
       }
@@ -166,7 +166,7 @@ foreach line [split [read $handle] "\n"] {
     }
     loads {
       if {[llength $line] != 3} {
-        error "unreadable loads line in $::env(DESKEW_TARGETS): $line"
+        error "unreadable loads line in $::env(FUNCTIONAL_ECO_TARGETS): $line"
       }
       set register [::find_register $block [lindex $line 1]]
       if {[[$register findITerm Q_N] getNet] ne "NULL"} {
@@ -175,7 +175,7 @@ foreach line [split [read $handle] "\n"] {
       lappend ::load_moves [list $register [lindex $line 2]]
     }
     default {
-      error "unreadable line in $::env(DESKEW_TARGETS): $line"
+      error "unreadable line in $::env(FUNCTIONAL_ECO_TARGETS): $line"
     }
   }
 }
@@ -196,8 +196,8 @@ foreach move $::load_moves {
 }
 report_touched before
 
-# Match the patched cones to release 1.1's from their inputs up: a patched
-# cell equals a start cell of the same master on equal inputs
+# Match the patched cones to the start netlist's from their inputs up: a
+# patched cell equals a start cell of the same master on equal inputs
 set equal {}
 set start_leaf_nets {}
 dict for {net leaf} [dict get $::cones_start leaves] {
@@ -243,7 +243,7 @@ while {$progress} {
     set progress 1
   }
 }
-puts "ECO deskew: [dict size $matched] of [dict size [dict get $::cones_patched cells]] patched cone cells are in the layout already"
+puts "Functional ECO: [dict size $matched] of [dict size [dict get $::cones_patched cells]] patched cone cells are in the layout already"
 
 # Find the layout's net for a patched net that the layout has already
 proc ::layout_net {block net} {
@@ -288,7 +288,7 @@ set index 0
 dict for {name cell} [dict get $::cones_patched cells] {
   if {[dict exists $matched $name]} continue
   lassign $cell master pins
-  set inst [odb::dbInst_create $block [$db findMaster $master] "eco_deskew_$index"]
+  set inst [odb::dbInst_create $block [$db findMaster $master] "eco_functional_$index"]
   incr index
   dict set added $name $inst
 }
@@ -298,7 +298,7 @@ proc ::net_for {block net} {
   }
   set layout [::layout_net $block $net]
   if {$layout eq ""} {
-    set layout [odb::dbNet_create $block "eco_deskew_net_[dict size $::new_nets]"]
+    set layout [odb::dbNet_create $block "eco_functional_net_[dict size $::new_nets]"]
     dict set ::new_nets $net $layout
   }
   return $layout
@@ -314,11 +314,11 @@ foreach target [dict get $::cones_patched targets] {
   lassign [dict get $::target_nets $name] layout driver pin
   set output [[$block findInst $driver] findITerm $pin]
   $output disconnect
-  set dead [odb::dbNet_create $block "eco_deskew_dead_[llength $old_nets]"]
+  set dead [odb::dbNet_create $block "eco_functional_dead_[llength $old_nets]"]
   $output connect $dead
   lappend old_nets $dead
   dict set ::new_nets $net $layout
-  puts "ECO deskew: net $name ([$layout getName]) now driven by its patched cone, no longer by $driver/$pin"
+  puts "Functional ECO: net $name ([$layout getName]) now driven by its patched cone, no longer by $driver/$pin"
 }
 dict for {name inst} $added {
   foreach {pin net} [lindex [dict get $::cones_patched cells $name] 1] {
@@ -352,7 +352,7 @@ proc ::gate_net {block net} {
     return [dict get $::gate_nets $net]
   }
   if {[dict exists $::gate_outputs $net]} {
-    set layout [odb::dbNet_create $block "eco_deskew_net_$net"]
+    set layout [odb::dbNet_create $block "eco_functional_net_$net"]
   } else {
     set layout [[[::find_register $block $net] findITerm Q] getNet]
     if {$layout eq "NULL"} {
@@ -364,7 +364,7 @@ proc ::gate_net {block net} {
 }
 foreach gate $::gates {
   lassign $gate name master pins
-  set inst [odb::dbInst_create $block [$db findMaster $master] "eco_deskew_gate_$name"]
+  set inst [odb::dbInst_create $block [$db findMaster $master] "eco_functional_gate_$name"]
   foreach {pin net} $pins {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
@@ -373,7 +373,7 @@ foreach gate $::gates {
     $iterm connect [::gate_net $block $net]
   }
   dict set added "gate_$name" $inst
-  puts "ECO deskew: gate $name $master $pins"
+  puts "Functional ECO: gate $name $master $pins"
 }
 set moved_loads 0
 foreach move $::load_moves {
@@ -383,12 +383,12 @@ foreach move $::load_moves {
   foreach iterm [$old getITerms] {
     set inst [$iterm getInst]
     # The scan path keeps the register's own output
-    if {![$iterm isInputSignal] || [string match eco_deskew_* [$inst getName]]
+    if {![$iterm isInputSignal] || [string match eco_functional_* [$inst getName]]
         || [string match sg13g2_antennanp* [[$inst getMaster] getName]]
         || [[$iterm getMTerm] getName] eq "SCD"} continue
     $iterm disconnect
     $iterm connect $new
-    puts "ECO deskew: [$inst getName]/[[$iterm getMTerm] getName] from [$old getName] to [$new getName]"
+    puts "Functional ECO: [$inst getName]/[[$iterm getMTerm] getName] from [$old getName] to [$new getName]"
     incr moved_loads
   }
   if {$moved_loads == 0} {
@@ -399,23 +399,22 @@ foreach move $::load_moves {
 set ::moved_nets [lmap move $::load_moves {[[lindex $move 0] findITerm Q] getNet}]
 
 # Give the new cells their own buffer on any start net that they take
-# over its fanout limit: the partition's write address bit 0 drove 10 pins
-# in the first layout, against 8
+# over its fanout limit, since the start cells are held in the repair below
 set buffered 0
 foreach net [$block getNets] {
-  if {[string match eco_deskew_net_* [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  if {[string match eco_functional_net_* [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} continue
   set new_loads {}
   set loads 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     incr loads
-    if {[string match eco_deskew_* [[$iterm getInst] getName]]} {
+    if {[string match eco_functional_* [[$iterm getInst] getName]]} {
       lappend new_loads $iterm
     }
   }
-  if {$loads <= $::env(DESKEW_MAX_FANOUT) || [llength $new_loads] < 2} continue
-  set buffer [odb::dbInst_create $block [$db findMaster $::env(DESKEW_FANOUT_BUFFER)] "eco_deskew_fanout_$buffered"]
-  set output [odb::dbNet_create $block "eco_deskew_net_fanout_$buffered"]
+  if {$loads <= $::env(FUNCTIONAL_ECO_MAX_FANOUT) || [llength $new_loads] < 2} continue
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(FUNCTIONAL_ECO_FANOUT_BUFFER)] "eco_functional_fanout_$buffered"]
+  set output [odb::dbNet_create $block "eco_functional_net_fanout_$buffered"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
   foreach iterm $new_loads {
@@ -423,7 +422,7 @@ foreach net [$block getNets] {
     $iterm connect $output
   }
   dict set added "fanout_$buffered" $buffer
-  puts "ECO deskew: [$net getName] drove $loads pins: [llength $new_loads] new ones moved behind [$buffer getName]"
+  puts "Functional ECO: [$net getName] drove $loads pins: [llength $new_loads] new ones moved behind [$buffer getName]"
   incr buffered
 }
 
@@ -446,7 +445,7 @@ foreach target [dict get $::cones_patched targets] {
   $data connect $new
   lappend old_nets $old
   lappend rewired $new
-  puts "ECO deskew: $name/D from [$old getName] to [$new getName]"
+  puts "Functional ECO: $name/D from [$old getName] to [$new getName]"
 }
 
 # Remove the gates that no longer drive anything, with the antenna diodes
@@ -499,9 +498,9 @@ while {[llength $stack] > 0} {
   dict unset lost_loads [$net getName]
   odb::dbNet_destroy $net
 }
-puts "ECO deskew: [dict size $added] cells added, [llength $removed] removed"
+puts "Functional ECO: [dict size $added] cells added, [llength $removed] removed"
 foreach cell $removed {
-  puts "ECO deskew: removed [lindex $cell 0] [lindex $cell 1]"
+  puts "Functional ECO: removed [lindex $cell 0] [lindex $cell 1]"
 }
 
 # Place each new cell at the mean of the cells that it connects to, new
@@ -524,7 +523,7 @@ for {set round 0} {$round < 30} {incr round} {
         if {$neighbour eq $inst} continue
         if {[dict exists $place $neighbour]} {
           lassign [dict get $place $neighbour] x y
-        } elseif {[$neighbour getPlacementStatus] ne "NONE" && ![string match eco_deskew_* [$neighbour getName]]} {
+        } elseif {[$neighbour getPlacementStatus] ne "NONE" && ![string match eco_functional_* [$neighbour getName]]} {
           lassign [::centre $neighbour] x y
         } else {
           continue
@@ -570,7 +569,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [$block getNets] {
-  if {![string match eco_deskew_net_* [$net getName]]} {
+  if {![string match eco_functional_net_* [$net getName]]} {
     $net setDoNotTouch 1
   }
 }
@@ -580,9 +579,9 @@ foreach {option name} {-slew_margin SLEW_MARGIN -cap_margin CAP_MARGIN} {
     lappend margins $option $::env($name)
   }
 }
-repair_design -max_wire_length $::env(DESKEW_WIRE_LENGTH) {*}$margins -verbose
-repair_timing -setup -setup_margin $::env(DESKEW_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -skip_gate_cloning
-repair_timing -hold -hold_margin $::env(DESKEW_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning
+repair_design -max_wire_length $::env(FUNCTIONAL_ECO_WIRE_LENGTH) {*}$margins -verbose
+repair_timing -setup -setup_margin $::env(FUNCTIONAL_ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin $::env(FUNCTIONAL_ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning
 
 # Size up the new cells on the touched paths that still miss the margin,
 # one drive step a round: the repair above stops at the worst endpoints,
@@ -609,12 +608,12 @@ proc ::next_size {master_name} {
 }
 set ::dont_use $::env(DONT_USE_CELLS)
 set sized 0
-for {set round 0} {$round < $::env(DESKEW_SIZE_ROUNDS)} {incr round} {
+for {set round 0} {$round < $::env(FUNCTIONAL_ECO_SIZE_ROUNDS)} {incr round} {
   set candidates {}
   foreach check $::touched_checks {
     lassign $check kind name
     set where [expr {$kind eq "pin" ? [list -to [get_pins $name]] : [list -through [get_nets $name]]}]
-    foreach path [find_timing_paths -path_delay max -corner slow {*}$where -group_path_count 50 -endpoint_path_count 1 -slack_max $::env(DESKEW_SETUP_MARGIN)] {
+    foreach path [find_timing_paths -path_delay max -corner slow {*}$where -group_path_count 50 -endpoint_path_count 1 -slack_max $::env(FUNCTIONAL_ECO_SETUP_MARGIN)] {
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "output"} continue
@@ -631,7 +630,7 @@ for {set round 0} {$round < $::env(DESKEW_SIZE_ROUNDS)} {incr round} {
     replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$bigger] 0]
     incr changed
   }
-  puts "ECO deskew: size round $round: [dict size $candidates] new cells on short paths, $changed sized up"
+  puts "Functional ECO: size round $round: [dict size $candidates] new cells on short paths, $changed sized up"
   incr sized $changed
   if {$changed == 0} break
   estimate_parasitics -placement
@@ -644,7 +643,7 @@ foreach inst [$block getInsts] {
 # buffer, but they keep their masters: a resized one is set back
 dict for {register master} $free {
   if {[[$register getMaster] getName] ne $master} {
-    puts "ECO deskew: [$register getName] set back from [[$register getMaster] getName] to $master"
+    puts "Functional ECO: [$register getName] set back from [[$register getMaster] getName] to $master"
     replace_cell [get_cells [$register getName]] [lindex [get_lib_cells */$master] 0]
   }
 }
@@ -657,7 +656,7 @@ foreach inst [$block getInsts] {
     lappend new_cells $inst
   }
 }
-puts "ECO deskew: [llength $new_cells] new cells after the repair of the new logic"
+puts "Functional ECO: [llength $new_cells] new cells after the repair of the new logic"
 
 # Clear the fill where the new cells go, four cell widths each side and
 # one row above and below
@@ -689,7 +688,7 @@ foreach inst $new_cells {
     dict set fill_rows $row $kept
   }
 }
-puts "ECO deskew: [llength $fill_removed] fill cells cleared"
+puts "Functional ECO: [llength $fill_removed] fill cells cleared"
 
 # Legalise the new cells alone: lock every other placed cell around the placer
 set locked {}
@@ -704,7 +703,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 foreach inst $new_cells {
-  puts "ECO deskew: [$inst getName] [[$inst getMaster] getName] at [lmap value [$inst getLocation] {expr {$value / $scale}}]"
+  puts "Functional ECO: [$inst getName] [[$inst getMaster] getName] at [lmap value [$inst getLocation] {expr {$value / $scale}}]"
 }
 check_placement -verbose
 global_connect
@@ -734,9 +733,9 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO deskew: [dict size $touched] nets rerouted: [dict keys $touched]"
+puts "Functional ECO: [dict size $touched] nets rerouted: [dict keys $touched]"
 global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_deskew_route_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_functional_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
 # Repair antennas on the new wires, rerouting after each round
@@ -746,23 +745,23 @@ while {[check_antennas] && $round < 3} {
   detailed_route {*}$route_args
   incr round
 }
-check_antennas -report_file $::env(REPORTS_DIR)/6_deskew_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/6_functional_antennas.log
 if {![design_is_routed]} {
   error "the ECO left unrouted nets"
 }
 
 # Write the routed database: the fill goes in in a session of its own,
 # since filler_placement crashed once after the incremental global route
-write_db $::env(RESULTS_DIR)/6_deskew_routed.odb
+write_db $::env(RESULTS_DIR)/6_functional_routed.odb
 
 # Name the checks of the touched logic for the fill session
-set handle [open $::env(RESULTS_DIR)/6_deskew_checks.tcl w]
-puts $handle "# Generated by flow/scripts/eco_deskew.tcl"
+set handle [open $::env(RESULTS_DIR)/6_functional_checks.tcl w]
+puts $handle "# Generated by flow/scripts/eco_functional.tcl"
 puts $handle [list set ::touched_checks $::touched_checks]
 close $handle
 
 # List the start cells that the ECO removed, for the sign-off's frozen check
-set handle [open $::env(RESULTS_DIR)/6_deskew_removed.txt w]
+set handle [open $::env(RESULTS_DIR)/6_functional_removed.txt w]
 foreach cell $removed {
   puts $handle "gate [lindex $cell 0] [lindex $cell 1]"
 }
@@ -770,5 +769,5 @@ foreach fill $fill_removed {
   puts $handle "fill $fill"
 }
 close $handle
-puts "ECO deskew: summary: [llength $new_cells] cells added ([dict size $added] from the patched cones), [llength $removed] removed, 0 resized, 0 moved, [dict size $touched] nets rerouted, [llength $fill_removed] fill cells cleared"
+puts "Functional ECO: summary: [llength $new_cells] cells added ([dict size $added] from the patched cones), [llength $removed] removed, 0 resized, 0 moved, [dict size $touched] nets rerouted, [llength $fill_removed] fill cells cleared"
 exit

@@ -1,8 +1,8 @@
-# Fill of the deskew ECO's layout
+# Fill of a functional ECO's layout
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_deskew_routed.odb
+read_db $::env(RESULTS_DIR)/6_functional_routed.odb
 
 # Fill the rows again and join the new cells to the supplies
 filler_placement $::env(FILL_CELLS)
@@ -18,10 +18,10 @@ foreach sdc $::env(SDC_func) {
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_deskew.spef
-read_spef -corner slow $::env(RESULTS_DIR)/6_deskew.spef
-read_spef -corner fast $::env(RESULTS_DIR)/6_deskew.spef
-source $::env(RESULTS_DIR)/6_deskew_checks.tcl
+write_spef $::env(RESULTS_DIR)/6_functional.spef
+read_spef -corner slow $::env(RESULTS_DIR)/6_functional.spef
+read_spef -corner fast $::env(RESULTS_DIR)/6_functional.spef
+source $::env(RESULTS_DIR)/6_functional_checks.tcl
 source [file join [file dirname [info script]] eco_touched.tcl]
 report_touched after
 exit
