@@ -79,7 +79,7 @@ FUNCTIONAL_ECO_FANOUT_BUFFER ?= sg13g2_buf_2
 # the new cells with every other cell fixed, route incrementally and repair
 # antennas
 $(FUNCTIONAL_ECO_RESULTS)/6_functional_routed.odb: $(FUNCTIONAL_ECO_START)/6_final.odb $(FUNCTIONAL_ECO_RESULTS)/cones.tcl $(FUNCTIONAL_ECO_RESULTS)/cones_start.tcl $(FUNCTIONAL_ECO_TARGETS) \
-                                                   $(FUNCTIONAL_ECO_SCRIPT) $(PROJECT)/flow/scripts/eco_touched.tcl $(PROJECT)/flow/functional_eco.mk
+                                                   $(FUNCTIONAL_ECO_SCRIPT) $(PROJECT)/flow/scripts/eco_touched.tcl $(PROJECT)/flow/scripts/eco_route.tcl $(PROJECT)/flow/functional_eco.mk
 	cp $(FUNCTIONAL_ECO_START)/6_final.sdc $(FUNCTIONAL_ECO_RESULTS)/6_1_fill.sdc
 	cp $(FUNCTIONAL_ECO_START)/6_final.sdc $(FUNCTIONAL_ECO_RESULTS)/6_final.sdc
 	$(FUNCTIONAL_ECO_ORFS) run RUN_SCRIPT=$(FUNCTIONAL_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_functional \

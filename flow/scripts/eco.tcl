@@ -1,6 +1,7 @@
 # ECO on the routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_route.tcl]
 
 # Report the hold and capacitance figures that the ECO works on
 proc ::report_eco {stage} {
@@ -338,28 +339,7 @@ foreach inst [concat $new_cells $resized] {
     dict set touched [$net getName] $net
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: [dict size $touched] nets rerouted: [dict keys $touched]"
-global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-
-# Repair antennas on the new wires, rerouting after each round
-set round 0
-while {[check_antennas] && $round < 3} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr round
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
-if {![design_is_routed]} {
-  error "the ECO left unrouted nets"
-}
+::route_touched $touched ECO 6_eco
 
 # Fill the rows again and join the new cells to the supplies
 filler_placement $::env(FILL_CELLS)

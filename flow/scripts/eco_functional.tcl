@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 source [file join [file dirname [info script]] eco_touched.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 
 # Load both corners, the start layout, its parasitics and the functional constraints
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -727,28 +728,7 @@ dict for {name flag} $lost_loads {
     dict set touched $name $net
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "Functional ECO: [dict size $touched] nets rerouted: [dict keys $touched]"
-global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_functional_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-
-# Repair antennas on the new wires, rerouting after each round
-set round 0
-while {[check_antennas] && $round < 3} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr round
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_functional_antennas.log
-if {![design_is_routed]} {
-  error "the ECO left unrouted nets"
-}
+::route_touched $touched "Functional ECO" 6_functional
 
 # Write the routed database: the fill goes in in a session of its own,
 # since filler_placement crashed once after the incremental global route
