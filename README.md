@@ -4,11 +4,21 @@ Aalborg-CDM is the four-band channelizer and demodulator of a split-band ground 
 
 <img src="runs/cdm_top_routed.png" alt="Routed top cdm_top with its four partitions" width="320">
 
-**Release 1.2, commit be78a73: the deskew ECO on release 1.1's layouts, both levels signed off.** The usable skew between the bands goes from 507 words (473 us) to the plan's 510 words (476.5 us). The change is a patch to release 1.1's RTL and benches (`eco/`), carried into release 1.1's final databases by a scripted functional ECO (flow variant `deskew`): 79 cells added and 71 removed in the partition, 94 added and 162 removed at the top, no start cell moved. A clean checkout of commit be78a73 ran `make -k signoff` (record `runs/release-1.2.rst`), which rebuilt release 1.1 with release 1.1's database SHA-256 and signed it off, then ran the ECO and gave SIGNOFF PASS for the partition's ECO configuration `signoff/cdm_demod_deskew.toml` (run demod-s5) and the top's `signoff/cdm_top_deskew.toml` (run top-s4), with `equiv` against the patched RTL's synthesis and `frozen` against release 1.1's databases, and the project's own checks passed on the ECO layouts: the scan shift and memory BIST on both levels' final netlists, the four-state reset check, the long deskew runs, the flat timing check in every mode at slow, typical and fast with its insertion delay and skew, the top's floorplan check, the strict antenna deck on the top's merged GDS and the hand-off views. Release 1.1 (commit 208ce59, runs demod-s3 and top-s2, record `runs/release-1.1.rst`) used the same RTL less the patch and stays as recorded; release 1.0 (commit 779058a) used the stock clock tree. Open items are listed under Closed and open.
+**Release 1.2, commit be78a73: the deskew ECO on release 1.1's layouts, both levels signed off.** The usable skew between the bands goes from 507 words (473 us) to the plan's 510 words (476.5 us). In release 1.2 the change was a patch to release 1.1's RTL and benches, carried into release 1.1's final databases by a scripted functional ECO (flow variant `deskew`): 79 cells added and 71 removed in the partition, 94 added and 162 removed at the top, no start cell moved. A clean checkout of commit be78a73 ran `make -k signoff` (record `runs/release-1.2.rst`), which rebuilt release 1.1 with release 1.1's database SHA-256 and signed it off, then ran the ECO and gave SIGNOFF PASS for the partition's ECO configuration (run demod-s5) and the top's (run top-s4), with `equiv` against the patched RTL's synthesis and `frozen` against release 1.1's databases, and the project's own checks passed on the ECO layouts: the scan shift and memory BIST on both levels' final netlists, the four-state reset check, the long deskew runs, the flat timing check in every mode at slow, typical and fast with its insertion delay and skew, the top's floorplan check, the strict antenna deck on the top's merged GDS and the hand-off views. Release 1.1 used the same RTL less the patch and stays as recorded, and release 1.0 used the stock clock tree. Open items are listed under Closed and open.
+
+The main branch holds the sources with the change folded in: release 1.2's patches are applied to `rtl/`, `tb/`, `model/` and `tests/`, and the patch files, the ECO's targets and its sign-off configurations are no longer in the tree. This is the start of release 2.0, which re-implements both levels from these sources with the normal flow and its post-route timing ECO, without a functional ECO. Release 2.0 has not been built or signed off yet, so release 1.2 is the current release and every figure below is release 1.2's.
+
+| Release | Commit | Runs | Record |
+|---|---|---|---|
+| 1.0 | 779058a | demod-s2, top-s1 | `runs/release-1.0.rst` |
+| 1.1 | 208ce59 | demod-s3, top-s2 | `runs/release-1.1.rst` |
+| 1.2 | be78a73 | demod-s5, top-s4 | `runs/release-1.2.rst` |
+
+To rebuild a release, check out its commit into a folder of its own, link its `build/` to an empty folder and run `make -k signoff` there. Each commit carries its own flow, configurations and checks. Release 1.2's run took 2 hours 45 minutes here on 8 threads.
 
 ## Targets and results
 
-Figures come from the release run of release 1.2 at commit be78a73 (record `runs/release-1.2.rst`): `make -k signoff` from a clean checkout, which rebuilt release 1.1, ran the deskew ECO on both levels' final databases (runs demod-s5 and top-s4), signed off both ECO configurations and ran the project's own checks on the ECO layouts. Release 1.1's figures, where they differ, are in brackets. Bench figures come from the patched copy's benches, which run in `signoff` at both levels through the ECO configurations. Runs are recorded in `runs/`, with their figures in `runs/runs.csv` and sign-off's own record in `runs/signoff.csv`. The planned sizes were corrected from the first estimates of 17,000 and 15,000 cells to the measured ones at 13 matched-filter taps, the smallest count allowed (specification, Rates and sizes). The rows marked (1.1 target) are targets that release 1.1 set itself, not limits.
+Figures come from the release run of release 1.2 at commit be78a73 (record `runs/release-1.2.rst`): `make -k signoff` from a clean checkout, which rebuilt release 1.1, ran the deskew ECO on both levels' final databases (runs demod-s5 and top-s4), signed off both ECO configurations and ran the project's own checks on the ECO layouts. Release 1.1's figures, where they differ, are in brackets. Bench figures come from the patched copy's benches, which ran in `signoff` at both levels through the ECO configurations and are main's benches now. Runs are recorded in `runs/`, with their figures in `runs/runs.csv` and sign-off's own record in `runs/signoff.csv`. The planned sizes were corrected from the first estimates of 17,000 and 15,000 cells to the measured ones at 13 matched-filter taps, the smallest count allowed (specification, Rates and sizes). The rows marked (1.1 target) are targets that release 1.1 set itself, not limits.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -25,16 +35,16 @@ Figures come from the release run of release 1.2 at commit be78a73 (record `runs
 | Port registers' clock | within 300 ps of the mean | 0.117 ns at most (0.115 ns) | `scripts/port_registers.py` and sign-off, top-s4 |
 | Clock slew | 150 ps at typical | partition 112.9 ps; top 94.2 ps (96.3 ps) | sign-off, demod-s5 and top-s4 |
 | DRC, LVS, antennas, router | none | 0, clean, 0, 0 at both levels | sign-off, demod-s5 and top-s4 |
-| Antennas across the partitions' edges | ratio up to 220 with the stricter deck | 3 between 200 and 220, worst 204.9 (SRAM pin nets of the output buffer, as in release 1.1), none over 220 | `make antenna LEVEL=cdm_top ANTENNA_VARIANT=deskew`, top-s4 |
+| Antennas across the partitions' edges | ratio up to 220 with the stricter deck | 3 between 200 and 220, worst 204.9 (SRAM pin nets of the output buffer, as in release 1.1), none over 220 | `make antenna` on the top's ECO layout, top-s4 |
 | Static IR drop | 1.5% per level | partition 0.069% (0.82 mV) at 35.3 mW; top 0.125% (1.50 mV) at 196.9 mW | sign-off, demod-s5 and top-s4 |
 | Clock network power | 25 mW at most (1.1 target) | 20.8 mW of the top's own 55.6 mW, in 827 tree, 116 padding and 51 trunk, arm, route, tap and trim buffers (release 1.0: 50.1 mW, 2,232 padding buffers) | `scripts/clock_census.py`, top-s4 |
 | Power of the block | 205 mW at most (1.1 target) | 196.9 mW, each partition at its own 35.34 mW (196.7 mW; release 1.0: 228.3 mW) | sign-off, top-s4 |
 | Output rate | at most 8.0 clocks per payload byte | 8.000 | top bench, run `workload` |
-| BIST | March C- on all ten SRAMs in under 4,000 cycles | 2,586 cycles at the top and 2,575 at a band in the benches, 2,584 and 2,575 on the final ECO netlists; planted faults fail their SRAM alone | benches; `tests/netlist/bist_netlist.py` with `NETLIST_VARIANT=deskew`, top-s4 and demod-s5 |
+| BIST | March C- on all ten SRAMs in under 4,000 cycles | 2,586 cycles at the top and 2,575 at a band in the benches, 2,584 and 2,575 on the final ECO netlists; planted faults fail their SRAM alone | benches; `tests/netlist/bist_netlist.py` on the ECO netlists, top-s4 and demod-s5 |
 | Carrier loop | at most 8 cycles | 7 cycles | demodulator unit bench |
 | Deskew read | at most 7 cycles | 6 cycles | assertion `read_latency`, top bench |
-| Deskew reach | 476 us of skew (plan) | 476.5 us (510 words) with exact data and a clean realignment after a stall; at 477.45 to 477.47 us an overflow event once per frame, from 477.5 us no alignment (release 1.1: 473 us, 507 words) | `tests/long` of `build/eco/src`, release run |
-| Scan chains | 4 per level, within 10% of the mean | partition 4 x 753-754, top 4 x 854; every chain of both levels shifts on the final ECO netlist | `tests/netlist/scan_shift.py` with `NETLIST_VARIANT=deskew`, demod-s5 and top-s4 |
+| Deskew reach | 476 us of skew (plan) | 476.5 us (510 words) with exact data and a clean realignment after a stall; at 477.45 to 477.47 us an overflow event once per frame, from 477.5 us no alignment (release 1.1: 473 us, 507 words) | `tests/long` of the patched copy, release run |
+| Scan chains | 4 per level, within 10% of the mean | partition 4 x 753-754, top 4 x 854; every chain of both levels shifts on the final ECO netlist | `tests/netlist/scan_shift.py` on the ECO netlists, demod-s5 and top-s4 |
 | Partition size | about 32,700 cells after synthesis (plan) | 32,669 cells in release 1.1's synthesis, synthesis buffers included; the patched copy's synthesis, whose cones the ECO carries in, has 32,305 | sign-off, demod-s3 and demod-s5 |
 | Top size | about 15,900 cells after synthesis (plan) | 15,927 cells in release 1.1's synthesis, synthesis buffers included; the patched copy's 15,819 | sign-off, top-s2 and top-s4 |
 | Die area | partition at most 1,157,230 um2, top at most 6,987,200 um2 | 1,157,224 um2 (1,530.72 x 756 um) and 6,987,187 um2 (2,130.24 x 3,280 um) | sign-off goals, demod-s5 and top-s4 |
@@ -46,13 +56,13 @@ Figures come from the release run of release 1.2 at commit be78a73 (record `runs
 
 ## Closed and open
 
-Closed: the specification, interface and review table, with rows C0 to C4 on the sample link and the clock structure; bit-exact models of every unit and the cycle-exact top model for the loop telemetry; the RTL of both levels, frozen since commit d675ba7; the level testbenches, which kill 30 of 30 mutants at the partition and 29 of 30 at the top; constraints for the three modes at both levels, with the sample link counted from the `clk` pin; the sample link's delay line; the flow to GDS at both levels with their post-route ECOs; the plan's placed clock trunk, the default tree since release 1.1 after three attempts (top-r10, top-r11, top-r12), with the top's clock network at 20.8 mW; registers brought back to their logic at placement, which took release 1.0's worst setup path from +0.114 to +0.711 ns; SIGNOFF PASS at both levels from a clean checkout (releases 1.0, 1.1 and 1.2); the deskew reach of 510 words (476.5 us) as a functional ECO on release 1.1's layouts (release 1.2), its first read after alignment carried in at the top as three hand-written gates (`eco/cdm_top.targets`) that sign-off's `equiv` and `rtl` prove against the patched synthesis and RTL, an independent review of the change (design review rows D1 to D3), and bench cases written from the specification apart from the change; flat setup and hold across both levels in every mode at slow, typical and fast, with the insertion delay and skew limits; the scan shift and BIST checks on both levels' final netlists; the four-state reset check; the stricter antenna deck on the top's merged GDS; the hand-off views, budget tables, scan-chain and BIST maps and the flat timing note; CI.
+Closed: the specification, interface and review table, with rows C0 to C4 on the sample link and the clock structure; bit-exact models of every unit and the cycle-exact top model for the loop telemetry; the RTL of both levels, frozen since commit d675ba7; the level testbenches, which kill 30 of 30 mutants at the partition and 29 of 30 at the top; constraints for the three modes at both levels, with the sample link counted from the `clk` pin; the sample link's delay line; the flow to GDS at both levels with their post-route ECOs; the plan's placed clock trunk, the default tree since release 1.1 after three attempts (top-r10, top-r11, top-r12), with the top's clock network at 20.8 mW; registers brought back to their logic at placement, which took release 1.0's worst setup path from +0.114 to +0.711 ns; SIGNOFF PASS at both levels from a clean checkout (releases 1.0, 1.1 and 1.2); the deskew reach of 510 words (476.5 us) as a functional ECO on release 1.1's layouts (release 1.2), its first read after alignment carried in at the top as three hand-written gates (`eco/cdm_top.targets` of commit be78a73) that sign-off's `equiv` and `rtl` prove against the patched synthesis and RTL, an independent review of the change (design review rows D1 to D3), and bench cases written from the specification apart from the change; flat setup and hold across both levels in every mode at slow, typical and fast, with the insertion delay and skew limits; the scan shift and BIST checks on both levels' final netlists; the four-state reset check; the stricter antenna deck on the top's merged GDS; the hand-off views, budget tables, scan-chain and BIST maps and the flat timing note; CI; the change folded into main's sources, which pass the lock check.
 
 Open:
 
+- Release 2.0: main's folded sources have not yet been taken through `make -k signoff`, so neither level has a layout, sign-off verdict or hand-off view of its own.
 - D2 of the design review: a restart notice that reaches the reader in the cycle in which it aligns is reported as a frame lock loss (cause 1) instead of a restart (cause 0). It is present in release 1.1 too, and release 1.2 does not fix it, since the fix would change the alignment logic of the released layout for a report of the cause alone (no word of the restarted band is merged).
-- `duplicates` lists the deskew ECO's route-and-antenna tail (`flow/scripts/eco_deskew.tcl`), which repeats the timing ECO's (`flow/scripts/eco.tcl`); the latter is not changed, so that release 1.1 rebuilds with its SHA-256.
-- The deskew ECO's touched logic has no slack figure of sign-off's own: sign-off reports each mode and corner's worst path, which lies outside it (+0.055 ns at the top), and the flow's extraction gives the new first-read path at the top 0.497 ns of setup at slow. The sign-off record rows of both ECO configurations were written by `--record` on the development build, whose final databases have the release run's SHA-256.
+- Release 1.2's ECO logic has no slack figure of sign-off's own: sign-off reports each mode and corner's worst path, which lies outside it (+0.055 ns at the top), and the flow's extraction gives the new first-read path at the top 0.497 ns of setup at slow. The sign-off record rows of both ECO configurations were written by `--record` on the development build, whose final databases have the release run's SHA-256.
 - One top mutant survives: `u_band0.u_sync.count` never reset. It is equivalent, since the count is loaded on the only exit from the search state before it is read.
 - The sample link keeps 0.508 ns of hold at fast, within the 0.5 ns target of release 1.1 but below the plan's 0.6 to 0.8 ns, because the delay cells' slow-to-fast ratio is higher than the tree's.
 - The trunk's margins are smaller than release 1.0's: the top's setup +0.055 ns (release 1.1: +0.042 ns) and hold +0.003 ns, and the partitions' pins at up to 2.42 ns against the plan's 2.2 ns, because five arm stages wait for the east column. The arm delays and the west tap's trims are cells, balanced at both corners by their count, not by matched wire.
@@ -66,13 +76,11 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the unit tests of every unit against its bit-exact model, the four-state reset check, the partition's flow through global placement with the floorplan and scan check, `signoff run --early` at both levels, the tests of the hand-off views, the maps and the strict antenna check on planted inputs, and, on the deskew ECO's patched copy, `signoff run --only lock,design,bench,coverage,mutants` at both levels and the long deskew runs. The steps run side by side within the machine's cores. Other targets:
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the unit tests of every unit against its bit-exact model, the four-state reset check, the partition's flow through global placement with the floorplan and scan check, `signoff run --early` at both levels, the tests of the hand-off views, the maps and the strict antenna check on planted inputs, and the long deskew runs. The steps run side by side within the machine's cores. To hold CI to fewer threads, set `CI_CORES` (for example `CI_CORES=3 make ci`), which caps each step's threads and stretches its time-out in proportion. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make -k signoff-1.1` | Release 1.1: both levels from a clean build to GDS, both post-route ECOs and the partition's views, `signoff` on `signoff/LEVEL.toml` at both levels, the project's own checks, the top's floorplan check and the hand-off views. Its clean-checkout rebuild at commit 1ac1e1d took 1 hour 31 minutes here |
-| `make eco-src`, `make signoff-deskew` | The patched copy under `build/eco/src`, and the deskew ECO of both levels (flow variant `deskew`, after a check of release 1.1's database SHA-256) with `signoff` on `signoff/LEVEL_deskew.toml`, the project's checks on the ECO layouts, the strict antenna deck and the hand-off views from the ECO layouts |
-| `make -k signoff` | Release 1.2: `signoff-1.1`, then `signoff-deskew`. The release run took 2 hours 45 minutes here on 8 threads |
+| `make -k signoff` | Release 2.0: both levels from a clean build to GDS with their post-route ECOs and the partition's views, `signoff` on `signoff/LEVEL.toml` at both levels, the scan shift and BIST checks on both levels' final netlists, the four-state reset check, the long deskew runs, flat timing, the top's floorplan check, the strict antenna deck on the top's merged GDS and the hand-off views. It has not been run on main yet |
 | `make views` | Hand-off views of both levels into `build/views/LEVEL/` (see the hand-off page in `doc/`) |
 | `make flat` | Flat timing of both levels from their sign-off outputs in every mode at slow, typical and fast, insertion delay and skew, and the worst paths across the boundary |
 | `make flat-note RUN=NAME` | The flat timing note in `doc/` from the last flat run |
@@ -85,6 +93,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, 
 | `make cases` | Rebuilds every generated case in `tests/cases` from the models |
 | `make place LEVEL=cdm_demod` | The flow through global placement, one database per stage under `build/flow` |
 | `make -f flow/flow.mk route LEVEL=cdm_top` | Any stage of the flow, up to `finish` (GDS), `eco` (the post-route ECO) and `abstract` (the partition's views for the top). At the top, `CLOCK_TRUNK=0` builds release 1.0's stock clock tree instead of the placed trunk |
+| `make -f flow/flow.mk functional-eco LEVEL=cdm_demod FUNCTIONAL_ECO_SRC=DIR` | A functional ECO on a level's final layout (variant `eco`) into variant `functional`: the changed copy of the sources in `DIR` synthesised, and the cones of the registers and nets named in `eco/LEVEL.targets` carried in with every other cell fixed. `scripts/eco_frozen.py LEVEL` then lists the removed gates for sign-off's `frozen` check. No ECO is open on main |
 | `python3 scripts/port_registers.py --out build/signoff/cdm_top` | Each port register's clock offset from the mean arrival, and the clock at the partitions' `clk` pins, on a level's sign-off output (a report) |
 | `python3 scripts/clock_census.py build/signoff/cdm_top` | The clock network's cells and power by kind, from sign-off's power table |
 
@@ -92,7 +101,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, 
 
 ## Hand-off
 
-The hand-off page in `doc/` lists every view, the run it comes from and what it does not cover, with the budget tables of both levels. The integration notes give the outline, pins, supplies, clock and reset entry, the sample link's conditions at the pins and the test sequences. The views, the budget tables, the scan-chain map, the BIST map and the flat timing note are generated from the release 1.2 run, on the ECO layouts.
+The hand-off page in `doc/` lists every view, the run it comes from and what it does not cover, with the budget tables of both levels. The integration notes give the outline, pins, supplies, clock and reset entry, the sample link's conditions at the pins and the test sequences. The views, the budget tables, the scan-chain map, the BIST map and the flat timing note are generated from the release 1.2 run, on the ECO layouts (variant `deskew` of commit be78a73). On main, `make -k signoff` writes the views from the `eco` variant, and the pages in `doc/` stay release 1.2's until release 2.0 regenerates them.
 
 ## Layout of the repository
 
@@ -103,8 +112,7 @@ The hand-off page in `doc/` lists every view, the run it comes from and what it 
 | `model/cdm_model/` | Bit-exact Python models of every unit, the level model and the stimulus generator |
 | `tests/` | `cases/` (generated inputs), unit tests, long runs, netlist checks, and the tests of the project's scripts |
 | `constraints/` | SDC per level and mode |
-| `flow/` | OpenROAD-flow-scripts settings and the project's hook scripts |
-| `eco/` | The deskew ECO (release 1.2): RTL and bench patches, the registers, nets and hand-written gates that it patches (`LEVEL.targets`), and the frozen check's exceptions (generated by `scripts/eco_frozen.py`) |
+| `flow/` | OpenROAD-flow-scripts settings, the project's hook scripts, the post-route timing ECO and the functional ECO stage |
 | `designs/`, `signoff/` | Design descriptions and sign-off configurations with the locked limits (no pending list: nothing is open in sign-off) |
 | `doc/` | Specification, interface, unit documents, design review, integration notes, hand-off page, maps and flat timing note |
 | `runs/` | Table of runs, run records, layout pictures |
