@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by readers who had only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. The table keeps each failing case, its severity, the change made and the test or run that covers it. Rows R1 to R13 come from the first review and S1 to S5 from the second. Rows C0 to C4 come from a review of the sample link and the clock structure against the first routed top. Rows D1 to D3 come from a review of the deskew-reach change (the deskew ECO), whose reader had the requirements, the specification's deskew sections and the proposed change. Test names are bench runs (``tb_cdm_top`` or ``tb_cdm_demod`` with ``+test=NAME``) or project scripts.
+The plan was reviewed twice before design work, each time by readers who had only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. The table keeps each failing case, its severity, the change made and the test or run that covers it. Rows R1 to R13 come from the first review and S1 to S5 from the second. Rows C0 to C4 come from a review of the sample link and the clock structure against the first routed top. Rows D1 to D3 come from a review of the deskew-reach change (release 1.2's functional ECO, now part of the sources), whose reader had the requirements, the specification's deskew sections and the proposed change. Test names are bench runs (``tb_cdm_top`` or ``tb_cdm_demod`` with ``+test=NAME``) or project scripts.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +20,7 @@ The plan was reviewed twice before design work, each time by readers who had onl
    * - R2
      - Pairing each band's latest marker merges frame n with frame n+1 at short frames and 300 us of skew. 480 us is 514 words, more than the FIFO holds.
      - serious
-     - The band frame length is a register (8,192 bytes by default). Pairing holds below half a frame. The usable skew is 476.5 us (510 words) in release 1.2, the deskew ECO (patches in ``eco/``), and 473 us (507 words) in release 1.1.
+     - The band frame length is a register (8,192 bytes by default). Pairing holds below half a frame. The usable skew is 476.5 us (510 words). Release 1.2 brought this in as a functional ECO on release 1.1's layouts, and release 1.1 reaches 473 us (507 words).
      - ``tests/long`` runs at 473 us and 470 us with realignment and one past the reach; at 476 us a listed miss in release 1.1 and a pass in release 1.2, with runs at 476.5 us (510 words), with a decoder stall at that skew, and one word past it
    * - R3
      - After a slip, frame sync relocks one word away, and every fourth byte is wrong while all lock bits read 1.
@@ -135,8 +135,8 @@ The plan was reviewed twice before design work, each time by readers who had onl
    * - D2
      - A restart notice that reaches the reader in the cycle in which it aligns is not held off. The reader reports the alignment, and the restart then shows as a frame lock loss (cause 1) instead of a restart (cause 0). Release 1.1 has the same race, but its 2-word read condition kept its first read further from the alignment.
      - minor
-     - None in the deskew ECO. No word of the restarted band reaches the merger and the event is still reported with its band. Holding the alignment off while a restart notice is seen would change the alignment logic of the released layout for a race that release 1.1 already has.
-     - Unit test ``restart_at_align`` of the top datapath (``tests/unit/top``) for band 0 and band 3, which passes on release 1.1 and on the ECO with the stated outcome
+     - None in release 1.2, and the sources keep the same logic. No word of the restarted band reaches the merger and the event is still reported with its band. Holding the alignment off while a restart notice is seen would have changed the alignment logic of release 1.1's layout in the ECO, for a race that release 1.1 already has.
+     - Unit test ``restart_at_align`` of the top datapath (``tests/unit/top``) for band 0 and band 3, which passes on release 1.1 and on release 1.2 with the stated outcome
    * - D3
      - Two statements of the first draft of the new deskew text were wrong: that every skew above the reach gives no alignment, and that an overflowing write reaches the SRAM three edges after the read of its address (it is two).
      - minor

@@ -10,7 +10,7 @@ The views are made from a level's routed layout and from the output of a whole s
 
     make views
 
-``make views`` runs ``scripts/views.py`` for ``cdm_demod`` and then ``cdm_top`` and writes each level's views into ``build/views/LEVEL/``, which it empties first. It reads, and never writes, the flow's results of the layout variant that the level's sign-off configuration names (``[vars] variant`` in ``signoff/LEVEL.toml``, ``eco`` for both levels) and sign-off's output folder ``build/signoff/LEVEL``. For the partition it also needs the abstract from ``make -f flow/flow.mk abstract LEVEL=cdm_demod FLOW_VARIANT=eco``. Release 1.2's views come from the deskew ECO's layouts: ``make signoff`` ends with ``make views`` on the ECO configurations (``--config signoff/LEVEL_deskew.toml --signoff-out build/signoff/LEVEL-deskew``, variant ``deskew``), after ``make -f flow/flow.mk abstract LEVEL=cdm_demod FLOW_VARIANT=deskew``.
+``make views`` runs ``scripts/views.py`` for ``cdm_demod`` and then ``cdm_top`` and writes each level's views into ``build/views/LEVEL/``, which it empties first. It reads, and never writes, the flow's results of the layout variant that the level's sign-off configuration names (``[vars] variant`` in ``signoff/LEVEL.toml``, ``eco`` for both levels) and sign-off's output folder ``build/signoff/LEVEL``. For the partition it also needs the abstract from ``make -f flow/flow.mk abstract LEVEL=cdm_demod FLOW_VARIANT=eco``. ``make signoff`` ends with ``make views``. Release 1.2's views, and the generated tables and maps in ``doc/``, came from the deskew ECO's layouts (variant ``deskew``) and that release's own ECO configurations at commit be78a73. Main has no ECO configuration, so its views come from the ``eco`` variant.
 
 The script prints each step. Before it writes anything it checks that every input is there and not empty, and it stops with an error that names each one that is not. It also stops when the flow's database, or its GDS where sign-off read one, differs from the file that sign-off judged (by the SHA-256 in sign-off's ``report.json``), or when the partition's abstract is older than its database, because the views would then not belong together. After writing, it checks every view again and stops on any that is missing, empty or not of its kind. It also reads the GDS in KLayout and checks that every macro in it (the SRAMs, and at the top the partition) is a cell with content, placed as often as in the database, and that the partition inside the top's GDS has the size and the child count of the partition's own GDS. Both levels' netlists, and the top's Liberty files and abstract, are written by OpenROAD sessions (``scripts/views.tcl``) on one thread each, at most four at a time. They read sign-off's copy of the final database and write only into ``build/views``. The partition's views took about 3 seconds here, most of it in KLayout.
 
@@ -33,7 +33,7 @@ Every file is in ``build/views/LEVEL/``, where LEVEL is ``cdm_demod`` or ``cdm_t
      - Made from
    * - ``LEVEL.gds``
      - the layout, with every macro's layout merged in
-     - the flow's ``6_final.gds`` of the configuration's layout variant (``deskew`` in release 1.2), which sign-off's DRC and LVS read
+     - the flow's ``6_final.gds`` of the configuration's layout variant (``eco``, and ``deskew`` in release 1.2), which sign-off's DRC and LVS read
    * - ``LEVEL.lef``
      - abstract for placement and routing at the next level up
      - partition: ``write_abstract_lef -bloat_occupied_layers`` in the flow's ``abstract`` target; top: the same command on sign-off's database

@@ -289,7 +289,7 @@ Alignment
 
 Band k is fresh once ``mark_seen`` is 1 and ``wr_addr`` equals ``mark_addr`` + 1, so that the top has seen that marker word written. It stays fresh while ``mark_seen`` is 1 and (``wr_addr`` - ``mark_addr``) modulo 512 is at most ``FRAME_BYTES``/8 (and at most 512), until the contents are discarded, so that bands fresh on different frames are never paired. The top takes each band's ``FRAME_BYTES`` from the configuration writes that it passes on. When all four bands are fresh and in frame lock, every merged word written before the last event has been sent, and no BIST or BIST result packet is pending, each band's read address is set to its ``mark_addr``, merging starts and a lock status packet reports it. A FIFO wraps freely while the top is not aligned, and neither ``fifo_ovf`` nor a wrap counts as an event then. Pairing the bands on their markers is unambiguous while the differential delay is less than half a band frame.
 
-This section gives the rules of release 1.2, the deskew ECO on release 1.1's layouts (patches in ``eco/``), with release 1.1's rules where they differ. With the ECO the usable skew is 510 words (510 x 128 x 7.30 ns = 476.5 us). At alignment the latest band holds its marker word, which the first lockstep read takes at once. Until each lockstep read reaches the earliest band, that band holds its skew plus the word being read, and the overflow rule allows 511 unread words. The data are exact up to 510.95 words of skew. The first lockstep read after alignment takes the four marker words without the words condition below, because every band has written its marker word. Between 510.95 and 511 words (a few clocks of skew) the top aligns, merges the four marker words and then sees the earliest band overflow, which is an event, so this repeats once per frame. From 511 words (477.5 us) on, the earliest band's ``mark_seen`` has fallen when the latest band's marker is written, so the bands are never fresh together and the top does not align. Release 1.1 reaches 507 words (473 us), because its first read waits for 2 more words of the latest band and its overflow rule and ``mark_seen`` keep 2 words in hand. No data packet and no event follow, and a lock status packet on request shows every band in frame lock with merging inactive.
+This section gives the rules of the sources, which release 1.2 brought into release 1.1's layouts as a functional ECO, with release 1.1's rules where they differ. The usable skew is 510 words (510 x 128 x 7.30 ns = 476.5 us). At alignment the latest band holds its marker word, which the first lockstep read takes at once. Until each lockstep read reaches the earliest band, that band holds its skew plus the word being read, and the overflow rule allows 511 unread words. The data are exact up to 510.95 words of skew. The first lockstep read after alignment takes the four marker words without the words condition below, because every band has written its marker word. Between 510.95 and 511 words (a few clocks of skew) the top aligns, merges the four marker words and then sees the earliest band overflow, which is an event, so this repeats once per frame. From 511 words (477.5 us) on, the earliest band's ``mark_seen`` has fallen when the latest band's marker is written, so the bands are never fresh together and the top does not align. Release 1.1 reaches 507 words (473 us), because its first read waits for 2 more words of the latest band and its overflow rule and ``mark_seen`` keep 2 words in hand. No data packet and no event follow, and a lock status packet on request shows every band in frame lock with merging inactive.
 
 Lockstep reads
 ~~~~~~~~~~~~~~

@@ -36,8 +36,8 @@ Rates and sizes
      - one byte per 8 clocks, 17.125 MB/s
      - four bands
    * - Deskew FIFO
-     - 512 words, 478 us of one band, 476.5 us (510 words) usable in release 1.2 (the deskew ECO), 473 us (507 words) in release 1.1
-     - Release 1.1 keeps 2 words between writer and reader and waits for 2 more words at alignment, so 507 x 128 x 7.30 ns = 473.7 us. Release 1.2, the deskew ECO on release 1.1's layouts (patches in ``eco/``), keeps the latest band's marker word and one word between writer and reader: the first lockstep read takes the marker words as soon as the top has seen them written, and the overflow rule allows 511 unread words, so 510 x 128 x 7.30 ns = 476.5 us.
+     - 512 words, 478 us of one band, 476.5 us (510 words) usable (473 us and 507 words in release 1.1)
+     - The top keeps the latest band's marker word and one word between writer and reader. The first lockstep read takes the marker words as soon as the top has seen them written, and the overflow rule allows 511 unread words, so 510 x 128 x 7.30 ns = 476.5 us. Release 1.1 kept 2 words between writer and reader and waited for 2 more words at alignment, so 507 x 128 x 7.30 ns = 473.7 us. Release 1.2 brought the change into release 1.1's layouts as a functional ECO.
    * - Output buffer
      - 512 words, 2,048 bytes, 120 us at the output rate
      - 2,048 x 8 x 7.30 ns = 119.6 us
