@@ -317,15 +317,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-foreach inst $new_cells {
-  puts "ECO: [$inst getName] [[$inst getMaster] getName] at [lmap value [$inst getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]"
-}
-check_placement -verbose
-global_connect
+::legalise_new $locked $new_cells ECO
 
 # Drop the wires of every net on a new or resized cell, and route them again
 set touched {}

@@ -51,7 +51,6 @@ proc ::unbuffer {cone} {
 }
 set ::cones_patched [::unbuffer $::cones_patched]
 set ::cones_start [::unbuffer $::cones_start]
-set scale [expr {double([$block getDbUnitsPerMicron])}]
 set ::clock_tree_built 1
 foreach sdc $::env(SDC_func) {
   source $sdc
@@ -699,15 +698,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-foreach inst $new_cells {
-  puts "Functional ECO: [$inst getName] [[$inst getMaster] getName] at [lmap value [$inst getLocation] {expr {$value / $scale}}]"
-}
-check_placement -verbose
-global_connect
+::legalise_new $locked $new_cells "Functional ECO"
 
 # Drop the wires of every net on a new cell and of every net that lost a
 # load, and route them again

@@ -1,4 +1,19 @@
-# Incremental route of an ECO's touched nets
+# Legalisation and incremental route of an ECO's cells
+
+# Legalise with the LOCKED cells held, free them again, and log where each
+# new cell went
+proc ::legalise_new {locked new_cells label} {
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set scale [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  foreach inst $new_cells {
+    puts "$label: [$inst getName] [[$inst getMaster] getName] at [lmap value [$inst getLocation] {expr {$value / $scale}}]"
+  }
+  check_placement -verbose
+  global_connect
+}
 
 # Drop the wires of the touched nets, route them again and repair antennas
 # on the new wires, rerouting after each round. LABEL starts the log line,
