@@ -14,7 +14,7 @@ The main branch holds the sources with the change folded in: release 1.2's patch
 | 1.1 | 208ce59 | demod-s3, top-s2 | `runs/release-1.1.rst` |
 | 1.2 | be78a73 | demod-s5, top-s4 | `runs/release-1.2.rst` |
 
-To rebuild a release, check out its commit into a folder of its own, link its `build/` to an empty folder and run `make -k signoff` there. Each commit carries its own flow, configurations and checks. Release 1.2's run took 2 hours 45 minutes here on 8 threads.
+To rebuild a release, check out its commit into a folder of its own, link its `build/` to an empty folder and run `make -k signoff` there, followed at release 1.0 by `make views`. Each commit carries its own flow, configurations and checks. Release 1.2's run took 2 hours 45 minutes here on 8 threads.
 
 ## Targets and results
 
