@@ -293,6 +293,15 @@ foreach inst $clock_drivers {
   $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
   lappend resized $inst
   puts "ECO: [$inst getName] moved to the middle of its $count loads"
+
+  # Size a weak pad up as well. Moved alone, a sg13g2_buf_2 pad whose three
+  # registers lay up to 350 um apart still gave 160.7 ps at typical (demod-s7).
+  set strengths {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set master [[$inst getMaster] getName]
+  if {[lsearch $strengths $master] < [lsearch $strengths $::env(ECO_CLOCK_SLEW_BUFFER)]} {
+    $inst swapMaster [[ord::get_db] findMaster $::env(ECO_CLOCK_SLEW_BUFFER)]
+    puts "ECO: [$inst getName] sized from $master to $::env(ECO_CLOCK_SLEW_BUFFER)"
+  }
 }
 
 # Take each late gate's feed from ahead of its delay buffers
