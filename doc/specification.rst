@@ -177,9 +177,209 @@ Floorplan
 
 The partition is a rectangle with a core of 1,490.4 x 725.76 um (192 rows) inside a die of 1,530.72 x 756.0 um. Its height follows from trial synthesis at 52% starting utilization, counted as standard cells and SRAMs over core area without the synthesis buffers: 25,719 logic cells and the two SRAMs give 51.3%. The first plan's 650 um of core height assumed the first estimate of 17,000 cells. The two SRAMs sit side by side along the north edge, unrotated, with their pins facing south into the logic. They stand 22 um from the west and east core edges and 40 um apart (22 + 702.83 + 40 + 702.83 + 22 = 1,490 um). A halo of 10 um on the pin edge lets the capture flops sit next to the pins. Below them, 725.76 - 136.97 - 10 = 579 um of height is left for logic. The datapath runs west to east in that band: matched filter and interpolator in the west third, loops and frame sync in the middle, packer and FIFO control under the SRAMs' address pins, and the ``DOUT`` capture rows along both pin edges. Read data are collected east to the output registers. The BIST engines sit at the middle of each pin edge, and the scan and BIST pins at the west end of the south edge.
 
-The top is a rectangle of 2,130.24 x 3,280 um, taller than the plan's 2,870 um because each partition is 756 um high (4 x 756 + 3 x 49.14 channels + the south and north margins). The four partitions are stacked north to south with channels of 49.14 um (13 rows), ``u_band0`` at the south. A west column 250 um wide holds ``link_rx`` and ``rst_sync`` at the SW corner, the channelizer at mid height, the configuration parser and the BIST controller. Its width leaves the column's units at about 30% of its area, because at 160 um global routing overflowed beside the channelizer. An east column 330 um wide holds the deskew reader, the merger, the packetizer and the AXI stage at mid height. The two output-buffer SRAMs stand along the east edge, turned so that their pins face west, with the AXI pins in the gap between them. Every band's samples enter its west edge from the west column, and its read port faces the east column, so the channels carry only test and BIST wires, and the channel between ``u_band0`` and ``u_band1`` also the east clock branch on three rows kept for it. During global placement the west column's units are held in that column's region, since the placer's straight-line wire model does not see the detour round a partition. The east column's units are left free: held in a region at a target density of 0.50 they packed beside the lower SRAM, and global routing overflowed there (top-r5). After global placement the deskew reader's registers, and the logic whose cones end on them alone, are moved into the east column, since free they followed the parser's bus into the west column (top-r7, top-r8). A register whose input gate lies more than 300 um away, with less than 1 ns of input slack on that placement and at least 2 ns more (and at least 1 ns) at its output, then moves with that gate to the gate's own drivers, so that the long net is its output: placed by wire length alone, ``u_cfg_parser.frame_write[3]`` had sat by ``u_band3``'s pins, 1.7 mm from its logic, and was release 1.0's worst setup path (top-s1, top-r12). Test pins lie along the south edge.
+The top is a rectangle of 2,130.24 x 3,280 um, taller than the plan's 2,870 um because each partition is 756 um high (4 x 756 + 3 x 49.14 channels + the south and north margins). The four partitions are stacked north to south with channels of 49.14 um (13 rows), ``u_band0`` at the south. A west column 250 um wide holds ``link_rx`` and ``rst_sync`` at the SW corner, the channelizer at mid height, the configuration parser and the BIST controller. Its width leaves the column's units at about 30% of its area, because at 160 um global routing overflowed beside the channelizer. An east column 330 um wide holds the deskew reader, the merger, the output buffer's logic, the packetizer and the AXI stage. The two output-buffer SRAMs stand along the east edge, turned so that their pins face west, with the AXI pins in the gap between them. Every band's samples enter its west edge from the west column, and its read port faces the east column, so the channels carry only test and BIST wires, and the channel between ``u_band0`` and ``u_band1`` also the east clock branch on three rows kept for it. During global placement the west column's units are held in that column's region, since the placer's straight-line wire model does not see the detour round a partition, and the east column's units are held in lanes of their own (see East column below). A register outside the east column's lanes whose input gate lies more than 300 um away, with less than 1 ns of input slack on that placement and at least 2 ns more (and at least 1 ns) at its output, then moves with that gate to the gate's own drivers, so that the long net is its output: placed by wire length alone, ``u_cfg_parser.frame_write[3]`` had sat by ``u_band3``'s pins, 1.7 mm from its logic, and was release 1.0's worst setup path (top-s1, top-r12). Test pins lie along the south edge.
 
 Signals use Metal1 to Metal5 at both levels. The partition's grid has Metal5 stripes over the SRAMs, where they cross the SRAMs' Metal4 supply pins, and TopMetal1 stripes that carry its supply pins. Over the rows the cell rails join TopMetal1 directly, because Metal5 stripes across the rows blocked the rails' via stacks. At the top, TopMetal1 straps cross the turned SRAMs' Metal4 pins, since Metal5 would run parallel to them. The top's grid is Metal5, TopMetal1 and TopMetal2, with TopMetal2 joining each partition's TopMetal1 pins. The static IR drop limit of 3% per rail is shared out as 1.5% in each partition and 1.5% at the top, because the drops of the two levels add.
+
+East column
+~~~~~~~~~~~
+
+The east column runs from the partitions' east edge at x = 1,790.88 um to the core's east edge at 2,120.64 um. Its units take the four bands' read words, align and merge them, keep them in the two output-buffer SRAMs and send them as packets on the AXI4-Stream port. They are placed across the column in that order, from the partitions' read pins on its west side to the SRAMs' pins on its east side, and along it toward the pins that each unit talks to. During global placement every unit is held in a lane of its own, a placement region sized from the unit's cell area, so that the column holds its units where the data flows and no part of it packs tightly enough to overflow global routing.
+
+.. list-table:: Units in the east column
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Cells
+     - Cell area after synthesis
+     - Placed in
+   * - ``u_deskew_reader``
+     - 357
+     - 1,258
+     - 25,481 um\ :sup:`2`
+     - port lane
+   * - ``u_merger``
+     - 132
+     - 152
+     - 6,603 um\ :sup:`2`
+     - merger lane
+   * - ``u_out_buffer``
+     - 455
+     - 1,921
+     - 35,620 um\ :sup:`2`, without its SRAMs
+     - out buffer lane
+   * - ``u_packetizer``
+     - 241
+     - 1,111
+     - 19,472 um\ :sup:`2`
+     - packetizer lane, and its 76 port registers in the port lane
+   * - ``u_axis_out``
+     - 20
+     - 122
+     - 1,958 um\ :sup:`2`
+     - AXI box in the gap between the SRAMs
+   * - ``u_cfg_parser``
+     - 355
+     - 1,465
+     - 27,245 um\ :sup:`2`
+     - west column
+   * - ``u_bist_ctrl``
+     - 48
+     - 199
+     - 3,643 um\ :sup:`2`
+     - west column
+
+The figures are from the top's synthesis in run top-p1, with the partition as a black box, and they include the synthesis buffers. Synthesis flattens the top, so only registers, clock gates and SRAMs keep their unit's name (``u_merger.merged[...]``). Every other cell is counted with the unit whose registers its output cone ends on alone, or, where it drives only ports and partitions, with the unit whose registers feed it. Only 27 cells (210 um\ :sup:`2`) join units and are counted with none. Scan flops replace the flops at the floorplan, which brings the five east units to 113,100 um\ :sup:`2` at global placement in top-p1. The configuration parser and the BIST controller stay in the west column, but each has loads in the east column, listed below.
+
+.. list-table:: Buses of the east column
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Width
+   * - each ``u_band``\ *k*
+     - ``u_deskew_reader``
+     - ``rd_data``, ``rd_mark``, ``wr_addr``, ``mark_addr``, ``mark_seen``, ``frm_lock``, ``fifo_ovf``
+     - 32, 1, 9, 9, 1, 1, 1 per band
+   * - ``u_deskew_reader``
+     - each ``u_band``\ *k*
+     - ``rd_addr``, and ``rd_en`` from one register to all four
+     - 9 per band, 1
+   * - each ``u_band``\ *k*
+     - ``u_packetizer``
+     - ``st_data``, ``tim_lock``, ``car_lock``
+     - 16, 1, 1 per band
+   * - ``u_packetizer``
+     - each ``u_band``\ *k*
+     - ``st_addr``
+     - 4 per band
+   * - ``u_deskew_reader``
+     - ``u_merger``
+     - ``merge_data`` (the four bands' receive registers), ``merge_load``, ``discard``
+     - 128, 1, 1
+   * - ``u_merger``
+     - ``u_out_buffer``
+     - ``wr_valid``, ``wr_data``
+     - 1, 32
+   * - ``u_deskew_reader``, ``u_out_buffer``
+     - each other
+     - ``issue``, ``discard``, ``flush``; ``room_ok``
+     - 1 each
+   * - ``u_out_buffer``
+     - each SRAM
+     - ``A_ADDR``, ``A_DIN``, ``B_ADDR``, controls, and the BIST ports
+     - 8, 32, 8
+   * - each SRAM
+     - ``u_out_buffer``
+     - ``B_DOUT``, and ``A_DOUT`` for BIST reads
+     - 32, 32
+   * - ``u_out_buffer``
+     - ``u_packetizer``
+     - ``held``, ``head_valid``, ``head_data``; ``take`` back
+     - 10, 1, 32; 1
+   * - ``u_deskew_reader``
+     - ``u_packetizer``
+     - ``event_request``, ``align_request``, ``status_causes``, ``status_bands``, ``aligned``, ``frame_lock``; ``boundary_pending`` back
+     - 1, 1, 6, 4, 1, 4; 1
+   * - ``u_packetizer``
+     - ``u_axis_out``
+     - ``out_valid``, ``out_data``, ``out_last``; ``out_ready`` back
+     - 1, 8, 1; 1
+   * - ``u_axis_out``
+     - pins
+     - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``; ``m_axis_tready`` in
+     - 8, 1, 1; 1
+   * - ``u_cfg_parser``
+     - ``u_deskew_reader``
+     - ``frame_write``, ``restart``, ``cfg_wdata`` (as ``frame_bytes``)
+     - 4, 4, 16
+   * - ``u_cfg_parser``
+     - ``u_packetizer``
+     - ``data_words``, ``drop_count``, ``status_command``, ``telemetry_command``, ``telemetry_address``
+     - 8, 8, 1, 1, 4
+   * - ``u_bist_ctrl``
+     - east units
+     - ``stop``, ``hold`` to the reader; ``top_start`` to the out buffer; ``result_fail``, ``result_request``, ``bist_done`` to the packetizer
+     - 1, 1; 1; 10, 1, 1
+   * - east units
+     - ``u_bist_ctrl``
+     - ``top_done``, ``top_fail`` from the out buffer; ``result_sent`` from the packetizer
+     - 2, 2; 1
+
+The pins that the east column serves are fixed by the floorplan. A partition's east-edge pins lie between 338.9 and 573.3 um above its south edge (the partition's pin placement and its LEF), which puts them at y = 391.9 to 626.2 um for ``u_band0`` and 805.14 um higher for each band above it, with ``rd_data`` in the top 36 um of that span. The SRAMs are turned R270, so the pin edge of each faces west at x = 1,978.8 um. Their data pins of both ports are interleaved along the whole 702.83 um of the macro, and their addresses and controls lie near its middle.
+
+.. list-table:: Pins on the east column's edges, in top coordinates
+   :header-rows: 1
+
+   * - Pins
+     - x
+     - y
+   * - East-edge pins of ``u_band0``, ``u_band1``, ``u_band2``, ``u_band3``
+     - 1,790.5 um
+     - 391.9 to 626.2, 1,197.0 to 1,431.4, 2,002.1 to 2,236.5, 2,807.3 to 3,041.6 um
+   * - Lower SRAM (``g_sram[0]``): ``A_DIN``, ``B_DOUT`` and the other data pins
+     - 1,978.8 um
+     - 898.1 to 1,596.3 um
+   * - Lower SRAM: addresses, clocks and controls
+     - 1,978.8 um
+     - 1,211.6 to 1,282.8 um
+   * - Upper SRAM (``g_sram[1]``): data pins
+     - 1,978.8 um
+     - 1,681.0 to 2,379.1 um
+   * - Upper SRAM: addresses, clocks and controls
+     - 1,978.8 um
+     - 1,994.4 to 2,065.6 um
+   * - ``m_axis_*``
+     - 2,129.5 um (die edge)
+     - 1,605.6 to 1,614.0 um, in the 80 um gap between the SRAMs
+
+Each lane follows the data. The deskew reader's receive and address registers connect straight to a partition's pins, so the port lane runs along the partitions' east edge over the span of all four bands' pins, and each band's port registers settle by its own pins. The packetizer's port registers (``st_data``, ``st_addr`` and the two lock bits of every band) join that lane for the same reason. The out buffer's lane stands against the SRAMs' pin faces over both SRAMs, since its ``DOUT`` capture flops must sit within about 50 um of their pins and its write data reach both macros. The packetizer's lane lies between the two, centred on the gap, because it reads the out buffer's head word from both SRAMs and feeds the AXI stage at the pins. The merger's lane follows north of it, toward the mean height of the four bands' receive registers (about 1,717 um), from which it loads. The AXI stage has the gap east of the SRAMs' halos to itself.
+
+.. list-table:: Lanes in global placement (run top-p1)
+   :header-rows: 1
+
+   * - Lane
+     - Cells
+     - x
+     - y
+     - Cell area
+     - Fill
+   * - Port lane
+     - deskew reader, packetizer's port registers
+     - 1,800.9 to 1,835.5 um
+     - 371.8 to 3,061.7 um
+     - 37,282 um\ :sup:`2`
+     - 40%
+   * - Packetizer lane
+     - packetizer, less its port registers
+     - 1,835.5 to 1,892.4 um
+     - 1,235.1 to 2,042.1 um
+     - 18,358 um\ :sup:`2`
+     - 40%
+   * - Merger lane
+     - merger
+     - 1,835.5 to 1,892.4 um
+     - 2,042.1 to 2,444.8 um
+     - 9,159 um\ :sup:`2`
+     - 40%
+   * - Out buffer lane
+     - out buffer
+     - 1,892.4 to 1,968.7 um
+     - 885.8 to 2,391.5 um
+     - 45,935 um\ :sup:`2`
+     - 40%
+   * - AXI box
+     - AXI stage
+     - 1,968.7 to 2,120.6 um
+     - 1,608.6 to 1,668.6 um
+     - 2,306 um\ :sup:`2`
+     - 25%
+
+The flow finds the partitions, the SRAMs, the read pins and the AXI pins by query and sizes each lane from its cells' area. The column's west edge is the partitions' east edge plus the 10 um halo, the out buffer's lane ends at the SRAMs' pin-edge halo, and the port lane reaches 20 um past the outermost read pins. Every lane but the AXI box is made just wide or tall enough to hold its cells at 40% of its area (``EAST_DENSITY``). The density follows from the routing of earlier runs. Held in one region of the whole column at 11% fill, the five units packed beside the lower SRAM at 83% to 105% of the area of 50 x 200 um bins, and global routing overflowed (top-r5). Left free, as in top-r2 and its successors, they settled at most at 49% of a bin (the same map of the free column on this floorplan, run top-p1), and global routing had no overflow. The placer's target density is 0.50, so a lane filled to 40% must spread its cells over at least 80% of its area, and no bin of the column can be packed much past the 50% that routed. The 10 points below the target are left for the buffers that repair adds at placement and for the east clock branch, which comes through the channel between ``u_band0`` and ``u_band1`` on its kept rows and climbs the column to the east tap with the local tree below it (see Clock structure). Outside the lanes the column stays empty, which leaves about 0.5 mm\ :sup:`2` south and north of the SRAMs for them too.
+
+The placer counts every blockage against each region's area, so the channels' blockages, the kept clock rows among them, are lifted while the regions stand. The lanes, like the west column's region, are removed after global placement, so that repair, the clock tree and legalization can use the whole column. The deskew reader needs no move into the east column after global placement, since its lane holds every one of its cells there, and the rule that moves a register back to its input gate leaves the east lanes' cells where they are.
 
 Clock structure
 ---------------

@@ -63,10 +63,17 @@ export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL =
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 
-# Placement: the regions hold the west column's units at about 30% and the
-# east column's at 11%, and the target keeps the channelizer spread out, since
-# at 0.65 in the 160 um column global routing overflowed beside it (top-r3)
+# Placement: the regions hold the west column's units at about 30%, and the
+# target keeps the channelizer spread out, since at 0.65 in the 160 um
+# column global routing overflowed beside it (top-r3)
 export PLACE_DENSITY = 0.50
+
+# East column lanes, each sized to hold its units at 40% of its area, 10
+# points under the target, so that no bin can pack to the 83% that
+# overflowed (top-r5) and the repair and clock buffers find room
+export EAST_DENSITY = 0.40
+# The port lane reaches this far (um) past the outermost read pins
+export EAST_PIN_REACH = 20
 
 # Place by wire length alone: the timing-driven mode keeps the buffers of
 # its trial repairs, which belong to no column's region, and with 3,900 of

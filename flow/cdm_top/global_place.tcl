@@ -10,99 +10,9 @@ foreach group [$block getGroups] {
   }
 }
 
-# Bring the deskew reader back into the east column. Free in global
-# placement, its frame length registers and their compare followed the
-# parser's bus into the west column, and the freshness path crossed the die
-# twice, 1.3 ns short at placement (top-r7). Moving every cell that the
-# regions' vote gave to the east column broke chains of logic whose votes
-# alternate, such as the parser's word count into the packetizer (-10.8 ns),
-# and so did moving all unnamed logic that the deskew reader's registers
-# reach (-6.8 and -5.7 ns); moving its registers alone left the compare in
-# the west (-1.18 ns at sign-off). So the deskew reader's registers move with
-# the logic between its own registers alone: each unnamed cell whose fan-in
-# and fan-out cones, up to the nearest registers, ports, SRAMs and
-# partitions, end only on the deskew reader's registers. Each cell west of
-# the column goes to the column's west edge at its height, spread over
-# 40 um, for detailed placement to legalize.
-if {[info exists ::regions_east_edge]} {
-  set edge $::regions_east_edge
-  set own 1
-  set other 2
-  set unit_of {}
-  set logic {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match RM_IHPSG13_* [$master getName]]} {
-      dict set unit_of $inst $other
-    } elseif {[$master isSequential]} {
-      dict set unit_of $inst [expr {[regexp {^\\?u_deskew_reader[.\\]} [$inst getName]] ? $own : $other}]
-    } elseif {![$inst isFixed] && [string match CORE* [$master getType]]} {
-      dict set logic $inst [list 0 0]
-    }
-  }
+# The deskew reader needs no pull-back into the east column after global
+# placement, since its lane held every one of its cells there.
 
-  # The end masks of a pin's net, looking back to its driver (side 0) or
-  # forward to its loads (side 1)
-  proc ::cone_mask {net inst side unit_of logic} {
-    set mask 0
-    if {[llength [$net getBTerms]] > 0} { set mask 2 }
-    foreach iterm [$net getITerms] {
-      set cell [$iterm getInst]
-      if {$cell eq $inst} continue
-      if {$side == 0 && ![$iterm isOutputSignal]} continue
-      if {$side == 1 && ![$iterm isInputSignal]} continue
-      if {[dict exists $unit_of $cell]} {
-        set mask [expr {$mask | [dict get $unit_of $cell]}]
-      } elseif {[dict exists $logic $cell]} {
-        set mask [expr {$mask | [lindex [dict get $logic $cell] $side]}]
-      }
-    }
-    return $mask
-  }
-  for {set pass 0} {$pass < 200} {incr pass} {
-    set changed 0
-    dict for {inst masks} $logic {
-      lassign $masks back ahead
-      set new_back $back
-      set new_ahead $ahead
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        if {[$iterm isInputSignal]} {
-          set new_back [expr {$new_back | [::cone_mask $net $inst 0 $unit_of $logic]}]
-        } elseif {[$iterm isOutputSignal]} {
-          set new_ahead [expr {$new_ahead | [::cone_mask $net $inst 1 $unit_of $logic]}]
-        }
-      }
-      if {$new_back != $back || $new_ahead != $ahead} {
-        dict set logic $inst [list $new_back $new_ahead]
-        incr changed
-      }
-    }
-    if {$changed == 0} break
-  }
-  if {$changed != 0} {
-    error "the deskew reader's cones did not settle in $pass passes"
-  }
-  set moved 0
-  set registers 0
-  foreach inst [$block getInsts] {
-    if {[dict exists $unit_of $inst]} {
-      if {[dict get $unit_of $inst] != $own} continue
-      incr registers
-    } elseif {[dict exists $logic $inst]} {
-      lassign [dict get $logic $inst] back ahead
-      if {($back | $ahead) != $own} continue
-    } else {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    if {$x >= $edge} continue
-    $inst setLocation [expr {$edge + ($moved % 8) * 5 * [$block getDbUnitsPerMicron]}] $y
-    incr moved
-  }
-  puts "Regions: $moved cells of the deskew reader's $registers registers and their own logic moved into the east column, cones settled in $pass passes"
-}
 # Bring registers back to their logic where their input is the tight side.
 # Placed by wire length alone, a register sits anywhere between the gate
 # that feeds it and its loads, since its one input net and its output net
@@ -114,8 +24,8 @@ if {[info exists ::regions_east_edge]} {
 # away, whose input has less than 1 ns of setup slack on this placement,
 # and whose output has 2 ns more and at least 1 ns, moves with that gate, where the gate
 # drives it alone, to the gate's own inputs' drivers. The long net is then
-# the register's output, which the placement repair buffers. The deskew
-# reader's registers stay where the rule above put them.
+# the register's output, which the placement repair buffers. The east
+# column's units stay in the lanes that their regions gave them.
 proc ::driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -130,7 +40,7 @@ set moves {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master isBlock] || [$inst isFixed]} continue
-  if {[info exists unit_of] && [dict exists $unit_of $inst] && [dict get $unit_of $inst] == $own} continue
+  if {[info exists ::east_members] && [dict exists $::east_members $inst]} continue
   set data [$inst findITerm D]
   set output [$inst findITerm Q]
   if {$data eq "NULL" || [$data getNet] eq "NULL" || $output eq "NULL" || [$output getNet] eq "NULL"} continue

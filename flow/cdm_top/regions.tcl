@@ -1,10 +1,9 @@
 # Column regions for global placement
 
 # Keep each unit of the west column in its column while the placer spreads
-# the cells. The east column's units stay free: held in a region of their
-# own, they packed beside the SRAMs at full density and global routing
-# overflowed there (top-r5). Without regions, the placer's straight-line wire model sees no cost
-# in crossing a partition, and it put most of the configuration parser and
+# the cells, and the east column's units in their lanes (east_column.tcl).
+# Without regions, the placer's straight-line wire model sees no cost in
+# crossing a partition, and it put most of the configuration parser and
 # part of the channelizer in the east column, where their nets detour round
 # the partitions. The regions are removed again after global placement, so
 # that repair and legalisation can use the channels.
@@ -106,15 +105,18 @@ for {set pass 0} {$pass < 30} {incr pass} {
 set ::regions_side $side
 set ::regions_east_edge [expr {$right + $halo}]
 
-# Take out the channels' soft blockages while the regions hold the cells,
-# since the placer counts them against every region's area
+# Take out the channels' blockages while the regions hold the cells, since
+# the placer counts them against every region's area: the clock rows' 17,358
+# um2 alone put the merger's lane at 150% (GPL-0301). The step after global
+# placement puts them back.
 foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    odb::dbBlockage_destroy $blockage
-  }
+  odb::dbBlockage_destroy $blockage
 }
 
-# Put every sided cell into its column's region
+# Hold the east column's units in their lanes
+source [file join [file dirname [info script]] east_column.tcl]
+
+# Put every other cell with the west side into the west column's region
 set bottom [$core yMin]
 set top [$core yMax]
 set boxes [dict create -1 [list [$core xMin] $bottom [expr {$left - $halo}] $top] 1 [list [expr {$right + $halo}] $bottom [$core xMax] $top]]
@@ -130,6 +132,7 @@ set loose 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$inst isFixed] || ![string match CORE* [$master getType]]} continue
+  if {[dict exists $::east_members $inst]} continue
   if {![dict exists $side $inst]} {
     incr loose
     dict set side $inst -1
