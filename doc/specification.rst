@@ -203,7 +203,7 @@ The east column runs from the partitions' east edge at x = 1,790.88 um to the co
      - 132
      - 152
      - 6,603 um\ :sup:`2`
-     - merger lane
+     - port lane
    * - ``u_out_buffer``
      - 455
      - 1,921
@@ -335,9 +335,9 @@ The pins that the east column serves are fixed by the floorplan. A partition's e
      - 2,129.5 um (die edge)
      - 1,605.6 to 1,614.0 um, in the 80 um gap between the SRAMs
 
-Each lane follows the data. The deskew reader's receive and address registers connect straight to a partition's pins, so the port lane runs along the partitions' east edge over the span of all four bands' pins, and each band's port registers settle by its own pins. The packetizer's port registers (``st_data``, ``st_addr`` and the two lock bits of every band) join that lane for the same reason. The out buffer's lane stands against the SRAMs' pin faces over both SRAMs, since its ``DOUT`` capture flops must sit within about 50 um of their pins and its write data reach both macros. The packetizer's lane lies between the two, centred on the gap, because it reads the out buffer's head word from both SRAMs and feeds the AXI stage at the pins. The merger's lane follows north of it, toward the mean height of the four bands' receive registers (about 1,717 um), from which it loads. The AXI stage has the gap east of the SRAMs' halos to itself.
+Each lane follows the data. The deskew reader's receive and address registers connect straight to a partition's pins, so the port lane runs along the partitions' east edge over the span of all four bands' pins, and each band's port registers settle by its own pins. The packetizer's port registers (``st_data``, ``st_addr`` and the two lock bits of every band) join that lane for the same reason. The out buffer's lane stands against the SRAMs' pin faces over both SRAMs, since its ``DOUT`` capture flops must sit within about 50 um of their pins and its write data reach both macros. The merger joins the port lane too. Each of its 128 data registers loads straight from one band's receive register (merged word j takes byte j of every band), so each band's share settles by that band, and only its byte of ``wr_data`` goes on to the out buffer. Held in a lane of its own north of the packetizer, the merger drew 64 bits of the two southern bands' words past the north half of the lower SRAM, where global routing overflowed (top-p1). The packetizer's lane lies between the port lane and the out buffer's, centred on the gap, because it reads the out buffer's head word from both SRAMs and feeds the AXI stage at the pins. The AXI stage has the gap east of the SRAMs' halos to itself.
 
-.. list-table:: Lanes in global placement (run top-p1)
+.. list-table:: Lanes in global placement (run top-p2)
    :header-rows: 1
 
    * - Lane
@@ -347,22 +347,16 @@ Each lane follows the data. The deskew reader's receive and address registers co
      - Cell area
      - Fill
    * - Port lane
-     - deskew reader, packetizer's port registers
-     - 1,800.9 to 1,835.5 um
+     - deskew reader, merger, packetizer's port registers
+     - 1,800.9 to 1,844.0 um
      - 371.8 to 3,061.7 um
-     - 37,282 um\ :sup:`2`
+     - 46,441 um\ :sup:`2`
      - 40%
    * - Packetizer lane
      - packetizer, less its port registers
-     - 1,835.5 to 1,892.4 um
-     - 1,235.1 to 2,042.1 um
+     - 1,844.0 to 1,892.4 um
+     - 1,164.1 to 2,113.2 um
      - 18,358 um\ :sup:`2`
-     - 40%
-   * - Merger lane
-     - merger
-     - 1,835.5 to 1,892.4 um
-     - 2,042.1 to 2,444.8 um
-     - 9,159 um\ :sup:`2`
      - 40%
    * - Out buffer lane
      - out buffer
@@ -378,6 +372,8 @@ Each lane follows the data. The deskew reader's receive and address registers co
      - 25%
 
 The flow finds the partitions, the SRAMs, the read pins and the AXI pins by query and sizes each lane from its cells' area. The column's west edge is the partitions' east edge plus the 10 um halo, the out buffer's lane ends at the SRAMs' pin-edge halo, and the port lane reaches 20 um past the outermost read pins. Every lane but the AXI box is made just wide or tall enough to hold its cells at 40% of its area (``EAST_DENSITY``). The density follows from the routing of earlier runs. Held in one region of the whole column at 11% fill, the five units packed beside the lower SRAM at 83% to 105% of the area of 50 x 200 um bins, and global routing overflowed (top-r5). Left free, as in top-r2 and its successors, they settled at most at 49% of a bin (the same map of the free column on this floorplan, run top-p1), and global routing had no overflow. The placer's target density is 0.50, so a lane filled to 40% must spread its cells over at least 80% of its area, and no bin of the column can be packed much past the 50% that routed. The 10 points below the target are left for the buffers that repair adds at placement and for the east clock branch, which comes through the channel between ``u_band0`` and ``u_band1`` on its kept rows and climbs the column to the east tap with the local tree below it (see Clock structure). Outside the lanes the column stays empty, which leaves about 0.5 mm\ :sup:`2` south and north of the SRAMs for them too.
+
+With these lanes (run top-p2) global routing had no overflow, against 595 overflowed resources with the merger in a lane of its own (top-p1), and after global placement the east column's 50 x 200 um bins held at most 49% of their free area, as the free column did, except two: 58% at the south end of the out buffer's lane by the lower SRAM's corner, and 76% in the AXI box's bin by the pins, which has about 1,800 um\ :sup:`2` of free area. The worst setup path between two east units at the tree stage (placement parasitics) has +0.089 ns, against -0.580 ns with the units free. The out buffer to packetizer path (``held`` to ``words_left``), which spent about 3 ns in wire buffers with the units free, now spends at most 1.83 ns. Control nets that fan out over a whole lane (``flush``, ``discard``, ``out_ready``) still spend up to 3.4 ns in their buffer trees, so 680 paths between east units have more than 0.5 ns of buffer delay.
 
 The placer counts every blockage against each region's area, so the channels' blockages, the kept clock rows among them, are lifted while the regions stand. The lanes, like the west column's region, are removed after global placement, so that repair, the clock tree and legalization can use the whole column. The deskew reader needs no move into the east column after global placement, since its lane holds every one of its cells there, and the rule that moves a register back to its input gate leaves the east lanes' cells where they are.
 

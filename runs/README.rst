@@ -81,6 +81,12 @@ Each run of the place-and-route flow that decided something has a record here, a
    * - top-r12
      - ``cdm_top``
      - Placed clock trunk, third attempt: east tap fed from the trunk through the channel between ``u_band0`` and ``u_band1``, trims sized at both corners, registers back to their logic at placement; sign-off passed but for the record, the flat check passed, made the default tree
+   * - top-p1
+     - ``cdm_top``
+     - East column units held in lanes during global placement, the merger in a lane of its own: global route overflow beside the lower SRAM
+   * - top-p2
+     - ``cdm_top``
+     - The merger in the port lane: global route with no overflow, positive slack between the east units, the buffer-delay target missed on control nets
    * - demod-s2, top-s1
      - both
      - Release 1.0: ``make signoff`` and ``make views`` from a clean checkout, SIGNOFF PASS at both levels and every project check passed (record ``release-1.0.rst``)
@@ -119,6 +125,9 @@ The pictures are drawn by the flow's ``picture`` stage, which saves a database a
    * - ``cdm_top_placed.png``, ``cdm_top_routed.png``
      - top-s2's placement and final ECO layout (release 1.1)
      - 1,171 x 1,741 pixels
+   * - ``cdm_top_units_placed.png``
+     - top-p2's detailed placement with each top unit's cells in its own colour, drawn by ``scripts/unit_picture.py`` (``openroad -python -exit scripts/unit_picture.py DATABASE runs/cdm_top_units_placed.png``) rather than by the ``picture`` stage. Key from the bottom up: link and reset (white), channelizer (blue), configuration parser (cyan), BIST controller (violet), deskew reader (red), merger (orange), out buffer (green), packetizer (magenta), AXI stage (yellow), cells of no unit (grey); partitions and SRAMs as white outlines
+     - 1,066 x 1,641 pixels, at 2.0 um per pixel
    * - ``cdm_demod_deskew.png``, ``cdm_top_deskew.png``
      - The deskew ECO's final layouts of release 1.2 (``deskew`` variant, runs demod-s5 and top-s4), drawn from the development build's databases, which have the release run's SHA-256 (``runs/release-1.2.sha256``), with ``make -f flow/flow.mk picture LEVEL=LEVEL PICTURE_STAGE=deskew PICTURE_ODB=build/flow/LEVEL/results/ihp-sg13g2/LEVEL/deskew/6_final.odb`` (the partition's with ``PICTURE_RESOLUTION=1.0``). The ECO's 173 new cells are too few to see at this scale
      - 1,604 x 815 and 1,171 x 1,741 pixels

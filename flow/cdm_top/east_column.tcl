@@ -78,11 +78,14 @@ proc ::east_column_regions {block} {
   }
 
   # Sort the east units' cells into the plan's groups. The port lane takes
-  # the deskew reader and every register on a partition's pin.
+  # the deskew reader, every register on a partition's pin and the merger,
+  # whose registers load straight from one band's receive registers: held
+  # in a lane of its own north of the packetizer, it drew 64 bits of two
+  # bands' words past the lower SRAM's north half, where global routing
+  # overflowed (top-p1).
   set plan {
-    east_ports      {u_deskew_reader}
+    east_ports      {u_deskew_reader u_merger}
     east_packetizer {u_packetizer}
-    east_merger     {u_merger}
     east_out_buffer {u_out_buffer}
     east_axis       {u_axis_out}
   }
@@ -111,8 +114,8 @@ proc ::east_column_regions {block} {
 
   # Size each box from its cells' area at the density, in data-flow order:
   # the port lane along the partitions' edge over all read pins, the out
-  # buffer's lane along the SRAMs' pin faces, the packetizer between them
-  # centred on the gap and the merger north of it, toward the bands' mean
+  # buffer's lane along the SRAMs' pin faces, and the packetizer between
+  # them centred on the gap
   set reach [expr {round($::env(EAST_PIN_REACH) * $dbu)}]
   set ports_south [expr {$pins_south - $reach}]
   set ports_north [expr {$pins_north + $reach}]
@@ -126,14 +129,9 @@ proc ::east_column_regions {block} {
   set packetizer_height [expr {round([dict get $area east_packetizer] / ($density * $lane))}]
   set packetizer_south [expr {$middle - $packetizer_height / 2}]
   set packetizer_north [expr {$packetizer_south + $packetizer_height}]
-  set merger_north [expr {$packetizer_north + round([dict get $area east_merger] / ($density * $lane))}]
-  if {$merger_north > [$core yMax]} {
-    error "East column: the merger's box reaches past the core"
-  }
   set boxes [dict create \
     east_ports [list $column_west $ports_south $ports_east $ports_north] \
     east_packetizer [list $ports_east $packetizer_south $buffer_west $packetizer_north] \
-    east_merger [list $ports_east $packetizer_north $buffer_west $merger_north] \
     east_out_buffer [list $buffer_west $sram_south $sram_face $sram_north] \
     east_axis [list $sram_face $gap_south [$core xMax] $gap_north]]
 
