@@ -3,6 +3,8 @@
 LEVEL ?= cdm_demod
 PYTHON ?= python3
 SIGNOFF_JOBS ?= 8
+# For example --record, to write the release run's figures to the sign-off record
+SIGNOFF_ARGS ?=
 
 .PHONY: ci signoff bench mutants unit long reset-x scan-shift bist-netlist cases place early picture flat flat-test views flat-note maps maps-test budgets antenna antenna-test
 
@@ -53,8 +55,8 @@ signoff:
 	$(MAKE) -f flow/flow.mk abstract LEVEL=cdm_demod FLOW_VARIANT=eco
 	$(MAKE) -f flow/flow.mk finish LEVEL=cdm_top
 	$(MAKE) -f flow/flow.mk eco LEVEL=cdm_top
-	signoff run signoff/cdm_demod.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/cdm_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/cdm_demod.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	signoff run signoff/cdm_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(PYTHON) tests/netlist/scan_shift.py cdm_demod
 	$(PYTHON) tests/netlist/scan_shift.py cdm_top
 	$(PYTHON) tests/netlist/bist_netlist.py cdm_demod

@@ -52,11 +52,31 @@ proc ::east_column_regions {block} {
   set sram_north [expr {[[$upper getBBox] yMax] + $side_halo}]
   set gap_south [expr {[[$lower getBBox] yMax] + $side_halo}]
   set gap_north [expr {[[$upper getBBox] yMin] - $side_halo}]
+
+  # Check the AXI pins once they are placed. The pass before pin placement
+  # finds none placed and leaves the check to the next.
+  set axis_pins {}
+  set unplaced {}
   foreach bterm [$block getBTerms] {
     if {![string match m_axis_* [$bterm getName]]} continue
-    set box [$bterm getBBox]
-    if {[$box yMin] < $gap_south - $side_halo || [$box yMax] > $gap_north + $side_halo} {
-      error "East column: [$bterm getName] lies outside the gap between the SRAMs"
+    lappend axis_pins $bterm
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+      lappend unplaced [$bterm getName]
+    }
+  }
+  if {[llength $axis_pins] == 0} {
+    error "East column: no m_axis_* pin found"
+  }
+  if {[llength $unplaced] == [llength $axis_pins]} {
+    puts "East column: the [llength $axis_pins] m_axis_* pins are not placed yet, their gap check is left to the next pass"
+  } elseif {[llength $unplaced] > 0} {
+    error "East column: [llength $unplaced] of the m_axis_* pins not placed, among them [lindex $unplaced 0]"
+  } else {
+    foreach bterm $axis_pins {
+      set box [$bterm getBBox]
+      if {[$box yMin] < $gap_south - $side_halo || [$box yMax] > $gap_north + $side_halo} {
+        error "East column: [$bterm getName] lies outside the gap between the SRAMs"
+      }
     }
   }
 
