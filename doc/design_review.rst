@@ -141,6 +141,41 @@ The plan was reviewed twice before design work, each time by readers who had onl
      - Two statements of the first draft of the new deskew text were wrong: that every skew above the reach gives no alignment, and that an overflowing write reaches the SRAM three edges after the read of its address (it is two).
      - minor
      - Both statements were corrected in the interface and partition descriptions.
-     - The reviewer's cycle counts of both cases, and the ``edge_477p4*`` long runs for the first
+     - The review's cycle counts of both cases, and the ``edge_477p4*`` long runs for the first
+   * - E1
+     - The port lane runs the whole 2.69 mm span of the read pins at 40% fill, 43 um wide. If each band's 113 port registers (reader, packetizer and merger) and its own logic settle beside that band's 274 um of pins, that slice packs to 80% to 90%, as the column did where global routing overflowed (top-r5).
+     - serious
+     - None to the plan. The placer spreads the lane's cells along it: its 50 x 200 um bins hold at most 48.7% after global placement, and global routing has no overflow on the final abstract. The port registers' paths to the pins keep their slack at sign-off.
+     - Bin map of top-p2; global route of top-r13 (no overflow); sign-off top-s5
+   * - E2
+     - The plan cited run top-p1 for its densities and routing without a record of it, and described its routing two ways. Global placement in routability mode had diverged with the column in one region (top-r5).
+     - moderate
+     - Runs top-p1 and top-p2 are recorded with their placement lines, lane fill, bin maps and overflow. Both converged in routability mode.
+     - Run records top-p1 and top-p2
+   * - E3
+     - The specification gave the merger a lane north of the packetizer while the script put it in the port lane. Placed per band, the merger's registers stand in four groups 805 um apart behind the one clock gate ``u_merge_gate``, whose branch gave 1.022 ns of skew in top-r8.
+     - moderate
+     - The specification describes the merger in the port lane (top-p2). The gate's branch is built by the tree builder below the east tap and trimmed with the east group; the post-route ECO takes a late gate's feed from ahead of its delay buffers.
+     - Flat skew in every mode at slow, typical and fast, and the clock checks of sign-off, top-s5
+   * - E4
+     - About 66 nets run from the configuration parser and the BIST controller in the west column to the east units, 1.55 mm and more, and the plan gives them no channel, driver or budget. Every earlier top needed the ECO's load buffers on them.
+     - moderate
+     - None to the plan. Repair at placement works to half the slew and load limits, and the post-route ECO buffers any output still over its load limit on sign-off's parasitics.
+     - Sign-off's electrical checks, top-s5
+   * - E5
+     - The check that the ``m_axis`` pins lie in the gap between the SRAMs passed when no pin was found or the pins were not placed.
+     - minor
+     - The check fails when no ``m_axis`` pin is found or only some are placed, and says when it waits for pin placement.
+     - Run once on a database with one pin unplaced and once with one moved outside the gap, both stopped with the error
+   * - E6
+     - A note in the regions script gave a figure for a lane that no longer exists, without its run.
+     - minor
+     - The note cites top-p1's GPL-0301 line.
+     - Run record top-p1
+   * - E7
+     - The east clock branch's channel is a set height (``CLOCK_EAST_CHANNEL_Y``), not found from the partitions.
+     - minor
+     - Open. The branch and its kept rows are unchanged since release 1.1, and the floorplan check finds the kept rows.
+     - Floorplan check of top-r13
 
 The reviews found the rate chain, the port widths against the edge lengths, the SRAM size and read delay, the deskew read at 6 of its 7 cycles, the output buffer's 120 us, the channel track count, the IR-drop split and the cell totals sound.

@@ -1,17 +1,17 @@
 name,figure,value
 cdm_demod,bench_bist_cycles,2575
-cdm_demod,cell_area_um2,492709
+cdm_demod,cell_area_um2,489280
 cdm_demod,core_area_um2,1.08167e+06
 cdm_demod,die_area_um2,1.15722e+06
 cdm_demod,excepted_endpoints,0
 cdm_demod,exceptions,4
-cdm_demod,hold_slack_ns,0.016526
+cdm_demod,hold_slack_ns,0.01206
 cdm_demod,period_ns,7.3
-cdm_demod,power_mw,35.287
-cdm_demod,setup_slack_ns,0.186752
-cdm_demod,synth_cells,32669
+cdm_demod,power_mw,34.3624
+cdm_demod,setup_slack_ns,0.492156
+cdm_demod,synth_cells,32305
 cdm_demod,timed_endpoints,28330
-cdm_demod,wire_length_um,1.17847e+06
+cdm_demod,wire_length_um,1.10952e+06
 cdm_demod-deskew,bench_bist_cycles,2575
 cdm_demod-deskew,cell_area_um2,492798
 cdm_demod-deskew,core_area_um2,1.08167e+06
