@@ -74,3 +74,10 @@ export CLOCK_BLOCK_SPREAD = 0.29
 ifeq ($(CLOCK_TRUNK),1)
 export CLOCK_SPREAD = 0.15
 endif
+
+# Repair setup after the tree and after global routing to this margin (ns).
+# The east column's cross-band paths, from one band's port registers through
+# the reader's alignment logic to every band's read pointer, run 2 to 3 mm
+# on weak cells; the flow's estimate gave them -0.19 ns and sign-off's
+# extraction -0.62 ns before the post-route ECO (top-r13)
+export SETUP_SLACK_MARGIN = 0.4
