@@ -87,6 +87,9 @@ Each run of the place-and-route flow that decided something has a record here, a
    * - top-p2
      - ``cdm_top``
      - The merger in the port lane: global route with no overflow, positive slack between the east units, the buffer-delay target missed on control nets
+   * - top-p3
+     - ``cdm_top``
+     - The east units' control in compact boxes at mid height: global route overflow across the AXI gap, 668 east paths over 0.5 ns of buffers against 680, plan not kept
    * - demod-s2, top-s1
      - both
      - Release 1.0: ``make signoff`` and ``make views`` from a clean checkout, SIGNOFF PASS at both levels and every project check passed (record ``release-1.0.rst``)

@@ -38,3 +38,4 @@ demod-s5,cdm_demod,sign-off (release),0.186,0.000,0.017,0,0,492798,release 1.2 f
 top-s4,cdm_top,sign-off (release),0.055,0.000,0.003,0,0,444283,release 1.2 from a clean checkout of be78a73: deskew ECO with three hand-written gates (94 added; 162 removed); SIGNOFF PASS on the ECO configuration; database equal to top-d2's; every project check passed; flat skew 0.467 ns and insertion 4.176 ns; 196.94 mW
 top-p1,cdm_top,global route (failed),-0.018,-0.018,-0.056,595,,,east column units in lanes at 40% with the merger in a lane north of the packetizer; early partition abstract; timing at the tree stage on placement parasitics; GRT-0116 after 30 extra iterations between y = 1400 and 1600 um; free trial on the same abstract: 0 overflow and east path -0.580 ns
 top-p2,cdm_top,global route,0.228,0.000,-0.041,0,,,merger in the port lane; early partition abstract; timing after global routing on placement parasitics; worst path between east units +0.089 ns at the tree stage and +0.375 ns after global routing; 680 east paths with over 0.5 ns in buffers; plan kept
+top-p3,cdm_top,global route (failed),-0.018,-0.031,-0.090,4019,,,east units' control in boxes at mid height on the final partition abstract; timing at the tree stage on placement parasitics; routing stopped in its fifth pass of extra iterations with 4019 overflowed gcells (total overflow 9552) across the AXI gap; worst path between east units +0.051 ns; 668 east paths with over 0.5 ns in buffers against 680 for top-p2; plan not kept
