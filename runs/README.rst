@@ -90,6 +90,12 @@ Each run of the place-and-route flow that decided something has a record here, a
    * - top-p3
      - ``cdm_top``
      - The east units' control in compact boxes at mid height: global route overflow across the AXI gap, 668 east paths over 0.5 ns of buffers against 680, plan not kept
+   * - demod-s6 to demod-s8
+     - ``cdm_demod``
+     - The partition from the folded sources: clock slew at three pads, fixed by the ECO's moving and sizing of the pad, SIGNOFF PASS
+   * - top-r13
+     - ``cdm_top``
+     - The first top from the folded sources with the east column in lanes: two arm stages instead of five, partition pins at 2.08 to 2.12 ns, sign-off open on the reader's cross-band alignment paths (-0.378 ns)
    * - demod-s2, top-s1
      - both
      - Release 1.0: ``make signoff`` and ``make views`` from a clean checkout, SIGNOFF PASS at both levels and every project check passed (record ``release-1.0.rst``)

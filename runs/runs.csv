@@ -39,3 +39,7 @@ top-s4,cdm_top,sign-off (release),0.055,0.000,0.003,0,0,444283,release 1.2 from 
 top-p1,cdm_top,global route (failed),-0.018,-0.018,-0.056,595,,,east column units in lanes at 40% with the merger in a lane north of the packetizer; early partition abstract; timing at the tree stage on placement parasitics; GRT-0116 after 30 extra iterations between y = 1400 and 1600 um; free trial on the same abstract: 0 overflow and east path -0.580 ns
 top-p2,cdm_top,global route,0.228,0.000,-0.041,0,,,merger in the port lane; early partition abstract; timing after global routing on placement parasitics; worst path between east units +0.089 ns at the tree stage and +0.375 ns after global routing; 680 east paths with over 0.5 ns in buffers; plan kept
 top-p3,cdm_top,global route (failed),-0.018,-0.031,-0.090,4019,,,east units' control in boxes at mid height on the final partition abstract; timing at the tree stage on placement parasitics; routing stopped in its fifth pass of extra iterations with 4019 overflowed gcells (total overflow 9552) across the AXI gap; worst path between east units +0.051 ns; 668 east paths with over 0.5 ns in buffers against 680 for top-p2; plan not kept
+demod-s6,cdm_demod,sign-off,0.493,0.000,0.012,0,0,489230,partition rebuilt from the folded sources with release 1.1's scripts; sign-off open on clock slew at typical (166.94 ps on 3 pins behind a sg13g2_buf_2 pad) and the record
+demod-s7,cdm_demod,sign-off,0.491,0.000,0.012,0,0,489230,ECO moves the pad to the middle of its loads; 160.74 ps; sign-off open on clock slew and the record
+demod-s8,cdm_demod,sign-off,0.492,0.000,0.012,0,0,489280,ECO also sizes the pad up to sg13g2_buf_8; SIGNOFF PASS with --record; area is the standard cells'
+top-r13,cdm_top,sign-off (ECO),-0.378,-1.736,,0,0,,first full top from the folded sources with top-p2's lanes on the final partition abstract; 2 arm stages; partition pins 2.084 to 2.123 ns at slow; sign-off open on setup (cross-band alignment paths of the deskew reader) alone
