@@ -11,8 +11,10 @@ ECO_SCRIPT = $(PROJECT)/flow/scripts/eco.tcl
 ECO_PARASITICS = $(PROJECT)/build/eco/$(LEVEL)/signoff-$(FLOW_VARIANT)/parasitics
 
 # Endpoints below this hold slack (ns) get a delay cell, where their setup
-# slack at slow keeps at least ECO_SETUP_KEEP (ns) for it
-ECO_HOLD_MARGIN = 0.01
+# slack at slow keeps at least ECO_SETUP_KEEP (ns) for it. At the top, a
+# channelizer endpoint left alone at 0.01 ns read -0.004 ns at fast after
+# the ECO's rerouting (top-r14).
+ECO_HOLD_MARGIN = $(if $(filter cdm_top,$(LEVEL)),0.04,0.01)
 ECO_HOLD_CELL = sg13g2_dlygate4sd1_1
 # A miss deeper than ECO_HOLD_STEP (ns, about the short cell's delay at
 # fast) takes a chain of long delay cells instead, each good for about
