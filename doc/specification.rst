@@ -402,9 +402,9 @@ The top's tree balances its own registers and SRAMs to the partition pin latency
 
 The tree as built (release 1.1, run top-s2) follows this plan with three changes: the SW corner shares the west column's tap, the east branch leaves the trunk before the split through the channel between ``u_band0`` and ``u_band1``, and delay stages on the arms, not a shared segment, make up the difference between the partitions and the taps. The project's script places the trunk of ``sg13g2_buf_16``, 300 um apart, from the SW pin north in the west column to the split at the partitions' mean pin height, and equal arms through a sub-split between each pair to the four ``clk`` pins, with the same buffer and spacing on every arm. The top's registers hang on two taps, one for each column, and the stock tree builder, with its buffers 300 um apart and the clock's wires taken at Metal4's resistance and capacitance, makes only the local trees below them. The SW corner's registers join the west column's tap, since behind a tap of their own they needed 23 trim stages. The west tap is fed from the split. The east tap is fed from the trunk where it passes the channel between ``u_band0`` and ``u_band1``, about 0.5 ns from the pin at slow, along three rows at the middle of that channel that are kept for its buffers, and then north in the east column; from the split it was 1.7 mm away and came out last. No shared segment is built, since the two taps have no common path after the trunk.
 
-The local trees below the two taps took about 2.1 ns at slow in top-r11, as the columns are 2.4 mm tall and hold large gated branches, so even the earlier feed leaves the east column's registers a little after the partitions' registers. The script therefore delays all four arms alike by five ``sg13g2_buf_8`` stages at the split and trims the west tap by three. Each count is the mean of the slow and the fast shortfall, each in stages of that corner's delay (0.096 and 0.043 ns), so that a group balanced at slow is not left off at fast. At the tree stage the top's registers then lie 3.704 to 3.907 ns after the pin at slow and 1.610 to 1.788 ns at fast, against 3.784 and 1.722 ns for the partitions' registers, and 116 padding buffers bring the earliest to within 0.15 ns of the latest. The SRAMs hang on taps about 0.8 ns before the registers' mean. The post-route ECO's clock steps, which move a padding buffer that gives a clock pin too much slew and take a late clock gate's feed from ahead of delay buffers, found nothing to do on this tree.
+The local trees below the two taps are long, as the columns are 2.4 mm tall and hold large gated branches. The script delays all four arms alike until the later tap group meets the partitions' registers, and trims the earlier tap. Each count is the mean of the slow and the fast shortfall, each in stages of that corner's delay (0.096 and 0.043 ns), so that a group balanced at slow is not left off at fast. In releases 1.1 and 1.2 the east column's units were spread along the column, its group came last, and five ``sg13g2_buf_8`` stages went on each arm. With the east column's units in their lanes (release 2.0, run top-r14), the east group arrives at 2.947 ns at slow before trimming, 0.41 ns ahead of the partitions' registers, and the west column's group, at 3.643 ns, sets the arm delay: two stages on each arm and seven trim stages on the east tap. At the tree stage the top's registers then lie 3.484 to 3.701 ns after the pin at slow and 1.531 to 1.647 ns at fast, against 3.568 and 1.620 ns for the partitions' registers, and 111 padding buffers bring the earliest to within 0.15 ns of the latest. The SRAMs hang on taps about 0.8 ns before the registers' mean. The post-route ECO's clock steps, which move a padding buffer that gives a clock pin too much slew and take a late clock gate's feed from ahead of delay buffers, found nothing to do on this tree.
 
-In the release run the partitions' pins arrive at 2.363 to 2.423 ns at slow on sign-off's extraction, over the plan's 2.2 ns because of the five arm stages, and 1.026 to 1.051 ns at fast. The project's flat check measured 4.176 ns of insertion delay at slow, within the 5.1 ns limit, and 0.464 ns of skew over both levels (0.330 ns at typical, 0.282 ns at fast), within the 0.7 ns limit. Every port register's clock lies within 0.115 ns of the top's mean. The top's clock network draws 20.8 mW of the top's own 55.6 mW, and the whole block 196.7 mW.
+In release 2.0's candidate (runs top-r14 and top-s5) the partitions' pins arrive at 2.107 to 2.156 ns at slow on sign-off's extraction, within the plan's 2.2 ns, and 0.908 to 0.931 ns at fast. The project's flat check measured 3.967 ns of insertion delay at slow, within the 5.1 ns limit, and 0.571 ns of skew over both levels (0.395 ns at typical, 0.315 ns at fast), within the 0.7 ns limit. Every port register's clock lies within 0.157 ns of the top's mean. The top's clock network draws 20.0 mW of the top's own 55.8 mW, and the whole block 193.3 mW. In release 1.2, with five arm stages, the pins arrived at 2.363 to 2.423 ns, with 4.176 ns of insertion and 0.467 ns of skew at slow.
 
 Release 1.0 (run top-s1) used the stock tree builder from the ``clk`` pin instead, with the early registers delayed by 2,232 padding buffers and each partition pin behind a chain of ``sg13g2_buf_16``: 4.033 ns of insertion, 0.625 ns of skew, and 50.1 mW in the top's clock network of 228.3 mW in all. ``CLOCK_TRUNK=0`` still builds that tree. Two earlier trunk attempts (top-r10 and top-r11) fed the east column from the split and the SW corner from a tap of its own; the east column came out 0.9 ns late, eight stages went on each arm, and they missed hold at fast, then sign-off setup by 0.001 ns and the flat check by 0.013 ns. The third attempt is recorded in top-r12 and was rebuilt unchanged as release 1.1.
 

@@ -96,6 +96,12 @@ Each run of the place-and-route flow that decided something has a record here, a
    * - top-r13
      - ``cdm_top``
      - The first top from the folded sources with the east column in lanes: two arm stages instead of five, partition pins at 2.08 to 2.12 ns, sign-off open on the reader's cross-band alignment paths (-0.378 ns)
+   * - top-r14
+     - ``cdm_top``
+     - Setup repaired to a 0.4 ns margin and the ECO's hold to 0.04 ns: every sign-off check but the record passes; sample link setup +0.424 ns
+   * - demod-s9, top-s5
+     - both
+     - Release 2.0's candidate: ``make signoff`` from a clean checkout, SIGNOFF PASS at both levels, not released for its sample link setup margin (record ``release-2.0.rst``)
    * - demod-s2, top-s1
      - both
      - Release 1.0: ``make signoff`` and ``make views`` from a clean checkout, SIGNOFF PASS at both levels and every project check passed (record ``release-1.0.rst``)
@@ -135,7 +141,7 @@ The pictures are drawn by the flow's ``picture`` stage, which saves a database a
      - top-s2's placement and final ECO layout (release 1.1)
      - 1,171 x 1,741 pixels
    * - ``cdm_top_units_placed.png``
-     - top-p2's detailed placement with each top unit's cells in its own colour, drawn by ``scripts/unit_picture.py`` (``openroad -python -exit scripts/unit_picture.py DATABASE runs/cdm_top_units_placed.png``) rather than by the ``picture`` stage. Key from the bottom up: link and reset (white), channelizer (blue), configuration parser (cyan), BIST controller (violet), deskew reader (red), merger (orange), out buffer (green), packetizer (magenta), AXI stage (yellow), cells of no unit (grey); partitions and SRAMs as white outlines
+     - The detailed placement of top-r13 (also top-r14's and the release run's) on the final partition abstract, with each top unit's cells in its own colour, drawn by ``scripts/unit_picture.py`` (``openroad -python -exit scripts/unit_picture.py DATABASE runs/cdm_top_units_placed.png``) rather than by the ``picture`` stage. Key from the bottom up: link and reset (white), channelizer (blue), configuration parser (cyan), BIST controller (violet), deskew reader (red), merger (orange), out buffer (green), packetizer (magenta), AXI stage (yellow), cells of no unit (grey); partitions and SRAMs as white outlines
      - 1,066 x 1,641 pixels, at 2.0 um per pixel
    * - ``cdm_demod_deskew.png``, ``cdm_top_deskew.png``
      - The deskew ECO's final layouts of release 1.2 (``deskew`` variant, runs demod-s5 and top-s4), drawn from the development build's databases, which have the release run's SHA-256 (``runs/release-1.2.sha256``), with ``make -f flow/flow.mk picture LEVEL=LEVEL PICTURE_STAGE=deskew PICTURE_ODB=build/flow/LEVEL/results/ihp-sg13g2/LEVEL/deskew/6_final.odb`` (the partition's with ``PICTURE_RESOLUTION=1.0``). The ECO's 173 new cells are too few to see at this scale

@@ -43,3 +43,4 @@ demod-s6,cdm_demod,sign-off,0.493,0.000,0.012,0,0,489230,partition rebuilt from 
 demod-s7,cdm_demod,sign-off,0.491,0.000,0.012,0,0,489230,ECO moves the pad to the middle of its loads; 160.74 ps; sign-off open on clock slew and the record
 demod-s8,cdm_demod,sign-off,0.492,0.000,0.012,0,0,489280,ECO also sizes the pad up to sg13g2_buf_8; SIGNOFF PASS with --record; area is the standard cells'
 top-r13,cdm_top,sign-off (ECO),-0.378,-1.736,,0,0,,first full top from the folded sources with top-p2's lanes on the final partition abstract; 2 arm stages; partition pins 2.084 to 2.123 ns at slow; sign-off open on setup (cross-band alignment paths of the deskew reader) alone
+top-r14,cdm_top,sign-off (ECO),0.048,0.000,0.031,0,0,436030,setup repaired to a 0.4 ns margin after the tree and after global routing; ECO hold margin 0.04 ns at the top after one endpoint read -0.004 ns at 0.01 ns; sign-off passes every check but the record; sample link +0.424 ns setup at slow

@@ -118,4 +118,4 @@ By unit pair at the tree stage, with paths counted by endpoint:
 
 The plan is kept: global routing has no overflow, every east path has positive slack at the tree stage and after global routing, and the out buffer to packetizer path has lost half its buffer delay. The target of at most 0.5 ns of wire buffers on every path between two east units is not met. Most of the buffer delay is in the trees of control nets that reach every register of a unit spread over a lane 1 to 2.7 mm long: ``flush`` and ``discard`` from the reader to the out buffer's queue and pointers and to the packetizer, ``out_ready`` from the AXI stage to the packetizer, and the status bits of ``u_band0`` and ``u_band3`` (``fifo_ovf_q``, ``rd_mark_q``, ``frame_lock``), whose receive registers stand 1.0 to 1.4 mm from the out buffer's control. A shorter lane for the packetizer and the out buffer's queue, or a register stage on these control nets, would be the next step; neither was tried.
 
-Not run: detailed routing, extraction and sign-off. The partition's abstract is the early one, so the paths at the partitions' pins are not judged here. The picture ``cdm_top_units_placed.png`` shows this run's detailed placement, drawn by ``scripts/unit_picture.py``.
+Not run: detailed routing, extraction and sign-off. The partition's abstract is the early one, so the paths at the partitions' pins are not judged here. This run's detailed placement was drawn by ``scripts/unit_picture.py`` into ``cdm_top_units_placed.png``, which now shows top-r13's placement on the final partition abstract.

@@ -1,0 +1,147 @@
+Release 2.0 candidate (demod-s9 and top-s5)
+===========================================
+
+Release 2.0 re-implements both levels from the sources with the deskew change folded in, instead of carrying the change into release 1.1's layouts as release 1.2 did. The partition is built with release 1.1's scripts and settings, and its post-route ECO now also moves and sizes up a weak clock pad (demod-s6 to demod-s8). The top is built with the east column's units in lanes along the data flow (specification, East column; runs top-p1 to top-p3), with setup repaired to a 0.4 ns margin after the tree and after global routing (top-r13, top-r14) and hold to 0.04 ns in its post-route ECO. The placed trunk, the sample link's delay line and the post-route ECO stages are kept.
+
+The candidate is not released. It signs off at both levels and passes every project check, but its sample link keeps +0.424 ns of setup at slow, below the 0.5 ns that releases 1.1 and 1.2 kept, so it loses a figure that release 1.2 passed.
+
+Release run
+-----------
+
+The run took a clean checkout of commit c57b649 into a folder of its own, with ``build/`` linked to an empty folder and a copy of the locked limits beside the checkout, and ran ``make signoff SIGNOFF_ARGS=--record`` on 8 threads from 22:51 (RUN_END). At 23:22, while the top was in its floorplan stage, the checkout was moved to commit 701d6cf, whose only change to the build is the top's ECO hold margin in ``flow/eco.mk`` (``git diff c57b649 701d6cf`` touches no other file). Every stage that had run by then (the partition to GDS, its ECO and views, the top's synthesis and floorplan) reads the partition's value of that setting, which the change keeps, so the run is the one that a clean checkout of 701d6cf gives. RUN_RESULT
+
+Sign-off
+--------
+
+::
+
+SIGNOFF_LINES
+
+``--record`` wrote both levels' figures to ``runs/signoff.csv``, so the ``record`` check is not applicable in this run. The development builds of the same commit gave the same figures (demod-s8 and top-r14 with the ECO's 0.04 ns hold margin).
+
+Release 1.2 against 2.0
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (demod-s5, top-s4)
+     - Release 2.0 candidate (demod-s9, top-s5)
+   * - Partition: worst setup / hold, every mode
+     - +0.186 ns at slow / +0.017 ns at fast
+     - +0.492 ns at slow / +0.012 ns at fast
+   * - Top: worst setup / hold, every mode
+     - +0.055 ns at slow / +0.003 ns at fast
+     - +0.048 ns at slow / +0.031 ns at fast
+   * - Top: hold at typical / slow
+     - +0.110 / +0.200 ns
+     - +0.085 / +0.141 ns
+   * - Partitions' ``clk`` pins at slow (plan: 2.2 ns)
+     - 2.363 to 2.423 ns, five arm stages
+     - 2.107 to 2.156 ns, two arm stages
+   * - Flat insertion delay, slow / typical / fast
+     - 4.176 / 2.665 / 1.841 ns
+     - 3.967 / 2.533 / 1.740 ns
+   * - Flat skew over both levels' flops, slow / typical / fast
+     - 0.467 / 0.330 / 0.282 ns
+     - 0.571 / 0.395 / 0.315 ns
+   * - Port registers' clock, largest offset from the mean
+     - 0.117 ns
+     - 0.157 ns
+   * - Sample link, worst of 26 inputs: setup at slow / hold at fast
+     - +0.809 / +0.508 ns
+     - +0.424 / +0.624 ns
+   * - Clock network of the top (``scripts/clock_census.py``)
+     - 20.83 mW
+     - 20.02 mW (742 tree, 111 padding, 28 trunk and arm, 7 trim, 13 route and tap buffers)
+   * - Power, partition / block
+     - 35.34 / 196.94 mW
+     - 34.36 / 193.27 mW
+   * - Standard cell area, partition / top
+     - 492,798 / 444,283 um2
+     - 489,280 / 436,030 um2
+   * - Wire length, partition / top
+     - 1.181 / 1.999 m
+     - 1.110 / 1.972 m
+   * - Static IR drop, VDD, partition / top
+     - 0.069% / 0.125%
+     - 0.103% / 0.144%
+   * - Clock slew at typical, partition / top
+     - 112.9 / 94.2 ps
+     - 107.9 / 56.6 ps
+   * - Cells after synthesis, partition / top
+     - 32,305 / 15,819 (the patched copy's)
+     - 32,305 / 15,819
+   * - Sign-off
+     - SIGNOFF PASS at both levels (ECO configurations)
+     - SIGNOFF PASS at both levels
+
+Targets of this release
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (release 2.0's own, not a locked limit)
+     - Result
+   * - Top setup at slow, every mode, at least +0.15 ns
+     - missed: +0.048 ns (``u_channelizer.branch_i[3]`` to ``even_diff_i[22]``), after two attempts (top-r13, top-r14)
+   * - Hold non-negative at slow, typical and fast
+     - met: +0.141, +0.085 and +0.031 ns at the top, +0.130, +0.074 and +0.012 ns in the partition
+   * - Partition setup at least +0.15 ns
+     - met: +0.492 ns
+   * - No path between two east-column units with more than 0.5 ns in buffer stages, by the top's worst five setup paths
+     - missed at sign-off: one of the five (``u_deskew_reader.ovf_armed`` to ``rd_ptr[1]``, 1.52 ns); at global routing none of five, against four in release 1.2's plan (see below)
+   * - Partitions' ``clk`` pins no later than 2.42 ns at slow, and near 2.2 ns
+     - met: 2.107 to 2.156 ns. The west column's tap group, at 3.643 ns before trimming against 3.361 ns for the partitions' registers, sets the two arm stages
+   * - Top clock network at most 25 mW, block at most 200 mW
+     - met: 20.02 and 193.27 mW
+   * - Sample link at least 0.5 ns of setup at slow and of hold at fast
+     - missed on setup: +0.424 ns; hold +0.624 ns
+   * - Global route with no overflow
+     - met (top-r14 and the release run)
+   * - Everything that release 1.2 passed
+     - all but the sample link's setup margin: SIGNOFF PASS at both levels, flat setup and hold in every mode at three corners, insertion at most 5.1 ns and skew at most 0.7 ns, port registers within 300 ps, scan shift and BIST on both final netlists, floorplan check, strict antenna deck, outline and channels unchanged
+
+Worst setup paths of the top
+----------------------------
+
+Release 1.2's sign-off reports one path a mode and corner. Its worst, ``u_out_buffer.held[3]`` to ``u_packetizer.words_left[3]`` at +0.055 ns, spends about 3 ns in two chains of buffers (``runs/top-s2-paths.txt``, the same path in top-s4). On the folded sources with release 1.2's plan and the same partition abstract, global routing gave these five (``make -f flow/flow.mk worst-paths``)::
+
+    rank    slack  buffers stages  from             to               start -> end
+       1   -0.377    2.210     10  u_deskew_reader  u_out_buffer     u_deskew_reader.fifo_ovf_q[3]$_DFF_PN0_ -> u_out_buffer.held[6]$_DFF_PN0_
+       2   -0.342    1.423      5  u_deskew_reader  u_out_buffer     u_deskew_reader.fifo_ovf_q[3]$_DFF_PN0_ -> u_out_buffer.held[4]$_DFF_PN0_
+       3   -0.216    1.960      8  u_deskew_reader  u_out_buffer     u_deskew_reader.fifo_ovf_q[3]$_DFF_PN0_ -> u_out_buffer.held[8]$_DFF_PN0_
+       4   -0.210    1.654      6  u_deskew_reader  u_out_buffer     u_deskew_reader.fifo_ovf_q[3]$_DFF_PN0_ -> u_out_buffer.held[5]$_DFF_PN0_
+       5    0.039    1.580      5  -                u_axis_out       m_axis_tready -> u_axis_out.skid_data[2]$_DFFE_PN0P_
+
+With the lanes (top-r14), at global routing::
+
+    rank    slack  buffers stages  from             to               start -> end
+       1    0.258    0.858      3  -                u_axis_out       m_axis_tready -> u_axis_out.skid_data[4]$_DFFE_PN0P_
+       2    0.262    0.858      3  -                u_axis_out       m_axis_tready -> u_axis_out.skid_data[2]$_DFFE_PN0P_
+       3    0.266    0.858      3  -                u_axis_out       m_axis_tready -> u_axis_out.skid_data[7]$_DFFE_PN0P_
+       4    0.269    0.858      3  -                u_axis_out       m_axis_tready -> u_axis_out.skid_data[1]$_DFFE_PN0P_
+       5    0.270    0.858      3  -                u_axis_out       m_axis_tready -> u_axis_out.skid_data[0]$_DFFE_PN0P_
+
+And on the release run's final database with sign-off's parasitics, at slow::
+
+WORST_FINAL
+
+The "buffers" column sums the delay of every ``sg13g2_buf_*`` stage on the path with the wire that it drives, synthesis and fanout buffers included.
+
+Project's checks
+----------------
+
+PROJECT_CHECKS
+
+Pictures
+--------
+
+``runs/cdm_top_units_placed.png`` shows the top's detailed placement (top-r13, the same placement as top-r14 and the release run) with each unit's cells in its own colour (``scripts/unit_picture.py``; key in ``runs/README.rst``).
+
+Not done
+--------
+
+The hand-off views were written by the run into ``build/views``, but the hand-off page, its budget tables, the scan-chain and BIST maps and the flat timing note in ``doc/`` stay release 1.2's, since the candidate is not released. CI was not part of the run.

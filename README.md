@@ -6,13 +6,14 @@ Aalborg-CDM is the four-band channelizer and demodulator of a split-band ground 
 
 **Release 1.2, commit be78a73: the deskew ECO on release 1.1's layouts, both levels signed off.** The usable skew between the bands goes from 507 words (473 us) to the plan's 510 words (476.5 us). In release 1.2 the change was a patch to release 1.1's RTL and benches, carried into release 1.1's final databases by a scripted functional ECO (flow variant `deskew`): 79 cells added and 71 removed in the partition, 94 added and 162 removed at the top, no start cell moved. A clean checkout of commit be78a73 ran `make -k signoff` (record `runs/release-1.2.rst`), which rebuilt release 1.1 with release 1.1's database SHA-256 and signed it off, then ran the ECO and gave SIGNOFF PASS for the partition's ECO configuration (run demod-s5) and the top's (run top-s4), with `equiv` against the patched RTL's synthesis and `frozen` against release 1.1's databases, and the project's own checks passed on the ECO layouts: the scan shift and memory BIST on both levels' final netlists, the four-state reset check, the long deskew runs, the flat timing check in every mode at slow, typical and fast with its insertion delay and skew, the top's floorplan check, the strict antenna deck on the top's merged GDS and the hand-off views. Release 1.1 used the same RTL less the patch and stays as recorded, and release 1.0 used the stock clock tree. Open items are listed under Closed and open.
 
-The main branch holds the sources with the change folded in: release 1.2's patches are applied to `rtl/`, `tb/`, `model/` and `tests/`, and the patch files, the ECO's targets and its sign-off configurations are no longer in the tree. This is the start of release 2.0, which re-implements both levels from these sources with the normal flow and its post-route timing ECO, without a functional ECO. Release 2.0 has not been built or signed off yet, so release 1.2 is the current release and every figure below is release 1.2's.
+The main branch holds release 2.0's candidate, which is not released. It re-implements both levels from the sources with the deskew change folded in (release 1.2's patches applied to `rtl/`, `tb/`, `model/` and `tests/`), with the top's east column placed in lanes along its data flow (specification, East column) and the normal flow with its post-route timing ECO. A clean checkout ran `make signoff` (record `runs/release-2.0.rst`): SIGNOFF PASS at both levels (runs demod-s9 and top-s5) and every project check passed. It is held back because it loses one figure that release 1.2 passed: the sample link keeps only +0.424 ns of setup at slow against the 0.5 ns target that releases 1.1 and 1.2 met (+0.809 ns). Its top setup margin of +0.048 ns also misses the +0.15 ns set for it. Release 1.2 therefore stays the current release, and the table below gives its figures, with release 2.0's candidate figures in the record and under Closed and open.
 
 | Release | Commit | Runs | Record |
 |---|---|---|---|
 | 1.0 | 779058a | demod-s2, top-s1 | `runs/release-1.0.rst` |
 | 1.1 | 208ce59 | demod-s3, top-s2 | `runs/release-1.1.rst` |
 | 1.2 | be78a73 | demod-s5, top-s4 | `runs/release-1.2.rst` |
+| 2.0 candidate, not released | 701d6cf | demod-s9, top-s5 | `runs/release-2.0.rst` |
 
 To rebuild a release, check out its commit into a folder of its own, link its `build/` to an empty folder and run `make -k signoff` there, followed at release 1.0 by `make views`. Each commit carries its own flow, configurations and checks. Release 1.2's run took 2 hours 45 minutes here on 8 threads.
 
@@ -56,11 +57,14 @@ Figures come from the release run of release 1.2 at commit be78a73 (record `runs
 
 ## Closed and open
 
-Closed: the specification, interface and review table, with rows C0 to C4 on the sample link and the clock structure; bit-exact models of every unit and the cycle-exact top model for the loop telemetry; the RTL of both levels, frozen since commit d675ba7; the level testbenches, which kill 30 of 30 mutants at the partition and 29 of 30 at the top; constraints for the three modes at both levels, with the sample link counted from the `clk` pin; the sample link's delay line; the flow to GDS at both levels with their post-route ECOs; the plan's placed clock trunk, the default tree since release 1.1 after three attempts (top-r10, top-r11, top-r12), with the top's clock network at 20.8 mW; registers brought back to their logic at placement, which took release 1.0's worst setup path from +0.114 to +0.711 ns; SIGNOFF PASS at both levels from a clean checkout (releases 1.0, 1.1 and 1.2); the deskew reach of 510 words (476.5 us) as a functional ECO on release 1.1's layouts (release 1.2), its first read after alignment carried in at the top as three hand-written gates (`eco/cdm_top.targets` of commit be78a73) that sign-off's `equiv` and `rtl` prove against the patched synthesis and RTL, an independent review of the change (design review rows D1 to D3), and bench cases written from the specification apart from the change; flat setup and hold across both levels in every mode at slow, typical and fast, with the insertion delay and skew limits; the scan shift and BIST checks on both levels' final netlists; the four-state reset check; the stricter antenna deck on the top's merged GDS; the hand-off views, budget tables, scan-chain and BIST maps and the flat timing note; CI; the change folded into main's sources, which pass the lock check.
+Closed: the specification, interface and review table, with rows C0 to C4 on the sample link and the clock structure; bit-exact models of every unit and the cycle-exact top model for the loop telemetry; the RTL of both levels, frozen since commit d675ba7; the level testbenches, which kill 30 of 30 mutants at the partition and 29 of 30 at the top; constraints for the three modes at both levels, with the sample link counted from the `clk` pin; the sample link's delay line; the flow to GDS at both levels with their post-route ECOs; the plan's placed clock trunk, the default tree since release 1.1 after three attempts (top-r10, top-r11, top-r12), with the top's clock network at 20.8 mW; registers brought back to their logic at placement, which took release 1.0's worst setup path from +0.114 to +0.711 ns; SIGNOFF PASS at both levels from a clean checkout (releases 1.0, 1.1 and 1.2); the deskew reach of 510 words (476.5 us) as a functional ECO on release 1.1's layouts (release 1.2), its first read after alignment carried in at the top as three hand-written gates (`eco/cdm_top.targets` of commit be78a73) that sign-off's `equiv` and `rtl` prove against the patched synthesis and RTL, an independent review of the change (design review rows D1 to D3), and bench cases written from the specification apart from the change; flat setup and hold across both levels in every mode at slow, typical and fast, with the insertion delay and skew limits; the scan shift and BIST checks on both levels' final netlists; the four-state reset check; the stricter antenna deck on the top's merged GDS; the hand-off views, budget tables, scan-chain and BIST maps and the flat timing note; CI; the change folded into main's sources, which pass the lock check; the top's east column planned in lanes along its data flow (specification, East column), with an independent review of the plan (design review rows E1 to E6 closed) and three recorded placement attempts (top-p1 to top-p3); release 2.0's candidate from a clean checkout with SIGNOFF PASS at both levels, the partitions' `clk` pins at 2.107 to 2.156 ns at slow (release 1.2: up to 2.423 ns), two arm stages instead of five, the top's clock network at 20.0 mW and the block at 193.3 mW.
 
 Open:
 
-- Release 2.0: main's folded sources have not yet been taken through `make -k signoff`, so neither level has a layout, sign-off verdict or hand-off view of its own.
+- Release 2.0's candidate (commit 701d6cf, runs demod-s9 and top-s5) is not released, since its sample link keeps +0.424 ns of setup at slow, below the 0.5 ns that releases 1.1 and 1.2 kept. The delay line was sized at the tree stage for +0.817 ns of setup and +0.636 ns of hold, and on sign-off's extraction its nine long cells take 0.65 to 0.74 ns each at slow on the falling edge, against the 0.631 ns a cell of the trial on placement parasitics. One trim cell less on each input would give about +0.71 ns of setup and +0.54 ns of hold, and sizing the line from the slower edge would avoid the shortfall. Neither was tried (`runs/top-r14.rst`).
+- Release 2.0's own target of +0.15 ns of top setup is missed: +0.048 ns at slow, on `u_channelizer.branch_i[3]` to `u_channelizer.even_diff_i[22]` in the west column, with the deskew reader's cross-band paths next at +0.086 ns. Two attempts were made, setup repair without a margin (top-r13, -0.378 ns) and with 0.4 ns (top-r14), not the three that a miss needs before it is listed as final.
+- Release 2.0's own target of no path between two east-column units with more than 0.5 ns in buffer stages is missed. At global routing none of the top's five worst paths runs between east units (four of five in release 1.2's plan on the same sources), but on sign-off's parasitics the second worst, `u_deskew_reader.ovf_armed` to `rd_ptr[1]` at +0.086 ns, has 1.52 ns in buffers, and 680 paths between east units have more than 0.5 ns at the tree stage. Three plans were tried (top-p1, top-p2 and top-p3), and top-p2's lanes were kept. Most of the buffer delay lies in the fanout trees of control nets that reach whole lanes 1 to 2.7 mm long and in the cross-band logic between the bands' port registers.
+- E7 of the design review: the east clock branch's channel height is a setting, not found from the partitions.
 - D2 of the design review: a restart notice that reaches the reader in the cycle in which it aligns is reported as a frame lock loss (cause 1) instead of a restart (cause 0). It is present in release 1.1 too, and release 1.2 does not fix it, since the fix would change the alignment logic of the released layout for a report of the cause alone (no word of the restarted band is merged).
 - Release 1.2's ECO logic has no slack figure of sign-off's own: sign-off reports each mode and corner's worst path, which lies outside it (+0.055 ns at the top), and the flow's extraction gives the new first-read path at the top 0.497 ns of setup at slow. The sign-off record rows of both ECO configurations were written by `--record` on the development build, whose final databases have the release run's SHA-256.
 - One top mutant survives: `u_band0.u_sync.count` never reset. It is equivalent, since the count is loaded on the only exit from the search state before it is read.
@@ -80,7 +84,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, 
 
 | Target | What it does |
 |---|---|
-| `make -k signoff` | Release 2.0: both levels from a clean build to GDS with their post-route ECOs and the partition's views, `signoff` on `signoff/LEVEL.toml` at both levels, the scan shift and BIST checks on both levels' final netlists, the four-state reset check, the long deskew runs, flat timing, the top's floorplan check, the strict antenna deck on the top's merged GDS and the hand-off views. It has not been run on main yet |
+| `make -k signoff` | Release 2.0: both levels from a clean build to GDS with their post-route ECOs and the partition's views, `signoff` on `signoff/LEVEL.toml` at both levels, the scan shift and BIST checks on both levels' final netlists, the four-state reset check, the long deskew runs, flat timing, the top's floorplan check, the strict antenna deck on the top's merged GDS and the hand-off views. `SIGNOFF_ARGS=--record` renews the sign-off record from that run. Release 2.0's candidate ran it from a clean checkout of commit 701d6cf |
 | `make views` | Hand-off views of both levels into `build/views/LEVEL/` (see the hand-off page in `doc/`) |
 | `make flat` | Flat timing of both levels from their sign-off outputs in every mode at slow, typical and fast, insertion delay and skew, and the worst paths across the boundary |
 | `make flat-note RUN=NAME` | The flat timing note in `doc/` from the last flat run |
