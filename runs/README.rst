@@ -99,6 +99,9 @@ Each run of the place-and-route flow that decided something has a record here, a
    * - top-r14
      - ``cdm_top``
      - Setup repaired to a 0.4 ns margin and the ECO's hold to 0.04 ns: every sign-off check but the record passes; sample link setup +0.424 ns
+   * - top-r15
+     - ``cdm_top``
+     - A setup allowance on the sample link's delay line: the link's margins recovered, but the reader's cross-band paths missed setup by 0.158 ns, so the allowance stays at 0
    * - demod-s9, top-s5
      - both
      - Release 2.0's candidate: ``make signoff`` from a clean checkout, SIGNOFF PASS at both levels, not released for its sample link setup margin (record ``release-2.0.rst``)

@@ -8,16 +8,19 @@ The candidate is not released. It signs off at both levels and passes every proj
 Release run
 -----------
 
-The run took a clean checkout of commit c57b649 into a folder of its own, with ``build/`` linked to an empty folder and a copy of the locked limits beside the checkout, and ran ``make signoff SIGNOFF_ARGS=--record`` on 8 threads from 22:51 (RUN_END). At 23:22, while the top was in its floorplan stage, the checkout was moved to commit 701d6cf, whose only change to the build is the top's ECO hold margin in ``flow/eco.mk`` (``git diff c57b649 701d6cf`` touches no other file). Every stage that had run by then (the partition to GDS, its ECO and views, the top's synthesis and floorplan) reads the partition's value of that setting, which the change keeps, so the run is the one that a clean checkout of 701d6cf gives. RUN_RESULT
+The run took a clean checkout of commit c57b649 into a folder of its own, with ``build/`` linked to an empty folder and the locked limits beside the checkout, and ran ``make signoff SIGNOFF_ARGS=--record`` on 8 threads from 22:51 to 00:54 (2 hours 3 minutes). At 23:22, while the top was in its floorplan stage, the checkout was moved to commit 701d6cf, whose only change to the build is the top's ECO hold margin in ``flow/eco.mk`` (``git diff c57b649 701d6cf`` touches no other file). Every stage that had run by then (the partition to GDS, its ECO and views, the top's synthesis and floorplan) reads the partition's value of that setting, which the change keeps, so the run is the one that a clean checkout of 701d6cf gives. The run ended with exit code 0.
 
 Sign-off
 --------
 
 ::
 
-SIGNOFF_LINES
+    figures: bench_bist_cycles=2575 synth_cells=32305 die_area_um2=1.1572e+06 core_area_um2=1.0817e+06 cell_area_um2=4.8928e+05 wire_length_um=1.1095e+06 power_mw=34.362 period_ns=7.3 setup_slack_ns=0.49216 hold_slack_ns=0.01206 timed_endpoints=28330 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS cdm_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    figures: bench_clocks_per_byte=8 bench_bist_cycles=2586 synth_cells=15819 die_area_um2=6.9872e+06 core_area_um2=6.8849e+06 cell_area_um2=4.3603e+05 wire_length_um=1.9717e+06 power_mw=193.27 period_ns=7.3 setup_slack_ns=0.048495 hold_slack_ns=0.031136 timed_endpoints=29185 exceptions=10 excepted_endpoints=16 max_delays_ns=7.3
+    SIGNOFF PASS cdm_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-``--record`` wrote both levels' figures to ``runs/signoff.csv``, so the ``record`` check is not applicable in this run. The development builds of the same commit gave the same figures (demod-s8 and top-r14 with the ECO's 0.04 ns hold margin).
+``--record`` wrote both levels' figures to ``runs/signoff.csv``, so the ``record`` check is not applicable in this run. Both final databases have the SHA-256 in ``runs/release-2.0.sha256``, the same as the development builds' (demod-s8, and top-r14 with the ECO's 0.04 ns hold margin).
 
 Release 1.2 against 2.0
 -----------------------
@@ -98,7 +101,7 @@ Targets of this release
    * - Top clock network at most 25 mW, block at most 200 mW
      - met: 20.02 and 193.27 mW
    * - Sample link at least 0.5 ns of setup at slow and of hold at fast
-     - missed on setup: +0.424 ns; hold +0.624 ns
+     - missed on setup: +0.424 ns; hold +0.624 ns. The routed delay line runs 0.39 ns slower at slow than its estimate (top-r14); a setup allowance in its sizing recovered the margin but cost the reader's cross-band paths their setup (top-r15)
    * - Global route with no overflow
      - met (top-r14 and the release run)
    * - Everything that release 1.2 passed
@@ -127,14 +130,81 @@ With the lanes (top-r14), at global routing::
 
 And on the release run's final database with sign-off's parasitics, at slow::
 
-WORST_FINAL
+    rank    slack  buffers stages  from             to               start -> end
+       1    0.049    0.286      2  u_channelizer    u_channelizer    u_channelizer.branch_i[3]$_DFF_PN0_ -> u_channelizer.even_diff_i[22]$_DFF_PN0_
+       2    0.086    1.520      2  u_deskew_reader  u_deskew_reader  u_deskew_reader.ovf_armed$_DFFE_PN0P_ -> u_deskew_reader.rd_ptr[1]$_DFFE_PN0P_
+       3    0.103    0.286      2  u_channelizer    u_channelizer    u_channelizer.branch_i[3]$_DFF_PN0_ -> u_channelizer.even_diff_i[21]$_DFF_PN0_
+       4    0.121    0.286      2  u_channelizer    u_channelizer    u_channelizer.branch_i[3]$_DFF_PN0_ -> u_channelizer.even_diff_i[23]$_DFF_PN0_
+       5    0.153    3.589     10  u_bist_ctrl      u_deskew_reader  u_bist_ctrl.state[1]$_DFFE_PN0P_ -> u_deskew_reader.rd_ptr[14]$_DFFE_PN0P_
 
 The "buffers" column sums the delay of every ``sg13g2_buf_*`` stage on the path with the wire that it drives, synthesis and fanout buffers included.
 
 Project's checks
 ----------------
 
-PROJECT_CHECKS
+In the release run, on both levels' final layouts (variant ``eco``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``tests/netlist/scan_shift.py cdm_demod``
+     - 9 passed, 0 failed (chains of 753 and 754)
+   * - ``tests/netlist/scan_shift.py cdm_top``
+     - 25 passed, 0 failed (four top chains of 854, sixteen band chains)
+   * - ``tests/netlist/bist_netlist.py cdm_demod``
+     - 4 passed, 0 failed, ``bist_done`` at P+2575
+   * - ``tests/netlist/bist_netlist.py cdm_top``
+     - 4 passed, 0 failed, ``bist_done`` at P+2584
+   * - ``tests/reset_x/run.py``
+     - 1 passed, 0 failed
+   * - ``tests/long/run_long.py``
+     - 10 passed, 0 failed, 0 listed misses (``skew_476us``, ``skew_473us``, ``reach_476p544us``, ``realign_470us``, ``stall_476p544us``, ``edge_477p45us`` to ``edge_477p47us``, ``past_477p5us``, ``past_480us``)
+   * - ``scripts/flat_timing.py``
+     - PASS (``flat_timing`` and ``flat_clock_tree``), figures below, equal to the development build's
+   * - ``scripts/check_floorplan.py`` on the top's final layout
+     - FLOORPLAN CHECK PASSED (chains of 854, kept rows with 5 east clock branch cells and no other)
+   * - ``make antenna LEVEL=cdm_top`` (stricter deck, merged GDS)
+     - PASS: 2 antennas between 200 and 220 (209.5 and 202.0, on pin nets of the lower output-buffer SRAM, as in releases 1.1 and 1.2), none over 220; the deck took 814 s
+   * - ``make views``
+     - every view of both levels in ``build/views``
+   * - ``scripts/port_registers.py`` (a report, on the development build's sign-off output of the same databases)
+     - port registers within 0.157 ns of the mean at slow, partitions' pins at 2.107 to 2.156 ns at slow and 0.908 to 0.931 ns at fast
+   * - ``scripts/clock_census.py`` (a report, as above)
+     - clock network 20.023 mW of the top's 55.816 mW
+
+The flat check's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slow
+     - typical
+     - fast
+   * - Setup WNS, every mode
+     - +0.048 ns
+     - +1.498 ns
+     - +2.221 ns
+   * - Hold WNS, every mode
+     - +0.141 ns
+     - +0.085 ns
+     - +0.027 ns
+   * - Insertion delay over both levels
+     - 3.967 ns
+     - 2.533 ns
+     - 1.740 ns
+   * - Skew over both levels' flops
+     - 0.571 ns
+     - 0.395 ns
+     - 0.315 ns
+   * - Sample link, worst of 26 inputs, setup / hold
+     - +0.424 / +1.736 ns
+     - +1.958 / +1.006 ns
+     - +2.805 / +0.624 ns
+
+TNS is 0 everywhere.
 
 Pictures
 --------

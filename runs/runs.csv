@@ -44,3 +44,6 @@ demod-s7,cdm_demod,sign-off,0.491,0.000,0.012,0,0,489230,ECO moves the pad to th
 demod-s8,cdm_demod,sign-off,0.492,0.000,0.012,0,0,489280,ECO also sizes the pad up to sg13g2_buf_8; SIGNOFF PASS with --record; area is the standard cells'
 top-r13,cdm_top,sign-off (ECO),-0.378,-1.736,,0,0,,first full top from the folded sources with top-p2's lanes on the final partition abstract; 2 arm stages; partition pins 2.084 to 2.123 ns at slow; sign-off open on setup (cross-band alignment paths of the deskew reader) alone
 top-r14,cdm_top,sign-off (ECO),0.048,0.000,0.031,0,0,436030,setup repaired to a 0.4 ns margin after the tree and after global routing; ECO hold margin 0.04 ns at the top after one endpoint read -0.004 ns at 0.01 ns; sign-off passes every check but the record; sample link +0.424 ns setup at slow
+demod-s9,cdm_demod,sign-off (release),0.492,0.000,0.012,0,0,489280,release 2.0 candidate from a clean checkout (c57b649 moved to 701d6cf before the top's ECO); SIGNOFF PASS with --record; figures equal demod-s8's; area is the standard cells'
+top-s5,cdm_top,sign-off (release),0.048,0.000,0.031,0,0,436030,release 2.0 candidate from a clean checkout; east column in lanes; SIGNOFF PASS with --record; final database equal to top-r14's; not released: sample link setup +0.424 ns at slow against the 0.5 ns of releases 1.1 and 1.2
+top-r15,cdm_top,sign-off (ECO),-0.158,-0.232,,0,0,,top-r14 with SAMPLE_SETUP_ALLOWANCE=0.39: worst sample inputs +0.984 ns setup and +0.588 ns hold; sign-off open on the reader's cross-band setup (ovf_armed to rd_ptr[1]); allowance kept at 0

@@ -131,12 +131,15 @@ puts [format "Sample delay: %d long cells, setup %.3f ns at slow, hold %.3f ns a
   $trial $setup_trial $hold_trial $long_slow $long_fast]
 
 # Choose the chain that leaves the larger of the two smaller margins. A trim
-# cell is taken as SAMPLE_TRIM_RATIO of a long cell at both corners.
+# cell is taken as SAMPLE_TRIM_RATIO of a long cell at both corners. Setup
+# keeps SAMPLE_SETUP_ALLOWANCE (ns) more, since the routed chain runs slower
+# at slow than the trial on placement parasitics.
+set allowance $::env(SAMPLE_SETUP_ALLOWANCE)
 set best {}
 for {set count 0} {$count <= 2 * $trial + 4} {incr count} {
   for {set trims 0} {$trims <= 4} {incr trims} {
     set cells [expr {$count + $trim_ratio * $trims}]
-    set margin [expr {min($setup_bare - $cells * $long_slow, $hold_bare + $cells * $long_fast)}]
+    set margin [expr {min($setup_bare - $allowance - $cells * $long_slow, $hold_bare + $cells * $long_fast)}]
     if {![llength $best] || $margin > [lindex $best 0]} {
       set best [list $margin $count $trims]
     }

@@ -15,7 +15,7 @@ The main branch holds release 2.0's candidate, which is not released. It re-impl
 | 1.2 | be78a73 | demod-s5, top-s4 | `runs/release-1.2.rst` |
 | 2.0 candidate, not released | 701d6cf | demod-s9, top-s5 | `runs/release-2.0.rst` |
 
-To rebuild a release, check out its commit into a folder of its own, link its `build/` to an empty folder and run `make -k signoff` there, followed at release 1.0 by `make views`. Each commit carries its own flow, configurations and checks. Release 1.2's run took 2 hours 45 minutes here on 8 threads.
+To rebuild a release, check out its commit into a folder of its own, link its `build/` to an empty folder and run `make -k signoff` there, followed at release 1.0 by `make views`. Each commit carries its own flow, configurations and checks. Release 1.2's run took 2 hours 45 minutes here on 8 threads, and release 2.0's candidate run 2 hours 3 minutes. `make signoff SIGNOFF_ARGS=--record` renews the sign-off record from such a run.
 
 ## Targets and results
 
@@ -53,7 +53,7 @@ Figures come from the release run of release 1.2 at commit be78a73 (record `runs
 | Channels between partitions | at most 50 um | 49.14 um | flow configuration |
 | Mutants | 26 of 30, and 14 of 20 in control | partition 30 and 20, top 29 and 20 (the survivor is equivalent) | sign-off, demod-s5 and top-s4 |
 | Coverage | 90% of lines and branches | partition 99.1% and 97.1% (98.9% and 96.8%), top 99.4% and 97.8% | sign-off, demod-s5 and top-s4 |
-| CI | 20 minutes (aim) | 10 min 7 s, 17 passed and 0 failed, on a fresh clone of commit 666bd03 with an empty HOME, the deskew ECO's function checks and long runs included (release 1.1: 3 min 39 s, 13 passed) | `.ci/run` on a fresh clone |
+| CI | 20 minutes (aim) | 19 min 53 s, 14 passed and 0 failed, on a fresh clone of commit 2b299bf (main with release 2.0's candidate) with an empty HOME and `CI_CORES=4` beside the release run; the long deskew runs now run on main's sources (release 1.2: 10 min 7 s, 17 passed, on all cores) | `.ci/run` on a fresh clone |
 
 ## Closed and open
 
@@ -61,7 +61,7 @@ Closed: the specification, interface and review table, with rows C0 to C4 on the
 
 Open:
 
-- Release 2.0's candidate (commit 701d6cf, runs demod-s9 and top-s5) is not released, since its sample link keeps +0.424 ns of setup at slow, below the 0.5 ns that releases 1.1 and 1.2 kept. The delay line was sized at the tree stage for +0.817 ns of setup and +0.636 ns of hold, and on sign-off's extraction its nine long cells take 0.65 to 0.74 ns each at slow on the falling edge, against the 0.631 ns a cell of the trial on placement parasitics. One trim cell less on each input would give about +0.71 ns of setup and +0.54 ns of hold, and sizing the line from the slower edge would avoid the shortfall. Neither was tried (`runs/top-r14.rst`).
+- Release 2.0's candidate (commit 701d6cf, runs demod-s9 and top-s5) is not released, since its sample link keeps +0.424 ns of setup at slow, below the 0.5 ns that releases 1.1 and 1.2 kept. The delay line was sized at the tree stage for +0.817 ns of setup and +0.636 ns of hold, and on sign-off's extraction its nine long cells take 0.65 to 0.74 ns each at slow on the falling edge, against the 0.631 ns a cell of the trial on placement parasitics. A first attempt (top-r15) sized the line with 0.39 ns of setup allowance (`SAMPLE_SETUP_ALLOWANCE`, kept at 0 on main): the link's worst inputs of top-r14 then kept +0.984 ns of setup and +0.588 ns of hold, but the changed repair left the deskew reader's cross-band paths 0.158 ns short of setup, so those paths need more margin of their own first (`runs/top-r14.rst`, `runs/top-r15.rst`).
 - Release 2.0's own target of +0.15 ns of top setup is missed: +0.048 ns at slow, on `u_channelizer.branch_i[3]` to `u_channelizer.even_diff_i[22]` in the west column, with the deskew reader's cross-band paths next at +0.086 ns. Two attempts were made, setup repair without a margin (top-r13, -0.378 ns) and with 0.4 ns (top-r14), not the three that a miss needs before it is listed as final.
 - Release 2.0's own target of no path between two east-column units with more than 0.5 ns in buffer stages is missed. At global routing none of the top's five worst paths runs between east units (four of five in release 1.2's plan on the same sources), but on sign-off's parasitics the second worst, `u_deskew_reader.ovf_armed` to `rd_ptr[1]` at +0.086 ns, has 1.52 ns in buffers, and 680 paths between east units have more than 0.5 ns at the tree stage. Three plans were tried (top-p1, top-p2 and top-p3), and top-p2's lanes were kept. Most of the buffer delay lies in the fanout trees of control nets that reach whole lanes 1 to 2.7 mm long and in the cross-band logic between the bands' port registers.
 - E7 of the design review: the east clock branch's channel height is a setting, not found from the partitions.
