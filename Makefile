@@ -48,13 +48,15 @@ place early picture:
 	$(MAKE) -f flow/flow.mk $(subst place,global_place,$@) LEVEL=$(LEVEL)
 
 # Both levels from a clean build to GDS with their post-route ECOs and the partition's views for
-# the top, then the command and the project's own checks
+# the top, then the command and the project's own checks. The top's ECO runs twice: the second
+# round (eco1 to eco) repairs on sign-off's parasitics of the first round's rerouted database.
 signoff:
 	$(MAKE) -f flow/flow.mk finish LEVEL=cdm_demod
 	$(MAKE) -f flow/flow.mk eco LEVEL=cdm_demod CORES=4
 	$(MAKE) -f flow/flow.mk abstract LEVEL=cdm_demod FLOW_VARIANT=eco
 	$(MAKE) -f flow/flow.mk finish LEVEL=cdm_top
-	$(MAKE) -f flow/flow.mk eco LEVEL=cdm_top
+	$(MAKE) -f flow/flow.mk eco LEVEL=cdm_top ECO_VARIANT=eco1
+	$(MAKE) -f flow/flow.mk eco LEVEL=cdm_top FLOW_VARIANT=eco1
 	signoff run signoff/cdm_demod.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	signoff run signoff/cdm_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(PYTHON) tests/netlist/scan_shift.py cdm_demod

@@ -50,6 +50,13 @@ ECO_LOAD_BUFFER = sg13g2_buf_8
 # less wire. The partition meets setup with 0.187 ns and is left as it is.
 # A margin of 0.05 ns left u_bist_ctrl.state[0] to the deskew reader 0.001 ns
 # short after the reroute (top-r11), so the repair aims at 0.1 ns.
+# The top's ECO runs twice (the Makefile's signoff target: base to eco1,
+# then eco1 to eco), each round on sign-off's parasitics of its source. The
+# first round's rerouting is not timed on sign-off's extraction: in top-r15
+# it sized the deskew reader's fanout440 up from sg13g2_buf_1, and the
+# rerouted wire from its driver, a sg13g2_nor3_2, went from 50 to 101 fF,
+# which left ovf_armed to rd_ptr[1] 0.158 ns short at sign-off, where the
+# path had +0.020 ns before the ECO and the ECO's estimate +0.113 ns.
 ECO_SETUP_REPAIR = $(if $(filter cdm_top,$(LEVEL)),1,0)
 ECO_SETUP_MARGIN = 0.1
 

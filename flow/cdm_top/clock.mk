@@ -47,9 +47,10 @@ export SAMPLE_DELAY_TRIAL = 6
 # cells of top-r14's chains took 0.65 to 0.74 ns each at slow against the
 # trial's 0.631 ns, and setup fell from the expected 0.817 ns to 0.424 ns.
 # With 0.39 (top-r15) the worst inputs of top-r14 kept 0.984 ns of setup
-# and 0.588 ns of hold, but the reader's cross-band paths came out 0.158 ns
-# short of setup, so release 2.0's candidate keeps none.
-export SAMPLE_SETUP_ALLOWANCE ?= 0
+# and 0.588 ns of hold. The reader's cross-band path that then came out
+# 0.158 ns short of setup was made short by the post-route ECO's own
+# rerouting, and the top's second ECO round repairs it (flow/eco.mk).
+export SAMPLE_SETUP_ALLOWANCE ?= 0.39
 
 # Placed trunk from the SW clk pin north in the west column to a split at
 # the partitions' mean pin height, and equal arms to their clk pins. The
