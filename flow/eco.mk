@@ -57,8 +57,11 @@ ECO_LOAD_BUFFER = sg13g2_buf_8
 # rerouted wire from its driver, a sg13g2_nor3_2, went from 50 to 101 fF,
 # which left ovf_armed to rd_ptr[1] 0.158 ns short at sign-off, where the
 # path had +0.020 ns before the ECO and the ECO's estimate +0.113 ns.
+# The second round aims at 0.2 ns, so that the top keeps the 0.15 ns of
+# setup that release 2.0 asks for after its rerouting: on top-r15 it gave
+# +0.193 ns at sign-off, where 0.1 ns gave +0.139 ns (top-r16).
 ECO_SETUP_REPAIR = $(if $(filter cdm_top,$(LEVEL)),1,0)
-ECO_SETUP_MARGIN = 0.1
+ECO_SETUP_MARGIN = $(if $(filter eco1,$(FLOW_VARIANT)),0.2,0.1)
 
 # Clock buffers that give a register clock pin more slew than this at slow
 # (ns) move to the middle of their loads: a padding buffer stood by the tree
