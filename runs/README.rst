@@ -101,7 +101,10 @@ Each run of the place-and-route flow that decided something has a record here, a
      - Setup repaired to a 0.4 ns margin and the ECO's hold to 0.04 ns: every sign-off check but the record passes; sample link setup +0.424 ns
    * - top-r15
      - ``cdm_top``
-     - A setup allowance on the sample link's delay line: the link's margins recovered, but the reader's cross-band paths missed setup by 0.158 ns, so the allowance stays at 0
+     - A setup allowance on the sample link's delay line: the link's margins recovered, but the reader's cross-band paths missed setup by 0.158 ns after the post-route ECO's rerouting
+   * - top-r16
+     - ``cdm_top``
+     - A second post-route ECO round on sign-off's parasitics of the first: SIGNOFF PASS with +0.193 ns of setup, sample link +0.702 / +0.546 ns
    * - demod-s9, top-s5
      - both
      - Release 2.0's candidate: ``make signoff`` from a clean checkout, SIGNOFF PASS at both levels, not released for its sample link setup margin (record ``release-2.0.rst``)

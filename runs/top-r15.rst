@@ -13,3 +13,5 @@ Sign-off failed setup in the func and bist modes::
             fail setup/func/slow_1p08V_125C: -0.15819 ns (at least 0), u_deskew_reader.ovf_armed$_DFFE_PN0P_/Q to u_deskew_reader.rd_ptr[1]$_DFFE_PN0P_/D; 2 of 7421 endpoints miss, by 0.2324 ns in all
 
 This is the deskew reader's cross-band path that stood at +0.086 ns in top-r14, with 1.52 ns in buffer stages. The change touched only the sample inputs, but the repair after the tree and after global routing then took other choices, and this path, which runs from one band's registers across the column to another band's read pointer, has too little margin to stand such a change. The allowance is kept in the script with a value of 0 at the top, so that release 2.0's candidate rebuilds unchanged, and ``make -f flow/flow.mk finish LEVEL=cdm_top SAMPLE_SETUP_ALLOWANCE=0.39`` rebuilds this run. The cross-band paths need a placement or a repair of their own before the allowance can be used. The rest of the sign-off run was not read.
+
+Since commit 4402bbd the allowance is 0.39 on main, and the top's ECO runs a second round that repairs this path on sign-off's parasitics of the first round's result (top-r16).
