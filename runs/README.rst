@@ -107,7 +107,10 @@ Each run of the place-and-route flow that decided something has a record here, a
      - A second post-route ECO round on sign-off's parasitics of the first: SIGNOFF PASS with +0.193 ns of setup, sample link +0.702 / +0.546 ns
    * - demod-s9, top-s5
      - both
-     - Release 2.0's candidate: ``make signoff`` from a clean checkout, SIGNOFF PASS at both levels, not released for its sample link setup margin (record ``release-2.0.rst``)
+     - Release 2.0's first candidate: ``make signoff`` from a clean checkout, SIGNOFF PASS at both levels, not released for its sample link setup margin (record ``release-2.0.rst``, last section)
+   * - demod-s10, top-s6
+     - both
+     - Release 2.0: ``make signoff`` from a clean checkout of commit 1239a83, SIGNOFF PASS at both levels and every project check passed (record ``release-2.0.rst``)
    * - demod-s2, top-s1
      - both
      - Release 1.0: ``make signoff`` and ``make views`` from a clean checkout, SIGNOFF PASS at both levels and every project check passed (record ``release-1.0.rst``)
@@ -141,10 +144,10 @@ The pictures are drawn by the flow's ``picture`` stage, which saves a database a
      - demod-p4's placement
      - 802 x 407 pixels
    * - ``cdm_demod_routed.png``
-     - The partition's final ECO layout (``eco`` variant) from the clean rebuild on commit 0a11306, with the same 6 hold delay cells and 3 SRAM read-pin buffers as demod-s1
+     - The partition's final ECO layout (``eco`` variant) of release 2.0 (demod-s10), drawn from the development build's database demod-s8, which has the release run's SHA-256
      - 1,604 x 815 pixels, at 1.0 um per pixel
    * - ``cdm_top_placed.png``, ``cdm_top_routed.png``
-     - top-s2's placement and final ECO layout (release 1.1)
+     - The placement and final ECO layout of release 2.0 (top-s6), drawn from the development build's databases of top-r15 (``base/3_place.odb``) and top-r16 (``eco3/6_final.odb``), the latter with the release run's SHA-256
      - 1,171 x 1,741 pixels
    * - ``cdm_top_units_placed.png``
      - The detailed placement of top-r13 (also top-r14's and the release run's) on the final partition abstract, with each top unit's cells in its own colour, drawn by ``scripts/unit_picture.py`` (``openroad -python -exit scripts/unit_picture.py DATABASE runs/cdm_top_units_placed.png``) rather than by the ``picture`` stage. Key from the bottom up: link and reset (white), channelizer (blue), configuration parser (cyan), BIST controller (violet), deskew reader (red), merger (orange), out buffer (green), packetizer (magenta), AXI stage (yellow), cells of no unit (grey); partitions and SRAMs as white outlines
@@ -153,4 +156,4 @@ The pictures are drawn by the flow's ``picture`` stage, which saves a database a
      - The deskew ECO's final layouts of release 1.2 (``deskew`` variant, runs demod-s5 and top-s4), drawn from the development build's databases, which have the release run's SHA-256 (``runs/release-1.2.sha256``), with ``make -f flow/flow.mk picture LEVEL=LEVEL PICTURE_STAGE=deskew PICTURE_ODB=build/flow/LEVEL/results/ihp-sg13g2/LEVEL/deskew/6_final.odb`` (the partition's with ``PICTURE_RESOLUTION=1.0``). The ECO's 173 new cells are too few to see at this scale
      - 1,604 x 815 and 1,171 x 1,741 pixels
 
-The partition's routed picture is made with ``make -f flow/flow.mk picture LEVEL=cdm_demod FLOW_VARIANT=eco PICTURE_STAGE=routed PICTURE_RESOLUTION=1.0``. It was drawn here with the ORFS command that this target wraps, on a copy of ``eco/6_final.odb`` in a work folder of its own, because the build folder belonged to a running flow. At the default resolution the partition's picture is too small to read.
+The routed pictures are made with ``make -f flow/flow.mk picture LEVEL=LEVEL PICTURE_STAGE=routed PICTURE_ODB=build/flow/LEVEL/results/ihp-sg13g2/LEVEL/VARIANT/6_final.odb``, the partition's with ``PICTURE_RESOLUTION=1.0``, since at the default resolution it is too small to read; the placed one with ``PICTURE_STAGE=placed``.

@@ -48,3 +48,5 @@ demod-s9,cdm_demod,sign-off (release),0.492,0.000,0.012,0,0,489280,release 2.0 c
 top-s5,cdm_top,sign-off (release),0.048,0.000,0.031,0,0,436030,release 2.0 candidate from a clean checkout; east column in lanes; SIGNOFF PASS with --record; final database equal to top-r14's; not released: sample link setup +0.424 ns at slow against the 0.5 ns of releases 1.1 and 1.2
 top-r15,cdm_top,sign-off (ECO),-0.158,-0.232,,0,0,,top-r14 with SAMPLE_SETUP_ALLOWANCE=0.39: worst sample inputs +0.984 ns setup and +0.588 ns hold; sign-off open on the reader's cross-band setup (ovf_armed to rd_ptr[1]); allowance kept at 0
 top-r16,cdm_top,sign-off (ECO),0.193,0.000,0.039,0,0,435600,top-r15 with a second ECO round on sign-off's parasitics of the first round (setup margin 0.2 ns): SIGNOFF PASS; flat PASS; sample link +0.702 ns setup at slow and +0.546 ns hold at fast
+demod-s10,cdm_demod,sign-off (release),0.492,0.000,0.012,0,0,489280,release 2.0 from a clean checkout of 1239a83; SIGNOFF PASS with --record; database equal to demod-s8's and demod-s9's; area is the standard cells'
+top-s6,cdm_top,sign-off (release),0.193,0.000,0.039,0,0,435603,release 2.0 from a clean checkout of 1239a83; sample delay line with 0.39 ns setup allowance; two ECO rounds; SIGNOFF PASS with --record; database equal to top-r16's; sample link +0.702 ns setup at slow and +0.546 ns hold at fast

@@ -27,19 +27,19 @@ cdm_demod-deskew,timed_endpoints,28330
 cdm_demod-deskew,wire_length_um,1.18086e+06
 cdm_top,bench_bist_cycles,2586
 cdm_top,bench_clocks_per_byte,8
-cdm_top,cell_area_um2,436031
+cdm_top,cell_area_um2,435603
 cdm_top,core_area_um2,6.88494e+06
 cdm_top,die_area_um2,6.98719e+06
 cdm_top,excepted_endpoints,16
 cdm_top,exceptions,10
-cdm_top,hold_slack_ns,0.031136
+cdm_top,hold_slack_ns,0.039314
 cdm_top,max_delays_ns,7.3
 cdm_top,period_ns,7.3
-cdm_top,power_mw,193.266
-cdm_top,setup_slack_ns,0.048495
+cdm_top,power_mw,193.226
+cdm_top,setup_slack_ns,0.193022
 cdm_top,synth_cells,15819
 cdm_top,timed_endpoints,29185
-cdm_top,wire_length_um,1.97168e+06
+cdm_top,wire_length_um,1.96989e+06
 cdm_top-deskew,bench_bist_cycles,2586
 cdm_top-deskew,bench_clocks_per_byte,8
 cdm_top-deskew,cell_area_um2,444283
