@@ -4,6 +4,8 @@
 # partitions, which carry only test and BIST wires. Left open, they filled
 # with the channelizer's adders, 300 to 500 um east of its registers. The
 # blockages are soft, so that repair can still put buffers there.
+source [file join [file dirname [info script]] .. scripts east_channel.tcl]
+
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set boxes {}
@@ -25,11 +27,12 @@ foreach box [concat $boxes [list ""]] {
   }
 }
 
-# Keep the three rows at CLOCK_EAST_CHANNEL_Y, the middle of a channel
-# between two partitions, for the east clock branch. Other cells keep out
-# of them, and the trunk script puts its buffers on them itself.
+# Keep the three rows at the middle of the channel between the two
+# partitions named in CLOCK_EAST_CHANNEL for the east clock branch. Other
+# cells keep out of them, and the trunk script puts its buffers on them
+# itself.
 if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK)} {
-  set middle [expr {round($::env(CLOCK_EAST_CHANNEL_Y) * [$block getDbUnitsPerMicron])}]
+  set middle [::east_channel_middle $block]
   set kept {}
   foreach row [$block getRows] {
     set box [$row getBBox]

@@ -65,9 +65,11 @@ export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
 export CLOCK_TRIM_BUFFER = sg13g2_buf_8
 export CLOCK_TRUNK_STEP = 300
 export CLOCK_TRUNK_X = 230
-# The east route leaves the trunk at the middle of the channel between
-# u_band0 and u_band1, whose rows there are kept for its buffers
-export CLOCK_EAST_CHANNEL_Y = 833.49
+# The east route leaves the trunk at the middle of the channel between these
+# two partitions, lower one first, whose rows there are kept for its
+# buffers. The scripts find the channel from the partitions' placed outlines
+# (833.49 um in every release since 1.1).
+export CLOCK_EAST_CHANNEL = u_band0 u_band1
 # Delay of one sg13g2_buf_8 stage of an arm delay or a trim chain, at slow
 # and at fast (ns), as the trims and arm stages of top-r11 measured on the
 # flow's extraction: the trims are sized from the shortfall at both corners

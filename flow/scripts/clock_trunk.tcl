@@ -103,7 +103,8 @@ set trunk_x [expr {round($::env(CLOCK_TRUNK_X) * $dbu)}]
 set pin_box [[$block findBTerm $::env(CLOCK_PORT)] getBBox]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 set split_y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 2}]] / [llength $pins]}]
-set channel_y [expr {round($::env(CLOCK_EAST_CHANNEL_Y) * $dbu)}]
+source [file join [file dirname [info script]] east_channel.tcl]
+set channel_y [::east_channel_middle $block]
 if {$channel_y <= $pin_y || $channel_y >= $split_y} {
   error "Clock trunk: the east route's channel must lie between the pin and the split"
 }
