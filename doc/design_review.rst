@@ -175,7 +175,7 @@ The plan was reviewed twice before design work, each time by readers who had onl
    * - E7
      - The east clock branch's channel is a set height (``CLOCK_EAST_CHANNEL_Y``), not found from the partitions.
      - minor
-     - Open. The branch and its kept rows are unchanged since release 1.1, and the floorplan check finds the kept rows.
-     - Floorplan check of top-r13
+     - ``CLOCK_EAST_CHANNEL`` names the two partitions, and the channel script and the trunk script take the middle of the channel between their placed outlines (``flow/scripts/east_channel.tcl``), which gives the same 833.49 um. A name that does not lie above the other stops the flow.
+     - Run top-r17: the top rebuilt from its synthesis with the change gave floorplan, tree-stage and final databases equal to release 2.0's (top-s6) by SHA-256, and the floorplan check of the release passes on that database
 
 The reviews found the rate chain, the port widths against the edge lengths, the SRAM size and read delay, the deskew read at 6 of its 7 cycles, the output buffer's 120 us, the channel track count, the IR-drop split and the cell totals sound.

@@ -108,6 +108,9 @@ Each run of the place-and-route flow that decided something has a record here, a
    * - demod-s9, top-s5
      - both
      - Release 2.0's first candidate: ``make signoff`` from a clean checkout, SIGNOFF PASS at both levels, not released for its sample link setup margin (record ``release-2.0.rst``, last section)
+   * - top-r17
+     - ``cdm_top``
+     - The east clock branch's channel found from the partitions (design review row E7): the top rebuilt from release 2.0's synthesis gave its databases by SHA-256
    * - demod-s10, top-s6
      - both
      - Release 2.0: ``make signoff`` from a clean checkout of commit 1239a83, SIGNOFF PASS at both levels and every project check passed (record ``release-2.0.rst``)

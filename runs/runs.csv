@@ -50,3 +50,4 @@ top-r15,cdm_top,sign-off (ECO),-0.158,-0.232,,0,0,,top-r14 with SAMPLE_SETUP_ALL
 top-r16,cdm_top,sign-off (ECO),0.193,0.000,0.039,0,0,435600,top-r15 with a second ECO round on sign-off's parasitics of the first round (setup margin 0.2 ns): SIGNOFF PASS; flat PASS; sample link +0.702 ns setup at slow and +0.546 ns hold at fast
 demod-s10,cdm_demod,sign-off (release),0.492,0.000,0.012,0,0,489280,release 2.0 from a clean checkout of 1239a83; SIGNOFF PASS with --record; database equal to demod-s8's and demod-s9's; area is the standard cells'
 top-s6,cdm_top,sign-off (release),0.193,0.000,0.039,0,0,435603,release 2.0 from a clean checkout of 1239a83; sample delay line with 0.39 ns setup allowance; two ECO rounds; SIGNOFF PASS with --record; database equal to top-r16's; sample link +0.702 ns setup at slow and +0.546 ns hold at fast
+top-r17,cdm_top,sign-off (ECO),0.193,0.000,0.039,0,0,435603,release 2.0's flow with the east clock channel found from the partitions (E7); floorplan; tree-stage and final databases equal to top-s6's by SHA-256; figures are top-s6's

@@ -14,7 +14,7 @@ Aalborg-CDM is the four-band channelizer and demodulator of a split-band ground 
 | 2.0 first candidate, not released | 701d6cf | demod-s9, top-s5 | `runs/release-2.0.rst`, last section |
 | 2.0, current | 1239a83 | demod-s10, top-s6 | `runs/release-2.0.rst` |
 
-To rebuild a release, check out its commit into a folder of its own, link its `build/` to an empty folder and run `make -k signoff` there, followed at release 1.0 by `make views`. Each commit carries its own flow, configurations and checks. Release 1.2's run took 2 hours 45 minutes here on 8 threads, and release 2.0's 1 hour 57 minutes. `make signoff SIGNOFF_ARGS=--record` renews the sign-off record from such a run.
+To rebuild a release, check out its commit into a folder of its own, link its `build/` to an empty folder and run `make -k signoff` there, followed at release 1.0 by `make views`. Each commit carries its own flow, configurations and checks. After release 2.0's commit, main finds the east clock branch's channel from the partitions (design review row E7); rebuilt with that change from the release's synthesis, the top's final database had release 2.0's SHA-256 (run top-r17). Release 1.2's run took 2 hours 45 minutes here on 8 threads, and release 2.0's 1 hour 57 minutes. `make signoff SIGNOFF_ARGS=--record` renews the sign-off record from such a run.
 
 ## Targets and results
 
@@ -56,7 +56,7 @@ Figures come from the release run of release 2.0 at commit 1239a83 (record `runs
 
 ## Closed and open
 
-Closed: the specification, interface and review table, with rows C0 to C4 on the sample link and the clock structure, D1 and D3 on the deskew change and E1 to E6 on the east column; bit-exact models of every unit and the cycle-exact top model for the loop telemetry; the RTL of both levels with the deskew change folded in, which passes the lock check; the level testbenches, which kill 30 of 30 mutants at the partition and 29 of 30 at the top; constraints for the three modes at both levels, with the sample link counted from the `clk` pin; the sample link's delay line, with a setup allowance for its routed delay; the flow to GDS at both levels with their post-route ECOs, two rounds at the top; the plan's placed clock trunk, with two arm stages and the partitions' `clk` pins at 2.088 to 2.149 ns at slow; the top's east column planned in lanes along its data flow (specification, East column), with an independent review of the plan and three recorded placement attempts (top-p1 to top-p3); SIGNOFF PASS at both levels from a clean checkout (releases 1.0, 1.1, 1.2 and 2.0); flat setup and hold across both levels in every mode at slow, typical and fast, with the insertion delay and skew limits; the scan shift and BIST checks on both levels' final netlists; the four-state reset check; the long deskew runs at 476.5 us; the stricter antenna deck on the top's merged GDS; the hand-off views, budget tables, scan-chain and BIST maps and the flat timing note of release 2.0; CI.
+Closed: the specification, interface and review table, with rows C0 to C4 on the sample link and the clock structure, D1 and D3 on the deskew change and E1 to E7 on the east column; bit-exact models of every unit and the cycle-exact top model for the loop telemetry; the RTL of both levels with the deskew change folded in, which passes the lock check; the level testbenches, which kill 30 of 30 mutants at the partition and 29 of 30 at the top; constraints for the three modes at both levels, with the sample link counted from the `clk` pin; the sample link's delay line, with a setup allowance for its routed delay; the flow to GDS at both levels with their post-route ECOs, two rounds at the top; the plan's placed clock trunk, with two arm stages and the partitions' `clk` pins at 2.088 to 2.149 ns at slow; the top's east column planned in lanes along its data flow (specification, East column), with an independent review of the plan and three recorded placement attempts (top-p1 to top-p3); SIGNOFF PASS at both levels from a clean checkout (releases 1.0, 1.1, 1.2 and 2.0); flat setup and hold across both levels in every mode at slow, typical and fast, with the insertion delay and skew limits; the scan shift and BIST checks on both levels' final netlists; the four-state reset check; the long deskew runs at 476.5 us; the stricter antenna deck on the top's merged GDS; the hand-off views, budget tables, scan-chain and BIST maps and the flat timing note of release 2.0; CI.
 
 Release 2.0's own targets (not locked limits), by the release run: top setup at least +0.15 ns met (+0.193 ns, at the third attempt: top-r13 without a repair margin, top-r14 with 0.4 ns, top-r16 with the second ECO round); hold non-negative at three corners met; partition setup at least +0.15 ns met (+0.492 ns); partitions' `clk` pins no later than 2.42 ns met (2.088 to 2.149 ns, set by the west column's tap group); top clock network at most 25 mW and block at most 200 mW met (20.0 and 193.2 mW); sample link at least 0.5 ns on both sides met (+0.702 and +0.546 ns); global route without overflow met; every check that release 1.2 passed passes again.
 
@@ -64,7 +64,6 @@ Open:
 
 - Release 2.0's own target of no path between two east-column units with more than 0.5 ns in buffer stages is missed. On the release's final database with sign-off's parasitics, three of the top's five worst setup paths have more: `u_packetizer.state[1]` to `u_packetizer.fixed[79]` and `fixed[78]` (+0.199 and +0.201 ns, 4.32 ns in eleven buffer stages, the load enables of the packetizer's 80 `fixed` registers) and `u_deskew_reader.ovf_armed` to `u_out_buffer.stored[9]` (+0.214 ns, 0.73 ns). At global routing none of the five ran between east units (four of five with release 1.2's plan on the same sources). Three plans were tried (top-p1, top-p2 and top-p3), and top-p2's lanes were kept. Most of the buffer delay lies in the fanout trees of control nets that reach whole lanes 1 to 2.7 mm long and in the cross-band logic between the bands' port registers.
 - The top's first ECO round is not timed on sign-off's extraction, and its rerouting can lose setup that its repair gained (top-r15: -0.158 ns at sign-off where its estimate gave +0.113 ns). The second round repairs on sign-off's parasitics of the first round's result, and its own rerouting is judged only by sign-off.
-- E7 of the design review: the east clock branch's channel height is a setting, not found from the partitions.
 - D2 of the design review: a restart notice that reaches the reader in the cycle in which it aligns is reported as a frame lock loss (cause 1) instead of a restart (cause 0). It is present in every release, since the fix would change the alignment logic for a report of the cause alone (no word of the restarted band is merged).
 - One top mutant survives: `u_band0.u_sync.count` never reset. It is equivalent, since the count is loaded on the only exit from the search state before it is read.
 - The partition keeps +0.012 ns of hold at fast, and the top +0.039 ns; the flat check reads +0.027 ns at fast across both levels. The arm delays and the west tap's trims are cells, balanced at both corners by their count, not by matched wire.
