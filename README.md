@@ -52,7 +52,7 @@ Figures come from the release run of release 2.0 at commit 1239a83 (record `runs
 | Channels between partitions | at most 50 um | 49.14 um | flow configuration |
 | Mutants | 26 of 30, and 14 of 20 in control | partition 30 and 20, top 29 and 20 (the survivor is equivalent) | sign-off, demod-s10 and top-s6 |
 | Coverage | 90% of lines and branches | partition 99.1% and 97.1%, top 99.4% and 97.8% | sign-off, demod-s10 and top-s6 |
-| CI | 20 minutes (aim) | 20 min 23 s, 14 passed and 0 failed, on a fresh clone of commit 8e7c1ca (release 2.0 with the E7 change) with an empty HOME and `CI_CORES=4`; 18 min 54 s on a fresh clone of commit fe4a8ab (release 2.0's build files) beside the release run (release 1.2: 10 min 7 s, 17 passed, on all cores) | `.ci/run` on a fresh clone |
+| CI | 20 minutes (aim) | 20 min 23 s, 23 s over the aim at 4 threads, 14 passed and 0 failed, on a fresh clone of commit 8e7c1ca (release 2.0 with the E7 change) with an empty HOME and `CI_CORES=4`; 18 min 54 s on a fresh clone of commit fe4a8ab (release 2.0's build files) beside the release run (release 1.2: 10 min 7 s, 17 passed, on all cores) | `.ci/run` on a fresh clone |
 
 ## Closed and open
 
