@@ -152,21 +152,26 @@ module bist_engine (
   end
 
   // Switch BIST_EN with two idle SRAM edges on each side, one more than the datasheet asks for.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A reset clears BIST_EN at its first clock edge, not at once: the access enables clear at
+  // once, so the edge that samples the old BIST_EN for the last time samples no access.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_en <= 1'b0;
+    end else if (phase == LEAD && count == 3'd1) begin
+      bist_en <= 1'b1;
+    end else if (phase == TAIL && count == 3'd2) begin
+      bist_en <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       active  <= 1'b0;
       done    <= 1'b0;
     end else begin
       if (phase == IDLE && start) begin
         active <= 1'b1;
         done   <= 1'b0;
-      end
-      if (phase == LEAD && count == 3'd1) begin
-        bist_en <= 1'b1;
-      end
-      if (phase == TAIL && count == 3'd2) begin
-        bist_en <= 1'b0;
       end
       if (phase == TAIL && count == 3'd4) begin
         active <= 1'b0;
