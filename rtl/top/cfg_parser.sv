@@ -50,12 +50,12 @@ module cfg_parser (
   logic         store;
   logic [ENTRIES-1:0] entry_clk;
   logic [3:0]   entry_target [ENTRIES];
-  logic [7:0]   entry_addr   [ENTRIES];
+  logic [8:0]   entry_addr   [ENTRIES];
   logic [15:0]  entry_data   [ENTRIES];
 
   logic         issue;
   logic [3:0]   issue_target;
-  logic [7:0]   issue_addr;
+  logic [8:0]   issue_addr;
   logic [15:0]  issue_data;
   logic         band_write;
   logic [3:0]   band_mask;
@@ -137,19 +137,19 @@ module cfg_parser (
         entry_data[index]   <= '0;
       end else begin
         entry_target[index] <= target;
-        entry_addr[index]   <= first + received;
+        entry_addr[index]   <= {1'b0, first} + {1'b0, received};
         entry_data[index]   <= cfg_word[15:0];
       end
     end
   end
 
-  // Decode the next committed write
+  // Decode the next committed write. Addresses do not wrap: a word past 0xFF writes nothing.
   assign issue        = (head != commit);
   assign issue_target = entry_target[head[2:0]];
   assign issue_addr   = entry_addr[head[2:0]];
   assign issue_data   = entry_data[head[2:0]];
-  assign band_write   = issue && (issue_target <= 4'd4);
-  assign top_write    = issue && (issue_target == 4'd8);
+  assign band_write   = issue && !issue_addr[8] && (issue_target <= 4'd4);
+  assign top_write    = issue && !issue_addr[8] && (issue_target == 4'd8);
   assign band_mask    = (issue_target == 4'd4) ? 4'hF : (4'b0001 << issue_target[1:0]);
   assign frame_ok     = (issue_data[1:0] == 2'b00) && (issue_data[15:8] != 8'd0);
 
@@ -169,20 +169,20 @@ module cfg_parser (
       data_words        <= 8'd16;
     end else begin
       cfg_we            <= band_write ? band_mask : 4'd0;
-      restart           <= (band_write && issue_addr == BAND_COMMAND && issue_data[0]) ? band_mask : 4'd0;
-      frame_write       <= (band_write && issue_addr == BAND_FRAME_BYTES && frame_ok) ? band_mask : 4'd0;
-      bist_command      <= top_write && (issue_addr == TOP_COMMAND) && issue_data[0];
-      status_command    <= top_write && (issue_addr == TOP_COMMAND) && issue_data[1];
-      telemetry_command <= top_write && (issue_addr == TOP_COMMAND) && issue_data[2];
+      restart           <= (band_write && issue_addr[7:0] == BAND_COMMAND && issue_data[0]) ? band_mask : 4'd0;
+      frame_write       <= (band_write && issue_addr[7:0] == BAND_FRAME_BYTES && frame_ok) ? band_mask : 4'd0;
+      bist_command      <= top_write && (issue_addr[7:0] == TOP_COMMAND) && issue_data[0];
+      status_command    <= top_write && (issue_addr[7:0] == TOP_COMMAND) && issue_data[1];
+      telemetry_command <= top_write && (issue_addr[7:0] == TOP_COMMAND) && issue_data[2];
       if (issue) begin
         head      <= head + 4'd1;
-        cfg_addr  <= issue_addr;
+        cfg_addr  <= issue_addr[7:0];
         cfg_wdata <= issue_data;
       end
-      if (top_write && issue_addr == TOP_COMMAND && issue_data[2]) begin
+      if (top_write && issue_addr[7:0] == TOP_COMMAND && issue_data[2]) begin
         telemetry_address <= issue_data[11:8];
       end
-      if (top_write && issue_addr == TOP_DATA_WORDS && issue_data[15:8] == 8'd0 && issue_data[7:0] != 8'd0) begin
+      if (top_write && issue_addr[7:0] == TOP_DATA_WORDS && issue_data[15:8] == 8'd0 && issue_data[7:0] != 8'd0) begin
         data_words <= issue_data[7:0];
       end
     end

@@ -136,9 +136,10 @@ module deskew_reader (
     assign recent[band]      = mark_seen_q[band] && ({1'b0, distance} <= half_frame[band]);
   end
 
-  // Align once all four bands are fresh and locked
+  // Align once all four bands are fresh and locked, and not in a cycle that sees a restart
+  // or BIST start notice: that cycle loads the block below
   assign align = !aligned && (fresh == 4'hF) && (frame_lock == 4'hF) && !bist_hold
-              && !boundary_pending && (block == 5'd0);
+              && !boundary_pending && (block == 5'd0) && (restart_q == 4'd0) && !bist_stop_q;
 
   // Hold off alignment while a restart or BIST start reaches the bands' outputs
   always_ff @(posedge clk or negedge rst_n) begin

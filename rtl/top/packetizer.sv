@@ -101,12 +101,13 @@ module packetizer (
   end
 
   // Pick the next packet at a packet boundary. An event's report counts as pending ahead of
-  // telemetry even while it waits behind the words written before the event.
+  // telemetry even while it waits behind the words written before the event: while the
+  // boundary is open, a telemetry request waits and the held words go ahead of it.
   assign length           = (boundary && held < {2'b00, data_words}) ? held[7:0] : data_words;
   assign start_result     = (state == IDLE) && result_pending;
   assign start_status     = (state == IDLE) && !result_pending && status_pending;
   assign start_telemetry  = (state == IDLE) && !result_pending && !status_pending && !boundary && telemetry_pending;
-  assign start_data       = (state == IDLE) && !result_pending && !status_pending && !telemetry_pending
+  assign start_data       = (state == IDLE) && !result_pending && !status_pending && !(telemetry_pending && !boundary)
                          && !flush && head_valid && (held != 10'd0) && (boundary || held >= {2'b00, data_words});
   assign release_boundary = (state == IDLE) && boundary && (held == 10'd0);
 
