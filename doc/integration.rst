@@ -71,7 +71,7 @@ Output port
 
 The decoder takes bytes on ``m_axis_tdata`` with ``m_axis_tvalid``, ``m_axis_tready`` and ``m_axis_tlast``. The input and output budgets of 3.6 ns count from the mean clock arrival at the block's registers, so clock the decoder from your balanced tree at that arrival. The first byte of every packet is its type. Drop or log lock status (0x02), BIST result (0x03) and telemetry (0x04) packets as your system needs. A data packet (0x01) whose trailer byte is 0x01 was ended early by an event or by BIST, and the lock status packet that follows names the cause.
 
-The block sends one payload byte every 8 clocks on average. The decoder may stall, and a stall of up to 120 us plus the FIFOs' reach (476.5 us in releases 1.2 and 2.0, 473 us in release 1.1) less the present skew between the bands loses nothing. After a stall the decoder must take bytes faster than one per 8 clocks to drain the buffer.
+The block sends one payload byte every 8 clocks on average. The decoder may stall, and the longest stall that loses nothing is given in the interface description (Interface of Aalborg-CDM, Events and realignment). After a stall the decoder must take bytes faster than one per 8 clocks to drain the buffer.
 
 Test
 ----
