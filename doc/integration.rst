@@ -49,7 +49,7 @@ Clock and reset
 
 The converter's output register must be clocked at the edge that reaches the block's ``clk`` pin, and the decoder's input register at the block's mean register arrival, which is about the insertion delay later (see Output port).
 
-``rst_n`` is active low. You may assert it at any time, and it takes effect at once. Release it synchronously or not, because the block synchronises the release with two flops and a word is accepted from the third rising edge of ``clk`` at which ``rst_n`` is high. The path from the ``rst_n`` pin to the block's registers is held within one clock period. In function, hold ``test_mode``, ``scan_en`` and ``bist_start`` at 0.
+``rst_n`` is active low. You may assert it at any time, and it takes effect at once. You may release it synchronously or not, because the block synchronises the release with two flops. The edge from which the block accepts the first word after the release is given in the interface description (Interface of Aalborg-CDM, Resets). The path from the ``rst_n`` pin to the block's registers is held within one clock period. In function, hold ``test_mode``, ``scan_en`` and ``bist_start`` at 0.
 
 Sample link
 -----------

@@ -136,7 +136,7 @@ Every partition port except ``clk``, ``rst_n``, ``test_mode`` and ``scan_en`` is
 Resets
 ------
 
-``rst_n`` resets every register of both levels except the SRAM contents. At the top it passes two synchroniser stages, so a sample or configuration word is accepted from the third rising edge of ``clk`` at which ``rst_n`` is high. While ``test_mode`` is 1 the reset is taken from the pin directly. At the partition, ``rst_n`` comes from the top's synchroniser, and the partition accepts a transfer from the first rising edge at which ``rst_n`` is high. During reset ``m_axis_tvalid``, ``bist_done``, ``bist_fail`` and every partition output are 0, and ``smp_valid``, ``smp_cfg``, ``rd_en``, ``cfg_we`` and ``bist_start`` are ignored.
+``rst_n`` resets every register of both levels except the SRAM contents. At the top it passes two synchroniser stages. Their clock arrives a clock tree later than the edge at the ``clk`` pin, so a release that reaches the pin shortly after an edge can still be taken at that edge. A sample or configuration word is accepted from the second or the third rising edge of ``clk`` at which ``rst_n`` is high at the pin, depending on when in the cycle the release arrives. Send the first word at the third. While ``test_mode`` is 1 the reset is taken from the pin directly. At the partition, ``rst_n`` comes from the top's synchroniser, and the partition accepts a transfer from the first rising edge at which ``rst_n`` is high. During reset ``m_axis_tvalid``, ``bist_done``, ``bist_fail`` and every partition output are 0, and ``smp_valid``, ``smp_cfg``, ``rd_en``, ``cfg_we`` and ``bist_start`` are ignored.
 
 A band restart is the second reset. It is a write of 1 to bit 0 of band register ``COMMAND``. If ``cfg_we`` carrying that write is sampled at edge n, the restart is active for exactly 16 cycles, and ``sb_valid``, ``rd_en`` and ``bist_start`` are ignored at edges n+2 to n+17. They are accepted again from edge n+18. A restart clears the band's filters and loops, its lock bits, its frame sync, its FIFO pointers (``wr_addr`` 0, ``mark_seen`` 0) and its overflow arming. It keeps every band register. ``cfg_we`` is accepted in every cycle, during a restart too, so a register write that follows the restart command at once takes effect. A sample or read sampled at edge n+1 acts while the restart is already high, so the sample is lost, and the read returns its word but leaves the FIFO disarmed.
 
