@@ -185,7 +185,7 @@ The loop filter then computes
 
     ctrl = clamp((integ >> 8) + ((e << 12) >> ``TIM_KP``), +/-2\ :sup:`22`)
 
-one step per clock (gain shifts, integrator, control), and the step becomes 1.0 + ctrl. The integrator saturates when the top two bits of its 29-bit sum differ. The integrator resets and restarts to 0. ``tim_freq`` is integ[27:12], the rate offset in units of 2\ :sup:`-20` of a sample per interpolant (about 0.95 ppm).
+one step per clock (gain shifts, integrator, control), and the step becomes 1.0 + ctrl. The integrator saturates when the top two bits of its 29-bit sum differ. The integrator resets and restarts to 0. ``tim_freq`` is integ[27:12], in units of 2\ :sup:`-20` of a sample per interpolant (about 0.95 ppm). It follows the rate offset while samples arrive at a constant spacing, and gaps between samples bias it.
 
 .. list-table:: Timing loop stages, for an on-time interpolant valid in cycle f
    :header-rows: 1
