@@ -345,7 +345,7 @@ SRAM 2k+j is SRAM j of band k, where SRAM 0 holds FIFO addresses 0 to 255 and SR
 Memory BIST
 -----------
 
-BIST starts when ``bist_start`` is sampled high or when bit 0 of the top's ``COMMAND`` is written, and no BIST is running. A BIST counts as running until its result packet starts, and a start before then is ignored. Because ``bist_start`` is sampled as a level, holding it high repeats BIST. The top stops reading at once, ends the data packet being sent after the merged word in progress with the incomplete trailer, discards the merged words not yet in a packet and sends ``bist_start`` to the four bands, which stop writing and clear their FIFO pointers. All ten SRAMs are then tested together by their own engines, through their BIST ports.
+BIST starts when ``bist_start`` is sampled high or when bit 0 of the top's ``COMMAND`` is written, and no BIST is running. A BIST counts as running until its result packet starts, and a start before then is ignored. Because ``bist_start`` is sampled as a level, holding it high repeats BIST. The top stops reading at once, ends the data packet being sent after the merged word in progress with the incomplete trailer (a packet whose last word is in progress keeps its own trailer), discards the merged words not yet in a packet and sends ``bist_start`` to the four bands, which stop writing and clear their FIFO pointers. All ten SRAMs are then tested together by their own engines, through their BIST ports.
 
 Each engine runs one March C- pass with an all-zero or all-one background and every mask bit set. Port A writes and port B reads in ⇑(r0,w1) and ⇓(r1,w0). Port B writes and port A reads in ⇑(r1,w0) and ⇓(r0,w1). The first element ⇕(w0) writes through port A, and the last ⇕(r0) reads through port A. So each port writes in both directions, and a decoder fault on either port that also selects a lower or a higher address is found. A read-write element takes 2 cycles per address, and one idle cycle separates the elements, so no address is accessed on both ports in one cycle. No access is sampled at the last edge that samples the old ``BIST_EN`` value nor at the first edge that samples the new one. From the start to ``bist_done`` takes fewer than 4,000 cycles.
 

@@ -309,7 +309,7 @@ An event's lock status request does not become pending at once. The packetizer r
 BIST close
 ~~~~~~~~~~
 
-A BIST start ends a data packet that is being sent after the word in progress, with the trailer 0x01, so the payload stays a whole number of merged words. A packet whose type byte is out and whose first word is not yet taken ends with the trailer at once. Other packets are completed. The words still held are discarded with the buffer flush, and an open event boundary closes and its request becomes pending.
+A BIST start ends a data packet that is being sent after the word in progress, with the trailer 0x01, so the payload stays a whole number of merged words. A packet whose last word is in progress is completed with its own trailer, which is 0x00 for a full packet. A packet whose type byte is out and whose first word is not yet taken ends with the trailer at once. Other packets are completed. The words still held are discarded with the buffer flush, and an open event boundary closes and its request becomes pending.
 
 Status packets
 ~~~~~~~~~~~~~~
