@@ -40,7 +40,7 @@ Figures come from the release run of release 2.0 at commit 1239a83 (record `runs
 | Clock network power | 25 mW at most (1.1 target) | 20.0 mW of the top's own 55.8 mW, in 742 tree, 111 padding and 48 trunk, arm, route, tap and trim buffers (20.8 mW) | `scripts/clock_census.py`, top-s6 |
 | Power of the block | 205 mW at most (1.1 target) | 193.2 mW, each partition at its own 34.36 mW (196.9 mW) | sign-off, top-s6 |
 | Output rate | at most 8.0 clocks per payload byte | 8.000 | top bench, run `workload` |
-| BIST | March C- on all ten SRAMs in under 4,000 cycles | 2,586 cycles at the top and 2,575 at a band in the benches, 2,584 and 2,575 on the final netlists; planted faults fail their SRAM alone | benches; `tests/netlist/bist_netlist.py` on the final netlists, top-s6 and demod-s10 |
+| BIST | March C- on all ten SRAMs in under 4,000 cycles | 2,584 cycles from the edge that samples the `bist_start` pin to `bist_done`; planted faults fail their SRAM alone | benches; `tests/netlist/bist_netlist.py` on the final netlists, top-s6 and demod-s10 |
 | Carrier loop | at most 8 cycles | 7 cycles | demodulator unit bench |
 | Deskew read | at most 7 cycles | 6 cycles | assertion `read_latency`, top bench |
 | Deskew reach | 476 us of skew (plan) | 476.5 us (510 words) with exact data and a clean realignment after a stall; at 477.45 to 477.47 us an overflow event once per frame, from 477.5 us no alignment | `tests/long`, release run |
