@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by readers who had only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. The table keeps each failing case, its severity, the change made and the test or run that covers it. Rows R1 to R13 come from the first review and S1 to S5 from the second. Rows C0 to C4 come from a review of the sample link and the clock structure against the first routed top. Rows D1 to D3 come from a review of the deskew-reach change (release 1.2's functional ECO, now part of the sources), whose reader had the requirements, the specification's deskew sections and the proposed change. Test names are bench runs (``tb_cdm_top`` or ``tb_cdm_demod`` with ``+test=NAME``) or project scripts.
+The plan was reviewed twice before design work, each time by readers who had only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. The table keeps each failing case, its severity, the change made and the test or run that covers it. Rows R1 to R13 come from the first review and S1 to S6 from the second. Rows C0 to C4 come from a review of the sample link and the clock structure against the first routed top. Rows D1 to D3 come from a review of the deskew-reach change (release 1.2's functional ECO, now part of the sources), whose reader had the requirements, the specification's deskew sections and the proposed change. Test names are bench runs (``tb_cdm_top`` or ``tb_cdm_demod`` with ``+test=NAME``) or project scripts.
 
 .. list-table::
    :header-rows: 1
@@ -102,6 +102,11 @@ The plan was reviewed twice before design work, each time by readers who had onl
      - serious
      - Reads are at least 4 cycles apart, and the words of reads in flight count as occupied buffer space.
      - ``tb_cdm_top`` ``backpressure``
+   * - S6
+     - A symbol 4 clocks after another is derotated without the NCO's frequency advance for the first, so at a carrier offset of a tenth of the symbol rate it is 36 degrees off.
+     - minor
+     - None. The specification states the behaviour (Pipelines and latencies), and Demodulator numerics, Carrier loop, gives it clock by clock. Within the carrier offsets that the numerics report, up to 2% of the symbol rate either way, the second symbol is derotated at most 7.2 degrees short, far inside a QPSK decision's 45 degrees, and its error still reaches the loop filter after the first one's.
+     - The model runs at 2% carrier offset either way and 5,000 ppm at level 800 in Demodulator numerics, Performance, which no committed script repeats. ``tests/unit/demod_dsp/run.py`` checks every decision of the model at up to 0.5% and runs the RTL case ``high_fast`` (+3,000 ppm, +0.3%, many symbols 4 clocks apart) bit-exact against the model.
    * - C0
      - Counted from the ``clk`` pin, where the converter launches, the sample inputs miss hold by 2.82 ns at slow and 1.37 ns at fast on the first routed top, because the capture registers see the edge about 3.6 ns (slow) later. The mean-based count hid this.
      - serious
