@@ -265,9 +265,9 @@ Lock detectors
 
 Both lock bits are decided at the end of windows of 256 symbols and hold in between. The sums of a window are compared in the cycle after its last symbol, so a lock bit changes 3 cycles after the on-time interpolant (timing) or after the ``sym_valid`` (carrier) of that symbol, and the port one cycle later. They reset and restart to 0.
 
-For timing lock, the magnitude of an interpolant is approximated by |z| = max(|I|, |Q|) + min(|I|, |Q|)/2. At each on-time interpolant the detector adds |z| of that interpolant to S and |z| of the midpoint before it, subtracted from it, to D. At the end of a window ``tim_lock`` is set when D >= S >> ``TIM_LOCK_ON``, cleared when D < S >> ``TIM_LOCK_OFF`` and otherwise kept, and D and S start again from 0. Because the test is a ratio it does not depend on the signal level. D/S is about 0.12 to 0.2 at the correct timing, depending on the carrier phase, and 0 a quarter of a symbol away. The same S sets the timing detector's scaling L at the end of every window.
+For timing lock, the magnitude of an interpolant is approximated by ``|z| = max(|I|, |Q|) + min(|I|, |Q|)/2``. At each on-time interpolant the detector adds ``|z|`` of that interpolant to S and ``|z|`` of the midpoint before it, subtracted from it, to D. At the end of a window ``tim_lock`` is set when D >= S >> ``TIM_LOCK_ON``, cleared when D < S >> ``TIM_LOCK_OFF`` and otherwise kept, and D and S start again from 0. Because the test is a ratio it does not depend on the signal level. D/S is about 0.12 to 0.2 at the correct timing, depending on the carrier phase, and 0 a quarter of a symbol away. The same S sets the timing detector's scaling L at the end of every window.
 
-For carrier lock, a derotated symbol is good when 4 x ||I'| - |Q'|| < |I'| + |Q'|, which is a phase error below 14 degrees. At the end of a window ``car_lock`` is set when at least ``CAR_LOCK_ON`` of its symbols were good, cleared when fewer than ``CAR_LOCK_OFF`` were and otherwise kept. While the carrier slips, about 31% of symbols are good.
+For carrier lock, a derotated symbol is good when ``4 x ||I'| - |Q'|| < |I'| + |Q'|``, which is a phase error below 14 degrees. At the end of a window ``car_lock`` is set when at least ``CAR_LOCK_ON`` of its symbols were good, cleared when fewer than ``CAR_LOCK_OFF`` were and otherwise kept. While the carrier slips, about 31% of symbols are good.
 
 Band registers
 --------------

@@ -307,7 +307,7 @@ The merger turns the four band words of one read into four merged words. Merged 
 Events and realignment
 ~~~~~~~~~~~~~~~~~~~~~~
 
-While aligned, each of these is an event: a band restart command, ``frm_lock`` falling in any band, ``fifo_ovf`` from any band after the first read since alignment has returned, unequal ``rd_mark`` flags, and a BIST start. On an event the top stops issuing reads at once and drops the reads in flight. It discards the contents of all four FIFOs by forgetting its read addresses and clearing every band's fresh state, and it waits for a new alignment. Merged words that reached the output buffer before the event are sent, in data packets of ``DATA_WORDS`` words while so many are left. The last of these packets ends after the last word, with the incomplete trailer unless it is full, and the lock status packet that reports the event follows before any later data.
+While aligned, each of these is an event: a band restart command, ``frm_lock`` falling in any band, ``fifo_ovf`` from any band after the first read since alignment has returned, unequal ``rd_mark`` flags, and a BIST start. On an event the top stops issuing reads at once and drops the reads in flight. It discards the contents of all four FIFOs by forgetting its read addresses and clearing every band's fresh state, and it waits for a new alignment. Merged words that reached the output buffer before the event are sent, except at a BIST start (see Memory BIST), in data packets of ``DATA_WORDS`` words while so many are left. The last of these packets ends after the last word, with the incomplete trailer unless it is full, and the lock status packet that reports the event follows before any later data.
 
 A stall of the decoder loses nothing while it is shorter than 120 us less 32 clocks (0.23 us) for each merged word that waits for the next data packet when the stall starts (at most ``DATA_WORDS`` - 1), plus the FIFO's reach of 476.5 us (473 us in release 1.1) less the present skew. A longer stall overflows a FIFO, which is reported and realigned. After a stall the decoder must take more than one byte per 8 clocks on average to drain the buffer.
 
