@@ -45,6 +45,8 @@ STEPS = [
      "python3 tests/views/run.py", 1, 600, ()),
     ("scan and BIST maps on planted netlists",
      "python3 tests/maps/run.py", 1, 600, ()),
+    ("flat clock judgement on planted clock files",
+     "python3 tests/flat/run.py --planted --work build/ci/flat", 1, 600, ()),
     ("strict antenna check on generated layouts",
      "python3 tests/antenna/run.py", 1, 900, ()),
     ("long deskew runs",

@@ -28,6 +28,9 @@ SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 DIRECTIONS = ("top_to_partition", "partition_to_top")
 
+# Keys of the clock limits' rows in the open-item list, without a colon as the project's own
+PENDING_KEYS = {"insertion": "clock_insertion_all_pins", "skew": "clock_skew_all_pins"}
+
 # Fields after the key of each line that the Tcl script writes
 FIELDS = {
     "linked": 3, "cells": 1, "reference": 3, "bist_select": None, "annotation_found": 2,
@@ -57,7 +60,7 @@ def parse_args():
     parser.add_argument("--out", default="build/flat")
     parser.add_argument("--modes", nargs="*", help="default: every [[mode]] of the top's configuration")
     parser.add_argument("--corners", nargs="*", default=["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"])
-    parser.add_argument("--clock-corner", default="slow_1p08V_125C")
+    parser.add_argument("--clock-corners", nargs="*", help="corners at which the clock limits are judged (default: every corner timed)")
     parser.add_argument("--clock-mode", default="func")
     parser.add_argument("--insertion-limit", type=float, default=5.1)
     parser.add_argument("--skew-limit", type=float, default=0.7)
@@ -68,6 +71,9 @@ def parse_args():
     parser.add_argument("--jobs", type=int, default=4, help="sta sessions at once, one thread each")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds per sta session")
     parser.add_argument("--judge-only", action="store_true", help="judge the sessions already in --out against the limits given")
+    parser.add_argument("--clock-file", action="append", metavar="CORNER=PATH",
+                        help="judge only the clock tree, from a clock file in the form that flat_timing.tcl writes (planted tests)")
+    parser.add_argument("--pending", default="signoff/pending", help="open items; a clock miss listed here under its key is not a failure")
     parser.add_argument("--note", help="also write the flat timing note here, for example doc/flat_timing.rst")
     parser.add_argument("--run", help="name of the run that the note's figures come from, for example top-r9")
     return parser.parse_args()
@@ -196,50 +202,74 @@ def read_session(log_path):
 
 
 def clock_figures(path, instances):
-    """Clock arrival at every flop and SRAM clock pin, midway between early and late."""
+    """Clock arrival at every flop and SRAM clock pin of both levels, midway between early and late."""
     pins = []
     with open(path) as handle:
-        for line in handle:
-            kind, level, name, early, late = line.rstrip("\n").split("\t")
-            pins.append((kind, level, name, float(early), float(late)))
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 5 or fields[0] not in ("flop", "sram"):
+                raise Failure(f"{path}:{number}: unparsed line: {line.rstrip()}")
+            try:
+                pins.append((fields[0], fields[1], fields[2], float(fields[3]), float(fields[4])))
+            except ValueError:
+                raise Failure(f"{path}:{number}: unparsed line: {line.rstrip()}")
     flops = [pin for pin in pins if pin[0] == "flop"]
     srams = [pin for pin in pins if pin[0] == "sram"]
-    if not flops:
-        raise Failure(f"{path} lists no flop clock pin")
+
+    # Every level holds registers and SRAMs, so a level without either points at a clock file that lost pins
+    for level in ["top"] + instances:
+        for kind, label in (("flop", "flop"), ("sram", "SRAM")):
+            if not any(pin[0] == kind and pin[1] == level for pin in pins):
+                raise Failure(f"{path} lists no {label} clock pin at {level}")
 
     def middle(pin):
         return (pin[3] + pin[4]) / 2
 
     def pin_entry(pin):
-        return {"pin": pin[2], "level": pin[1], "arrival_ns": round(middle(pin), 4), "late_ns": pin[4], "early_ns": pin[3]}
+        return {"pin": pin[2], "level": pin[1], "kind": pin[0], "arrival_ns": round(middle(pin), 4), "late_ns": pin[4],
+                "early_ns": pin[3]}
 
-    latest = max(flops + srams, key=middle)
+    def mean(members):
+        return sum(members) / len(members) if members else None
+
+    earliest = min(pins, key=middle)
+    latest = max(pins, key=middle)
     earliest_flop = min(flops, key=middle)
     latest_flop = max(flops, key=middle)
+    flop_mean = mean([middle(pin) for pin in flops])
     levels = {}
     for level in ["top"] + instances:
         members = [middle(pin) for pin in flops if pin[1] == level]
         memories = [middle(pin) for pin in srams if pin[1] == level]
         levels[level] = {
             "flops": len(members),
-            "flop_mean_ns": round(sum(members) / len(members), 4) if members else None,
-            "flop_min_ns": round(min(members), 4) if members else None,
-            "flop_max_ns": round(max(members), 4) if members else None,
+            "flop_mean_ns": round(mean(members), 4),
+            "flop_min_ns": round(min(members), 4),
+            "flop_max_ns": round(max(members), 4),
             "sram_pins": len(memories),
-            "sram_min_ns": round(min(memories), 4) if memories else None,
-            "sram_max_ns": round(max(memories), 4) if memories else None,
+            "sram_min_ns": round(min(memories), 4),
+            "sram_max_ns": round(max(memories), 4),
+            "sram_offset_min_ns": round(min(memories) - mean(members), 4),
+            "sram_offset_max_ns": round(max(memories) - mean(members), 4),
         }
     return {
         "insertion_ns": round(middle(latest), 4),
-        "insertion_late_ns": max(pin[4] for pin in flops + srams),
+        "insertion_late_ns": max(pin[4] for pin in pins),
         "insertion_pin": pin_entry(latest),
-        "skew_ns": round(middle(latest_flop) - middle(earliest_flop), 4),
-        "skew_earliest": pin_entry(earliest_flop),
-        "skew_latest": pin_entry(latest_flop),
+        "skew_ns": round(middle(latest) - middle(earliest), 4),
+        "skew_earliest": pin_entry(earliest),
+        "skew_latest": pin_entry(latest),
+        "flop_skew_ns": round(middle(latest_flop) - middle(earliest_flop), 4),
+        "flop_earliest": pin_entry(earliest_flop),
+        "flop_latest": pin_entry(latest_flop),
+        "flop_mean_ns": round(flop_mean, 4),
+        "sram_offset_min_ns": round(min(middle(pin) for pin in srams) - flop_mean, 4),
+        "sram_offset_max_ns": round(max(middle(pin) for pin in srams) - flop_mean, 4),
         "flop_pins": len(flops),
         "sram_pins": len(srams),
         "levels": levels,
-        "latest_flops": [pin_entry(pin) for pin in sorted(flops, key=middle, reverse=True)[:5]],
+        "latest_pins": [pin_entry(pin) for pin in sorted(pins, key=middle, reverse=True)[:5]],
+        "earliest_pins": [pin_entry(pin) for pin in sorted(pins, key=middle)[:5]],
         "earliest_flops": [pin_entry(pin) for pin in sorted(flops, key=middle)[:5]],
     }
 
@@ -348,10 +378,31 @@ def summarize(mode, corner, lines, reports, settings):
     return result
 
 
-def judge(results, args):
+def read_pending(path):
+    """The project's own rows for the clock limits in the open-item list, {key: reason}; no file means no rows."""
+    rows = {}
+    if not os.path.isfile(path):
+        return rows
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split(None, 1)
+            if not fields or fields[0] not in PENDING_KEYS.values():
+                continue
+            reason = fields[1].strip() if len(fields) > 1 else ""
+            if not reason:
+                raise Failure(f"{path}:{number}: {fields[0]} is listed without its figure and reason")
+            if fields[0] in rows:
+                raise Failure(f"{path}:{number}: {fields[0]} is listed twice")
+            rows[fields[0]] = reason
+    return rows
+
+
+def judge(results, args, pending, corners):
     checks = {"flat_timing": [], "flat_clock_tree": []}
     judged = set(args.corners)
     for result in results.values():
+        if "setup" not in result:
+            continue
         where = f"{result['mode']} {result['corner']}"
         for problem in result["integrity"]:
             checks["flat_timing"].append(f"{where}: {problem}")
@@ -362,24 +413,77 @@ def judge(results, args):
                     checks["flat_timing"].append(
                         f"{where}: {label} {result[label]['wns_ns']:.3f} ns on {result[label]['failing_endpoints']} endpoints "
                         f"({path['startpoint']} to {path['endpoint']}, {path['check']})")
+    if args.clock_file:
+        del checks["flat_timing"]
 
-    key = f"{args.clock_mode}/{args.clock_corner}"
-    if key not in results:
-        checks["flat_clock_tree"].append(f"no session {key} for the clock figures")
-    else:
-        clock = results[key]["clock"]
-        if clock["insertion_ns"] > args.insertion_limit:
-            checks["flat_clock_tree"].append(f"insertion delay {clock['insertion_ns']:.3f} ns at {clock['insertion_pin']['pin']} over {args.insertion_limit} ns")
-        if clock["skew_ns"] > args.skew_limit:
-            checks["flat_clock_tree"].append(
-                f"skew {clock['skew_ns']:.3f} ns over {args.skew_limit} ns "
-                f"({clock['skew_earliest']['pin']} {clock['skew_earliest']['arrival_ns']:.3f} ns to "
-                f"{clock['skew_latest']['pin']} {clock['skew_latest']['arrival_ns']:.3f} ns)")
-    return {name: {"pass": not misses, "misses": misses} for name, misses in checks.items()}
+    # Judge the limits over every flop and SRAM clock pin at each corner
+    clocks = {}
+    for corner in corners:
+        key = f"{args.clock_mode}/{corner}"
+        if key not in results:
+            checks["flat_clock_tree"].append(f"no session {key} for the clock figures")
+        else:
+            clocks[corner] = results[key]["clock"]
+    listed = []
+    items = {}
+    for item, limit in (("insertion", args.insertion_limit), ("skew", args.skew_limit)):
+        if not clocks:
+            break
+        row = PENDING_KEYS[item]
+        values = {corner: clock[f"{item}_ns"] for corner, clock in clocks.items()}
+        missed = [corner for corner in clocks if values[corner] > limit]
+        worst = max(values, key=values.get)
+        figure = f"{values[worst]:.3f} ns"
+        clock = clocks[worst]
+        if item == "insertion":
+            where = f"{clock['insertion_pin']['pin']}"
+        else:
+            where = (f"{clock['skew_earliest']['pin']} {clock['skew_earliest']['arrival_ns']:.3f} ns to "
+                     f"{clock['skew_latest']['pin']} {clock['skew_latest']['arrival_ns']:.3f} ns")
+        measured = ", ".join(f"{values[corner]:.3f} ns at {corner}" for corner in (missed or clocks))
+        text = f"{item} over every flop and SRAM clock pin is {measured}"
+        over = f"{text}, over the {limit} ns limit ({where} at {worst})"
+        entry = {"key": row, "limit_ns": limit, "values_ns": values, "missed": missed, "worst_corner": worst,
+                 "figure": figure, "reason": pending.get(row)}
+        if missed and row not in pending:
+            entry["status"] = "fail"
+            checks["flat_clock_tree"].append(f"{over}; not listed under {row} in {args.pending}")
+        elif missed and not re.search(r"(?<![\d.])" + re.escape(figure), pending[row]):
+            entry["status"] = "fail"
+            checks["flat_clock_tree"].append(f"{over}; the row {row} in {args.pending} does not quote the measured {figure}: "
+                                             "update its figure")
+        elif missed:
+            entry["status"] = "listed"
+            listed.append(f"{row}: {over}")
+        elif row in pending:
+            entry["status"] = "remove"
+            checks["flat_clock_tree"].append(f"{text}, within the {limit} ns limit, but {row} is listed in {args.pending}: "
+                                             "remove it from the list")
+        else:
+            entry["status"] = "pass"
+        items[item] = entry
+    result = {name: {"pass": not misses, "misses": misses, "listed": []} for name, misses in checks.items()}
+    result["flat_clock_tree"].update({"listed": listed, "items": items, "corners": list(corners)})
+    return result
 
 
 def table(results, checks, args):
     lines = ["Flat timing of both levels", ""]
+    if all("setup" in result for result in results.values()):
+        lines += timing_table(results)
+    lines += clock_table(results)
+    for name, check in checks.items():
+        verdict = "FAIL" if not check["pass"] else "OPEN" if check["listed"] else "PASS"
+        lines.append(f"{name}: {verdict}")
+        lines.extend(f"  {miss}" for miss in check["misses"])
+        lines.extend(f"  listed miss {miss}" for miss in check["listed"])
+    if "flat_timing" not in checks:
+        lines.append("flat_timing: not judged, since only clock files were given")
+    return "\n".join(lines) + "\n"
+
+
+def timing_table(results):
+    lines = []
     lines.append(f"{'mode':<11}{'corner':<17}{'setup WNS':>10}{'TNS':>10}{'fail':>6}{'hold WNS':>10}{'TNS':>10}{'fail':>6}")
     for key in sorted(results):
         result = results[key]
@@ -413,25 +517,33 @@ def table(results, checks, args):
                              f"{path['launch_latency_ns']:.3f} ns, {path['capture_latency_ns']:.3f} ns "
                              f"({path['startpoint']} -> {path['endpoint']}, {path['check']})")
     lines.append("")
-    lines.append("Clock arrival (midway between early and late), flops and SRAM clock pins")
+    return lines
+
+
+def clock_table(results):
+    lines = ["Clock arrival at every flop and SRAM clock pin of both levels, midway between early and late"]
     for key in sorted(results):
         clock = results[key]["clock"]
         lines.append(f"  {key}: insertion {clock['insertion_ns']:.3f} ns ({clock['insertion_pin']['pin']}), "
-                     f"late {clock['insertion_late_ns']:.3f} ns, flop skew {clock['skew_ns']:.3f} ns "
+                     f"late {clock['insertion_late_ns']:.3f} ns; skew {clock['skew_ns']:.3f} ns "
                      f"({clock['skew_earliest']['pin']} {clock['skew_earliest']['arrival_ns']:.3f} to "
-                     f"{clock['skew_latest']['pin']} {clock['skew_latest']['arrival_ns']:.3f})")
+                     f"{clock['skew_latest']['pin']} {clock['skew_latest']['arrival_ns']:.3f}) over "
+                     f"{clock['flop_pins']} flop and {clock['sram_pins']} SRAM clock pins")
+        lines.append(f"  {key}: for information, flops alone {clock['flop_skew_ns']:.3f} ns "
+                     f"({clock['flop_earliest']['pin']} {clock['flop_earliest']['arrival_ns']:.3f} to "
+                     f"{clock['flop_latest']['pin']} {clock['flop_latest']['arrival_ns']:.3f}); SRAM clock pins "
+                     f"{clock['sram_offset_min_ns']:+.3f} to {clock['sram_offset_max_ns']:+.3f} ns from the flops' mean "
+                     f"{clock['flop_mean_ns']:.3f} ns")
     lines.append("")
-    lines.append("Register that the top's port budgets count from, against the mean of the top's own flops")
-    for key in sorted(results):
-        reference = results[key].get("budget_reference")
-        top = results[key]["clock"]["levels"]["top"]["flop_mean_ns"]
-        if reference:
-            lines.append(f"  {key}: {reference['pin']} {reference['arrival_ns']:.3f} ns, top flops {top:.3f} ns")
-    lines.append("")
-    for name, check in checks.items():
-        lines.append(f"{name}: {'PASS' if check['pass'] else 'FAIL'}")
-        lines.extend(f"  {miss}" for miss in check["misses"])
-    return "\n".join(lines) + "\n"
+    references = [(key, results[key].get("budget_reference")) for key in sorted(results)]
+    if any(reference for _, reference in references):
+        lines.append("Register that the top's port budgets count from, against the mean of the top's own flops")
+        for key, reference in references:
+            top = results[key]["clock"]["levels"]["top"]["flop_mean_ns"]
+            if reference:
+                lines.append(f"  {key}: {reference['pin']} {reference['arrival_ns']:.3f} ns, top flops {top:.3f} ns")
+        lines.append("")
+    return lines
 
 
 def digest(path):
@@ -441,6 +553,17 @@ def digest(path):
 
 CORNER_NAMES = {"slow_1p08V_125C": "slow", "typ_1p20V_25C": "typical", "fast_1p32V_m40C": "fast"}
 DIRECTION_NAMES = {"top_to_partition": "top to partition", "partition_to_top": "partition to top"}
+
+
+def outcome(check):
+    if not check["pass"]:
+        return "fails"
+    count = len(check["listed"])
+    return f"is open on {count} listed miss{'es' if count > 1 else ''}" if count else "passes"
+
+
+def spoken(words):
+    return ", ".join(words[:-1]) + f" and {words[-1]}" if len(words) > 1 else "".join(words)
 
 
 def rst_table(header, rows):
@@ -461,7 +584,7 @@ def note(summary, args):
     run = f" The figures come from run {args.run}." if args.run else ""
     top_md5 = summary["inputs"]["netlist_md5"]["top"]
     part_md5 = summary["inputs"]["netlist_md5"]["partition"]
-    verdict = ", ".join(f"``{name}`` {'passes' if check['pass'] else 'fails'}" for name, check in summary["checks"].items())
+    verdict = ", ".join(f"``{name}`` {outcome(check)}" for name, check in summary["checks"].items())
     lines = ["Flat timing", "===========", ""]
     lines.append("The top ``cdm_top`` is signed off with the partition's abstract, so its sign-off sees the boundary only through the "
                  "abstract's arcs. The flat run links the top's final netlist with the partition's final netlist under ``u_band0`` to "
@@ -511,24 +634,52 @@ def note(summary, args):
 
     # Clock tree over both levels
     lines += ["Clock tree", "----------", ""]
-    lines.append(f"The insertion delay is the latest clock arrival at any flop or SRAM clock pin, and the skew is the spread of the "
-                 f"arrival over every flop of both levels, each taken midway between the early and the late arrival in ``func``. "
-                 f"The specification's limits of {args.insertion_limit} ns and {args.skew_limit} ns are judged at the slow corner. "
-                 "The SRAM clock pins are left out of the skew, because both levels clock their SRAMs ahead of the capture flops "
-                 "on purpose.")
+    check = summary["checks"]["flat_clock_tree"]
+    clock_mode = summary["limits"]["clock_mode"]
+    slow = sessions[f"{clock_mode}/{corners[0]}"]["clock"]
+    lines.append(f"The clock arrival is measured in ``{clock_mode}`` at every flop clock pin and every SRAM clock pin (``A_CLK``, "
+                 f"``A_BIST_CLK``, ``B_CLK`` and ``B_BIST_CLK``) of both levels, {slow['flop_pins']:,} flop and {slow['sram_pins']} "
+                 "SRAM pins in all, each taken midway between the early and the late arrival. The insertion delay is the latest arrival at any of "
+                 "these pins, and the skew is the spread from the earliest to the latest of them. The specification's limits of "
+                 f"{args.insertion_limit} ns and {args.skew_limit} ns are judged on these figures at the "
+                 f"{spoken([CORNER_NAMES.get(corner, corner) for corner in check['corners']])} corners. The skew over the flops "
+                 "alone and the SRAM pins' arrival against the mean of all flops are given for information.")
     lines.append("")
     rows = []
     for corner in corners:
-        clock = sessions[f"func/{corner}"]["clock"]
+        clock = sessions[f"{clock_mode}/{corner}"]["clock"]
         levels = clock["levels"]
-        copies = [levels[name]["flop_mean_ns"] for name in levels if name != "top" and levels[name]["flop_mean_ns"] is not None]
+        copies = [levels[name]["flop_mean_ns"] for name in levels if name != "top"]
         rows.append([CORNER_NAMES[corner], f"{clock['insertion_ns']:.3f} ns", f"{clock['skew_ns']:.3f} ns",
+                     f"{clock['flop_skew_ns']:.3f} ns",
+                     f"{clock['sram_offset_min_ns']:+.3f} to {clock['sram_offset_max_ns']:+.3f} ns",
                      f"{levels['top']['flop_mean_ns']:.3f} ns", f"{min(copies):.3f} to {max(copies):.3f} ns"])
-    lines += rst_table(["Corner", "Insertion delay", "Skew", "Mean, top flops", "Mean, each copy's flops"], rows)
-    slow = sessions[f"func/{corners[0]}"]["clock"]
-    lines.append(f"At slow the earliest flop is ``{slow['skew_earliest']['pin']}`` ({slow['skew_earliest']['arrival_ns']:.3f} ns) "
-                 f"and the latest ``{slow['skew_latest']['pin']}`` ({slow['skew_latest']['arrival_ns']:.3f} ns).")
+    lines += rst_table(["Corner", "Insertion delay", "Skew, all pins", "Skew, flops alone", "SRAM pins against the flops' mean",
+                        "Mean, top flops", "Mean, each copy's flops"], rows)
+    lines.append(f"At slow the earliest clock pin is ``{slow['skew_earliest']['pin']}`` "
+                 f"({slow['skew_earliest']['arrival_ns']:.3f} ns) and the latest ``{slow['skew_latest']['pin']}`` "
+                 f"({slow['skew_latest']['arrival_ns']:.3f} ns). Over the flops alone the earliest is "
+                 f"``{slow['flop_earliest']['pin']}`` ({slow['flop_earliest']['arrival_ns']:.3f} ns).")
     lines.append("")
+    for item, label in (("insertion", "insertion delay"), ("skew", "skew")):
+        entry = check["items"][item]
+        values = spoken([f"{entry['values_ns'][corner]:.3f} ns at {CORNER_NAMES.get(corner, corner)}" for corner in entry["missed"]])
+        missed = f"The {label} over every clock pin misses the {entry['limit_ns']} ns limit, with {values}."
+        if entry["status"] == "pass":
+            lines.append(f"The {label} over every clock pin is within the {entry['limit_ns']} ns limit at every corner judged.")
+        elif entry["status"] == "listed":
+            lines.append(f"{missed} The miss is listed as open under ``{entry['key']}`` in ``{args.pending}``, "
+                         "with this reason:")
+            lines += ["", "   " + re.sub(r"([\\*`|])", r"\\\1", entry["reason"])]
+        elif entry["status"] == "remove":
+            lines.append(f"The {label} over every clock pin is within the {entry['limit_ns']} ns limit, but ``{entry['key']}`` "
+                         f"is still listed in ``{args.pending}``, so ``flat_clock_tree`` fails until the row is removed.")
+        elif entry["reason"] is None:
+            lines.append(f"{missed} The miss is not listed in ``{args.pending}``, so ``flat_clock_tree`` fails.")
+        else:
+            lines.append(f"{missed} Its row ``{entry['key']}`` in ``{args.pending}`` does not quote the measured "
+                         f"{entry['figure']}, so ``flat_clock_tree`` fails.")
+        lines.append("")
 
     # Worst paths across the boundary
     lines += ["Paths across the boundary", "-------------------------", ""]
@@ -580,10 +731,40 @@ def note(summary, args):
                  "``PART_OUT`` for other folders), one OpenSTA session per mode and corner, four at a time with one thread each. "
                  "The partition folder must hold the layout that the top was built on. A copy that is not linked to the partition's "
                  "netlist, a loaded driver without parasitics, a test control that is not held at the mode's value or a warning "
-                 "of the timer fails ``flat_timing``, and a missing input or a log without one of its sections stops the check. It exits with 0 when every check passes, 1 when a limit "
-                 "is missed and 2 when it could not run. ``make flat-test`` shows it failing on a missing SPEF, a partition SPEF cut "
-                 "in half, a tight skew limit, a log without its boundary paths and a note asked of one session alone.")
+                 "of the timer fails ``flat_timing``, and a missing input, a log without one of its sections or a level without "
+                 "flop or SRAM clock pins stops the check.")
+    lines.append("")
+    lines.append(f"A miss of the insertion delay or the skew over every clock pin fails ``flat_clock_tree`` unless it is listed in "
+                 f"``{args.pending}`` under ``{PENDING_KEYS['insertion']}`` or ``{PENDING_KEYS['skew']}``, with the worst figure "
+                 "measured, as the check prints it in ns to three decimals, and its cause in the row's reason. A listed miss is printed as such and does "
+                 "not fail the run. A listed row whose figure differs from the measured one, or whose item is now within its limit, "
+                 "fails the check, and the row must then be updated or removed. The check exits with 0 when every check passes or "
+                 "misses only listed items, 1 when a limit is missed and 2 when it could not run.")
+    lines.append("")
+    lines.append("``make flat-test`` shows it failing on a missing SPEF, a partition SPEF cut in half, a tight skew limit, a log "
+                 "without its boundary paths and a note asked of one session alone. It also judges planted clock files from "
+                 "``tests/cases``, which need no layout, and CI runs that part. An SRAM clock pin far early fails with no row, is a "
+                 "listed miss with a row that quotes its figure and fails with a row that quotes another. A row for a skew within "
+                 "the limit fails, and so does a clock file without SRAM pins.")
     return "\n".join(lines) + "\n"
+
+
+def planted(args):
+    """Sessions of the clock mode that hold only the clock figures of the clock files given."""
+    files = {}
+    for entry in args.clock_file:
+        corner, _, path = entry.partition("=")
+        if not path or corner in files:
+            raise Failure(f"--clock-file {entry}: give CORNER=PATH once for each corner")
+        files[corner] = absolute(path)
+    results = {}
+    for corner, path in files.items():
+        with open(path) as handle:
+            levels = {line.split("\t")[1] for line in handle if line.count("\t") == 4}
+        instances = sorted(levels - {"top"})
+        results[f"{args.clock_mode}/{corner}"] = {"mode": args.clock_mode, "corner": corner, "clock": clock_figures(path, instances)}
+        progress(f"flat: [{args.clock_mode}/{corner}] read {os.path.relpath(path, ROOT)}")
+    return results, files
 
 
 def main():
@@ -591,38 +772,48 @@ def main():
     out = absolute(args.out)
     os.makedirs(out, exist_ok=True)
     try:
-        sessions, modes, libraries, settings, top_out, part_out = plan(args)
-        progress(f"flat: {settings['top_module']} with {settings['part_module']} as {', '.join(settings['instances'])}; "
-                 f"{len(sessions)} sessions, {args.jobs} at a time")
-        if not args.judge_only:
-            with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-                futures = {pool.submit(run_session, mode, corner, modes[mode], libraries[corner], settings, top_out, part_out,
-                                       out, args.timeout): (mode, corner) for mode, corner in sessions}
-                codes = {futures[future]: future.result() for future in concurrent.futures.as_completed(futures)}
-            crashed = [f"{mode}/{corner} (code {code})" for (mode, corner), code in codes.items() if code != 0]
-            if crashed:
-                raise Failure("sta failed in " + ", ".join(crashed))
-        results = {}
-        for mode, corner in sessions:
-            reports = os.path.join(out, mode, corner)
-            results[f"{mode}/{corner}"] = summarize(mode, corner, read_session(os.path.join(reports, "sta.log")), reports, settings)
+        pending = read_pending(absolute(args.pending))
+        if args.clock_file:
+            results, files = planted(args)
+            corners = args.clock_corners or list(files)
+            inputs = {"clock_files": files}
+        else:
+            sessions, modes, libraries, settings, top_out, part_out = plan(args)
+            progress(f"flat: {settings['top_module']} with {settings['part_module']} as {', '.join(settings['instances'])}; "
+                     f"{len(sessions)} sessions, {args.jobs} at a time")
+            if not args.judge_only:
+                with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+                    futures = {pool.submit(run_session, mode, corner, modes[mode], libraries[corner], settings, top_out, part_out,
+                                           out, args.timeout): (mode, corner) for mode, corner in sessions}
+                    codes = {futures[future]: future.result() for future in concurrent.futures.as_completed(futures)}
+                crashed = [f"{mode}/{corner} (code {code})" for (mode, corner), code in codes.items() if code != 0]
+                if crashed:
+                    raise Failure("sta failed in " + ", ".join(crashed))
+            results = {}
+            for mode, corner in sessions:
+                reports = os.path.join(out, mode, corner)
+                results[f"{mode}/{corner}"] = summarize(mode, corner, read_session(os.path.join(reports, "sta.log")), reports, settings)
+            corners = args.clock_corners or args.corners
+            inputs = {"top_out": top_out, "part_out": part_out, "libraries": libraries, "modes": modes,
+                      "instances": settings["instances"], "pin_ports": settings["pin_ports"],
+                      "netlist_md5": {level: digest(os.path.join(folder, "layout/final.v"))
+                                      for level, folder in (("top", top_out), ("partition", part_out))}}
     except (Failure, OSError, KeyError, StopIteration, ValueError) as error:
         progress(f"flat: FAIL, the check could not run: {error}")
         with open(os.path.join(out, "summary.json"), "w") as handle:
             json.dump({"result": "FAIL", "error": str(error)}, handle, indent=1)
         return 2
 
-    checks = judge(results, args)
+    checks = judge(results, args, pending, corners)
     passed = all(check["pass"] for check in checks.values())
+    listed = [miss for check in checks.values() for miss in check["listed"]]
+    inputs["pending"] = {"path": args.pending, "rows": pending}
     summary = {
-        "result": "PASS" if passed else "FAIL",
+        "result": "FAIL" if not passed else "OPEN" if listed else "PASS",
         "checks": checks,
         "limits": {"slack_ns": args.slack_limit, "insertion_ns": args.insertion_limit, "skew_ns": args.skew_limit,
-                   "judged_corners": args.corners, "clock_session": f"{args.clock_mode}/{args.clock_corner}"},
-        "inputs": {"top_out": top_out, "part_out": part_out, "libraries": libraries, "modes": modes,
-                   "instances": settings["instances"], "pin_ports": settings["pin_ports"],
-                   "netlist_md5": {level: digest(os.path.join(folder, "layout/final.v"))
-                                   for level, folder in (("top", top_out), ("partition", part_out))}},
+                   "judged_corners": args.corners, "clock_mode": args.clock_mode, "clock_corners": list(corners)},
+        "inputs": inputs,
         "sessions": results,
     }
     with open(os.path.join(out, "summary.json"), "w") as handle:
@@ -631,7 +822,8 @@ def main():
     with open(os.path.join(out, "summary.txt"), "w") as handle:
         handle.write(text)
     progress(text)
-    progress(f"flat: {summary['result']} (summary in {os.path.relpath(out, ROOT)}/summary.json)")
+    verdict = summary["result"] + (f", every miss is listed in {args.pending}" if summary["result"] == "OPEN" else "")
+    progress(f"flat: {verdict} (summary in {os.path.relpath(out, ROOT)}/summary.json)")
     if args.note:
         try:
             text = note(summary, args)

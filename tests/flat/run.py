@@ -63,23 +63,75 @@ def expect(condition, text):
     progress(f"flat-test: ok: {text}")
 
 
+def summary_of(name):
+    with open(os.path.join(WORK, name, "summary.json")) as handle:
+        return json.load(handle)
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--top-out", default="build/signoff/cdm_top")
 parser.add_argument("--part-out", default="build/signoff/cdm_demod")
 parser.add_argument("--work", default="build/flat/selftest")
+parser.add_argument("--planted", action="store_true", help="only the clock judgement on planted clock files, which needs no layout")
 args = parser.parse_args()
 WORK = os.path.join(ROOT, args.work)
+subprocess.run(["rm", "-rf", WORK], check=True)
+os.makedirs(WORK)
+
+# Judge planted clock files without a layout; no file means an empty open-item list
+CASES = os.path.join(ROOT, "tests", "cases")
+EARLY = ["--clock-file", f"slow_1p08V_125C={CASES}/flat_clock_sram_early.slow.tsv",
+         "--clock-file", f"fast_1p32V_m40C={CASES}/flat_clock_sram_early.fast.tsv"]
+NEAR = ["--clock-file", f"slow_1p08V_125C={CASES}/flat_clock_sram_near.slow.tsv"]
+NO_ROWS = ["--pending", os.path.join(WORK, "no_pending")]
+
+# Fail an SRAM clock pin far early that is not listed
+code, output = run(EARLY + NO_ROWS + ["--out", os.path.join(WORK, "early")], "early")
+clock = summary_of("early")["sessions"]["func/slow_1p08V_125C"]["clock"]
+expect(clock["skew_ns"] > 0.7 and clock["flop_skew_ns"] <= 0.7 and clock["skew_earliest"]["kind"] == "sram",
+       f"the skew over every clock pin ({clock['skew_ns']:.3f} ns) takes in the early SRAM pin that the flops alone "
+       f"({clock['flop_skew_ns']:.3f} ns) leave out")
+expect(code == 1 and "not listed under clock_skew_all_pins" in output,
+       f"an early SRAM clock pin without a row fails flat_clock_tree (exit {code})")
+
+# Report the same miss as listed when a row quotes its figure
+code, output = run(EARLY + ["--pending", f"{CASES}/flat_pending_listed", "--out", os.path.join(WORK, "listed")], "listed")
+check = summary_of("listed")["checks"]["flat_clock_tree"]
+expect(code == 0 and check["pass"] and check["items"]["skew"]["status"] == "listed"
+       and f"listed miss clock_skew_all_pins: skew over every flop and SRAM clock pin is {clock['skew_ns']:.3f} ns" in output,
+       f"with its row the miss prints as a listed miss with its figure and the run passes (exit {code})")
+
+# Fail a row whose figure is not the one measured
+code, output = run(EARLY + ["--pending", f"{CASES}/flat_pending_stale", "--out", os.path.join(WORK, "stale")], "stale")
+expect(code == 1 and "update its figure" in output, f"a row that quotes another figure fails (exit {code})")
+
+# Fail a row whose item is within the limit
+code, output = run(NEAR + ["--pending", f"{CASES}/flat_pending_listed", "--out", os.path.join(WORK, "near")], "near")
+expect(code == 1 and "remove it from the list" in output, f"a row for a skew within the limit fails (exit {code})")
+code, output = run(NEAR + NO_ROWS + ["--out", os.path.join(WORK, "near_clean")], "near_clean")
+expect(code == 0 and summary_of("near_clean")["result"] == "PASS", f"without the row the same skew passes (exit {code})")
+
+# Stop on a clock file without the SRAM pins
+stripped = os.path.join(WORK, "no_sram.tsv")
+with open(f"{CASES}/flat_clock_sram_early.slow.tsv") as source, open(stripped, "w") as handle:
+    handle.writelines(line for line in source if not line.startswith("sram"))
+code, output = run(["--clock-file", f"slow_1p08V_125C={stripped}"] + NO_ROWS + ["--out", os.path.join(WORK, "no_sram")], "no_sram")
+expect(code == 2 and "lists no SRAM clock pin" in output, f"a clock file without SRAM pins stops the check (exit {code})")
+
+if args.planted:
+    progress("flat-test: PASS (planted clock files only)")
+    sys.exit(0)
+
+# Check the sign-off outputs of both levels
 top_out = os.path.join(ROOT, args.top_out)
 part_out = os.path.join(ROOT, args.part_out)
 for path in (top_out, part_out):
     expect(os.path.isdir(path), f"input folder {path} exists")
-subprocess.run(["rm", "-rf", WORK], check=True)
-os.makedirs(WORK)
 
 # Drop the partition's fast SPEF
 missing = os.path.join(WORK, "part_missing")
 copy_out(part_out, missing, drop="fast_1p32V_m40C")
-code, output = run(["--top-out", top_out, "--part-out", missing, "--out", os.path.join(WORK, "missing")], "missing")
+code, output = run(["--top-out", top_out, "--part-out", missing, "--out", os.path.join(WORK, "missing")] + NO_ROWS, "missing")
 expect(code == 2 and "missing input" in output and "fast_1p32V_m40C.spef" in output,
        f"a missing partition SPEF stops the check (exit {code})")
 
@@ -87,7 +139,7 @@ expect(code == 2 and "missing input" in output and "fast_1p32V_m40C.spef" in out
 cut = os.path.join(WORK, "part_cut")
 copy_out(part_out, cut, truncate="slow_1p08V_125C")
 session = ["--top-out", top_out, "--part-out", cut, "--out", os.path.join(WORK, "cut"),
-           "--modes", "func", "--corners", "slow_1p08V_125C"]
+           "--modes", "func", "--corners", "slow_1p08V_125C"] + NO_ROWS
 code, output = run(session, "cut")
 with open(os.path.join(WORK, "cut", "summary.json")) as handle:
     summary = json.load(handle)
