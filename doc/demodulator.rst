@@ -357,4 +357,4 @@ The loops were run in the model with a noise-free QPSK signal at 2 samples per s
      - 256
      - 256
 
-All 72 runs acquire within the 2,000 symbols required, and after acquisition no decision is wrong and no lock bit falls. Four runs of 20,000 symbols at levels 200 and 800, +/-100 ppm and +/-0.5% carrier offset, have no slip and no wrong decision after symbol 5. Single runs of 4,000 symbols beyond the required range acquired at up to +/-1.25% carrier offset and +/-3,000 ppm at level 200 within 2,000 symbols, and at +/-2% and +/-5,000 ppm at level 800. These single runs are not kept in a script. The other figures come from ``tests/unit/demod_dsp/run.py``, which also checks the RTL bit-exactly against the model on the vectors in ``tests/cases/unit_demod_dsp``.
+All 72 runs acquire within the 2,000 symbols required, and after acquisition no decision is wrong and no lock bit falls. Four runs of 20,000 symbols at levels 200 and 800, +/-100 ppm and +/-0.5% carrier offset, have no slip and no wrong decision after symbol 5. Eight runs of 4,000 symbols beyond the required range, at +/-1.25% carrier offset and +/-3,000 ppm at level 200 and at +/-2% and +/-5,000 ppm at level 800, acquire within 2,000 symbols with no wrong decision or lock loss after it. The figures come from ``tests/unit/demod_dsp/run.py``, which also checks the RTL bit-exactly against the model on the vectors in ``tests/cases/unit_demod_dsp``.

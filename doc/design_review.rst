@@ -106,7 +106,7 @@ The plan was reviewed twice before design work, each time by readers who had onl
      - A symbol 4 clocks after another is derotated without the NCO's frequency advance for the first, so at a carrier offset of a tenth of the symbol rate it is 36 degrees off.
      - minor
      - None. The specification states the behaviour (Pipelines and latencies), and Demodulator numerics, Carrier loop, gives it clock by clock. Within the carrier offsets that the numerics report, up to 2% of the symbol rate either way, the second symbol is derotated at most 7.2 degrees short, far inside a QPSK decision's 45 degrees, and its error still reaches the loop filter after the first one's.
-     - The model runs at 2% carrier offset either way and 5,000 ppm at level 800 in Demodulator numerics, Performance, which no committed script repeats. ``tests/unit/demod_dsp/run.py`` checks every decision of the model at up to 0.5% and runs the RTL case ``high_fast`` (+3,000 ppm, +0.3%, many symbols 4 clocks apart) bit-exact against the model.
+     - ``tests/unit/demod_dsp/run.py``: the model at +/-2% carrier offset and +/-5,000 ppm at level 800 (Demodulator numerics, Performance), and the RTL case ``high_fast`` (+3,000 ppm, +0.3%, many symbols 4 clocks apart) bit-exact against the model.
    * - C0
      - Counted from the ``clk`` pin, where the converter launches, the sample inputs miss hold by 2.82 ns at slow and 1.37 ns at fast on the first routed top, because the capture registers see the edge about 3.6 ns (slow) later. The mean-based count hid this.
      - serious

@@ -71,11 +71,16 @@ def check_performance(workers):
                 for timing, phase, seed in ((0.0, 0.0, 1), (0.5, 0.125, 2), (1.0, 0.37, 3), (1.5, 0.6, 4)):
                     jobs.append((level, ppm, carrier, timing, phase, seed, 3000))
     long_jobs = [(level, ppm, ppm * 5e-5, 0.7, 0.3, 9, 20000) for level in (200, 800) for ppm in (-100, 100)]
+
+    # Beyond the required range: symbols 4 clocks apart at up to 2% carrier offset
+    edge_jobs = [(200, ppm, carrier, 0.7, 0.3, 9, 4000) for ppm in (-3000, 3000) for carrier in (-0.0125, 0.0125)]
+    edge_jobs += [(800, ppm, carrier, 0.7, 0.3, 9, 4000) for ppm in (-5000, 5000) for carrier in (-0.02, 0.02)]
     worst = 0
     with Pool(workers) as pool:
-        for job, (first, errors, tim_at, car_at, lost) in pool.imap(trial, jobs + long_jobs):
+        for job, (first, errors, tim_at, car_at, lost) in pool.imap(trial, jobs + long_jobs + edge_jobs):
             acquired = max(first, tim_at if tim_at is not None else 10 ** 6, car_at if car_at is not None else 10 ** 6)
-            worst = max(worst, acquired)
+            if job not in edge_jobs:
+                worst = max(worst, acquired)
             name = "model level %d, %+d ppm, carrier %+.3f, timing %.2f, phase %.2f, %d symbols" % (
                 job[0], job[1], job[2], job[3], job[4], job[6])
             ok = errors == 0 and not lost and acquired <= ACQUIRE_LIMIT
