@@ -6,6 +6,7 @@ BAND_FRAME_BYTES = 0x1C
 BAND_COMMAND = 0x1F
 TOP_COMMAND = 0x00
 TOP_DATA_WORDS = 0x01
+LAST_ADDRESS = 0xFF
 
 
 class CfgParser:
@@ -47,7 +48,10 @@ class CfgParser:
         first = (self.header >> 8) & 0xFF
         events = []
         for index, data in enumerate(self.words):
-            events += self._write(target, (first + index) & 0xFF, data & 0xFFFF)
+            # Addresses do not wrap: a word past 0xFF writes nothing
+            if first + index > LAST_ADDRESS:
+                break
+            events += self._write(target, first + index, data & 0xFFFF)
         return events
 
     def _write(self, target, address, data):

@@ -105,14 +105,18 @@ def stream_entries(samples, packets):
 
 
 def band_writes(words):
-    """Band writes of one packet as (band mask, address, value), in order."""
+    """Band writes of one packet as (word index, band mask, address, value), in order.
+
+    A word past address 0xFF writes nothing but still takes its cycle in the parser.
+    """
     header = words[0]
     target = (header >> 16) & 0xF
     first = (header >> 8) & 0xFF
     if target == level.TARGET_TOP:
         return []
     mask = 0xF if target == level.TARGET_ALL_BANDS else 1 << target
-    return [(mask, (first + index) & 0xFF, value & 0xFFFF) for index, value in enumerate(words[1:-1])]
+    return [(index, mask, first + index, value & 0xFFFF) for index, value in enumerate(words[1:-1])
+            if first + index <= 0xFF]
 
 
 def telemetry_address(words):
@@ -140,11 +144,11 @@ def trace(samples, packets, taps, extra_cycles=400, progress=True):
     write_events = {}
     requests = {}
     for (_, words), check in zip(sorted(packets), check_cycles):
-        for index, write in enumerate(band_writes(words)):
+        for index, mask, address, value in band_writes(words):
             tick = check + CONFIG_LATENCY + index
             if tick in write_events:
                 raise ValueError(f"two packets write at tick {tick}; space the packets further apart")
-            write_events[tick] = write
+            write_events[tick] = (mask, address, value)
         address = telemetry_address(words)
         if address is not None:
             requests[check] = address

@@ -108,12 +108,59 @@ def test_channelizer(seed):
 # Link receiver and parser: good, bad and stray words between samples
 def test_cfg_parser(seed):
     results = []
+    ok, message = cfg_parser_past_last()
+    if not ok:
+        return ok, message
+    results.append(message)
     for packets in (120, 700):
         ok, message = cfg_parser_run(seed, packets)
         if not ok:
             return ok, message
         results.append(message)
     return True, "; ".join(results)
+
+
+def config_words(target, first, values):
+    header = (0xC << 20) | (target << 16) | (first << 8) | len(values)
+    return [header] + values + [(header + sum(values)) & 0xFFFFFF]
+
+
+# Packets that run past address 0xFF, with their writes written out. Register addresses do not wrap,
+# so the words for 0x100 and above write nothing.
+def cfg_parser_past_last():
+    packets = [
+        (config_words(8, 0xFF, [0x0002, 0x0002]), []),
+        (config_words(8, 0xFF, [0x0000, 0x0001]), []),
+        (config_words(8, 0xFE, [0x0010, 0x0010, 0x0007]), []),
+        (config_words(1, 0xFF, [0x1234, 0x0001]), ["band 2 255 4660"]),
+        (config_words(4, 0xF9, [0x0100 + index for index in range(8)]),
+         [f"band 15 {0xF9 + index} {0x0100 + index}" for index in range(7)]),
+        (config_words(3, 0xFE, [0x0005, 0x0006, 0x0001, 0x0001]), ["band 8 254 5", "band 8 255 6"]),
+        (config_words(8, 0x01, [0x0008]), ["data_words 8"]),
+        (config_words(2, 0x1F, [0x0001]), ["band 4 31 1", "restart 4"]),
+    ]
+    lines = []
+    expected = []
+    for words, writes in packets:
+        for value in words:
+            lines.append(hex_of((0b01 << 24) | value, 26))
+        lines += ["0000000"] * 12
+        expected += writes
+    expected += ["drop_count 0", "samples 0"]
+    work = BUILD / "tb_cfg_parser"
+    work.mkdir(parents=True, exist_ok=True)
+    (work / "past_last.hex").write_text("\n".join(lines) + "\n")
+    print("    cfg_parser: packets past address 0xFF", flush=True)
+    executable = build("tb_cfg_parser", rtl("link_rx", "cfg_parser", "clk_gate") + CELLS
+                       + [TESTS / "tb_cfg_parser.sv"])
+    simulate(executable, f"+in={work / 'past_last.hex'}", f"+out={work / 'past_last.txt'}")
+    got = [line for line in (work / "past_last.txt").read_text().split("\n") if line]
+    for index, (have, want) in enumerate(zip(got, expected)):
+        if have != want:
+            return False, f"past 0xFF, event {index}: '{have}' expected '{want}'"
+    if len(got) != len(expected):
+        return False, f"past 0xFF: events {got}, expected {expected}"
+    return True, f"{len(packets)} packets past 0xFF, {len(expected) - 2} writes, none past 0xFF"
 
 
 def cfg_parser_run(seed, packets):
