@@ -330,7 +330,7 @@ def datapath_run(name, schedule, seed):
             stream.append(("reset", int(fields[1])))
             notes.append(fields)
             continue
-        if fields[0] in ("bist_done", "end", "align", "merge"):
+        if fields[0] in ("bist_done", "end", "align", "merge", "notice"):
             notes.append(fields)
             continue
         stream.append((int(fields[1], 16), int(fields[2])))
@@ -569,7 +569,9 @@ def datapath_reach_stall(seed):
 
 # A restart notice that reaches the reader in the cycle of alignment: the notice at 701 is registered by
 # the reader at 703, the cycle in which band 3's marker makes every band fresh. The band's frame lock
-# falls four cycles after the notice, in the first cycle that could issue a read.
+# falls four cycles after the notice, in the first cycle that could issue a read. A band restart is an
+# event reported with cause bit 0, so the reader either aligns and reports the restart, or holds the
+# alignment off as after any restart while not aligned. A frame lock loss is never reported for it.
 RESTART_AT_ALIGN = 701
 
 
@@ -584,20 +586,34 @@ def datapath_restart_at_align(seed):
         packets, tail = split_stream(stream)
         causes, segments, checked = check_segments(packets, values, lambda number, words: words)
         aligns = [(int(note[1]), int(note[2], 2)) for note in notes if note[0] == "align"]
+        notices = [(int(note[1]), int(note[2], 2), note[3] == "1") for note in notes if note[0] == "notice"]
         merges = [int(note[1]) for note in notes if note[0] == "merge"]
         events = [packet for packet in packets if packet[0] == 2 and packet[3] & 0x0F]
 
-        # check that the notice was seen in the cycle of the first alignment
-        if len(aligns) != 2 or aligns[0][1] != 1 << band:
-            return False, f"band {band}: alignments and restart notices {aligns}, expected the notice at the first"
+        # check that the notice came in a cycle in which the reader would otherwise align
+        if len(notices) != 1 or notices[0][1] != 1 << band or not notices[0][2]:
+            return False, f"band {band}: restart notices {notices}, expected one in a cycle that meets every other alignment condition"
+        notice = notices[0][0]
 
-        # the restart shows as a frame lock loss, with nothing merged before the realignment
-        if causes != [0x10, 0x02, 0x10] or events[0][4] != 1 << band:
-            return False, f"band {band}: causes {[hex(c) for c in causes]}, lock status {[p.hex() for p in events]}"
-        early = [cycle for cycle in merges if cycle < aligns[1][0]]
-        if early or segments[0] or not segments[1]:
-            return False, f"band {band}: merged sets at {early[:4]} before the realignment, {len(segments[1])} bytes after it"
-        results.append(f"band {band}: lock loss at alignment, realigned at {aligns[1][0]}, {checked} bytes exact")
+        # aligned in the notice's cycle: the restart is the event, with cause bit 0 and the band
+        if aligns and aligns[0][0] == notice:
+            outcome = "aligned and reported the restart"
+            if causes != [0x10, 0x01, 0x10] or events[0][4] != 1 << band:
+                return False, (f"band {band}: aligned with the restart notice, then causes {[hex(c) for c in causes]}, "
+                               f"lock status {[p.hex() for p in events]}; expected cause 0x01 for band {band}")
+
+        # not aligned: the restart holds the alignment off, and no event follows
+        else:
+            outcome = "held the alignment off"
+            if causes != [0x10] or not aligns or aligns[0][0] <= notice:
+                return False, (f"band {band}: alignments {aligns}, causes {[hex(c) for c in causes]}, "
+                               f"lock status {[p.hex() for p in events]}; expected one alignment after the restarted band relocks")
+
+        # nothing merged before the last alignment
+        early = [cycle for cycle in merges if cycle < aligns[-1][0]]
+        if early or any(segments[:-1]) or not segments[-1]:
+            return False, f"band {band}: merged sets at {early[:4]} before the last alignment, {len(segments[-1])} bytes after it"
+        results.append(f"band {band}: restart notice at alignment {outcome}, realigned at {aligns[-1][0]}, {checked} bytes exact")
     return True, "; ".join(results)
 
 

@@ -337,6 +337,15 @@ module tb_datapath;
     end
   end
 
+  // Log each restart notice that the reader sees, and whether every other alignment condition holds then
+  always @(posedge clk) begin
+    if (rst_n && u_deskew_reader.restart_q != 4'd0) begin
+      $fdisplay(out_file, "notice %0d %b %0d", cycle, u_deskew_reader.restart_q,
+                !u_deskew_reader.aligned && u_deskew_reader.fresh == 4'hF && u_deskew_reader.frame_lock == 4'hF
+                && !bist_hold && !boundary_pending && u_deskew_reader.block == 5'd0 && !u_deskew_reader.bist_stop_q);
+    end
+  end
+
   initial begin
     for (int band = 0; band < 4; band++) begin
       if (!$value$plusargs($sformatf("band%0d=%%s", band), path)) begin
