@@ -703,6 +703,9 @@ module tb_cdm_top;
   // reads every 128 cycles, so this delay drops the reset pulse 2 cycles after the next read.
   localparam int READ_AFTER_PACKET = 116;
 
+  // A reset this many cycles after the BIST start falls in the third March element
+  localparam int RESET_IN_MARCH = 1000;
+
   // Runs
   initial begin
     int unsigned mark;
@@ -809,6 +812,44 @@ module tb_cdm_top;
         mark = cycle;
         wait_alignments(3, mark + 30000, "realignment after the reset pulse");
         wait_payload(512, mark + 36000, "payload after the reset pulse");
+
+        // a reset in the March elements of a BIST started at the pin, then a full BIST
+        begin
+          int unsigned start;
+          bist_expected = 1;
+          bist_result_seen = 0;
+          @(negedge clk);
+          bist_start = 1'b1;
+          bist_start_edge = cycle + 1;
+          @(negedge clk);
+          bist_start = 1'b0;
+          wait_cycles(RESET_IN_MARCH);
+          $display("cycle %0d: reset asserted %0d cycles after the BIST start", cycle, cycle - bist_start_edge);
+          assert_reset();
+          wait_cycles(5);
+          rst_n = 1'b1;
+          aligned_seen = 0;
+          data_allowed = 0;
+          identified = 0;
+          last_dropped = 0;
+          data_words = 16;
+          wait_cycles(100);
+          if (bist_done !== 1'b0 || packets_bist != 0) fail("BIST reported after a reset in its March elements");
+
+          @(negedge clk);
+          bist_start = 1'b1;
+          start = cycle + 1;
+          bist_start_edge = start;
+          @(negedge clk);
+          bist_start = 1'b0;
+          while (bist_done !== 1'b1 && cycle < start + 4500) @(negedge clk);
+          $display("cycle %0d: bist_done after %0d cycles from bist_start, bist_fail %b", cycle, cycle - start, bist_fail);
+          if (bist_done !== 1'b1 || bist_fail !== 1'b0) fail("BIST after a reset in the March elements did not pass");
+          if (cycle - start < 2575 || cycle - start >= 4000) fail($sformatf("BIST after a reset in the March elements took %0d cycles", cycle - start));
+          mark = cycle;
+          while (!bist_result_seen && cycle < mark + 2000) @(negedge clk);
+          if (!bist_result_seen) fail("no BIST result packet after a reset in the March elements");
+        end
       end
 
       "restart": begin
@@ -878,6 +919,57 @@ module tb_cdm_top;
           mark = cycle;
           while (!bist_result_seen && cycle < mark + 2000) @(negedge clk);
           if (!bist_result_seen) fail("no BIST result packet after the BIST that followed a restart");
+        end
+        wait_alignments(4, cycle + 30000, "realignment after the BIST");
+        wait_payload(256, cycle + 6000, "payload after the BIST");
+
+        // a packet that runs past address 0xFF writes nothing
+        begin
+          int requested_before;
+          requested_before = requested_seen;
+          send_packet(8, 8'hFF, '{16'h0002, 16'h0002});
+          wait_sent();
+          wait_cycles(300);
+          if (requested_seen != requested_before) fail("the word past top address 0xFF was written to COMMAND");
+        end
+
+        // a restart and a telemetry request while the decoder stalls with merged words held
+        begin
+          int events_before;
+          int data_before;
+          int telemetry_before;
+          wait_data_packet_start();
+          ready_mode = READY_LOW;
+          wait_cycles(1000);
+          events_before = events_seen;
+          telemetry_before = packets_telemetry;
+          event_bands = 0;
+          telemetry_address = -1;
+          send_packet(1, 8'h1F, '{1});
+          send_packet(8, 8'h00, '{16'h0804});
+          wait_sent();
+          note_lock_request(LOCK_EVENT);
+          wait_cycles(50);
+          data_before = packets_data;
+          ready_mode = READY_HIGH;
+          mark = cycle;
+          while (events_seen == events_before && cycle < mark + 3000) @(negedge clk);
+          if (events_seen == events_before) begin
+            fail("no lock status after a restart met a telemetry request with merged words held: the output stopped");
+          end else begin
+            if (packets_telemetry != telemetry_before) fail("telemetry packet sent ahead of the restart's lock status");
+            if ((last_lock[3] & CAUSE_EVENTS) != CAUSE_RESTART || last_lock[4][3:0] != 4'b0010) begin
+              fail($sformatf("restart of band 1 with telemetry pending reported as causes %b for bands %b", last_lock[3][5:0], last_lock[4][3:0]));
+            end
+            if (packets_data - data_before < 2 || last_data_trailer != 1) begin
+              fail($sformatf("%0d data packets, the last with trailer %0d, between the stall and the restart's lock status; the held words should go ahead, the last packet incomplete",
+                             packets_data - data_before, last_data_trailer));
+            end
+          end
+          while (packets_telemetry == telemetry_before && cycle < mark + 4000) @(negedge clk);
+          if (telemetry_address != 8) fail("no telemetry packet after the restart's lock status");
+          wait_alignments(5, mark + 40000, "realignment after the restart with telemetry pending");
+          wait_payload(256, mark + 44000, "payload after the restart with telemetry pending");
         end
       end
 
