@@ -65,10 +65,10 @@ signoff:
 	$(PYTHON) tests/netlist/bist_netlist.py cdm_top
 	$(PYTHON) tests/reset_x/run.py
 	$(PYTHON) tests/long/run_long.py
-	$(PYTHON) scripts/flat_timing.py --top-out build/signoff/cdm_top --part-out build/signoff/cdm_demod --out build/flat
 	LEVEL=cdm_top CHECK_ODB=build/flow/cdm_top/results/ihp-sg13g2/cdm_top/eco/6_final.odb $(PYTHON) scripts/check_floorplan.py
 	$(MAKE) antenna LEVEL=cdm_top
 	$(MAKE) views
+	$(PYTHON) scripts/flat_timing.py --top-out build/signoff/cdm_top --part-out build/signoff/cdm_demod --out build/flat
 
 # Flat timing of the top with each partition copy's own netlist and parasitics, from both levels' sign-off outputs
 TOP_OUT ?= build/signoff/cdm_top

@@ -34,9 +34,11 @@ ECO_SETUP_KEEP_SHORT = 0.35
 
 # SRAM read pins loaded above this at slow (fF) get a buffer by the pin.
 # The SRAM view's limit is 64 fF, and the rest is kept for the coupling that
-# rerouted neighbours can add.
+# rerouted neighbours can add. In the partition, the reroute around eight
+# buffered read pins took an unbuffered neighbour, u_bank0's B_DOUT[6],
+# from 51.0 to 72.0 fF (demod-s11), so the partition keeps 22 fF.
 ECO_SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
-ECO_DOUT_LOAD_FF = 60
+ECO_DOUT_LOAD_FF = $(if $(filter cdm_top,$(LEVEL)),60,42)
 ECO_DOUT_BUFFER = sg13g2_buf_4
 
 # Other cell outputs over their capacitance limit at slow get this buffer
