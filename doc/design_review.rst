@@ -140,8 +140,8 @@ The plan was reviewed twice before design work, each time by readers who had onl
    * - D2
      - A restart notice that reaches the reader in the cycle in which it aligns is not held off. The reader reports the alignment, and the restart then shows as a frame lock loss (cause 1) instead of a restart (cause 0). Release 1.1 has the same race, but its 2-word read condition kept its first read further from the alignment.
      - minor
-     - None in release 1.2, and the sources keep the same logic. No word of the restarted band reaches the merger and the event is still reported with its band. Holding the alignment off while a restart notice is seen would have changed the alignment logic of release 1.1's layout in the ECO, for a race that release 1.1 already has.
-     - Unit test ``restart_at_align`` of the top datapath (``tests/unit/top``) for band 0 and band 3, which passes on release 1.1 and on release 1.2 with the stated outcome
+     - The reader does not align in a cycle in which it sees a restart or BIST start notice, so the restart is held off like any other. Releases 1.1 to 2.0 keep the race.
+     - Unit test ``restart_at_align`` of the top datapath (``tests/unit/top``) for band 0 and band 3, which accepts the restart's report (cause 0 and the band) or a held-off alignment and fails on a frame lock loss. Release 2.0's reader fails it
    * - D3
      - Two statements of the first draft of the new deskew text were wrong: that every skew above the reach gives no alignment, and that an overflowing write reaches the SRAM three edges after the read of its address (it is two).
      - minor
