@@ -38,9 +38,31 @@ set_propagated_clock [all_clocks]
 read_spef -corner slow $spef_slow
 read_spef -corner fast $spef_fast
 
+# Find the last gate input on an endpoint's shortest path whose worst setup
+# slack at slow through it can take a delay cell. The channelizer's
+# picked_q[130] kept 0.276 ns of setup at its D pin and missed hold by
+# 0.014 ns at fast on a one-gate path from history_q[59], whose own input of
+# that gate had 6.0 ns of setup (top-r18).
+proc ::hold_branch {endpoint corner} {
+  set path [lindex [find_timing_paths -path_delay min -corner $corner -to $endpoint] 0]
+  set pins [lmap point [get_property $path points] {get_property $point pin}]
+  foreach pin [lreverse [lrange $pins 1 end-1]] {
+    if {[get_property $pin direction] ne "input"} continue
+    set through [find_timing_paths -path_delay max -corner slow -through $pin]
+    if {![llength $through]} continue
+    set setup [get_property [lindex $through 0] slack]
+    if {$setup >= $::env(ECO_SETUP_KEEP_SHORT)} {
+      return [list $pin $setup]
+    }
+  }
+  return {}
+}
+
 # Find the endpoints short of hold at either corner, over the margin, whose
-# setup slack at slow can take a delay cell
+# setup slack at slow can take a delay cell, or else a gate input on their
+# shortest path that can
 set hold_pins {}
+set branch_of {}
 set skipped {}
 set hold_slack {}
 set setup_slack {}
@@ -52,15 +74,29 @@ foreach corner {slow fast} {
   foreach end $ends {
     lassign $end pin slack
     if {[$pin is_top_level_port] || [lsearch -exact $skipped $pin] >= 0} continue
+    if {[dict exists $branch_of $pin]} {
+      set pin [dict get $branch_of $pin]
+    }
     if {[lsearch -exact $hold_pins $pin] >= 0} {
       dict set hold_slack $pin [expr {min($slack, [dict get $hold_slack $pin])}]
       continue
     }
     set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0] slack]
     if {$setup < $::env(ECO_SETUP_KEEP_SHORT)} {
-      puts [format "ECO: %s short of hold at %s, kept as it is: setup slack %.3f ns at slow" [get_full_name $pin] $corner $setup]
-      lappend skipped $pin
-      continue
+      set branch [::hold_branch $pin $corner]
+      if {$branch eq ""} {
+        puts [format "ECO: %s short of hold at %s, kept as it is: setup slack %.3f ns at slow" [get_full_name $pin] $corner $setup]
+        lappend skipped $pin
+        continue
+      }
+      puts [format "ECO: %s short of hold at %s with setup slack %.3f ns at slow: delay cell at %s, setup slack %.3f ns through it" \
+        [get_full_name $pin] $corner $setup [get_full_name [lindex $branch 0]] [lindex $branch 1]]
+      dict set branch_of $pin [lindex $branch 0]
+      lassign $branch pin setup
+      if {[lsearch -exact $hold_pins $pin] >= 0} {
+        dict set hold_slack $pin [expr {min($slack, [dict get $hold_slack $pin])}]
+        continue
+      }
     }
     lappend hold_pins $pin
     dict set hold_slack $pin $slack
@@ -92,6 +128,28 @@ foreach line [split $text "\n"] {
   lappend load_pins $pin
 }
 puts "ECO: [llength $hold_pins] hold endpoints: [lmap pin $hold_pins {get_full_name $pin}]"
+
+# Find the input ports whose nets exceed the slew limit at slow, with the
+# driver that the constraints give them; each gets a strong buffer inside
+# the port. The flow's repair left test_mode, which case analysis holds
+# while placing, unbuffered over 3 mm to the four partitions and the reset
+# bypass, 3.45 ns against 2.51 ns (top-r18).
+sta::redirect_string_begin
+report_check_types -max_slew -corner slow -violators
+set text [sta::redirect_string_end]
+set port_nets {}
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+  set port [get_ports -quiet $name]
+  if {$port eq ""} {
+    set port [get_ports -quiet -of_objects [get_nets -of_objects [get_pins $name]]]
+  }
+  if {$port eq "" || [get_property $port direction] ne "input"} continue
+  set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+  if {[lsearch -exact $port_nets $bterm] < 0} {
+    lappend port_nets $bterm
+  }
+}
 
 # Find the clock buffers that drive a register clock pin with more slew at
 # slow than ECO_CLOCK_SLEW (ns), where the level asks for it; each moves to
@@ -179,7 +237,8 @@ puts "ECO: [llength $dout_pins] SRAM read pins: [lmap pin $dout_pins {get_full_n
 puts "ECO: [llength $gate_feeds] gated clock feeds to take from ahead of delay buffers"
 puts "ECO: [llength $clock_drivers] clock buffers to move to their loads"
 puts "ECO: [llength $load_pins] outputs over their load limit: [lmap pin $load_pins {get_full_name $pin}]"
-if {[llength $hold_pins] + [llength $dout_pins] + [llength $load_pins] + [llength $clock_drivers] + [llength $gate_feeds] == 0} {
+puts "ECO: [llength $port_nets] input ports over the slew limit: [lmap bterm $port_nets {$bterm getName}]"
+if {[llength $hold_pins] + [llength $dout_pins] + [llength $load_pins] + [llength $port_nets] + [llength $clock_drivers] + [llength $gate_feeds] == 0} {
   error "nothing for the ECO to mend"
 }
 report_eco before
@@ -252,8 +311,25 @@ foreach pin $load_pins {
     -location $location -buffer_name eco_load -net_name eco_load_net
 }
 
+# Buffer each slow input port 20 um inside its die edge
+set die [$block getDieArea]
+set scale [expr {double([$block getDbUnitsPerMicron])}]
+foreach bterm $port_nets {
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}]
+  set edges [list \
+    [list [expr {$x - [$die xMin] / $scale}] [expr {[$die xMin] / $scale + 20}] $y] \
+    [list [expr {[$die xMax] / $scale - $x}] [expr {[$die xMax] / $scale - 20}] $y] \
+    [list [expr {$y - [$die yMin] / $scale}] $x [expr {[$die yMin] / $scale + 20}]] \
+    [list [expr {[$die yMax] / $scale - $y}] $x [expr {[$die yMax] / $scale - 20}]]]
+  lassign [lindex [lsort -real -index 0 $edges] 0] -> x y
+  insert_buffer -buffer_cell $::env(ECO_LOAD_BUFFER) -net [get_nets [[$bterm getNet] getName]] \
+    -location [list $x $y] -buffer_name eco_port -net_name eco_port_net
+}
+
 set own_cells [expr {[llength [$block getInsts]] - [dict size $old_cells]}]
-if {$own_cells != $::eco_added + [llength $dout_pins] + [llength $load_pins]} {
+if {$own_cells != $::eco_added + [llength $dout_pins] + [llength $load_pins] + [llength $port_nets]} {
   error "the ECO added $own_cells cells"
 }
 
