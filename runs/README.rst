@@ -114,6 +114,12 @@ Each run of the place-and-route flow that decided something has a record here, a
    * - demod-s10, top-s6
      - both
      - Release 2.0: ``make signoff`` from a clean checkout of commit 1239a83, SIGNOFF PASS at both levels and every project check passed (record ``release-2.0.rst``)
+   * - demod-s11, demod-s12
+     - ``cdm_demod``
+     - The BIST engine's reset change: an SRAM read pin next to the ECO's buffers rose from 51 to 72 fF in the ECO's reroute, and the partition's ECO now buffers read pins above 42 fF (record ``demod-s11.rst``)
+   * - top-r18
+     - ``cdm_top``
+     - The four RTL mends: the ECO now buffers a slow input port (``test_mode``) and puts a hold cell on the short branch of an endpoint without setup room; every sign-off check of the top passes; the skew over every flop and SRAM clock pin is 1.004 ns at slow
    * - demod-s2, top-s1
      - both
      - Release 1.0: ``make signoff`` and ``make views`` from a clean checkout, SIGNOFF PASS at both levels and every project check passed (record ``release-1.0.rst``)

@@ -51,3 +51,6 @@ top-r16,cdm_top,sign-off (ECO),0.193,0.000,0.039,0,0,435600,top-r15 with a secon
 demod-s10,cdm_demod,sign-off (release),0.492,0.000,0.012,0,0,489280,release 2.0 from a clean checkout of 1239a83; SIGNOFF PASS with --record; database equal to demod-s8's and demod-s9's; area is the standard cells'
 top-s6,cdm_top,sign-off (release),0.193,0.000,0.039,0,0,435603,release 2.0 from a clean checkout of 1239a83; sample delay line with 0.39 ns setup allowance; two ECO rounds; SIGNOFF PASS with --record; database equal to top-r16's; sample link +0.702 ns setup at slow and +0.546 ns hold at fast
 top-r17,cdm_top,sign-off (ECO),0.193,0.000,0.039,0,0,435603,release 2.0's flow with the east clock channel found from the partitions (E7); floorplan; tree-stage and final databases equal to top-s6's by SHA-256; figures are top-s6's
+demod-s11,cdm_demod,sign-off,0.393,0.000,0.018,0,0,485160,partition with the BIST engine's reset change; sign-off open on one SRAM read pin's load (B_DOUT[6] of u_bank0 72.02 fF against 64 fF after the ECO's reroute)
+demod-s12,cdm_demod,sign-off (ECO),0.393,0.000,0.018,0,0,485290,demod-s11's routed database with the ECO buffering read pins above 42 fF (17 pins); SIGNOFF PASS
+top-r18,cdm_top,sign-off (ECO),0.188,0.000,0.038,0,0,436280,the four RTL mends on demod-s11's views; ECO buffers test_mode and puts a hold cell on a short branch; every top check passes but levels (demod-s11) and record (wire length); flat skew over every clock pin 1.004 ns at slow
