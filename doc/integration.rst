@@ -45,7 +45,7 @@ The static IR drop from the block's supply pins to any cell is at most 3% per ra
 Clock and reset
 ---------------
 
-``clk`` is the converter's 137 MHz clock and enters at the SW corner, beside the sample link. Bring it to the pin with a slew that meets the library limits. The block's own tree then reaches every register and SRAM of both levels within the specification's insertion delay of 5.1 ns and skew of 0.7 ns at the slow corner. Since release 1.1 it is a placed trunk from the pin to equal arms into the four partitions and two taps for the top's own registers (specification, Clock structure). In release 2.0 (run top-s6) the registers see the edge 3.361 to 3.959 ns after the pin at slow and 1.425 to 1.736 ns at fast, and the top's own registers have their mean at 3.644 ns at slow and 1.591 ns at fast (release 1.1: 3.71 to 4.18 ns and 1.56 to 1.84 ns, mean 3.91 and 1.71 ns). The figures measured on the final layout are in the flat timing note.
+``clk`` is the converter's 137 MHz clock and enters at the SW corner, beside the sample link. Bring it to the pin with a slew that meets the library limits. The block's own tree then reaches every register and SRAM of both levels within the specification's insertion delay of 5.1 ns. The registers of both levels lie within its skew of 0.7 ns, but the SRAMs are clocked about 0.8 ns at slow before the registers' mean, so the skew over every flop and SRAM clock pin is 1.008 ns at slow (0.641 ns at typical, 0.431 ns at fast) and misses the limit at slow (README, Closed and open). Since release 1.1 it is a placed trunk from the pin to equal arms into the four partitions and two taps for the top's own registers (specification, Clock structure). In release 2.1 (run top-s7) the registers see the edge 3.482 to 3.953 ns after the pin at slow and 1.471 to 1.710 ns at fast, and the top's own registers have their mean at 3.703 ns at slow and 1.616 ns at fast. The figures measured on the final layout are in the flat timing note.
 
 The converter's output register must be clocked at the edge that reaches the block's ``clk`` pin, and the decoder's input register at the block's mean register arrival, which is about the insertion delay later (see Output port).
 
@@ -56,7 +56,7 @@ Sample link
 
 The converter launches ``smp_i``, ``smp_q``, ``smp_valid`` and ``smp_cfg`` on the edge of ``clk`` at the block's ``clk`` pin, and its data must change only between 0 and 2.9 ns after that edge, measured at the block's pins. The capture registers beside the pins see the same edge a whole clock tree later, so each of the 26 sample inputs passes a delay line at the SW corner before its register. All 26 chains are built of the same cells, so the word is captured together, and their delay places the data eye around the late capture edge. Seen from the pins, the timing is that of an ordinary single-cycle path, and the word that the converter launches at one edge is taken at the next.
 
-In release 1.1 each chain is nine ``sg13g2_dlygate4sd3_1`` and two ``sg13g2_dlygate4sd1_1``, about 6.2 ns at slow, 3.9 ns at typical and 2.6 ns at fast on sign-off's extraction. With the window above, the link keeps 0.81 ns of setup at slow and 0.51 ns of hold at fast (run top-s2). In release 2.0 each chain is nine ``sg13g2_dlygate4sd3_1`` and one ``sg13g2_dlygate4sd1_1``, and the link keeps 0.70 ns of setup at slow and 0.55 ns of hold at fast (run top-s6, the project's flat check; the chain's own delay was not read out for this release). That is the room left for skew between the converter's clock and the ``clk`` pin and for board wire.
+In release 1.1 each chain is nine ``sg13g2_dlygate4sd3_1`` and two ``sg13g2_dlygate4sd1_1``, about 6.2 ns at slow, 3.9 ns at typical and 2.6 ns at fast on sign-off's extraction. With the window above, the link keeps 0.81 ns of setup at slow and 0.51 ns of hold at fast (run top-s2). In releases 2.0 and 2.1 each chain is nine ``sg13g2_dlygate4sd3_1`` and one ``sg13g2_dlygate4sd1_1``, and in release 2.1 the link keeps 1.03 ns of setup at slow and 0.55 ns of hold at fast (run top-s7, the project's flat check; the chain's own delay was not read out for this release). That is the room left for skew between the converter's clock and the ``clk`` pin and for board wire.
 
 Keep the wires from the converter's register to the pins short and the converter's clock at the edge of the ``clk`` pin. Any clock skew between the two or any extra wire delay is taken out of the 0 to 2.9 ns window.
 

@@ -120,6 +120,9 @@ Each run of the place-and-route flow that decided something has a record here, a
    * - top-r18
      - ``cdm_top``
      - The four RTL mends: the ECO now buffers a slow input port (``test_mode``) and puts a hold cell on the short branch of an endpoint without setup room; every sign-off check of the top passes; the skew over every flop and SRAM clock pin is 1.004 ns at slow
+   * - demod-s13, top-s7
+     - both
+     - Release 2.1: ``make signoff`` from a clean checkout of commit 742c1c9, SIGNOFF PASS at both levels; the strict antenna deck failed and the skew over every clock pin is a listed miss (record ``release-2.1.rst``)
    * - demod-s2, top-s1
      - both
      - Release 1.0: ``make signoff`` and ``make views`` from a clean checkout, SIGNOFF PASS at both levels and every project check passed (record ``release-1.0.rst``)
@@ -150,16 +153,16 @@ The pictures are drawn by the flow's ``picture`` stage, which saves a database a
      - Layout
      - Size
    * - ``cdm_demod_placed.png``
-     - demod-p4's placement
+     - The partition's placement of release 2.1 (demod-s13)
      - 802 x 407 pixels
    * - ``cdm_demod_routed.png``
-     - The partition's final ECO layout (``eco`` variant) of release 2.0 (demod-s10), drawn from the development build's database demod-s8, which has the release run's SHA-256
+     - The partition's final ECO layout (``eco`` variant) of release 2.1 (demod-s13), drawn from the release run's build
      - 1,604 x 815 pixels, at 1.0 um per pixel
    * - ``cdm_top_placed.png``, ``cdm_top_routed.png``
-     - The placement and final ECO layout of release 2.0 (top-s6), drawn from the development build's databases of top-r15 (``base/3_place.odb``) and top-r16 (``eco3/6_final.odb``), the latter with the release run's SHA-256
+     - The placement and final ECO layout of release 2.1 (top-s7), drawn from the release run's build
      - 1,171 x 1,741 pixels
    * - ``cdm_top_units_placed.png``
-     - The detailed placement of top-r13 (also top-r14's and the release run's) on the final partition abstract, with each top unit's cells in its own colour, drawn by ``scripts/unit_picture.py`` (``openroad -python -exit scripts/unit_picture.py DATABASE runs/cdm_top_units_placed.png``) rather than by the ``picture`` stage. Key from the bottom up: link and reset (white), channelizer (blue), configuration parser (cyan), BIST controller (violet), deskew reader (red), merger (orange), out buffer (green), packetizer (magenta), AXI stage (yellow), cells of no unit (grey); partitions and SRAMs as white outlines
+     - The detailed placement of release 2.1 (top-s7, ``base/3_place.odb``), with each top unit's cells in its own colour, drawn by ``scripts/unit_picture.py`` (``openroad -python -exit scripts/unit_picture.py DATABASE runs/cdm_top_units_placed.png``) rather than by the ``picture`` stage. Key from the bottom up: link and reset (white), channelizer (blue), configuration parser (cyan), BIST controller (violet), deskew reader (red), merger (orange), out buffer (green), packetizer (magenta), AXI stage (yellow), cells of no unit (grey); partitions and SRAMs as white outlines
      - 1,066 x 1,641 pixels, at 2.0 um per pixel
    * - ``cdm_demod_deskew.png``, ``cdm_top_deskew.png``
      - The deskew ECO's final layouts of release 1.2 (``deskew`` variant, runs demod-s5 and top-s4), drawn from the development build's databases, which have the release run's SHA-256 (``runs/release-1.2.sha256``), with ``make -f flow/flow.mk picture LEVEL=LEVEL PICTURE_STAGE=deskew PICTURE_ODB=build/flow/LEVEL/results/ihp-sg13g2/LEVEL/deskew/6_final.odb`` (the partition's with ``PICTURE_RESOLUTION=1.0``). The ECO's 173 new cells are too few to see at this scale

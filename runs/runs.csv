@@ -54,3 +54,5 @@ top-r17,cdm_top,sign-off (ECO),0.193,0.000,0.039,0,0,435603,release 2.0's flow w
 demod-s11,cdm_demod,sign-off,0.393,0.000,0.018,0,0,485160,partition with the BIST engine's reset change; sign-off open on one SRAM read pin's load (B_DOUT[6] of u_bank0 72.02 fF against 64 fF after the ECO's reroute)
 demod-s12,cdm_demod,sign-off (ECO),0.393,0.000,0.018,0,0,485290,demod-s11's routed database with the ECO buffering read pins above 42 fF (17 pins); SIGNOFF PASS
 top-r18,cdm_top,sign-off (ECO),0.188,0.000,0.038,0,0,436280,the four RTL mends on demod-s11's views; ECO buffers test_mode and puts a hold cell on a short branch; every top check passes but levels (demod-s11) and record (wire length); flat skew over every clock pin 1.004 ns at slow
+demod-s13,cdm_demod,sign-off (release),0.393,0.000,0.018,0,0,485288,release 2.1 from a clean checkout of 742c1c9; SIGNOFF PASS with --record; figures equal demod-s12's
+top-s7,cdm_top,sign-off (release),0.215,0.000,0.042,0,0,436190,release 2.1 from a clean checkout of 742c1c9; SIGNOFF PASS with --record; strict antenna deck FAIL (5 over 220, worst 649.8); flat skew over every clock pin 1.008 ns at slow (listed); sample link +1.031 / +0.554 ns
