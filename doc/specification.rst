@@ -170,7 +170,7 @@ Every partition port except ``clk``, ``rst_n``, ``test_mode`` and ``scan_en`` is
      - input and output delay, 7.30 - 0.22 - 2.2, from the mean arrival; the 0.3 ns skew is the difference to the top's 4.58 ns
    * - ``rst_n``
      - 3.0 ns outside
-     - the top's reset register at mid height and up to about 1.8 mm to the farthest band, leaving 4.08 ns for the partition's reset tree as a recovery path
+     - the top's reset register at mid height and up to 1.57 mm (x plus y) to the farthest band's pin, ``u_band3``'s in release 2.1, leaving 4.08 ns for the partition's reset tree as a recovery path
 
 Minimum delays are 0 on both sides, so the top's registers and wires must give at least the skew plus a port register's hold at the fast corner. The flat timing check shows this. ``test_mode`` and ``scan_en`` take the same 3.0 ns as ``rst_n``, but every sign-off mode holds them by case analysis. At the top, the test pins on the south edge keep 1.5 ns outside.
 
@@ -179,7 +179,7 @@ Floorplan
 
 The partition is a rectangle with a core of 1,490.4 x 725.76 um (192 rows) inside a die of 1,530.72 x 756.0 um. Its height follows from trial synthesis at 52% starting utilization, counted as standard cells and SRAMs over core area without the synthesis buffers: 25,719 logic cells and the two SRAMs give 51.3%. The first plan's 650 um of core height assumed the first estimate of 17,000 cells. The two SRAMs sit side by side along the north edge, unrotated, with their pins facing south into the logic. They stand 22 um from the west and east core edges and 40 um apart (22 + 702.83 + 40 + 702.83 + 22 = 1,490 um). A halo of 10 um on the pin edge lets the capture flops sit next to the pins. Below them, 725.76 - 136.97 - 10 = 579 um of height is left for logic. The datapath runs west to east in that band: matched filter and interpolator in the west third, loops and frame sync in the middle, packer and FIFO control under the SRAMs' address pins, and the ``DOUT`` capture rows along both pin edges. Read data are collected east to the output registers. The BIST engines sit at the middle of each pin edge, and the scan and BIST pins at the west end of the south edge.
 
-The top is a rectangle of 2,130.24 x 3,280 um, taller than the plan's 2,870 um because each partition is 756 um high (4 x 756 + 3 x 49.14 channels + the south and north margins). The four partitions are stacked north to south with channels of 49.14 um (13 rows), ``u_band0`` at the south. A west column 250 um wide holds ``link_rx`` at the SW corner, the channelizer at mid height, the configuration parser and the BIST controller. Its width leaves the column's units at about 30% of its area, because at 160 um global routing overflowed beside the channelizer. The flops of ``rst_sync`` are fixed in that column level with the channel between ``u_band1`` and ``u_band2``, about 1.6 mm north of the ``rst_n`` pin, so that the released reset reaches every band's ``rst_n`` within its 3.0 ns budget. An east column 330 um wide holds the deskew reader, the merger, the output buffer's logic, the packetizer and the AXI stage. The two output-buffer SRAMs stand along the east edge, turned so that their pins face west, with the AXI pins in the gap between them. Every band's samples enter its west edge from the west column, and its read port faces the east column, so the channels carry only test and BIST wires, and the channel between ``u_band0`` and ``u_band1`` also the east clock branch on three rows kept for it. During global placement the west column's units are held in that column's region, since the placer's straight-line wire model does not see the detour round a partition, and the east column's units are held in lanes of their own (see East column below). A register outside the east column's lanes whose input gate lies more than 300 um away, with less than 1 ns of input slack on that placement and at least 2 ns more (and at least 1 ns) at its output, then moves with that gate to the gate's own drivers, so that the long net is its output: placed by wire length alone, ``u_cfg_parser.frame_write[3]`` had sat by ``u_band3``'s pins, 1.7 mm from its logic, and was release 1.0's worst setup path (top-s1, top-r12). Test pins lie along the south edge.
+The top is a rectangle of 2,130.24 x 3,280 um, taller than the plan's 2,870 um because each partition is 756 um high (4 x 756 + 3 x 49.14 channels + the south and north margins). The four partitions are stacked north to south with channels of 49.14 um (13 rows), ``u_band0`` at the south. A west column 250 um wide holds ``link_rx`` at the SW corner, the channelizer at mid height, the configuration parser and the BIST controller. Its width leaves the column's units at about 30% of its area, because at 160 um global routing overflowed beside the channelizer. The flops of ``rst_sync`` are fixed in that column level with the channel between ``u_band1`` and ``u_band2``, 1.32 mm north of the ``rst_n`` pin in release 2.1, so that the released reset reaches every band's ``rst_n`` within its 3.0 ns budget. An east column 330 um wide holds the deskew reader, the merger, the output buffer's logic, the packetizer and the AXI stage. The two output-buffer SRAMs stand along the east edge, turned so that their pins face west, with the AXI pins in the gap between them. Every band's samples enter its west edge from the west column, and its read port faces the east column, so the channels carry only test and BIST wires, and the channel between ``u_band0`` and ``u_band1`` also the east clock branch on three rows kept for it. During global placement the west column's units are held in that column's region, since the placer's straight-line wire model does not see the detour round a partition, and the east column's units are held in lanes of their own (see East column below). A register outside the east column's lanes whose input gate lies more than 300 um away, with less than 1 ns of input slack on that placement and at least 2 ns more (and at least 1 ns) at its output, then moves with that gate to the gate's own drivers, so that the long net is its output: placed by wire length alone, ``u_cfg_parser.frame_write[3]`` had sat by ``u_band3``'s pins, 1.7 mm from its logic, and was release 1.0's worst setup path (top-s1, top-r12). Test pins lie along the south edge.
 
 Signals use Metal1 to Metal5 at both levels. The partition's grid has Metal5 stripes over the SRAMs, where they cross the SRAMs' Metal4 supply pins, and TopMetal1 stripes that carry its supply pins. Over the rows the cell rails join TopMetal1 directly, because Metal5 stripes across the rows blocked the rails' via stacks. At the top, TopMetal1 straps cross the turned SRAMs' Metal4 pins, since Metal5 would run parallel to them. The top's grid is Metal5, TopMetal1 and TopMetal2, with TopMetal2 joining each partition's TopMetal1 pins. The static IR drop limit of 3% per rail is shared out as 1.5% in each partition and 1.5% at the top, because the drops of the two levels add.
 
