@@ -70,8 +70,9 @@ Open:
 - Two top mutants survive, both equivalent. `u_band0.u_sync.count` never reset: the count is loaded on the only exit from the search state before it is read. `u_band2.u_fifo.restart_seen` stuck at 0 (control): since the mend of D2 the reader stops at a restart notice and cannot align again for 33 cycles, so its next read reaches the FIFO 22 cycles after that register has fallen. Release 2.0's reader could align in the notice's own cycle, and its bench killed this mutant.
 - The restart in the cycle of alignment (D2) is tested in the unit bench of the top datapath only. The top bench cannot place the restart notice on the alignment cycle from its ports, so neither the mutants nor the netlist runs cover it.
 - The top bench's `packet_order` check fails a data packet sent while a telemetry request has waited more than 16 cycles, which the specification allows while an event boundary is open (Top units, Event boundary). The new part of the `restart` run therefore checks that order itself and does not hand its telemetry request to that check.
-- A reset clears `BIST_EN` only at a clock edge, so a reset with the clock stopped leaves it as it was. The synchroniser holds every reset for at least two edges, and the four-state reset check passes.
+- A reset clears `BIST_EN` only at a clock edge, so a reset with the clock stopped leaves it as it was. The synchroniser keeps the reset asserted until two clock edges after the pin's release, and the four-state reset check passes.
 - The flow's own bound of 2.8 ns from the synchroniser to the partitions' `rst_n` pins is missed by 1.5 ns at global routing, since the partition's timing view now gives `rst_n` 1.58 ns of setup at slow, set by recovery inside the partition (run record demod-s11). Sign-off times that path from clock to clock and passes it.
+- The partitions' `clk` pins arrive at 2.277 to 2.329 ns at slow, later than the plan's 2.2 ns (release 2.0: 2.088 to 2.149 ns), though within release 2.0's own 2.42 ns. The cause was not traced in this release.
 - The partition keeps +0.018 ns of hold at fast, and the top +0.042 ns; the flat check reads +0.020 ns at fast across both levels. The arm delays and the west tap's trims are cells, balanced at both corners by their count, not by matched wire.
 - The strict antenna deck reports ratios of 200 and above only, so the margin of the partition-edge nets below 200 is not known.
 
