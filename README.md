@@ -53,7 +53,7 @@ Figures come from the release run of release 2.1 at commit 742c1c9 (record `runs
 | Channels between partitions | at most 50 um | 49.14 um | flow configuration |
 | Mutants | 26 of 30, and 14 of 20 in control | partition 30 and 20, top 29 and 19 (both survivors are equivalent; top 29 and 20) | sign-off, demod-s13 and top-s7 |
 | Coverage | 90% of lines and branches | partition 99.1% and 97.1%, top 99.4% and 97.8% | sign-off, demod-s13 and top-s7 |
-| CI | 20 minutes (aim) | 20 min 44 s, 44 s over the aim, 15 passed and 0 failed, on a fresh clone of commit 6d14ece (release 2.1's sources and build files) with an empty HOME and `CI_CORES=4`, beside the release run (release 2.0: 20 min 23 s, 14 passed) | `.ci/run` on a fresh clone |
+| CI | 20 minutes (aim) | 20 min 44 s, 44 s over the aim at 4 threads, 15 passed and 0 failed, on a fresh clone of commit 706d8a6 (release 2.1's record, with `signoff/pending`) with an empty HOME and `CI_CORES=4`; the same on a fresh clone of commit 6d14ece beside the release run (release 2.0: 20 min 23 s, 14 passed) | `.ci/run` on a fresh clone |
 
 ## Closed and open
 
