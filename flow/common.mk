@@ -8,7 +8,11 @@ SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # Corners: slow for setup, fast for hold
 export CORNERS = slow fast
-export ADDITIONAL_LEFS += $(SRAM_HOME)/lef/$(SRAM).lef
+# The SRAM's LEF as the flow reads it: a run-time copy whose gate areas carry
+# the SRAM's own metal behind each pin, so that the flow's antenna check and
+# repair judge the kit's cumulative rule (scripts/sram_antenna_lef.py)
+export SRAM_LEF = $(PROJECT_ROOT)/build/lef/$(SRAM).lef
+export ADDITIONAL_LEFS += $(SRAM_LEF)
 export ADDITIONAL_GDS += $(SRAM_HOME)/gds/$(SRAM).gds
 export ADDITIONAL_SLOW_LIBS += $(SRAM_HOME)/lib/$(SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS += $(SRAM_HOME)/lib/$(SRAM)_fast_1p32V_m55C.lib

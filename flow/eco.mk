@@ -93,7 +93,7 @@ $(ECO_PARASITICS)/slow_1p08V_125C.spef: $(LEVEL_RESULTS)/6_final.odb
 	cd $(PROJECT) && signoff run signoff/$(LEVEL).toml --only parasitics -D variant=$(FLOW_VARIANT) --out $(dir $(ECO_PARASITICS))
 
 # Edit, legalise and reroute, then fill; the constraints are the routed level's
-$(ECO_RESULTS)/6_1_fill.odb: $(LEVEL_RESULTS)/6_final.odb $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_SCRIPT) $(PROJECT)/flow/scripts/eco_route.tcl $(PROJECT)/flow/eco.mk
+$(ECO_RESULTS)/6_1_fill.odb: $(LEVEL_RESULTS)/6_final.odb $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_SCRIPT) $(PROJECT)/flow/scripts/eco_route.tcl $(PROJECT)/flow/scripts/partition_diodes.tcl $(PROJECT)/flow/route.mk $(PROJECT)/flow/eco.mk
 	mkdir -p $(ECO_RESULTS)
 	cp $(LEVEL_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(LEVEL_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc

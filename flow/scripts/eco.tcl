@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_route.tcl]
+source [file join [file dirname [info script]] partition_diodes.tcl]
 
 # Report the hold and capacitance figures that the ECO works on
 proc ::report_eco {stage} {
@@ -352,6 +353,11 @@ if {$::env(ECO_SETUP_REPAIR)} {
   }
   puts "ECO: setup repair added [expr {[llength [$block getInsts]] - [dict size $masters]}] cells and resized [llength $resized]"
 }
+
+# A diode beside each gate on a partition output that has none near it,
+# the ECO's new cells among them
+set ::eco_diodes [::partition_load_diodes eco_diode $::env(DIODE_REACH)]
+puts "ECO: $::eco_diodes diodes beside gates on partition outputs"
 
 # Move each slow clock buffer to the middle of its loads
 foreach inst $clock_drivers {

@@ -10,6 +10,8 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 CHECK = os.path.join(ROOT, "scripts", "antenna_strict.py")
 CASES = os.path.join(ROOT, "tests", "antenna", "make_cases.py")
+LEF_SCALER = os.path.join(ROOT, "scripts", "sram_antenna_lef.py")
+LEF_CASES = os.path.join(ROOT, "tests", "cases", "sram_lef")
 TOP = "antenna_case"
 
 
@@ -75,12 +77,33 @@ def main():
     else:
         failures.append("floating: no report to damage")
 
+    # The SRAM LEF's scaled gate areas: 0.2 * (200 - 50) / 200 and 0.1 * 200 / 200,
+    # and a failure where a pin's own ratio is at the limit or missing
+    lef_expected = [
+        ("lef_scaled", "scaled.lef", 0, ["2 gate areas scaled", "0.150000 LAYER Metal2", "0.100000 LAYER Metal2"]),
+        ("lef_own_at_limit", "own_at_limit.lef", 1, ["own ratio 200.0 on Metal2 at or over 200.0"]),
+        ("lef_own_missing", "own_missing.lef", 1, ["pin A_MEN: gate areas on ['Metal2'] but own ratios on []"]),
+        ("lef_absent", "absent.lef", 1, ["no LEF at"]),
+    ]
+    for name, case, status, texts in lef_expected:
+        out = os.path.join(work, name + ".lef")
+        progress(f"{name}: scripts/sram_antenna_lef.py {case}")
+        result = subprocess.run([sys.executable, LEF_SCALER, os.path.join(LEF_CASES, case), out],
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        output = result.stdout
+        if os.path.isfile(out):
+            with open(out) as handle:
+                output += handle.read()
+        missing = [text for text in texts if text not in output]
+        if result.returncode != status or missing:
+            failures.append(f"{name}: exit {result.returncode} (expected {status}), missing {missing}")
+
     for failure in failures:
         progress(f"FAIL {failure}")
     if failures:
         progress(f"FAIL: {len(failures)} runs went wrong (logs in {work})")
         return 1
-    progress(f"PASS: {len(expected) + 2} runs as expected (logs in {work})")
+    progress(f"PASS: {len(expected) + 2 + len(lef_expected)} runs as expected (logs in {work})")
     return 0
 
 
