@@ -66,7 +66,7 @@ What the views do not cover
 - The typical views (``LEVEL_typ.lib`` and ``LEVEL_typ.spef``) were not signed off. Sign-off times setup and hold at slow and fast only, and uses the typical corner for power, IR drop and clock slew.
 - The timing models hold one set of constraints, the functional one at the top. Scan shift and BIST paths through a block are not timed by them, and you must time those modes on the netlist and SPEF. The models carry no power tables.
 - The clock tree inside a block is folded into the models' arcs. The models do not show the insertion delay or the skew against registers outside, which the flat timing check measures.
-- The abstracts hold no antenna figures, so an antenna check at the level above does not see a block's pins.
+- The abstracts hold no antenna figures, so an antenna check at the level above does not see a block's pins or the wire behind them. The partition carries a diode (``sg13g2_antennanp``) beside each signal port but ``clk``, and the top puts one beside each of its gates on a partition output; a user of the partition elsewhere must do the same or check the merged GDS with the strict antenna deck, as ``make antenna`` does.
 - No CDL or SPICE netlist is written. ``LEVEL.full.v`` carries the supply connections that an LVS deck needs, in Verilog.
 - The views are as good as the run they come from. ``sources.txt`` gives sign-off's verdict, and the README lists what is open.
 

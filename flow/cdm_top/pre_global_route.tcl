@@ -46,3 +46,6 @@ check_placement -verbose
 # both layers eight gcells beside the output-buffer SRAMs overflowed.
 set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.0
+# Hold back 0.55 of Metal2, not 0.65: the channel west of the output
+# buffer's SRAMs runs short of vertical tracks.
+set_global_routing_layer_adjustment Metal2 0.55
