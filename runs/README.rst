@@ -123,6 +123,15 @@ Each run of the place-and-route flow that decided something has a record here, a
    * - demod-s13, top-s7
      - both
      - Release 2.1: ``make signoff`` from a clean checkout of commit 742c1c9, SIGNOFF PASS at both levels; the strict antenna deck failed and the skew over every clock pin is a listed miss (record ``release-2.1.rst``)
+   * - demod-s14, top-s8
+     - both
+     - Release 2.2's first candidate, a clean checkout of commit 2fa43aa with the antenna mends: the partition built, the top stopped at its first global route with two gcells of overflow (record ``release-2.2.rst``)
+   * - top-r19
+     - ``cdm_top``
+     - top-s8's placed database with 0.55 of Metal2 held back at global routing: no overflow, and the strict antenna deck found no marker after both ECO rounds (record ``release-2.2.rst``)
+   * - demod-s15, top-s9
+     - both
+     - Release 2.2: ``make signoff`` from a clean checkout of commit 09dbf5f, SIGNOFF PASS at both levels, the strict antenna deck passed with no marker, and the skew over every clock pin is a listed miss (record ``release-2.2.rst``)
    * - demod-s2, top-s1
      - both
      - Release 1.0: ``make signoff`` and ``make views`` from a clean checkout, SIGNOFF PASS at both levels and every project check passed (record ``release-1.0.rst``)

@@ -56,3 +56,8 @@ demod-s12,cdm_demod,sign-off (ECO),0.393,0.000,0.018,0,0,485290,demod-s11's rout
 top-r18,cdm_top,sign-off (ECO),0.188,0.000,0.038,0,0,436280,the four RTL mends on demod-s11's views; ECO buffers test_mode and puts a hold cell on a short branch; every top check passes but levels (demod-s11) and record (wire length); flat skew over every clock pin 1.004 ns at slow
 demod-s13,cdm_demod,sign-off (release),0.393,0.000,0.018,0,0,485288,release 2.1 from a clean checkout of 742c1c9; SIGNOFF PASS with --record; figures equal demod-s12's
 top-s7,cdm_top,sign-off (release),0.215,0.000,0.042,0,0,436190,release 2.1 from a clean checkout of 742c1c9; SIGNOFF PASS with --record; strict antenna deck FAIL (5 over 220, worst 649.8); flat skew over every clock pin 1.008 ns at slow (listed); sample link +1.031 / +0.554 ns
+demod-s14,cdm_demod,routed (ECO),,,,0,,,release 2.2's first candidate from a clean checkout of 2fa43aa; not signed off since the run stopped at the top; databases equal demod-s15's by SHA-256
+top-s8,cdm_top,global route,,,,2,,,release 2.2's first candidate of 2fa43aa; GRT-0116 with 2 gcells of overflow over u_out_buffer's SRAM after 30 extra iterations
+top-r19,cdm_top,strict antenna (ECO),,,,0,,,top-s8's placed database with 0.55 of Metal2 held back: 12 extra iterations and no overflow; through both ECO rounds on 4 threads the strict antenna deck found no marker
+demod-s15,cdm_demod,sign-off (release),0.401,0.000,0.018,0,0,486168,release 2.2 from a clean checkout of 09dbf5f; SIGNOFF PASS with --record; 155 port diodes
+top-s9,cdm_top,sign-off (release),0.200,0.000,0.040,0,0,432537,release 2.2 from a clean checkout of 09dbf5f; SIGNOFF PASS with --record; strict antenna deck PASS with no marker; flat skew over every clock pin 1.144 ns at slow (listed); sample link +0.885 / +0.538 ns

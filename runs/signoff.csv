@@ -1,17 +1,17 @@
 name,figure,value
 cdm_demod,bench_bist_cycles,2575
-cdm_demod,cell_area_um2,485288
+cdm_demod,cell_area_um2,486168
 cdm_demod,core_area_um2,1.08167e+06
 cdm_demod,die_area_um2,1.15722e+06
 cdm_demod,excepted_endpoints,0
 cdm_demod,exceptions,4
-cdm_demod,hold_slack_ns,0.01767
+cdm_demod,hold_slack_ns,0.017589
 cdm_demod,period_ns,7.3
-cdm_demod,power_mw,34.2351
-cdm_demod,setup_slack_ns,0.393038
+cdm_demod,power_mw,34.2378
+cdm_demod,setup_slack_ns,0.401333
 cdm_demod,synth_cells,32143
 cdm_demod,timed_endpoints,28324
-cdm_demod,wire_length_um,1.10532e+06
+cdm_demod,wire_length_um,1.10561e+06
 cdm_demod-deskew,bench_bist_cycles,2575
 cdm_demod-deskew,cell_area_um2,492798
 cdm_demod-deskew,core_area_um2,1.08167e+06
@@ -27,19 +27,19 @@ cdm_demod-deskew,timed_endpoints,28330
 cdm_demod-deskew,wire_length_um,1.18086e+06
 cdm_top,bench_bist_cycles,2586
 cdm_top,bench_clocks_per_byte,8
-cdm_top,cell_area_um2,436189
+cdm_top,cell_area_um2,432537
 cdm_top,core_area_um2,6.88494e+06
 cdm_top,die_area_um2,6.98719e+06
 cdm_top,excepted_endpoints,16
 cdm_top,exceptions,10
-cdm_top,hold_slack_ns,0.042413
+cdm_top,hold_slack_ns,0.040405
 cdm_top,max_delays_ns,7.3
 cdm_top,period_ns,7.3
-cdm_top,power_mw,191.974
-cdm_top,setup_slack_ns,0.214714
+cdm_top,power_mw,191.652
+cdm_top,setup_slack_ns,0.199761
 cdm_top,synth_cells,15809
 cdm_top,timed_endpoints,29245
-cdm_top,wire_length_um,1.89149e+06
+cdm_top,wire_length_um,1.86584e+06
 cdm_top-deskew,bench_bist_cycles,2586
 cdm_top-deskew,bench_clocks_per_byte,8
 cdm_top-deskew,cell_area_um2,444283
