@@ -55,7 +55,7 @@ Figures come from the release run of release 2.2 at commit 09dbf5f (record `runs
 | Channels between partitions | at most 50 um | 49.14 um | flow configuration |
 | Mutants | 26 of 30, and 14 of 20 in control | partition 30 and 20, top 29 and 19 (both survivors are equivalent) | sign-off, demod-s15 and top-s9 |
 | Coverage | 90% of lines and branches | partition 99.1% and 97.1%, top 99.4% and 97.8% | sign-off, demod-s15 and top-s9 |
-| CI | 20 minutes (aim) | 20 min 44 s, 44 s over the aim at 4 threads, 15 passed and 0 failed, on a fresh clone of commit 706d8a6 (release 2.1's record, with `signoff/pending`) with an empty HOME and `CI_CORES=4`; the same on a fresh clone of commit 6d14ece beside the release run (release 2.0: 20 min 23 s, 14 passed) | `.ci/run` on a fresh clone |
+| CI | 20 minutes (aim) | 20 min 46 s, 46 s over the aim at 4 threads, 15 passed and 0 failed, on a fresh clone of commit 9e0ff16 (release 2.2's record) with an empty HOME and `CI_CORES=4`; 19 min 57 s, 15 passed, on a fresh clone of commit 2fa43aa beside the first release candidate (release 2.1: 20 min 44 s, 15 passed) | `.ci/run` on a fresh clone |
 
 ## Closed and open
 
@@ -87,7 +87,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the unit tests of every unit against its bit-exact model, the four-state reset check, the partition's flow through global placement with the floorplan and scan check, `signoff run --early` at both levels, the tests of the hand-off views, the maps, the flat check's clock judgement and the strict antenna check on planted inputs, and the long deskew runs. The steps run side by side within the machine's cores. To hold CI to fewer threads, set `CI_CORES` (for example `CI_CORES=3 make ci`), which caps each step's threads and stretches its time-out in proportion. Other targets:
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the unit tests of every unit against its bit-exact model, the four-state reset check, the partition's flow through global placement with the floorplan and scan check, `signoff run --early` at both levels, the tests of the hand-off views, the maps, the flat check's clock judgement, the strict antenna check and the SRAM LEF's antenna scaling on planted inputs, and the long deskew runs. The steps run side by side within the machine's cores. To hold CI to fewer threads, set `CI_CORES` (for example `CI_CORES=3 make ci`), which caps each step's threads and stretches its time-out in proportion. Other targets:
 
 | Target | What it does |
 |---|---|
