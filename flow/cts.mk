@@ -1,6 +1,7 @@
 # Clock tree and repair settings
 
-# Repair both corners; hold keeps a margin, since 0.03 ns left none after extraction
+# Repair both corners. Hold keeps a margin, since extraction finds less hold
+# slack than the flow's estimate.
 export HOLD_SLACK_MARGIN = 0.06
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100

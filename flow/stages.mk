@@ -15,7 +15,7 @@ $(RESULTS_DIR)/3_1_place_gp_skip_io.odb: $(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(POST_
 $(RESULTS_DIR)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL)
 $(RESULTS_DIR)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL)
 $(RESULTS_DIR)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
-$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_ROOT)/scripts/clock_macros.tcl $(FLOW_ROOT)/scripts/clock_pads.tcl $(FLOW_ROOT)/scripts/sample_delay.tcl $(FLOW_ROOT)/scripts/clock_taps.tcl $(FLOW_ROOT)/scripts/clock_trunk.tcl $(FLOW_ROOT)/scripts/east_channel.tcl $(FLOW_SDC_PARTS) $(FLOW_ROOT)/cts.mk $(wildcard $(LEVEL_DIR)/clock.mk)
+$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_ROOT)/scripts/clock_macros.tcl $(FLOW_ROOT)/scripts/clock_pads.tcl $(FLOW_ROOT)/scripts/sample_delay.tcl $(FLOW_ROOT)/scripts/clock_taps.tcl $(FLOW_ROOT)/scripts/clock_trunk.tcl $(FLOW_ROOT)/scripts/clock_measure.tcl $(FLOW_ROOT)/scripts/east_channel.tcl $(FLOW_SDC_PARTS) $(FLOW_ROOT)/cts.mk $(wildcard $(LEVEL_DIR)/clock.mk)
 $(RESULTS_DIR)/5_1_grt.odb: $(FLOW_ROOT)/route.mk $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(FLOW_ROOT)/scripts/partition_diodes.tcl
 
 # Global placement alone, the stage that CI reaches

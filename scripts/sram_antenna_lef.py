@@ -5,8 +5,9 @@
 # over the gate's area, at most 200, counting the SRAM's own wiring behind
 # each pin, which the LEF gives as the pin's ANTENNAMAXAREACAR. OpenROAD's
 # antenna checker and repair read the pin's ANTENNAGATEAREA but not that
-# figure, so they pass a net that the kit's deck fails: an address pin with
-# 81.5 of its own under a route of 183 reads 265 in the deck. Each input
+# figure, so they pass a net whose routed ratio alone is under 200 but whose
+# sum with the pin's own ratio (over 80 on some address pins) is over it,
+# which the kit's deck fails. Each input
 # pin's gate area is scaled here by (200 - own) / 200, so that the checker's
 # limit of 200 on the routed metal alone is the rule's limit on the sum:
 # routed / (gate * (200 - own) / 200) <= 200 exactly when

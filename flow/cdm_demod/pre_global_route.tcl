@@ -2,12 +2,12 @@
 
 # The partition's abstract gives its pins no antenna figures, so at the top
 # neither the flow's antenna check nor its repair sees the partition's own
-# wire behind a pin. A top gate on an output net then meets that wire with no
-# diffusion where the driver inside joins the pin only through a higher
-# layer, as delay cells on the east column did with up to 600 um of the
-# partition's Metal3 (ratio 650 against 200). Put a diode beside each signal
-# port but the clock, at the nearest place in the core, so that every net
-# that crosses the partition's edge carries its own protection at the pin.
+# wire behind a pin, which can be hundreds of microns of Metal3. A top gate
+# on an output net then meets that wire with no diffusion where the driver
+# inside joins the pin only through a higher layer. Put a diode beside each
+# signal port but the clock, at the nearest place in the core, so that every
+# net that crosses the partition's edge carries its own protection at the
+# pin.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set core [$block getCoreArea]

@@ -16,6 +16,7 @@ export ADDITIONAL_FAST_LIBS += $(PARTITION)/cdm_demod_fast.lib
 export ADDITIONAL_TYP_LIBS += $(PARTITION)/cdm_demod_typ.lib
 export ADDITIONAL_LIBS += $(PARTITION)/cdm_demod_typ.lib
 export ADDITIONAL_GDS += $(PARTITION)/6_final.gds
+export BLOCK_CLOCK_FILES = $(PARTITION)/cdm_demod_slow_clock.tcl $(PARTITION)/cdm_demod_fast_clock.tcl
 PARTITION_RTL =
 else
 PARTITION_RTL = $(PROJECT_ROOT)/rtl/demod/demod_pkg.sv $(filter-out %/demod_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/demod/*.sv)))
@@ -35,10 +36,9 @@ export FLOW_SDC_PARTS = $(PROJECT_ROOT)/constraints/cdm_top/clock.sdc \
                         $(PROJECT_ROOT)/constraints/cdm_top/interface.sdc
 
 # Floorplan: partitions stacked with 49.14 um channels (13 rows) between a
-# west column of 250 um and an east column of 330 um. With a west column of
-# 160 um, its units at 47% and the clock pads on top, global routing
-# overflowed at mid height beside the channelizer (top-r3), and with the
-# east column cut to 240 um, it overflowed beside the SRAMs (top-r4).
+# west column of 250 um and an east column of 330 um. Narrower columns
+# overflow in global routing, the west one at mid height beside the
+# channelizer and the east one beside the SRAMs.
 export DIE_AREA = 0 0 2130.24 3280
 export CORE_AREA = 10.08 7.56 2120.64 3269.7
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
@@ -64,28 +64,28 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL =
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 
 # Placement: the regions hold the west column's units at about 30%, and the
-# target keeps the channelizer spread out, since at 0.65 in the 160 um
-# column global routing overflowed beside it (top-r3)
+# target keeps the channelizer spread out to leave global routing room
+# beside it
 export PLACE_DENSITY = 0.50
 
 # East column lanes, each sized to hold its units at 40% of its area, 10
-# points under the target, so that no bin can pack to the 83% that
-# overflowed (top-r5) and the repair and clock buffers find room
+# points under the target, so that no bin packs dense enough to overflow
+# and the repair and clock buffers find room
 export EAST_DENSITY = 0.40
 # The port lane reaches this far (um) past the outermost read pins
 export EAST_PIN_REACH = 20
 
-# Place by wire length alone: the timing-driven mode keeps the buffers of
-# its trial repairs, which belong to no column's region, and with 3,900 of
-# them in the channels global placement diverged
+# Place by wire length alone. The timing-driven mode keeps the buffers of
+# its trial repairs, which belong to no column's region, and with them in
+# the channels global placement diverges.
 export GPL_TIMING_DRIVEN = 0
 
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/detail_place.tcl
 
-# Repair slew and load to half their limits. The routed BIST result and
-# request nets from the west column round the partitions to the east column
-# carried 620.7 fF against 300 fF and slews to 4.03 ns at sign-off, over
-# twice what the repair's estimate allowed for (top-r6).
+# Repair slew and load to half their limits. The BIST result and request
+# nets run from the west column round the partitions to the east column,
+# and routed they carry over twice the load that the repair's estimate
+# allows for.
 export CAP_MARGIN = 50
 export SLEW_MARGIN = 50
 

@@ -99,10 +99,10 @@ proc ::east_column_regions {block} {
 
   # Sort the east units' cells into the plan's groups. The port lane takes
   # the deskew reader, every register on a partition's pin and the merger,
-  # whose registers load straight from one band's receive registers: held
-  # in a lane of its own north of the packetizer, it drew 64 bits of two
-  # bands' words past the lower SRAM's north half, where global routing
-  # overflowed (top-p1).
+  # whose registers load straight from one band's receive registers. In a
+  # lane of its own north of the packetizer the merger would draw 64 bits of
+  # two bands' words past the lower SRAM's north half, where global routing
+  # overflows.
   set plan {
     east_ports      {u_deskew_reader u_merger}
     east_packetizer {u_packetizer}

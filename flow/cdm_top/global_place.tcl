@@ -11,21 +11,19 @@ foreach group [$block getGroups] {
 }
 
 # The deskew reader needs no pull-back into the east column after global
-# placement, since its lane held every one of its cells there.
+# placement, since its lane holds every one of its cells there.
 
 # Bring registers back to their logic where their input is the tight side.
 # Placed by wire length alone, a register sits anywhere between the gate
 # that feeds it and its loads, since its one input net and its output net
 # weigh alike, and fixed loads such as a partition's pins pull it to them.
-# u_cfg_parser.frame_write[3] stood 1.7 mm north of the parser's logic, by
-# u_band3's pins, and its input gate drove 175 fF with 1.13 ns of slew into
-# it, the top's worst setup path at sign-off (top-s1), where its output
-# had 3.5 ns to spare. A register whose input gate lies more than 300 um
-# away, whose input has less than 1 ns of setup slack on this placement,
-# and whose output has 2 ns more and at least 1 ns, moves with that gate, where the gate
-# drives it alone, to the gate's own inputs' drivers. The long net is then
-# the register's output, which the placement repair buffers. The east
-# column's units stay in the lanes that their regions gave them.
+# Its input gate then drives a long, slow net into it while its output has
+# slack to spare. A register whose input gate lies more than 300 um away,
+# whose input has less than 1 ns of setup slack on this placement, and
+# whose output has 2 ns more and at least 1 ns, moves with that gate, where
+# the gate drives it alone, to the gate's own inputs' drivers. The long net
+# is then the register's output, which the placement repair buffers. The
+# east column's units stay in the lanes that their regions gave them.
 proc ::driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }

@@ -107,8 +107,8 @@ set ::regions_east_edge [expr {$right + $halo}]
 
 # Take out the channels' blockages while the regions hold the cells, since
 # the placer counts them against every region's area, and the kept clock
-# rows' 17,358 um2 stopped the first plan's merger lane with GPL-0301
-# (top-p1). The step after global placement puts them back.
+# rows can leave a lane too small for its cells (GPL-0301). The step after
+# global placement puts them back.
 foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }

@@ -7,7 +7,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Fix the reset synchroniser's flops in the west column, in the channel
 # between u_band1 and u_band2. From there the released reset reaches every
 # band's rst_n within the band's 3.0 ns budget, and the east column within
-# the cycle; from the SW corner u_band3 was out of reach.
+# the cycle. From the SW corner u_band3 is out of reach.
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "cdm_demod"} {

@@ -12,13 +12,13 @@ foreach inst [$block getInsts] {
   set iterm [$inst findITerm clk]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
   set pin_arrival [::slow_arrival [get_pins [$inst getName]/clk]]
-  set registers [expr {$pin_arrival + [::block_latency [[$inst getMaster] getName]]}]
+  set registers [expr {$pin_arrival + [::block_latency_at [[$inst getMaster] getName] slow]}]
   puts [format "Block clock: %s pin at %.3f ns, its registers at %.3f ns, this level's mean %.3f ns" [$inst getName] $pin_arrival $registers $mean]
   if {abs($registers - $mean) <= $::env(BLOCK_CLOCK_TOLERANCE)} continue
 
   # Delay an early partition by buffers in series in front of its pin, one
   # at a time, until its registers reach the mean. A tap of the right
-  # arrival was rarely within reach of the partitions' pins at the top.
+  # arrival is rarely within reach of the partitions' pins at the top.
   if {$registers < $mean && [info exists ::env(BLOCK_CLOCK_PAD)]} {
     set master [[ord::get_db] findMaster $::env(BLOCK_CLOCK_PAD)]
     set box [$iterm getBBox]
@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
       $pad setPlacementStatus PLACED
       estimate_parasitics -placement
       set pin_arrival [::slow_arrival [get_pins [$inst getName]/clk]]
-      set registers [expr {$pin_arrival + [::block_latency [[$inst getMaster] getName]]}]
+      set registers [expr {$pin_arrival + [::block_latency_at [[$inst getMaster] getName] slow]}]
       incr step
     }
     puts [format "Block clock: %s padded by %d buffers, pin at %.3f ns, its registers at %.3f ns" [$inst getName] $step $pin_arrival $registers]
@@ -96,7 +96,7 @@ dict for {name pins} $macro_pins {
   if {$sram} {
     set target [expr {$mean - $::env(SRAM_CLOCK_ADVANCE)}]
   } else {
-    set target [expr {$mean - [::block_latency $master]}]
+    set target [expr {$mean - [::block_latency_at $master slow]}]
   }
 
   # Find the clock pins' centre

@@ -36,9 +36,9 @@ for {set round 0} {$round < $::env(CLOCK_PAD_ROUNDS)} {incr round} {
     [$pad findITerm X] connect $padded
 
     # Put further buffers ahead of the pad where the group is early by more
-    # than one stage, so that it reaches the window in this round. One pad
-    # a round left the top's registers by the clock pin 1.0 ns early after
-    # five rounds (top-r4).
+    # than one stage, so that it reaches the window in this round. With one
+    # pad a round, the registers by the clock pin stay early after the last
+    # round.
     set feed $source
     if {[info exists ::env(CLOCK_PAD_STAGE)]} {
       set times [lmap pin $loads {dict get $latencies $pin}]
@@ -73,16 +73,7 @@ for {set round 0} {$round < $::env(CLOCK_PAD_ROUNDS)} {incr round} {
       if {[tcl::mathfunc::max {*}$times] > $latest} {
         incr strength
         if {$strength == [llength $strengths]} {
-          set source [[$inst findITerm A] getNet]
-          set padded [[$inst findITerm X] getNet]
-          foreach iterm [$padded getITerms] {
-            if {[$iterm getInst] ne $inst} {
-              $iterm disconnect
-              $iterm connect $source
-            }
-          }
-          odb::dbInst_destroy $inst
-          odb::dbNet_destroy $padded
+          ::bypass $inst
           dict unset pads $pad
           continue
         }

@@ -32,9 +32,9 @@ foreach iterm $sinks {
 
 # Set the partitions' clk pins aside for the trunk, and group the top's own
 # sinks by column, west or east of the partitions. The SW corner's few
-# registers join the west column's tree: behind a tap of their own they had
-# a local tree of 0.2 ns against the columns' 2.1 ns, and took 23 trim
-# stages to meet the partitions' registers (top-r11).
+# registers join the west column's tree, because behind a tap of their own
+# their local tree is far shorter than the columns' and would need a long
+# trim chain to meet the partitions' registers.
 set ::trunk_blocks {}
 set groups {}
 set west_edge [expr {round($::env(PARTITION_X) * $dbu)}]

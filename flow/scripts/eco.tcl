@@ -34,16 +34,32 @@ foreach sdc $::env(SDC_func) {
 }
 set_propagated_clock [all_clocks]
 
+# Open the routing for incremental changes, with the flow's layers and adjustments
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# Balance the levels' clocks on these parasitics, where the level asks for
+# it, and read the constraints again, since the port budgets count from the
+# registers' mean arrival
+set ::balance_cells {}
+set ::balance_nets {}
+if {$::env(ECO_CLOCK_BALANCE)} {
+  source [file join [file dirname [info script]] eco_clock.tcl]
+  foreach sdc $::env(SDC_func) {
+    source $sdc
+  }
+}
+
 # Read the parasitics again, since the constraints asked for arrivals before
 # the port loads were set
 read_spef -corner slow $spef_slow
 read_spef -corner fast $spef_fast
 
 # Find the last gate input on an endpoint's shortest path whose worst setup
-# slack at slow through it can take a delay cell. The channelizer's
-# picked_q[130] kept 0.276 ns of setup at its D pin and missed hold by
-# 0.014 ns at fast on a one-gate path from history_q[59], whose own input of
-# that gate had 6.0 ns of setup (top-r18).
+# slack at slow through it can take a delay cell. An endpoint with too
+# little setup slack for a cell at its own pin can still be delayed at a
+# gate input that no setup-critical path passes.
 proc ::hold_branch {endpoint corner} {
   set path [lindex [find_timing_paths -path_delay min -corner $corner -to $endpoint] 0]
   set pins [lmap point [get_property $path points] {get_property $point pin}]
@@ -132,9 +148,9 @@ puts "ECO: [llength $hold_pins] hold endpoints: [lmap pin $hold_pins {get_full_n
 
 # Find the input ports whose nets exceed the slew limit at slow, with the
 # driver that the constraints give them; each gets a strong buffer inside
-# the port. The flow's repair left test_mode, which case analysis holds
-# while placing, unbuffered over 3 mm to the four partitions and the reset
-# bypass, 3.45 ns against 2.51 ns (top-r18).
+# the port. The flow's repair leaves test_mode unbuffered, because case
+# analysis holds it while placing, and its net runs over 3 mm to the four
+# partitions and the reset bypass.
 sta::redirect_string_begin
 report_check_types -max_slew -corner slow -violators
 set text [sta::redirect_string_end]
@@ -239,15 +255,10 @@ puts "ECO: [llength $gate_feeds] gated clock feeds to take from ahead of delay b
 puts "ECO: [llength $clock_drivers] clock buffers to move to their loads"
 puts "ECO: [llength $load_pins] outputs over their load limit: [lmap pin $load_pins {get_full_name $pin}]"
 puts "ECO: [llength $port_nets] input ports over the slew limit: [lmap bterm $port_nets {$bterm getName}]"
-if {[llength $hold_pins] + [llength $dout_pins] + [llength $load_pins] + [llength $port_nets] + [llength $clock_drivers] + [llength $gate_feeds] == 0} {
+if {[llength $::balance_cells] + [llength $::balance_nets] + [llength $hold_pins] + [llength $dout_pins] + [llength $load_pins] + [llength $port_nets] + [llength $clock_drivers] + [llength $gate_feeds] == 0} {
   error "nothing for the ECO to mend"
 }
 report_eco before
-
-# Open the routing for incremental changes, with the flow's layers and adjustments
-remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 
 # Delay each short endpoint by a delay cell beside its register
 set block [ord::get_db_block]
@@ -376,8 +387,8 @@ foreach inst $clock_drivers {
   lappend resized $inst
   puts "ECO: [$inst getName] moved to the middle of its $count loads"
 
-  # Size a weak pad up as well. Moved alone, a sg13g2_buf_2 pad whose three
-  # registers lay up to 350 um apart still gave 160.7 ps at typical (demod-s7).
+  # Size a weak pad up as well, since a weak pad moved alone can still give
+  # its registers too much slew.
   set strengths {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   set master [[$inst getMaster] getName]
   if {[lsearch $strengths $master] < [lsearch $strengths $::env(ECO_CLOCK_SLEW_BUFFER)]} {
@@ -398,6 +409,8 @@ foreach feed $gate_feeds {
 
 # Legalise the new and resized cells alone: lock every other placed cell
 # around the placer
+lappend resized {*}$::balance_cells
+lappend rewired {*}$::balance_nets
 set new_cells {}
 set locked {}
 foreach inst [$block getInsts] {

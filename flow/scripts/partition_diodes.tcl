@@ -2,12 +2,12 @@
 
 # The partition's abstract gives its pins no antenna figures, so the flow's
 # antenna check and repair at the top do not see the partition's wire behind
-# a pin. Every gate that a partition output drives gets a sg13g2_antennanp
-# beside it, unless one on the same net stands within REACH um already:
-# delay cells that hold repair put on such nets after the diodes of the
-# global-route hook took up to 620 um of Metal3 in release 2.1, 40 to 60 um
-# from the nearest diode (ratio 650 against 200). New diodes are named
-# PREFIX_N and placed at their gate, for detailed placement to legalise.
+# a pin, which can be hundreds of microns of Metal3. Every gate that a
+# partition output drives gets a sg13g2_antennanp beside it, unless one on
+# the same net stands within REACH um already. This covers the delay cells
+# and buffers that repair puts on such nets after the global-route hook has
+# placed its diodes by the loads. New diodes are named PREFIX_N and placed
+# at their gate, for detailed placement to legalise.
 # Returns the number added.
 proc ::partition_load_diodes {prefix reach} {
   set block [ord::get_db_block]

@@ -3,6 +3,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] clock_measure.tcl]
 set_propagated_clock [all_clocks]
 if {[info exists ::env(CLOCK_WIRE_LAYER)]} {
   set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
@@ -26,22 +27,6 @@ proc ::slow_arrival {pin} {
   set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
   set times [::clock_arrival::at_vertex $vertex rise 1]
   return [expr {[dict get [lindex [dict values $times] 0] slow] * 1e9}]
-}
-
-# Return the latest clock-tree arc of a hardened block's view at the slow
-# corner, in ns: the arrival at its registers, where the earliest arc is
-# that of its early SRAMs and clock gates.
-proc ::block_latency {master} {
-  foreach file $::env(SLOW_LIB_FILES) {
-    if {![string match ${master}_* [file tail $file]]} continue
-    set handle [open $file]
-    set text [read $handle]
-    close $handle
-    if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> latency]} {
-      return $latency
-    }
-  }
-  error "no clock-tree arc in the slow view of $master"
 }
 
 # Split the loads of any tree buffer that drives more than CTS_CLUSTER_SIZE,

@@ -167,7 +167,7 @@ puts [format "Sample delay: %d long and %d trim cells on each of %d inputs, setu
 
 # Keep the stock hold repair off the sample link in the flow's own
 # constraints, since the chain sets its hold. After global routing the
-# repair's estimate had these inputs 0.03 ns short of hold at fast, where
-# sign-off found 0.58 ns of slack, and it put a long delay cell ahead of
-# one input's port buffer alone (top-r9). Sign-off times this hold in full.
+# repair's estimate can see these inputs short of hold at fast where
+# sign-off does not, and a delay cell ahead of one input alone would break
+# the equal chains. Sign-off times this hold in full.
 set_false_path -hold -from $ports
