@@ -76,8 +76,14 @@ ECO_DELAYBUF_NS = 0.09
 # layout's parasitics in each round, at the top only
 # (flow/scripts/eco_clock.tcl)
 ECO_CLOCK_BALANCE = $(if $(filter cdm_top,$(LEVEL)),1,0)
-# Sizes that the balance tries on each SRAM's own clock buffer
-ECO_CLOCK_BALANCE_SIZES = sg13g2_buf_16 sg13g2_buf_8
+# Sizes that the balance tries for each arm's end stage, and on each SRAM's
+# own clock buffer, which stays strong to keep the SRAM's clock sharp
+ECO_CLOCK_BALANCE_SIZES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
+ECO_CLOCK_BALANCE_SRAM_SIZES = sg13g2_buf_16 sg13g2_buf_8
+# Extra loads that the balance may hang on an arm for its fine step, each
+# the input of this cell
+ECO_CLOCK_BALANCE_LOADS = 10
+ECO_CLOCK_BALANCE_LOAD = sg13g2_buf_16
 
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
@@ -100,7 +106,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(LEVEL_RESULTS)/6_final.odb $(ECO_PARASITICS)/slow
 	  ECO_HOLD_STEP=$(ECO_HOLD_STEP) ECO_SETUP_KEEP_SHORT=$(ECO_SETUP_KEEP_SHORT) ECO_HOLD_LONG_CELL=$(ECO_HOLD_LONG_CELL) ECO_HOLD_LONG_STEP=$(ECO_HOLD_LONG_STEP) ECO_HOLD_LONG_SLOW=$(ECO_HOLD_LONG_SLOW) \
 	  ECO_SRAM=$(ECO_SRAM) ECO_DOUT_LOAD_FF=$(ECO_DOUT_LOAD_FF) ECO_DOUT_BUFFER=$(ECO_DOUT_BUFFER) ECO_LOAD_BUFFER=$(ECO_LOAD_BUFFER) \
 	  ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_SLEW_BUFFER=$(ECO_CLOCK_SLEW_BUFFER) ECO_GATE_LATE=$(ECO_GATE_LATE) ECO_DELAYBUF_NS=$(ECO_DELAYBUF_NS) \
-	  ECO_CLOCK_BALANCE=$(ECO_CLOCK_BALANCE) CLOCK_BALANCE_SIZES="$(ECO_CLOCK_BALANCE_SIZES)"
+	  ECO_CLOCK_BALANCE=$(ECO_CLOCK_BALANCE) CLOCK_BALANCE_SIZES="$(ECO_CLOCK_BALANCE_SIZES)" \
+	  CLOCK_BALANCE_SRAM_SIZES="$(ECO_CLOCK_BALANCE_SRAM_SIZES)" CLOCK_BALANCE_LOADS=$(ECO_CLOCK_BALANCE_LOADS) CLOCK_BALANCE_LOAD=$(ECO_CLOCK_BALANCE_LOAD)
 
 # Final report, netlist, DEF and GDS of the ECO's database
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb

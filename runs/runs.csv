@@ -61,3 +61,5 @@ top-s8,cdm_top,global route,,,,2,,,release 2.2's first candidate of 2fa43aa; GRT
 top-r19,cdm_top,strict antenna (ECO),,,,0,,,top-s8's placed database with 0.55 of Metal2 held back: 12 extra iterations and no overflow; through both ECO rounds on 4 threads the strict antenna deck found no marker
 demod-s15,cdm_demod,sign-off (release),0.401,0.000,0.018,0,0,486168,release 2.2 from a clean checkout of 09dbf5f; SIGNOFF PASS with --record; 155 port diodes
 top-s9,cdm_top,sign-off (release),0.200,0.000,0.040,0,0,432537,release 2.2 from a clean checkout of 09dbf5f; SIGNOFF PASS with --record; strict antenna deck PASS with no marker; flat skew over every clock pin 1.144 ns at slow (listed); sample link +0.885 / +0.538 ns
+top-r20,cdm_top,sign-off (ECO),0.200,0.000,0.041,0,0,432459,release 2.2's base layout (top-s9) through both ECO rounds with a first routed clock balance on the views' arcs (taps and pairs of arms to the top's registers' mean): SIGNOFF PASS; flat skew 1.048 / 0.656 / 0.445 ns at slow / typical / fast; flops alone 0.443 ns; insertion 3.745 ns
+top-r21,cdm_top,ECO round 2 (measure),,,,,,,as top-r20 with each partition at its registers' mean at the pin's transition and the buffer at the pin sized down to sg13g2_buf_4: after rerouting u_band0's registers came 0.35 ns past the aim on the first round's sign-off extraction; stopped (top-r22 repeated it after a refactor with the same figures)

@@ -38,11 +38,12 @@ foreach file $::env(BLOCK_CLOCK_FILES) {
   source $file
 }
 
-# Return each partition's registers' mean latency at both corners: the pin
-# arrival and the mean latency behind the pin at the pin's transition
-proc ::block_means {} {
+# Return each partition's clock at both corners, as the pin's arrival and a
+# latency behind the pin at the pin's transition: the registers' mean, the
+# latest register or the earliest SRAM (key mean, latest or sram)
+proc ::block_times {{key mean}} {
   set block [ord::get_db_block]
-  set means {}
+  set times {}
   foreach name $::trunk_blocks {
     set master [[[$block findInst $name] getMaster] getName]
     set vertex [lindex [[sta::get_port_pin_error pin $name/clk] vertices] 0]
@@ -51,11 +52,11 @@ proc ::block_means {} {
       set table [dict get $::block_clock $master $corner]
       lassign [lsort -real [dict keys $table]] low high
       set fraction [expr {($transition - $low) / ($high - $low)}]
-      set latency [expr {[dict get $table $low mean] + $fraction * ([dict get $table $high mean] - [dict get $table $low mean])}]
-      dict set means $name $corner [expr {[::arrival_at [get_pins $name/clk] $corner] + $latency}]
+      set latency [expr {[dict get $table $low $key] + $fraction * ([dict get $table $high $key] - [dict get $table $low $key])}]
+      dict set times $name $corner [expr {[::arrival_at [get_pins $name/clk] $corner] + $latency}]
     }
   }
-  return $means
+  return $times
 }
 
 # Return the instance that drives a net, or ""
@@ -178,7 +179,7 @@ proc ::element_means {heads} {
     dict set means clktap_$group $mean
     dict set ::tap_means clktap_$group $mean
   }
-  set block_means [::block_means]
+  set block_means [::block_times]
   dict for {head names} $heads {
     foreach corner {slow fast} {
       set values [lmap name $names {dict get $block_means $name $corner}]
@@ -196,7 +197,7 @@ proc ::report_balance {label heads} {
     puts [format "Clock balance: %s %s at %.3f ns slow, %.3f ns fast, %d stages in front" $label $element \
       [dict get $mean slow] [dict get $mean fast] [llength [::front_stages [$block findInst $element]]]]
   }
-  dict for {name mean} [::block_means] {
+  dict for {name mean} [::block_times] {
     puts [format "Clock balance: %s %s pin at %.3f ns slow, registers' mean at %.3f ns slow, %.3f ns fast" $label $name \
       [::arrival_at [get_pins $name/clk] slow] [dict get $mean slow] [dict get $mean fast]]
   }
@@ -244,24 +245,6 @@ proc ::register_mean {} {
   return $mean
 }
 
-# Return the mean of every register of both levels at both corners, each
-# partition's registers at their mean
-proc ::all_register_mean {} {
-  set block [ord::get_db_block]
-  set count [dict size [::corner_latencies]]
-  set top [::register_mean]
-  set sums [dict map {corner time} $top {expr {$time * $count}}]
-  set total $count
-  dict for {name mean} [::block_means] {
-    set registers [dict get $::block_clock [[[$block findInst $name] getMaster] getName] slow 0.0 registers]
-    foreach corner {slow fast} {
-      dict set sums $corner [expr {[dict get $sums $corner] + [dict get $mean $corner] * $registers}]
-    }
-    incr total $registers
-  }
-  return [dict map {corner sum} $sums {expr {$sum / $total}}]
-}
-
 # Move an element by a number of stages
 proc ::move {element count} {
   while {$count > 0} {
@@ -300,18 +283,16 @@ proc ::remove_sram_stage {macro pin} {
 }
 
 # Size an SRAM's own clock buffer to the size whose delay brings its clock
-# pins nearest their aim at both corners. Sizing keeps the wires, so the
+# pins nearest their aim. Sizing keeps the wires, so the
 # routed parasitics still hold for each trial.
 proc ::size_to {inst sizes measure aim} {
-  set stage_slow $::env(CLOCK_TRIM_STAGE)
-  set stage_fast $::env(CLOCK_TRIM_STAGE_FAST)
   set original [[$inst getMaster] getName]
   set best $original
   set residual ""
   foreach size $sizes {
     $inst swapMaster [[ord::get_db] findMaster $size]
     set times [{*}$measure]
-    set worse [expr {max(abs([dict get $times slow] - [dict get $aim slow]) / $stage_slow, abs([dict get $times fast] - [dict get $aim fast]) / $stage_fast)}]
+    set worse [::residual $times $aim]
     if {$residual eq "" || $worse < $residual - 1e-6 || ($size eq $original && $worse <= $residual + 1e-6)} {
       set best $size
       set residual $worse
@@ -326,7 +307,7 @@ proc ::size_to {inst sizes measure aim} {
 
 # Return a partition's registers' mean at both corners
 proc ::partition_mean {name} {
-  return [dict get [::block_means] $name]
+  return [dict get [::block_times] $name]
 }
 
 # Return a pin's clock arrival at both corners
@@ -334,8 +315,16 @@ proc ::pin_arrival {pin} {
   return [dict create slow [::arrival_at [get_pins $pin] slow] fast [::arrival_at [get_pins $pin] fast]]
 }
 
+# Return the residual of a clock time against its aim at slow, in stages.
+# The skew over every clock pin misses its limit at slow, so the trims that
+# balance the levels are chosen there, and the fast corner follows.
+proc ::residual {times aim} {
+  return [expr {abs([dict get $times slow] - [dict get $aim slow]) / $::env(CLOCK_TRIM_STAGE)}]
+}
+
 # Give a partition's arm one end stage in front of the buffer that drives
-# the pin, or none; that buffer keeps the pin's transition as it was
+# the pin, or none, and return the stage; the buffer keeps the pin's
+# transition as it was
 proc ::end_stages {name count} {
   set block [ord::get_db_block]
   set last [::net_driver [[[$block findInst $name] findITerm clk] getNet]]
@@ -347,9 +336,53 @@ proc ::end_stages {name count} {
     while {[$block findInst clkarm_end_${name}_$index] ne "NULL"} {
       incr index
     }
-    ::insert_stage [$input getNet] [list $input] clkarm_end_${name}_$index [$last getLocation]
+    return [::insert_stage [$input getNet] [list $input] clkarm_end_${name}_$index [$last getLocation]]
   } elseif {!$count && $present} {
     ::take_out $driver
+    return ""
+  }
+  return [expr {$present ? $driver : ""}]
+}
+
+# Give the arm's net into its end stage, or into its last buffer where it
+# has no end stage, a number of extra loads, the inputs of buffers whose
+# outputs stay open, beside that cell. The arm's own strong buffer drives
+# that net, so each load adds a small step of delay.
+proc ::arm_loads {name count} {
+  set block [ord::get_db_block]
+  set first [::net_driver [[[$block findInst $name] findITerm clk] getNet]]
+  set driver [::net_driver [[$first findITerm A] getNet]]
+  if {[string match clkarm_end_* [$driver getName]]} {
+    set first $driver
+  }
+  set last $first
+  set net [[$first findITerm A] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[string match clkarm_load_* [[$iterm getInst] getName]]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  while {[llength $loads] > $count} {
+    set load [lindex $loads end]
+    ::forget $load
+    [$load findITerm A] disconnect
+    odb::dbInst_destroy $load
+    set loads [lrange $loads 0 end-1]
+    lappend ::balance_nets $net
+  }
+  set index 0
+  while {[llength $loads] < $count} {
+    while {[$block findInst clkarm_load_${name}_$index] ne "NULL"} {
+      incr index
+    }
+    set load [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_BALANCE_LOAD)] clkarm_load_${name}_$index]
+    [$load findITerm A] connect $net
+    $load setLocation {*}[$last getLocation]
+    $load setPlacementStatus PLACED
+    lappend loads $load
+    lappend ::balance_cells $load
+    lappend ::balance_nets $net
   }
 }
 
@@ -359,58 +392,86 @@ foreach name $::trunk_blocks {
   dict lappend heads [[::arm_head $name] getName] $name
 }
 
-# Move each element by whole stages to the aim at both corners
-proc ::set_to_aim {elements means aim} {
-  upvar 1 stage_slow stage_slow stage_fast stage_fast
-  foreach element $elements {
-    set ahead [::shortfall $aim [dict get $means $element]]
-    set count [::stages_to $ahead]
-    puts [format "Clock balance: %s %.3f ns slow, %.3f ns fast from the aim, %s%d stages" $element \
-      [expr {-[dict get $ahead slow]}] [expr {-[dict get $ahead fast]}] [expr {$count > 0 ? "+" : ""}] $count]
-    ::move [[ord::get_db_block] findInst $element] $count
-  }
-}
-
-# Set each tap group to the top's registers' mean, the reference of the
-# SRAMs' advance, then each pair of arms to the top's new mean, by the mean
-# of its two partitions
+# Set each tap group to the top's registers' mean
 set means [::report_balance routed $heads]
 set aim [::register_mean]
 puts [format "Clock balance: aim %.3f ns slow, %.3f ns fast, the top's registers' mean" [dict get $aim slow] [dict get $aim fast]]
-::set_to_aim [dict keys $::tap_means] $means $aim
-::set_to_aim [dict keys $heads] [::element_means $heads] [::register_mean]
-
-# Trim each partition on its own by an end stage or none, whichever leaves
-# the smaller residual
-set aim [::register_mean]
-foreach name $::trunk_blocks {
-  set last [::net_driver [[[$block findInst $name] findITerm clk] getNet]]
-  set present [string match clkarm_end_* [[::net_driver [[$last findITerm A] getNet]] getName]]
-  set choices {}
-  foreach count [list $present [expr {1 - $present}]] {
-    ::end_stages $name $count
-    set mean [::partition_mean $name]
-    lappend choices [list [expr {max(abs([dict get $mean slow] - [dict get $aim slow]) / $stage_slow, abs([dict get $mean fast] - [dict get $aim fast]) / $stage_fast)}] $count]
-  }
-  set count [lindex [lsort -real -index 0 $choices] 0 1]
-  ::end_stages $name $count
-  set mean [::partition_mean $name]
-  puts [format "Clock balance: %s registers' mean %.3f ns slow, %.3f ns fast against %.3f / %.3f ns, %d end stages" $name \
-    [dict get $mean slow] [dict get $mean fast] [dict get $aim slow] [dict get $aim fast] $count]
+dict for {group mean} $::tap_means {
+  set ahead [::shortfall $aim $mean]
+  set count [::stages_to $ahead]
+  puts [format "Clock balance: %s %.3f ns slow, %.3f ns fast from the aim, %s%d stages" $group \
+    [expr {-[dict get $ahead slow]}] [expr {-[dict get $ahead fast]}] [expr {$count > 0 ? "+" : ""}] $count]
+  ::move [$block findInst $group] $count
 }
 
-# Set each SRAM again SRAM_CLOCK_ADVANCE before the new mean of every
-# register of both levels at slow, and as far before at fast in proportion
-set aim [::all_register_mean]
-set advance [dict create slow $::env(SRAM_CLOCK_ADVANCE) fast [expr {$::env(SRAM_CLOCK_ADVANCE) * [dict get $aim fast] / [dict get $aim slow]}]]
+# Aim the partitions at the top's registers' new mean
+set aim [::register_mean]
+set means [::block_times mean]
+puts [format "Clock balance: partitions' aim %.3f ns slow, %.3f ns fast, the top's registers' mean" [dict get $aim slow] [dict get $aim fast]]
+
+# Move each pair of arms so that its later partition comes no later than
+# the aim at slow, for each arm's end stage to delay its partition to it
+dict for {head names} $heads {
+  set later [tcl::mathfunc::max {*}[lmap name $names {dict get $means $name slow}]]
+  set count [expr {int(floor(([dict get $aim slow] - $later) / $stage_slow + 1e-9))}]
+  puts [format "Clock balance: %s's later partition %.3f ns slow from the aim, %s%d stages" $head \
+    [expr {$later - [dict get $aim slow]}] [expr {$count > 0 ? "+" : ""}] $count]
+  ::move [$block findInst $head] $count
+}
+
+# Trim each partition on its own: no end stage, or one of the sizes that
+# CLOCK_BALANCE_SIZES lists, the latest of them that leaves the partition
+# no later than the aim at slow, or the earliest where none does
+foreach name $::trunk_blocks {
+  set choices {}
+  ::end_stages $name 0
+  set mean [::partition_mean $name]
+  lappend choices [list [dict get $mean slow] 0 ""]
+  set stage [::end_stages $name 1]
+  foreach size $::env(CLOCK_BALANCE_SIZES) {
+    $stage swapMaster [[ord::get_db] findMaster $size]
+    lappend choices [list [dict get [::partition_mean $name] slow] 1 $size]
+  }
+  set early [lmap choice $choices {expr {[lindex $choice 0] <= [dict get $aim slow] + 1e-3 ? $choice : [continue]}}]
+  if {[llength $early]} {
+    lassign [lindex [lsort -real -index 0 $early] end] time count size
+  } else {
+    lassign [lindex [lsort -real -index 0 $choices] 0] time count size
+  }
+  set stage [::end_stages $name $count]
+  if {$count} {
+    $stage swapMaster [[ord::get_db] findMaster $size]
+  }
+
+  # Then extra loads for the fine step, as many as the shortfall at slow
+  # takes at the step that one load gives. Timing is not measured again
+  # after a load is taken out.
+  set before [dict get [::partition_mean $name] slow]
+  ::arm_loads $name 1
+  set step [expr {[dict get [::partition_mean $name] slow] - $before}]
+  set loads [expr {$step > 0 ? min($::env(CLOCK_BALANCE_LOADS), max(0, int(round(([dict get $aim slow] - $before) / $step)))) : 0}]
+  ::arm_loads $name $loads
+  set mean [::partition_mean $name]
+  puts [format "Clock balance: %s registers' mean %.3f ns slow, %.3f ns fast against %.3f / %.3f ns, %s, %d extra loads" $name \
+    [dict get $mean slow] [dict get $mean fast] [dict get $aim slow] [dict get $aim fast] [expr {$count ? "an end stage of $size" : "no end stage"}] $loads]
+}
+
+# Set each of the top's SRAMs to the partitions' earliest SRAMs, which each
+# partition clocks SRAM_CLOCK_ADVANCE before its own registers' mean, so
+# that the top's SRAMs are no earlier clock pins than the partitions' own
+set srams [::block_times sram]
+set aim {}
+foreach corner {slow fast} {
+  dict set aim $corner [tcl::mathfunc::min {*}[lmap name $::trunk_blocks {dict get $srams $name $corner}]]
+}
 dict for {name pin} $::sram_clock_pins {
   set arrival {}
   set target {}
   foreach corner {slow fast} {
     dict set arrival $corner [::arrival_at [get_pins $name/$pin] $corner]
-    dict set target $corner [expr {[dict get $aim $corner] - [dict get $advance $corner]}]
+    dict set target $corner [dict get $aim $corner]
   }
-  set count [::stages_to [::shortfall $target $arrival]]
+  set count [expr {int(round(([dict get $target slow] - [dict get $arrival slow]) / $stage_slow))}]
   puts [format "Clock balance: %s/%s at %.3f ns slow, %.3f ns fast, target %.3f / %.3f ns, %s%d stages" $name $pin \
     [dict get $arrival slow] [dict get $arrival fast] [dict get $target slow] [dict get $target fast] [expr {$count > 0 ? "+" : ""}] $count]
   set macro [$block findInst $name]
@@ -422,7 +483,7 @@ dict for {name pin} $::sram_clock_pins {
     incr count
   }
   set driver [::net_driver [[$macro findITerm $pin] getNet]]
-  set size [::size_to $driver $::env(CLOCK_BALANCE_SIZES) [list ::pin_arrival $name/$pin] $target]
+  set size [::size_to $driver $::env(CLOCK_BALANCE_SRAM_SIZES) [list ::pin_arrival $name/$pin] $target]
   set arrival [::pin_arrival $name/$pin]
   puts [format "Clock balance: %s/%s at %.3f ns slow, %.3f ns fast, %s at %s" $name $pin [dict get $arrival slow] [dict get $arrival fast] [$driver getName] $size]
 }
