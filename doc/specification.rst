@@ -406,14 +406,15 @@ The tree as built (release 1.1, run top-s2) follows this plan with three changes
 
 The local trees below the two taps are long, as the columns are 2.4 mm tall and hold large gated branches. The script delays all four arms alike until the later tap group meets the partitions' registers, and trims the earlier tap. Each count is the mean of the slow and the fast shortfall, each in stages of that corner's delay (0.096 and 0.043 ns), so that a group balanced at slow is not left off at fast. In releases 1.1 and 1.2 the east column's units were spread along the column, its group came last, and five ``sg13g2_buf_8`` stages went on each arm. With the east column's units in their lanes (release 2.0, run top-r14), the east group arrives at 2.947 ns at slow before trimming, 0.41 ns ahead of the partitions' registers, and the west column's group, at 3.643 ns, sets the arm delay: two stages on each arm and seven trim stages on the east tap. At the tree stage the top's registers then lie 3.484 to 3.701 ns after the pin at slow and 1.531 to 1.647 ns at fast, against 3.568 and 1.620 ns for the partitions' registers, and 111 padding buffers bring the earliest to within 0.15 ns of the latest. The SRAMs hang on taps about 0.8 ns before the registers' mean, so the skew over every clock pin exceeds the skew between registers by about that much. The post-route ECO's clock steps, which move a padding buffer that gives a clock pin too much slew and take a late clock gate's feed from ahead of delay buffers, found nothing to do on this tree.
 
-The tree stage sizes its stages on the placement estimate, which takes every clock net along its shortest route. The trunk and the arms share the west column with the partitions' port nets and are routed round them, while the taps' own trees are short, so on the routed layout the partitions' registers come later against the top's than that estimate puts them: in release 2.2 (run top-s9) the partitions' pins came 0.14 to 0.22 ns later on sign-off's extraction, the top's registers 0.05 ns. The top's post-route ECO therefore sets the balance again on sign-off's extraction of the routed layout, at the start of each of its two rounds:
+The tree stage sizes its stages on the placement estimate, which takes every clock net along its shortest route. The trunk and the arms share the west column with the partitions' port nets and are routed round them, while the taps' own trees are short, so on the routed layout the partitions' registers come later against the top's than that estimate puts them. In release 2.2 (run top-s9) the partitions' pins came 0.14 to 0.22 ns later on sign-off's extraction than the estimate, and the top's registers 0.05 ns. The top's post-route ECO therefore sets the balance again on sign-off's extraction of the routed layout, at the start of each of its two rounds (``flow/scripts/eco_clock.tcl``):
 
-1. Each tap's trims, by whole stages, to the mean of the top's registers.
-2. Each pair of arms' delay stages, so that its later partition comes no later than the top's new mean at slow.
-3. An end stage in front of each arm's last buffer, or none, whichever of no stage and a stage of ``sg13g2_buf_16`` down to ``sg13g2_buf_1`` leaves that partition's registers nearest the mean. The last buffer keeps driving the pin, so the pin's transition does not change.
-4. Stages behind each top SRAM's own clock buffer, and that buffer's size (``sg13g2_buf_16`` or ``sg13g2_buf_8``), so that its clock pins lie ``SRAM_CLOCK_ADVANCE`` before the mean of every register of both levels.
+1. Each tap's trims, by whole stages, to the mean of the top's registers, with the count chosen at both corners as at the tree stage. A stage is added or taken out next to the tap.
+2. Each pair of arms' delay stages, so that its later partition comes no later than the top's new mean at slow. A stage is added or taken out after the pair's first stage, which stands at the split, so that only short nets there change while the pair keeps two stages.
+3. On each arm, an end stage between the last buffer and the partition's pin: none, ``sg13g2_buf_16`` or ``sg13g2_buf_8``, whichever comes latest while the partition stays no later than the mean at slow.
+4. On the net to each partition's pin, up to 10 extra loads beside its driver, each the input of a ``sg13g2_buf_16`` whose output stays open. One load adds a few picoseconds at slow, and the arm takes as many as its remaining shortfall needs.
+5. Stages behind each top SRAM's own clock buffer, and that buffer's size (``sg13g2_buf_16`` or ``sg13g2_buf_8``), to bring its clock pins to the partitions' earliest SRAMs, which each partition clocks about ``SRAM_CLOCK_ADVANCE`` before its own registers' mean. The top's SRAMs are then no earlier clock pins than the partitions' own.
 
-Every choice is the one that leaves the smaller of the two corners' residuals, each counted in stages of that corner's delay. A partition's registers are taken at the pin's arrival plus their mean latency behind the pin at the pin's transition. The partition's abstract step measures that latency at transitions of 0 and 0.1 ns and writes it beside the timing views (``cdm_demod_CORNER_clock.tcl``). The views' own arcs hold the latency at no transition, which at the arm's 70 ps puts the registers about 0.04 ns early at slow. The new stages stand beside the split, the tap, the arm's last buffer or the SRAM's buffer, so the long nets keep their routes, and each choice is timed on the routed parasitics before the ECO routes it.
+The arms and SRAMs are set at slow, where the skew over every clock pin misses its limit, and the fast corner follows. A partition's registers are taken at the pin's arrival plus their mean latency behind the pin at the pin's transition. The partition's abstract step measures that latency, the latest register's and the earliest SRAM's at transitions of 0 and 0.1 ns and writes them beside the timing views (``cdm_demod_CORNER_clock.tcl``). The views' own arcs hold the latency at no transition, which at the arm's 70 ps puts the registers about 0.04 ns early at slow. The new cells stand beside the split, the tap, the arm's last buffer or the SRAM's buffer, so the long nets keep their routes, and each choice is timed on the routed parasitics before the ECO routes it. A pair that must lose its last stages changes the split's net or its long arm net, which the first round can need and the second round then measures again.
 
 In release 2.2 (run top-s9) the partitions' pins arrive at 2.191 to 2.272 ns at slow on sign-off's extraction, three of the four later than the plan's 2.2 ns, and 0.935 to 0.975 ns at fast. The project's flat check measures the clock over every flop and SRAM clock pin of both levels: 3.900 ns of insertion delay at slow, within the 5.1 ns limit, and 1.144 ns of skew at slow (0.733 ns at typical, 0.492 ns at fast), which misses the 0.7 ns limit at slow and typical. The flops alone span 0.589 ns at slow, and the SRAM clock pins lie -0.905 to -0.623 ns from the flops' mean because of their advance. Every port register's clock lies within 0.091 ns of the top's mean. The top's clock network draws 20.0 mW of the top's own 54.7 mW, and the whole block 191.7 mW. In release 2.1 (run top-s7) the pins arrived at 2.277 to 2.329 ns with 3.953 ns of insertion and 1.008 ns of skew over every clock pin (0.471 ns over the flops), in release 2.0 (run top-s6) the pins arrived at 2.088 to 2.149 ns with 3.959 ns of insertion and 0.598 ns of skew over the flops, and in release 1.2, with five arm stages, at 2.363 to 2.423 ns with 4.176 ns and 0.467 ns.
 

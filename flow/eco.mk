@@ -76,9 +76,10 @@ ECO_DELAYBUF_NS = 0.09
 # layout's parasitics in each round, at the top only
 # (flow/scripts/eco_clock.tcl)
 ECO_CLOCK_BALANCE = $(if $(filter cdm_top,$(LEVEL)),1,0)
-# Sizes that the balance tries for each arm's end stage, and on each SRAM's
-# own clock buffer, which stays strong to keep the SRAM's clock sharp
-ECO_CLOCK_BALANCE_SIZES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
+# Sizes that the balance tries for each arm's end stage, which drives the
+# partition's pin, and on each SRAM's own clock buffer; both stay strong to
+# keep the clock's transition sharp
+ECO_CLOCK_BALANCE_SIZES = sg13g2_buf_16 sg13g2_buf_8
 ECO_CLOCK_BALANCE_SRAM_SIZES = sg13g2_buf_16 sg13g2_buf_8
 # Extra loads that the balance may hang on an arm for its fine step, each
 # the input of this cell

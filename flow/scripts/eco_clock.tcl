@@ -102,6 +102,7 @@ proc ::take_out {stage} {
   ::forget [[$stage findITerm X] getNet]
   set feed [::bypass $stage]
   lappend ::balance_nets $feed
+  sta::delays_invalid
   return $feed
 }
 
@@ -139,32 +140,42 @@ proc ::front_stages {element} {
   return $stages
 }
 
-# Add a stage in front of an element's first stage, at the place of the
-# element's feed, or take out the first stage
+# Add a stage to an element's stages, or take one out, where only short
+# nets beside the stages change: at a tap, next to the tap; on a pair of
+# arms, after its first stage, which stands at the split. Only a pair with
+# a single stage or none changes the split's net or the arm's long net.
 set ::balance_index 0
 proc ::add_stage {element} {
   set block [ord::get_db_block]
   set stages [::front_stages $element]
-  set first [expr {[llength $stages] ? [lindex $stages 0] : $element}]
-  set feed [[$first findITerm A] getNet]
-  set source [::net_driver $feed]
   if {[string match clktap_* [$element getName]]} {
     set prefix clktrim_[string range [$element getName] 7 end]_b
+    set next $element
+    set place $element
+  } elseif {[llength $stages]} {
+    set prefix clkarm_delay_[$element getName]_b
+    set next [expr {[llength $stages] > 1 ? [lindex $stages 1] : $element}]
+    set place [lindex $stages 0]
   } else {
     set prefix clkarm_delay_[$element getName]_b
+    set next $element
+    set place [::net_driver [[$element findITerm A] getNet]]
   }
   while {[$block findInst $prefix$::balance_index] ne "NULL"} {
     incr ::balance_index
   }
-  set place [expr {[string match clktap_* [$element getName]] || $source eq "" ? $element : $source}]
-  ::insert_stage $feed [list [$first findITerm A]] $prefix$::balance_index [$place getLocation]
+  ::insert_stage [[$next findITerm A] getNet] [list [$next findITerm A]] $prefix$::balance_index [$place getLocation]
 }
 proc ::remove_stage {element} {
   set stages [::front_stages $element]
   if {![llength $stages]} {
     return 0
   }
-  ::take_out [lindex $stages 0]
+  if {[string match clktap_* [$element getName]]} {
+    ::take_out [lindex $stages end]
+  } else {
+    ::take_out [lindex $stages [expr {[llength $stages] > 1 ? 1 : 0}]]
+  }
   return 1
 }
 
@@ -322,21 +333,19 @@ proc ::residual {times aim} {
   return [expr {abs([dict get $times slow] - [dict get $aim slow]) / $::env(CLOCK_TRIM_STAGE)}]
 }
 
-# Give a partition's arm one end stage in front of the buffer that drives
-# the pin, or none, and return the stage; the buffer keeps the pin's
-# transition as it was
+# Give a partition's arm one end stage between its last buffer and the pin,
+# or none, and return the stage. Only the short net to the pin changes.
 proc ::end_stages {name count} {
   set block [ord::get_db_block]
-  set last [::net_driver [[[$block findInst $name] findITerm clk] getNet]]
-  set input [$last findITerm A]
-  set driver [::net_driver [$input getNet]]
+  set pin [[$block findInst $name] findITerm clk]
+  set driver [::net_driver [$pin getNet]]
   set present [string match clkarm_end_* [$driver getName]]
   if {$count && !$present} {
     set index 0
     while {[$block findInst clkarm_end_${name}_$index] ne "NULL"} {
       incr index
     }
-    return [::insert_stage [$input getNet] [list $input] clkarm_end_${name}_$index [$last getLocation]]
+    return [::insert_stage [$pin getNet] [list $pin] clkarm_end_${name}_$index [$driver getLocation]]
   } elseif {!$count && $present} {
     ::take_out $driver
     return ""
@@ -344,32 +353,35 @@ proc ::end_stages {name count} {
   return [expr {$present ? $driver : ""}]
 }
 
-# Give the arm's net into its end stage, or into its last buffer where it
-# has no end stage, a number of extra loads, the inputs of buffers whose
-# outputs stay open, beside that cell. The arm's own strong buffer drives
-# that net, so each load adds a small step of delay.
+# Give the net to a partition's clk pin a number of extra loads, the inputs
+# of buffers whose outputs stay open, beside the buffer that drives it. That
+# buffer is strong, so each load adds a small step of delay, and only the
+# short net to the pin changes.
 proc ::arm_loads {name count} {
   set block [ord::get_db_block]
-  set first [::net_driver [[[$block findInst $name] findITerm clk] getNet]]
-  set driver [::net_driver [[$first findITerm A] getNet]]
-  if {[string match clkarm_end_* [$driver getName]]} {
-    set first $driver
+  set net [[[$block findInst $name] findITerm clk] getNet]
+  set last [::net_driver $net]
+  set nets [list $net]
+  if {[string match clkarm_end_* [$last getName]]} {
+    lappend nets [[$last findITerm A] getNet]
   }
-  set last $first
-  set net [[$first findITerm A] getNet]
   set loads {}
-  foreach iterm [$net getITerms] {
-    if {[string match clkarm_load_* [[$iterm getInst] getName]]} {
-      lappend loads [$iterm getInst]
+  foreach other $nets {
+    foreach iterm [$other getITerms] {
+      if {[string match clkarm_load_* [[$iterm getInst] getName]]} {
+        lappend loads [$iterm getInst]
+      }
     }
   }
-  while {[llength $loads] > $count} {
-    set load [lindex $loads end]
-    ::forget $load
-    [$load findITerm A] disconnect
-    odb::dbInst_destroy $load
-    set loads [lrange $loads 0 end-1]
-    lappend ::balance_nets $net
+  if {[llength $loads] > $count} {
+    foreach load [lrange $loads $count end] {
+      lappend ::balance_nets [[$load findITerm A] getNet]
+      ::forget $load
+      [$load findITerm A] disconnect
+      odb::dbInst_destroy $load
+    }
+    set loads [lrange $loads 0 [expr {$count - 1}]]
+    sta::delays_invalid
   }
   set index 0
   while {[llength $loads] < $count} {
@@ -424,6 +436,7 @@ dict for {head names} $heads {
 # no later than the aim at slow, or the earliest where none does
 foreach name $::trunk_blocks {
   set choices {}
+  ::arm_loads $name 0
   ::end_stages $name 0
   set mean [::partition_mean $name]
   lappend choices [list [dict get $mean slow] 0 ""]
@@ -444,8 +457,7 @@ foreach name $::trunk_blocks {
   }
 
   # Then extra loads for the fine step, as many as the shortfall at slow
-  # takes at the step that one load gives. Timing is not measured again
-  # after a load is taken out.
+  # takes at the step that one load gives
   set before [dict get [::partition_mean $name] slow]
   ::arm_loads $name 1
   set step [expr {[dict get [::partition_mean $name] slow] - $before}]
