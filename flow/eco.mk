@@ -81,9 +81,10 @@ ECO_CLOCK_BALANCE = $(if $(filter cdm_top,$(LEVEL)),1,0)
 # keep the clock's transition sharp
 ECO_CLOCK_BALANCE_SIZES = sg13g2_buf_16 sg13g2_buf_8
 ECO_CLOCK_BALANCE_SRAM_SIZES = sg13g2_buf_16 sg13g2_buf_8
-# Extra loads that the balance may hang on an arm for its fine step, each
-# the input of this cell
-ECO_CLOCK_BALANCE_LOADS = 10
+# Extra loads that the balance may hang on the net to a partition's pin for
+# its fine step, each the input of this cell. With the pin they stay within
+# the fanout limit of 8.
+ECO_CLOCK_BALANCE_LOADS = 7
 ECO_CLOCK_BALANCE_LOAD = sg13g2_buf_16
 
 .PHONY: eco
