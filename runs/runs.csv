@@ -63,3 +63,6 @@ demod-s15,cdm_demod,sign-off (release),0.401,0.000,0.018,0,0,486168,release 2.2 
 top-s9,cdm_top,sign-off (release),0.200,0.000,0.040,0,0,432537,release 2.2 from a clean checkout of 09dbf5f; SIGNOFF PASS with --record; strict antenna deck PASS with no marker; flat skew over every clock pin 1.144 ns at slow (listed); sample link +0.885 / +0.538 ns
 top-r20,cdm_top,sign-off (ECO),0.200,0.000,0.041,0,0,432459,release 2.2's base layout (top-s9) through both ECO rounds with a first routed clock balance on the views' arcs (taps and pairs of arms to the top's registers' mean): SIGNOFF PASS; flat skew 1.048 / 0.656 / 0.445 ns at slow / typical / fast; flops alone 0.443 ns; insertion 3.745 ns
 top-r21,cdm_top,ECO round 2 (measure),,,,,,,as top-r20 with each partition at its registers' mean at the pin's transition and the buffer at the pin sized down to sg13g2_buf_4: after rerouting u_band0's registers came 0.35 ns past the aim on the first round's sign-off extraction; stopped (top-r22 repeated it after a refactor with the same figures)
+top-r23,cdm_top,ECO round 2 (measure),,,,,,,af9c447 on release 2.2's base layout: pairs no later than the top's mean and each arm trimmed by an end stage in front of its last buffer and extra loads on its long net; the first round's rerouting of the split's net and of the loaded arm nets moved the west tap 0.044 ns and two partitions 0.095 ns later than it had timed; stopped
+top-r24,cdm_top,sign-off (ECO),0.208,0.000,0.042,0,0,433540,b9a5712 on release 2.2's base layout: trims beside their stages only; SIGNOFF FAIL on electrical (u_band3's end stage drove 9 loads and the pin against a fanout limit of 8); flat skew 1.045 / 0.671 / 0.443 ns; flops alone 0.469 ns; copies' means 3.572 to 3.636 ns against the top's 3.550 ns
+top-r25,cdm_top,sign-off (ECO),0.208,0.000,0.042,0,0,433430,be0a238 on release 2.2's base layout: at most 7 loads on the net to a partition's pin; SIGNOFF PASS; flat skew 1.033 / 0.664 / 0.457 ns; flops alone 0.448 ns; insertion 3.790 ns; copies' means 3.572 to 3.629 ns against the top's 3.558 ns
