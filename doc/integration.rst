@@ -45,7 +45,7 @@ The static IR drop from the block's supply pins to any cell is at most 3% per ra
 Clock and reset
 ---------------
 
-``clk`` is the converter's 137 MHz clock and enters at the SW corner, beside the sample link. Bring it to the pin with a slew that meets the library limits. The block's own tree then reaches every register and SRAM of both levels within the specification's insertion delay of 5.1 ns. The registers of both levels lie within its skew of 0.7 ns, but the SRAMs are clocked about 0.8 ns at slow before the registers' mean, so the skew over every flop and SRAM clock pin is 1.144 ns at slow (0.733 ns at typical, 0.492 ns at fast) and misses the limit at slow and typical (README, Closed and open). Since release 1.1 it is a placed trunk from the pin to equal arms into the four partitions and two taps for the top's own registers (specification, Clock structure). In release 2.2 (run top-s9) the registers see the edge 3.311 to 3.900 ns after the pin at slow and 1.391 to 1.685 ns at fast, and the top's own registers have their mean at 3.537 ns at slow and 1.545 ns at fast. The figures measured on the final layout are in the flat timing note.
+``clk`` is the converter's 137 MHz clock and enters at the SW corner, beside the sample link. Bring it to the pin with a slew that meets the library limits. The block's own tree then reaches every register and SRAM of both levels within the specification's insertion delay of 5.1 ns. The registers of both levels lie within its skew of 0.7 ns, but the SRAMs are clocked about 0.8 ns at slow before the registers' mean, so the skew over every flop and SRAM clock pin is 1.033 ns at slow (0.664 ns at typical, 0.457 ns at fast) and misses the limit at slow (README, Closed and open). Since release 1.1 it is a placed trunk from the pin to equal arms into the four partitions and two taps for the top's own registers (specification, Clock structure). In release 2.3 (run top-s10) the registers see the edge 3.342 to 3.790 ns after the pin at slow and 1.415 to 1.654 ns at fast, and the top's own registers have their mean at 3.558 ns at slow and 1.560 ns at fast. The figures measured on the final layout are in the flat timing note.
 
 The converter's output register must be clocked at the edge that reaches the block's ``clk`` pin, and the decoder's input register at the block's mean register arrival, which is about the insertion delay later (see Output port).
 

@@ -147,7 +147,7 @@ In release 1.1 (run top-s2, on the placed trunk) each input carries nine ``sg13g
 
 At the tree stage the flow's estimate gave 0.739 ns of setup at slow and 0.550 ns of hold at fast. The aim was 0.6 to 0.8 ns on both sides, so fast hold falls 0.09 ns short of it (release 1.0: +0.679 ns and +0.527 ns), and the typical corner keeps over 0.8 ns on both sides.
 
-In releases 2.0 and 2.1 each input carries nine ``sg13g2_dlygate4sd3_1`` and one ``sg13g2_dlygate4sd1_1``, and in release 2.2 eight and three. Routed, the long cells of release 2.0's first candidate (run top-s5, nine long and two trim cells) took 0.65 to 0.74 ns each at slow against the 0.631 ns that the trial measured on placement parasitics, and setup fell to +0.424 ns. The chain is therefore chosen with 0.39 ns more setup than hold (``SAMPLE_SETUP_ALLOWANCE`` in the top's clock settings), which drops one trim cell. In release 2.2 (run top-s9) the project's flat check gives the worst of the 26 inputs +0.885 ns of setup at slow and +0.538 ns of hold at fast (flat timing note).
+In releases 2.0 and 2.1 each input carries nine ``sg13g2_dlygate4sd3_1`` and one ``sg13g2_dlygate4sd1_1``, and in release 2.2 eight and three. Routed, the long cells of release 2.0's first candidate (run top-s5, nine long and two trim cells) took 0.65 to 0.74 ns each at slow against the 0.631 ns that the trial measured on placement parasitics, and setup fell to +0.424 ns. The chain is therefore chosen with 0.39 ns more setup than hold (``SAMPLE_SETUP_ALLOWANCE`` in the top's clock settings), which drops one trim cell. In release 2.3 (run top-s10), with the same chain, the project's flat check gives the worst of the 26 inputs +0.923 ns of setup at slow and +0.511 ns of hold at fast (flat timing note).
 
 The stock hold repair is kept off the sample link in the flow's own constraints, since the chain sets its hold and the repair would add a cell to single inputs. Sign-off times the link's hold in full.
 
@@ -170,7 +170,7 @@ Every partition port except ``clk``, ``rst_n``, ``test_mode`` and ``scan_en`` is
      - input and output delay, 7.30 - 0.22 - 2.2, from the mean arrival; the 0.3 ns skew is the difference to the top's 4.58 ns
    * - ``rst_n``
      - 3.0 ns outside
-     - the top's reset register at mid height and up to 1.57 mm (x plus y) to the farthest band's pin, ``u_band3``'s in release 2.1 (not measured again in release 2.2), leaving 4.08 ns for the partition's reset tree as a recovery path
+     - the top's reset register at mid height and up to 1.57 mm (x plus y) to the farthest band's pin, ``u_band3``'s in release 2.1 (not measured again in releases 2.2 and 2.3), leaving 4.08 ns for the partition's reset tree as a recovery path
 
 Minimum delays are 0 on both sides, so the top's registers and wires must give at least the skew plus a port register's hold at the fast corner. The flat timing check shows this. ``test_mode`` and ``scan_en`` take the same 3.0 ns as ``rst_n``, but every sign-off mode holds them by case analysis. At the top, the test pins on the south edge keep 1.5 ns outside.
 
@@ -416,7 +416,7 @@ The tree stage sizes its stages on the placement estimate, which takes every clo
 
 The arms and SRAMs are set at slow, where the skew over every clock pin misses its limit, and the fast corner follows. A partition's registers are taken at the pin's arrival plus their mean latency behind the pin at the pin's transition. The partition's abstract step measures that latency, the latest register's and the earliest SRAM's at transitions of 0 and 0.1 ns and writes them beside the timing views (``cdm_demod_CORNER_clock.tcl``). The views' own arcs hold the latency at no transition, which at the arm's 70 ps puts the registers about 0.04 ns early at slow. The new cells stand beside the split, the tap, the arm's last buffer or the SRAM's buffer, so the long nets keep their routes, and each choice is timed on the routed parasitics before the ECO routes it. A pair that must lose its last stages changes the split's net or its long arm net, which the first round can need and the second round then measures again.
 
-In release 2.2 (run top-s9) the partitions' pins arrive at 2.191 to 2.272 ns at slow on sign-off's extraction, three of the four later than the plan's 2.2 ns, and 0.935 to 0.975 ns at fast. The project's flat check measures the clock over every flop and SRAM clock pin of both levels: 3.900 ns of insertion delay at slow, within the 5.1 ns limit, and 1.144 ns of skew at slow (0.733 ns at typical, 0.492 ns at fast), which misses the 0.7 ns limit at slow and typical. The flops alone span 0.589 ns at slow, and the SRAM clock pins lie -0.905 to -0.623 ns from the flops' mean because of their advance. Every port register's clock lies within 0.091 ns of the top's mean. The top's clock network draws 20.0 mW of the top's own 54.7 mW, and the whole block 191.7 mW. In release 2.1 (run top-s7) the pins arrived at 2.277 to 2.329 ns with 3.953 ns of insertion and 1.008 ns of skew over every clock pin (0.471 ns over the flops), in release 2.0 (run top-s6) the pins arrived at 2.088 to 2.149 ns with 3.959 ns of insertion and 0.598 ns of skew over the flops, and in release 1.2, with five arm stages, at 2.363 to 2.423 ns with 4.176 ns and 0.467 ns.
+In release 2.3 (run top-s10) the ECO's first round took all three delay stages off the pair of arms to ``u_band0`` and ``u_band1``, two off the other pair and one trim stage off the east tap, and put a stage behind ``u_out_buffer.g_sram[1]``'s buffer. Its second round took the last stage off the second pair, found none left on the first pair for the one more that it asked, put a stage back on the east tap and took the SRAM's stage out again, and left an end stage of ``sg13g2_buf_8`` and 3, 1, 7 and 7 extra loads on the four arms. ``g_sram[0]`` stays 0.106 ns after its aim, since it has no stage of the balance's own to take out. The partitions' pins then arrive at 2.044 to 2.091 ns at slow on sign-off's extraction, within the plan's 2.2 ns, and 0.880 to 0.917 ns at fast. The project's flat check measures the clock over every flop and SRAM clock pin of both levels: 3.790 ns of insertion delay at slow, within the 5.1 ns limit, and 1.033 ns of skew at slow (0.664 ns at typical, 0.457 ns at fast), which misses the 0.7 ns limit at slow. One partition's own clock pins span 0.959 ns of that, from its earliest SRAM to its latest register. The copies' registers have their means 0.014 to 0.071 ns after the top's at slow, the flops alone span 0.448 ns, and the SRAM clock pins lie -0.828 to -0.657 ns from the flops' mean. Every port register's clock lies within 0.079 ns of the top's mean. The top's clock network draws 20.3 mW of the top's own 55.1 mW, and the whole block 192.0 mW. In release 2.2 (run top-s9), before the ECO set the balance again, the pins arrived at 2.191 to 2.272 ns with 3.900 ns of insertion and 1.144 ns of skew over every clock pin (0.589 ns over the flops), in release 2.1 (run top-s7) at 2.277 to 2.329 ns with 3.953 ns and 1.008 ns (0.471 ns), in release 2.0 (run top-s6) at 2.088 to 2.149 ns with 3.959 ns of insertion and 0.598 ns of skew over the flops, and in release 1.2, with five arm stages, at 2.363 to 2.423 ns with 4.176 ns and 0.467 ns.
 
 Release 1.0 (run top-s1) used the stock tree builder from the ``clk`` pin instead, with the early registers delayed by 2,232 padding buffers and each partition pin behind a chain of ``sg13g2_buf_16``: 4.033 ns of insertion, 0.625 ns of skew, and 50.1 mW in the top's clock network of 228.3 mW in all. ``CLOCK_TRUNK=0`` still builds that tree. Two earlier trunk attempts (top-r10 and top-r11) fed the east column from the split and the SW corner from a tap of its own; the east column came out 0.9 ns late, eight stages went on each arm, and they missed hold at fast, then sign-off setup by 0.001 ns and the flat check by 0.013 ns. The third attempt is recorded in top-r12 and was rebuilt unchanged as release 1.1.
 

@@ -132,6 +132,18 @@ Each run of the place-and-route flow that decided something has a record here, a
    * - demod-s15, top-s9
      - both
      - Release 2.2: ``make signoff`` from a clean checkout of commit 09dbf5f, SIGNOFF PASS at both levels, the strict antenna deck passed with no marker, and the skew over every clock pin is a listed miss (record ``release-2.2.rst``)
+   * - top-r20
+     - ``cdm_top``
+     - Release 2.2's base layout through both ECO rounds with a first clock balance on the routed layout (taps and pairs of arms, on the views' arcs): SIGNOFF PASS, skew over every clock pin 1.048 ns at slow (record ``release-2.3.rst``)
+   * - top-r21 to top-r23
+     - ``cdm_top``
+     - Trials of the balance's trims on the same layout, each stopped at the second round's measure: a pin's buffer sized down, then loads on the arms' long nets, were both undone by the first round's rerouting (record ``release-2.3.rst``)
+   * - top-r24, top-r25
+     - ``cdm_top``
+     - The balance's final form on the same layout: top-r24 failed sign-off's fanout limit at one arm with 9 loads, top-r25 with at most 7 passed, skew 1.033 ns at slow (record ``release-2.3.rst``)
+   * - demod-s16, top-s10
+     - both
+     - Release 2.3: ``make signoff`` from a clean checkout of commit 00e2ec8, the top's clock balance set on the routed layout, SIGNOFF PASS at both levels, and the skew over every clock pin a listed miss (record ``release-2.3.rst``)
    * - demod-s2, top-s1
      - both
      - Release 1.0: ``make signoff`` and ``make views`` from a clean checkout, SIGNOFF PASS at both levels and every project check passed (record ``release-1.0.rst``)

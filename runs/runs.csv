@@ -66,3 +66,5 @@ top-r21,cdm_top,ECO round 2 (measure),,,,,,,as top-r20 with each partition at it
 top-r23,cdm_top,ECO round 2 (measure),,,,,,,af9c447 on release 2.2's base layout: pairs no later than the top's mean and each arm trimmed by an end stage in front of its last buffer and extra loads on its long net; the first round's rerouting of the split's net and of the loaded arm nets moved the west tap 0.044 ns and two partitions 0.095 ns later than it had timed; stopped
 top-r24,cdm_top,sign-off (ECO),0.208,0.000,0.042,0,0,433540,b9a5712 on release 2.2's base layout: trims beside their stages only; SIGNOFF FAIL on electrical (u_band3's end stage drove 9 loads and the pin against a fanout limit of 8); flat skew 1.045 / 0.671 / 0.443 ns; flops alone 0.469 ns; copies' means 3.572 to 3.636 ns against the top's 3.550 ns
 top-r25,cdm_top,sign-off (ECO),0.208,0.000,0.042,0,0,433430,be0a238 on release 2.2's base layout: at most 7 loads on the net to a partition's pin; SIGNOFF PASS; flat skew 1.033 / 0.664 / 0.457 ns; flops alone 0.448 ns; insertion 3.790 ns; copies' means 3.572 to 3.629 ns against the top's 3.558 ns
+demod-s16,cdm_demod,sign-off (release),0.401,0.000,0.018,0,0,486168,release 2.3 from a clean checkout of 00e2ec8; SIGNOFF PASS with --record; final database equal to demod-s15's by SHA-256
+top-s10,cdm_top,sign-off (release),0.208,0.000,0.042,0,0,433430,release 2.3 from a clean checkout of 00e2ec8; clock balance set on the routed layout in both ECO rounds; SIGNOFF PASS with --record; strict antenna deck PASS with no marker; flat skew over every clock pin 1.033 / 0.664 / 0.457 ns (listed); flops alone 0.448 ns; sample link +0.923 / +0.511 ns; make signoff exit 0

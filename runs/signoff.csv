@@ -27,19 +27,19 @@ cdm_demod-deskew,timed_endpoints,28330
 cdm_demod-deskew,wire_length_um,1.18086e+06
 cdm_top,bench_bist_cycles,2586
 cdm_top,bench_clocks_per_byte,8
-cdm_top,cell_area_um2,432537
+cdm_top,cell_area_um2,433429
 cdm_top,core_area_um2,6.88494e+06
 cdm_top,die_area_um2,6.98719e+06
 cdm_top,excepted_endpoints,16
 cdm_top,exceptions,10
-cdm_top,hold_slack_ns,0.040405
+cdm_top,hold_slack_ns,0.04235
 cdm_top,max_delays_ns,7.3
 cdm_top,period_ns,7.3
-cdm_top,power_mw,191.652
-cdm_top,setup_slack_ns,0.199761
+cdm_top,power_mw,192.037
+cdm_top,setup_slack_ns,0.207536
 cdm_top,synth_cells,15809
 cdm_top,timed_endpoints,29245
-cdm_top,wire_length_um,1.86584e+06
+cdm_top,wire_length_um,1.86535e+06
 cdm_top-deskew,bench_bist_cycles,2586
 cdm_top-deskew,bench_clocks_per_byte,8
 cdm_top-deskew,cell_area_um2,444283
